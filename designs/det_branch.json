@@ -1,0 +1,35 @@
+{
+  "top": "det_branch",
+  "files": [
+    "rtl/det_clock_gate.v",
+    "rtl/det_sram_256x64.v",
+    "rtl/det_ram_256x128.v",
+    "rtl/det_branch.v"
+  ],
+  "inc": [],
+  "clocks": [{"port": "det_clk", "period_ns": 0.943, "target_ns": 0.943}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "det_top_tb",
+    "files": [
+      "rtl/det_sync.v",
+      "rtl/det_reset_sync.v",
+      "rtl/det_top.v",
+      "tb/fakeram_256x64.v",
+      "tb/det_top_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_branch0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/det_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/det_branch/setup.tcl", "sdc": ["constraints/det_branch/func.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Implementation of high-speed fixed-point dividers on FPGA"]}
+}

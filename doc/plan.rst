@@ -1,0 +1,452 @@
+VIRGA-DET specification
+=======================
+
+VIRGA-DET is the 4x4 list-based soft-cancellation MIMO detector of the NR handset modem. The modem has one instance per downlink carrier. This release is rebuilt for the memory release that withdraws the 256x128 single-port macro. Every store now sits on 256x64 macros read in parallel, and no latency in cycles has changed.
+
+The block runs on det_clk at 1.06 GHz (0.943 ns) in ASAP7 at SS, 0.63 V, 100 C. It takes one resource element every 10 cycles, which is 106 M elements/s against the 92 M/s of a 100 MHz carrier at 30 kHz spacing (273 PRBs, 3,276 subcarriers, 28,000 symbols/s). Each element has four receive antennas and up to four layers, QPSK to 256QAM.
+
+We build it as two levels. det_top holds the ports, the list stage, the merge and eight SRAMs. det_branch is hardened once and placed four times (u_branch0 to u_branch3), each with four SRAMs.
+
+Element flow
+------------
+
+- det_top accepts one sample beat in an issue slot. In the next cycle it reads the element's bundle word and its prior record from SRAM.
+- The list stage cancels the prior means of layers 2 to 4 from the sample, filters layer 1 with the bundle's first-layer filter, and ranks the constellation points around the layer-1 estimate. The four nearest form the list, each with its layer-1 metric.
+- The element bus carries the sample, the channel columns and the layer 2 to 4 prior records to all four branches in two beats. Branch j also gets candidate j (rank j of the list) and its metric.
+- Each branch cancels its candidate. For layers 2, 3 and 4 in turn it corrects the stored layer filter by a rank-one update with the previous layer's posterior variance, filters, normalizes, demaps by max-log and cancels the posterior mean. It returns one result beat for each layer with the per-bit metric differences and its running path metric.
+- The merge takes the per-bit minima over the four branches, forms extrinsic LLRs, clips them and writes them to the LLR buffer. The LLR port sends two beats per element.
+
+The datapath never stalls, so latency is fixed. The branch MAC lanes run a modulo schedule with an initiation interval of 10 cycles, so elements enter only on a fixed grid of issue slots, one every 10 cycles from a free-running slot counter. Two elements whose starts differ by other than a multiple of 10 would need the same lane in the same cycle.
+
+Issue rule
+~~~~~~~~~~
+
+The slot counter counts 0 to 9 from the release of the det_clk reset. An issue slot is a cycle in which it reads 0. While the block is running, smp_ready is high exactly in those issue slots in which all of the following hold:
+
+- the LLR buffer has a free entry for every element in flight and for the new one,
+- the element's prior record is in the prior buffer, or priors are disabled.
+
+A sample beat is accepted when smp_valid and smp_ready are both high. Latency counts from the accepted sample beat to the second LLR beat of the same element. The LLR buffer absorbs decoder back-pressure, so a stalled decoder only closes issue slots and never moves an element that is already in flight.
+
+While the block is stopped (not running and not in reset), smp_ready and prior_ready are high and every beat offered is accepted and discarded. The sources must start a new configuration on an element boundary after STATUS.RUNNING is set, and the interface notes say so.
+
+Number formats
+--------------
+
+All values are two's complement integers. A format is given as the value of one LSB. Symbol units put the unit-energy symbol amplitude at 128.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - LSB
+     - Range
+   * - Sample y, I and Q
+     - 12 signed
+     - 1/128 symbol
+     - -16 to 16
+   * - Channel H, I and Q
+     - 10 signed
+     - 1/128
+     - -4 to 4
+   * - First-layer filter tap w1, I and Q
+     - 7 signed
+     - 1/32
+     - -2 to 2
+   * - Layer-1 LLR scale a1
+     - 8 unsigned
+     - 1/16
+     - 0 to 16
+   * - Base layer filter tap w0, I and Q
+     - 8 signed
+     - 1/64
+     - -2 to 2
+   * - Gram coupling g, I and Q
+     - 7 signed
+     - 1/64
+     - -1 to 1
+   * - Base gain gamma
+     - 7 unsigned
+     - 1/128
+     - 0 to 1
+   * - Prior LLR, output LLR
+     - 6 signed
+     - 0.5
+     - -16 to 15.5
+   * - Prior mean, posterior mean, I and Q
+     - 10 signed
+     - 1/128 symbol
+     - -4 to 4
+   * - Prior variance, posterior variance
+     - 12 unsigned
+     - 1/256 symbol energy
+     - 0 to 16
+   * - Path metric, layer-1 metric
+     - 16 unsigned
+     - 0.5 (LLR units)
+     - saturating
+   * - Per-bit metric difference lambda
+     - 8 signed
+     - 0.5 (LLR units)
+     - saturating
+
+We write rsh(x, k) for the rounded shift floor((x + 2^(k-1)) / 2^k), sat(x, n) for the clamp of x to the signed n-bit range, and clamp(x, lo, hi) for the clamp to [lo, hi]. Complex products are exact: cmul(a, b) = (aI bI - aQ bQ, aI bQ + aQ bI) and cmulc(a, b) = conj(a) b = (aI bI + aQ bQ, aI bQ - aQ bI). rsh and sat of a complex value act on I and Q apart. Every intermediate not given a width is exact, and the RTL sizes it so that nothing wraps.
+
+Constellations
+~~~~~~~~~~~~~~
+
+The modulation field gives m bits per dimension (1 for QPSK, 2, 3 and 4 for 16QAM, 64QAM and 256QAM) and a level step G (91, 40, 20 and 10 in symbol units). The PAM levels of one dimension are G p for the odd p from -(2^m - 1) to 2^m - 1. Level index k (0 to 2^m - 1) is p = 2k - (2^m - 1).
+
+Bits follow TS 38.211 section 5.1. A symbol carries bits b0 to b(2m-1). The I dimension uses the even bits b0, b2, ... as its bits c0 to c(m-1), and Q uses the odd bits. With s = 1 - 2c, a dimension's PAM value is p = s0 M1, where M_j = 2^(m-j) - s_j M(j+1) for j from 1 to m-1 and M_m = 1. For QPSK p = s0.
+
+Arithmetic
+----------
+
+Prior conversion (det_prior_in)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top converts the prior LLRs of layers 2 to 4 into a mean and a variance. Layer 1 is enumerated by the list, so its prior LLRs are received and not used. A positive LLR favours bit value 0.
+
+1. Soft bit. With a = abs(L): t = 24 a for a up to 4, 96 + 4 (a - 4) for a up to 10, and min(127, 120 + (a - 10)) above. t takes the sign of L. The LSB of t is 1/128 (this is a piecewise-linear tanh(L/4)).
+2. Moments of one dimension, in 1/128 of a PAM unit, from the innermost bit outwards. Start with M = 128 and Q = 128. For j from m-1 down to 1, with T = t of bit c_j and W = 2^(m-j): M' = 128 W - rsh(T M, 7) and Q' = 128 W^2 - rsh(2 W T M, 7) + Q, using the old M on the right. Then mean E = rsh(t0 M, 7) and variance V = max(0, Q - rsh(E E, 7)).
+3. Symbol units. Mean I and Q are sat(rsh(E G, 7), 10). The variance is min(4095, rsh((V_I + V_Q) G^2, 13)).
+
+With priors disabled the record of every present layer is mean 0 and variance 256. A layer beyond the configured layer count always gets mean 0 and variance 0.
+
+List stage (det_list)
+~~~~~~~~~~~~~~~~~~~~~
+
+1. Soft cancellation, for each antenna a: y1[a] = sat(y[a] - (P2 + P3 + P4), 12) with Pl = rsh(cmul(H[a][l], mean_l), 7).
+2. Layer-1 estimate: x1 = sat(sum over a of rsh(cmulc(w1[a], y1[a]), 5), 12).
+3. Nearest point. In each dimension the nearest level index k is the number of k' from 1 to 2^m - 1 with x >= G (2k' - 2^m).
+4. Candidates. The nine points (kI + dI, kQ + dQ) with dI and dQ in {-1, 0, 1} get index i = 3 (dQ + 1) + (dI + 1). A point outside the constellation is not valid. Each valid point has the distance D_i = (xI - cI)^2 + (xQ - cQ)^2.
+5. Ranking. rank_i counts the valid j with D_j < D_i, or with D_j = D_i and j < i. The four valid points of rank 0 to 3 are the list, and branch j gets rank j. QPSK has exactly four valid points and every other modulation at least four.
+6. Layer-1 metric: M1 = min(65535, rsh(a1 D, 17)).
+
+Branch (det_layer_chain)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The branch keeps a residual r[a] for each antenna, a previous-layer variance v and a path metric PM.
+
+Candidate cancellation: r[a] = sat(y[a] - rsh(cmul(H[a][1], c), 7), 12), v = 0 and PM = M1, where c is the candidate's symbol value.
+
+Then for each layer k from 2 to 4 in turn, with the store's w0_k, g_k and gamma_k and the element's prior mean pm_k and variance pv_k. A layer beyond the layer count returns lambda = 0 for every bit and leaves r, v and PM unchanged.
+
+1. Coefficient: cu = sat(rsh(v gI, 8), 10) and cq = sat(rsh(v gQ, 8), 10).
+2. Update: w[a] = sat(w0_k[a] - rsh(cmul(cu + j cq, w0_(k-1)[a]), 6), 10) for k of 3 and 4. Layer 2 takes w[a] = w0_2[a], because the candidate is exact (v = 0) and layer 1 has no base filter in the store.
+3. Gain: mu = clamp(2 gamma - rsh(v (gI^2 + gQ^2), 12), 8, 248), LSB 1/256.
+4. Reciprocal operands: den1 = max(128, rsh(mu (256 - mu), 4)) and den2 = clamp(16 (256 - mu) + rsh(pv mu, 4), 128, 4095), LSB 1/4096.
+5. Reciprocals: q1 = floor(2^20 / den1) and q2 = floor(2^20 / den2), LSB 1/256, 14 bits. det_recip computes them by non-restoring division (Implementation of high-speed fixed-point dividers on FPGA, section 2), two quotient bits a stage over seven stages.
+6. Filter: z = sat(sum over a of rsh(cmulc(w[a], r[a]), 6), 12).
+7. Normalization: x = sat(rsh(rsh(z (256 - mu), 8) q1, 8), 12) and the LLR scale s = min(1023, rsh(mu^2 q1, 20)), LSB 1/16.
+8. Demapping, for each dimension with value x_d: the distance to level p is e_p = (x_d - G p)^2. For each bit c_j of the dimension, e0 and e1 are the least e_p over the levels whose bit c_j is 0 and 1. lambda = sat(rsh(s (e1 - e0), 17), 8), positive for bit value 0. emin is the least e_p.
+9. Path metric: PM = min(65535, PM + rsh(s (emin_I + emin_Q), 17)).
+10. Posterior: mean pm' = sat(rsh((z pv + pm_k (256 - mu)) q2, 16), 10) and variance pv' = min(4095, rsh(pv (256 - mu) q2, 16)). These are the Gaussian combination of the channel estimate x (variance (1 - mu)/mu) with the prior, written with den2 so that one reciprocal serves both.
+11. Cancellation: r[a] = sat(r[a] - rsh(cmul(H[a][k], pm'), 7), 12), then v = pv'.
+
+The lambdas exclude the layer's own prior. The prior enters only the posterior of step 10, so the merge output is extrinsic without subtracting anything.
+
+Merge (det_merge)
+~~~~~~~~~~~~~~~~~
+
+PM_j is branch j's final path metric and lambda_j a bit's metric difference in branch j. For each present bit of each present layer:
+
+- Layer 1: M_v is the least PM_j over the branches whose candidate has the bit equal to v. If no candidate has value 1 the LLR is +CLIP, and if none has value 0 it is -CLIP.
+- Layers 2 to 4: M0 = min over j of PM_j + max(0, -lambda_j) and M1 = min over j of PM_j + max(0, lambda_j).
+- LLR = clamp(M1 - M0, -CLIP, CLIP), with CLIP from the register.
+
+Bits beyond 2m and layers beyond the layer count give LLR 0.
+
+Memories
+--------
+
+Every former 256x128 instance is now one det_ram_256x128 wrapper with two fakeram_256x64 macros at the same address, read in the same cycle. Bits 63:0 go to the low macro and 127:64 to the high one. The read data leaves the macro's internal register after clock-to-Q and is captured in a flop at the next edge, as before. Each bundle write beat is 64 bits and writes one macro, so no store needs a write mask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Level
+     - Words x bits
+     - Former macros
+     - Macros now
+   * - Bundle store: channel columns, first-layer filter
+     - det_top
+     - 138 x 384
+     - 3
+     - 6
+   * - Prior buffer
+     - det_top
+     - 256 x 128
+     - 1
+     - 2
+   * - Layer filters and Gram terms, each branch
+     - det_branch
+     - 138 x 256
+     - 2
+     - 4
+
+The bundle stores hold two slots of the carrier's 69 bundles at address 128 slot + bundle. A write lane (0 to 9) names one 64-bit macro word. The memory map note lists each former word and the macro bits that now hold it.
+
+Bundle word (lanes 0 to 5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Lanes 0 to 4 hold the channel as one 320-bit field. Entry e = 4 (l - 1) + a (layer l, antenna a) lies at field bits 20e+19:20e, with I in the low 10 bits. Lane n holds field bits 64n+63:64n, so some entries span two lanes.
+- Lane 5 holds w1[a] at bits 14a+13:14a (I in the low 7 bits) and a1 at bits 63:56.
+
+Branch store word (lanes 6 to 9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Lanes 6, 7 and 8 hold w0 of layers 2, 3 and 4. Tap a lies at bits 16a+15:16a, with I in the low 8 bits.
+- Lane 9 holds, for i = k - 2: g_k at bits 14i+13:14i (I in the low 7 bits) and gamma_k at bits 42+7i+6:42+7i. Bit 63 is not used.
+
+Prior record
+~~~~~~~~~~~~
+
+One record is 32 bits: mean I at 9:0, mean Q at 19:10, variance at 31:20. The prior buffer word holds layer 2 at bits 31:0, layer 3 at 63:32 and layer 4 at 95:64. Bits 127:96 are written as 0.
+
+Model
+~~~~~
+
+The kit's behavioural model of fakeram_256x64 ORs a write into the stored word. Every simulation of the project binds the macro to the project's own model (tb/fakeram_256x64.v), which overwrites the word and keeps the kit model's unknown read data while ce_in is low. The sign-off configuration names it as the macro's model.
+
+Ports
+-----
+
+Every input is registered at the port and every output comes from a flop. A valid/ready transfer takes place in a cycle in which both are high.
+
+det_top
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Edge
+     - Meaning
+   * - det_clk, det_rst_n
+     - in
+     - 1, 1
+     - west
+     - detector clock, asynchronous reset (low)
+   * - smp_valid, smp_ready
+     - in, out
+     - 1, 1
+     - west
+     - sample handshake
+   * - smp_data
+     - in
+     - 96
+     - west
+     - antenna a: I at 24a+11:24a, Q at 24a+23:24a+12
+   * - smp_sos
+     - in
+     - 1
+     - west
+     - first element of an OFDM symbol, returned on llr_sos
+   * - smp_slot, smp_bundle
+     - in
+     - 1, 7
+     - west
+     - bundle slot (0, 1) and bundle (0 to 68) of the element
+   * - bw_valid, bw_ready
+     - in, out
+     - 1, 1
+     - west
+     - bundle write handshake
+   * - bw_lane, bw_slot, bw_bundle
+     - in
+     - 4, 1, 7
+     - west
+     - write lane (0 to 9), slot and bundle
+   * - bw_data
+     - in
+     - 64
+     - west
+     - one lane of the bundle word
+   * - prior_valid, prior_ready
+     - in, out
+     - 1, 1
+     - east
+     - prior handshake, two beats per element
+   * - prior_data
+     - in
+     - 96
+     - east
+     - LLR slot i at 6i+5:6i; beat 0 holds layers 1 and 2, beat 1 layers 3 and 4
+   * - llr_valid, llr_ready
+     - out, in
+     - 1, 1
+     - east
+     - LLR handshake, two beats per element
+   * - llr_data
+     - out
+     - 96
+     - east
+     - same slot layout as prior_data
+   * - llr_last, llr_sos
+     - out
+     - 1, 1
+     - east
+     - second beat of an element; element carried smp_sos
+   * - apb_clk, apb_rst_n
+     - in
+     - 1, 1
+     - north
+     - register clock, asynchronous reset (low)
+   * - apb_psel, apb_penable, apb_pwrite
+     - in
+     - 1, 1, 1
+     - north
+     - APB control
+   * - apb_paddr, apb_pwdata
+     - in
+     - 8, 32
+     - north
+     - byte address, write data
+   * - apb_prdata, apb_pready, apb_pslverr
+     - out
+     - 32, 1, 1
+     - north
+     - read data, ready, error
+   * - scan_en, test_mode
+     - in
+     - 1, 1
+     - north
+     - scan shift enable, test mode
+   * - scan_in, scan_out
+     - in, out
+     - 21, 21
+     - north
+     - chains 0 to 15 run through the branches (4b to 4b+3 in u_branch b), 16 to 19 on det_clk in det_top, 20 on apb_clk
+
+Within a layer's eight LLR slots, slot i carries bit b_i. A layer with fewer bits leaves its upper slots at 0 on llr_data and ignores them on prior_data.
+
+det_branch
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Meaning
+   * - det_clk
+     - in
+     - 1
+     - detector clock
+   * - rst_n
+     - in
+     - 1
+     - synchronous reset (low), from the top's staged reset
+   * - elem_valid, elem_first
+     - in
+     - 1, 1
+     - element bus beat, first beat of two
+   * - elem_addr
+     - in
+     - 8
+     - branch store address, with the first beat
+   * - elem_data
+     - in
+     - 256
+     - element bus beat
+   * - cand_sym
+     - in
+     - 20
+     - candidate symbol value, I at 9:0, with the first beat
+   * - cand_metric
+     - in
+     - 16
+     - candidate's layer-1 metric, with the first beat
+   * - cfg_layers, cfg_mod
+     - in
+     - 2, 2
+     - layer count minus 1, modulation code (configuration snapshot)
+   * - store_we, store_lane, store_addr, store_data
+     - in
+     - 1, 2, 8, 64
+     - branch store write (lane 0 to 3 is bundle lane 6 to 9)
+   * - res_valid
+     - out
+     - 1
+     - result beat, one for each of layers 2, 3 and 4
+   * - res_data
+     - out
+     - 96
+     - lambda of bit i at 8i+7:8i, path metric after the layer at 79:64, 95:80 are 0
+   * - scan_en, test_mode
+     - in
+     - 1, 1
+     - scan
+   * - scan_in, scan_out
+     - in, out
+     - 4, 4
+     - the branch's four chains
+
+The element bus carries two beats in consecutive cycles. Beat 0 holds y at bits 95:0 (as on smp_data) and the channel entries of layers 1 and 2 at 255:96. Beat 1 holds the entries of layers 3 and 4 at 159:0 and the prior records of layers 2, 3 and 4 at 255:160. An entry is 20 bits with I low, ordered by layer and then antenna.
+
+The branch reads its store in the cycle after the first beat reaches its pin register. det_top issues store writes only in cycles in which its own first-beat flop is low, so that a write never meets a read at the macros. The branch keeps every value it needs from the store and the bus in its own pipeline registers.
+
+Registers
+---------
+
+The APB registers live on apb_clk. Reads never wait. The interface notes give the full register map, reset values and access rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - ENABLE
+     - RW
+     - 0: enable
+   * - 0x04
+     - CONFIG
+     - RW, only while ENABLE is 0
+     - 1:0 layer count minus 1, 3:2 modulation (0 QPSK, 1 16QAM, 2 64QAM, 3 256QAM), 4 prior enable
+   * - 0x08
+     - CLIP
+     - RW, only while ENABLE is 0
+     - 4:0 LLR clip level, reset value 31
+   * - 0x0C
+     - STATUS
+     - RO
+     - 0: IDLE, 1: RUNNING
+   * - 0x10
+     - ELEMENTS
+     - RO
+     - elements accepted
+   * - 0x14
+     - LLR_ELEMENTS
+     - RO
+     - elements whose second LLR beat was taken
+   * - 0x18
+     - STALLS
+     - RO
+     - running cycles with smp_valid high and smp_ready low
+
+A write to CONFIG or CLIP while ENABLE is 1, a write to a read-only register and any access to an unmapped address return pslverr and change nothing.
+
+Clocks, resets and modes
+------------------------
+
+- det_clk (0.943 ns) clocks everything except the register block. apb_clk (10 ns) is asynchronous to it and clocks det_apb_regs only.
+- Modes are func, shift and capture. In shift and capture both clocks run at 10 ns and test_mode is 1. scan_en is 1 in shift only.
+- det_rst_n and apb_rst_n each feed a two-flop synchronizer (det_sync) whose output asserts asynchronously and releases on the clock. These four flops are the only asynchronous-reset flops and the only non-scan flops. Every other control register resets synchronously from the synchronized reset, and datapath registers have no reset. In test_mode the synchronizers are bypassed.
+- The synchronized reset forces the ready and valid outputs of its domain low through one gate after their flops, from the asserting edge on. No port accepts a transfer while the logic behind it is in reset.
+- The det_clk reset reaches the branches through two registered stages at the top and the branch's pin register. bw_ready stays low until the last branch stage has released.
+- After a det_clk reset the block stays stopped until it has seen the synchronized ENABLE low. Software must clear ENABLE, and the sources must drop partial elements, before the block runs again.
+- On an APB reset ENABLE clears first. CONFIG and CLIP clear three apb_clk cycles later, so det_clk never loads a configuration while it changes.
+- det_clk loads its configuration snapshot when the synchronized ENABLE is 1, the block is idle and ENABLE has been seen low since the last det_clk reset. The block is running from the load until the synchronized ENABLE falls. A short ENABLE low-high pulse therefore waits for the elements in flight to leave, and every element keeps the configuration it entered with.
+- When the synchronized ENABLE falls, the prior converter, the prior transport and the prior buffer are flushed, so that no prior of one configuration reaches an element of the next.
+- Counters are copied into apb_clk by a toggle-qualified transfer. STATUS bits pass through two-flop synchronizers.
+
+det_rst_n must stay low for at least 4 det_clk cycles and apb_rst_n for at least 4 apb_clk cycles, with both clocks running. The synchronizer output then holds the domain in reset for at least two further edges after release, which clears every staged reset, valid bit, pointer and handshake register of the domain.
