@@ -52,12 +52,12 @@ All values are two's complement integers. A format is given as the value of one 
      - -4 to 4
    * - First-layer filter tap w1, I and Q
      - 7 signed
-     - 1/32
-     - -2 to 2
+     - 1/16
+     - -4 to 4
    * - Layer-1 LLR scale a1
      - 8 unsigned
-     - 1/16
-     - 0 to 16
+     - 1/4
+     - 0 to 64
    * - Base layer filter tap w0, I and Q
      - 8 signed
      - 1/64
@@ -110,7 +110,7 @@ The top converts the prior LLRs of layers 2 to 4 into a mean and a variance. Lay
 
 1. Soft bit. With a = abs(L): t = 24 a for a up to 4, 96 + 4 (a - 4) for a up to 10, and min(127, 120 + (a - 10)) above. t takes the sign of L. The LSB of t is 1/128 (this is a piecewise-linear tanh(L/4)).
 2. Moments of one dimension, in 1/128 of a PAM unit, from the innermost bit outwards. Start with M = 128 and Q = 128. For j from m-1 down to 1, with T = t of bit c_j and W = 2^(m-j): M' = 128 W - rsh(T M, 7) and Q' = 128 W^2 - rsh(2 W T M, 7) + Q, using the old M on the right. Then mean E = rsh(t0 M, 7) and variance V = max(0, Q - rsh(E E, 7)).
-3. Symbol units. Mean I and Q are sat(rsh(E G, 7), 10). The variance is min(4095, rsh((V_I + V_Q) G^2, 13)).
+3. Symbol units. Mean I and Q are sat(rsh(E G, 7), 10). The variance is min(256, rsh((V_I + V_Q) G^2, 13)). The cap at the mean symbol energy keeps den2 of the branch inside its range.
 
 With priors disabled the record of every present layer is mean 0 and variance 256. A layer beyond the configured layer count always gets mean 0 and variance 0.
 
@@ -118,11 +118,11 @@ List stage (det_list)
 ~~~~~~~~~~~~~~~~~~~~~
 
 1. Soft cancellation, for each antenna a: y1[a] = sat(y[a] - (P2 + P3 + P4), 12) with Pl = rsh(cmul(H[a][l], mean_l), 7).
-2. Layer-1 estimate: x1 = sat(sum over a of rsh(cmulc(w1[a], y1[a]), 5), 12).
+2. Layer-1 estimate: x1 = sat(sum over a of rsh(cmulc(w1[a], y1[a]), 4), 12).
 3. Nearest point. In each dimension the nearest level index k is the number of k' from 1 to 2^m - 1 with x >= G (2k' - 2^m).
 4. Candidates. The nine points (kI + dI, kQ + dQ) with dI and dQ in {-1, 0, 1} get index i = 3 (dQ + 1) + (dI + 1). A point outside the constellation is not valid. Each valid point has the distance D_i = (xI - cI)^2 + (xQ - cQ)^2.
 5. Ranking. rank_i counts the valid j with D_j < D_i, or with D_j = D_i and j < i. The four valid points of rank 0 to 3 are the list, and branch j gets rank j. QPSK has exactly four valid points and every other modulation at least four.
-6. Layer-1 metric: M1 = min(65535, rsh(a1 D, 17)).
+6. Layer-1 metric: M1 = min(65535, rsh(a1 D, 15)).
 
 Branch (det_layer_chain)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -139,7 +139,7 @@ Then for each layer k from 2 to 4 in turn, with the store's w0_k, g_k and gamma_
 4. Reciprocal operands: den1 = max(128, rsh(mu (256 - mu), 4)) and den2 = clamp(16 (256 - mu) + rsh(pv mu, 4), 128, 4095), LSB 1/4096.
 5. Reciprocals: q1 = floor(2^20 / den1) and q2 = floor(2^20 / den2), LSB 1/256, 14 bits. det_recip computes them by non-restoring division (Implementation of high-speed fixed-point dividers on FPGA, section 2), two quotient bits a stage over seven stages.
 6. Filter: z = sat(sum over a of rsh(cmulc(w[a], r[a]), 6), 12).
-7. Normalization: x = sat(rsh(rsh(z (256 - mu), 8) q1, 8), 12) and the LLR scale s = min(1023, rsh(mu^2 q1, 20)), LSB 1/16.
+7. Normalization: x = sat(rsh(z (256 - mu) q1, 16), 12) and the LLR scale s = min(1023, rsh(mu^2 q1, 20)), LSB 1/16. The product is rounded once, because an inner rounding of z (256 - mu) moves x in steps coarser than the 64QAM level spacing.
 8. Demapping, for each dimension with value x_d: the distance to level p is e_p = (x_d - G p)^2. For each bit c_j of the dimension, e0 and e1 are the least e_p over the levels whose bit c_j is 0 and 1. lambda = sat(rsh(s (e1 - e0), 17), 8), positive for bit value 0. emin is the least e_p.
 9. Path metric: PM = min(65535, PM + rsh(s (emin_I + emin_Q), 17)).
 10. Posterior: mean pm' = sat(rsh((z pv + pm_k (256 - mu)) q2, 16), 10) and variance pv' = min(4095, rsh(pv (256 - mu) q2, 16)). These are the Gaussian combination of the channel estimate x (variance (1 - mu)/mu) with the prior, written with den2 so that one reciprocal serves both.
@@ -450,3 +450,393 @@ Clocks, resets and modes
 - Counters are copied into apb_clk by a toggle-qualified transfer. STATUS bits pass through two-flop synchronizers.
 
 det_rst_n must stay low for at least 4 det_clk cycles and apb_rst_n for at least 4 apb_clk cycles, with both clocks running. The synchronizer output then holds the domain in reset for at least two further edges after release, which clears every staged reset, valid bit, pointer and handshake register of the domain.
+
+Floorplan, clocking and power
+-----------------------------
+
+The die holds the four branch copies in one column. A west region beside them takes the samples and bundle writes and holds the eight top macros with the list stage, and an east strip takes the priors and returns the LLRs. The sizes below follow from the macro, the cell-area estimate and the specification's targets. Figures that rest on the typical-only view of fakeram_256x64 are estimates and are marked (est.).
+
+Macro
+~~~~~
+
+fakeram_256x64 is 16.72 x 42.0 um (702 um2). In R0 its 139 signal pins lie on M4 along the west edge, from 0.05 um to 41.7 um, with read data at the bottom, then write data, address, we_in, ce_in and clk at the top. M1 to M4 are blocked over the whole macro, so M5 and above cross it. The Liberty view is typical only. It gives 218 ps from clk to rd_out and 50 ps of setup and hold on every input.
+
+Branch outline
+~~~~~~~~~~~~~~
+
+We size the branch from 28,000 cells until synthesis gives its area.
+
+- Average cell area 0.16 um2. We assume one cell in five is a scan flop (SDFHx1, 0.36 um2) and the rest average 0.11 um2, which gives 0.2 x 0.36 + 0.8 x 0.11 = 0.16 um2.
+- Cell area 28,000 x 0.16 = 4,480 um2, and macro area 4 x 702 = 2,809 um2.
+- Utilization counts cells, taps and macros over the core, as the placement report does. The core is (4,480 + 2,809) / 0.54 = 13,500 um2.
+- Height 88 um: the 42 um macro row, a 2 um halo and 44 um of rows below it.
+- Width 13,500 / 88 = 153 um. Each further 1,000 um2 of cell area adds 21 um of width at the same height.
+
+The outline is 153 x 88 um, snapped by the flow to the 0.054 um site and the 0.27 um row.
+
+The four macros form one row of two facing pairs. The low macro of a pair is mirrored (MY) so that its pins face east, and the high macro (R0) faces it across a 12 um pin channel, so a pair is 16.72 + 12 + 16.72 = 45.4 um wide and the row 90.9 x 42 um. The row sits flush with the north core edge from x = 20 um to x = 111 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows
+     - Size (um)
+     - Holds
+   * - west of the macro row
+     - 20 x 42
+     - element bus pin registers, store write registers
+   * - in each pin channel
+     - 8 x 42
+     - the pair's macro input and read data registers
+   * - east of the macro row
+     - 42 x 42
+     - end of the layer chain, result registers
+   * - below the macro row
+     - 153 x 44
+     - layer chain, running west to east
+
+Row segments beside a macro are at least 14 um long except inside the pin channels, which hold only the pair's own registers. The rows add up to about 10,300 um2, so their cell density is 4,480 / 10,300 = 44%.
+
+The layer chain runs west to east below the macro row, where 44 um of height gives 916 M4 tracks and 687 M6 tracks. M5 and M6 also cross the macro row. The west edge takes the element bus, store writes and controls (389 input pins) and the east edge the results (101 output pins), against 1,833 M4 tracks on each 88 um edge.
+
+Die
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - west region
+     - 0 to 36
+     - 0 to 400
+     - SRAM column, port registers, list stage, APB registers (north-west corner)
+   * - u_branch0
+     - 36 to 189
+     - 300 to 388
+     - branch
+   * - u_branch1
+     - 36 to 189
+     - 200 to 288
+     - branch
+   * - u_branch2
+     - 36 to 189
+     - 100 to 188
+     - branch
+   * - u_branch3
+     - 36 to 189
+     - 0 to 88
+     - branch
+   * - channels
+     - 36 to 189
+     - 88 to 100, 188 to 200, 288 to 300
+     - routing only, blocked for placement
+   * - north band
+     - 36 to 189
+     - 388 to 400
+     - prior transport, north pin registers
+   * - east strip
+     - 189 to 204
+     - 0 to 400
+     - prior conversion, merge, LLR buffer
+
+The height is four branches and three 12 um channels, 4 x 88 + 3 x 12 = 388 um, plus the 12 um north band, which gives 400 um. The width is 36 + 153 + 15 = 204 um. All four branches are placed R0, so each takes the element bus on its west edge and returns results from its east edge.
+
+- The eight top macros stand in one column, 8 x 42 = 336 um tall, from y = 32 to y = 368. They are mirrored (MY) so that the pins face east, and they sit flush with the west core edge, because a port band between them and the edge would be a row shorter than 14 um. The west port pins are on M6 and cross the column to the port registers east of it.
+- From the north the column holds the prior buffer pair, nearest the end of the prior transport, and then bundle store pairs 2, 1 and 0.
+- East of the column, 16.72 um of macro and a 2 um halo leave 17.3 um of rows. They hold the port registers, the macro input and read data registers of each pair and, at mid-height, the list stage. The element bus leaves the list stage north and south to the four branch west edges, about 420 nets in each direction, against about 1,700 vertical tracks on M3, M5 and M7 in the west region.
+- The east strip holds the prior converter at the prior pins and the merge and LLR buffer at the LLR pins. Converted priors travel west through the north band in registered stages. Their latency does not matter, because the prior buffer holds them ahead of the samples.
+- The top's own 18,000 cells (2,900 um2 at 0.16 um2) sit in about 16,000 um2 of rows, so the top is sized by the branch column and the SRAM column, not by its logic.
+
+The west edge carries 187 pins over 400 um, the east edge 198 and the north edge 123 over 204 um.
+
+Routing uses M1 to M6 in a branch and M1 to M7 at the top, with M7 over the branches. M8 and M9 carry power only.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+Each macro's clock pin is taken from the tree ahead of the registers around it. The lead helps the read path, which starts at the macro clock, and the hold check at the macro inputs, and it costs the same amount on the input setup path. We set it to 70 to 90 ps at SS. Tree buffers at FF are about 0.58 times as slow as at SS (BUFx4 alone is 0.55, and the wires scale less), so the lead is 41 to 52 ps at FF.
+
+The register that drives a macro input stands in its pair's pin channel, so the lead is the only planned skew between them and little of their clock path is not shared. The read data flop is in the wrapper, on the same channel.
+
+Hold at a macro input, FF, at the smallest lead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ps
+   * - clock lead (0.58 x 70)
+     - +40.6
+   * - flop clock-to-Q, at least 42 ps with 5.8 fF of load, less 5% derate
+     - +40.1
+   * - wire
+     - +1
+   * - macro hold (est.)
+     - -50
+   * - hold uncertainty
+     - -8
+   * - OCV on the unshared clock paths
+     - -4
+   * - slack
+     - +19.7
+
+The 5.8 fF is the load of the smallest realistic net, since a macro input pin alone is 5 fF. If the 10% derate for a typical-only view also applies to the hold check, the slack is 14.7 ps. At the 80 ps target it is 25.5 ps (20.5 ps). A 60 ps lead would leave 8.9 ps at worst, and flat timing reads 4 to 6 ps worse than the levels, which is why the lead starts at 70 ps.
+
+Setup at SS, each path at its worst lead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Read path (ps)
+     - Input path (ps)
+   * - period
+     - 943
+     - 943
+   * - clock lead
+     - +70
+     - -90
+   * - launch: macro clk to rd_out, 218 + 10% (est.), or flop clock-to-Q, 94 + 5%
+     - -240
+     - -99
+   * - wire
+     - -15
+     - -15
+   * - capture: flop setup, or macro setup 50 + 10% (est.)
+     - -30
+     - -55
+   * - setup uncertainty
+     - -28
+     - -28
+   * - OCV on the clock paths
+     - -15
+     - -15
+   * - slack
+     - 685
+     - 641
+
+Both paths keep over 600 ps, so no logic is placed between a macro and its registers. A driver 200 ps of wire away would still meet setup, but it would lose the shared clock path that the hold budget counts on.
+
+The top's tree allows for the insertion delay of the branch clock given by the branch timing view, so top registers and branch pin registers meet at the same mean arrival.
+
+LLR buffer depth
+~~~~~~~~~~~~~~~~
+
+An element holds one LLR buffer entry from its acceptance until its second LLR beat is taken. Elements enter at most one every 10 cycles and stay L cycles, so ceil(L / 10) entries cover the elements in flight. One more entry covers the cycle by which the issue decision runs ahead of the slot, because smp_ready comes from a flop, so the buffer needs ceil(L / 10) + 1 entries of 192 bits. The latency L is given in Branch schedule. At the specification's limit of 120 cycles this is 13 entries (2,496 bits), which covers every smaller latency at full rate.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+We estimate the power from 3 mW per SRAM, as the specification assumes, and about 0.4 uW per cell at 1.06 GHz with the clock tree included. The logic figure is a first guess until the workload power run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Area
+     - Density (W/mm2)
+   * - die (24 SRAMs, 130,000 cells)
+     - 72 + 52 = 124
+     - 204 x 400 um
+     - 1.5
+   * - one branch (4 SRAMs, 28,000 cells)
+     - 12 + 11 = 23
+     - 153 x 88 um
+     - 1.7
+   * - top SRAM column (8 SRAMs)
+     - 24
+     - 16.72 x 336 um
+     - 4.3
+
+All three rest on the SRAM figure and are estimates. The static IR-drop limit of 3% per rail is shared between the levels, because the top's drop reaches every branch at its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.7 V
+   * - det_branch, from its M6 pins
+     - 0.5%
+     - 3.5 mV
+   * - det_top, from the bumps to the branch pins and its own cells
+     - 2.5%
+     - 17.5 mV
+
+A branch ends its supplies on M6 straps, which are its pins. Between the M5 straps, 5.4 um apart, a followpin rail segment of about 150 ohm (M1 and M2 in parallel) carries about 7 uA at 1.7 W/mm2, and fed from both ends it drops 7 uA x 150 ohm / 8 = 0.14 mV. The straps and vias add a similar amount, so a branch needs well under its 3.5 mV.
+
+The top is fed from flip-chip bumps. The die draws 124 / 0.7 = 177 mA on each rail.
+
+- VDD bumps lie on a 50 um square grid at x = 15, 65, 115 and 165 um and y = 25 to 375 um. VSS bumps lie on the same grid shifted 25 um east, so VDD and VSS alternate every 25 um along each row.
+- Each rail has 32 bumps at 50 um pitch, about 5.5 mA each on average and about 7 mA at the worst bump, which sits over the SRAM column.
+- Inside the die no point lies more than 36 um from a bump of each rail, and no corner more than 48 um.
+- Each bump lands on a 10 x 10 um square of M9, centred on the bump. The landing spreads the bump current over the area of a pad, as the package does, instead of feeding one node. It leaves 15 um to the other rail's landing.
+- The M9 straps of each rail run north to south through its bump columns, 25 um from the other rail's straps. M8 straps join them to M7 straps, which reach the M6 pins of the branches and the top's own grid.
+
+signoff ir on det_top uses the bump landings as its sources.
+
+Constraints
+-----------
+
+Each level has one SDC for each mode under constraints/det_top and constraints/det_branch, in ps and fF. The three files of a level share common.tcl for the boundary, the derates and the port budgets, and func and capture at det_top share crossings.tcl. The flow reads the same files before the clock tree and again after it, with ::clock_tree_built set, when the clocks become propagated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - det_clk (ps)
+     - apb_clk (ps)
+     - test_mode
+     - scan_en
+   * - func
+     - 943
+     - 10,000
+     - 0
+     - 0
+   * - shift
+     - 10,000
+     - 10,000
+     - 1
+     - 1
+   * - capture
+     - 10,000
+     - 10,000
+     - 1
+     - 0
+
+det_branch has det_clk only. In every mode:
+
+- Every clock has 28 ps of setup and 8 ps of hold uncertainty.
+- Cells and nets are derated by 5% early and late. The cell delays of fakeram_256x64 are derated by 10%, because its Liberty is a typical view only.
+- Every input, the clocks included, is driven by BUFx4_ASAP7_75t_L. Every output carries 5 fF at det_top and 15 fF at det_branch.
+- There is no multicycle path, and no false path between registers of one clock.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the registers. Before the clock tree a delay refers to the bare clock, and after it to the register whose arrival is nearest the mean. Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - det_top ports
+     - Clock
+     - func, max (ps)
+     - shift and capture, max (ps)
+   * - smp_*
+     - det_clk
+     - 425
+     - 4,000
+   * - bw_*
+     - det_clk
+     - 380
+     - 4,000
+   * - prior_*
+     - det_clk
+     - 470
+     - 4,000
+   * - llr_*
+     - det_clk
+     - 425
+     - 4,000
+   * - apb_p*
+     - apb_clk
+     - 4,000
+     - 4,000
+   * - det_rst_n, apb_rst_n
+     - own domain
+     - asynchronous
+     - 4,000
+   * - scan_in, scan_out 0 to 19
+     - det_clk
+     - cut
+     - 4,000
+   * - scan_in, scan_out 20
+     - apb_clk
+     - cut
+     - 4,000
+
+test_mode and scan_en are held by case analysis in every mode, so their delays bind nothing. Note that the change of scan_en between shift and capture is therefore not timed, and the test program must hold scan_en steady for a full 10 ns cycle on either side of it.
+
+In func the scan ports keep the test budget and are cut by false paths, because scan_en holds every flop on its functional input. A netlist from before the scan stitch has nothing on these ports, so the cut is applied only to scan ports that reach a register.
+
+Branch budgets
+~~~~~~~~~~~~~~
+
+Every branch input is launched by a det_top register and captured by the branch's pin register, and every result leaves a branch flop for the merge registers in the east strip. Each of these transfers takes one det_clk period, 915 ps after the setup uncertainty, and we split it between the levels. The shares are SS estimates from the kit's Liberty, with M7 at 0.147 fF/um.
+
+- Inputs (elem_*, cand_*, cfg_*, store_*, rst_n). det_top needs 103 ps of clock-to-Q (DFFHQNx2 into 15 fF), 124 ps for two 100 um M7 segments with BUFx4 repeaters from the list stage at mid-height to the farthest branch pin, about 190 um away, 30 ps for the fan-out to four branches and 13 ps of derate. The branch needs 40 ps for its input buffer, 5 ps of wire and 25 ps of setup.
+- Results (res_*). The branch needs 90 ps of clock-to-Q, 55 ps for its output buffer into 15 fF and 5 ps of derate. det_top needs 124 ps for two repeater segments to the merge, 25 ps of setup and 6 ps of derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share (ps)
+     - Inputs
+     - Results
+   * - det_top (est.)
+     - 270
+     - 155
+   * - det_branch (est.)
+     - 70
+     - 150
+   * - margin, split evenly
+     - 575
+     - 610
+   * - det_branch budget
+     - input delay 560
+     - output delay 460
+
+rst_n is synchronous and takes the input budget. The 15 fF load on branch outputs is one 100 um M7 segment ahead of det_top's first repeater. In shift and capture every branch port has 4,000 ps, as at det_top.
+
+Resets and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+- In func det_rst_n and apb_rst_n have no input delay. Each is bounded from its port by set_max_delay -ignore_clock_latency to one period of its own clock, 943 ps and 10,000 ps, and its hold is not checked. The bound covers the synchronizer clear and the path on to the gated ready and valid outputs, whose own output budget comes off it. The assertion therefore reaches smp_ready within 518 ps and apb_pready within 6,000 ps.
+- In shift and capture test_mode bypasses the synchronizers, and both resets are timed like every other input.
+- Every path between apb_clk and det_clk is bounded to 943 ps in both directions by set_max_delay -ignore_clock_latency, and its hold is not checked. This holds in func and capture. In shift no path crosses, because every scan flop takes its scan input and each chain stays in one domain.
+
+Floorplan and scan check
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A short check holds a placed database and the level's flow settings to the plan. It prints each item with its figure and exits non-zero on any miss, and also when the database, the settings or an item cannot be read:
+
+.. code-block:: sh
+
+   openroad -python -exit -no_splash -threads 1 scripts/checks/floorplan_targets.py det_branch DATABASE
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - settings
+     - utilization 0.54, max_layer M6 (det_branch) or M7 (det_top), min_layer M1 or M2 (M1 holds the cell pins)
+   * - utilization (det_branch)
+     - cells, taps and macros over the core, fill and decap left out, 52% to 56%
+   * - macros
+     - 4 or 8 fakeram_256x64, 0 or 4 det_branch, each in R0, MX, MY or R180 and FIRM or LOCKED
+   * - branch macro row
+     - top edges within 0.3 um of the north core edge, each pair's pins facing across 12 +/- 0.5 um, pairs back to back within 0.3 um
+   * - top macro column
+     - left edges within 0.3 um of each other, pins facing east
+   * - core edges
+     - a macro's west and east gaps to the core edge at most 0.3 um, at least 14 um, or blocked
+   * - keep-outs
+     - no open row and no cell within design(macro_halo) of any macro
+   * - channels
+     - the branches in one column, at most 12 um apart, with no open row and no cell between them
+   * - pin sides
+     - det_top as in its port table; det_branch west elem_*, cand_*, cfg_*, store_*, rst_n and east res_*; every other pin placed
+   * - scan chains
+     - det_branch chains 0 to 3 on det_clk; det_top chains 0 to 15 through u_branch k/4 at scan_in[k mod 4] with no det_top flops, 16 to 19 on det_clk and 20 on apb_clk; every scan flop on a chain; 0 or 4 non-scan sequential cells
+   * - routing
+     - no pin above the top layer, and the database's stored top routing layer, where set, equal to it
+
+The utilization tolerance of 2 points covers the taps and the snapping of the outline to the site and row grid. The 0.3 um tolerance is about one row. The check counts a chain's clock through buffers, inverters and clock gates back to a port.
+
+scripts/checks/bad_input.sh turns one macro of a database to R90 in a copy under build/constraints/bad and passes only if the check then fails on that macro's orientation.
