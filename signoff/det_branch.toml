@@ -21,3 +21,25 @@ sdc = ["constraints/det_branch/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/det_branch/capture.sdc"]
+
+# The branch's ports face the top's element bus and result stages; the budgets are derived in the specification's Constraints section.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 15.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["elem_*", "cand_*", "cfg_*", "store_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+output_ns = [0.0, 0.46]

@@ -28,3 +28,30 @@ sdc = ["constraints/det_top/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/det_top/capture.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["det_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each raw reset reaches only the two flops of its det_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["det_rst_n", "apb_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers and the tester drives both resets in step with the clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs/enable_q*", "u_regs/request$*", "u_regs/answer$*", "u_regs/status_idle_q*", "u_regs/status_running_q*"]
+reason = "ENABLE, the STATUS bits and both counter transfer toggles pass through det_sync two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs/config_q*", "u_regs/clip_q*"]
+reason = "the det_clk configuration snapshot loads only while the synchronized ENABLE is 1, and CONFIG and CLIP are locked while ENABLE is 1"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs/det_copy*"]
+reason = "the apb_clk copy takes the det_clk counter copy only when the synchronized answer toggle equals the request toggle"
