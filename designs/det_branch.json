@@ -2,34 +2,84 @@
   "top": "det_branch",
   "files": [
     "rtl/det_clock_gate.v",
+    "rtl/det_stage_reg.v",
     "rtl/det_sram_256x64.v",
     "rtl/det_ram_256x128.v",
+    "rtl/det_recip.v",
+    "rtl/det_demap.v",
+    "rtl/det_cmac_lane.v",
+    "rtl/det_layer_chain.v",
+    "rtl/det_branch_store.v",
     "rtl/det_branch.v"
   ],
   "inc": [],
-  "clocks": [{"port": "det_clk", "period_ns": 0.943, "target_ns": 0.943}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "det_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "det_top_tb",
     "files": [
-      "rtl/det_sync.v",
+      "rtl/det_apb_regs.v",
+      "rtl/det_bundle_store.v",
+      "rtl/det_bus_stage.v",
+      "rtl/det_bw_in.v",
+      "rtl/det_list.v",
+      "rtl/det_llr_out.v",
+      "rtl/det_merge.v",
+      "rtl/det_pipe.v",
+      "rtl/det_prior_buf.v",
+      "rtl/det_prior_conv.v",
+      "rtl/det_prior_dim.v",
+      "rtl/det_prior_in.v",
+      "rtl/det_prior_xfer.v",
       "rtl/det_reset_sync.v",
+      "rtl/det_run_ctrl.v",
+      "rtl/det_smp_in.v",
+      "rtl/det_sync.v",
       "rtl/det_top.v",
       "tb/fakeram_256x64.v",
       "tb/det_top_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_branch0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/det_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/det_branch/setup.tcl", "sdc": ["constraints/det_branch/func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Implementation of high-speed fixed-point dividers on FPGA"]}
+  "flow": {
+    "config": "flow/det_branch/setup.tcl",
+    "sdc": [
+      "constraints/det_branch/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Implementation of high-speed fixed-point dividers on FPGA"
+    ]
+  }
 }

@@ -55,3 +55,8 @@ reason = "the det_clk configuration snapshot loads only while the synchronized E
 scheme = "qualified"
 from = ["u_regs/det_copy*"]
 reason = "the apb_clk copy takes the det_clk counter copy only when the synchronized answer toggle equals the request toggle"
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
