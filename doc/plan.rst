@@ -559,7 +559,7 @@ SRAM clock lead
 
 Each macro's clock pin is taken from the tree ahead of the registers around it. The lead helps the read path, which starts at the macro clock, and the hold check at the macro inputs, and it costs the same amount on the input setup path. We set it to 70 to 90 ps at SS. Tree buffers at FF are about 0.58 times as slow as at SS (BUFx4 alone is 0.55, and the wires scale less), so the lead is 41 to 52 ps at FF.
 
-The register that drives a macro input stands in its pair's pin channel, so the lead is the only planned skew between them and little of their clock path is not shared. The read data flop is in the wrapper, on the same channel.
+The register that drives a macro input stands beside its pair, in the pin channel of a branch pair or in the rows east of the top column. The lead is then the only planned skew between them, and little of their clock path is not shared. The read data flops of the wrapper stand in the same rows.
 
 Hold at a macro input, FF, at the smallest lead:
 
@@ -625,7 +625,7 @@ The top's tree allows for the insertion delay of the branch clock given by the b
 LLR buffer depth
 ~~~~~~~~~~~~~~~~
 
-An element holds one LLR buffer entry from its acceptance until its second LLR beat is taken. Elements enter at most one every 10 cycles and stay L cycles, so ceil(L / 10) entries cover the elements in flight. One more entry covers the cycle by which the issue decision runs ahead of the slot, because smp_ready comes from a flop, so the buffer needs ceil(L / 10) + 1 entries of 192 bits. The latency L is given in Branch schedule. At the specification's limit of 120 cycles this is 13 entries (2,496 bits), which covers every smaller latency at full rate.
+An element holds one LLR buffer entry from its acceptance until its second LLR beat is taken. Elements enter at most one every 10 cycles and stay L cycles, so ceil(L / 10) entries cover the elements in flight. One more entry covers the cycle by which the issue decision runs ahead of the slot, because smp_ready comes from a flop, so the buffer needs ceil(L / 10) + 1 entries of 192 bits. The latency L is given in Top schedule and resets, with the branch part in Branch schedule. At the specification's limit of 120 cycles this is 13 entries (2,496 bits), which covers every smaller latency at full rate.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -840,3 +840,253 @@ A short check holds a placed database and the level's flow settings to the plan.
 The utilization tolerance of 2 points covers the taps and the snapping of the outline to the site and row grid. The 0.3 um tolerance is about one row. The check counts a chain's clock through buffers, inverters and clock gates back to a port.
 
 scripts/checks/bad_input.sh turns one macro of a database to R90 in a copy under build/constraints/bad and passes only if the check then fails on that macro's orientation.
+
+Branch schedule
+---------------
+
+The branch runs the arithmetic of Branch (det_layer_chain) on a modulo schedule with an initiation interval of 10 cycles. Offsets count from cycle 0, the cycle in which the first beat of an element is on the branch pins. An operation at offset t runs its logic in cycle t and loads its register at the end of that cycle, so the result can be used from t + 1. Because elements enter only on the 10-cycle grid, every element in flight is at the same offset modulo 10 (the phase), and each unit that serves several layers selects its operands by phase alone. A one-hot phase register rotates every cycle and is realigned by each first beat.
+
+The schedule is written for LANES = 4, one complex MAC lane per antenna, and that is the only value the RTL accepts. Any other value stops elaboration. Three lanes would need 14 cycles per element and five would leave the 10-cycle grid underused, and either would need a different table.
+
+Layer loop
+~~~~~~~~~~
+
+The spacing of the layers is set by the chain from one layer's posterior variance to the next layer's. It takes 12 cycles:
+
+- gain 1 (coupling cu and cq, and v (gI^2 + gQ^2)), gain 2 (mu) and gain 3 (den1, den2), one cycle each,
+- the seven reciprocal stages,
+- the posterior products and the posterior, one cycle each.
+
+Layer 2 starts with v = 0, so its gain steps need only gamma_2 from the store and pv_2 from beat 1, and its reciprocals can start at offset 6. Layers 3 and 4 follow 12 and 24 cycles later. The cancellation path (posterior mean, cancel, filter of the next layer) fits inside the same 12 cycles.
+
+MAC lanes
+~~~~~~~~~
+
+Each lane loads its operands at the slot offset s, forms the four real products at s + 1 and at s + 2 adds them and rounds, then subtracts the result from c and saturates (a filter only rounds). The result registers can be used from s + 3. A filter also sums the four lanes at s + 3, so z can be used from s + 4. The ten slots fall on ten different phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Offset
+     - Phase
+     - a
+     - b
+     - c
+     - Result
+   * - candidate cancel
+     - 3
+     - 3
+     - H[a][1]
+     - candidate c
+     - y[a]
+     - r after layer 1
+   * - layer 2 update
+     - 4
+     - 4
+     - cu + j cq (0)
+     - 0
+     - w0_2[a]
+     - w (equal to w0_2)
+   * - layer 2 filter
+     - 8
+     - 8
+     - w[a]
+     - r after layer 1
+     -
+     - z of layer 2
+   * - layer 2 cancel
+     - 15
+     - 5
+     - H[a][2]
+     - pm' of layer 2
+     - r after layer 1
+     - r after layer 2
+   * - layer 3 update
+     - 16
+     - 6
+     - cu + j cq
+     - w0_2[a]
+     - w0_3[a]
+     - w
+   * - layer 3 filter
+     - 20
+     - 0
+     - w[a]
+     - r after layer 2
+     -
+     - z of layer 3
+   * - layer 3 cancel
+     - 27
+     - 7
+     - H[a][3]
+     - pm' of layer 3
+     - r after layer 2
+     - r after layer 3
+   * - layer 4 update
+     - 29
+     - 9
+     - cu + j cq
+     - w0_3[a]
+     - w0_4[a]
+     - w
+   * - layer 4 filter
+     - 32
+     - 2
+     - w[a]
+     - r after layer 3
+     -
+     - z of layer 4
+   * - layer 4 cancel
+     - 41
+     - 1
+     - not issued
+     -
+     -
+     -
+
+The layer 2 update keeps its slot. With v = 0 its coefficient is 0, so it returns w0_2 exactly, and every filter takes its taps from the same lane register. The layer 4 cancel slot is reserved but not issued, because the residual after layer 4 is never read. This also saves carrying H[a][4].
+
+The slot offsets were chosen among the few assignments that keep the 12-cycle layer spacing, give ten different phases and hold each residual for at most 10 cycles, so that each needs only one register per lane.
+
+Layer steps
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Layer 2
+     - Layer 3
+     - Layer 4
+     - Reads
+     - Writes
+   * - gain 1
+     - 3
+     - 15
+     - 27
+     - v (0 for layer 2), g_k, gI^2 + gQ^2
+     - cu, cq, v (gI^2 + gQ^2)
+   * - gain 2
+     - 4
+     - 16
+     - 28
+     - gamma_k (layer 2 from the store word)
+     - mu
+   * - gain 3
+     - 5
+     - 17
+     - 29
+     - mu, pv_k, pm_k
+     - den1, den2, layer register (256 - mu, pv_k, pm_k (256 - mu))
+   * - reciprocals
+     - 6 to 12
+     - 18 to 24
+     - 30 to 36
+     - den1, den2
+     - q1, q2
+   * - filter scaling
+     - 12
+     - 24
+     - 36
+     - z, layer register
+     - z (256 - mu), z pv + pm (256 - mu), mu^2, pv (256 - mu)
+   * - normalization and posterior products
+     - 13
+     - 25
+     - 37
+     - q1, q2
+     - products for x, s, pm' and pv'
+   * - normalization and posterior
+     - 14
+     - 26
+     - 38
+     - products
+     - x, s, pm', pv'
+   * - demapping
+     - 15 to 17
+     - 27 to 29
+     - 39 to 41
+     - x, s
+     - e1 - e0 of each bit, emin_I + emin_Q
+   * - metric scaling
+     - 18
+     - 30
+     - 42
+     - s
+     - rsh(s (e1 - e0), 17), rsh(s (emin_I + emin_Q), 17)
+   * - result
+     - 19
+     - 31
+     - 43
+     - path metric before the layer
+     - res_data register
+   * - res_valid on the pin
+     - 20
+     - 32
+     - 44
+     -
+     -
+
+The two det_recip instances run in step, one for q1 and one for q2. Their inputs are loaded at offsets 5, 17 and 29 (phases 5, 7 and 9), and q1 and q2 are read at 13, 25 and 37 (phases 3, 5 and 7). Each of the 14 quotient bits takes one 14-bit add or subtract, two per stage.
+
+The demapper slices x on the 256QAM grid of thresholds 20t - 160 (the other grids are subsets of it) and, for each bit, finds the nearest level and the nearest level with that bit flipped. Their distance difference is formed as G (p - pf) (2x - G (p + pf)), which equals e1 - e0 up to its sign. This gives the same lambdas as a search over all levels.
+
+An absent layer still gives its beat, with every lambda 0 and the path metric unchanged. Bits beyond 2m give lambda 0. cfg_layers and cfg_mod are used straight from their pin registers, which is safe because the snapshot only loads while the block is idle.
+
+Store
+~~~~~
+
+elem_addr is in the pin register at offset 1 and is registered beside each rebank pair, so the macros read at offset 2. The wrapper registers the word at the end of offset 3, and it is used at offset 4 only, straight from that register: w0_2 by the layer 2 update slot, gamma_2 by gain 2, and the rest by the store capture register. Store writes pass through the same two registers, so a write on the pins at offset t writes the macro at t + 2, and a write kept out of first-beat cycles never meets a read. A read has priority at the macro registers in any case. g_2 (unused because v = 0) and bit 63 of lane 9 are not kept.
+
+Element registers
+~~~~~~~~~~~~~~~~~
+
+A register loaded at offset t holds the element's value for offsets t + 1 to t + 10, until the next element loads it. Values needed longer are copied. Each group has its own clock gate, enabled by the element's valid bit at that offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Loaded at
+     - Holds
+   * - beat 0
+     - 1
+     - y, H[a][1], H[a][2], candidate, layer-1 metric
+   * - beat 1
+     - 2
+     - H[a][3], prior records of layers 2 to 4
+   * - store
+     - 4
+     - w0_2, w0_3, w0_4, g_3, g_4, gamma_3, gamma_4
+   * - copy 11
+     - 11
+     - H[a][2], layer-1 metric
+   * - copy 12
+     - 12
+     - H[a][3], prior records of layers 3 and 4
+   * - copy 14
+     - 14
+     - w0_2, w0_3, w0_4, g_3, g_4, gI^2 + gQ^2 of layers 3 and 4, gamma_3, gamma_4
+   * - copy 22
+     - 22
+     - H[a][3], prior record of layer 4
+   * - copy 24
+     - 24
+     - w0_3, w0_4, g_4, gI^2 + gQ^2 of layer 4, gamma_4
+   * - residual 1, 2, 3 (each lane)
+     - 5, 17, 29
+     - r after layers 1, 2 and 3
+   * - layer registers 2, 3, 4
+     - 5, 17, 29
+     - 256 - mu, pv_k, pm_k (256 - mu)
+   * - path metric 2, 3
+     - 21, 33
+     - path metric after layers 2 and 3, read back from the result register
+
+Every other register belongs to a unit that serves all three layers. It is read at most two cycles after it is loaded, before another layer's phase loads it again. Only valid bits, the phase register, the macro enables and the configuration pin registers are reset.
+
+Latency
+~~~~~~~
+
+The branch gives its result beats 20, 32 and 44 cycles after the first beat is on its pins. The branch part of the latency L in LLR buffer depth is therefore 44 cycles. Stages are cut for about 750 ps of logic at SS. A stage holds at most one real multiply of up to about 12 x 14 bits, or the sum, rounding and saturation of a complex product, or two 14-bit reciprocal steps. Products with q1 and q2 that would be wider are split into two halves of 7 bits of q, and the halves are added and rounded once in the next stage.
