@@ -1090,3 +1090,149 @@ Latency
 ~~~~~~~
 
 The branch gives its result beats 20, 32 and 44 cycles after the first beat is on its pins. The branch part of the latency L in LLR buffer depth is therefore 44 cycles. Stages are cut for about 750 ps of logic at SS. A stage holds at most one real multiply of up to about 12 x 14 bits, or the sum, rounding and saturation of a complex product, or two 14-bit reciprocal steps. Products with q1 and q2 that would be wider are split into two halves of 7 bits of q, and the halves are added and rounded once in the next stage.
+
+Top schedule and resets
+-----------------------
+
+det_top runs a fixed pipeline from the sample pins to the branch pins and from the branch results to the LLR pins. Cycle n below counts from cycle 0, the cycle in which smp_valid and smp_ready are both high. An operation listed at cycle n runs its logic in that cycle and loads its register at the end of it.
+
+Element pipeline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0
+     - det_smp_in
+     - sample beat on the pins in an issue slot, port registers
+   * - 1
+     - det_smp_in, det_bundle_store, det_prior_buf
+     - accept, element counter, LLR credit and prior pop. The bundle address and the prior read pointer are loaded into the input registers beside each rebank pair
+   * - 2
+     - macros
+     - bundle word and prior record read
+   * - 3
+     - macros
+     - read data registers in the wrappers
+   * - 4
+     - det_list
+     - prior records for absent layers and disabled priors substituted, read data parked, layer 2 cancellation products
+   * - 5, 6
+     - det_list
+     - layer 3 and layer 4 products, running interference sum y - P2 - P3
+   * - 7
+     - det_list
+     - cancelled sample y1
+   * - 8
+     - det_list
+     - layer-1 filter products
+   * - 9
+     - det_list
+     - layer-1 estimate x1
+   * - 10
+     - det_list
+     - nearest level in each dimension, its neighbours and the distances to them
+   * - 11
+     - det_list
+     - half products of the squared distances
+   * - 12
+     - det_list
+     - squared distances, the nine candidate distances and their pairwise order
+   * - 13
+     - det_list
+     - ranks and the list of four, half products of a1 times the squared distances
+   * - 14
+     - det_list
+     - layer-1 metrics. Bus stage 1 loads beat 0 with the candidates
+   * - 15
+     - det_list
+     - bus stage 1 holds beat 0 and loads beat 1
+   * - 16, 17
+     - det_bus_stage
+     - beats 0 and 1 on the branch pins (branch offset 0 and 1)
+   * - 36, 48, 60
+     - det_branch
+     - res_valid for layers 2, 3 and 4 (offsets 20, 32 and 44 of Branch schedule)
+   * - 37, 49
+     - det_merge
+     - layer 2 and layer 3 results in the capture register and stored by element
+   * - 61
+     - det_merge
+     - layer 4 result captured, path metrics taken relative to the least one
+   * - 62 to 66
+     - det_merge, det_llr_out
+     - layers 4, 1, 2 and 3 merged one a cycle, each written to the LLR buffer a cycle later. Beat 0 is complete at the end of 65 and beat 1 at the end of 66
+   * - 67, 69
+     - det_llr_out
+     - LLR beats 0 and 1 with llr_ready high
+
+The latency is therefore L = 16 + 44 + 9 = 69 cycles. The top contributes 4 cycles of input and SRAM read, 11 of list stage, 1 of bus stage before the branch pins and 9 from res_valid of layer 4 to the second LLR beat. The list stage is longer than the 8 cycles of the early budget because the cancellation products are computed one layer a cycle and the squares go through the shared multipliers. This removes about a third of the list stage's cells for 3 cycles of latency.
+
+Sixteen 10 x 13 multipliers in det_list serve an element in cycles 4, 5, 6, 8, 11 and 13. These offsets are distinct modulo 10, so elements on the issue grid never need the bank in the same cycle. The read data of an element is parked in cycle 4 and is overwritten by the next element in its cycle 4, which is no earlier than this element's cycle 14. Beat 1 is therefore copied in cycle 14.
+
+The merge keys on res_valid of u_branch0 and tells the layer of a result beat by its arrival cycle. A token follows each first beat from bus stage 1 through a shift register, and det_top sets the three result offsets of Branch schedule as parameters. The layer 4 beat is read from the capture register for two cycles, so no result beat may arrive in the cycle after it. The RTL refuses to elaborate with offsets that break this.
+
+Every merge minimum lies within 128 of the least final path metric, so the merge works on each branch's path metric above the least one, saturated at 255, and on 8-bit terms. A layer-1 bit with no candidate of one value gets a term of 255, which clips to the full CLIP like any larger difference.
+
+Element bus and branch stores
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bus stage 1 sits with the list stage. Two stage 2 copies (det_bus_stage) sit between the west edges of u_branch0 and u_branch1 and of u_branch2 and u_branch3, each with the candidate registers of its two branches. cand_sym, cand_metric and elem_addr change only with a first beat. cfg_layers and cfg_mod reach the branch pins from the snapshot through the same stage.
+
+A branch store write leaves the bundle write port through a dispatch register and the stage 2 copies, in step with the element bus. It is dispatched only when the first-beat flop of stage 2 will be low in the cycle its store_we reaches that stage, so a write never reaches the branch pins with a first beat. A write that would meet one waits a cycle in the holding register of det_bw_in.
+
+Issue and LLR buffer
+~~~~~~~~~~~~~~~~~~~~
+
+The slot counter leaves reset at 0, so the first cycle after the release of det_rst is an issue slot. smp_ready is a flop loaded one cycle ahead of the slot. An issue slot opens when the block is running and was running in the cycle before, so the first slot after a snapshot load uses the new snapshot. While the block is stopped, smp_ready is high in every cycle and the beats are dropped.
+
+The LLR credit counts each element from its accept (cycle 1) until its second LLR beat is taken, which det_llr_out sees one cycle after the transfer. A slot opens only if the count, with the changes of the current cycle, is below the buffer depth. The depth is ceil(L / 10) + 1, computed in det_top from the layer 4 offset, which gives 8 entries of 192 bits at L = 69. This covers full rate with llr_ready high.
+
+llr_ready is registered at the port, so the block learns that a beat was taken one cycle after the transfer. det_llr_out therefore drives llr_valid for one cycle, keeps it low for one cycle and then offers the next beat, or the same beat again if it was not taken. With llr_ready high the two beats of an element are two cycles apart and the port takes up to one element every 4 cycles. llr_sos is high on both beats of an element that came with smp_sos.
+
+Bundle writes
+~~~~~~~~~~~~~
+
+The element read loads the input registers of the three bundle pairs in cycle 1. A write beat accepted in cycle t reaches those registers in cycle t + 1 and the branch pins in cycle t + 3, one cycle later when it waits. A write to lanes 0 to 5 waits if an element loads the macro registers in cycle t + 1, and a write to lanes 6 to 9 waits if a first beat reaches the branch pins in cycle t + 3. bw_ready is low in the cycle after every beat that might wait, which is known a cycle ahead from the issue flag and from the element in list cycle 13. Lanes 10 to 15 are taken and dropped.
+
+These delays give two rules for the estimator, counted in det_clk edges at the ports:
+
+- A bundle slot may be rewritten by write beats accepted 13 or more cycles after the edge that accepted the last sample of that slot. Earlier beats to lanes 6 to 9 may reach the branch stores before that element's branch store read, which is 18 cycles after its sample.
+- A sample accepted 1 or more cycles after the edge that accepted the last write beat of its bundle reads the new word from every store.
+
+Prior path
+~~~~~~~~~~
+
+det_prior_in takes prior beats in the first two cycles of every eight, which allows one element every 8 cycles against the one in 10 that the samples need. The layer 2 LLRs of beat 0 are kept, and beat 1 starts six passes of one 10-stage converter, the I and Q dimensions of layers 2, 3 and 4 in turn. A completed record (96 bits) is tagged with the epoch that the east end holds and moves west through det_prior_xfer in 8 registered stages. The configuration, the run state and the epoch move east in 8 stages of their own, together with one pop token for each record taken from the buffer.
+
+det_prior_buf takes a record only if its tag equals the current epoch. It writes the low and the high 64-bit half in the next free cycles, with element reads taking priority, and counts the record as present once the high half is written. Records arrive at least eight cycles apart, so the two writes always finish before the next record. The element's pop loads the prior pair's read address in cycle 1, with the bundle read.
+
+prior_ready counts free words as credits at the east end. The credits start at 256, fall with each completed element taken and rise with each pop token of the current epoch. prior_ready stays high while at least 2 credits remain, because the beat of the current cycle is not known when the flop is loaded. While the east end sees the block stopped, prior_ready is high and beats are dropped, and while it sees priors disabled, prior_ready is low.
+
+When the synchronized ENABLE falls, running falls at the next edge and the prior buffer is flushed one cycle later. The delay lets an element accepted in the last open slot still read its record. The flush clears the buffer pointers and advances the epoch. When the new epoch reaches the east end, the converter passes and the credits are cleared, and records still in transit carry the old tag and are dropped at the west end.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Reaches
+     - Effect
+   * - det_rst (u_det_reset)
+     - every det_clk control register of det_top, the ready and valid gates of the sample, bundle write, prior and LLR ports
+     - smp_ready, bw_ready, prior_ready and llr_valid low at once. Valid bits, pointers, counters, credits, epochs, run state and snapshot cleared at the first edge. smp_ready and prior_ready are high after the second edge following the release, because the block is stopped
+   * - branch reset stages
+     - two flops in det_top, then the branch pin register
+     - the branch pin registers follow det_rst three edges later. bw_ready is a flop fed from the second stage, so it rises at the fifth edge after the release of det_rst_n, when the branch pin registers release
+   * - apb_rst (u_apb_reset)
+     - det_apb_regs
+     - apb_pready and apb_pslverr low at once. ENABLE cleared at the first apb_clk edge, CONFIG to 0 and CLIP to 31 at the fourth, counter request and copies cleared. The APB port registers are not reset, so an access held through the reset completes once apb_pready rises. det_clk sees ENABLE low two or three cycles later and stops as for a write of 0
+
+Every register that a reset clears is cleared by the first edge at which its synchronized reset is high, and the branch stages carry that edge on. The only length that matters is the APB one, because CONFIG and CLIP clear at the fourth apb_clk edge of the reset. The synchronizer adds two edges after the pin rises, so apb_rst_n must be low for at least 2 apb_clk cycles and det_rst_n for at least 1 det_clk cycle. The specified 4 cycles of each clock cover both, with both clocks running.
+
+The counter copy recovers from a reset of either side. det_clk copies its counters whenever the synchronized request toggle differs from its answer toggle, and apb_clk takes the copy whenever the synchronized answer equals its request. A reset clears one toggle, which leaves the pair either equal or unequal, and both states lead to a new copy within a few apb_clk cycles. The det_clk copy has no reset, so a copy taken right after a det_clk reset is whole.

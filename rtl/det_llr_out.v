@@ -1,0 +1,190 @@
+// LLR buffer and the two-beat LLR port.
+module det_llr_out #(
+  parameter LLR_DEPTH = 13
+) (
+  input  wire        clk,
+  input  wire        rst,
+  input  wire        scan_en,
+
+  // MERGE WRITE
+  input  wire        write_valid,
+  input  wire [1:0]  write_layer,     // layer minus 1
+  input  wire [47:0] write_llrs,
+  input  wire        write_sos,       // taken with layer 1
+  input  wire        beat0_done,
+  input  wire        element_done,
+
+  // PORT
+  output wire        llr_valid,
+  input  wire        llr_ready,
+  output reg  [95:0] llr_data,
+  output reg         llr_last,
+  output reg         llr_sos,
+
+  output wire        llr_done,        // second beat of an element taken
+  output reg  [31:0] llr_element_count
+);
+
+  localparam [4:0] LAST = LLR_DEPTH[4:0] - 5'd1;
+
+  reg [4:0] write_entry;
+  reg [4:0] read_entry;
+  reg       read_beat;
+
+  // ENTRIES
+  // Each layer field of an entry has its own clock gate, so the merge writes
+  // one 48-bit field a cycle without a load mux.
+  wire [192*LLR_DEPTH-1:0] entry_data;
+  wire [LLR_DEPTH-1:0]     entry_sos;
+  reg  [LLR_DEPTH-1:0]     beat0_ready;
+  reg  [LLR_DEPTH-1:0]     beat1_ready;
+
+  genvar e;
+  genvar f;
+  generate
+    for (e = 0; e < LLR_DEPTH; e = e + 1) begin : g_entry
+      localparam [4:0] ENTRY = e;
+
+      wire selected = write_valid & (write_entry == ENTRY);
+
+      for (f = 0; f < 4; f = f + 1) begin : g_field
+        localparam [1:0] FIELD = f;
+
+        wire       field_clk;
+        reg [47:0] field;
+
+        det_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (selected & (write_layer == FIELD)),
+          .test_enable (scan_en),
+          .gated_clk   (field_clk)
+        );
+
+        always @(posedge field_clk) begin
+          field <= write_llrs;
+        end
+
+        assign entry_data[192*e + 48*f +: 48] = field;
+
+        if (f == 0) begin : g_sos
+          reg sos;
+
+          always @(posedge field_clk) begin
+            sos <= write_sos;
+          end
+
+          assign entry_sos[e] = sos;
+        end
+      end
+    end
+  endgenerate
+
+  // ENTRY STATE
+  wire port_taken;
+  wire element_taken = port_taken & read_beat;
+
+  integer k;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      beat0_ready <= {LLR_DEPTH{1'b0}};
+      beat1_ready <= {LLR_DEPTH{1'b0}};
+      write_entry <= 5'd0;
+    end else begin
+      for (k = 0; k < LLR_DEPTH; k = k + 1) begin
+        if (beat0_done && write_entry == k[4:0])
+          beat0_ready[k] <= 1'b1;
+        if (element_done && write_entry == k[4:0])
+          beat1_ready[k] <= 1'b1;
+        if (element_taken && read_entry == k[4:0]) begin
+          beat0_ready[k] <= 1'b0;
+          beat1_ready[k] <= 1'b0;
+        end
+      end
+      if (element_done)
+        write_entry <= (write_entry == LAST) ? 5'd0 : write_entry + 5'd1;
+    end
+  end
+
+  // PORT
+  // llr_ready is registered, so a beat is known to be taken one cycle late.
+  // The port therefore rests for a cycle after every beat it presents.
+  reg valid_q;
+  reg presented;
+  reg ready_q;
+
+  assign port_taken = presented & ready_q;
+
+  wire [4:0] next_entry = element_taken ? ((read_entry == LAST) ? 5'd0 : read_entry + 5'd1) : read_entry;
+  wire       next_beat  = port_taken ? ~read_beat : read_beat;
+
+  reg [191:0] next_data;
+  reg         next_sos;
+  reg         next_ready0;
+  reg         next_ready1;
+
+  integer n;
+
+  always @(*) begin
+    next_data   = 192'd0;
+    next_sos    = 1'b0;
+    next_ready0 = 1'b0;
+    next_ready1 = 1'b0;
+    for (n = 0; n < LLR_DEPTH; n = n + 1) begin
+      if (next_entry == n[4:0]) begin
+        next_data   = entry_data[192*n +: 192];
+        next_sos    = entry_sos[n];
+        next_ready0 = beat0_ready[n] & ~(element_taken & read_entry == n[4:0]);
+        next_ready1 = beat1_ready[n] & ~(element_taken & read_entry == n[4:0]);
+      end
+    end
+  end
+
+  wire present = ~valid_q & (next_beat ? next_ready1 : next_ready0);
+  wire out_clk;
+
+  det_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (present),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always @(posedge out_clk) begin
+    llr_data <= next_beat ? next_data[191:96] : next_data[95:0];
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      valid_q    <= 1'b0;
+      presented  <= 1'b0;
+      ready_q    <= 1'b0;
+      read_entry <= 5'd0;
+      read_beat  <= 1'b0;
+      llr_last   <= 1'b0;
+      llr_sos    <= 1'b0;
+    end else begin
+      valid_q    <= present;
+      presented  <= valid_q;
+      ready_q    <= llr_ready;
+      read_entry <= next_entry;
+      read_beat  <= next_beat;
+      if (present) begin
+        llr_last <= next_beat;
+        llr_sos  <= next_sos;
+      end
+    end
+  end
+
+  assign llr_valid = valid_q & ~rst;
+  assign llr_done  = element_taken;
+
+  // COUNTER
+  always @(posedge clk) begin
+    if (rst)
+      llr_element_count <= 32'd0;
+    else if (element_taken)
+      llr_element_count <= llr_element_count + 32'd1;
+  end
+
+endmodule
