@@ -28,8 +28,6 @@ module det_llr_out #(
   localparam [4:0] LAST = LLR_DEPTH[4:0] - 5'd1;
 
   reg [4:0] write_entry;
-  reg [4:0] read_entry;
-  reg       read_beat;
 
   // ENTRIES
   // Each layer field of an entry has its own clock gate, so the merge writes
@@ -80,8 +78,14 @@ module det_llr_out #(
   endgenerate
 
   // ENTRY STATE
-  wire port_taken;
-  wire element_taken = port_taken & read_beat;
+  // A beat's ready flag clears when the beat is loaded into the port register,
+  // so a wrapped read pointer never presents an old element again.
+  reg        out_valid;
+  reg  [4:0] read_entry;
+  reg        read_beat;
+
+  wire taken = out_valid & llr_ready;
+  wire load;
 
   integer k;
 
@@ -96,10 +100,10 @@ module det_llr_out #(
           beat0_ready[k] <= 1'b1;
         if (element_done && write_entry == k[4:0])
           beat1_ready[k] <= 1'b1;
-        if (element_taken && read_entry == k[4:0]) begin
+        if (load && read_entry == k[4:0] && !read_beat)
           beat0_ready[k] <= 1'b0;
+        if (load && read_entry == k[4:0] && read_beat)
           beat1_ready[k] <= 1'b0;
-        end
       end
       if (element_done)
         write_entry <= (write_entry == LAST) ? 5'd0 : write_entry + 5'd1;
@@ -107,76 +111,68 @@ module det_llr_out #(
   end
 
   // PORT
-  // llr_ready is registered, so a beat is known to be taken one cycle late.
-  // The port therefore rests for a cycle after every beat it presents.
-  reg valid_q;
-  reg presented;
-  reg ready_q;
-
-  assign port_taken = presented & ready_q;
-
-  wire [4:0] next_entry = element_taken ? ((read_entry == LAST) ? 5'd0 : read_entry + 5'd1) : read_entry;
-  wire       next_beat  = port_taken ? ~read_beat : read_beat;
-
-  reg [191:0] next_data;
-  reg         next_sos;
-  reg         next_ready0;
-  reg         next_ready1;
+  // The port flops are the output register itself. llr_ready drives only their
+  // load enable, so the two beats of an element can leave in consecutive cycles.
+  reg [191:0] read_data;
+  reg         read_sos;
+  reg         read_available;
 
   integer n;
 
   always @(*) begin
-    next_data   = 192'd0;
-    next_sos    = 1'b0;
-    next_ready0 = 1'b0;
-    next_ready1 = 1'b0;
+    read_data      = 192'd0;
+    read_sos       = 1'b0;
+    read_available = 1'b0;
     for (n = 0; n < LLR_DEPTH; n = n + 1) begin
-      if (next_entry == n[4:0]) begin
-        next_data   = entry_data[192*n +: 192];
-        next_sos    = entry_sos[n];
-        next_ready0 = beat0_ready[n] & ~(element_taken & read_entry == n[4:0]);
-        next_ready1 = beat1_ready[n] & ~(element_taken & read_entry == n[4:0]);
+      if (read_entry == n[4:0]) begin
+        read_data      = entry_data[192*n +: 192];
+        read_sos       = entry_sos[n];
+        read_available = read_beat ? beat1_ready[n] : beat0_ready[n];
       end
     end
   end
 
-  wire present = ~valid_q & (next_beat ? next_ready1 : next_ready0);
+  assign load = read_available & (~out_valid | llr_ready);
+
   wire out_clk;
 
   det_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (present),
+    .enable      (load),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always @(posedge out_clk) begin
-    llr_data <= next_beat ? next_data[191:96] : next_data[95:0];
+    llr_data <= read_beat ? read_data[191:96] : read_data[95:0];
   end
 
   always @(posedge clk) begin
     if (rst) begin
-      valid_q    <= 1'b0;
-      presented  <= 1'b0;
-      ready_q    <= 1'b0;
+      out_valid  <= 1'b0;
       read_entry <= 5'd0;
       read_beat  <= 1'b0;
       llr_last   <= 1'b0;
       llr_sos    <= 1'b0;
     end else begin
-      valid_q    <= present;
-      presented  <= valid_q;
-      ready_q    <= llr_ready;
-      read_entry <= next_entry;
-      read_beat  <= next_beat;
-      if (present) begin
-        llr_last <= next_beat;
-        llr_sos  <= next_sos;
+      if (load) begin
+        llr_last <= read_beat;
+        llr_sos  <= read_sos;
       end
+      if (load)
+        out_valid <= 1'b1;
+      else if (taken)
+        out_valid <= 1'b0;
+      if (load)
+        read_beat <= ~read_beat;
+      if (load && read_beat)
+        read_entry <= (read_entry == LAST) ? 5'd0 : read_entry + 5'd1;
     end
   end
 
-  assign llr_valid = valid_q & ~rst;
+  wire element_taken = taken & llr_last;
+
+  assign llr_valid = out_valid & ~rst;
   assign llr_done  = element_taken;
 
   // COUNTER
