@@ -43,3 +43,9 @@ input_ns = [0.0, 0.56]
 name = "res_*"
 modes = ["func"]
 output_ns = [0.0, 0.46]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis; functional mode holds scan_en and test_mode at 0"

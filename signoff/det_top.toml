@@ -60,3 +60,9 @@ reason = "the apb_clk copy takes the det_clk counter copy only when the synchron
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis; functional mode holds scan_en and test_mode at 0"
