@@ -1165,11 +1165,11 @@ Element pipeline
    * - 62 to 66
      - det_merge, det_llr_out
      - layers 4, 1, 2 and 3 merged one a cycle, each written to the LLR buffer a cycle later. Beat 0 is complete at the end of 65 and beat 1 at the end of 66
-   * - 67, 69
+   * - 67, 68
      - det_llr_out
      - LLR beats 0 and 1 with llr_ready high
 
-The latency is therefore L = 16 + 44 + 9 = 69 cycles. The top contributes 4 cycles of input and SRAM read, 11 of list stage, 1 of bus stage before the branch pins and 9 from res_valid of layer 4 to the second LLR beat. The list stage is longer than the 8 cycles of the early budget because the cancellation products are computed one layer a cycle and the squares go through the shared multipliers. This removes about a third of the list stage's cells for 3 cycles of latency.
+The latency is therefore L = 16 + 44 + 8 = 68 cycles, 52 below the specification's 120. The top contributes 4 cycles of input and SRAM read, 11 of list stage, 1 of bus stage before the branch pins and 8 from res_valid of layer 4 to the second LLR beat. The list stage is longer than the 8 cycles of the early budget because the cancellation products are computed one layer a cycle and the squares go through the shared multipliers. This removes about a third of the list stage's cells for 3 cycles of latency.
 
 Sixteen 10 x 13 multipliers in det_list serve an element in cycles 4, 5, 6, 8, 11 and 13. These offsets are distinct modulo 10, so elements on the issue grid never need the bank in the same cycle. The read data of an element is parked in cycle 4 and is overwritten by the next element in its cycle 4, which is no earlier than this element's cycle 14. Beat 1 is therefore copied in cycle 14.
 
@@ -1189,9 +1189,9 @@ Issue and LLR buffer
 
 The slot counter leaves reset at 0, so the first cycle after the release of det_rst is an issue slot. smp_ready is a flop loaded one cycle ahead of the slot. An issue slot opens when the block is running and was running in the cycle before, so the first slot after a snapshot load uses the new snapshot. While the block is stopped, smp_ready is high in every cycle and the beats are dropped.
 
-The LLR credit counts each element from its accept (cycle 1) until its second LLR beat is taken, which det_llr_out sees one cycle after the transfer. A slot opens only if the count, with the changes of the current cycle, is below the buffer depth. The depth is ceil(L / 10) + 1, computed in det_top from the layer 4 offset, which gives 8 entries of 192 bits at L = 69. This covers full rate with llr_ready high.
+The LLR credit counts each element from its accept (cycle 1) until its second LLR beat is taken, which det_llr_out sees one cycle after the transfer. A slot opens only if the count, with the changes of the current cycle, is below the buffer depth. The depth is ceil(L / 10) + 1, computed in det_top from the layer 4 offset, which gives 8 entries of 192 bits at L = 68. This covers full rate with llr_ready high.
 
-llr_ready is registered at the port, so the block learns that a beat was taken one cycle after the transfer. det_llr_out therefore drives llr_valid for one cycle, keeps it low for one cycle and then offers the next beat, or the same beat again if it was not taken. With llr_ready high the two beats of an element are two cycles apart and the port takes up to one element every 4 cycles. llr_sos is high on both beats of an element that came with smp_sos.
+The port register of llr_data, llr_last and llr_sos is the output register of det_llr_out itself. llr_ready drives only its load enable and the valid flag beside it, which is the one port input that is not registered first. A beat stays on the port until it is taken, and with llr_ready high the two beats of an element leave in consecutive cycles. llr_sos is high on both beats of an element that came with smp_sos.
 
 Bundle writes
 ~~~~~~~~~~~~~
