@@ -49,3 +49,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; functional mode holds scan_en and test_mode at 0"
+
+[[coverage.exclude]]
+module = "det_layer_chain"
+text = ["var_post = (var_shift > 4095)"]
+reason = "the posterior variance is at most 248, because the prior variance is at most 256 and pv (256 - mu) q2 / 2^16 never exceeds pv for any mu from 8 to 248"

@@ -66,3 +66,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; functional mode holds scan_en and test_mode at 0"
+
+[[coverage.exclude]]
+module = "det_layer_chain"
+text = ["var_post = (var_shift > 4095)"]
+reason = "the posterior variance is at most 248, because the prior variance is at most 256 and pv (256 - mu) q2 / 2^16 never exceeds pv for any mu from 8 to 248"
+
+[[coverage.exclude]]
+module = "det_prior_conv"
+text = ["if (rounded > 21'sd511)", "else if (rounded < -21'sd512)"]
+reason = "a converted prior mean is at most 148 in magnitude for every modulation and prior LLR, so the 10-bit clamp of the mean never acts"
+
+[[coverage.exclude]]
+module = "det_prior_dim"
+text = ["if (v_negative)"]
+reason = "Q - rsh(E E, 7) is at least 0 for every combination of soft-bit values of every modulation, so the clamp of the variance at 0 never acts"

@@ -33,6 +33,9 @@ module det_top_tb;
   localparam int  MAX_FAILS        = 20;
   localparam int  COUNTER_SETTLE_CYCLES = 16;  // apb_clk cycles for a counter copy to settle
   localparam int  BUNDLE_SETTLE_CYCLES  = 40;  // det_clk cycles from the last bundle write to the first sample
+  localparam int  SLOT_REUSE_CYCLES     = 13;  // last sample of a slot to its first rewrite beat
+  localparam int  SAMPLE_AFTER_WRITE_CYCLES = 1;   // last write beat of a bundle to a sample that reads it
+  localparam longint EDGE_NEVER         = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // PORTS
   reg          det_clk;
@@ -148,12 +151,13 @@ module det_top_tb;
   typedef struct packed {
     int segment;
     int element;
+    int position;    // place in the prior stream
     bit optional;    // may be taken either as an element or as a discarded beat
     bit discard;     // offered while stopped, never an element
   } smp_work_t;
 
   typedef struct packed {
-    int element;
+    int element;     // place in the prior stream
     int beat;
     logic [95:0] data;
   } prior_work_t;
@@ -219,6 +223,20 @@ module det_top_tb;
   int     optional_dropped;
   realtime stream_start_time;
   realtime stream_end_time;
+  int     sweep_first;          // first segment of the mode sweep case
+
+  // BUNDLE WRITE PLACEMENT
+  int     bw_gap_max;
+  int     bw_wait;
+  longint bw_offer_edge;        // the head beat is offered to be taken at this edge or later
+  longint bw_expect_edge;       // the released beat must be taken at exactly this edge
+  bit     bw_expect_sample;     // and the next sample one cycle after it
+  longint smp_expect_edge;
+  int     release_segment;      // accepting this sample releases the held beats
+  int     release_element;
+  int     release_delay;
+  bit     release_sample;
+  int     placements_checked;
 
   // APB SIDE STATE
   realtime apb_last_end;
@@ -236,6 +254,16 @@ module det_top_tb;
 
   function automatic int rand_range(input int low, input int high);
     return low + int'(rand32() % unsigned'(high - low + 1));
+  endfunction
+
+  // Values for idle port pins come from their own generator, so they leave the run's choices unchanged.
+  int unsigned idle_state;
+
+  function automatic int unsigned idle_rand32();
+    idle_state = idle_state ^ (idle_state << 13);
+    idle_state = idle_state ^ (idle_state >> 17);
+    idle_state = idle_state ^ (idle_state << 5);
+    return idle_state;
   endfunction
 
   // FAILURE REPORTING
@@ -298,18 +326,21 @@ module det_top_tb;
     return rest == '0;
   endfunction
 
-  task automatic load_case();
+  // Appends the segments of one case file to those already loaded.
+  task automatic load_case(input string name);
     int          index;
     int          segment;
+    int          first_segment;
     bit          seen_end;
     bit          after_bw;
     logic [127:0] record;
 
     for (int i = 0; i < CASE_WORDS; i++)
       case_mem[i] = '0;
-    $readmemh(case_file, case_mem);
+    $readmemh({case_dir, "/", name, ".mem"}, case_mem);
 
-    segment = -1;
+    first_segment = segment_count;
+    segment = segment_count - 1;
     seen_end = 1'b0;
     after_bw = 1'b0;
     index = 0;
@@ -318,7 +349,7 @@ module det_top_tb;
       case (record[127:124])
         REC_CONFIG: begin
           if (!zero_outside(record, 13) || record[7:5] != 3'b000)
-            fail($sformatf("case %s record %0d: CONFIG has bits outside its fields", case_name, index));
+            fail($sformatf("case %s record %0d: CONFIG has bits outside its fields", name, index));
           segment = segment + 1;
           segment_config.push_back(record[4:0]);
           segment_clip.push_back(record[12:8]);
@@ -333,66 +364,66 @@ module det_top_tb;
           after_bw = 1'b0;
         end
         REC_BW: begin
-          if (segment < 0) fail_and_end($sformatf("case %s record %0d: BW before any CONFIG", case_name, index));
+          if (segment < 0) fail_and_end($sformatf("case %s record %0d: BW before any CONFIG", name, index));
           if (!zero_outside(record, 76))
-            fail($sformatf("case %s record %0d: malformed BW record %h", case_name, index, record));
+            fail($sformatf("case %s record %0d: malformed BW record %h", name, index, record));
           if (after_bw)
-            fail($sformatf("case %s record %0d: BW after the segment's stream records", case_name, index));
+            fail($sformatf("case %s record %0d: BW after the segment's stream records", name, index));
           bw_list.push_back(record);
           segment_bw_count[segment] = segment_bw_count[segment] + 1;
         end
         REC_SMP: begin
-          if (segment < 0) fail_and_end($sformatf("case %s record %0d: SMP before any CONFIG", case_name, index));
+          if (segment < 0) fail_and_end($sformatf("case %s record %0d: SMP before any CONFIG", name, index));
           if (!zero_outside(record, 105))
-            fail($sformatf("case %s record %0d: malformed SMP record %h", case_name, index, record));
+            fail($sformatf("case %s record %0d: malformed SMP record %h", name, index, record));
           smp_list.push_back(record);
           segment_smp_count[segment] = segment_smp_count[segment] + 1;
           after_bw = 1'b1;
         end
         REC_PRIOR: begin
-          if (segment < 0) fail_and_end($sformatf("case %s record %0d: PRIOR before any CONFIG", case_name, index));
+          if (segment < 0) fail_and_end($sformatf("case %s record %0d: PRIOR before any CONFIG", name, index));
           if (!zero_outside(record, 96))
-            fail($sformatf("case %s record %0d: malformed PRIOR record %h", case_name, index, record));
+            fail($sformatf("case %s record %0d: malformed PRIOR record %h", name, index, record));
           prior_list.push_back(record);
           segment_prior_count[segment] = segment_prior_count[segment] + 1;
           after_bw = 1'b1;
         end
         REC_LLR: begin
-          if (segment < 0) fail_and_end($sformatf("case %s record %0d: LLR before any CONFIG", case_name, index));
+          if (segment < 0) fail_and_end($sformatf("case %s record %0d: LLR before any CONFIG", name, index));
           if (!zero_outside(record, 98))
-            fail($sformatf("case %s record %0d: malformed LLR record %h", case_name, index, record));
+            fail($sformatf("case %s record %0d: malformed LLR record %h", name, index, record));
           llr_list.push_back(record);
           segment_llr_count[segment] = segment_llr_count[segment] + 1;
           after_bw = 1'b1;
         end
         REC_END: begin
           if (!zero_outside(record, 0))
-            fail($sformatf("case %s record %0d: END has bits set", case_name, index));
+            fail($sformatf("case %s record %0d: END has bits set", name, index));
           seen_end = 1'b1;
         end
         default:
           fail_and_end($sformatf("case %s record %0d: unknown record %h (file missing, short or not parsed)",
-                                 case_name, index, record));
+                                 name, index, record));
       endcase
       index = index + 1;
     end
 
     if (!seen_end)
-      fail_and_end($sformatf("case %s: no END record", case_name));
+      fail_and_end($sformatf("case %s: no END record", name));
     segment_count = segment + 1;
-    if (segment_count == 0)
-      fail_and_end($sformatf("case %s: no segment", case_name));
+    if (segment_count == first_segment)
+      fail_and_end($sformatf("case %s: no segment", name));
 
     // Per-segment consistency
-    for (int s = 0; s < segment_count; s++) begin
+    for (int s = first_segment; s < segment_count; s++) begin
       if (segment_smp_count[s] == 0)
-        fail($sformatf("case %s segment %0d: no sample", case_name, s));
+        fail($sformatf("case %s segment %0d: no sample", name, s));
       if (segment_smp_count[s] > MAX_ELEMENTS)
-        fail_and_end($sformatf("case %s segment %0d: more than %0d elements", case_name, s, MAX_ELEMENTS));
+        fail_and_end($sformatf("case %s segment %0d: more than %0d elements", name, s, MAX_ELEMENTS));
       if (segment_llr_count[s] != 2 * segment_smp_count[s])
-        fail($sformatf("case %s segment %0d: %0d LLR beats for %0d samples", case_name, s, segment_llr_count[s], segment_smp_count[s]));
+        fail($sformatf("case %s segment %0d: %0d LLR beats for %0d samples", name, s, segment_llr_count[s], segment_smp_count[s]));
       if (segment_config[s][4] && segment_prior_count[s] != 2 * segment_smp_count[s])
-        fail($sformatf("case %s segment %0d: %0d prior beats for %0d samples", case_name, s, segment_prior_count[s], segment_smp_count[s]));
+        fail($sformatf("case %s segment %0d: %0d prior beats for %0d samples", name, s, segment_prior_count[s], segment_smp_count[s]));
       for (int e = 0; e < segment_smp_count[s] && 2 * e + 1 < segment_llr_count[s]; e++) begin
         logic [127:0] beat0;
         logic [127:0] beat1;
@@ -401,14 +432,16 @@ module det_top_tb;
         beat0 = llr_list[segment_llr_first[s] + 2 * e];
         beat1 = llr_list[segment_llr_first[s] + 2 * e + 1];
         if (beat0[96] != 1'b0 || beat1[96] != 1'b1 || beat0[97] != sos || beat1[97] != sos)
-          fail($sformatf("case %s segment %0d element %0d: LLR last or sos flags do not follow the sample", case_name, s, e));
+          fail($sformatf("case %s segment %0d element %0d: LLR last or sos flags do not follow the sample", name, s, e));
       end
     end
     if (fail_count > 0)
-      fail_and_end($sformatf("case %s is malformed", case_name));
+      fail_and_end($sformatf("case %s is malformed", name));
 
     $display("INFO case %s: %0d segments, %0d bundle beats, %0d samples, %0d prior beats, %0d LLR beats",
-             case_name, segment_count, bw_list.size(), smp_list.size(), prior_list.size(), llr_list.size());
+             name, segment_count - first_segment, bw_list.size() - segment_bw_first[first_segment],
+             smp_list.size() - segment_smp_first[first_segment], prior_list.size() - segment_prior_first[first_segment],
+             llr_list.size() - segment_llr_first[first_segment]);
   endtask
 
   function automatic int segment_elements(input int segment);
@@ -439,7 +472,7 @@ module det_top_tb;
         fail($sformatf("segment %0d element %0d accepted at cycle phase %0d, issue slots are at phase %0d",
                        work.segment, work.element, det_cycle % ISSUE_INTERVAL, issue_phase));
       if (segment_priors(work.segment)) begin
-        needed = 2 * (work.element - prior_stream_first + 1);
+        needed = 2 * (work.position - prior_stream_first + 1);
         if (prior_beats_taken < needed)
           fail($sformatf("segment %0d element %0d accepted with %0d of its %0d prior beats taken",
                          work.segment, work.element, prior_beats_taken, needed));
@@ -457,6 +490,25 @@ module det_top_tb;
         interval_count = interval_count + 1;
       end
       last_accept_cycle = det_cycle;
+
+      if (smp_expect_edge >= 0) begin
+        if (det_cycle != smp_expect_edge)
+          fail($sformatf("segment %0d element %0d accepted at edge %0d, expected at edge %0d, %0d cycle after the last write beat of its bundle",
+                         work.segment, work.element, det_cycle, smp_expect_edge, SAMPLE_AFTER_WRITE_CYCLES));
+        else
+          $display("INFO segment %0d element %0d accepted at edge %0d, %0d cycle after the last write beat of its bundle",
+                   work.segment, work.element, det_cycle, SAMPLE_AFTER_WRITE_CYCLES);
+        placements_checked = placements_checked + 1;
+        smp_expect_edge = -1;
+      end
+      if (work.segment == release_segment && work.element == release_element) begin
+        bw_offer_edge = det_cycle + release_delay;
+        bw_expect_edge = bw_offer_edge;
+        bw_expect_sample = release_sample;
+        release_segment = -1;
+        $display("INFO segment %0d element %0d accepted at edge %0d, held write beat placed for edge %0d",
+                 work.segment, work.element, det_cycle, bw_expect_edge);
+      end
     end
 
     elements_since_det_reset = elements_since_det_reset + 1;
@@ -545,10 +597,10 @@ module det_top_tb;
     smp_sos    <= record[104];
 
     if (late_priors && !work.discard) begin
-      if (work.element + 1 < MAX_ELEMENTS && prior_release[work.element + 1] < 0 && (rand32() % 100) >= late_percent)
-        prior_release[work.element + 1] = det_cycle;
-      if (prior_release[work.element] < 0)
-        prior_release[work.element] = det_cycle + rand_range(1, 25);
+      if (work.position + 1 < MAX_ELEMENTS && prior_release[work.position + 1] < 0 && (rand32() % 100) >= late_percent)
+        prior_release[work.position + 1] = det_cycle;
+      if (prior_release[work.position] < 0)
+        prior_release[work.position] = det_cycle + rand_range(1, 25);
     end
   endfunction
 
@@ -599,6 +651,19 @@ module det_top_tb;
     end
     if (bw_take) begin
       void'(bw_queue.pop_front());
+      if (bw_expect_edge >= 0) begin
+        if (det_cycle != bw_expect_edge)
+          fail($sformatf("bundle write beat lane %0d slot %0d bundle %0d taken at edge %0d, it was placed for edge %0d",
+                         bw_lane, bw_slot, bw_bundle, det_cycle, bw_expect_edge));
+        else
+          $display("INFO bundle write beat lane %0d slot %0d bundle %0d taken at edge %0d as placed",
+                   bw_lane, bw_slot, bw_bundle, det_cycle);
+        placements_checked = placements_checked + 1;
+        if (bw_expect_sample)
+          smp_expect_edge = det_cycle + SAMPLE_AFTER_WRITE_CYCLES;
+        bw_expect_edge = -1;
+        bw_offer_edge = 0;
+      end
       if (report_release_write) begin
         $display("INFO bundle write offered at det_rst_n release taken at edge %0d after release", det_release_edges);
         report_release_write = 1'b0;
@@ -632,6 +697,18 @@ module det_top_tb;
     end
     if (!llr_ready)
       llr_stall_total = llr_stall_total + 1;
+
+    // PLACEMENT DEADLINES
+    if (det_rst_n && bw_expect_edge >= 0 && det_cycle > bw_expect_edge) begin
+      fail($sformatf("held bundle write beat not taken at edge %0d", bw_expect_edge));
+      bw_expect_edge = -1;
+      bw_offer_edge = 0;
+    end
+    if (det_rst_n && smp_expect_edge >= 0 && det_cycle > smp_expect_edge) begin
+      fail($sformatf("no sample accepted at edge %0d, %0d cycle after the last write beat of its bundle",
+                     smp_expect_edge, SAMPLE_AFTER_WRITE_CYCLES));
+      smp_expect_edge = -1;
+    end
 
     // SAMPLE SOURCE
     if (!det_rst_n) begin
@@ -686,20 +763,31 @@ module det_top_tb;
 
     // BUNDLE WRITE SOURCE
     // A beat queued during reset is put on the port at the last reset edge, so it is offered
-    // in the first cycle after det_rst_n rises.
+    // in the first cycle after det_rst_n rises. While bw_valid is low the other pins carry a
+    // random lane of the bundle on the sample pins, which must never be written.
+    if (bw_take)
+      bw_wait = (bw_gap_max > 0) ? rand_range(0, bw_gap_max) : 0;
+    else if (bw_wait > 0 && !bw_valid)
+      bw_wait = bw_wait - 1;
+
     if (!det_rst_n && det_reset_edges < DET_RESET_CYCLES) begin
       if (det_reset_edges == 1) bw_queue.delete();
       bw_valid <= 1'b0;
     end else if (bw_valid && !bw_take)
       ;
-    else if (bw_queue.size() > 0) begin
+    else if (bw_queue.size() > 0 && bw_wait == 0 && det_cycle + 1 >= bw_offer_edge) begin
       bw_valid  <= 1'b1;
       bw_data   <= bw_queue[0][63:0];
       bw_bundle <= bw_queue[0][70:64];
       bw_slot   <= bw_queue[0][71];
       bw_lane   <= bw_queue[0][75:72];
-    end else
-      bw_valid <= 1'b0;
+    end else begin
+      bw_valid  <= 1'b0;
+      bw_data   <= {idle_rand32(), idle_rand32()};
+      bw_bundle <= smp_bundle;
+      bw_slot   <= smp_slot;
+      bw_lane   <= 4'(idle_rand32() % 10);
+    end
 
     drive_llr_ready();
   end
@@ -978,11 +1066,11 @@ module det_top_tb;
   endtask
 
   // STREAMS
-  task automatic queue_priors(input int segment, input int first, input int count);
+  task automatic queue_priors(input int segment, input int first, input int count, input int base = 0);
     prior_work_t work;
     for (int e = first; e < first + count; e++)
       for (int beat = 0; beat < 2; beat++) begin
-        work.element = e;
+        work.element = base + e;
         work.beat = beat;
         work.data = prior_list[segment_prior_first[segment] + 2 * e + beat][95:0];
         prior_queue.push_back(work);
@@ -1000,11 +1088,13 @@ module det_top_tb;
       prior_release[first] = det_cycle;
   endtask
 
-  task automatic queue_samples(input int segment, input int first, input int count, input bit discard = 1'b0);
+  task automatic queue_samples(input int segment, input int first, input int count, input bit discard = 1'b0,
+                              input int base = 0);
     smp_work_t work;
     for (int e = first; e < first + count; e++) begin
       work.segment = segment;
       work.element = e;
+      work.position = base + e;
       work.optional = 1'b0;
       work.discard = discard;
       smp_queue.push_back(work);
@@ -1186,17 +1276,21 @@ module det_top_tb;
   endtask
 
   // RUN: MODES
-  task automatic run_modes();
+  task automatic sweep_modes(input int first);
     bit seen [16];
     foreach (seen[m]) seen[m] = 1'b0;
-    for (int s = 0; s < segment_count; s++) begin
+    for (int s = first; s < segment_count; s++) begin
       seen[segment_config[s][3:0]] = 1'b1;
       run_segment(s);
     end
     for (int m = 0; m < 16; m++)
       if (!seen[m])
-        fail($sformatf("case %s has no segment with %0d layers and modulation %0d", case_name, m % 4 + 1, m / 4));
+        fail($sformatf("mode sweep has no segment with %0d layers and modulation %0d", m % 4 + 1, m / 4));
     expect_counters("after all modes");
+  endtask
+
+  task automatic run_modes();
+    sweep_modes(0);
   endtask
 
   // RUN: WORKLOAD
@@ -1227,6 +1321,10 @@ module det_top_tb;
     $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
     $display("FIGURE workload_start_ns %0d", longint'(stream_start_time));
     $display("FIGURE workload_end_ns %0d", longint'(stream_end_time));
+
+    // The det_branch coverage and mutant checks run the workload alone, so the run goes on
+    // through every modulation and layer count of the modes case after the measured stream.
+    sweep_modes(sweep_first);
   endtask
 
   // RUN: BACKPRESSURE
@@ -1394,24 +1492,109 @@ module det_top_tb;
   endtask
 
   // RUN: SLOT_REWRITE
-  // Each segment's bundles are followed by beats on the undefined lanes 10 to 15,
-  // which must be discarded.
+  // The three segments share one configuration and run as one stream at full rate. Slot 0 is
+  // rewritten for the third segment while the second one reads slot 1. The first rewrite beat
+  // is taken exactly SLOT_REUSE_CYCLES after the last sample that read slot 0, and it writes a
+  // branch store lane of that sample's bundle. The last write beat of the third segment's first
+  // bundle is taken in the cycle before that segment's first sample. Every segment's bundles are
+  // followed by beats on the undefined lanes 10 to 15, which must be discarded.
+  function automatic logic [75:0] undefined_lane_beat(input logic [127:0] record);
+    return {4'(rand_range(10, 15)), record[71:64], rand32(), rand32()};
+  endfunction
+
+  function automatic int find_bundle_beat(input int segment, input int lane, input logic [7:0] address);
+    logic [127:0] record;
+    for (int i = 0; i < segment_bw_count[segment]; i++) begin
+      record = bw_list[segment_bw_first[segment] + i];
+      if (record[75:72] == lane && record[71:64] == address) return i;
+    end
+    return -1;
+  endfunction
+
   task automatic run_slot_rewrite();
     logic [127:0] record;
-    for (int s = 0; s < segment_count; s++) begin
-      configure(s);
+    logic [7:0]   reused_address;
+    logic [7:0]   next_address;
+    int           first_beat;
+    int           last_beat;
+    int           count [3];
+    int           base [3];
+
+    if (segment_count < 3) fail_and_end("slot_rewrite needs three segments");
+    for (int s = 1; s < 3; s++)
+      if (segment_config[s] != segment_config[0] || segment_clip[s] != segment_clip[0])
+        fail_and_end("slot_rewrite: the three segments must share one configuration");
+    for (int s = 0; s < 3; s++) begin
+      count[s] = segment_elements(s);
+      base[s] = (s == 0) ? 0 : base[s - 1] + count[s - 1];
+    end
+
+    // Slots and placement beats
+    record = smp_list[segment_smp_first[0] + count[0] - 1];
+    reused_address = record[103:96];
+    record = smp_list[segment_smp_first[1]];
+    if (record[103] == reused_address[7])
+      fail_and_end("slot_rewrite: segments 0 and 1 use the same slot");
+    record = smp_list[segment_smp_first[2]];
+    next_address = record[103:96];
+    if (next_address[7] != reused_address[7])
+      fail_and_end("slot_rewrite: segment 2 does not use the slot of segment 0");
+    first_beat = find_bundle_beat(2, 6, reused_address);
+    last_beat = find_bundle_beat(2, 0, next_address);
+    if (first_beat < 0 || last_beat < 0 || first_beat == last_beat)
+      fail_and_end("slot_rewrite: segment 2 lacks the lane 6 or lane 0 beat that the placements need");
+
+    // Both slots loaded before the stream
+    configure(0);
+    for (int s = 0; s < 2; s++) begin
       queue_bundles(s);
       for (int i = 0; i < segment_bw_count[s]; i++) begin
         record = bw_list[segment_bw_first[s] + i];
-        if (record[75:72] == 4'd0)
-          bw_queue.push_back({4'(rand_range(10, 15)), record[71:64], rand32(), rand32()});
+        if (record[75:72] == 4'd0) bw_queue.push_back(undefined_lane_beat(record));
       end
-      wait_bundles_written();
-      det_cycles(BUNDLE_SETTLE_CYCLES);
-      stream(s, 0, segment_elements(s));
-      wait_samples_taken($sformatf("segment %0d", s));
-      wait_drain($sformatf("segment %0d", s));
     end
+    wait_bundles_written();
+    det_cycles(BUNDLE_SETTLE_CYCLES);
+
+    // Rewrite of the reused slot, held until the last sample of segment 0 is accepted
+    bw_offer_edge = EDGE_NEVER;
+    bw_queue.push_back(bw_list[segment_bw_first[2] + first_beat][75:0]);
+    for (int i = 0; i < segment_bw_count[2]; i++) begin
+      record = bw_list[segment_bw_first[2] + i];
+      if (i != first_beat && i != last_beat) bw_queue.push_back(record[75:0]);
+      if (record[75:72] == 4'd0) bw_queue.push_back(undefined_lane_beat(record));
+    end
+    release_segment = 0;
+    release_element = count[0] - 1;
+    release_delay = SLOT_REUSE_CYCLES;
+    release_sample = 1'b0;
+
+    restart_prior_stream(0);
+    for (int s = 0; s < 3; s++) begin
+      if (segment_priors(s)) queue_priors(s, 0, count[s], base[s]);
+      queue_samples(s, 0, count[s], 1'b0, base[s]);
+    end
+
+    // Random gaps between the rewrite beats, with the sample pins' bundle on the idle write pins
+    wait_accepted(count[0], "segment 0");
+    bw_gap_max = 3;
+    wait_bundles_written();
+    bw_gap_max = 0;
+
+    // The last beat goes alone, released by the last sample of segment 1
+    if (samples_accepted >= count[0] + count[1])
+      fail_and_end("slot_rewrite: segment 1 ended before the rewrite of slot 0 was written");
+    bw_offer_edge = EDGE_NEVER;
+    bw_queue.push_back(bw_list[segment_bw_first[2] + last_beat][75:0]);
+    release_segment = 1;
+    release_element = count[1] - 1;
+    release_delay = ISSUE_INTERVAL - SAMPLE_AFTER_WRITE_CYCLES;
+    release_sample = 1'b1;
+
+    wait_samples_taken("slot_rewrite stream");
+    wait_drain("slot_rewrite stream");
+    if (placements_checked != 3)
+      fail($sformatf("slot_rewrite: %0d of 3 placements checked", placements_checked));
     expect_counters("after the slot rewrite");
   endtask
 
@@ -1435,25 +1618,29 @@ module det_top_tb;
   endfunction
 
   // RUN: RESET_DET
+  // The segment has priors enabled, so records converted before the reset must not reach the
+  // elements after it.
   task automatic run_reset_det();
+    int           segment;
     int           elements;
     int           stop_at;
     int           probe;
     logic [75:0]  probe_record;
     logic [75:0]  corrupt_record;
 
-    elements = segment_elements(0);
-    probe = pick_probe_record(0);
+    segment = segment_count > 1 ? 1 : 0;
+    elements = segment_elements(segment);
+    probe = pick_probe_record(segment);
     if (probe < 0) fail_and_end("reset_det: no bundle write of the first element's bundle");
-    probe_record = bw_list[segment_bw_first[0] + probe][75:0];
+    probe_record = bw_list[segment_bw_first[segment] + probe][75:0];
     corrupt_record = {probe_record[75:64], ~probe_record[63:0]};
 
     // Mid-traffic, the probe lane is overwritten with wrong data just before the reset,
     // so the LLRs after the restart match only if the write after the reset lands.
-    configure(0);
-    write_bundles(0);
+    configure(segment);
+    write_bundles(segment);
     llr_mode = 2;
-    stream(0, 0, elements);
+    stream(segment, 0, elements);
     stop_at = rand_range(8, elements / 2);
     wait_accepted(stop_at, "elements before det_rst_n");
     bw_queue.push_back(corrupt_record);
@@ -1468,8 +1655,8 @@ module det_top_tb;
     repeat (2) @(posedge det_clk);
     report_release_write = 1'b1;
     bw_queue.push_back(probe_record);
-    for (int i = 0; i < segment_bw_count[0]; i++)
-      if (i != probe) bw_queue.push_back(bw_list[segment_bw_first[0] + i][75:0]);
+    for (int i = 0; i < segment_bw_count[segment]; i++)
+      if (i != probe) bw_queue.push_back(bw_list[segment_bw_first[segment] + i][75:0]);
     repeat (DET_RESET_CYCLES - 2) @(posedge det_clk);
     #(0.1);
     det_rst_n = 1'b1;
@@ -1481,8 +1668,8 @@ module det_top_tb;
     wait_status(STATUS_RUNNING, 1'b0, "after det_rst_n");
     stopped_ready_reported = 1'b0;
     stopped_window = 1'b1;
-    queue_samples(0, 0, 4, 1'b1);
-    if (segment_priors(0)) queue_priors(0, 0, 2);
+    queue_samples(segment, 0, 4, 1'b1);
+    if (segment_priors(segment)) queue_priors(segment, 0, 2);
     wait_samples_taken("samples offered while stopped");
     wait_priors_taken("priors offered while stopped");
     for (int i = 0; i < 8; i++)
@@ -1492,8 +1679,8 @@ module det_top_tb;
       fail($sformatf("reset_det: %0d of 4 samples taken while stopped", discarded_samples));
 
     // Restart the segment from its first element
-    configure(0);
-    stream(0, 0, elements);
+    configure(segment);
+    stream(segment, 0, elements);
     wait_samples_taken("segment after det_rst_n");
     wait_drain("segment after det_rst_n");
   endtask
@@ -1765,6 +1952,18 @@ module det_top_tb;
     stream_end_time = 0.0;
     apb_last_end = -1.0;
     apb_first_access = 1'b0;
+    sweep_first = -1;
+    bw_gap_max = 0;
+    bw_wait = 0;
+    bw_offer_edge = 0;
+    bw_expect_edge = -1;
+    bw_expect_sample = 1'b0;
+    smp_expect_edge = -1;
+    release_segment = -1;
+    release_element = -1;
+    release_delay = 0;
+    release_sample = 1'b0;
+    placements_checked = 0;
     for (int e = 0; e < MAX_ELEMENTS; e++)
       prior_release[e] = -1;
 
@@ -1802,6 +2001,8 @@ module det_top_tb;
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 400.0;
     rng_state = (seed * 32'h9E37_79B1) ^ 32'h5851_F42D;
     if (rng_state == 0) rng_state = 32'h1;
+    idle_state = rng_state ^ 32'h2545_F491;
+    if (idle_state == 0) idle_state = 32'h1;
 
     case (test_name)
       "modes", "workload", "backpressure", "gaps", "config_change", "two_jobs", "slot_rewrite":
@@ -1815,7 +2016,12 @@ module det_top_tb;
     if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
     case_file = {case_dir, "/", case_name, ".mem"};
     $display("INFO test %s, case %s, seed %0d, det_clk %0.3f ns", test_name, case_file, seed, period_ns);
-    load_case();
+    segment_count = 0;
+    load_case(case_name);
+    if (test_name == "workload") begin
+      sweep_first = segment_count;
+      load_case("modes");
+    end
 
     // Both resets from time zero, released one after the other
     #(60.0);
