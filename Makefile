@@ -1,0 +1,129 @@
+THREADS ?= 8
+BUILD := build
+KIT := $(BUILD)/kit
+
+SDC_det_branch ?= constraints/det_branch/func.sdc
+SDC_det_top ?= constraints/det_top/func.sdc
+
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+export KIT_DIR := $(KIT)
+export THREADS
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+STAMP := flow/lib/stamp
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE kit synth place \
+	branch-synth branch-floorplan branch-scan branch-grid branch-gplace branch-stitch branch-place branch-views \
+	top-synth top-floorplan top-scan top-grid top-gplace top-stitch top-place \
+	check-withdrawn ci clean-branch clean-top
+
+place: branch-place top-place
+synth: branch-synth top-synth
+
+# TECHNOLOGY
+$(BUILD)/stamps/kit.sum: FORCE
+	@$(STAMP) $@ scripts/tech/build_kit.tcl
+
+$(KIT)/kit.tcl: $(BUILD)/stamps/kit.sum
+	tclsh scripts/tech/build_kit.tcl $(KIT)
+
+kit: $(KIT)/kit.tcl
+
+# LEVEL STAGES
+# A stage reruns when the checksum of its inputs changes. Each stamp lists the
+# upstream database, the scripts the stage sources and the level's settings.
+# $(1) level, $(2) stage, $(3) upstream result, $(4) further inputs
+define stage_rules
+$(BUILD)/$(1)/stamps/$(2).sum: FORCE $(3) $(KIT)/kit.tcl
+	@STAMP_SETTINGS="$$(SDC_$(1))" $(STAMP) $$@ $(3) $(KIT)/kit.tcl flow/lib/common.tcl \
+		flow/lib/$(2).tcl flow/$(1)/setup.tcl $(4) $$(wildcard constraints/$(1)/*.tcl)
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sum
+	@mkdir -p $(BUILD)/$(1)/logs
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) \
+		$(OPENROAD) flow/lib/$(2).tcl -log $(BUILD)/$(1)/logs/$(2).log
+endef
+
+# $(1) level
+define synth_rules
+# The listed files, and those that the last run also took from rtl/.
+$(1)_rtl := $$(shell tclsh flow/lib/design_files.tcl designs/$(1).json 2>/dev/null) \
+	$$(wildcard $$(shell cat $(BUILD)/$(1)/synth/rtl_files.txt 2>/dev/null || ls rtl/*.v))
+
+# Only the synthesis lines of the level's settings count here, so that a
+# floorplan setting does not resynthesize.
+$(BUILD)/$(1)/stamps/synth.sum: FORCE $(KIT)/kit.tcl
+	@STAMP_SETTINGS="$$$$(grep -E '^set design\((name|json|black_boxes|clock_period)\)' flow/$(1)/setup.tcl)" \
+		$(STAMP) $$@ $(KIT)/kit.tcl $(KIT)/memories.txt flow/lib/synth.tcl flow/lib/abc_delay.script \
+		flow/lib/det_clock_gate_asap7.v flow/lib/design_files.tcl designs/$(1).json $$($(1)_rtl)
+
+$(BUILD)/$(1)/synth/$(1).synth.v: $(BUILD)/$(1)/stamps/synth.sum
+	@mkdir -p $(BUILD)/$(1)/logs
+	LEVEL=$(1) OUT_DIR=$(BUILD)/$(1)/synth yosys -c flow/lib/synth.tcl -q -l $(BUILD)/$(1)/logs/synth.log
+	scripts/tech/check_withdrawn_macro $$@
+endef
+
+$(foreach level,det_branch det_top,$(eval $(call synth_rules,$(level))))
+
+# The top's floorplan takes the branch's abstract, and its timing stages the
+# branch's timing view as well.
+BRANCH_LEF := $(BUILD)/det_branch/views/det_branch_place.lef
+BRANCH_LIB := $(BUILD)/det_branch/views/det_branch_place_slow.lib
+BRANCH_VIEWS := $(BRANCH_LEF) $(BRANCH_LIB)
+TIMING_VIEWS_det_branch :=
+TIMING_VIEWS_det_top := $(BRANCH_LIB)
+
+$(eval $(call stage_rules,det_branch,floorplan,$(BUILD)/det_branch/synth/det_branch.synth.v,flow/det_branch/floorplan.tcl))
+$(eval $(call stage_rules,det_top,floorplan,$(BUILD)/det_top/synth/det_top.synth.v $(BRANCH_LEF),flow/det_top/floorplan.tcl))
+
+define placement_rules
+$(eval $(call stage_rules,$(1),scan,$(BUILD)/$(1)/floorplan.odb,flow/$(1)/clock.tcl))
+$(eval $(call stage_rules,$(1),grid,$(BUILD)/$(1)/scan.odb,flow/$(1)/grid.tcl))
+$(eval $(call stage_rules,$(1),gplace,$(BUILD)/$(1)/grid.odb $(TIMING_VIEWS_$(1)),$(SDC_$(1)) flow/$(1)/clock.tcl))
+$(eval $(call stage_rules,$(1),stitch,$(BUILD)/$(1)/gplace.odb,flow/$(1)/clock.tcl))
+$(eval $(call stage_rules,$(1),place,$(BUILD)/$(1)/stitch.odb $(TIMING_VIEWS_$(1)),$(SDC_$(1)) flow/$(1)/clock.tcl flow/lib/image.tcl))
+endef
+
+$(foreach level,det_branch det_top,$(eval $(call placement_rules,$(level))))
+
+# Estimated views of the placed branch, for the top's floorplan and placement.
+$(BUILD)/det_branch/stamps/views.sum: FORCE $(BUILD)/det_branch/place.odb $(KIT)/kit.tcl
+	@STAMP_SETTINGS="$(SDC_det_branch)" $(STAMP) $@ $(BUILD)/det_branch/place.odb $(KIT)/kit.tcl \
+		flow/lib/common.tcl flow/lib/views.tcl flow/det_branch/setup.tcl flow/det_branch/clock.tcl $(SDC_det_branch)
+
+$(BRANCH_VIEWS) &: $(BUILD)/det_branch/stamps/views.sum
+	@mkdir -p $(BUILD)/det_branch/logs
+	LEVEL=det_branch BUILD_DIR=$(BUILD)/det_branch SDC=$(SDC_det_branch) VIEW=place \
+		$(OPENROAD) flow/lib/views.tcl -log $(BUILD)/det_branch/logs/views.log
+
+# TARGETS
+branch-synth: $(BUILD)/det_branch/synth/det_branch.synth.v
+branch-floorplan: $(BUILD)/det_branch/floorplan.odb
+branch-scan: $(BUILD)/det_branch/scan.odb
+branch-grid: $(BUILD)/det_branch/grid.odb
+branch-gplace: $(BUILD)/det_branch/gplace.odb
+branch-stitch: $(BUILD)/det_branch/stitch.odb
+branch-place: $(BUILD)/det_branch/place.odb
+branch-views: $(BRANCH_VIEWS)
+
+top-synth: $(BUILD)/det_top/synth/det_top.synth.v
+top-floorplan: $(BUILD)/det_top/floorplan.odb
+top-scan: $(BUILD)/det_top/scan.odb
+top-grid: $(BUILD)/det_top/grid.odb
+top-gplace: $(BUILD)/det_top/gplace.odb
+top-stitch: $(BUILD)/det_top/stitch.odb
+top-place: $(BUILD)/det_top/place.odb
+
+check-withdrawn: $(BUILD)/det_branch/synth/det_branch.synth.v $(BUILD)/det_top/synth/det_top.synth.v
+	scripts/tech/check_withdrawn_macro $^
+
+ci:
+	bash scripts/ci.sh
+
+clean-branch:
+	rm -rf $(BUILD)/det_branch
+
+clean-top:
+	rm -rf $(BUILD)/det_top
