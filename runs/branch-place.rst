@@ -1,0 +1,58 @@
+det_branch placement
+====================
+
+The first two complete runs of the branch took the full-size netlist through synthesis, scan swap, floorplan, grid, timing-driven global placement, stitching and detailed placement with repair.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - branch-place-1
+     - branch-place-2
+   * - Placed cells
+     - 96,272
+     - 97,013
+   * - Flops, clock gates
+     - 5,363, 68
+     - 5,363, 68
+   * - Core
+     - 262.6 x 88.0 um
+     - 264.8 x 88.0 um
+   * - Utilization
+     - 57.3%
+     - 57.0%
+   * - WNS, TNS at SS
+     - -25.3 ps, -391 ps
+     - -75.6 ps, -1,987 ps
+   * - Failing endpoints
+     - 28
+     - 103
+
+Lines from the placed report of branch-place-2::
+
+    Startpoint: u_chain/phase[7]$_SDFF_PP0_
+    Endpoint: u_chain/u_den/q[12]$_DFF_P_
+                                 -75.6   slack (VIOLATED)
+
+Diagnosis
+---------
+
+- The worst paths start at the modulo phase counter of det_layer_chain and end in the reciprocal operand register u_den. The phase decode selects the layer's operands and the den1 and den2 products follow in the same cycle. The counter's wide fanout is buffered several times before the select.
+- The synthesized netlist holds 89,765 cells against the specification's planned 28,000. Synthesis maps every multiplier as an array of full adders because it runs without Booth recoding. A synthesis of the same RTL with Booth recoding gives about 49,000 cells. The limit of 1.5 times the planned 56,000 cells is therefore missed by the flow's netlist and met by the Booth one.
+- The core is sized at 54% for the cells alone, and the macros come on top, so utilization counted with the macros is 57%. The floorplan and scan target check reports this as its one miss on branch-place-2.
+
+Fixes that follow
+-----------------
+
+- The phase selects are decoded a cycle ahead into registered enables, and the selected operands are registered before the den products.
+- Synthesis runs with Booth recoding, and the core is sized with the macros inside the 54%.
+
+Not checked
+-----------
+
+Clock tree, routing, hold at FF on the macro pins and everything after placement. The placement picture is runs/branch_place.png.
+
+.. image:: branch_place.png

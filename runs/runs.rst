@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one run of the flow on the committed scripts, at SS with ideal clocks, 28 ps setup uncertainty and 5% derates (10% on the SRAMs). Slack is in ps. Area is the standard-cell area of the level, macros excluded. Stages not reached are left blank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - branch-place-1
+     - det_branch
+     - detailed placement
+     - -25.3
+     - -391
+     -
+     -
+     -
+     - 96,272
+     - 11,626
+     - :doc:`branch-place`
+   * - branch-place-2
+     - det_branch
+     - detailed placement
+     - -75.6
+     - -1,987
+     - -8.1
+     -
+     -
+     - 97,013
+     - 11,688
+     - :doc:`branch-place`
+   * - top-gplace-1
+     - det_top
+     - global placement
+     - -1,170.6
+     - -535,373
+     -
+     - 70% of tiles (placer estimate)
+     -
+     - 73,604 (synthesis)
+     - 9,430 (synthesis)
+     - :doc:`top-place`
+   * - top-place-2
+     - det_top
+     - global placement; detailed placement stopped (RSZ-0025)
+     - -1,014.9
+     - -431,881
+     -
+     -
+     -
+     - 73,604 (synthesis)
+     - 9,430 (synthesis)
+     - :doc:`top-place`
+
+Neither level has been through clock tree synthesis, routing or sign-off yet, so the hold, overflow and DRC columns are empty except where the placed report gave a figure. The det_top runs time the branches through an estimated view written from the placed branch database (branch-place-2), so every top figure is an estimate.
