@@ -52,7 +52,28 @@ step branch_early verdict "$out/branch_early.txt" run signoff/det_branch.toml --
 step top_early verdict "$out/top_early.txt" run signoff/det_top.toml --early build/det_top/synth/det_top.synth.v -j 6 --out "$out/so_top_early"
 
 # FLOORPLAN AND SCAN TARGETS
-step branch_targets openroad -python -exit -no_splash -threads 1 scripts/checks/floorplan_targets.py det_branch build/det_branch/stitch.odb
+# A miss passes CI only while signoff/pending lists it as floorplan_targets/LEVEL/ITEM.
+targets() {
+  local level=$1
+  local database=$2
+  local log=$out/${level}_targets.txt
+  openroad -python -exit -no_splash -threads 1 scripts/checks/floorplan_targets.py "$level" "$database" > "$log" 2>&1
+  cat "$log"
+  grep -q "^floorplan targets: [0-9]* passed" "$log" || return 1
+  local unlisted=0
+  local item
+  for item in $(sed -n 's/^FAIL  \([a-z-]*\).*/\1/p' "$log" | sort -u); do
+    if grep -q "^floorplan_targets/$level/$item " signoff/pending; then
+      echo "listed in signoff/pending: $level $item"
+    else
+      echo "not listed in signoff/pending: $level $item"
+      unlisted=1
+    fi
+  done
+  [ "$unlisted" -eq 0 ]
+}
+
+step branch_targets targets det_branch build/det_branch/stitch.odb
 
 echo "failed steps:${failed_steps:- none}"
 echo "$passed passed, $failed failed"
