@@ -1,4 +1,4 @@
-// Max-log demapper: per-bit metric differences and the least distance of one symbol estimate.
+// Max-log demapper: per-bit metric differences and the squared distances of one symbol estimate.
 module det_demap (
   input  wire         clk,
   input  wire         rst_n,
@@ -8,8 +8,8 @@ module det_demap (
   input  wire [23:0]  estimate,        // x, I at 11:0
   input  wire [9:0]   scale,           // s, carried to the output
   output wire [175:0] metric_diff,     // e1 - e0 of bit i at 22i+21:22i
-  output wire [23:0]  metric_min,      // least e of I plus least e of Q
-  output wire [9:0]   scale_out
+  output wire [47:0]  square,          // least e of I at 23:0, of Q at 47:24
+  output wire [49:0]  scale_out        // five copies of s
 );
 
   // Every dimension is sliced on the 256QAM grid of thresholds 20t - 160 (t = 1 to 15). The
@@ -90,6 +90,33 @@ module det_demap (
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // LEVEL TABLE
+  // The level terms depend on the modulation and the nearest level only, so they are tabled at
+  // elaboration, 85 bits for each of the 64 codes {mod, nearest}: {alpha and sigma of bits 3 to 0, G p}.
+  wire [64*85-1:0] level_table;
+
+  genvar code;
+  generate
+    for (code = 0; code < 64; code = code + 1) begin : table_g
+      localparam [5:0] CODE = code;
+
+      assign level_table[85*code +: 85] = {bit_terms(CODE[3:0], CODE[5:4], 2'd3), bit_terms(CODE[3:0], CODE[5:4], 2'd2),
+                                           bit_terms(CODE[3:0], CODE[5:4], 2'd1), bit_terms(CODE[3:0], CODE[5:4], 2'd0),
+                                           level_value(CODE[3:0], CODE[5:4])};
+    end
+  endgenerate
+
+  // MODULATION
+  // A local copy of the configuration pin register, which changes only while the block is idle.
+  reg [1:0] mod_q;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      mod_q <= 2'd0;
+    else
+      mod_q <= mod;
+  end
+
   // STAGE VALIDS
   reg slice_valid_q;
   reg distance_valid_q;
@@ -131,9 +158,9 @@ module det_demap (
   );
 
   // SCALE
+  // s multiplies ten products in the next stage, so its last register is kept in five copies.
   reg [9:0] slice_scale_q;
   reg [9:0] distance_scale_q;
-  reg [9:0] product_scale_q;
 
   always @(posedge slice_clk) begin
     slice_scale_q <= scale;
@@ -143,15 +170,21 @@ module det_demap (
     distance_scale_q <= slice_scale_q;
   end
 
-  always @(posedge product_clk) begin
-    product_scale_q <= distance_scale_q;
-  end
+  genvar copy;
+  generate
+    for (copy = 0; copy < 5; copy = copy + 1) begin : scale_g
+      reg [9:0] product_scale_q;
 
-  assign scale_out = product_scale_q;
+      (* keep *)
+      always @(posedge product_clk) begin
+        product_scale_q <= distance_scale_q;
+      end
+
+      assign scale_out[10*copy +: 10] = product_scale_q;
+    end
+  endgenerate
 
   // DIMENSIONS
-  wire [25:0] offset_all;
-
   genvar dim;
   genvar bit_pos;
   genvar step;
@@ -177,17 +210,17 @@ module det_demap (
           level = level | ({4{crossing[t]}} & t[3:0]);
       end
 
-      reg        [3:0]  level_q;
+      reg        [3:0]  nearest_q;
       reg signed [11:0] value_q;
 
       always @(posedge slice_clk) begin
-        level_q <= level;
+        nearest_q <= level >> (2'd3 - mod_q);
         value_q <= value;
       end
 
       // DISTANCES
-      wire        [3:0]  nearest = level_q >> (2'd3 - mod);
-      wire signed [8:0]  nearest_value = level_value(nearest, mod);
+      wire        [84:0] terms = level_table[85*{mod_q, nearest_q} +: 85];
+      wire signed [8:0]  nearest_value = terms[8:0];
       wire signed [12:0] offset = {value_q[11], value_q} - {{4{nearest_value[8]}}, nearest_value};
       wire signed [13:0] doubled = {value_q[11], value_q, 1'b0};
 
@@ -197,14 +230,24 @@ module det_demap (
         offset_q <= offset;
       end
 
-      assign offset_all[13*dim +: 13] = offset_q;
+      // PRODUCTS
+      // The two squares leave separately. Each is scaled by s on its own, and the path metric
+      // sum adds them.
+      /* verilator lint_off UNUSEDSIGNAL */
+      wire signed [25:0] offset_square = offset_q * offset_q;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      reg [23:0] square_q;
+
+      always @(posedge product_clk) begin
+        square_q <= offset_square[23:0];
+      end
+
+      assign square[24*dim +: 24] = square_q;
 
       for (bit_pos = 0; bit_pos < 4; bit_pos = bit_pos + 1) begin : bit_g
-        localparam [1:0] BIT = bit_pos;
-
-        wire        [18:0] terms = bit_terms(nearest, mod, BIT);
-        wire signed [8:0]  alpha = terms[18:10];
-        wire signed [9:0]  sigma = terms[9:0];
+        wire signed [8:0]  alpha = terms[9 + 19*bit_pos + 10 +: 9];
+        wire signed [9:0]  sigma = terms[9 + 19*bit_pos +: 10];
         wire signed [13:0] beta = doubled - {{4{sigma[9]}}, sigma};
 
         reg signed [8:0]  alpha_q;
@@ -215,7 +258,6 @@ module det_demap (
           beta_q <= beta;
         end
 
-        // PRODUCT
         wire signed [21:0] diff = alpha_q * beta_q;
 
         reg [21:0] diff_q;
@@ -229,20 +271,5 @@ module det_demap (
 
     end
   endgenerate
-
-  // LEAST DISTANCE
-  wire signed [12:0] offset_real = offset_all[12:0];
-  wire signed [12:0] offset_imag = offset_all[25:13];
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire signed [24:0] distance_sum = offset_real * offset_real + offset_imag * offset_imag;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  reg [23:0] metric_min_q;
-
-  always @(posedge product_clk) begin
-    metric_min_q <= distance_sum[23:0];
-  end
-
-  assign metric_min = metric_min_q;
 
 endmodule
