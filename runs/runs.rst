@@ -62,4 +62,16 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      - 9,430 (synthesis)
      - :doc:`top-place`
 
+   * - synth-booth-1
+     - det_branch
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 68,972
+     - 8,549 (with the four macros' wrappers)
+     - :doc:`branch-place`
+
 Neither level has been through clock tree synthesis, routing or sign-off yet, so the hold, overflow and DRC columns are empty except where the placed report gave a figure. The det_top runs time the branches through an estimated view written from the placed branch database (branch-place-2), so every top figure is an estimate.

@@ -60,7 +60,8 @@ close $handle
 setattr -mod -set keep_hierarchy 1 =A:blackbox %n
 
 # GENERIC SYNTHESIS
-synth -top $design(name) -run :fine
+# Booth recoding halves the multipliers of the lanes and the list stage.
+synth -top $design(name) -booth -run :fine
 synth -top $design(name) -run fine:check -noabc \
     -extra-map $kit(platform)/../common/lcu_kogge_stone.v
 chformal -remove
@@ -79,6 +80,8 @@ set handle [open $constraint_file w]
 puts $handle "set_driving_cell [lindex $kit(buffer) 0]"
 puts $handle "set_load 3.9"
 close $handle
+# The script maps to a fixed 1,100 ps target, which keeps ABC from upsizing
+# stages that already fit the clock.
 abc -script flow/lib/abc_delay.script {*}$liberty_args {*}$dont_use_args \
     -constr $constraint_file -D $design(clock_period)
 

@@ -17,7 +17,7 @@ The design is **not signed off**. Both levels are built at full size, det_branch
 | Coverage, lines and branches | 90% | top 97.9%, 96.9%; branch 94.6%, 90.9% | `signoff --only coverage`, fd79119 |
 | Withdrawn macro in any netlist | none | none in either synthesized netlist | scripts/tech/check_withdrawn_macro on top-place-2 and branch-place-2 netlists |
 | det_clk at SS, setup | WNS 0 at 0.943 ns | det_branch -75.6 ps after placement; det_top -1,014.9 ps after global placement (est.) | branch-place-2, top-place-2 |
-| Cells, det_branch | planned 28,000 (limit 84,000 synthesized) | 89,765 synthesized, 97,013 placed | branch-place-2 |
+| Cells, det_branch | planned 28,000 (limit 84,000 synthesized) | 89,765 synthesized, 97,013 placed; 68,972 synthesized with Booth recoding | branch-place-2, synth-booth-1 |
 | Cells, det_top own logic | planned 18,000 (limit 54,000 synthesized) | 73,604 synthesized | top-place-2 |
 | Partition utilization | 54% | 57.0% | branch-place-2 |
 | Channels between partitions | at most 12 um | 12 um, blocked for placement | top-place-2 floorplan |
@@ -29,8 +29,8 @@ Top figures rest on an estimated view of the unrouted branch and are estimates. 
 
 ## What is open
 
-- Long paths: the branch's phase-decoded operand select into the reciprocal operands, and det_list's multiply and accumulate in one cycle. The RTL is being pipelined at both places (runs/branch-place.rst, runs/top-place.rst).
-- Size: synthesis maps multipliers without Booth recoding, which doubles the branch. The top's own logic is four times its planned size, so its strips around the branch column are too narrow and its detailed placement stops on utilization.
+- Long paths: the branch's phase-decoded operand select into the reciprocal operands, and det_list's multiply and accumulate in one cycle. The branch RTL is now pipelined (+176 ps unplaced on the synth-booth-1 netlist) and not yet placed, and det_list is being pipelined (runs/branch-place.rst, runs/top-place.rst).
+- Size: the placed runs mapped multipliers without Booth recoding. Synthesis now uses it, and the branch falls to 68,972 cells (synth-booth-1), not yet placed. The top's own logic is four times its planned size, so its strips around the branch column are too narrow and its detailed placement stops on utilization.
 - The gain clamp at 248/256 caps a layer's SINR at 15 dB, so 256QAM LLRs are weak and four-layer 64QAM misses the model's bit error bound. These are listed as expected failures in model/test_model.py.
 - Clock tree, routing, GDS, views, the full sign-off and the project's own post-layout scripts have not been run. signoff/pending lists each miss.
 
