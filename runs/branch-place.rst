@@ -53,7 +53,7 @@ Fixes that follow
 Synthesis with Booth recoding
 -----------------------------
 
-synth-booth-1 synthesized the pipelined branch RTL with Booth recoding and a fixed ABC delay target of 1,100 ps. It gives 68,972 cells (5,734 flops, 73 clock gates) against 89,765 in branch-place-2, under the limit of 84,000. The pipelined RTL has +176 ps of unplaced setup slack at SS on this netlist. It has not been placed yet.
+synth-booth-1 synthesized the pipelined branch RTL with Booth recoding and a fixed ABC delay target of 1,100 ps. It gives 68,972 cells (5,734 flops, 73 clock gates) against 89,765 in branch-place-2, under the limit of 84,000. The pipelined RTL has +168 ps of unplaced setup slack at SS with these settings. It has not been placed yet.
 
 Not checked
 -----------

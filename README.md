@@ -29,7 +29,7 @@ Top figures rest on an estimated view of the unrouted branch and are estimates. 
 
 ## What is open
 
-- Long paths: the branch's phase-decoded operand select into the reciprocal operands, and det_list's multiply and accumulate in one cycle. The branch RTL is now pipelined (+176 ps unplaced on the synth-booth-1 netlist) and not yet placed, and det_list is being pipelined (runs/branch-place.rst, runs/top-place.rst).
+- Long paths: the branch's phase-decoded operand select into the reciprocal operands, and det_list's multiply and accumulate in one cycle. The branch RTL is now pipelined (+168 ps unplaced on a netlist synthesized as synth-booth-1) and not yet placed, and det_list is being pipelined (runs/branch-place.rst, runs/top-place.rst).
 - Size: the placed runs mapped multipliers without Booth recoding. Synthesis now uses it, and the branch falls to 68,972 cells (synth-booth-1), not yet placed. The top's own logic is four times its planned size, so its strips around the branch column are too narrow and its detailed placement stops on utilization.
 - The gain clamp at 248/256 caps a layer's SINR at 15 dB, so 256QAM LLRs are weak and four-layer 64QAM misses the model's bit error bound. These are listed as expected failures in model/test_model.py.
 - Clock tree, routing, GDS, views, the full sign-off and the project's own post-layout scripts have not been run. signoff/pending lists each miss.
