@@ -844,7 +844,7 @@ scripts/checks/bad_input.sh turns one macro of a database to R90 in a copy under
 Branch schedule
 ---------------
 
-The branch runs the arithmetic of Branch (det_layer_chain) on a modulo schedule with an initiation interval of 10 cycles. Offsets count from cycle 0, the cycle in which the first beat of an element is on the branch pins. An operation at offset t runs its logic in cycle t and loads its register at the end of that cycle, so the result can be used from t + 1. Because elements enter only on the 10-cycle grid, every element in flight is at the same offset modulo 10 (the phase), and each unit that serves several layers selects its operands by phase alone. A one-hot phase register rotates every cycle and is realigned by each first beat.
+The branch runs the arithmetic of Branch (det_layer_chain) on a modulo schedule with an initiation interval of 10 cycles. Offsets count from cycle 0, the cycle in which the first beat of an element is on the branch pins. An operation at offset t runs its logic in cycle t and loads its register at the end of that cycle, so the result can be used from t + 1. Because elements enter only on the 10-cycle grid, every element in flight is at the same offset modulo 10 (the phase), and each unit that serves several layers selects its operands by phase alone. A one-hot phase register rotates every cycle and is realigned by each first beat. Every operand select is decoded a cycle ahead from the next phase into a register of its own, and each MAC lane has its own copy, so every select comes straight from a flop. The select registers are not reset, because they differ from the phase only in the first cycle after reset, when no element is in flight.
 
 The schedule is written for LANES = 4, one complex MAC lane per antenna, and that is the only value the RTL accepts. Any other value stops elaboration. Three lanes would need 14 cycles per element and five would leave the 10-cycle grid underused, and either would need a different table.
 
@@ -884,7 +884,7 @@ Each lane loads its operands at the slot offset s, forms the four real products 
    * - layer 2 update
      - 4
      - 4
-     - cu + j cq (0)
+     - 0
      - 0
      - w0_2[a]
      - w (equal to w0_2)
@@ -945,7 +945,7 @@ Each lane loads its operands at the slot offset s, forms the four real products 
      -
      -
 
-The layer 2 update keeps its slot. With v = 0 its coefficient is 0, so it returns w0_2 exactly, and every filter takes its taps from the same lane register. The layer 4 cancel slot is reserved but not issued, because the residual after layer 4 is never read. This also saves carrying H[a][4].
+The layer 2 update keeps its slot with a = b = 0, so it returns w0_2 exactly, and every filter takes its taps from the same lane register. Gain 1 is not masked in the layer 2 phase, and nothing reads its result there. The layer 4 cancel slot is reserved but not issued, because the residual after layer 4 is never read. This also saves carrying H[a][4].
 
 The slot offsets were chosen among the few assignments that keep the 12-cycle layer spacing, give ten different phases and hold each residual for at most 10 cycles, so that each needs only one register per lane.
 
@@ -961,23 +961,35 @@ Layer steps
      - Layer 4
      - Reads
      - Writes
+   * - gain operands
+     -
+     - 14
+     - 26
+     - g_k, gamma_k, Gram squares (layer 3) or copy 24 (layer 4)
+     - gain operand register (g_k, gamma_k, gI^2 + gQ^2)
    * - gain 1
      - 3
      - 15
      - 27
-     - v (0 for layer 2), g_k, gI^2 + gQ^2
+     - v, gain operand register
      - cu, cq, v (gI^2 + gQ^2)
    * - gain 2
      - 4
      - 16
      - 28
-     - gamma_k (layer 2 from the store word)
-     - mu
+     - gamma_k and v (gI^2 + gQ^2), or gamma_2 from the store word alone for layer 2
+     - mu, 256 - mu
+   * - prior operands
+     - 4
+     - 16
+     - 28
+     - pm_k, pv_k from beat 1, copy 12 or copy 22
+     - prior operand register
    * - gain 3
      - 5
      - 17
      - 29
-     - mu, pv_k, pm_k
+     - mu, 256 - mu, prior operand register
      - den1, den2, layer register (256 - mu, pv_k, pm_k (256 - mu))
    * - reciprocals
      - 6 to 12
@@ -985,11 +997,17 @@ Layer steps
      - 30 to 36
      - den1, den2
      - q1, q2
+   * - scaling operands
+     - 11
+     - 23
+     - 35
+     - layer register of the layer
+     - scaling operand register
    * - filter scaling
      - 12
      - 24
      - 36
-     - z, layer register
+     - z, scaling operand register
      - z (256 - mu), z pv + pm (256 - mu), mu^2, pv (256 - mu)
    * - normalization and posterior products
      - 13
@@ -1008,18 +1026,24 @@ Layer steps
      - 27 to 29
      - 39 to 41
      - x, s
-     - e1 - e0 of each bit, emin_I + emin_Q
+     - e1 - e0 of each bit, emin_I, emin_Q
    * - metric scaling
      - 18
      - 30
      - 42
      - s
-     - rsh(s (e1 - e0), 17), rsh(s (emin_I + emin_Q), 17)
+     - rsh(s (e1 - e0), 17), s emin_I + 2^16, s emin_Q
+   * - result operands
+     - 18
+     - 30
+     - 42
+     - path metric before the layer, cfg_layers
+     - result operand register
    * - result
      - 19
      - 31
      - 43
-     - path metric before the layer
+     - result operand register, metric scaling
      - res_data register
    * - res_valid on the pin
      - 20
@@ -1030,9 +1054,9 @@ Layer steps
 
 The two det_recip instances run in step, one for q1 and one for q2. Their inputs are loaded at offsets 5, 17 and 29 (phases 5, 7 and 9), and q1 and q2 are read at 13, 25 and 37 (phases 3, 5 and 7). Each of the 14 quotient bits takes one 14-bit add or subtract, two per stage.
 
-The demapper slices x on the 256QAM grid of thresholds 20t - 160 (the other grids are subsets of it) and, for each bit, finds the nearest level and the nearest level with that bit flipped. Their distance difference is formed as G (p - pf) (2x - G (p + pf)), which equals e1 - e0 up to its sign. This gives the same lambdas as a search over all levels.
+The demapper slices x on the 256QAM grid of thresholds 20t - 160 (the other grids are subsets of it) and, for each bit, finds the nearest level and the nearest level with that bit flipped. Their distance difference is formed as G (p - pf) (2x - G (p + pf)), which equals e1 - e0 up to its sign. This gives the same lambdas as a search over all levels. The slice stage also shifts the grid index down to the nearest level of the modulation. G p and the alpha and sigma terms of each bit depend only on that level and the modulation, so the distance stage looks them up in a table of the 64 codes {mod, nearest}, built at elaboration from the same formulas.
 
-An absent layer still gives its beat, with every lambda 0 and the path metric unchanged. Bits beyond 2m give lambda 0. cfg_layers and cfg_mod are used straight from their pin registers, which is safe because the snapshot only loads while the block is idle.
+An absent layer still gives its beat, with every lambda 0 and the path metric unchanged. Bits beyond 2m give lambda 0. cfg_layers and cfg_mod are used straight from their pin registers, and the demapper keeps a registered copy of cfg_mod. This is safe because the snapshot only loads while the block is idle.
 
 Store
 ~~~~~
@@ -1059,6 +1083,9 @@ A register loaded at offset t holds the element's value for offsets t + 1 to t +
    * - store
      - 4
      - w0_2, w0_3, w0_4, g_3, g_4, gamma_3, gamma_4
+   * - Gram squares
+     - 5
+     - gI^2 and gQ^2 of layers 3 and 4
    * - copy 11
      - 11
      - H[a][2], layer-1 metric
@@ -1067,7 +1094,7 @@ A register loaded at offset t holds the element's value for offsets t + 1 to t +
      - H[a][3], prior records of layers 3 and 4
    * - copy 14
      - 14
-     - w0_2, w0_3, w0_4, g_3, g_4, gI^2 + gQ^2 of layers 3 and 4, gamma_3, gamma_4
+     - w0_2, w0_3, w0_4, g_4, gI^2 + gQ^2 of layer 4, gamma_4
    * - copy 22
      - 22
      - H[a][3], prior record of layer 4
@@ -1084,12 +1111,14 @@ A register loaded at offset t holds the element's value for offsets t + 1 to t +
      - 21, 33
      - path metric after layers 2 and 3, read back from the result register
 
-Every other register belongs to a unit that serves all three layers. It is read at most two cycles after it is loaded, before another layer's phase loads it again. Only valid bits, the phase register, the macro enables and the configuration pin registers are reset.
+Every other register belongs to a unit that serves all three layers. It is read at most two cycles after it is loaded, before another layer's phase loads it again. Only valid bits, the phase register, the macro enables, the configuration pin registers and the demapper's copy of cfg_mod are reset.
 
 Latency
 ~~~~~~~
 
-The branch gives its result beats 20, 32 and 44 cycles after the first beat is on its pins. The branch part of the latency L in LLR buffer depth is therefore 44 cycles. Stages are cut for about 750 ps of logic at SS. A stage holds at most one real multiply of up to about 12 x 14 bits, or the sum, rounding and saturation of a complex product, or two 14-bit reciprocal steps. Products with q1 and q2 that would be wider are split into two halves of 7 bits of q, and the halves are added and rounded once in the next stage.
+The branch gives its result beats 20, 32 and 44 cycles after the first beat is on its pins. The branch part of the latency L in LLR buffer depth is therefore 44 cycles. Stages are cut for about 690 ps of logic at SS. The 943 ps period loses 28 ps to uncertainty, about 20 ps to setup and 55 ps from clock to output, and of the remaining 840 ps we keep 150 ps for wires and placement. A synthesized branch (Booth multipliers, no placement) must therefore show at least 150 ps of slack on every path. A stage holds at most one product with a multiplier of up to 14 bits, or the sum, rounding and saturation of a complex product, or two 14-bit reciprocal steps. No operand select sits in front of a product, because the operands of a shared unit are selected into their own register a cycle ahead.
+
+The products of the gain, scaling, posterior and metric steps are written as sums of shifted partial products. Their rounding constant or added term is then one more row of the same carry-save tree, and each stage ends in a single carry-propagate adder. Products with q1 and q2 take one 7-bit half of q each, and the halves are added and rounded once in the next stage. s multiplies ten products in metric scaling, so the demapper holds its last register of s in five copies.
 
 Top schedule and resets
 -----------------------
