@@ -464,7 +464,7 @@ fakeram_256x64 is 16.72 x 42.0 um (702 um2). In R0 its 139 signal pins lie on M4
 Branch outline
 ~~~~~~~~~~~~~~
 
-The first synthesis at full size corrects the planned size. With LANES = 4, the only lane count that gives the 10-cycle interval within the 4 to 5 allowed, the branch synthesizes to 68,972 cells and 8,549 um2 with Booth recoding (run synth-booth-1), against the 28,000 cells planned, and the top's own logic to about 71,000 cells against 18,000. The planned sizes are therefore about 69,000 cells per branch and 71,000 for the top's own logic, about 350,000 in all. The flow sizes each core from the synthesized area, so the outline below, derived from the first estimate, is kept only to show the method. At the synthesized area the branch core is about 253 um wide at 88 um of height.
+The first synthesis at full size corrects the planned size. With LANES = 4, the smaller of the two lane counts that serve the 100 MHz carrier and so the nearer to the planned size, the branch synthesizes to 68,972 cells and 8,549 um2 with Booth recoding (run synth-booth-1), against the 28,000 cells planned, and the top's own logic to about 71,000 cells against 18,000. The planned sizes are therefore about 69,000 cells per branch and 71,000 for the top's own logic, about 350,000 in all. The flow sizes each core from the synthesized area, so the outline below, derived from the first estimate, is kept only to show the method. At the synthesized area the branch core is about 253 um wide at 88 um of height.
 
 - Average cell area 0.16 um2. We assume one cell in five is a scan flop (SDFHx1, 0.36 um2) and the rest average 0.11 um2, which gives 0.2 x 0.36 + 0.8 x 0.11 = 0.16 um2.
 - Cell area 28,000 x 0.16 = 4,480 um2, and macro area 4 x 702 = 2,809 um2.
