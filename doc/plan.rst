@@ -1148,61 +1148,83 @@ Element pipeline
      - read data registers in the wrappers
    * - 4
      - det_list
-     - prior records for absent layers and disabled priors substituted, read data parked, layer 2 cancellation products
-   * - 5, 6
+     - prior records for absent layers and disabled priors substituted, read data parked, layer 2 cancellation operands
+   * - 5
      - det_list
-     - layer 3 and layer 4 products, running interference sum y - P2 - P3
+     - layer 2 cancellation products, layer 3 operands
+   * - 6
+     - det_list
+     - layer 3 products, layer 4 operands, layer 2 products rounded
    * - 7
      - det_list
-     - cancelled sample y1
+     - layer 4 products, layer 3 products rounded, y - P2
    * - 8
      - det_list
-     - layer-1 filter products
+     - layer 4 products rounded, y - P2 - P3
    * - 9
      - det_list
-     - layer-1 estimate x1
+     - cancelled sample y1, saturated into the filter operands
    * - 10
      - det_list
-     - nearest level in each dimension, its neighbours and the distances to them
+     - layer-1 filter products
    * - 11
      - det_list
-     - half products of the squared distances
+     - filter products rounded for each antenna
    * - 12
      - det_list
-     - squared distances, the nine candidate distances and their pairwise order
+     - layer-1 estimate x1
    * - 13
      - det_list
-     - ranks and the list of four, half products of a1 times the squared distances
+     - nearest level in each dimension, its neighbours and the offsets d to them, loaded as distance operands
    * - 14
      - det_list
-     - layer-1 metrics. Bus stage 1 loads beat 0 with the candidates
+     - half products of the squared offsets. The parked element is copied for the bus
    * - 15
      - det_list
+     - the nine candidate distances
+   * - 16
+     - det_list
+     - their pairwise order
+   * - 17
+     - det_list
+     - ranks and the list of four with symbols and bits. The listed distances are loaded as scale operands
+   * - 18
+     - det_list
+     - half products of a1 times the listed distances
+   * - 19
+     - det_list
+     - layer-1 metrics. Bus stage 1 loads beat 0 with the candidates
+   * - 20
+     - det_list
      - bus stage 1 holds beat 0 and loads beat 1
-   * - 16, 17
+   * - 21, 22
      - det_bus_stage
      - beats 0 and 1 on the branch pins (branch offset 0 and 1)
-   * - 36, 48, 60
+   * - 41, 53, 65
      - det_branch
      - res_valid for layers 2, 3 and 4 (offsets 20, 32 and 44 of Branch schedule)
-   * - 37, 49
+   * - 42, 54
      - det_merge
      - layer 2 and layer 3 results in the capture register and stored by element
-   * - 61
+   * - 66
      - det_merge
-     - layer 4 result captured, path metrics taken relative to the least one
-   * - 62 to 66
+     - layer 4 result captured, path metrics taken relative to the least one, engine inputs loaded
+   * - 67 to 71
      - det_merge, det_llr_out
-     - layers 4, 1, 2 and 3 merged one a cycle, each written to the LLR buffer a cycle later. Beat 0 is complete at the end of 65 and beat 1 at the end of 66
-   * - 67, 68
+     - layers 4, 1, 2 and 3 merged one a cycle, each written to the LLR buffer a cycle later. Beat 0 is complete at the end of 70 and beat 1 at the end of 71
+   * - 72, 73
      - det_llr_out
      - LLR beats 0 and 1 with llr_ready high
 
-The latency is therefore L = 16 + 44 + 8 = 68 cycles, 52 below the specification's 120. The top contributes 4 cycles of input and SRAM read, 11 of list stage, 1 of bus stage before the branch pins and 8 from res_valid of layer 4 to the second LLR beat. The list stage is longer than the 8 cycles of the early budget because the cancellation products are computed one layer a cycle and the squares go through the shared multipliers. This removes about a third of the list stage's cells for 3 cycles of latency.
+The latency is therefore L = 21 + 44 + 8 = 73 cycles, 47 below the specification's 120. The top contributes 4 cycles of input and SRAM read, 16 of list stage, 1 of bus stage before the branch pins and 8 from res_valid of layer 4 to the second LLR beat.
 
-Sixteen 10 x 13 multipliers in det_list serve an element in cycles 4, 5, 6, 8, 11 and 13. These offsets are distinct modulo 10, so elements on the issue grid never need the bank in the same cycle. The read data of an element is parked in cycle 4 and is overwritten by the next element in its cycle 4, which is no earlier than this element's cycle 14. Beat 1 is therefore copied in cycle 14.
+The top's stages are cut as in Latency of Branch schedule, so the synthesized top without placement must also show at least 150 ps of slack on every path. A multiply takes its operands from registers only, so every use of the multipliers has an operand cycle ahead of its product cycle. A complex product is rounded in the cycle after its multiply, and a sum of four terms with its saturation takes a cycle of its own. The selects that depend on the snapshot (layer count, prior enable and modulation) come from decoded copies in det_list, loaded every cycle. They are current because the snapshot loads only while the block is idle.
 
-The merge keys on res_valid of u_branch0 and tells the layer of a result beat by its arrival cycle. A token follows each first beat from bus stage 1 through a shift register, and det_top sets the three result offsets of Branch schedule as parameters. The layer 4 beat is read from the capture register for two cycles, so no result beat may arrive in the cycle after it. The RTL refuses to elaborate with offsets that break this.
+Sixteen 10 x 13 multipliers in det_list serve an element. Their operand registers load in cycles 4, 5, 6, 9, 13 and 17, and the products follow a cycle later. These offsets are distinct modulo 10, so elements on the issue grid never need the bank in the same cycle. The read data of an element is parked in cycle 4 and is overwritten by the next element in its cycle 4, which is no earlier than this element's cycle 14. The sample, the channel, the prior records, a1, the address and the sos flag are therefore copied in cycle 14 for the scale operands and the element bus.
+
+Each square comes from two bank slots as 64 (d >> 6) d + (d mod 64) d, and the two squares of a candidate are added in one four-term sum. The metric of each listed candidate is a1 D from the two 12-bit halves of D.
+
+The merge keys on res_valid of u_branch0 and tells the layer of a result beat by its arrival cycle. A token follows each first beat from bus stage 1 through a shift register, and det_top sets the three result offsets of Branch schedule as parameters. Every result beat is used in the cycle in which it is captured. The lambdas of layers 2 and 3 are stored by element. The layer 4 beat loads its own lambdas as sign and magnitude, the relative path metrics and the element's side entry into the engine input registers, and the stored lambdas of layers 2 and 3 are loaded the same way a cycle ahead of their pass. The side entry holds the bits of the four listed candidates, which det_list takes from constant tables with the levels.
 
 Every merge minimum lies within 128 of the least final path metric, so the merge works on each branch's path metric above the least one, saturated at 255, and on 8-bit terms. A layer-1 bit with no candidate of one value gets a term of 255, which clips to the full CLIP like any larger difference.
 
@@ -1211,31 +1233,31 @@ Element bus and branch stores
 
 Bus stage 1 sits with the list stage. Two stage 2 copies (det_bus_stage) sit between the west edges of u_branch0 and u_branch1 and of u_branch2 and u_branch3, each with the candidate registers of its two branches. cand_sym, cand_metric and elem_addr change only with a first beat. cfg_layers and cfg_mod reach the branch pins from the snapshot through the same stage.
 
-A branch store write leaves the bundle write port through a dispatch register and the stage 2 copies, in step with the element bus. It is dispatched only when the first-beat flop of stage 2 will be low in the cycle its store_we reaches that stage, so a write never reaches the branch pins with a first beat. A write that would meet one waits a cycle in the holding register of det_bw_in.
+A branch store write leaves the bundle write port through a dispatch register, five delay stages (u_forward) and the stage 2 copies. The delay keeps each write as far from the branch store reads of the elements as the rules in Bundle writes need. A write is dispatched only when the first-beat flop of stage 2 will be low in the cycle its store_we reaches that stage, so a write never reaches the branch pins with a first beat. A write that would meet one waits a cycle in the holding register of det_bw_in.
 
 Issue and LLR buffer
 ~~~~~~~~~~~~~~~~~~~~
 
 The slot counter leaves reset at 0, so the first cycle after the release of det_rst is an issue slot. smp_ready is a flop loaded one cycle ahead of the slot. An issue slot opens when the block is running and was running in the cycle before, so the first slot after a snapshot load uses the new snapshot. While the block is stopped, smp_ready is high in every cycle and the beats are dropped.
 
-The LLR credit counts each element from its accept (cycle 1) until its second LLR beat is taken, which det_llr_out sees one cycle after the transfer. A slot opens only if the count, with the changes of the current cycle, is below the buffer depth. The depth is ceil(L / 10) + 1, computed in det_top from the layer 4 offset, which gives 8 entries of 192 bits at L = 68. This covers full rate with llr_ready high.
+The LLR credit counts each element from its accept (cycle 1) until its second LLR beat is taken, which det_llr_out sees one cycle after the transfer. A slot opens only if the count, with the changes of the current cycle, is below the buffer depth. The depth is ceil(L / 10) + 1, computed in det_top from the layer 4 offset, which gives 9 entries of 192 bits at L = 73. This covers full rate with llr_ready high.
 
 The port register of llr_data, llr_last and llr_sos is the output register of det_llr_out itself. llr_ready drives only its load enable and the valid flag beside it, which is the one port input that is not registered first. A beat stays on the port until it is taken, and with llr_ready high the two beats of an element leave in consecutive cycles. llr_sos is high on both beats of an element that came with smp_sos.
 
 Bundle writes
 ~~~~~~~~~~~~~
 
-The element read loads the input registers of the three bundle pairs in cycle 1. A write beat accepted in cycle t reaches those registers in cycle t + 1 and the branch pins in cycle t + 3, one cycle later when it waits. A write to lanes 0 to 5 waits if an element loads the macro registers in cycle t + 1, and a write to lanes 6 to 9 waits if a first beat reaches the branch pins in cycle t + 3. bw_ready is low in the cycle after every beat that might wait, which is known a cycle ahead from the issue flag and from the element in list cycle 13. Lanes 10 to 15 are taken and dropped.
+The element read loads the input registers of the three bundle pairs in cycle 1. A write beat accepted in cycle t reaches those registers in cycle t + 1 and the branch pins in cycle t + 8, one cycle later when it waits. A write to lanes 0 to 5 waits if an element loads the macro registers in cycle t + 1, and a write to lanes 6 to 9 waits if a first beat reaches the branch pins in cycle t + 8. bw_ready is low in the cycle after every beat that might wait, which is known a cycle ahead from the issue flag and from the element in list cycle 13. Lanes 10 to 15 are taken and dropped.
 
 These delays give two rules for the estimator, counted in det_clk edges at the ports:
 
-- A bundle slot may be rewritten by write beats accepted 13 or more cycles after the edge that accepted the last sample of that slot. Earlier beats to lanes 6 to 9 may reach the branch stores before that element's branch store read, which is 18 cycles after its sample.
+- A bundle slot may be rewritten by write beats accepted 13 or more cycles after the edge that accepted the last sample of that slot. Earlier beats to lanes 6 to 9 may reach the branch stores before that element's branch store read, which is 23 cycles after its sample.
 - A sample accepted 1 or more cycles after the edge that accepted the last write beat of its bundle reads the new word from every store.
 
 Prior path
 ~~~~~~~~~~
 
-det_prior_in takes prior beats in the first two cycles of every eight, which allows one element every 8 cycles against the one in 10 that the samples need. The layer 2 LLRs of beat 0 are kept, and beat 1 starts six passes of one 10-stage converter, the I and Q dimensions of layers 2, 3 and 4 in turn. A completed record (96 bits) is tagged with the epoch that the east end holds and moves west through det_prior_xfer in 8 registered stages. The configuration, the run state and the epoch move east in 8 stages of their own, together with one pop token for each record taken from the buffer.
+det_prior_in takes prior beats in the first two cycles of every eight, which allows one element every 8 cycles against the one in 10 that the samples need. The layer 2 LLRs of beat 0 are kept, and beat 1 starts six passes of one 13-stage converter, the I and Q dimensions of layers 2, 3 and 4 in turn. A completed record (96 bits) is tagged with the epoch that the east end holds and moves west through det_prior_xfer in 8 registered stages. The configuration, the run state and the epoch move east in 8 stages of their own, together with one pop token for each record taken from the buffer.
 
 det_prior_buf takes a record only if its tag equals the current epoch. It writes the low and the high 64-bit half in the next free cycles, with element reads taking priority, and counts the record as present once the high half is written. Records arrive at least eight cycles apart, so the two writes always finish before the next record. The element's pop loads the prior pair's read address in cycle 1, with the bundle read.
 

@@ -16,8 +16,8 @@ module det_bw_in (
   // ELEMENT READS
   input  wire        issue_open,       // an element read may load the top macros next cycle
   input  wire        read_now,         // an element read loads the top macros this cycle
-  input  wire        first_in3,        // a first beat reaches bus stage 2 in three cycles
-  input  wire        first_in2,        // a first beat reaches bus stage 2 in two cycles
+  input  wire        store_clash,      // a forward dispatched now meets a first beat at bus stage 2
+  input  wire        store_clash_next, // the same for a dispatch in the next cycle
 
   // TOP STORE WRITE
   output wire        top_we,
@@ -84,7 +84,7 @@ module det_bw_in (
   // Element reads have priority. A top-lane write waits while the top macros
   // are read, and a branch-lane write waits while its forward would meet a
   // first beat at bus stage 2. Lanes 10 to 15 are taken and dropped.
-  wire blocked = (to_top & read_now) | (to_branch & first_in2);
+  wire blocked = (to_top & read_now) | (to_branch & store_clash);
   wire go      = request & ~blocked;
   wire hold_load = accept & ~hold_valid & blocked;
 
@@ -143,7 +143,7 @@ module det_bw_in (
   // A beat taken in a cycle in which a read or a first beat may follow is
   // possibly held, so the port closes for the next cycle. The holding
   // register then drains before the following beat arrives.
-  wire may_block  = issue_open | first_in3;
+  wire may_block  = issue_open | store_clash_next;
   wire ready_next = branch_live & ~(ready_q & may_block);
 
   always @(posedge clk) begin

@@ -26,43 +26,53 @@ module det_list (
   output reg  [63:0]  cand_metric,      // rank r at 16r+15:16r
 
   // MERGE SIDE INFORMATION, WITH BEAT 0
-  output reg  [31:0]  cand_level,       // rank r: I level 8r+3:8r, Q level 8r+7:8r+4
+  output reg  [31:0]  cand_bits,        // rank r: bit b_i at 8r+i
   output reg          cand_sos,
 
-  output wire         first_in2,        // a first beat reaches bus stage 2 in two cycles
-  output wire         first_in3         // a first beat reaches bus stage 2 in three cycles
+  output wire         store_clash,      // a store write dispatched now meets a first beat at bus stage 2
+  output wire         store_clash_next  // the same for a dispatch in the next cycle
 );
 
   // CONSTELLATION
-  // G (2k - (2^m - 1)) from shifts and adds of the odd level number.
-  function [10:0] level_value;
+  // Level k of a dimension is G (2k - (2^m - 1)).
+  function [12:0] level_value;
     input [1:0] mod;
-    input [3:0] index;
-    reg   [10:0] p;
+    input [4:0] k;
     begin
       case (mod)
-        2'd0:    p = {6'd0, index, 1'b0} - 11'd1;
-        2'd1:    p = {6'd0, index, 1'b0} - 11'd3;
-        2'd2:    p = {6'd0, index, 1'b0} - 11'd7;
-        default: p = {6'd0, index, 1'b0} - 11'd15;
-      endcase
-      case (mod)
-        2'd0:    level_value = {p[4:0], 6'd0} + {p[6:0], 4'd0} + {p[7:0], 3'd0} + {p[9:0], 1'b0} + p;
-        2'd1:    level_value = {p[5:0], 5'd0} + {p[7:0], 3'd0};
-        2'd2:    level_value = {p[6:0], 4'd0} + {p[8:0], 2'd0};
-        default: level_value = {p[7:0], 3'd0} + {p[9:0], 1'b0};
+        2'd0:    level_value = 13'd91 * ({7'd0, k, 1'b0} - 13'd1);
+        2'd1:    level_value = 13'd40 * ({7'd0, k, 1'b0} - 13'd3);
+        2'd2:    level_value = 13'd20 * ({7'd0, k, 1'b0} - 13'd7);
+        default: level_value = 13'd10 * ({7'd0, k, 1'b0} - 13'd15);
       endcase
     end
   endfunction
 
-  function [3:0] count_passed;
-    input [15:1] passed;
-    integer      i;
+  // Bits c0 to c(m-1) of level k, from the sign and the nested magnitudes.
+  function [3:0] level_bits;
+    input [1:0]   mod;
+    input integer k;
+    integer       depth;
+    integer       position;
+    integer       rest;
+    integer       half;
+    integer       j;
     begin
-      count_passed = 4'd0;
-      for (i = 1; i < 16; i = i + 1) begin
-        if (passed[i])
-          count_passed = i[3:0];
+      depth      = {30'd0, mod} + 1;
+      position   = 2 * k - ((1 << depth) - 1);
+      level_bits = 4'd0;
+      level_bits[0] = position < 0;
+      rest       = (position < 0) ? -position : position;
+      for (j = 1; j < 4; j = j + 1) begin
+        if (j < depth) begin
+          half = 1 << (depth - j);
+          if (rest < half) begin
+            rest = half - rest;
+          end else begin
+            level_bits[j] = 1'b1;
+            rest = rest - half;
+          end
+        end
       end
     end
   endfunction
@@ -79,132 +89,168 @@ module det_list (
     end
   endfunction
 
+  // CONFIGURATION COPIES
+  // The snapshot loads only while the block is idle, and an element reaches
+  // this stage at least four cycles after the load, so the decoded copies
+  // are always current. They keep the snapshot's long routes out of the
+  // operand selects.
+  reg [2:0] layer_present;   // layers 2, 3 and 4
+  reg       prior_on;
+  reg [1:0] modulation;
+
+  always @(posedge clk) begin
+    layer_present <= {cfg_layers == 2'd3, cfg_layers[1], cfg_layers != 2'd0};
+    prior_on      <= cfg_prior_enable;
+    modulation    <= cfg_mod;
+  end
+
   // ELEMENT VALID
-  reg [15:2] valid_q;
+  reg [20:2] valid_q;       // element in cycle n
 
   always @(posedge clk) begin
     if (rst)
-      valid_q <= 14'd0;
+      valid_q <= 19'd0;
     else
-      valid_q <= {valid_q[14:2], accept};
+      valid_q <= {valid_q[19:2], accept};
   end
 
-  assign first_in3 = valid_q[13];
-  assign first_in2 = valid_q[14];
+  // A store write reaches bus stage 2 seven cycles after its dispatch, and a
+  // first beat does so in cycle 21.
+  assign store_clash      = valid_q[14];
+  assign store_clash_next = valid_q[13];
 
   // CLOCK GATES
+  wire entry_clk;
   wire park_clk;
-  wire park4_clk;
-  wire bank_clk;
-  wire sum_clk;
-  wire residual_clk;
+  wire late_clk;
+  wire operand_clk;
+  wire product_clk;
+  wire rounded_clk;
+  wire interference_clk;
+  wire term_clk;
   wire estimate_clk;
   wire nearest_clk;
-  wire square_clk;
+  wire distance_clk;
   wire order_clk;
   wire list_clk;
   wire metric_clk;
   wire beat_clk;
 
-  det_clock_gate u_park_gate (
+  det_clock_gate u_entry_gate (
     .clk         (clk),
     .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  det_clock_gate u_park_gate (
+    .clk         (clk),
+    .enable      (valid_q[4]),
     .test_enable (scan_en),
     .gated_clk   (park_clk)
   );
 
-  det_clock_gate u_park4_gate (
+  det_clock_gate u_late_gate (
     .clk         (clk),
-    .enable      (valid_q[4]),
+    .enable      (valid_q[14]),
     .test_enable (scan_en),
-    .gated_clk   (park4_clk)
+    .gated_clk   (late_clk)
   );
 
-  det_clock_gate u_bank_gate (
+  det_clock_gate u_operand_gate (
     .clk         (clk),
-    .enable      (valid_q[4] | valid_q[5] | valid_q[6] | valid_q[8] | valid_q[11] | valid_q[13]),
+    .enable      (valid_q[4] | valid_q[5] | valid_q[6] | valid_q[9] | valid_q[13] | valid_q[17]),
     .test_enable (scan_en),
-    .gated_clk   (bank_clk)
+    .gated_clk   (operand_clk)
   );
 
-  det_clock_gate u_sum_gate (
+  det_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (valid_q[5] | valid_q[6]),
+    .enable      (valid_q[5] | valid_q[6] | valid_q[7] | valid_q[10] | valid_q[14] | valid_q[18]),
     .test_enable (scan_en),
-    .gated_clk   (sum_clk)
+    .gated_clk   (product_clk)
   );
 
-  det_clock_gate u_residual_gate (
+  det_clock_gate u_rounded_gate (
     .clk         (clk),
-    .enable      (valid_q[7]),
+    .enable      (valid_q[6] | valid_q[7] | valid_q[8]),
     .test_enable (scan_en),
-    .gated_clk   (residual_clk)
+    .gated_clk   (rounded_clk)
+  );
+
+  det_clock_gate u_interference_gate (
+    .clk         (clk),
+    .enable      (valid_q[7] | valid_q[8]),
+    .test_enable (scan_en),
+    .gated_clk   (interference_clk)
+  );
+
+  det_clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (valid_q[11]),
+    .test_enable (scan_en),
+    .gated_clk   (term_clk)
   );
 
   det_clock_gate u_estimate_gate (
     .clk         (clk),
-    .enable      (valid_q[9]),
+    .enable      (valid_q[12]),
     .test_enable (scan_en),
     .gated_clk   (estimate_clk)
   );
 
   det_clock_gate u_nearest_gate (
     .clk         (clk),
-    .enable      (valid_q[10]),
+    .enable      (valid_q[13]),
     .test_enable (scan_en),
     .gated_clk   (nearest_clk)
   );
 
-  det_clock_gate u_square_gate (
+  det_clock_gate u_distance_gate (
     .clk         (clk),
-    .enable      (valid_q[11]),
+    .enable      (valid_q[15]),
     .test_enable (scan_en),
-    .gated_clk   (square_clk)
+    .gated_clk   (distance_clk)
   );
 
   det_clock_gate u_order_gate (
     .clk         (clk),
-    .enable      (valid_q[12]),
+    .enable      (valid_q[16]),
     .test_enable (scan_en),
     .gated_clk   (order_clk)
   );
 
   det_clock_gate u_list_gate (
     .clk         (clk),
-    .enable      (valid_q[13]),
+    .enable      (valid_q[17]),
     .test_enable (scan_en),
     .gated_clk   (list_clk)
   );
 
   det_clock_gate u_metric_gate (
     .clk         (clk),
-    .enable      (valid_q[14]),
+    .enable      (valid_q[19]),
     .test_enable (scan_en),
     .gated_clk   (metric_clk)
   );
 
   det_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (valid_q[14] | valid_q[15]),
+    .enable      (valid_q[19] | valid_q[20]),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
 
   // PARKED ELEMENT
-  // The copy made in cycle 4 lasts until the next element's cycle 4, which is
-  // no earlier than this element's cycle 14.
+  // A register loaded in cycle t holds the element until the next element
+  // loads it, no earlier than t + 10. The park copy of cycle 4 serves the
+  // cancellation and the filter, and the late copy of cycle 14 the scale
+  // products and the element bus.
   reg [95:0]  entry_sample;
   reg         entry_sos;
   reg [7:0]   entry_address;
-  reg [95:0]  park_sample;
-  reg         park_sos;
-  reg [7:0]   park_address;
-  reg [319:0] park_channel;
-  reg [55:0]  park_filter;
-  reg [7:0]   park_scale;
-  reg [95:0]  park_records;
 
-  always @(posedge park_clk) begin
+  always @(posedge entry_clk) begin
     entry_sample  <= sample;
     entry_sos     <= sample_sos;
     entry_address <= bundle_address;
@@ -215,19 +261,24 @@ module det_list (
   genvar a;
   genvar g;
   genvar l;
+  genvar j;
   generate
     for (l = 0; l < 3; l = l + 1) begin : g_record
-      localparam [1:0] LAYER_INDEX = l + 1;
-
-      wire present = cfg_layers >= LAYER_INDEX;
-
-      assign records[32*l +: 32] = ~present ? 32'd0 :
-                                   cfg_prior_enable ? prior_word[32*l +: 32] :
+      assign records[32*l +: 32] = ~layer_present[l] ? 32'd0 :
+                                   prior_on ? prior_word[32*l +: 32] :
                                    {12'd256, 20'd0};
     end
   endgenerate
 
-  always @(posedge park4_clk) begin
+  reg [95:0]  park_sample;
+  reg         park_sos;
+  reg [7:0]   park_address;
+  reg [319:0] park_channel;
+  reg [55:0]  park_filter;
+  reg [7:0]   park_scale;
+  reg [95:0]  park_records;
+
+  always @(posedge park_clk) begin
     park_sample  <= entry_sample;
     park_sos     <= entry_sos;
     park_address <= entry_address;
@@ -237,333 +288,356 @@ module det_list (
     park_records <= records;
   end
 
+  reg [95:0]  late_sample;
+  reg         late_sos;
+  reg [7:0]   late_address;
+  reg [319:0] late_channel;
+  reg [7:0]   late_scale;
+  reg [95:0]  late_records;
+
+  always @(posedge late_clk) begin
+    late_sample  <= park_sample;
+    late_sos     <= park_sos;
+    late_address <= park_address;
+    late_channel <= park_channel;
+    late_scale   <= park_scale;
+    late_records <= park_records;
+  end
+
   // MULTIPLIER BANK
-  // Sixteen 10 x 13 multipliers serve one element in cycles 4, 5 and 6
-  // (cancellation, one layer a cycle), 8 (layer-1 filter), 11 (squared
-  // distances, as |d| times its 6-bit halves) and 13 (a1 times the squared
-  // distances, in 12-bit halves). These offsets differ modulo 10, so
-  // elements on the issue grid never compete for the bank.
-  // For the complex products, slot 4a+t takes I I, Q Q, I Q and Q I (t = 0 to 3).
-  // For the distances, slot 6 dim + 2 (d + 1) + half.
-  reg [367:0] product;      // slot n at 23n+22:23n
+  // The multipliers take their operands from registers only. An element loads
+  // them in cycles 4, 5 and 6 (cancellation, one layer a cycle), 9 (layer-1
+  // filter), 13 (squares, as the high and low parts of d times d) and 17 (a1
+  // times the 12-bit halves of the listed distances). These cycles differ
+  // modulo 10, so elements on the issue grid never compete for the bank.
+  // Complex products take slot 4a+t for I I, Q Q, I Q and Q I (t = 0 to 3).
+  // A square takes slot 2n+h, with n = 3 dim + d + 1 and h the high part,
+  // and a scale product slot 2r+h for rank r.
+  reg  [159:0] operand_x;   // slot n at 10n+9:10n
+  reg  [207:0] operand_y;   // slot n at 13n+12:13n
+  reg  [367:0] product;     // slot n at 23n+22:23n
 
-  wire [11:0] unused_product = {product[367:365], product[344:342], product[321:319], product[298:296]};
+  wire [95:0]  cancelled;   // y1, from the interference sum
+  wire [77:0]  offset;      // d for the six distances, 13 bits each
+  reg  [95:0]  listed;      // the listed D for ranks 0 to 3, 24 bits each
 
-  reg  [95:0]  residual;
-  reg  [35:0]  magnitude_i;   // |x - c| for d = -1, 0, 1 at 12(d+1)+11:12(d+1)
-  reg  [35:0]  magnitude_q;
-  reg  [137:0] square;        // e, I for d at 23(d+1)+22:23(d+1), Q above
-
-  wire [19:0] mean = valid_q[4] ? records[19:0] :
-                     valid_q[5] ? park_records[51:32] :
-                     park_records[83:64];
-
-  wire [71:0] magnitude = {magnitude_q, magnitude_i};
+  wire [19:0] cancel_mean = valid_q[4] ? records[19:0] :
+                            valid_q[5] ? park_records[51:32] :
+                            park_records[83:64];
 
   generate
     for (g = 0; g < 16; g = g + 1) begin : g_bank
-      localparam A    = g / 4;
-      localparam T    = g % 4;
-      localparam PICK = (g < 12) ? g / 2 : 0;
-      localparam HALF = g % 2;
+      localparam A      = g / 4;
+      localparam T      = g % 4;
+      localparam PAIR   = g / 2;
+      localparam HIGH   = g % 2;
 
       wire [19:0] h = valid_q[4] ? bundle_word[20*(4 + A) +: 20] :
                       valid_q[5] ? park_channel[20*(8 + A) +: 20] :
                       park_channel[20*(12 + A) +: 20];
-      wire [13:0] w = park_filter[14*A +: 14];
-      wire [23:0] r = residual[24*A +: 24];
+      wire [13:0] w  = park_filter[14*A +: 14];
+      wire [23:0] y1 = cancelled[24*A +: 24];
 
-      wire [9:0]  x_cancel = (T == 0 || T == 2) ? h[9:0] : h[19:10];
-      wire [9:0]  y_cancel = (T == 0 || T == 3) ? mean[9:0] : mean[19:10];
-      wire [6:0]  x_filter = (T == 0 || T == 2) ? w[6:0] : w[13:7];
-      wire [11:0] y_filter = (T == 0 || T == 3) ? r[11:0] : r[23:12];
+      wire [9:0]  cancel_x = (T == 0 || T == 2) ? h[9:0] : h[19:10];
+      wire [9:0]  cancel_y = (T == 0 || T == 3) ? cancel_mean[9:0] : cancel_mean[19:10];
+      wire [6:0]  filter_x = (T == 0 || T == 2) ? w[6:0] : w[13:7];
+      wire [11:0] filter_y = (T == 0 || T == 3) ? y1[11:0] : y1[23:12];
 
-      wire [11:0] d_abs    = magnitude[12*PICK +: 12];
-      wire [5:0]  x_square = (HALF == 0) ? d_abs[5:0] : d_abs[11:6];
+      wire [9:0]  square_x;
+      wire [12:0] square_y;
+      wire [9:0]  scale_x;
+      wire [12:0] scale_y;
 
-      wire [22:0] e_value  = square[23*PICK +: 23];
-      wire [12:0] y_scale  = (HALF == 0) ? {1'b0, e_value[11:0]} : {2'b00, e_value[22:12]};
+      if (g < 12) begin : g_square_slot
+        wire [12:0] d = offset[13*PAIR +: 13];
 
-      wire signed [9:0]  x = valid_q[8]  ? {{3{x_filter[6]}}, x_filter} :
-                             valid_q[11] ? {4'd0, x_square} :
-                             valid_q[13] ? {2'b00, park_scale} :
-                             x_cancel;
-      wire signed [12:0] y = valid_q[8]  ? {y_filter[11], y_filter} :
-                             valid_q[11] ? {1'b0, d_abs} :
-                             valid_q[13] ? y_scale :
-                             {{3{y_cancel[9]}}, y_cancel};
+        assign square_x = (HIGH == 1) ? {{3{d[12]}}, d[12:6]} : {4'd0, d[5:0]};
+        assign square_y = d;
+      end else begin : g_no_square
+        assign square_x = 10'd0;
+        assign square_y = 13'd0;
+      end
+
+      if (g < 8) begin : g_scale_slot
+        wire [23:0] listed_distance = listed[24*PAIR +: 24];
+
+        assign scale_x = {2'b00, late_scale};
+        assign scale_y = (HIGH == 1) ? {1'b0, listed_distance[23:12]} : {1'b0, listed_distance[11:0]};
+      end else begin : g_no_scale
+        assign scale_x = 10'd0;
+        assign scale_y = 13'd0;
+      end
+
+      reg  [9:0]  x_next;
+      reg  [12:0] y_next;
+
+      always @(*) begin
+        if (valid_q[9]) begin
+          x_next = {{3{filter_x[6]}}, filter_x};
+          y_next = {filter_y[11], filter_y};
+        end else if (valid_q[13]) begin
+          x_next = square_x;
+          y_next = square_y;
+        end else if (valid_q[17]) begin
+          x_next = scale_x;
+          y_next = scale_y;
+        end else begin
+          x_next = cancel_x;
+          y_next = {{3{cancel_y[9]}}, cancel_y};
+        end
+      end
+
+      always @(posedge operand_clk) begin
+        operand_x[10*g +: 10] <= x_next;
+        operand_y[13*g +: 13] <= y_next;
+      end
+
+      wire signed [9:0]  x  = operand_x[10*g +: 10];
+      wire signed [12:0] y  = operand_y[13*g +: 13];
       wire signed [22:0] xy = x * y;
 
-      always @(posedge bank_clk) begin
+      always @(posedge product_clk) begin
         product[23*g +: 23] <= xy;
       end
     end
   endgenerate
 
-  // CYCLES 5 TO 7, INTERFERENCE SUM AND CANCELLED SAMPLE
-  // rsh(u - v, 7) is split into the high parts of u and v and a carry of
-  // -1 to 1 from their low seven bits, so each step is one adder tree.
-  reg  [135:0] interference_free;   // y - P2 - P3 so far, 17 bits a part
-  wire [135:0] sum_next;
+  // CYCLES 6 TO 9, ROUNDED PRODUCTS AND CANCELLED SAMPLE
+  // Each layer's product is rounded in the cycle after the multiply and
+  // subtracted in the cycle after that, and the last one is saturated on the
+  // way into the operand registers.
+  reg [111:0] rounded;        // antenna a: I at 28a+13:28a, Q above
+  reg [127:0] interference;   // antenna a: y minus the layers so far, I at 32a+15:32a, Q above
 
   generate
-    for (a = 0; a < 4; a = a + 1) begin : g_residual
-      wire [19:0] ii = product[23*(4*a) +: 20];
-      wire [19:0] qq = product[23*(4*a + 1) +: 20];
-      wire [19:0] iq = product[23*(4*a + 2) +: 20];
-      wire [19:0] qi = product[23*(4*a + 3) +: 20];
+    for (a = 0; a < 4; a = a + 1) begin : g_cancel
+      wire signed [22:0] ii = product[23*(4*a) +: 23];
+      wire signed [22:0] qq = product[23*(4*a + 1) +: 23];
+      wire signed [22:0] iq = product[23*(4*a + 2) +: 23];
+      wire signed [22:0] qi = product[23*(4*a + 3) +: 23];
 
-      wire [1:0] low_re;
-      wire [1:0] low_im;
-      wire [6:0] unused_low_re;
-      wire [6:0] unused_low_im;
+      wire signed [23:0] sum_re = ii - qq + 24'sd64;
+      wire signed [23:0] sum_im = iq + qi + 24'sd64;
 
-      assign {low_re, unused_low_re} = {2'b00, ii[6:0]} - {2'b00, qq[6:0]} + 9'd64;
-      assign {low_im, unused_low_im} = {2'b00, iq[6:0]} + {2'b00, qi[6:0]} + 9'd64;
+      wire [9:0] unused_re = {sum_re[23:21], sum_re[6:0]};
+      wire [9:0] unused_im = {sum_im[23:21], sum_im[6:0]};
 
-      wire [16:0] hi_ii    = {{4{ii[19]}}, ii[19:7]};
-      wire [16:0] hi_qq    = {{4{qq[19]}}, qq[19:7]};
-      wire [16:0] hi_iq    = {{4{iq[19]}}, iq[19:7]};
-      wire [16:0] hi_qi    = {{4{qi[19]}}, qi[19:7]};
-      wire [16:0] carry_re = {{15{low_re[1]}}, low_re};
-      wire [16:0] carry_im = {15'd0, low_im};
+      always @(posedge rounded_clk) begin
+        rounded[28*a +: 14]      <= sum_re[20:7];
+        rounded[28*a + 14 +: 14] <= sum_im[20:7];
+      end
 
-      wire [11:0] y_i = park_sample[24*a +: 12];
-      wire [11:0] y_q = park_sample[24*a + 12 +: 12];
+      wire signed [13:0] round_i = rounded[28*a +: 14];
+      wire signed [13:0] round_q = rounded[28*a + 14 +: 14];
+      wire signed [11:0] y_i     = park_sample[24*a +: 12];
+      wire signed [11:0] y_q     = park_sample[24*a + 12 +: 12];
 
-      wire [16:0] base_i = valid_q[5] ? {{5{y_i[11]}}, y_i} : interference_free[34*a +: 17];
-      wire [16:0] base_q = valid_q[5] ? {{5{y_q[11]}}, y_q} : interference_free[34*a + 17 +: 17];
+      wire signed [15:0] base_i = valid_q[7] ? {{4{y_i[11]}}, y_i} : interference[32*a +: 16];
+      wire signed [15:0] base_q = valid_q[7] ? {{4{y_q[11]}}, y_q} : interference[32*a + 16 +: 16];
+      wire signed [15:0] left_i = base_i - {{2{round_i[13]}}, round_i};
+      wire signed [15:0] left_q = base_q - {{2{round_q[13]}}, round_q};
 
-      wire signed [16:0] sum_i = base_i - hi_ii + hi_qq - carry_re;
-      wire signed [16:0] sum_q = base_q - hi_iq - hi_qi - carry_im;
+      always @(posedge interference_clk) begin
+        interference[32*a +: 16]      <= left_i;
+        interference[32*a + 16 +: 16] <= left_q;
+      end
 
-      assign sum_next[34*a +: 17]      = sum_i;
-      assign sum_next[34*a + 17 +: 17] = sum_q;
+      assign cancelled[24*a +: 12]      = sat12({{2{left_i[15]}}, left_i});
+      assign cancelled[24*a + 12 +: 12] = sat12({{2{left_q[15]}}, left_q});
+    end
+  endgenerate
 
-      always @(posedge residual_clk) begin
-        residual[24*a +: 12]      <= sat12({sum_i[16], sum_i});
-        residual[24*a + 12 +: 12] <= sat12({sum_q[16], sum_q});
+  // CYCLES 11 AND 12, LAYER-1 ESTIMATE
+  reg [127:0] term;         // antenna a: I at 32a+15:32a, Q above
+
+  generate
+    for (a = 0; a < 4; a = a + 1) begin : g_term
+      wire signed [22:0] pa = product[23*(4*a) +: 23];
+      wire signed [22:0] pb = product[23*(4*a + 1) +: 23];
+      wire signed [22:0] pc = product[23*(4*a + 2) +: 23];
+      wire signed [22:0] pd = product[23*(4*a + 3) +: 23];
+
+      wire signed [23:0] sum_i = pa + pb + 24'sd8;
+      wire signed [23:0] sum_q = pc - pd + 24'sd8;
+
+      wire [15:0] unused_sum = {sum_i[23:20], sum_i[3:0], sum_q[23:20], sum_q[3:0]};
+
+      always @(posedge term_clk) begin
+        term[32*a +: 16]      <= sum_i[19:4];
+        term[32*a + 16 +: 16] <= sum_q[19:4];
       end
     end
   endgenerate
 
-  always @(posedge sum_clk) begin
-    interference_free <= sum_next;
-  end
-
-  // CYCLE 9, LAYER-1 ESTIMATE
-  wire [71:0] hi_a;
-  wire [71:0] hi_b;
-  wire [71:0] hi_c;
-  wire [71:0] hi_d;
-  wire [71:0] carry_i;
-  wire [71:0] carry_q;
+  wire [143:0] term_wide;    // 18-bit copies in the same order
 
   generate
-    for (a = 0; a < 4; a = a + 1) begin : g_estimate_term
-      wire [18:0] pa = product[23*(4*a) +: 19];
-      wire [18:0] pb = product[23*(4*a + 1) +: 19];
-      wire [18:0] pc = product[23*(4*a + 2) +: 19];
-      wire [18:0] pd = product[23*(4*a + 3) +: 19];
-
-      wire [1:0] low_i;
-      wire [1:0] low_q;
-      wire [3:0] unused_low_i;
-      wire [3:0] unused_low_q;
-
-      assign {low_i, unused_low_i} = {2'b00, pa[3:0]} + {2'b00, pb[3:0]} + 6'd8;
-      assign {low_q, unused_low_q} = {2'b00, pc[3:0]} - {2'b00, pd[3:0]} + 6'd8;
-
-      assign hi_a[18*a +: 18]    = {{3{pa[18]}}, pa[18:4]};
-      assign hi_b[18*a +: 18]    = {{3{pb[18]}}, pb[18:4]};
-      assign hi_c[18*a +: 18]    = {{3{pc[18]}}, pc[18:4]};
-      assign hi_d[18*a +: 18]    = {{3{pd[18]}}, pd[18:4]};
-      assign carry_i[18*a +: 18] = {16'd0, low_i};
-      assign carry_q[18*a +: 18] = {{16{low_q[1]}}, low_q};
+    for (g = 0; g < 8; g = g + 1) begin : g_term_wide
+      assign term_wide[18*g +: 18] = {{2{term[16*g + 15]}}, term[16*g +: 16]};
     end
   endgenerate
 
-  wire signed [17:0] estimate_i = hi_a[17:0] + hi_b[17:0] + carry_i[17:0]
-                                + hi_a[35:18] + hi_b[35:18] + carry_i[35:18]
-                                + hi_a[53:36] + hi_b[53:36] + carry_i[53:36]
-                                + hi_a[71:54] + hi_b[71:54] + carry_i[71:54];
-  wire signed [17:0] estimate_q = hi_c[17:0] - hi_d[17:0] + carry_q[17:0]
-                                + hi_c[35:18] - hi_d[35:18] + carry_q[35:18]
-                                + hi_c[53:36] - hi_d[53:36] + carry_q[53:36]
-                                + hi_c[71:54] - hi_d[71:54] + carry_q[71:54];
+  wire signed [17:0] estimate_i = term_wide[17:0]   + term_wide[53:36]
+                                + term_wide[89:72]  + term_wide[125:108];
+  wire signed [17:0] estimate_q = term_wide[35:18]  + term_wide[71:54]
+                                + term_wide[107:90] + term_wide[143:126];
 
-  reg [11:0] x_i;
-  reg [11:0] x_q;
+  reg [23:0] estimate;      // x1, I low
 
   always @(posedge estimate_clk) begin
-    x_i <= sat12(estimate_i);
-    x_q <= sat12(estimate_q);
+    estimate <= {sat12(estimate_q), sat12(estimate_i)};
   end
 
-  // CYCLE 10, NEAREST LEVEL, ITS NEIGHBOURS AND THEIR DISTANCES
-  reg [10:0] double_step;
-  reg [3:0]  top;
+  // CYCLE 13, NEAREST LEVEL AND ITS NEIGHBOURS
+  // The edges of every modulation lie on the 256QAM grid 20t - 160, so one
+  // set of comparisons serves all four. The one-hot nearest index picks the
+  // three neighbour levels from constant tables before the subtraction.
+  // Neighbours outside the constellation give values that the ranking ignores.
+  reg [59:0] point;         // dim, neighbour d: 10-bit level at 30 dim + 10(d+1)
+  reg [5:0]  near_ok;       // neighbour inside the constellation, 3 dim + d + 1
+  reg [23:0] near_bits;     // bits of the neighbour level, 12 dim + 4(d+1)
 
-  always @(*) begin
-    case (cfg_mod)
-      2'd0: begin
-        double_step = 11'd182;
-        top         = 4'd1;
-      end
-      2'd1: begin
-        double_step = 11'd80;
-        top         = 4'd3;
-      end
-      2'd2: begin
-        double_step = 11'd40;
-        top         = 4'd7;
-      end
-      default: begin
-        double_step = 11'd20;
-        top         = 4'd15;
-      end
-    endcase
-  end
+  wire [59:0] point_next;
+  wire [5:0]  near_ok_next;
+  wire [23:0] near_bits_next;
 
-  wire [15:1] passed_i;
-  wire [15:1] passed_q;
-
-  wire signed [12:0] x_i_wide = {x_i[11], x_i};
-  wire signed [12:0] x_q_wide = {x_q[11], x_q};
-
-  // Decision boundary below level k, G (2k - 2^m), for each modulation.
+  genvar dim;
   generate
-    for (g = 1; g < 16; g = g + 1) begin : g_boundary
-      localparam signed [12:0] EDGE0 = 91 * (2 * g - 2);
-      localparam signed [12:0] EDGE1 = 40 * (2 * g - 4);
-      localparam signed [12:0] EDGE2 = 20 * (2 * g - 8);
-      localparam signed [12:0] EDGE3 = 10 * (2 * g - 16);
+    for (dim = 0; dim < 2; dim = dim + 1) begin : g_nearest
+      wire signed [11:0] x      = estimate[12*dim +: 12];
+      wire signed [12:0] x_wide = {x[11], x};
 
-      reg signed [12:0] edge_value;
-      reg               used;
+      wire [16:0] reached;      // reached[t]: x >= 20t - 160, with t = 0 always and t = 16 never
 
-      always @(*) begin
-        case (cfg_mod)
-          2'd0: begin
-            edge_value = EDGE0;
-            used       = g < 2;
-          end
-          2'd1: begin
-            edge_value = EDGE1;
-            used       = g < 4;
-          end
-          2'd2: begin
-            edge_value = EDGE2;
-            used       = g < 8;
-          end
-          default: begin
-            edge_value = EDGE3;
-            used       = 1'b1;
-          end
-        endcase
+      assign reached[0]  = 1'b1;
+      assign reached[16] = 1'b0;
+
+      for (j = 1; j < 16; j = j + 1) begin : g_edge
+        localparam signed [12:0] EDGE = 20 * j - 160;
+
+        assign reached[j] = x_wide >= EDGE;
       end
 
-      assign passed_i[g] = used & (x_i_wide >= edge_value);
-      assign passed_q[g] = used & (x_q_wide >= edge_value);
-    end
-  endgenerate
+      wire [15:0] nearest;    // one-hot level index
 
-  wire [3:0]  nearest_i = count_passed(passed_i);
-  wire [3:0]  nearest_q = count_passed(passed_q);
-  wire [10:0] point_i   = level_value(cfg_mod, nearest_i);
-  wire [10:0] point_q   = level_value(cfg_mod, nearest_q);
+      for (j = 0; j < 16; j = j + 1) begin : g_level
+        wire at_qpsk;
+        wire at_16qam;
+        wire at_64qam;
+        wire at_256qam = reached[j] & ~reached[j + 1];
 
-  // Neighbour d of the nearest level is G (2 (k + d) - (2^m - 1)).
-  wire [32:0] point_i_next = {point_i + double_step, point_i, point_i - double_step};
-  wire [32:0] point_q_next = {point_q + double_step, point_q, point_q - double_step};
+        if (j < 2) begin : g_qpsk
+          assign at_qpsk = (j == 0) ? ~reached[8] : reached[8];
+        end else begin : g_no_qpsk
+          assign at_qpsk = 1'b0;
+        end
 
-  reg [29:0] point_i_s10;   // neighbour levels in symbol units, 10 bits each
-  reg [29:0] point_q_s10;
-  reg [2:0]  near_i_ok;     // neighbour inside the constellation
-  reg [2:0]  near_q_ok;
-  reg [3:0]  level_i;
-  reg [3:0]  level_q;
+        if (j < 4) begin : g_16qam
+          assign at_16qam = reached[4*j] & ~reached[4*j + 4];
+        end else begin : g_no_16qam
+          assign at_16qam = 1'b0;
+        end
 
-  wire [35:0] magnitude_i_next;
-  wire [35:0] magnitude_q_next;
-  wire [29:0] point_i_short;
-  wire [29:0] point_q_short;
+        if (j < 8) begin : g_64qam
+          assign at_64qam = reached[2*j] & ~reached[2*j + 2];
+        end else begin : g_no_64qam
+          assign at_64qam = 1'b0;
+        end
 
-  generate
-    for (g = 0; g < 3; g = g + 1) begin : g_delta
-      wire [10:0] p_i = point_i_next[11*g +: 11];
-      wire [10:0] p_q = point_q_next[11*g +: 11];
+        assign nearest[j] = (modulation == 2'd0) ? at_qpsk :
+                            (modulation == 2'd1) ? at_16qam :
+                            (modulation == 2'd2) ? at_64qam : at_256qam;
+      end
 
-      wire [12:0] d_i = x_i_wide - {{2{p_i[10]}}, p_i};
-      wire [12:0] d_q = x_q_wide - {{2{p_q[10]}}, p_q};
-      wire [12:0] a_i = d_i[12] ? (13'd0 - d_i) : d_i;
-      wire [12:0] a_q = d_q[12] ? (13'd0 - d_q) : d_q;
+      // Entry e of each table holds level e - 1, and entries 0 and 17 are 0.
+      wire [233:0] level_table; // 13-bit level
+      wire [71:0]  bits_table;  // bits of the level
 
-      // |x - c| stays below 2^12, because |x| < 2^11 and |c| <= 273.
-      wire unused_magnitude_top = a_i[12] ^ a_q[12];
-      wire unused_point_sign    = p_i[10] ^ p_q[10];
+      for (j = 0; j < 18; j = j + 1) begin : g_table
+        if (j >= 1 && j <= 16) begin : g_level_entry
+          localparam [4:0] INDEX = j - 1;
 
-      assign magnitude_i_next[12*g +: 12] = a_i[11:0];
-      assign magnitude_q_next[12*g +: 12] = a_q[11:0];
-      assign point_i_short[10*g +: 10]    = p_i[9:0];
-      assign point_q_short[10*g +: 10]    = p_q[9:0];
+          assign level_table[13*j +: 13] = level_value(modulation, INDEX);
+          assign bits_table[4*j +: 4]    = level_bits(modulation, j - 1);
+        end else begin : g_edge_entry
+          assign level_table[13*j +: 13] = 13'd0;
+          assign bits_table[4*j +: 4]    = 4'd0;
+        end
+      end
+
+      wire [3:0] top_level = (modulation == 2'd0) ? 4'd1 :
+                             (modulation == 2'd1) ? 4'd3 :
+                             (modulation == 2'd2) ? 4'd7 : 4'd15;
+
+      for (j = 0; j < 3; j = j + 1) begin : g_neighbour
+        reg [12:0] c;
+        reg [3:0]  b;
+        integer    m;
+
+        always @(*) begin
+          c = 13'd0;
+          b = 4'd0;
+          for (m = 0; m < 16; m = m + 1) begin
+            if (nearest[m]) begin
+              c = c | level_table[13*(m + j) +: 13];
+              b = b | bits_table[4*(m + j) +: 4];
+            end
+          end
+        end
+
+        wire [2:0] unused_level = c[12:10];
+
+        assign offset[13*(3*dim + j) +: 13]      = x_wide - c;
+        assign point_next[30*dim + 10*j +: 10]   = c[9:0];
+        assign near_bits_next[12*dim + 4*j +: 4] = b;
+      end
+
+      assign near_ok_next[3*dim +: 3] = {~nearest[top_level], 1'b1, ~nearest[0]};
     end
   endgenerate
 
   always @(posedge nearest_clk) begin
-    magnitude_i <= magnitude_i_next;
-    magnitude_q <= magnitude_q_next;
-    point_i_s10 <= point_i_short;
-    point_q_s10 <= point_q_short;
-    near_i_ok   <= {nearest_i != top, 1'b1, nearest_i != 4'd0};
-    near_q_ok   <= {nearest_q != top, 1'b1, nearest_q != 4'd0};
-    level_i     <= nearest_i;
-    level_q     <= nearest_q;
+    point     <= point_next;
+    near_ok   <= near_ok_next;
+    near_bits <= near_bits_next;
   end
 
-  // CYCLE 11, HALF PRODUCTS OF THE SQUARES IN THE BANK
-  reg [29:0] point_i_s11;
-  reg [29:0] point_q_s11;
-  reg [2:0]  near_i_ok_s11;
-  reg [2:0]  near_q_ok_s11;
-  reg [3:0]  level_i_s11;
-  reg [3:0]  level_q_s11;
-
-  always @(posedge square_clk) begin
-    point_i_s11   <= point_i_s10;
-    point_q_s11   <= point_q_s10;
-    near_i_ok_s11 <= near_i_ok;
-    near_q_ok_s11 <= near_q_ok;
-    level_i_s11   <= level_i;
-    level_q_s11   <= level_q;
-  end
-
-  // CYCLE 12, SQUARES, CANDIDATE DISTANCES AND ORDER
-  // Candidate i = 3 (dQ + 1) + (dI + 1).
-  wire [137:0] square_next;
-
-  generate
-    for (g = 0; g < 6; g = g + 1) begin : g_square
-      wire [22:0] low  = product[23*(2*g) +: 23];
-      wire [22:0] high = product[23*(2*g + 1) +: 23];
-
-      wire [5:0] unused_high = high[22:17];
-
-      assign square_next[23*g +: 23] = {high[16:0], 6'd0} + low;
-    end
-  endgenerate
-
-  wire [215:0] distance;
+  // CYCLE 15, CANDIDATE DISTANCES
+  // Candidate i = 3 (dQ + 1) + (dI + 1) has D = dI^2 + dQ^2, and each square
+  // is 64 (d >> 6) d + (d mod 64) d from two bank slots.
+  reg [215:0] distance;     // candidate i at 24i+23:24i
 
   generate
     for (g = 0; g < 9; g = g + 1) begin : g_distance
-      assign distance[24*g +: 24] = {1'b0, square_next[23*(g%3) +: 23]} + {1'b0, square_next[69 + 23*(g/3) +: 23]};
+      localparam PAIR_I = g % 3;
+      localparam PAIR_Q = 3 + g / 3;
+
+      wire signed [22:0] low_i  = product[23*(2*PAIR_I) +: 23];
+      wire signed [22:0] high_i = product[23*(2*PAIR_I + 1) +: 23];
+      wire signed [22:0] low_q  = product[23*(2*PAIR_Q) +: 23];
+      wire signed [22:0] high_q = product[23*(2*PAIR_Q + 1) +: 23];
+
+      wire signed [29:0] high_i_wide = {high_i[22], high_i, 6'd0};
+      wire signed [29:0] high_q_wide = {high_q[22], high_q, 6'd0};
+      wire signed [29:0] low_i_wide  = {{7{low_i[22]}}, low_i};
+      wire signed [29:0] low_q_wide  = {{7{low_q[22]}}, low_q};
+      wire signed [29:0] sum         = high_i_wide + high_q_wide + low_i_wide + low_q_wide;
+
+      wire [5:0] unused_sum = sum[29:24];
+
+      always @(posedge distance_clk) begin
+        distance[24*g +: 24] <= sum[23:0];
+      end
     end
   endgenerate
 
-  wire [35:0] no_later_next;
+  // CYCLE 16, PAIRWISE ORDER
+  reg [35:0] no_later;      // pair j < i at i(i-1)/2 + j: D_j <= D_i
+  reg [8:0]  candidate_ok;
 
-  genvar j;
+  wire [35:0] no_later_next;
+  wire [8:0]  candidate_ok_next;
+
   generate
     for (g = 1; g < 9; g = g + 1) begin : g_order_row
       for (j = 0; j < g; j = j + 1) begin : g_order_col
@@ -572,38 +646,22 @@ module det_list (
         assign no_later_next[PAIR] = distance[24*j +: 24] <= distance[24*g +: 24];
       end
     end
-  endgenerate
 
-  wire [8:0] candidate_ok_next;
-
-  generate
     for (g = 0; g < 9; g = g + 1) begin : g_candidate_ok
-      assign candidate_ok_next[g] = near_i_ok_s11[g%3] & near_q_ok_s11[g/3];
+      assign candidate_ok_next[g] = near_ok[g % 3] & near_ok[3 + g / 3];
     end
   endgenerate
 
-  reg [35:0] no_later;      // pair j < i at i(i-1)/2 + j: D_j <= D_i
-  reg [8:0]  candidate_ok;
-  reg [29:0] point_i_s12;
-  reg [29:0] point_q_s12;
-  reg [3:0]  level_i_s12;
-  reg [3:0]  level_q_s12;
-
   always @(posedge order_clk) begin
-    square       <= square_next;
     no_later     <= no_later_next;
     candidate_ok <= candidate_ok_next;
-    point_i_s12  <= point_i_s11;
-    point_q_s12  <= point_q_s11;
-    level_i_s12  <= level_i_s11;
-    level_q_s12  <= level_q_s11;
   end
 
-  // CYCLE 13, RANKS AND LIST
+  // CYCLE 17, RANKS AND LIST
+  // Exactly one valid candidate holds each rank from 0 to 3.
   wire [35:0]  rank;
-  wire [35:0]  candidate_level_i;
-  wire [35:0]  candidate_level_q;
   wire [179:0] candidate_symbol;
+  wire [71:0]  candidate_bits;
 
   generate
     for (g = 0; g < 9; g = g + 1) begin : g_rank
@@ -623,86 +681,55 @@ module det_list (
                             + {3'd0, ahead[3]} + {3'd0, ahead[4]} + {3'd0, ahead[5]}
                             + {3'd0, ahead[6]} + {3'd0, ahead[7]} + {3'd0, ahead[8]};
 
-      localparam [3:0] SHIFT_I = g % 3;
-      localparam [3:0] SHIFT_Q = g / 3;
+      wire [3:0] bits_i = near_bits[4*(g % 3) +: 4];
+      wire [3:0] bits_q = near_bits[12 + 4*(g / 3) +: 4];
 
-      assign candidate_level_i[4*g +: 4]  = level_i_s12 + SHIFT_I - 4'd1;
-      assign candidate_level_q[4*g +: 4]  = level_q_s12 + SHIFT_Q - 4'd1;
-      assign candidate_symbol[20*g +: 20] = {point_q_s12[10*(g/3) +: 10], point_i_s12[10*(g%3) +: 10]};
+      assign candidate_symbol[20*g +: 20] = {point[30 + 10*(g / 3) +: 10], point[10*(g % 3) +: 10]};
+      assign candidate_bits[8*g +: 8]     = {bits_q[3], bits_i[3], bits_q[2], bits_i[2],
+                                             bits_q[1], bits_i[1], bits_q[0], bits_i[0]};
     end
   endgenerate
 
-  // Exactly one valid candidate holds each rank from 0 to 3. The choice is
-  // kept as one-hot offsets per dimension for the metric in cycle 14.
-  reg [31:0] list_level;
-  reg [79:0] list_symbol;
-  reg [11:0] list_pick_i;   // rank r: one-hot dI at 3r+2:3r
-  reg [11:0] list_pick_q;
+  reg [79:0] list_symbol_next;
+  reg [31:0] list_bits_next;
 
   integer r;
   integer i;
 
   always @(*) begin
-    list_level  = 32'd0;
-    list_symbol = 80'd0;
-    list_pick_i = 12'd0;
-    list_pick_q = 12'd0;
+    list_symbol_next = 80'd0;
+    list_bits_next   = 32'd0;
+    listed           = 96'd0;
     for (r = 0; r < 4; r = r + 1) begin
       for (i = 0; i < 9; i = i + 1) begin
         if (candidate_ok[i] && rank[4*i +: 4] == r[3:0]) begin
-          list_level[8*r +: 4]     = list_level[8*r +: 4] | candidate_level_i[4*i +: 4];
-          list_level[8*r + 4 +: 4] = list_level[8*r + 4 +: 4] | candidate_level_q[4*i +: 4];
-          list_symbol[20*r +: 20]  = list_symbol[20*r +: 20] | candidate_symbol[20*i +: 20];
-          list_pick_i[3*r + i % 3] = 1'b1;
-          list_pick_q[3*r + i / 3] = 1'b1;
+          list_symbol_next[20*r +: 20] = list_symbol_next[20*r +: 20] | candidate_symbol[20*i +: 20];
+          list_bits_next[8*r +: 8]     = list_bits_next[8*r +: 8] | candidate_bits[8*i +: 8];
+          listed[24*r +: 24]           = listed[24*r +: 24] | distance[24*i +: 24];
         end
       end
     end
   end
 
-  reg [31:0] list_level_s13;
-  reg [79:0] list_symbol_s13;
-  reg [11:0] list_pick_i_s13;
-  reg [11:0] list_pick_q_s13;
+  reg [79:0] list_symbol;
+  reg [31:0] list_bits;
 
   always @(posedge list_clk) begin
-    list_level_s13  <= list_level;
-    list_symbol_s13 <= list_symbol;
-    list_pick_i_s13 <= list_pick_i;
-    list_pick_q_s13 <= list_pick_q;
+    list_symbol <= list_symbol_next;
+    list_bits   <= list_bits_next;
   end
 
-  // CYCLE 14, LAYER-1 METRICS
-  // a1 D = a1 e_I + a1 e_Q, each from a high and a low half product.
+  // CYCLE 19, LAYER-1 METRICS
   wire [63:0] list_metric;
 
   generate
     for (g = 0; g < 4; g = g + 1) begin : g_metric
-      reg [22:0] lo_i;
-      reg [22:0] hi_i;
-      reg [22:0] lo_q;
-      reg [22:0] hi_q;
+      wire [22:0] low  = product[23*(2*g) +: 23];
+      wire [22:0] high = product[23*(2*g + 1) +: 23];
 
-      always @(*) begin
-        lo_i = 23'd0;
-        hi_i = 23'd0;
-        lo_q = 23'd0;
-        hi_q = 23'd0;
-        for (i = 0; i < 3; i = i + 1) begin
-          if (list_pick_i_s13[3*g + i]) begin
-            lo_i = lo_i | product[23*(2*i) +: 23];
-            hi_i = hi_i | product[23*(2*i + 1) +: 23];
-          end
-          if (list_pick_q_s13[3*g + i]) begin
-            lo_q = lo_q | product[23*(6 + 2*i) +: 23];
-            hi_q = hi_q | product[23*(6 + 2*i + 1) +: 23];
-          end
-        end
-      end
+      wire [5:0]  unused_high = {high[22:20], low[22:20]};
 
-      wire [5:0] unused_hi = {hi_i[22:20], hi_q[22:20]};
-
-      wire [31:0] scaled_sum = {9'd0, lo_i} + {hi_i[19:0], 12'd0} + {9'd0, lo_q} + {hi_q[19:0], 12'd0} + 32'd16384;
+      wire [31:0] scaled_sum = {12'd0, low[19:0]} + {high[19:0], 12'd0} + 32'd16384;
 
       wire [14:0] unused_scaled_low = scaled_sum[14:0];
 
@@ -712,26 +739,18 @@ module det_list (
 
   // ELEMENT BUS, STAGE 1
   always @(posedge metric_clk) begin
-    bus_address <= park_address;
-    cand_symbol <= list_symbol_s13;
+    bus_address <= late_address;
+    cand_symbol <= list_symbol;
     cand_metric <= list_metric;
-    cand_level  <= list_level_s13;
-    cand_sos    <= park_sos;
-  end
-
-  // The next element parks its read data at this element's cycle 14, so
-  // beat 1 is copied then and sent a cycle later.
-  reg [255:0] second_beat;
-
-  always @(posedge metric_clk) begin
-    second_beat <= {park_records, park_channel[319:160]};
+    cand_bits   <= list_bits;
+    cand_sos    <= late_sos;
   end
 
   always @(posedge beat_clk) begin
-    if (valid_q[14])
-      bus_data <= {park_channel[159:0], park_sample};
+    if (valid_q[19])
+      bus_data <= {late_channel[159:0], late_sample};
     else
-      bus_data <= second_beat;
+      bus_data <= {late_records, late_channel[319:160]};
   end
 
   always @(posedge clk) begin
@@ -739,8 +758,8 @@ module det_list (
       bus_valid <= 1'b0;
       bus_first <= 1'b0;
     end else begin
-      bus_valid <= valid_q[14] | valid_q[15];
-      bus_first <= valid_q[14];
+      bus_valid <= valid_q[19] | valid_q[20];
+      bus_first <= valid_q[19];
     end
   end
 

@@ -21,7 +21,7 @@ module det_llr_out #(
   output reg         llr_last,
   output reg         llr_sos,
 
-  output wire        llr_done,        // second beat of an element taken
+  output wire        llr_done,        // second beat of an element taken in the cycle before
   output reg  [31:0] llr_element_count
 );
 
@@ -170,7 +170,16 @@ module det_llr_out #(
     end
   end
 
-  wire element_taken = taken & llr_last;
+  // The taken second beat is registered once, so that llr_ready reaches only
+  // flops beside its pin and not the credit logic in the west.
+  reg element_taken;
+
+  always @(posedge clk) begin
+    if (rst)
+      element_taken <= 1'b0;
+    else
+      element_taken <= taken & llr_last;
+  end
 
   assign llr_valid = out_valid & ~rst;
   assign llr_done  = element_taken;

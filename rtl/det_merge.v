@@ -15,7 +15,7 @@ module det_merge #(
   // ELEMENT TIMING AND SIDE INFORMATION
   input  wire         bus_first,       // bus stage 1 first beat
   input  wire         side_valid,
-  input  wire [31:0]  side_level,
+  input  wire [31:0]  side_bits,       // rank r: candidate bit b_i at 8r+i
   input  wire         side_sos,
 
   // BRANCH RESULTS
@@ -26,7 +26,7 @@ module det_merge #(
   output wire         write_valid,
   output wire [1:0]   write_layer,     // layer minus 1
   output wire [47:0]  write_llrs,
-  output reg          write_sos,
+  output wire         write_sos,
   output wire         beat0_done,
   output wire         element_done
 );
@@ -148,25 +148,20 @@ module det_merge #(
       reg [32:0] entry;
 
       always @(posedge side_clk) begin
-        entry <= {side_sos, side_level};
+        entry <= {side_sos, side_bits};
       end
 
       assign side[33*e +: 33] = entry;
     end
   endgenerate
 
-  // The layer 4 beat must stay in the capture register for a second cycle,
-  // so no other result beat may follow it at once.
-  generate
-    if ((RESULT_LAYER4 + 1 - RESULT_LAYER2) % 10 == 0 || (RESULT_LAYER4 + 1 - RESULT_LAYER3) % 10 == 0) begin : g_schedule_check
-      det_merge_schedule_not_supported u_check ();
-    end
-  endgenerate
-
   // SEQUENCE
-  // The layer 4 beat brings the final path metrics. The cycle after it
-  // forms each branch's metric above the least one, then layers 4, 1, 2
-  // and 3 pass the engine, so that beat 0 completes first.
+  // The layer 4 beat brings the final path metrics. In its capture cycle the
+  // metrics are taken relative to the least one, and the layer 4 lambdas and
+  // the element's side entry are loaded into the engine input registers.
+  // Then layers 4, 1, 2 and 3 pass the engine one a cycle, so that beat 0
+  // completes first, and the stored lambdas of layers 2 and 3 are loaded a
+  // cycle ahead of their pass.
   reg [3:0]  step;
   reg [31:0] relative;      // branch j at 8j+7:8j, PM_j - min PM, at most 255
 
@@ -189,11 +184,11 @@ module det_merge #(
         pointer2 <= (pointer2 == LAMBDA_LAST) ? 4'd0 : pointer2 + 4'd1;
       if (layer3_beat)
         pointer3 <= (pointer3 == LAMBDA_LAST) ? 4'd0 : pointer3 + 4'd1;
-      if (step[3])
+      if (step[2])
         pointer4 <= (pointer4 == LAMBDA_LAST) ? 4'd0 : pointer4 + 4'd1;
       if (side_valid)
         side_write <= (side_write == SIDE_LAST) ? 4'd0 : side_write + 4'd1;
-      if (step[1])
+      if (layer4_beat)
         side_read <= (side_read == SIDE_LAST) ? 4'd0 : side_read + 4'd1;
     end
   end
@@ -201,23 +196,53 @@ module det_merge #(
   // RELATIVE METRICS
   // Every merge minimum lies within 128 of the least path metric, so the
   // terms are kept as 8-bit distances above it, saturated at 255. A layer-1
-  // difference of 255 still clips to the full CLIP.
-  wire [15:0] pm0 = capture_metric[15:0];
-  wire [15:0] pm1 = capture_metric[31:16];
-  wire [15:0] pm2 = capture_metric[47:32];
-  wire [15:0] pm3 = capture_metric[63:48];
-  wire [15:0] low01   = (pm0 < pm1) ? pm0 : pm1;
-  wire [15:0] low23   = (pm2 < pm3) ? pm2 : pm3;
-  wire [15:0] least   = (low01 < low23) ? low01 : low23;
+  // difference of 255 still clips to the full CLIP. All pairwise differences
+  // are formed at once, and the least metric picks its column.
+  wire [271:0] metric_gap;  // PM_c - PM_j at 17(4c+j)+16:17(4c+j)
+  wire [3:0]   least;       // one-hot, lowest index among equal metrics
+
+  genvar c;
+  genvar k;
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : g_gap_row
+      for (k = 0; k < 4; k = k + 1) begin : g_gap_col
+        assign metric_gap[17*(4*c + k) +: 17] = {1'b0, capture_metric[16*c +: 16]} - {1'b0, capture_metric[16*k +: 16]};
+      end
+    end
+
+    for (k = 0; k < 4; k = k + 1) begin : g_least
+      wire [3:0] below;
+
+      for (c = 0; c < 4; c = c + 1) begin : g_against
+        if (c < k) begin : g_earlier
+          assign below[c] = metric_gap[17*(4*k + c) + 16];
+        end else if (c > k) begin : g_later
+          assign below[c] = ~metric_gap[17*(4*c + k) + 16];
+        end else begin : g_self
+          assign below[c] = 1'b1;
+        end
+      end
+
+      assign least[k] = &below;
+    end
+  endgenerate
 
   wire [31:0] relative_next;
 
-  genvar c;
   generate
     for (c = 0; c < 4; c = c + 1) begin : g_relative
-      wire [15:0] above = capture_metric[16*c +: 16] - least;
+      reg [16:0] above;
+      integer    m;
 
-      assign relative_next[8*c +: 8] = (above > 16'd255) ? 8'd255 : above[7:0];
+      always @(*) begin
+        above = 17'd0;
+        for (m = 0; m < 4; m = m + 1) begin
+          if (least[m])
+            above = above | metric_gap[17*(4*c + m) +: 17];
+        end
+      end
+
+      assign relative_next[8*c +: 8] = (above[15:8] != 8'd0) ? 8'd255 : above[7:0];
     end
   endgenerate
 
@@ -235,75 +260,106 @@ module det_merge #(
   end
 
   // ENGINE INPUTS
-  wire engine_start = |step;
-  wire first_layer  = step[1];
-
-  reg [255:0] lambda;
-  integer     k;
+  // The lambdas of the next pass are loaded as sign and magnitude (9 bits,
+  // branch j and bit i at 9(8j+i)), so the engine starts from the magnitude.
+  reg [255:0] lambda_source;
+  integer     n;
 
   always @(*) begin
-    lambda = capture_lambda;
-    for (k = 0; k < LAMBDA_DEPTH; k = k + 1) begin
-      if (step[2] && pointer4 == k[3:0])
-        lambda = lambda2[256*k +: 256];
-      if (step[3] && pointer4 == k[3:0])
-        lambda = lambda3[256*k +: 256];
+    lambda_source = capture_lambda;
+    for (n = 0; n < LAMBDA_DEPTH; n = n + 1) begin
+      if (step[1] && pointer4 == n[3:0])
+        lambda_source = lambda2[256*n +: 256];
+      if (step[2] && pointer4 == n[3:0])
+        lambda_source = lambda3[256*n +: 256];
     end
   end
 
-  reg [32:0] side_entry;
-  integer    n;
+  wire [287:0] lambda_next;
 
-  always @(*) begin
-    side_entry = 33'd0;
-    for (n = 0; n < SIDE_DEPTH; n = n + 1) begin
-      if (side_read == n[3:0])
-        side_entry = side[33*n +: 33];
-    end
-  end
-
-  function [3:0] level_bits;
-    input [1:0] mod;
-    input [3:0] level;
-    reg   [5:0] position;
-    reg   [4:0] rest;
-    reg   [4:0] half;
-    reg   [2:0] depth;
-    integer     j;
-    begin
-      depth      = {1'b0, mod} + 3'd1;
-      position   = {1'b0, level, 1'b0} - ((6'd1 << depth) - 6'd1);
-      level_bits = 4'd0;
-      level_bits[0] = position[5];
-      rest       = position[5] ? (5'd0 - position[4:0]) : position[4:0];
-      for (j = 1; j < 4; j = j + 1) begin
-        if (j < depth) begin
-          half = 5'd1 << (depth - j[2:0]);
-          if (rest < half) begin
-            rest = half - rest;
-          end else begin
-            level_bits[j] = 1'b1;
-            rest = rest - half;
-          end
-        end
-      end
-    end
-  endfunction
-
-  // Candidate bit i of the layer-1 symbol, I for even i and Q for odd i.
-  wire [31:0] candidate_bits;
-
+  genvar v;
   generate
-    for (c = 0; c < 4; c = c + 1) begin : g_candidate
-      wire [3:0] bits_i = level_bits(cfg_mod, side_entry[8*c +: 4]);
-      wire [3:0] bits_q = level_bits(cfg_mod, side_entry[8*c + 4 +: 4]);
+    for (v = 0; v < 32; v = v + 1) begin : g_magnitude
+      wire [7:0] value = lambda_source[8*v +: 8];
 
-      assign candidate_bits[8*c +: 8] = {bits_q[3], bits_i[3], bits_q[2], bits_i[2],
-                                         bits_q[1], bits_i[1], bits_q[0], bits_i[0]};
+      assign lambda_next[9*v +: 9] = {value[7], value[7] ? (8'd0 - value) : value};
     end
   endgenerate
 
-  // ENGINE STAGE 1, TERMS AND FIRST MINIMUM
+  reg [287:0] lambda;
+  reg [32:0]  side_entry;
+  reg [32:0]  side_next;
+
+  always @(*) begin
+    side_next = 33'd0;
+    for (n = 0; n < SIDE_DEPTH; n = n + 1) begin
+      if (side_read == n[3:0])
+        side_next = side[33*n +: 33];
+    end
+  end
+
+  wire lambda_clk;
+  wire side_clk;
+
+  det_clock_gate u_lambda_gate (
+    .clk         (clk),
+    .enable      (layer4_beat | step[1] | step[2]),
+    .test_enable (scan_en),
+    .gated_clk   (lambda_clk)
+  );
+
+  det_clock_gate u_side_gate (
+    .clk         (clk),
+    .enable      (layer4_beat),
+    .test_enable (scan_en),
+    .gated_clk   (side_clk)
+  );
+
+  always @(posedge lambda_clk) begin
+    lambda <= lambda_next;
+  end
+
+  always @(posedge side_clk) begin
+    side_entry <= side_next;
+  end
+
+  assign write_sos = side_entry[32];
+
+  // ENGINE STAGE 1, TERMS AND MINIMA
+  // Each minimum over the four branches is picked by six comparisons made at
+  // once, the lowest index winning a tie.
+  function [7:0] least_of_four;
+    input [31:0] term;      // branch j at 8j+7:8j
+    reg   [7:0]  t0;
+    reg   [7:0]  t1;
+    reg   [7:0]  t2;
+    reg   [7:0]  t3;
+    reg          le01;
+    reg          le02;
+    reg          le03;
+    reg          le12;
+    reg          le13;
+    reg          le23;
+    begin
+      t0   = term[7:0];
+      t1   = term[15:8];
+      t2   = term[23:16];
+      t3   = term[31:24];
+      le01 = t0 <= t1;
+      le02 = t0 <= t2;
+      le03 = t0 <= t3;
+      le12 = t1 <= t2;
+      le13 = t1 <= t3;
+      le23 = t2 <= t3;
+      least_of_four = ({8{le01 & le02 & le03}}    & t0)
+                    | ({8{~le01 & le12 & le13}}   & t1)
+                    | ({8{~le02 & ~le12 & le23}}  & t2)
+                    | ({8{~le03 & ~le13 & ~le23}} & t3);
+    end
+  endfunction
+
+  wire engine_start = |step;
+  wire first_layer  = step[1];
   wire engine_clk;
 
   det_clock_gate u_engine_gate (
@@ -313,7 +369,7 @@ module det_merge #(
     .gated_clk   (engine_clk)
   );
 
-  reg [255:0] pair_min;     // bit i: M0 pairs at 32i+15:32i, M1 pairs at 32i+31:32i+16
+  reg [127:0] minimum;      // bit i: M0 at 16i+7:16i, M1 at 16i+15:16i+8
   reg         engine_valid;
   reg [1:0]   engine_layer;
 
@@ -325,32 +381,23 @@ module det_merge #(
 
       for (c = 0; c < 4; c = c + 1) begin : g_branch
         wire [7:0] base      = relative[8*c +: 8];
-        wire [7:0] value     = lambda[64*c + 8*b +: 8];
-        wire [7:0] magnitude = value[7] ? (8'd0 - value) : value;
-        wire [8:0] raised    = {1'b0, base} + {1'b0, magnitude};
+        wire [8:0] entry     = lambda[9*(8*c + b) +: 9];
+        wire       negative  = entry[8];
+        wire [8:0] raised    = {1'b0, base} + {1'b0, entry[7:0]};
         wire [7:0] penalty   = raised[8] ? 8'd255 : raised[7:0];
-        wire       bit_one   = candidate_bits[8*c + b];
+        wire       bit_one   = side_entry[8*c + b];
 
         assign term0[8*c +: 8] = first_layer ? (bit_one ? 8'd255 : base) :
-                                 value[7]    ? penalty : base;
+                                 negative    ? penalty : base;
         assign term1[8*c +: 8] = first_layer ? (bit_one ? base : 8'd255) :
-                                 value[7]    ? base : penalty;
+                                 negative    ? base : penalty;
       end
 
-      wire [7:0] low0  = (term0[7:0]   < term0[15:8])  ? term0[7:0]   : term0[15:8];
-      wire [7:0] high0 = (term0[23:16] < term0[31:24]) ? term0[23:16] : term0[31:24];
-      wire [7:0] low1  = (term1[7:0]   < term1[15:8])  ? term1[7:0]   : term1[15:8];
-      wire [7:0] high1 = (term1[23:16] < term1[31:24]) ? term1[23:16] : term1[31:24];
-
       always @(posedge engine_clk) begin
-        pair_min[32*b +: 32] <= {high1, low1, high0, low0};
+        minimum[16*b +: 16] <= {least_of_four(term1), least_of_four(term0)};
       end
     end
   endgenerate
-
-  always @(posedge engine_clk) begin
-    write_sos <= side_entry[32];
-  end
 
   always @(posedge clk) begin
     if (rst) begin
@@ -362,7 +409,7 @@ module det_merge #(
     end
   end
 
-  // ENGINE STAGE 2, MINIMA, DIFFERENCE AND CLIP
+  // ENGINE STAGE 2, DIFFERENCE AND CLIP
   wire layer_present = (engine_layer == 2'd0) | (cfg_layers >= engine_layer);
 
   wire signed [8:0] clip_high = {4'd0, cfg_clip};
@@ -372,9 +419,8 @@ module det_merge #(
     for (b = 0; b < 8; b = b + 1) begin : g_llr
       localparam [2:0] BIT = b;
 
-      wire [31:0] pairs = pair_min[32*b +: 32];
-      wire [7:0]  m0    = (pairs[7:0]   < pairs[15:8])  ? pairs[7:0]   : pairs[15:8];
-      wire [7:0]  m1    = (pairs[23:16] < pairs[31:24]) ? pairs[23:16] : pairs[31:24];
+      wire [7:0] m0 = minimum[16*b +: 8];
+      wire [7:0] m1 = minimum[16*b + 8 +: 8];
 
       wire signed [8:0] difference = {1'b0, m1} - {1'b0, m0};
       wire signed [8:0] clipped    = (difference > clip_high) ? clip_high :

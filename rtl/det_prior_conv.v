@@ -14,7 +14,7 @@ module det_prior_conv (
   output reg  [31:0] out_record    // variance 31:20, mean Q 19:10, mean I 9:0
 );
 
-  localparam STAGES = 10;
+  localparam STAGES = 13;
 
   // SOFT BITS
   function [7:0] soft_bit;
@@ -69,29 +69,46 @@ module det_prior_conv (
   assign out_valid = valid_q[STAGES-1] & second_q[STAGES-1];
   assign out_tag   = tag_q[2*STAGES-1 -: 2];
 
-  // STAGES 1 TO 8
+  // STAGE 1, SOFT BITS
+  wire soft_clk;
+
+  det_clock_gate u_soft_gate (
+    .clk         (clk),
+    .enable      (enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (soft_clk)
+  );
+
+  reg [31:0] soft_q;
+
+  always @(posedge soft_clk) begin
+    soft_q <= soft_value;
+  end
+
+  // STAGES 2 TO 10
   wire signed [20:0] mean_scaled;
   wire        [15:0] variance;
 
   det_prior_dim u_dim (
     .clk          (clk),
     .scan_en      (scan_en),
-    .stage_enable (enable[7:0]),
+    .stage_enable (enable[9:1]),
     .mod          (mod),
-    .soft_value   (soft_value),
+    .soft_value   (soft_q),
     .mean_scaled  (mean_scaled),
     .variance     (variance)
   );
 
-  // STAGE 9, I HELD, THEN SYMBOL UNITS WITH Q
-  // The record only moves on after its Q dimension, so stage 9 loads the I
+  // STAGE 11, I HELD, THEN SYMBOL UNITS WITH Q
+  // The record only moves on after its Q dimension, so stage 11 loads the I
   // results into a holding register and passes the Q cycle on.
-  wire first_done  = enable[8] & ~second_q[7];
-  wire second_done = enable[8] & second_q[7];
+  wire first_done  = enable[10] & ~second_q[9];
+  wire second_done = enable[10] & second_q[9];
 
   wire hold_clk;
-  wire clk_s9;
-  wire clk_s10;
+  wire clk_s11;
+  wire clk_s12;
+  wire clk_s13;
 
   det_clock_gate u_hold_gate (
     .clk         (clk),
@@ -100,18 +117,25 @@ module det_prior_conv (
     .gated_clk   (hold_clk)
   );
 
-  det_clock_gate u_gate_s9 (
+  det_clock_gate u_gate_s11 (
     .clk         (clk),
     .enable      (second_done),
     .test_enable (scan_en),
-    .gated_clk   (clk_s9)
+    .gated_clk   (clk_s11)
   );
 
-  det_clock_gate u_gate_s10 (
+  det_clock_gate u_gate_s12 (
     .clk         (clk),
-    .enable      (enable[9] & second_q[8]),
+    .enable      (enable[11] & second_q[10]),
     .test_enable (scan_en),
-    .gated_clk   (clk_s10)
+    .gated_clk   (clk_s12)
+  );
+
+  det_clock_gate u_gate_s13 (
+    .clk         (clk),
+    .enable      (enable[12] & second_q[11]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_s13)
   );
 
   reg signed [20:0] mean_scaled_i;
@@ -136,10 +160,20 @@ module det_prior_conv (
     end
   endfunction
 
+  reg [9:0]  mean_i_s11;
+  reg [9:0]  mean_q_s11;
+  reg [16:0] variance_sum_s11;
+
+  always @(posedge clk_s11) begin
+    mean_i_s11       <= mean_symbol(mean_scaled_i);
+    mean_q_s11       <= mean_symbol(mean_scaled);
+    variance_sum_s11 <= {1'b0, variance_i} + {1'b0, variance};
+  end
+
+  // STAGE 12, VARIANCE IN SYMBOL UNITS
   // (V_I + V_Q) G^2 as a sum of shifted copies (8281 = 8192 + 64 + 16 + 8 + 1,
   // 1600 = 1024 + 512 + 64, 400 = 256 + 128 + 16, 100 = 64 + 32 + 4).
-  wire [16:0] variance_sum = {1'b0, variance_i} + {1'b0, variance};
-  wire [30:0] v = {14'd0, variance_sum};
+  wire [30:0] v = {14'd0, variance_sum_s11};
 
   reg [30:0] square_term1;
   reg [30:0] square_term2;
@@ -175,27 +209,27 @@ module det_prior_conv (
     endcase
   end
 
-  reg [9:0]  mean_i_s9;
-  reg [9:0]  mean_q_s9;
-  reg [30:0] variance_scaled_s9;
+  reg [9:0]  mean_i_s12;
+  reg [9:0]  mean_q_s12;
+  reg [30:0] variance_scaled_s12;
 
-  always @(posedge clk_s9) begin
-    mean_i_s9          <= mean_symbol(mean_scaled_i);
-    mean_q_s9          <= mean_symbol(mean_scaled);
-    variance_scaled_s9 <= square_term1 + square_term2 + square_term3 + square_term4;
+  always @(posedge clk_s12) begin
+    mean_i_s12          <= mean_i_s11;
+    mean_q_s12          <= mean_q_s11;
+    variance_scaled_s12 <= square_term1 + square_term2 + square_term3 + square_term4;
   end
 
-  // STAGE 10, VARIANCE CLAMP
+  // STAGE 13, VARIANCE CLAMP
   wire [17:0] variance_shift;
   wire [12:0] unused_variance_low;
 
-  assign {variance_shift, unused_variance_low} = variance_scaled_s9 + 31'd4096;
+  assign {variance_shift, unused_variance_low} = variance_scaled_s12 + 31'd4096;
 
-  always @(posedge clk_s10) begin
+  always @(posedge clk_s13) begin
     if (variance_shift > 18'd256)
-      out_record <= {12'd256, mean_q_s9, mean_i_s9};
+      out_record <= {12'd256, mean_q_s12, mean_i_s12};
     else
-      out_record <= {variance_shift[11:0], mean_q_s9, mean_i_s9};
+      out_record <= {variance_shift[11:0], mean_q_s12, mean_i_s12};
   end
 
 endmodule

@@ -2,18 +2,18 @@
 module det_prior_dim (
   input  wire               clk,
   input  wire               scan_en,
-  input  wire [7:0]         stage_enable,   // valid entering stages 1 to 8
+  input  wire [8:0]         stage_enable,   // valid entering stages 1 to 9
   input  wire [1:0]         mod,
   input  wire [31:0]        soft_value,     // t of bit c_j at 8j+7:8j, LSB 1/128
   output reg  signed [20:0] mean_scaled,    // E G, rounded down to symbol units later
   output reg         [15:0] variance        // V, LSB 1/128 of a PAM unit squared
 );
 
-  wire [7:0] stage_clk;
+  wire [8:0] stage_clk;
 
   genvar s;
   generate
-    for (s = 0; s < 8; s = s + 1) begin : g_gate
+    for (s = 0; s < 9; s = s + 1) begin : g_gate
       det_clock_gate u_gate (
         .clk         (clk),
         .enable      (stage_enable[s]),
@@ -168,23 +168,38 @@ module det_prior_dim (
     q6 <= q5;
   end
 
-  // STAGE 7, MEAN AND ITS SQUARE
+  // STAGE 7, MEAN
+  // E E is taken as the square of |E|, which is narrower and faster than
+  // the signed product.
   wire signed [12:0] e7;
   wire        [7:0]  unused_e7;
 
   assign {unused_e7, e7} = (p6 + 21'sd64) >>> 7;
 
+  reg signed [12:0] e7_q;
+  reg        [11:0] e7_magnitude;
+  reg signed [16:0] q7;
+
+  always @(posedge stage_clk[6]) begin
+    e7_q         <= e7;
+    e7_magnitude <= e7[12] ? 12'd0 - e7[11:0] : e7[11:0];
+    q7           <= q6;
+  end
+
+  // STAGE 8, SQUARE OF THE MEAN
+  wire [23:0] e7_square = e7_magnitude * e7_magnitude;
+
   reg signed [12:0] e8;
   reg signed [25:0] ee8;
   reg signed [16:0] q8;
 
-  always @(posedge stage_clk[6]) begin
-    e8  <= e7;
-    ee8 <= e7 * e7;
-    q8  <= q6;
+  always @(posedge stage_clk[7]) begin
+    e8  <= e7_q;
+    ee8 <= {2'b00, e7_square};
+    q8  <= q7;
   end
 
-  // STAGE 8, VARIANCE AND SCALED MEAN
+  // STAGE 9, VARIANCE AND SCALED MEAN
   // E G as a sum of shifted copies of E (91 = 64 + 16 + 8 + 2 + 1, 40 = 32 + 8,
   // 20 = 16 + 4, 10 = 8 + 2).
   wire [20:0] e_wide = {{8{e8[12]}}, e8};
@@ -225,7 +240,7 @@ module det_prior_dim (
 
   assign {v_negative, unused_v, v_low} = {{9{q8[16]}}, q8} - ee_round;
 
-  always @(posedge stage_clk[7]) begin
+  always @(posedge stage_clk[8]) begin
     mean_scaled <= step_term1 + step_term2 + step_term3;
     if (v_negative)
       variance <= 16'd0;

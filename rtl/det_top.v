@@ -46,13 +46,19 @@ module det_top (
 
   // BRANCH SCHEDULE
   // Result beats leave the branch this many cycles after the first beat is
-  // in the bus stage 2 register. The top adds 16 cycles before that point
-  // and 9 after the last beat, and the LLR buffer covers the whole latency.
+  // in the bus stage 2 register. The first beat reaches that register 21
+  // cycles after the sample beat, and the second LLR beat leaves 8 cycles
+  // after the layer 4 result. The LLR buffer covers the whole latency.
   localparam RESULT_LAYER2 = 20;
   localparam RESULT_LAYER3 = 32;
   localparam RESULT_LAYER4 = 44;
-  localparam LATENCY       = RESULT_LAYER4 + 25;
+  localparam LATENCY       = 21 + RESULT_LAYER4 + 8;
   localparam LLR_DEPTH     = (LATENCY + 9) / 10 + 1;
+
+  // Branch store writes pass five more stages on their way to bus stage 2,
+  // so that a rewrite accepted 13 cycles after the last sample of its slot
+  // still lands after that element's branch store read.
+  localparam FORWARD_DELAY = 5;
 
   // RESETS
   wire det_rst;
@@ -178,8 +184,8 @@ module det_top (
   );
 
   // BUNDLE WRITES AND STORE
-  wire        first_in2;
-  wire        first_in3;
+  wire        store_clash;
+  wire        store_clash_next;
   wire        top_we;
   wire [2:0]  top_lane;
   wire [7:0]  top_address;
@@ -191,28 +197,28 @@ module det_top (
   wire [383:0] bundle_word;
 
   det_bw_in u_bw (
-    .clk         (det_clk),
-    .rst         (det_rst),
-    .scan_en     (scan_en),
-    .branch_live (branch_rst_n),
-    .bw_valid    (bw_valid),
-    .bw_ready    (bw_ready),
-    .bw_lane     (bw_lane),
-    .bw_slot     (bw_slot),
-    .bw_bundle   (bw_bundle),
-    .bw_data     (bw_data),
-    .issue_open  (issue_open),
-    .read_now    (accept),
-    .first_in2   (first_in2),
-    .first_in3   (first_in3),
-    .top_we      (top_we),
-    .top_lane    (top_lane),
-    .top_address (top_address),
-    .top_data    (top_data),
-    .fwd_we      (fwd_we),
-    .fwd_lane    (fwd_lane),
-    .fwd_address (fwd_address),
-    .fwd_data    (fwd_data)
+    .clk              (det_clk),
+    .rst              (det_rst),
+    .scan_en          (scan_en),
+    .branch_live      (branch_rst_n),
+    .bw_valid         (bw_valid),
+    .bw_ready         (bw_ready),
+    .bw_lane          (bw_lane),
+    .bw_slot          (bw_slot),
+    .bw_bundle        (bw_bundle),
+    .bw_data          (bw_data),
+    .issue_open       (issue_open),
+    .read_now         (accept),
+    .store_clash      (store_clash),
+    .store_clash_next (store_clash_next),
+    .top_we           (top_we),
+    .top_lane         (top_lane),
+    .top_address      (top_address),
+    .top_data         (top_data),
+    .fwd_we           (fwd_we),
+    .fwd_lane         (fwd_lane),
+    .fwd_address      (fwd_address),
+    .fwd_data         (fwd_data)
   );
 
   det_bundle_store u_bundle (
@@ -313,7 +319,7 @@ module det_top (
   wire [255:0] bus_data;
   wire [79:0]  cand_symbol;
   wire [63:0]  cand_metric;
-  wire [31:0]  cand_level;
+  wire [31:0]  cand_bits;
   wire         cand_sos;
 
   det_list u_list (
@@ -335,10 +341,29 @@ module det_top (
     .bus_data         (bus_data),
     .cand_symbol      (cand_symbol),
     .cand_metric      (cand_metric),
-    .cand_level       (cand_level),
+    .cand_bits        (cand_bits),
     .cand_sos         (cand_sos),
-    .first_in2        (first_in2),
-    .first_in3        (first_in3)
+    .store_clash      (store_clash),
+    .store_clash_next (store_clash_next)
+  );
+
+  // STORE FORWARD DELAY
+  wire        late_we;
+  wire [1:0]  late_lane;
+  wire [7:0]  late_address;
+  wire [63:0] late_data;
+
+  det_pipe #(
+    .WIDTH  (74),
+    .STAGES (FORWARD_DELAY)
+  ) u_forward (
+    .clk       (det_clk),
+    .rst       (det_rst),
+    .scan_en   (scan_en),
+    .in_valid  (fwd_we),
+    .in_data   ({fwd_lane, fwd_address, fwd_data}),
+    .out_valid (late_we),
+    .out_data  ({late_lane, late_address, late_data})
   );
 
   // BUS STAGE 2 AND BRANCHES
@@ -371,10 +396,10 @@ module det_top (
     .bus_cand_metric (cand_metric[31:0]),
     .cfg_layers      (cfg_layers),
     .cfg_mod         (cfg_mod),
-    .fwd_we          (fwd_we),
-    .fwd_lane        (fwd_lane),
-    .fwd_address     (fwd_address),
-    .fwd_data        (fwd_data),
+    .fwd_we          (late_we),
+    .fwd_lane        (late_lane),
+    .fwd_address     (late_address),
+    .fwd_data        (late_data),
     .elem_valid      (pair_valid[0]),
     .elem_first      (pair_first[0]),
     .elem_addr       (pair_addr[7:0]),
@@ -401,10 +426,10 @@ module det_top (
     .bus_cand_metric (cand_metric[63:32]),
     .cfg_layers      (cfg_layers),
     .cfg_mod         (cfg_mod),
-    .fwd_we          (fwd_we),
-    .fwd_lane        (fwd_lane),
-    .fwd_address     (fwd_address),
-    .fwd_data        (fwd_data),
+    .fwd_we          (late_we),
+    .fwd_lane        (late_lane),
+    .fwd_address     (late_address),
+    .fwd_data        (late_data),
     .elem_valid      (pair_valid[1]),
     .elem_first      (pair_first[1]),
     .elem_addr       (pair_addr[15:8]),
@@ -528,7 +553,7 @@ module det_top (
     .rst       (det_rst),
     .scan_en   (scan_en),
     .in_valid  (bus_first),
-    .in_data   ({cand_sos, cand_level}),
+    .in_data   ({cand_sos, cand_bits}),
     .out_valid (side_valid),
     .out_data  (side_info)
   );
@@ -564,7 +589,7 @@ module det_top (
     .cfg_clip     (east_config_s2[8:4]),
     .bus_first    (bus_first),
     .side_valid   (side_valid),
-    .side_level   (side_info[31:0]),
+    .side_bits    (side_info[31:0]),
     .side_sos     (side_info[32]),
     .res_valid    (res_valid),
     .res_data     (res_data),

@@ -69,7 +69,7 @@ reason = "scan flops are swapped in and stitched after synthesis; functional mod
 
 [[coverage.exclude]]
 module = "det_layer_chain"
-text = ["var_post = (var_shift > 4095)"]
+text = ["var_post = (var_sum[34:28] != 7'd0)"]
 reason = "the posterior variance is at most 248, because the prior variance is at most 256 and pv (256 - mu) q2 / 2^16 never exceeds pv for any mu from 8 to 248"
 
 [[coverage.exclude]]

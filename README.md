@@ -11,7 +11,7 @@ The design is **not signed off**. Both levels are built at full size, det_branch
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
 | Element interval under full load | 10 cycles | 10 | testbench workload run, 0822ae1 |
-| Latency, first sample beat to last LLR beat | at most 120, fixed | 68, spread 0 | testbench workload run, 0822ae1 |
+| Latency, first sample beat to last LLR beat | at most 120, fixed | 73, spread 0 (68 before the list stage was pipelined) | testbench workload run, this commit |
 | LLRs against the bit-exact model | every beat | all twelve runs pass | `signoff --only design,bench`, fd79119 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 30/30, 20/20; branch 28/30, 19/20 | `signoff --only mutants`, fd79119 |
 | Coverage, lines and branches | 90% | top 97.9%, 96.9%; branch 94.6%, 90.9% | `signoff --only coverage`, fd79119 |
@@ -29,7 +29,7 @@ Top figures rest on an estimated view of the unrouted branch and are estimates. 
 
 ## What is open
 
-- Long paths: the branch's phase-decoded operand select into the reciprocal operands, and det_list's multiply and accumulate in one cycle. The branch RTL is now pipelined (+168 ps unplaced on a netlist synthesized as synth-booth-1) and not yet placed, and det_list is being pipelined (runs/branch-place.rst, runs/top-place.rst).
+- Long paths: the branch's phase-decoded operand select into the reciprocal operands, and det_list's multiply and accumulate in one cycle. The branch RTL is now pipelined (+168 ps unplaced on a netlist synthesized as synth-booth-1) and not yet placed, and det_list is now pipelined as well (+179.5 ps unplaced, latency 73), also not yet placed (runs/branch-place.rst, runs/top-place.rst).
 - Size: the placed runs mapped multipliers without Booth recoding. Synthesis now uses it, and the branch falls to 68,972 cells (synth-booth-1), not yet placed. The top's own logic is four times its planned size, so its strips around the branch column are too narrow and its detailed placement stops on utilization.
 - The gain clamp at 248/256 caps a layer's SINR at 15 dB, so 256QAM LLRs are weak and four-layer 64QAM misses the model's bit error bound. These are listed as expected failures in model/test_model.py.
 - Clock tree, routing, GDS, views, the full sign-off and the project's own post-layout scripts have not been run. signoff/pending lists each miss.
