@@ -9,7 +9,7 @@ set design(non_scan) {}
 
 # FLOORPLAN
 set design(utilization) 0.54
-set design(placement_growth) 1.06
+set design(placement_growth) 1.03
 set design(core_height) 88.02       ;# 326 rows
 set design(core_margin) 0.54
 set design(width_plan) 150.0
@@ -28,3 +28,4 @@ set design(supply_layer) M6
 set design(place_density) 0.60
 set design(max_utilization) 70
 set design(max_displacement) {500 100}
+set design(repair_timing) 1

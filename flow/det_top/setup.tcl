@@ -14,7 +14,7 @@ set design(non_scan) {u_det_reset/* u_apb_reset/*}
 
 # FLOORPLAN
 set design(utilization) 0.54
-set design(placement_growth) 1.06
+set design(placement_growth) 1.03
 set design(die_plan_width) 200.0
 set design(die_plan_height) 400.0
 set design(core_margin) 0.54
@@ -42,3 +42,8 @@ set design(max_utilization) 100
 # Repair buffers on nets that cross the branch stack land over the blocks and
 # must reach the west region, the east strip or the north band.
 set design(max_displacement) {3000 400}
+
+# Timing repair ran 35 minutes on the list stage's 1.4 ns misses and took
+# 140 ps off them. It stays off at the top until the RTL brings those paths
+# within reach of sizing.
+set design(repair_timing) 0

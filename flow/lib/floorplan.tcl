@@ -61,5 +61,24 @@ tapcell -distance $design(tap_distance) \
     -halo_width_x $design(macro_halo) -halo_width_y $design(macro_halo) \
     -row_min_width $design(row_min_width)
 
+# Rows under a hard blockage, such as det_top's branch channels, carry no
+# cells, and the legality check refuses taps there.
+set removed 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $kit(tap_cell)} {
+            continue
+        }
+        set x [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+        set y [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+}
+puts "taps removed under blockages: $removed"
+
 report_design_area
 save_stage floorplan

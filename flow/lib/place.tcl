@@ -11,9 +11,11 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $design(max_displacement)
-estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_utilization $design(max_utilization)
-detailed_placement -max_displacement $design(max_displacement)
+if {$design(repair_timing)} {
+    estimate_parasitics -placement
+    repair_timing -setup -repair_tns 100 -max_utilization $design(max_utilization)
+    detailed_placement -max_displacement $design(max_displacement)
+}
 optimize_mirroring
 check_placement -verbose -report_file_name [report_file place_legality.rpt]
 
@@ -81,6 +83,8 @@ close $summary
 puts [read [open [report_file place.summary.rpt]]]
 
 # PICTURE
+# The picture is drawn off screen, in batch runs too.
+set ::env(QT_QPA_PLATFORM) offscreen
 gui::show "source flow/lib/image.tcl" false
 if {![file exists $build_dir/reports/${level}_place.png]} {
     fail "no layout picture"

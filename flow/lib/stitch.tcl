@@ -258,4 +258,8 @@ if {$open_inputs != 0 || $total != [dict size $flops_by_name]} {
 }
 puts "stitched $total flops into [dict size $chains] chains"
 
+# The chain drivers, and every cell that global placement left in a macro
+# keep-out, go onto legal sites.
+detailed_placement -max_displacement $design(max_displacement)
+
 save_stage stitch
