@@ -16,7 +16,9 @@ STAMP := flow/lib/stamp
 .DELETE_ON_ERROR:
 .PHONY: FORCE kit synth place \
 	branch-synth branch-floorplan branch-scan branch-grid branch-gplace branch-stitch branch-place branch-views \
+	branch-cts branch-grt branch-route branch-final branch-gds branch-final-views \
 	top-synth top-floorplan top-scan top-grid top-gplace top-stitch top-place \
+	top-cts top-grt top-route top-final top-gds \
 	check-withdrawn ci clean-branch clean-top
 
 place: branch-place top-place
@@ -42,7 +44,7 @@ $(BUILD)/$(1)/stamps/$(2).sum: FORCE $(3) $(KIT)/kit.tcl
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sum
 	@mkdir -p $(BUILD)/$(1)/logs
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) \
+	LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) \
 		$(OPENROAD) flow/lib/$(2).tcl -log $(BUILD)/$(1)/logs/$(2).log
 endef
 
@@ -55,7 +57,7 @@ $(1)_rtl := $$(shell tclsh flow/lib/design_files.tcl designs/$(1).json 2>/dev/nu
 # Only the synthesis lines of the level's settings count here, so that a
 # floorplan setting does not resynthesize.
 $(BUILD)/$(1)/stamps/synth.sum: FORCE $(KIT)/kit.tcl
-	@STAMP_SETTINGS="$$$$(grep -E '^set design\((name|json|black_boxes|clock_period)\)' flow/$(1)/setup.tcl)" \
+	@STAMP_SETTINGS="$$$$(grep -E '^set design\((name|json|black_boxes|clock_period|abc_target)\)' flow/$(1)/setup.tcl)" \
 		$(STAMP) $$@ $(KIT)/kit.tcl $(KIT)/memories.txt flow/lib/synth.tcl flow/lib/abc_delay.script \
 		flow/lib/det_clock_gate_asap7.v flow/lib/design_files.tcl designs/$(1).json $$($(1)_rtl)
 
@@ -88,6 +90,31 @@ endef
 
 $(foreach level,det_branch det_top,$(eval $(call placement_rules,$(level))))
 
+# CLOCK TREE, ROUTING AND FINISH
+# From the clock tree on, the top times the branches by the routed branch's
+# views.
+BRANCH_FINAL_VIEWS := $(BUILD)/det_branch/views/det_branch_final.lef \
+	$(foreach corner,slow typical fast,$(BUILD)/det_branch/views/det_branch_final_$(corner).lib)
+ROUTED_VIEWS_det_branch :=
+ROUTED_VIEWS_det_top := $(BRANCH_FINAL_VIEWS)
+GDS_BLOCKS_det_branch :=
+GDS_BLOCKS_det_top := $(BUILD)/det_branch/final/det_branch.gds
+
+define backend_rules
+$(eval $(call stage_rules,$(1),cts,$(BUILD)/$(1)/place.odb $(ROUTED_VIEWS_$(1)),$(SDC_$(1)) flow/$(1)/clock.tcl))
+$(eval $(call stage_rules,$(1),grt,$(BUILD)/$(1)/cts.odb $(ROUTED_VIEWS_$(1)),$(SDC_$(1)) flow/$(1)/clock.tcl flow/lib/congestion_image.tcl))
+$(eval $(call stage_rules,$(1),route,$(BUILD)/$(1)/grt.odb,))
+$(eval $(call stage_rules,$(1),final,$(BUILD)/$(1)/route.odb,flow/lib/route_image.tcl))
+
+$(BUILD)/$(1)/stamps/gds.sum: FORCE $(BUILD)/$(1)/final.odb $(GDS_BLOCKS_$(1))
+	@$(STAMP) $$@ $(BUILD)/$(1)/final.odb flow/lib/gds.sh $(GDS_BLOCKS_$(1))
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/stamps/gds.sum
+	flow/lib/gds.sh $(1) $(BUILD)/$(1) $(GDS_BLOCKS_$(1)) > $(BUILD)/$(1)/logs/gds.log 2>&1
+endef
+
+$(foreach level,det_branch det_top,$(eval $(call backend_rules,$(level))))
+
 # Estimated views of the placed branch, for the top's floorplan and placement.
 $(BUILD)/det_branch/stamps/views.sum: FORCE $(BUILD)/det_branch/place.odb $(KIT)/kit.tcl
 	@STAMP_SETTINGS="$(SDC_det_branch)" $(STAMP) $@ $(BUILD)/det_branch/place.odb $(KIT)/kit.tcl \
@@ -95,8 +122,21 @@ $(BUILD)/det_branch/stamps/views.sum: FORCE $(BUILD)/det_branch/place.odb $(KIT)
 
 $(BRANCH_VIEWS) &: $(BUILD)/det_branch/stamps/views.sum
 	@mkdir -p $(BUILD)/det_branch/logs
-	LEVEL=det_branch BUILD_DIR=$(BUILD)/det_branch SDC=$(SDC_det_branch) VIEW=place \
+	LEVEL=det_branch BUILD_DIR=$(BUILD)/det_branch SDC=$(SDC_det_branch) VIEW=place CORNER=slow \
 		$(OPENROAD) flow/lib/views.tcl -log $(BUILD)/det_branch/logs/views.log
+
+# Views of the routed branch, one corner a session.
+$(BUILD)/det_branch/stamps/final_views.sum: FORCE $(BUILD)/det_branch/final.odb $(KIT)/kit.tcl
+	@STAMP_SETTINGS="$(SDC_det_branch)" $(STAMP) $@ $(BUILD)/det_branch/final.odb $(KIT)/kit.tcl \
+		flow/lib/common.tcl flow/lib/views.tcl flow/det_branch/setup.tcl flow/det_branch/clock.tcl $(SDC_det_branch) \
+		constraints/det_branch/common.tcl
+
+$(BRANCH_FINAL_VIEWS) &: $(BUILD)/det_branch/stamps/final_views.sum
+	@mkdir -p $(BUILD)/det_branch/logs
+	for corner in slow typical fast; do \
+		LEVEL=det_branch BUILD_DIR=$(BUILD)/det_branch SDC=$(SDC_det_branch) VIEW=final CORNER=$$corner \
+			$(OPENROAD) flow/lib/views.tcl -log $(BUILD)/det_branch/logs/views_final_$$corner.log || exit 1; \
+	done
 
 # TARGETS
 branch-synth: $(BUILD)/det_branch/synth/det_branch.synth.v
@@ -107,6 +147,12 @@ branch-gplace: $(BUILD)/det_branch/gplace.odb
 branch-stitch: $(BUILD)/det_branch/stitch.odb
 branch-place: $(BUILD)/det_branch/place.odb
 branch-views: $(BRANCH_VIEWS)
+branch-cts: $(BUILD)/det_branch/cts.odb
+branch-grt: $(BUILD)/det_branch/grt.odb
+branch-route: $(BUILD)/det_branch/route.odb
+branch-final: $(BUILD)/det_branch/final.odb
+branch-gds: $(BUILD)/det_branch/final/det_branch.gds
+branch-final-views: $(BRANCH_FINAL_VIEWS)
 
 top-synth: $(BUILD)/det_top/synth/det_top.synth.v
 top-floorplan: $(BUILD)/det_top/floorplan.odb
@@ -115,6 +161,11 @@ top-grid: $(BUILD)/det_top/grid.odb
 top-gplace: $(BUILD)/det_top/gplace.odb
 top-stitch: $(BUILD)/det_top/stitch.odb
 top-place: $(BUILD)/det_top/place.odb
+top-cts: $(BUILD)/det_top/cts.odb
+top-grt: $(BUILD)/det_top/grt.odb
+top-route: $(BUILD)/det_top/route.odb
+top-final: $(BUILD)/det_top/final.odb
+top-gds: $(BUILD)/det_top/final/det_top.gds
 
 check-withdrawn: $(BUILD)/det_branch/synth/det_branch.synth.v $(BUILD)/det_top/synth/det_top.synth.v
 	scripts/tech/check_withdrawn_macro $^

@@ -622,6 +622,8 @@ Both paths keep over 600 ps, so no logic is placed between a macro and its regis
 
 The top's tree allows for the insertion delay of the branch clock given by the branch timing view, so top registers and branch pin registers meet at the same mean arrival.
 
+The flow sets both leads after the register tree is built. The macro and branch clock pins are taken off the clock net before clock tree synthesis, because the tree builder would give them a tree of their own. Each pin is then connected to the net of the ungated det_clk buffer tree whose driver comes nearest the mean register arrival less the lead, and it moves to an earlier or later net until the lead measured at the pin lies in its range. The range is 70 to 90 ps for a macro and the view's insertion delay plus or minus 15 ps for a branch. Nets behind a clock gate are never used.
+
 LLR buffer depth
 ~~~~~~~~~~~~~~~~
 

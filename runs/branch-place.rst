@@ -1,7 +1,7 @@
 det_branch placement
 ====================
 
-The first two complete runs of the branch took the full-size netlist through synthesis, scan swap, floorplan, grid, timing-driven global placement, stitching and detailed placement with repair.
+The runs of the branch took the full-size netlist through synthesis, scan swap, floorplan, grid, timing-driven global placement, stitching and detailed placement with repair.
 
 Results
 -------
@@ -12,24 +12,31 @@ Results
    * - Figure
      - branch-place-1
      - branch-place-2
+     - branch-place-3
    * - Placed cells
      - 96,272
      - 97,013
+     - 67,450
    * - Flops, clock gates
      - 5,363, 68
      - 5,363, 68
+     - 5,734, 73
    * - Core
      - 262.6 x 88.0 um
      - 264.8 x 88.0 um
-   * - Utilization
+     - 249.2 x 88.0 um
+   * - Utilization, macros included
      - 57.3%
      - 57.0%
+     - 53.5%
    * - WNS, TNS at SS
      - -25.3 ps, -391 ps
      - -75.6 ps, -1,987 ps
+     - +23.5 ps, 0
    * - Failing endpoints
      - 28
      - 103
+     - 0
 
 Lines from the placed report of branch-place-2::
 
@@ -55,9 +62,19 @@ Synthesis with Booth recoding
 
 synth-booth-1 synthesized the pipelined branch RTL with Booth recoding and a fixed ABC delay target of 1,100 ps. It gives 68,972 cells (5,734 flops, 73 clock gates) against 89,765 in branch-place-2, under the limit of 84,000. The pipelined RTL has +168 ps of unplaced setup slack at SS with these settings. It has not been placed yet.
 
+Placement of the pipelined branch
+---------------------------------
+
+branch-place-3 placed the pipelined RTL, synthesized with Booth recoding and the 1,100 ps ABC target, in a core sized with the four macros inside the 54%. Timing repair after legalization stays on. Every endpoint meets setup at SS with ideal clocks, and the floorplan and scan target check passes all 37 items on the stitched database::
+
+    WNS               23.5 ps
+    TNS               0.0 ps
+    failing endpoints 0
+    floorplan targets: 37 passed, 0 failed
+
 Not checked
 -----------
 
-Clock tree, routing, hold at FF on the macro pins and everything after placement. The placement picture is runs/branch_place.png.
+Hold at FF on the macro pins and everything after placement are in the clock tree and routing record. The placement picture of branch-place-3 is runs/branch_place.png.
 
 .. image:: branch_place.png

@@ -13,9 +13,9 @@ model = ["tb/fakeram_256x64.v"]
 
 [[macro]]
 name = "det_branch"
-lef = "build/det_branch/views/det_branch.lef"
+lef = "build/det_branch/views/det_branch_place.lef"
 gds = "build/det_branch/final/det_branch.gds"
-lib = { slow = "build/det_branch/views/det_branch_ss.lib", fast = "build/det_branch/views/det_branch_ff.lib", typical = "build/det_branch/views/det_branch_tt.lib" }
+lib = { slow = "build/det_branch/views/det_branch_final_slow.lib", fast = "build/det_branch/views/det_branch_final_fast.lib", typical = "build/det_branch/views/det_branch_final_typical.lib" }
 
 [[mode]]
 name = "func"

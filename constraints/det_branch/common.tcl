@@ -1,7 +1,11 @@
 # BOUNDARY
 # Inside det_top every branch pin is driven by a repeater and sees at most one
 # 100 um repeater segment of M7, about 15 fF.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The branch's timing views are written without the drivers, because
+# write_timing_model would add the driving cell's delay to every arc.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 15 [all_outputs]
 
 # DERATES

@@ -29,3 +29,25 @@ set design(place_density) 0.60
 set design(max_utilization) 70
 set design(max_displacement) {500 100}
 set design(repair_timing) 1
+
+# CLOCK TREE
+set design(lead_clock) det_clk
+set design(early_clock_pins) {
+    fakeram_256x64 {pin clk lead 80 min 70 max 90 reach 100}
+}
+set design(lead_rounds) 6
+set design(lead_wire_cost) 0.3     ;# ps of error per um from driver to pin
+set design(cts_root_buffer) BUFx12f_ASAP7_75t_L
+set design(cts_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set design(cts_cluster_size) 20
+set design(cts_cluster_diameter) 30
+set design(hold_margin) 10
+
+# ROUTE
+set design(min_clock_layer) M4
+set design(route_adjustment) 0.25
+set design(route_iterations) 64
+
+# FINISH
+set design(fill_cells) {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set design(physical_cells) {TAPCELL_ASAP7_75t_L DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

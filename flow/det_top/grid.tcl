@@ -19,7 +19,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
+
+# Each rail's M9 straps run through its own bump columns, 50 um apart, with
+# the other rail's straps halfway between. The offset counts from the core.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset [expr {15.0 - 0.8 - $design(core_margin)}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -39,3 +42,31 @@ add_pdn_connect -grid branch -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
     -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# BUMP LANDINGS
+# Flip-chip bumps sit on a 50 um grid for each rail, VSS 25 um east of VDD.
+# Each lands on a 10 x 10 um square of M9 over its rail's strap, so that the
+# current spreads over a pad's area as it does in the package.
+proc grid_finish {} {
+    global design
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set width [expr {[$die dx] / double($dbu)}]
+    set height [expr {[$die dy] / double($dbu)}]
+    set layer [[ord::get_db_tech] findLayer M9]
+    set half [expr {$design(bump_landing) / 2}]
+    set bumps [open [report_file bumps.txt] w]
+    foreach {net_name first_x} {VDD 15.0 VSS 40.0} {
+        set net [$block findNet $net_name]
+        set wire [odb::dbSWire_create $net ROUTED]
+        for {set x $first_x} {$x + $half <= $width} {set x [expr {$x + $design(bump_pitch)}]} {
+            for {set y 25.0} {$y + $half <= $height} {set y [expr {$y + $design(bump_pitch)}]} {
+                odb::dbSBox_create $wire $layer [expr {round(($x - $half) * $dbu)}] [expr {round(($y - $half) * $dbu)}] \
+                    [expr {round(($x + $half) * $dbu)}] [expr {round(($y + $half) * $dbu)}] STRIPE
+                puts $bumps [format "%s %.1f %.1f" $net_name $x $y]
+            }
+        }
+    }
+    close $bumps
+}

@@ -129,13 +129,24 @@ proc set_judging_margins {} {
     set_clock_uncertainty -hold 8 [all_clocks]
 }
 
-proc load_constraints {} {
+# After the tree the SDC is read with ::clock_tree_built set, so that the
+# clocks are propagated and the budgets refer to the mean register arrival.
+# Scan enable and test mode are then left free, so that hold repair also
+# sees the shift paths.
+proc load_constraints {{tree_built 0}} {
     global kit
+    if {$tree_built} {
+        set ::clock_tree_built 1
+    }
     read_checked_sdc $::env(SDC)
     set_judging_margins
     source $kit(platform)/setRC.tcl
     source flow/$::level/clock.tcl
     set_clock_wire_model
+    if {$tree_built} {
+        unset_case_analysis [get_ports scan_en]
+        unset_case_analysis [get_ports test_mode]
+    }
 }
 
 # REPORTS

@@ -3,5 +3,8 @@ load_stage scan
 
 source flow/$level/grid.tcl
 pdngen
+if {[info procs grid_finish] ne ""} {
+    grid_finish
+}
 
 save_stage grid

@@ -1,0 +1,229 @@
+source flow/lib/common.tcl
+load_stage place {slow fast}
+load_constraints
+set_routing_layers -signal $design(min_layer)-$design(max_layer)
+
+set block [ord::get_db_block]
+
+# EARLY CLOCK PINS
+# The tree builder would give the SRAMs, and at the top the branches, a tree
+# of their own, clocked far from the registers around them. Their clock pins
+# come off the tree and are hung back on it at their lead once the register
+# tree stands. A branch's lead is the insertion delay that its slow view
+# gives, so that its registers meet the top's.
+proc view_insertion {master} {
+    global design
+    foreach view $design(block_libs) {
+        set handle [open [dict get $view slow] r]
+        set text [read $handle]
+        close $handle
+        if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+            return $value
+        }
+    }
+    fail "no max_clock_tree_path for $master in the block views"
+}
+
+set early_pins {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $design(early_clock_pins) $master]} {
+        continue
+    }
+    set plan [dict get $design(early_clock_pins) $master]
+    if {[dict get $plan lead] eq "view"} {
+        set insertion [view_insertion $master]
+        dict set plan lead $insertion
+        dict set plan min [expr {$insertion - [dict get $plan tolerance]}]
+        dict set plan max [expr {$insertion + [dict get $plan tolerance]}]
+    }
+    set iterm [$inst findITerm [dict get $plan pin]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        fail "[$inst getName]: clock pin unconnected before the tree"
+    }
+    lappend early_pins [list $inst $net $plan]
+    $iterm disconnect
+}
+puts "clock pins taken off the tree: [llength $early_pins]"
+
+# TREE
+clock_tree_synthesis -root_buf $design(cts_root_buffer) -buf_list $design(cts_buffers) \
+    -sink_clustering_enable -sink_clustering_size $design(cts_cluster_size) \
+    -sink_clustering_max_diameter $design(cts_cluster_diameter)
+set_propagated_clock [all_clocks]
+repair_clock_nets
+detailed_placement -max_displacement $design(max_displacement)
+estimate_parasitics -placement
+
+# Mean register arrival of a clock, late at SS or early at FF.
+proc mean_register_arrival {clock {property arrival_max_rise}} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set total [expr {$total + [get_property $pin $property]}]
+        incr count
+    }
+    if {$count == 0} {
+        fail "no registers on $clock"
+    }
+    return [expr {$total / $count}]
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# LEAD
+# A pin may only take a net of its own clock's buffer tree, never one behind
+# a clock gate. It takes the net whose driver output comes nearest the mean
+# register arrival less its lead, among those driven within reach of the
+# pin, and moves to an earlier or later net while the lead measured at the
+# pin, with the new wire, falls outside its range. A long unbuffered wire
+# keeps its delay at FF while the registers' buffers speed up, so each um of
+# wire counts against a net.
+proc tree_nets {root} {
+    set found [list $root]
+    set queue [list $root]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [lsearch -exact $found $output] < 0} {
+                lappend found $output
+                lappend queue $output
+            }
+        }
+    }
+    return $found
+}
+
+set clock_name $design(lead_clock)
+set root_trees [dict create]
+foreach entry $early_pins {
+    lassign $entry inst root_net plan
+    set lead [dict get $plan lead]
+    set reach [expr {[dict get $plan reach] * [$block getDbUnitsPerMicron]}]
+    set iterm [$inst findITerm [dict get $plan pin]]
+    set pin_box [$iterm getBBox]
+    set pin_x [$pin_box xMin]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set root_name [$root_net getName]
+    if {![dict exists $root_trees $root_name]} {
+        dict set root_trees $root_name [tree_nets $root_net]
+    }
+
+    # Candidate nets with their driver output arrival.
+    set candidates {}
+    foreach net [dict get $root_trees $root_name] {
+        set driver ""
+        foreach net_iterm [$net getITerms] {
+            if {[$net_iterm isOutputSignal]} {
+                set driver [$net_iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [center $driver] x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+            continue
+        }
+        set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
+        lappend candidates [list $arrival $net $distance]
+    }
+    if {[llength $candidates] == 0} {
+        fail "[$inst getName]: no net of the $root_name tree driven within [dict get $plan reach] um of its clock pin"
+    }
+    set candidates [lsort -real -index 0 $candidates]
+
+    set aim [expr {[mean_register_arrival $clock_name] - $lead}]
+    set tried {}
+    for {set round 0} {$round < $design(lead_rounds)} {incr round} {
+        set best ""
+        set best_error 1e9
+        foreach candidate $candidates {
+            lassign $candidate arrival net distance
+            if {[lsearch -exact $tried $net] >= 0} {
+                continue
+            }
+            set error [expr {abs($arrival - $aim) + $design(lead_wire_cost) * $distance}]
+            if {$error < $best_error} {
+                set best $net
+                set best_error $error
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        lappend tried $best
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+        $iterm connect $best
+        estimate_parasitics -placement
+        set pin [get_pins [$inst getName]/[dict get $plan pin]]
+        set pin_lead [expr {[mean_register_arrival $clock_name] - [get_property $pin arrival_max_rise]}]
+        if {$pin_lead >= [dict get $plan min] && $pin_lead <= [dict get $plan max]} {
+            break
+        }
+        set aim [expr {$aim - ($lead - $pin_lead)}]
+    }
+}
+estimate_parasitics -placement
+
+# CONSTRAINTS AFTER THE TREE
+load_constraints 1
+
+# REPAIR
+# Scan enable was a constant until now, so its fanout of every scan flop is
+# buffered here, where placement parasitics keep that quick.
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement $design(max_displacement)
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_utilization $design(max_utilization)
+repair_timing -hold -hold_margin $design(hold_margin) -max_utilization $design(max_utilization) \
+    -max_buffer_percent 20
+detailed_placement -max_displacement $design(max_displacement)
+check_placement -verbose -report_file_name [report_file cts_legality.rpt]
+
+# LEAD REPORT
+estimate_parasitics -placement
+set mean [mean_register_arrival $clock_name]
+set fast_mean [mean_register_arrival $clock_name arrival_min_rise]
+set lead_report [open [report_file cts.clock_lead.rpt] w]
+puts $lead_report [format "mean register arrival at SS: %.1f ps" $mean]
+set outside_lead 0
+foreach entry $early_pins {
+    lassign $entry inst root_net plan
+    set pin [get_pins [$inst getName]/[dict get $plan pin]]
+    set pin_lead [expr {$mean - [get_property $pin arrival_max_rise]}]
+    set fast_lead [expr {$fast_mean - [get_property $pin arrival_min_rise]}]
+    puts $lead_report [format "%-50s lead %.1f ps at SS (plan %.1f to %.1f), %.1f ps at FF" [$inst getName] $pin_lead \
+        [dict get $plan min] [dict get $plan max] $fast_lead]
+    if {$pin_lead < [dict get $plan min] || $pin_lead > [dict get $plan max]} {
+        incr outside_lead
+    }
+}
+close $lead_report
+puts [read [open [report_file cts.clock_lead.rpt]]]
+if {$outside_lead != 0} {
+    puts "FLOW-WARNING $outside_lead clock pins outside their planned lead at SS"
+}
+
+# JUDGING
+report_clock_skew -digits 1 > [report_file cts.skew.rpt]
+lassign [report_timing_summary cts] wns tns
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "cts: hold WNS %.1f ps" $hold]
+report_checks -path_delay min -group_path_count 20 -digits 1 > [report_file cts.hold.rpt]
+
+save_stage cts

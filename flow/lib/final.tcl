@@ -1,0 +1,41 @@
+source flow/lib/common.tcl
+load_stage route
+
+set block [ord::get_db_block]
+set final_dir $build_dir/final
+file mkdir $final_dir
+
+# FILL
+# Decap goes first, so that the supply gets what room is left, and plain
+# filler closes the rows.
+filler_placement $design(fill_cells)
+global_connect
+check_placement -verbose -report_file_name [report_file final_legality.rpt]
+
+# OUTPUTS
+# The database and the DEF are written ahead of extraction, which would drop
+# the router's patches.
+set name $design(name)
+write_db $final_dir/$name.odb
+write_def $final_dir/$name.def
+write_verilog -remove_cells $design(physical_cells) $final_dir/$name.v
+write_verilog -include_pwr_gnd -remove_cells $design(physical_cells) $final_dir/$name.pg.v
+
+# PARASITICS
+# The kit has one extraction rule set, so every corner's SPEF is the same
+# extraction under its own name.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+write_spef $final_dir/$name.spef
+foreach corner {slow typical fast} {
+    file copy -force $final_dir/$name.spef $final_dir/${name}_$corner.spef
+}
+
+# PICTURE
+set ::env(QT_QPA_PLATFORM) offscreen
+gui::show "source flow/lib/route_image.tcl" false
+if {![file exists $build_dir/reports/${level}_route.png]} {
+    fail "no layout picture"
+}
+
+save_stage final

@@ -1,0 +1,42 @@
+source flow/lib/common.tcl
+load_stage cts {slow fast}
+load_constraints 1
+set_routing_layers -signal $design(min_layer)-$design(max_layer) \
+    -clock $design(min_clock_layer)-$design(max_layer)
+
+# GLOBAL ROUTE
+# The adjustment keeps a share of each layer's tracks for the detailed
+# router's pin access and vias.
+set_global_routing_layer_adjustment $design(min_layer)-$design(max_layer) $design(route_adjustment)
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file [report_file grt.congestion.rpt] -verbose
+
+# REPAIR ON ROUTED PARASITICS
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement $design(max_displacement)
+global_route -end_incremental -congestion_report_file [report_file grt.congestion_repair_design.rpt]
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_utilization $design(max_utilization)
+repair_timing -hold -hold_margin $design(hold_margin) -max_utilization $design(max_utilization) \
+    -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement -max_displacement $design(max_displacement)
+global_route -end_incremental -congestion_report_file [report_file grt.congestion_repair_timing.rpt]
+check_placement -verbose -report_file_name [report_file grt_legality.rpt]
+
+# JUDGING
+estimate_parasitics -global_routing
+lassign [report_timing_summary grt] wns tns
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "grt: hold WNS %.1f ps" $hold]
+report_checks -path_delay min -group_path_count 20 -digits 1 > [report_file grt.hold.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file grt.drv.rpt]
+
+# CONGESTION MAP
+set ::env(QT_QPA_PLATFORM) offscreen
+gui::show "source flow/lib/congestion_image.tcl" false
+
+save_stage grt
