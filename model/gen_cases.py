@@ -146,7 +146,7 @@ def draw_prior_llrs(rng, bits, layers, modulation, strength):
 
 
 def build_segment(rng, modulation, layers, prior_enable, clip, bundles, count,
-                  prior_strength=(0.5, 8.0), sos_period=14):
+                  prior_strength=(0.5, 8.0), sos_period=14, keep=None):
     config = dm.make_config(layers, modulation, prior_enable)
     noise_var = 10.0 ** (-SNR_DB[modulation] / 10.0)
     records = [config_record(config, clip)]
@@ -165,19 +165,29 @@ def build_segment(rng, modulation, layers, prior_enable, clip, bundles, count,
     # elements
     errors = 0
     total = 0
-    for i in range(count):
+    i = 0
+    draws = 0
+    while i < count:
         which = i * len(bundles) // count
         slot, bundle = bundles[which]
         bits = draw_bits(rng, layers, modulation)
         _, y = receive(rng, channels[which], bits, layers, modulation, noise_var)
         smp_data = dm.pack_sample(y)
-        sos = 1 if i % sos_period == 0 else 0
-        records.append(smp_record(sos, slot, bundle, smp_data))
 
         prior_beats = None
         if prior_enable:
             strength = rng.uniform(*prior_strength)
             prior_beats = dm.pack_slots(draw_prior_llrs(rng, bits, layers, modulation, strength))
+
+        draws += 1
+        if keep is not None and not keep(smp_data, lanes_of[which], prior_beats, config, clip):
+            if draws >= MAX_DRAWS:
+                raise RuntimeError(f"{count} elements not found in {draws} draws")
+            continue
+
+        sos = 1 if i % sos_period == 0 else 0
+        records.append(smp_record(sos, slot, bundle, smp_data))
+        if prior_enable:
             records += [prior_record(beat) for beat in prior_beats]
 
         llr_beats = dm.detect(smp_data, lanes_of[which], prior_beats, config, clip)
@@ -189,7 +199,71 @@ def build_segment(rng, modulation, layers, prior_enable, clip, bundles, count,
             for b in range(nbits):
                 total += 1
                 errors += int((llrs[l][b] < 0) != bool(bits[l, b]))
+        i += 1
     return records, errors, total
+
+
+# SLICER EDGE
+# The 256QAM threshold at 60 chooses between levels 50 and 70, which only matters for x of 61.
+# There the nearest distance and three bit differences move by 40, and rsh(s d, 17) hides that
+# unless the product lies near a rounding step. Edge elements are kept only if their LLRs move
+# when branch 1 slices with that threshold at 62.
+
+GRID = tuple(20 * t - 160 for t in range(1, 16))
+SHIFTED_GRID = GRID[:10] + (62,) + GRID[11:]
+EDGE_BRANCH = 1
+EDGE_X = 61
+MAX_DRAWS = 20000
+
+
+def sliced_dimension(x, m, step, thresholds):
+    """Per-bit (e0, e1) and the nearest distance, from the level that the slicer picks."""
+    nearest = sum(1 for threshold in thresholds if x >= threshold) >> (4 - m)
+    table = dm.LEVEL_BITS[m - 1]
+    distances = [(x - step * dm.level_value(k, m)) ** 2 for k in range(1 << m)]
+    pairs = []
+    for j in range(m):
+        own = table[nearest][j]
+        flipped = min(d for k, d in enumerate(distances) if table[k][j] != own)
+        pairs.append((distances[nearest], flipped) if own == 0 else (flipped, distances[nearest]))
+    return pairs, distances[nearest]
+
+
+def sliced_results(trace, cand_metric, modulation, thresholds):
+    """res_data words of one branch, recomputed from its trace through the given slicer."""
+    m = dm.BITS_PER_DIM[modulation]
+    step = dm.LEVEL_STEP[modulation]
+    path_metric = cand_metric
+    words = []
+    for layer in trace:
+        scale = layer["scale"]
+        pairs_i, least_i = sliced_dimension(layer["x"][0], m, step, thresholds)
+        pairs_q, least_q = sliced_dimension(layer["x"][1], m, step, thresholds)
+        lambdas = [0] * 8
+        for j in range(m):
+            lambdas[2 * j] = dm.sat(dm.rsh(scale * (pairs_i[j][1] - pairs_i[j][0]), 17), 8)
+            lambdas[2 * j + 1] = dm.sat(dm.rsh(scale * (pairs_q[j][1] - pairs_q[j][0]), 17), 8)
+        path_metric = min(65535, path_metric + dm.rsh(scale * (least_i + least_q), 17))
+        words.append(dm.pack_result(lambdas, path_metric))
+    while len(words) < 3:
+        words.append(dm.pack_result([0] * 8, path_metric))
+    return words
+
+
+def on_slicer_edge(smp_data, lanes, prior_beats, config, clip):
+    detected = dm.detect_trace(smp_data, lanes, prior_beats, config, clip)
+    trace = detected["branches"][EDGE_BRANCH]
+    if not any(layer["x"][1] == EDGE_X for layer in trace):
+        return False
+    _, modulation, _ = dm.decode_config(config)
+    candidates = detected["list"].candidates
+    results = list(detected["results"])
+    metric = candidates[EDGE_BRANCH].metric
+    if sliced_results(trace, metric, modulation, GRID) != results[EDGE_BRANCH]:
+        raise AssertionError("the slicer disagrees with the model's demapper")
+    results[EDGE_BRANCH] = sliced_results(trace, metric, modulation, SHIFTED_GRID)
+    shifted = dm.merge([cand.bits for cand in candidates], results, config, clip)
+    return dm.pack_slots(shifted) != detected["beats"]
 
 
 # CASES
@@ -203,13 +277,15 @@ SEED = {
     "two_jobs": 1106,
     "slot_rewrite": 1107,
     "resets": 1108,
+    "slicer_edge": 1109,
 }
 
 QPSK, QAM16, QAM64, QAM256 = 0, 1, 2, 3
 
 
 def case_segments(name):
-    """Segment list (modulation, layers, prior enable, clip, bundles, element count) of a case."""
+    """Segment list of a case: modulation, layers, prior enable, clip, bundles, element count and an
+    optional element filter."""
     if name == "modes":
         clips = (31, 2, 20, 5, 31, 1, 12, 3, 31, 4, 9, 2, 25, 6, 31, 1)
         segments = []
@@ -237,6 +313,8 @@ def case_segments(name):
         return [(QAM16, 4, 1, 31, bundles, 30),
                 (QAM16, 4, 1, 31, [(1, b) for _, b in bundles], 30),
                 (QAM16, 4, 1, 31, bundles, 30)]
+    if name == "slicer_edge":
+        return [(QAM256, 4, 1, 31, [(0, 66), (0, 67)], 3, on_slicer_edge)]
     if name == "resets":
         return [(QPSK, 2, 0, 31, [(0, b) for b in range(30, 33)], 40),
                 (QAM16, 4, 1, 31, [(1, b) for b in range(30, 33)], 40),
@@ -249,9 +327,9 @@ def build_case(name):
     records = []
     errors = 0
     total = 0
-    for modulation, layers, prior_enable, clip, bundles, count in case_segments(name):
+    for modulation, layers, prior_enable, clip, bundles, count, *keep in case_segments(name):
         segment, seg_errors, seg_total = build_segment(rng, modulation, layers, prior_enable, clip,
-                                                       bundles, count)
+                                                       bundles, count, keep=keep[0] if keep else None)
         records += segment
         errors += seg_errors
         total += seg_total
@@ -261,8 +339,97 @@ def build_case(name):
     return records, errors, total
 
 
-def case_text(records):
-    return "\n".join([HEADER] + [f"{word:032x}" for word in records]) + "\n"
+def case_text(records, width=128):
+    return "\n".join([HEADER] + [f"{word:0{width // 4}x}" for word in records]) + "\n"
+
+
+# BRANCH CASES
+# The det_branch testbench drives the branch pins directly. Its records are 1024 bits wide with
+# the kind in the top nibble. A store record with bit 80 set goes on the pins together with the
+# first beat of the next element, so that the write meets that element's store read.
+
+BRANCH_WIDTH = 1024
+BRANCH_SEED = 1201
+B_CONFIG, B_STORE, B_ELEMENT, B_END = 0x1, 0x6, 0x7, 0xF
+STORE_ADDRESSES = (0x21, 0x9C)
+
+
+def branch_record(kind, body):
+    return (kind << (BRANCH_WIDTH - 4)) | body
+
+
+def branch_config_record(layers, modulation):
+    return branch_record(B_CONFIG, (layers - 1) | (modulation << 2))
+
+
+def branch_store_record(lane, address, data, with_element=0):
+    return branch_record(B_STORE, (with_element << 80) | (lane << 72) | (address << 64) | data)
+
+
+def branch_element_record(address, cand_sym, cand_metric, beats, results):
+    body = address | (cand_sym << 8) | (cand_metric << 28) | (beats[0] << 44) | (beats[1] << 300)
+    for k, word in enumerate(results):
+        body |= word << (556 + 96 * k)
+    return branch_record(B_ELEMENT, body)
+
+
+def draw_branch_element(rng, channel, lanes, layers, modulation, rank):
+    """Bus beats and candidate of one element, as the list stage hands them to a branch."""
+    noise_var = 10.0 ** (-SNR_DB[modulation] / 10.0)
+    config = dm.make_config(layers, modulation, 1)
+    bits = draw_bits(rng, layers, modulation)
+    _, y = receive(rng, channel, bits, layers, modulation, noise_var)
+    smp_data = dm.pack_sample(y)
+    prior_beats = dm.pack_slots(draw_prior_llrs(rng, bits, layers, modulation, rng.uniform(0.5, 8.0)))
+    detected = dm.detect_trace(smp_data, lanes, prior_beats, config, 31)
+    cand = detected["list"].candidates[rank]
+    return detected["bus"], dm.pack_cand_sym(cand.symbol), cand.metric
+
+
+def build_branch_store():
+    """Store reads that meet a write to each rebank pair, then reads of both addresses."""
+    rng = np.random.default_rng(BRANCH_SEED)
+    layers, modulation = 4, QAM256
+    noise_var = 10.0 ** (-SNR_DB[modulation] / 10.0)
+    channels = [draw_channel(rng, layers) for _ in range(3)]
+    lanes = [bundle_lanes(c, estimator_terms(c, layers, noise_var)) for c in channels]
+    stored = [dm.store_word(lanes[n]) for n in range(2)]
+    records = [branch_config_record(layers, modulation)]
+    for n, address in enumerate(STORE_ADDRESSES):
+        records += [branch_store_record(lane, address, lanes[n][6 + lane]) for lane in range(4)]
+
+    # A read has priority at the macro registers, so both colliding writes are lost and every
+    # element sees the words written above.
+    def element(n, rank):
+        beats, cand_sym, cand_metric = draw_branch_element(rng, channels[n], lanes[n], layers, modulation,
+                                                           rank)
+        results, trace = dm.branch_trace(*beats, cand_sym, cand_metric, stored[n], layers - 1, modulation)
+        records.append(branch_element_record(STORE_ADDRESSES[n], cand_sym, cand_metric, beats, results))
+        return trace
+
+    first = element(0, 0)
+    for lane in (0, 3):
+        if lanes[2][6 + lane] == lanes[0][6 + lane]:
+            raise ValueError(f"colliding write to lane {lane} equals the stored word")
+        records.append(branch_store_record(lane, STORE_ADDRESSES[1], lanes[2][6 + lane], with_element=1))
+        element(0, 1)
+    element(0, 2)
+    last = element(1, 3)
+
+    # The scan run replays the first and last elements. Their layer-4 reciprocal inputs must
+    # differ, because a stage that failed to load under scan_en would then hold different words.
+    if first[-1]["den2"] == last[-1]["den2"]:
+        raise ValueError("first and last elements have the same layer-4 den2")
+    records.append(branch_record(B_END, 0))
+    return records
+
+
+def write_branch_case(out_dir):
+    records = build_branch_store()
+    with open(os.path.join(out_dir, "branch_store.mem"), "w") as out:
+        out.write(case_text(records, BRANCH_WIDTH))
+    elements = sum(1 for word in records if word >> (BRANCH_WIDTH - 4) == B_ELEMENT)
+    print(f"{'branch_store':<14} {len(records):>8} {elements:>9}")
 
 
 def main(argv):
@@ -275,6 +442,7 @@ def main(argv):
             out.write(case_text(records))
         elements = sum(1 for word in records if word >> 124 == SMP)
         print(f"{name:<14} {len(records):>8} {elements:>9} {errors / total:>9.4f}")
+    write_branch_case(out_dir)
     return 0
 
 

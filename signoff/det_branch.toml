@@ -54,3 +54,9 @@ reason = "scan flops are swapped in and stitched after synthesis; functional mod
 module = "det_layer_chain"
 text = ["var_post = (var_sum[34:28] != 7'd0)"]
 reason = "the posterior variance is at most 248, because the prior variance is at most 256 and pv (256 - mu) q2 / 2^16 never exceeds pv for any mu from 8 to 248"
+
+[[extra_bench]]
+top = "det_branch_tb"
+files = ["tb/fakeram_256x64.v", "tb/det_branch_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=store_collision", "+test=scan_gates"]

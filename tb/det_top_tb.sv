@@ -191,7 +191,7 @@ module det_top_tb;
   longint prior_release [MAX_ELEMENTS];
   int     prior_stream_first;
   int     prior_beats_taken;
-  int     llr_mode;             // 0 always ready, 1 long stalls, 2 random
+  int     llr_mode;             // 0 always ready, 1 long stalls, 2 random, 3 held low
   int     llr_phase_left;
   bit     llr_phase_ready;
   int     llr_phase_count;
@@ -224,6 +224,15 @@ module det_top_tb;
   realtime stream_start_time;
   realtime stream_end_time;
   int     sweep_first;          // first segment of the mode sweep case
+
+  // LLR REFERENCE
+  // The sink normally compares against the case. A reference run records what it sees and
+  // checks only the flags, and a later run of the same elements is compared with that record.
+  typedef enum int {REF_CASE, REF_RECORD, REF_RECORDED} reference_t;
+
+  reference_t  llr_reference;
+  logic [97:0] llr_recorded [int];      // by 2 element + beat
+  int          recorded_differences;    // recorded beats unlike the case
 
   // BUNDLE WRITE PLACEMENT
   int     bw_gap_max;
@@ -534,10 +543,25 @@ module det_top_tb;
     end
     entry = inflight[0];
     expected = llr_list[segment_llr_first[entry.segment] + 2 * entry.element + llr_beat];
+    case (llr_reference)
+      REF_RECORD: begin
+        if (seen !== expected[97:0]) recorded_differences = recorded_differences + 1;
+        llr_recorded[2 * entry.element + llr_beat] = seen;
+        expected[95:0] = llr_data;
+      end
+      REF_RECORDED: begin
+        if (llr_recorded.exists(2 * entry.element + llr_beat))
+          expected[97:0] = llr_recorded[2 * entry.element + llr_beat];
+        else
+          fail($sformatf("segment %0d element %0d beat %0d: no recorded beat to compare with",
+                         entry.segment, entry.element, llr_beat));
+      end
+      default: ;
+    endcase
     if (seen !== expected[97:0])
-      fail($sformatf("segment %0d element %0d beat %0d: expected sos %0b last %0b data %h, seen sos %0b last %0b data %h",
+      fail($sformatf("segment %0d element %0d beat %0d: expected sos %0b last %0b data %h%s, seen sos %0b last %0b data %h",
                      entry.segment, entry.element, llr_beat, expected[97], expected[96], expected[95:0],
-                     llr_sos, llr_last, llr_data));
+                     llr_reference == REF_RECORDED ? " (recorded run)" : "", llr_sos, llr_last, llr_data));
     llr_beats_checked = llr_beats_checked + 1;
     inflight[0].seen = 1'b1;
 
@@ -580,7 +604,8 @@ module det_top_tb;
         llr_phase_left = llr_phase_left - 1;
         llr_ready <= llr_phase_ready;
       end
-      default: llr_ready <= (rand32() % 2) == 0;
+      2: llr_ready <= (rand32() % 2) == 0;
+      default: llr_ready <= 1'b0;
     endcase
   endfunction
 
@@ -635,10 +660,10 @@ module det_top_tb;
     end else begin
       if (det_release_edges < 1000000)
         det_release_edges = det_release_edges + 1;
-      if (checks_armed && det_release_edges <= SYNC_EDGES && (smp_ready || prior_ready || llr_valid))
+      if (checks_armed && !test_mode && det_release_edges <= SYNC_EDGES && (smp_ready || prior_ready || llr_valid))
         fail($sformatf("edge %0d after det_rst_n release: smp_ready %0b prior_ready %0b llr_valid %0b, the domain is still in reset",
                        det_release_edges, smp_ready, prior_ready, llr_valid));
-      if (checks_armed && det_release_edges <= BRANCH_RESET_EDGES && bw_ready)
+      if (checks_armed && det_release_edges <= (test_mode ? BRANCH_RESET_EDGES - SYNC_EDGES : BRANCH_RESET_EDGES) && bw_ready)
         fail($sformatf("bw_ready high at edge %0d after det_rst_n release, before the branch reset stages have released",
                        det_release_edges));
     end
@@ -814,7 +839,7 @@ module det_top_tb;
     end else begin
       if (apb_release_edges < 1000000)
         apb_release_edges = apb_release_edges + 1;
-      if (checks_armed && apb_release_edges <= SYNC_EDGES && apb_pready)
+      if (checks_armed && !test_mode && apb_release_edges <= SYNC_EDGES && apb_pready)
         fail($sformatf("apb_pready high at edge %0d after apb_rst_n release", apb_release_edges));
     end
   end
@@ -1325,6 +1350,58 @@ module det_top_tb;
     // The det_branch coverage and mutant checks run the workload alone, so the run goes on
     // through every modulation and layer count of the modes case after the measured stream.
     sweep_modes(sweep_first);
+    check_gain_clamp(sweep_first);
+  endtask
+
+  // RUN: WORKLOAD, LAYER 2 GAIN CLAMP
+  // Layer 2 starts with v = 0, so its gain is clamp(2 gamma_2, 8, 248). Every gamma_2 from 0 to 4
+  // gives mu = 8, and every one from 124 to 127 gives mu = 248. The cases hold no gamma_2 below
+  // 123 in a segment with a layer 2, so the lower clamp is checked against a recorded run at 4.
+  task automatic run_gamma2(input int segment, input int gamma, input bit upper, input reference_t reference);
+    logic [75:0] beat;
+
+    for (int i = 0; i < segment_bw_count[segment]; i++) begin
+      beat = bw_list[segment_bw_first[segment] + i][75:0];
+      if (beat[75:72] == 4'd9 && (!upper || beat[48:42] >= 7'd124)) begin
+        beat[48:42] = 7'(gamma);
+        bw_queue.push_back(beat);
+      end
+    end
+    if (bw_queue.size() == 0) return;
+    wait_bundles_written();
+    det_cycles(BUNDLE_SETTLE_CYCLES);
+
+    llr_reference = reference;
+    if (reference == REF_RECORD) llr_recorded.delete();
+    stream(segment, 0, segment_elements(segment));
+    wait_samples_taken($sformatf("segment %0d with gamma_2 %0d", segment, gamma));
+    wait_drain($sformatf("segment %0d with gamma_2 %0d", segment, gamma));
+    llr_reference = REF_CASE;
+  endtask
+
+  task automatic check_gain_clamp(input int first);
+    int segments;
+
+    segments = 0;
+    recorded_differences = 0;
+    for (int s = first; s < segment_count; s++) begin
+      if (segment_config[s][1:0] == 2'd0) continue;
+      segments = segments + 1;
+      configure(s);
+      run_gamma2(s, 124, 1'b1, REF_CASE);
+      run_gamma2(s, 125, 1'b1, REF_CASE);
+      run_gamma2(s, 4, 1'b0, REF_RECORD);
+      for (int gamma = 0; gamma < 4; gamma++)
+        run_gamma2(s, gamma, 1'b0, REF_RECORDED);
+    end
+
+    $display("INFO gain clamp: %0d segments, %0d of their LLR beats differ between gamma_2 4 and the case",
+             segments, recorded_differences);
+    if (segments == 0)
+      fail("gain clamp: the mode sweep has no segment with a layer 2");
+    else if (recorded_differences == 0)
+      fail("gain clamp: no LLR beat changed with gamma_2, so the lower clamp is not observed");
+    expect_counters("after the gain clamp check");
   endtask
 
   // RUN: BACKPRESSURE
@@ -1338,6 +1415,53 @@ module det_top_tb;
     if (latency_count == 0)
       fail("backpressure: no element passed with llr_ready high throughout, latency not measured");
     expect_counters("after backpressure");
+    check_scan_port();
+  endtask
+
+  // RUN: BACKPRESSURE, SCAN_EN AT THE LLR PORT
+  // scan_en runs every gated clock. The port register loads only with a beat, so one scan_en
+  // cycle while the first beat of an element is stalled puts the second beat's word on llr_data.
+  // The same cycle loads every other gated register, so the element is then cleared by a
+  // det_clk reset instead of being taken.
+  task automatic check_scan_port();
+    logic [127:0] beat0;
+    logic [127:0] beat1;
+    int           waited;
+
+    beat0 = llr_list[segment_llr_first[0]];
+    beat1 = llr_list[segment_llr_first[0] + 1];
+    llr_mode = 3;
+    stream(0, 0, 1);
+    waited = 0;
+    while (!llr_valid) begin
+      @(posedge det_clk);
+      waited = waited + 1;
+      if (waited > 400) fail_and_end("scan port: no LLR beat offered within 400 cycles");
+    end
+    det_cycles(40);
+    if (llr_last || llr_data !== beat0[95:0])
+      fail($sformatf("scan port: stalled beat is last %0b data %h, expected the first beat %h", llr_last, llr_data, beat0[95:0]));
+
+    @(posedge det_clk);
+    #(0.1);
+    scan_en = 1'b1;
+    @(posedge det_clk);
+    #(0.1);
+    scan_en = 1'b0;
+    if (!llr_valid || llr_last || llr_data !== beat1[95:0])
+      fail($sformatf("scan port: after one scan_en cycle llr_valid %0b last %0b data %h, expected valid 1 last 0 and the second beat's word %h",
+                     llr_valid, llr_last, llr_data, beat1[95:0]));
+    else
+      $display("INFO scan port: one scan_en cycle loaded the second beat's word into the stalled port register");
+
+    @(posedge det_clk);
+    #(0.1);
+    det_rst_n = 1'b0;
+    bench_det_reset();
+    repeat (DET_RESET_CYCLES) @(posedge det_clk);
+    #(0.1);
+    det_rst_n = 1'b1;
+    llr_mode = 0;
   endtask
 
   // RUN: GAPS
@@ -1785,6 +1909,45 @@ module det_top_tb;
     expect_counters("after both resets");
     run_segment(last);
     expect_counters("after the segment that follows both resets");
+    check_test_mode_resets(last);
+  endtask
+
+  // RUN: RESET_BOTH, TEST_MODE
+  // With test_mode at 1 the reset synchronizers are bypassed and each reset follows its pin.
+  // smp_ready, prior_ready and apb_pready must then rise with the release itself, before any
+  // clock edge. test_mode is cleared only after the synchronizers have released too.
+  task automatic check_test_mode_resets(input int segment);
+    test_mode = 1'b1;
+    @(posedge det_clk);
+    #(0.1);
+    det_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    bench_det_reset();
+    bench_apb_reset();
+    repeat (DET_RESET_CYCLES) @(posedge det_clk);
+    #(0.1);
+    det_rst_n = 1'b1;
+    #(0.01);
+    if (!smp_ready || !prior_ready)
+      fail($sformatf("test_mode: smp_ready %0b prior_ready %0b right after det_rst_n release, both must be high",
+                     smp_ready, prior_ready));
+    #(APB_RESET_CYCLES * APB_PERIOD_NS - DET_RESET_CYCLES * period_ns);
+    if (apb_pready)
+      fail("test_mode: apb_pready high before apb_rst_n release");
+    apb_rst_n = 1'b1;
+    #(0.01);
+    if (!apb_pready)
+      fail("test_mode: apb_pready low right after apb_rst_n release, it must follow the pin");
+    apb_first_access = 1'b1;
+    repeat (SYNC_EDGES + 1) @(posedge apb_clk);
+    test_mode = 1'b0;
+
+    expect_reset_registers("after the test_mode resets");
+    wait_status(STATUS_RUNNING, 1'b0, "after the test_mode resets");
+    wait_status(STATUS_IDLE, 1'b1, "after the test_mode resets");
+    expect_counters("after the test_mode resets");
+    run_segment(segment);
+    expect_counters("after the segment that follows the test_mode resets");
   endtask
 
   // RUN: RESET_XFER
@@ -1927,6 +2090,8 @@ module det_top_tb;
     llr_first_beat_cycle = -2;
     llr_gap_count = 0;
     llr_beats_checked = 0;
+    llr_reference = REF_CASE;
+    recorded_differences = 0;
     elements_since_det_reset = 0;
     llr_elements_since_det_reset = 0;
     stalls_since_det_reset = 0;
@@ -2022,6 +2187,10 @@ module det_top_tb;
       sweep_first = segment_count;
       load_case("modes");
     end
+
+    // The slicer edge elements put x_Q of 61 in branch 1, where the 256QAM threshold at 60 shows.
+    if (test_name == "modes")
+      load_case("slicer_edge");
 
     // Both resets from time zero, released one after the other
     #(60.0);
