@@ -36,7 +36,7 @@ set design(early_clock_pins) {
     fakeram_256x64 {pin clk lead 80 min 70 max 90 reach 100}
 }
 set design(lead_rounds) 6
-set design(lead_wire_cost) 0.3     ;# ps of error per um from driver to pin
+set design(lead_wire_cost) 0.0     ;# ps of error per um from driver to pin
 set design(cts_root_buffer) BUFx12f_ASAP7_75t_L
 set design(cts_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set design(cts_cluster_size) 20

@@ -81,8 +81,8 @@ proc center {inst} {
 # register arrival less its lead, among those driven within reach of the
 # pin, and moves to an earlier or later net while the lead measured at the
 # pin, with the new wire, falls outside its range. A long unbuffered wire
-# keeps its delay at FF while the registers' buffers speed up, so each um of
-# wire counts against a net.
+# keeps its delay at FF while the registers' buffers speed up, so a cost per
+# um of wire can count against a net.
 proc tree_nets {root} {
     set found [list $root]
     set queue [list $root]

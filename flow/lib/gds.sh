@@ -25,6 +25,6 @@ $PYTHON_EXE $FLOW_HOME/util/generate_klayout_tech.py \
 rm -f $final_dir/$level.gds
 GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$level \
     -rd in_def=$final_dir/$level.def -rd in_files="$gds_files" -rd seal_file="" \
-    -rd out_file=$final_dir/$level.gds.tmp -rd tech_file=$final_dir/klayout.lyt -rd layer_map="" \
+    -rd out_file=$final_dir/$level.tmp.gds -rd tech_file=$final_dir/klayout.lyt -rd layer_map="" \
     -r $FLOW_HOME/util/def2stream.py
-mv $final_dir/$level.gds.tmp $final_dir/$level.gds
+mv $final_dir/$level.tmp.gds $final_dir/$level.gds

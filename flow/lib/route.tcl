@@ -2,8 +2,10 @@ source flow/lib/common.tcl
 load_stage grt
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer $design(min_layer) -top_routing_layer $design(max_layer) \
-    -output_drc [report_file route.drc.rpt] -droute_end_iter $design(route_iterations) -verbose 1
+set_routing_layers -signal $design(min_layer)-$design(max_layer) \
+    -clock $design(min_clock_layer)-$design(max_layer)
+detailed_route -output_drc [report_file route.drc.rpt] -droute_end_iter $design(route_iterations) \
+    -save_guide_updates -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations"
 
