@@ -19,7 +19,7 @@ STAMP := flow/lib/stamp
 	branch-cts branch-grt branch-route branch-final branch-gds branch-final-views \
 	top-synth top-floorplan top-scan top-grid top-gplace top-stitch top-place \
 	top-cts top-grt top-route top-final top-gds \
-	check-withdrawn ci clean-branch clean-top
+	check-withdrawn branch-signoff top-signoff post-layout-checks signoff bump-sources handoff ci clean-branch clean-top
 
 place: branch-place top-place
 synth: branch-synth top-synth
@@ -169,6 +169,45 @@ top-gds: $(BUILD)/det_top/final/det_top.gds
 
 check-withdrawn: $(BUILD)/det_branch/synth/det_branch.synth.v $(BUILD)/det_top/synth/det_top.synth.v
 	scripts/tech/check_withdrawn_macro $^
+
+# SIGN-OFF
+# The branch is judged first, because the top's levels check reads its run.
+# signoff exits 0 for OPEN, where every miss is on the pending list.
+TOP_VIEWS := $(BUILD)/det_top/views/det_top_final.lef \
+	$(foreach corner,slow typical fast,$(BUILD)/det_top/views/det_top_final_$(corner).lib)
+
+branch-signoff: $(BUILD)/det_branch/final/det_branch.gds $(BRANCH_FINAL_VIEWS)
+	signoff run signoff/det_branch.toml -j $(THREADS)
+
+top-signoff: $(BUILD)/det_top/final/det_top.gds branch-signoff
+	signoff run signoff/det_top.toml -j $(THREADS)
+
+post-layout-checks: $(BUILD)/det_top/final/det_top.gds $(BUILD)/det_branch/final/det_branch.gds $(BRANCH_FINAL_VIEWS)
+	python3 scripts/checks/post_layout.py --build $(BUILD)
+
+signoff: top-signoff post-layout-checks
+
+# The top's power sources for sign-off are its bump landings, as the grid
+# stage placed them.
+bump-sources: $(BUILD)/det_top/grid.odb
+	python3 scripts/tech/bump_sources.py $(BUILD)/det_top/reports/bumps.txt signoff/det_top.power.toml
+
+# HAND-OFF VIEWS
+$(TOP_VIEWS) &: $(BUILD)/det_top/final.odb
+	@mkdir -p $(BUILD)/det_top/logs
+	for corner in slow typical fast; do \
+		LEVEL=det_top STAGE=final BUILD_DIR=$(BUILD)/det_top SDC=$(SDC_det_top) VIEW=final CORNER=$$corner \
+			$(OPENROAD) flow/lib/views.tcl -log $(BUILD)/det_top/logs/views_final_$$corner.log || exit 1; \
+	done
+
+handoff: $(BUILD)/det_branch/final/det_branch.gds $(BRANCH_FINAL_VIEWS) $(BUILD)/det_top/final/det_top.gds $(TOP_VIEWS)
+	rm -rf $(BUILD)/handoff
+	for level in det_branch det_top; do \
+		mkdir -p $(BUILD)/handoff/$$level/sdc && \
+		cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/final/$$level.spef \
+			$(BUILD)/$$level/views/$${level}_final.lef $(BUILD)/$$level/views/$${level}_final_*.lib $(BUILD)/handoff/$$level/ && \
+		cp constraints/$$level/*.sdc constraints/$$level/*.tcl $(BUILD)/handoff/$$level/sdc/ || exit 1; \
+	done
 
 ci:
 	bash scripts/ci.sh

@@ -472,7 +472,7 @@ The first synthesis at full size corrects the planned size. With LANES = 4, the 
 - Height 88 um: the 42 um macro row, a 2 um halo and 44 um of rows below it.
 - Width 13,500 / 88 = 153 um. Each further 1,000 um2 of cell area adds 21 um of width at the same height.
 
-The outline is 153 x 88 um, snapped by the flow to the 0.054 um site and the 0.27 um row.
+The outline is 153 x 88 um, snapped by the flow to the 0.054 um site and the 0.27 um row. At the synthesized and scanned area the flow gives a core of 249.16 x 88.02 um (branch-place-3), with the macro row kept on the north edge.
 
 The four macros form one row of two facing pairs. The low macro of a pair is mirrored (MY) so that its pins face east, and the high macro (R0) faces it across a 12 um pin channel, so a pair is 16.72 + 12 + 16.72 = 45.4 um wide and the row 90.9 x 42 um. The row sits flush with the north core edge from x = 20 um to x = 111 um.
 
@@ -551,6 +551,12 @@ The height is four branches and three 12 um channels, 4 x 88 + 3 x 12 = 388 um, 
 - The top's own 18,000 cells (2,900 um2 at 0.16 um2) sit in about 16,000 um2 of rows, so the top is sized by the branch column and the SRAM column, not by its logic.
 
 The west edge carries 187 pins over 400 um, the east edge 198 and the north edge 123 over 204 um.
+
+As built, the die follows the real areas and not this first estimate. The branch is 249.16 um wide, and the top's own logic (about 82,000 cells with the 800 ps synthesis target) needs far more room than the strips above allow. The flow therefore sizes every region from the synthesized area and gives the list stage a bay of its own.
+
+- The core is 377.24 x 404.55 um and the die 378.32 x 405.63 um.
+- The west region is 104.5 um wide. Beside the SRAM column and its halo runs a 5.7 um strip for the port, macro and bus registers. East of it, at mid-height, the list stage has a 70 x 138.5 um bay (y = 127.7 to 266.2 um) at 50% utilization. Hard blockages fill the rest of the bay's width, and a 5 um channel along the branch stack stays open for the element bus repeaters.
+- The east strip is 22.5 um wide. The prior pins lie on the top 100 um of the east edge, next to the north band that carries the priors west, and the LLR pins on 100 um centred on the stack, where the merge gathers the four branches' results.
 
 Routing uses M1 to M6 in a branch and M1 to M7 at the top, with M7 over the branches. M8 and M9 carry power only.
 
@@ -673,8 +679,8 @@ A branch ends its supplies on M6 straps, which are its pins. Between the M5 stra
 
 The top is fed from flip-chip bumps. The die draws 124 / 0.7 = 177 mA on each rail.
 
-- VDD bumps lie on a 50 um square grid at x = 15, 65, 115 and 165 um and y = 25 to 375 um. VSS bumps lie on the same grid shifted 25 um east, so VDD and VSS alternate every 25 um along each row.
-- Each rail has 32 bumps at 50 um pitch, about 5.5 mA each on average and about 7 mA at the worst bump, which sits over the SRAM column.
+- Each rail's bumps lie on a 50 um square grid, on the rail's own M9 straps, at y = 25 to 375 um. On the built die VSS columns stand at x = 14.2, 64.2 and so on up to 364.2 um and VDD columns at x = 39.2 to 339.2 um, so VDD and VSS alternate every 25 um along each row.
+- The 378 um die takes 8 VSS and 7 VDD columns, which gives 64 VSS and 56 VDD bumps, about 3.2 mA each on average. On the 200 um die of the first estimate each rail had 32 bumps.
 - Inside the die no point lies more than 36 um from a bump of each rail, and no corner more than 48 um.
 - Each bump lands on a 10 x 10 um square of M9, centred on the bump. The landing spreads the bump current over the area of a pad, as the package does, instead of feeding one node. It leaves 15 um to the other rail's landing.
 - The M9 straps of each rail run north to south through its bump columns, 25 um from the other rail's straps. M8 straps join them to M7 straps, which reach the M6 pins of the branches and the top's own grid.

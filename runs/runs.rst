@@ -61,7 +61,39 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      - 73,604 (synthesis)
      - 9,430 (synthesis)
      - :doc:`top-place`
-
+   * - branch-place-3
+     - det_branch
+     - detailed placement
+     - +23.5
+     - 0
+     -
+     -
+     -
+     - 67,450
+     - 8,921
+     - :doc:`branch-place`
+   * - top-place-3
+     - det_top
+     - detailed placement, without the list stage pipeline
+     - -1,393.0
+     - -42,931
+     -
+     -
+     -
+     - 87,030
+     - 12,285
+     - :doc:`top-place`
+   * - top-place-4
+     - det_top
+     - detailed placement
+     - -683.5
+     - -32,479
+     -
+     -
+     -
+     - 78,472
+     - 11,319
+     - :doc:`top-place`
    * - synth-booth-1
      - det_branch
      - synthesis

@@ -1,7 +1,7 @@
 det_top placement
 =================
 
-det_top was placed against an estimated view of the branch written from branch-place-2. The die is 327 x 405 um, set by the branch column, with the eight top macros in the west column, a 40.5 um west region, a 20.3 um east strip and a 12.2 um north band.
+det_top was placed against an estimated view of the branch written from the placed branch (branch-place-2 for the first two runs, branch-place-3 after). In the first two runs the die is 327 x 405 um, set by the branch column, with the eight top macros in the west column, a 40.5 um west region, a 20.3 um east strip and a 12.2 um north band.
 
 Results
 -------
@@ -12,18 +12,33 @@ Results
    * - Figure
      - top-gplace-1
      - top-place-2
+     - top-place-3
+     - top-place-4
    * - Synthesized cells of the top's own logic
      - 73,604
      - 73,604
+     - 73,604
+     - 72,401
+   * - Core
+     - 326 x 404 um
+     - 326 x 404 um
+     - 318.0 x 404.5 um
+     - 313.0 x 404.5 um
    * - Utilization reported at the floorplan
      - 83%
      - 83%
+     - 36.3% (branches excluded)
+     - 35.6% (branches excluded)
    * - WNS, TNS after global placement
      - -1,170.6 ps, -535,373 ps
      - -1,014.9 ps, -431,881 ps
+     -
+     -
    * - Detailed placement
      - not run
      - stopped in repair
+     - 87,030 cells, WNS -1,393.0 ps, TNS -42,931 ps, 488 failing endpoints
+     - 78,472 cells, WNS -683.5 ps, TNS -32,479 ps, 352 failing endpoints
 
 Lines from the logs::
 
@@ -45,6 +60,22 @@ Fixes that follow
 - det_list is pipelined so that a multiply and its sum never share a cycle, and configuration selects come from registered decoded copies.
 - Synthesis runs with Booth recoding.
 - The west and east regions are widened for the top's real area, which changes the die.
+
+Placement with the widened strips
+---------------------------------
+
+top-place-3 and top-place-4 use strips sized for the top's real area, no taps under the blocked channels, and no timing repair after legalization, because repair ran 35 minutes on the list stage's misses in an earlier trial and took only 140 ps off them. top-place-3 placed a netlist left in the build folder from before det_list was pipelined, and it is kept only as the placed figure of the unpipelined list stage. top-place-4 placed the pipelined RTL (latency 73).
+
+In top-place-4 nearly every failing endpoint is in det_list. The worst path runs from an operand register through a Booth 10 x 13 multiply into the product register, with about 850 ps of logic and two repeated wires of about 150 ps each::
+
+    Startpoint: u_list/operand_y[67]$_DFF_P_
+    Endpoint: u_list/g_cancel[1].qq[14]$_DFF_P_
+     1   46.1   22.8   35.7  184.9 v u_list/wire23277/Y (BUFx16f_ASAP7_75t_L)
+               446.9  148.0  332.9 v u_list/place22162/A (BUFx6f_ASAP7_75t_L)
+                            -683.5   slack (VIOLATED)
+
+- Synthesis maps to a fixed ABC target of 1,100 ps, chosen for the branch so that stages that already fit are not upsized. At the top it leaves the list stage's multipliers too slow for the period.
+- The west region is sized to hold its cells at 54%, so the list stage lies in a strip about 19 um wide east of the SRAM column over the whole 405 um height, and its operands travel far between registers and multipliers.
 
 Not checked
 -----------

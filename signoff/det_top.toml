@@ -1,4 +1,4 @@
-include = "signoff/det_top.limits.toml"
+include = ["signoff/det_top.limits.toml", "signoff/det_top.power.toml"]
 design = "designs/det_top.json"
 patience = 4
 

@@ -44,27 +44,37 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # BUMP LANDINGS
-# Flip-chip bumps sit on a 50 um grid for each rail, VSS 25 um east of VDD.
-# Each lands on a 10 x 10 um square of M9 over its rail's strap, so that the
-# current spreads over a pad's area as it does in the package.
+# Flip-chip bumps sit on each rail's M9 straps every 50 um, so that the two
+# rails alternate every 25 um along a row. Each bump lands on a 10 x 10 um
+# square of M9 centred on its strap, so that the current spreads over a
+# pad's area as it does in the package.
 proc grid_finish {} {
     global design
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set die [$block getDieArea]
-    set width [expr {[$die dx] / double($dbu)}]
-    set height [expr {[$die dy] / double($dbu)}]
+    set height [expr {[[$block getDieArea] dy] / double($dbu)}]
     set layer [[ord::get_db_tech] findLayer M9]
     set half [expr {$design(bump_landing) / 2}]
     set bumps [open [report_file bumps.txt] w]
-    foreach {net_name first_x} {VDD 15.0 VSS 40.0} {
+    foreach net_name {VDD VSS} {
         set net [$block findNet $net_name]
-        set wire [odb::dbSWire_create $net ROUTED]
-        for {set x $first_x} {$x + $half <= $width} {set x [expr {$x + $design(bump_pitch)}]} {
+        set columns {}
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box getDY] > [$box getDX]} {
+                    lappend columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                }
+            }
+        }
+        if {[llength $columns] == 0} {
+            fail "no M9 straps on $net_name for the bumps"
+        }
+        set landing [odb::dbSWire_create $net ROUTED]
+        foreach x [lsort -real $columns] {
             for {set y 25.0} {$y + $half <= $height} {set y [expr {$y + $design(bump_pitch)}]} {
-                odb::dbSBox_create $wire $layer [expr {round(($x - $half) * $dbu)}] [expr {round(($y - $half) * $dbu)}] \
+                odb::dbSBox_create $landing $layer [expr {round(($x - $half) * $dbu)}] [expr {round(($y - $half) * $dbu)}] \
                     [expr {round(($x + $half) * $dbu)}] [expr {round(($y + $half) * $dbu)}] STRIPE
-                puts $bumps [format "%s %.1f %.1f" $net_name $x $y]
+                puts $bumps [format "%s %.2f %.2f" $net_name $x $y]
             }
         }
     }
