@@ -34,10 +34,11 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 # that timing-driven placement brings, at the planned utilization. The west
 # region also holds the SRAM column and its keep-out.
 set regions {
+    list  {u_list}
     east  {u_prior_in u_merge u_llr}
     north {u_regs u_prior_xfer}
 }
-set region_area [dict create west 0.0 east 0.0 north 0.0]
+set region_area [dict create west 0.0 list 0.0 east 0.0 north 0.0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -62,8 +63,17 @@ set channel $design(branch_channel)
 set stack_height [expr {4 * $branch_height + 3 * $channel}]
 set north_height [snap [expr {max($design(north_height), [dict get $region_area north] * $design(placement_growth) / $design(utilization) / $branch_width)}] $row_height]
 set core_height [expr {$stack_height + $north_height}]
-set sram_column [expr {8 * ($sram_width + 2 * $design(macro_halo)) * $sram_height}]
-set west_width [snap [expr {max($design(west_width), ([dict get $region_area west] * $design(placement_growth) / $design(utilization) + $sram_column) / $core_height)}] $site_width]
+
+# The west region is a strip beside the SRAM column for the units that
+# serve the macros, and a bay east of it at mid-height for the list stage.
+# Hard blockages above and below the bay keep the list stage compact, and a
+# channel along the stack stays open for the element bus buffers.
+set list_channel [snap $design(list_channel) $site_width]
+set strip_offset [snap [expr {$design(port_band) + $sram_width + $design(macro_halo)}] $site_width]
+set strip_width [snap [expr {max($list_channel, [dict get $region_area west] * $design(placement_growth) / $design(utilization) / $core_height)}] $site_width]
+set list_width [snap $design(list_width) $site_width]
+set list_height [snap [expr {[dict get $region_area list] * $design(placement_growth) / $design(list_utilization) / $list_width}] $row_height]
+set west_width [snap [expr {max($design(west_width), $strip_offset + $strip_width + $list_width + $list_channel)}] $site_width]
 set east_width [snap [expr {max($design(east_width), [dict get $region_area east] * $design(placement_growth) / $design(utilization) / $core_height)}] $site_width]
 set core_width [expr {$west_width + $branch_width + $east_width}]
 dict for {region area} $region_area {
@@ -71,6 +81,10 @@ dict for {region area} $region_area {
 }
 puts [format "det_top core: %.3f x %.3f um (west %.2f, east %.2f, north band %.2f)" \
     $core_width $core_height $west_width $east_width $north_height]
+puts [format "det_top list bay: %.2f x %.2f um, west strip %.2f um" $list_width $list_height $strip_width]
+if {$list_height > $stack_height} {
+    fail [format "the list bay needs %.0f um of height, the branch stack is %.0f um" $list_height $stack_height]
+}
 if {$core_width > $design(die_plan_width) || $core_height > $design(die_plan_height)} {
     puts [format "FLOW-WARNING det_top needs %.0f x %.0f um at %.0f%%, the plan has %s x %s" \
         $core_width $core_height [expr {100 * $design(utilization)}] \
@@ -125,6 +139,18 @@ foreach inst $ordered {
     set y [expr {$y - $sram_height}]
 }
 
+# LIST BAY
+# The bay is centred on the stack, as the SRAM column is. The blockages end
+# on whole rows, so that no tap is left on a cut row. A group fence is not
+# used because global placement counts every fixed cell of the die into a
+# region's own free area, which leaves the region a negative density.
+set list_x [expr {$margin + $strip_offset + $strip_width}]
+set list_east [expr {$list_x + $list_width}]
+set list_y [expr {$margin + [snap [expr {($stack_height - $list_height) / 2}] $row_height]}]
+create_blockage -region [list $list_x $margin $list_east $list_y]
+create_blockage -region [list $list_x [expr {$list_y + $list_height}] $list_east [expr {$margin + [snap $stack_height $row_height]}]]
+puts [format "det_top list bay: x %.2f to %.2f, y %.2f to %.2f" $list_x $list_east $list_y [expr {$list_y + $list_height}]]
+
 # PINS
 proc ports_matching {patterns} {
     set names {}
@@ -145,8 +171,15 @@ set top_high [expr {$die_height - 2.0}]
 set right_high [expr {$die_width - 2.0}]
 set_io_pin_constraint -region left:$edge_low-$top_high \
     -pin_names [ports_matching {smp_* bw_* det_clk det_rst_n}]
-set_io_pin_constraint -region right:$edge_low-$top_high \
-    -pin_names [ports_matching {prior_* llr_*}]
+# Priors enter at the north end of the east edge, next to the band that
+# takes them west, and LLRs leave at mid-height, where the merge gathers the
+# four branches' results.
+set east_span $design(east_pin_span)
+set middle [expr {$margin + $stack_height / 2}]
+set_io_pin_constraint -region right:[expr {$top_high - $east_span}]-$top_high \
+    -pin_names [ports_matching {prior_*}]
+set_io_pin_constraint -region right:[expr {$middle - $east_span / 2}]-[expr {$middle + $east_span / 2}] \
+    -pin_names [ports_matching {llr_*}]
 set_io_pin_constraint -region top:$edge_low-$right_high \
     -pin_names [ports_matching {apb_* scan_* test_mode}]
 place_pins -hor_layers $design(pin_layer) -ver_layers M5

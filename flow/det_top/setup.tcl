@@ -3,11 +3,19 @@ set design(json) designs/det_top.json
 set design(black_boxes) {det_branch}
 set design(memories) {fakeram_256x64}
 set design(clock_period) 943
+set design(abc_target) 800
 
-# The top places against estimated views of the placed branch.
+# The top places against estimated views of the placed branch. From the
+# clock tree on, the branches are timed by the routed branch's views.
 set branch_views build/det_branch/views
 set design(block_lefs) [list $branch_views/det_branch_place.lef]
 set design(block_libs) [list [dict create slow $branch_views/det_branch_place_slow.lib]]
+if {[info exists ::env(STAGE)] && $::env(STAGE) in {cts grt route final}} {
+    set design(block_libs) [list [dict create \
+        slow $branch_views/det_branch_final_slow.lib \
+        typical $branch_views/det_branch_final_typical.lib \
+        fast $branch_views/det_branch_final_fast.lib]]
+}
 
 # Only the reset synchronizers stay out of the chains.
 set design(non_scan) {u_det_reset/* u_apb_reset/*}
@@ -23,7 +31,11 @@ set design(west_width) 36.0
 set design(port_band) 5.0
 set design(east_width) 15.0
 set design(branch_channel) 12.0
+set design(list_width) 70.0
+set design(list_utilization) 0.50
+set design(list_channel) 5.0
 set design(pin_layer) M4
+set design(east_pin_span) 100.0
 set design(macro_halo) 2.0
 set design(row_min_width) 2.0
 set design(tap_distance) 25
@@ -43,7 +55,33 @@ set design(max_utilization) 100
 # must reach the west region, the east strip or the north band.
 set design(max_displacement) {3000 400}
 
-# Timing repair ran 35 minutes on the list stage's 1.4 ns misses and took
-# 140 ps off them. It stays off at the top until the RTL brings those paths
-# within reach of sizing.
-set design(repair_timing) 0
+set design(repair_timing) 1
+
+# POWER
+set design(bump_pitch) 50.0
+set design(bump_landing) 10.0
+
+# CLOCK TREE
+# A branch's clock pin leads the top's registers by the branch's own
+# insertion delay, which its slow view gives.
+set design(lead_clock) det_clk
+set design(early_clock_pins) {
+    fakeram_256x64 {pin clk lead 80 min 70 max 90 reach 100}
+    det_branch {pin det_clk lead view tolerance 15 reach 600}
+}
+set design(lead_rounds) 6
+set design(lead_wire_cost) 0.0     ;# ps of error per um from driver to pin
+set design(cts_root_buffer) BUFx12f_ASAP7_75t_L
+set design(cts_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set design(cts_cluster_size) 20
+set design(cts_cluster_diameter) 30
+set design(hold_margin) 10
+
+# ROUTE
+set design(min_clock_layer) M4
+set design(route_adjustment) 0.25
+set design(route_iterations) 64
+
+# FINISH
+set design(fill_cells) {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set design(physical_cells) {TAPCELL_ASAP7_75t_L DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

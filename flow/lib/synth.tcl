@@ -80,9 +80,19 @@ set handle [open $constraint_file w]
 puts $handle "set_driving_cell [lindex $kit(buffer) 0]"
 puts $handle "set_load 3.9"
 close $handle
-# The script maps to a fixed 1,100 ps target, which keeps ABC from upsizing
-# stages that already fit the clock.
-abc -script flow/lib/abc_delay.script {*}$liberty_args {*}$dont_use_args \
+# ABC maps to the level's own delay target, 1,100 ps unless the level sets
+# one. A loose target keeps stages that already fit from being upsized.
+if {![info exists design(abc_target)]} {
+    set design(abc_target) 1100
+}
+set handle [open flow/lib/abc_delay.script r]
+set abc_script [string map [list @TARGET@ $design(abc_target)] [read $handle]]
+close $handle
+set abc_script_file $out_dir/abc_delay.script
+set handle [open $abc_script_file w]
+puts -nonewline $handle $abc_script
+close $handle
+abc -script $abc_script_file {*}$liberty_args {*}$dont_use_args \
     -constr $constraint_file -D $design(clock_period)
 
 splitnets
