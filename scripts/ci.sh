@@ -75,6 +75,13 @@ targets() {
 
 step branch_targets targets det_branch build/det_branch/stitch.odb
 
+# OWN CHECKS
+# Short runs of the post-layout simulation checks, each also shown to refuse
+# a bad input. The full runs on the final netlists belong to make signoff.
+step four_state_rtl bash scripts/checks/four_state.sh --out build/ci/four_state rtl
+step four_state_bad bash scripts/checks/four_state_bad.sh
+step scan_shift_small bash scripts/checks/scan_shift.sh --sim icarus --out build/ci/scan_shift_small det_branch tests/cases/scan_shift_branch.v
+
 echo "failed steps:${failed_steps:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
