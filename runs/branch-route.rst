@@ -43,3 +43,18 @@ Global route with a 25% adjustment on M2 to M6 has no overflow, and repair on ro
 The congestion map (runs/branch_congestion.png) is hottest at the west pin edge, where the element bus enters, and beside the macro row.
 
 .. image:: branch_congestion.png
+
+Detailed route
+--------------
+
+The first try stopped at once, because the router refuses its own layer options (DRT-0509) and wants set_routing_layers. With that fixed, detailed route took 72 minutes at 10 threads and about 21 GB, and converged to no violation::
+
+    [INFO DRT-0199]   Number of violations = 12473.
+    [INFO DRT-0199]   Number of violations = 1808.
+    [INFO DRT-0199]   Number of violations = 157.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 279365 um.
+    Total number of vias = 642208.
+    route: 0 violations
+
+Most of the wire is on M2 and M3 (91,740 and 99,518 um), and M5 carries only 10,881 um. The kit's technology LEF holds no antenna rules, so check_antennas has nothing to find.

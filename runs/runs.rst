@@ -94,6 +94,17 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      - 78,472
      - 11,319
      - :doc:`top-place`
+   * - top-place-5
+     - det_top
+     - detailed placement
+     - -139.7
+     - -691
+     -
+     -
+     -
+     - 82,912
+     - 11,829
+     - :doc:`top-place`
    * - synth-booth-1
      - det_branch
      - synthesis

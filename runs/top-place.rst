@@ -14,31 +14,37 @@ Results
      - top-place-2
      - top-place-3
      - top-place-4
+     - top-place-5
    * - Synthesized cells of the top's own logic
      - 73,604
      - 73,604
      - 73,604
      - 72,401
+     - 82,182
    * - Core
      - 326 x 404 um
      - 326 x 404 um
      - 318.0 x 404.5 um
      - 313.0 x 404.5 um
+     - 377.2 x 404.5 um
    * - Utilization reported at the floorplan
      - 83%
      - 83%
      - 36.3% (branches excluded)
      - 35.6% (branches excluded)
+     - 20.5% (branches excluded)
    * - WNS, TNS after global placement
      - -1,170.6 ps, -535,373 ps
      - -1,014.9 ps, -431,881 ps
      -
      -
+     - -328.5 ps, -11,986 ps
    * - Detailed placement
      - not run
      - stopped in repair
      - 87,030 cells, WNS -1,393.0 ps, TNS -42,931 ps, 488 failing endpoints
      - 78,472 cells, WNS -683.5 ps, TNS -32,479 ps, 352 failing endpoints
+     - 82,912 cells, WNS -139.7 ps, TNS -691.1 ps, 8 failing endpoints
 
 Lines from the logs::
 
@@ -77,9 +83,24 @@ In top-place-4 nearly every failing endpoint is in det_list. The worst path runs
 - Synthesis maps to a fixed ABC target of 1,100 ps, chosen for the branch so that stages that already fit are not upsized. At the top it leaves the list stage's multipliers too slow for the period.
 - The west region is sized to hold its cells at 54%, so the list stage lies in a strip about 19 um wide east of the SRAM column over the whole 405 um height, and its operands travel far between registers and multipliers.
 
+List stage bay
+--------------
+
+Trial runs in a separate build folder, on the same scripts with one setting changed at a time, separated the two causes. With the 1,100 ps target and a list bay, placed WNS was -279.4 ps but a configuration broadcast failed 1,163 endpoints. With the 800 ps target, placed WNS was -313.8 ps on 102 endpoints, and timing repair after legalization took it to -210.1 ps on 26, none of them in det_list. Targets of 700 and 600 ps gave a byte-identical det_list, because the Booth multiplier alone takes about 720 ps without wires. A group fence for det_list was also tried and given up: global placement counted every fixed cell of the die against the region's free area, so the region never spread. A second bay for the merge narrowed the east strip and spread the prior converter, and was worse (-260.3 ps).
+
+top-place-5 takes the 800 ps target, the list bay, timing repair, and the east pins moved to the ends of the edge that their logic faces (priors at the north end, next to the band that carries them west, LLRs centred on the stack)::
+
+    core              377.24 x 404.46 um
+    cells             82912 (flops 12717, clock gates 124, buffers 3743, SLVT 0)
+    WNS               -139.7 ps
+    TNS               -691.1 ps
+    failing endpoints 8
+
+Five of the eight endpoints are u_merge's side buffer pointers (-91.3 ps at worst) and one is in the prior converter (-0.5 ps). The two worst are the outputs llr_valid (-139.7 ps) and prior_ready (-135.8 ps). Both are gated in the RTL by the synchronized det_clk reset (llr_valid = out_valid & ~rst), so their paths run from the reset synchronizer through the reset's buffer tree, which reaches every register of the top, to the port. That needs an RTL change, a local copy of the synchronized reset for the port gates, and a new synthesis.
+
 Not checked
 -----------
 
-Detailed placement, clock tree, routing and every sign-off check. The global placement picture is runs/top_gplace.png.
+Clock tree, routing and sign-off of the top are in the top routing record. The placement picture of top-place-5 is runs/top_place.png.
 
-.. image:: top_gplace.png
+.. image:: top_place.png

@@ -39,8 +39,8 @@ verdict() {
 step model python3 -m pytest -q -p no:cacheprovider model
 
 # FUNCTION
-step top_function verdict "$out/top_function.txt" run signoff/det_top.toml --only lock,design,bench,mutants -j 6 --out "$out/so_top_function"
-step branch_function verdict "$out/branch_function.txt" run signoff/det_branch.toml --only lock,design,bench,mutants -j 6 --out "$out/so_branch_function"
+step top_function verdict "$out/top_function.txt" run signoff/det_top.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/so_top_function"
+step branch_function verdict "$out/branch_function.txt" run signoff/det_branch.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/so_branch_function"
 
 # FLOW
 step branch_place make THREADS=8 branch-stitch
