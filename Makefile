@@ -16,9 +16,9 @@ STAMP := flow/lib/stamp
 .DELETE_ON_ERROR:
 .PHONY: FORCE kit synth place \
 	branch-synth branch-floorplan branch-scan branch-grid branch-gplace branch-stitch branch-place branch-views \
-	branch-cts branch-grt branch-route branch-final branch-gds branch-final-views \
+	branch-cts branch-grt branch-route branch-eco branch-final branch-gds branch-final-views \
 	top-synth top-floorplan top-scan top-grid top-gplace top-stitch top-place \
-	top-cts top-grt top-route top-final top-gds \
+	top-cts top-grt top-route top-eco top-final top-gds \
 	check-withdrawn branch-signoff top-signoff post-layout-checks signoff bump-sources handoff ci clean-branch clean-top
 
 place: branch-place top-place
@@ -104,7 +104,19 @@ define backend_rules
 $(eval $(call stage_rules,$(1),cts,$(BUILD)/$(1)/place.odb $(ROUTED_VIEWS_$(1)),$(SDC_$(1)) flow/$(1)/clock.tcl))
 $(eval $(call stage_rules,$(1),grt,$(BUILD)/$(1)/cts.odb $(ROUTED_VIEWS_$(1)),$(SDC_$(1)) flow/$(1)/clock.tcl flow/lib/congestion_image.tcl))
 $(eval $(call stage_rules,$(1),route,$(BUILD)/$(1)/grt.odb,))
-$(eval $(call stage_rules,$(1),final,$(BUILD)/$(1)/route.odb,flow/lib/route_image.tcl))
+$(eval $(call stage_rules,$(1),final,$(BUILD)/$(1)/eco.odb,flow/lib/route_image.tcl))
+
+# The ECO stage repairs with the shift SDC, whose scan input hold the
+# functional SDC leaves out.
+$(BUILD)/$(1)/stamps/eco.sum: FORCE $(BUILD)/$(1)/route.odb $(ROUTED_VIEWS_$(1)) $(KIT)/kit.tcl
+	@STAMP_SETTINGS="constraints/$(1)/shift.sdc" $(STAMP) $$@ $(BUILD)/$(1)/route.odb $(ROUTED_VIEWS_$(1)) $(KIT)/kit.tcl \
+		flow/lib/common.tcl flow/lib/eco.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)/shift.sdc \
+		$$(wildcard constraints/$(1)/*.tcl)
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/stamps/eco.sum
+	@mkdir -p $(BUILD)/$(1)/logs
+	LEVEL=$(1) STAGE=eco BUILD_DIR=$(BUILD)/$(1) SDC=constraints/$(1)/shift.sdc \
+		$(OPENROAD) flow/lib/eco.tcl -log $(BUILD)/$(1)/logs/eco.log
 
 $(BUILD)/$(1)/stamps/gds.sum: FORCE $(BUILD)/$(1)/final.odb $(GDS_BLOCKS_$(1))
 	@$(STAMP) $$@ $(BUILD)/$(1)/final.odb flow/lib/gds.sh $(GDS_BLOCKS_$(1))
@@ -150,6 +162,7 @@ branch-views: $(BRANCH_VIEWS)
 branch-cts: $(BUILD)/det_branch/cts.odb
 branch-grt: $(BUILD)/det_branch/grt.odb
 branch-route: $(BUILD)/det_branch/route.odb
+branch-eco: $(BUILD)/det_branch/eco.odb
 branch-final: $(BUILD)/det_branch/final.odb
 branch-gds: $(BUILD)/det_branch/final/det_branch.gds
 branch-final-views: $(BRANCH_FINAL_VIEWS)
@@ -164,6 +177,7 @@ top-place: $(BUILD)/det_top/place.odb
 top-cts: $(BUILD)/det_top/cts.odb
 top-grt: $(BUILD)/det_top/grt.odb
 top-route: $(BUILD)/det_top/route.odb
+top-eco: $(BUILD)/det_top/eco.odb
 top-final: $(BUILD)/det_top/final.odb
 top-gds: $(BUILD)/det_top/final/det_top.gds
 

@@ -60,3 +60,13 @@ top = "det_branch_tb"
 files = ["tb/fakeram_256x64.v", "tb/det_branch_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=store_collision", "+test=scan_gates"]
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[80]", "res_data[81]", "res_data[82]", "res_data[83]", "res_data[84]", "res_data[85]", "res_data[86]", "res_data[87]", "res_data[88]", "res_data[89]", "res_data[90]", "res_data[91]", "res_data[92]", "res_data[93]", "res_data[94]", "res_data[95]"]
+reason = "bits 95 to 80 of the result word are 0 by the specification; the result carries eight lambdas and the path metric in bits 79 to 0"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the port is kept so that every branch copy matches the top's test wiring; the branch's clock gates take scan_en on their test enable and the branch has no reset synchronizer to bypass"

@@ -48,6 +48,12 @@ set design(min_clock_layer) M4
 set design(route_adjustment) 0.25
 set design(route_iterations) 64
 
+# ECO
+# The last violations are repaired on the routed database, and the finish
+# stage takes the repaired one.
+set design(eco_hold_margin) 5
+set design(final_source) eco
+
 # FINISH
 set design(fill_cells) {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set design(physical_cells) {TAPCELL_ASAP7_75t_L DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -10,7 +10,7 @@ set design(abc_target) 800
 set branch_views build/det_branch/views
 set design(block_lefs) [list $branch_views/det_branch_place.lef]
 set design(block_libs) [list [dict create slow $branch_views/det_branch_place_slow.lib]]
-if {[info exists ::env(STAGE)] && $::env(STAGE) in {cts grt route final}} {
+if {[info exists ::env(STAGE)] && $::env(STAGE) in {cts grt route eco final}} {
     set design(block_libs) [list [dict create \
         slow $branch_views/det_branch_final_slow.lib \
         typical $branch_views/det_branch_final_typical.lib \
@@ -81,6 +81,12 @@ set design(hold_margin) 10
 set design(min_clock_layer) M4
 set design(route_adjustment) 0.25
 set design(route_iterations) 64
+
+# ECO
+# The last violations are repaired on the routed database, and the finish
+# stage takes the repaired one.
+set design(eco_hold_margin) 5
+set design(final_source) eco
 
 # FINISH
 set design(fill_cells) {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

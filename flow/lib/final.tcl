@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-load_stage route
+load_stage $design(final_source)
 
 set block [ord::get_db_block]
 set final_dir $build_dir/final

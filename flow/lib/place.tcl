@@ -5,6 +5,14 @@ set_routing_layers -signal $design(min_layer)-$design(max_layer)
 
 set block [ord::get_db_block]
 
+# TIE CELLS
+# Synthesis gives each module one tie cell for all its constants, and
+# repair_design leaves constant nets alone, so every load gets a tie cell of
+# its own beside it.
+foreach tie [list $kit(tie_hi) $kit(tie_lo)] {
+    repair_tie_fanout [lindex $tie 0]/[lindex $tie 1]
+}
+
 # REPAIR AND DETAILED PLACEMENT
 # Timing repair works on legal positions, and its new cells are legalized
 # once more. Cells stay LVT here.
