@@ -58,3 +58,28 @@ The first try stopped at once, because the router refuses its own layer options 
     route: 0 violations
 
 Most of the wire is on M2 and M3 (91,740 and 99,518 um), and M5 carries only 10,881 um. The kit's technology LEF holds no antenna rules, so check_antennas has nothing to find.
+
+Fill, GDS and views
+-------------------
+
+The final stage fills the rows with decap and filler, writes the database, DEF, netlists and one SPEF (the kit has one extraction rule set, copied under each corner's name), and gds.sh streams the GDS with the fakeram macros as empty cells. The first stream stopped because klayout takes the format from the file name, and a .gds.tmp name gives none. The views are written one corner a session. Their clock insertion differs by corner as it should (max_clock_tree_path 332.1 ps at SS, 207.0 ps at FF).
+
+First whole sign-off run
+------------------------
+
+`signoff run signoff/det_branch.toml -j 6` on the routed branch took 34 minutes. Every check that had only a stale pending row passed, among them gatesim, equivalence, crossings, placement, macros, grid, routing, DRC, LVS, corners, parasitics, power, coverage and mutants. These were left open::
+
+    OPEN  structure    16 constant outputs (res_data[95:80]), 1 unread input (test_mode)
+    OPEN  electrical   slew/func/SS: 123 pins over; worst u_chain/u_demap/dim_g[1].square_q[1]$_DFF_P_/D 0.8334 ns (at most 0.32)
+    OPEN  slack        hold/shift/SS: -0.036716 ns, scan_in[3] to u_chain/lane_g[2].u_lane/b_q[11]$_DFF_P_/SI
+                       hold/func/FF: -0.003617 ns on two scan inputs
+    OPEN  ir           drop/VSS: 0.52529 % (at most 0.5), 3.68 mV
+    OPEN  clocks       slew/func/TT: 66.154 ps (at most 60); 7 of 5734 pins over
+    figures: synth_cells=68968 core_area_um2=21931 cell_area_um2=9604 power_mw=31.518 setup_slack_ns=0.031291 hold_slack_ns=-0.036716
+
+- The result bits 95 to 80 are 0 by the specification, and the branch reads no test_mode, so both are now allowed with their reasons.
+- The slew misses sit on constant nets. Synthesis maps each module's constants to one tie cell (hilomap -singleton), and repair_design leaves constant nets alone, so one TIELO drives 160 pins. The flow now gives every load its own tie cell after placement, and the ECO does the same on the routed database (182 TIELO cells).
+- The hold misses are at scan inputs in shift mode, which the flow's functional SDC sets false. The ECO stage repairs hold with the shift SDC and scan enable free.
+- The IR and clock slew misses need a denser M5 and M6 grid and a larger buffer on one leaf net. Neither was changed in this pass.
+
+.. image:: branch_route.png
