@@ -105,6 +105,28 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      - 82,912
      - 11,829
      - :doc:`top-place`
+   * - branch-route-1
+     - det_branch
+     - GDS, whole sign-off run
+     - +31.3 (signoff, extracted)
+     - 0
+     - -36.7 (shift, scan_in[3])
+     - 0 (global route)
+     - 0 (router), DRC check passed
+     - 74,804
+     - 9,604
+     - :doc:`branch-route`
+   * - top-cts-1
+     - det_top
+     - clock tree
+     - -215.0
+     - -146,477
+     - -338.6
+     -
+     -
+     - 82,912 placed, 14,708 inserted by repair
+     -
+     - :doc:`top-route`
    * - synth-booth-1
      - det_branch
      - synthesis
@@ -117,4 +139,4 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      - 8,549 (with the four macros' wrappers)
      - :doc:`branch-place`
 
-Neither level has been through clock tree synthesis, routing or sign-off yet, so the hold, overflow and DRC columns are empty except where the placed report gave a figure. The det_top runs time the branches through an estimated view written from the placed branch database (branch-place-2), so every top figure is an estimate.
+Placement runs leave the hold, overflow and DRC columns empty except where the placed report gave a figure. The det_top placement runs time the branches through an estimated view written from the placed branch database, so every top figure there is an estimate.

@@ -4,7 +4,7 @@ VIRGA-DET is the 4x4 list-based soft-cancellation MIMO detector of an NR handset
 
 ![det_branch after routing (branch-route-1)](runs/branch_route.png)
 
-The design is **not signed off**. det_branch is routed, streamed to GDS and judged by a whole `signoff run` in every mode and corner, which leaves a short list of misses open. det_top is placed at full size and its clock tree stage was running when this state was recorded; it has no routed layout or sign-off run yet.
+The design is **not signed off**. det_branch is routed, streamed to GDS and judged by a whole `signoff run` in every mode and corner, which leaves a short list of misses open. det_top is placed at full size. Its first clock tree came out far too long (872.5 ps of mean insertion), so it was not routed, and it has no GDS or sign-off run yet.
 
 ## Targets and results
 
@@ -17,7 +17,7 @@ The design is **not signed off**. det_branch is routed, streamed to GDS and judg
 | Coverage, lines and branches | 90% | top 99.3%, 98.8%; branch 97.9%, 95.7% | `signoff --only coverage`, d3fd760 and branch-route-1 |
 | det_branch setup at SS, routed | WNS 0 at 0.943 ns | +31.3 ps (signoff, extracted) | branch-route-1 |
 | det_branch hold, routed | 0 | -36.7 ps before the ECO, on scan_in[3] in shift mode | branch-route-1 |
-| det_top setup at SS | WNS 0 | -139.7 ps after detailed placement (est.) | top-place-5 |
+| det_top setup at SS | WNS 0 | -139.7 ps after detailed placement (est.); -215.0 ps after the first clock tree | top-place-5, top-cts-1 |
 | SRAM clock lead, branch | 70 to 90 ps at SS, at least 40 at FF | 67.2 to 80.5 ps at SS, 12.4 to 33.5 ps at FF (own check, no derates) | branch-route-1 |
 | Cells, det_branch | planned 69,000 (limit 84,000 synthesized) | 68,968 synthesized, 74,804 routed | branch-route-1 |
 | Cells, det_top own logic | limit 54,000 synthesized | 82,182 synthesized | top-place-5 |
@@ -35,7 +35,7 @@ Top figures rest on estimated views and are estimates. Every macro figure rests 
 
 signoff/pending lists every miss with its figure. The main ones:
 
-- det_top: the clock tree, routing, GDS and the whole sign-off run are not done. Placed setup is -139.7 ps (14.8% of the period). The two worst endpoints are llr_valid and prior_ready, which the RTL gates with the synchronized det_clk reset, so their paths run through the reset's buffer tree to the port. This calls for an RTL change (a local copy of the synchronized reset for the port gates) and a new synthesis, which were not made. The merge's side buffer pointers miss by 91 ps. The top's own logic is 82,182 cells against the 54,000 limit.
+- det_top: routing, GDS and the whole sign-off run are not done. The first clock tree (top-cts-1, runs/top-route.rst) balances the 124 clock gates against the registers and reaches a mean insertion of 872.5 ps, which leaves -215.0 ps of setup and -338.6 ps of hold, so it needs a new tree plan before routing. Placed setup is -139.7 ps (14.8% of the period). The two worst endpoints are llr_valid and prior_ready, which the RTL gates with the synchronized det_clk reset, so their paths run through the reset's buffer tree to the port. This calls for an RTL change (a local copy of the synchronized reset for the port gates) and a new synthesis, which were not made. The merge's side buffer pointers miss by 91 ps. The top's own logic is 82,182 cells against the 54,000 limit.
 - RTL freeze is not declared, because the llr_valid and prior_ready paths call for the RTL change above.
 - det_branch: clock pin slew at TT is 66.2 ps against 60 on 7 pins, IR drop on VSS is 0.525% against 0.5%, and utilization is 57.0% against 54%, mostly from the hold buffers on the scan inputs.
 - The SRAM clock lead at FF is 12 to 34 ps against the planned 40 ps. The macro's clock path ends on a long unbuffered wire, whose delay does not scale at FF. Hold at the macro inputs is repaired by the flow.
