@@ -630,6 +630,8 @@ The top's tree allows for the insertion delay of the branch clock given by the b
 
 The flow sets both leads after the register tree is built. The macro and branch clock pins are taken off the clock net before clock tree synthesis, because the tree builder would give them a tree of their own. Each pin is then connected to the net of the ungated det_clk buffer tree whose driver comes nearest the mean register arrival less the lead, and it moves to an earlier or later net until the lead measured at the pin lies in its range. The range is 70 to 90 ps for a macro and the view's insertion delay plus or minus 15 ps for a branch. Nets behind a clock gate are never used.
 
+On the routed branch the leads at SS meet the range, but at FF they are only 12 to 34 ps. The chosen nets are three to five buffers deep and reach the macro over a long unbuffered wire, while the registers sit six to eleven buffers and a clock gate deep. The wire keeps its delay at FF, so the FF lead is 0.16 to 0.34 of the SS lead instead of the 0.58 assumed above. The hold budget at the macro inputs then rests on the flow's hold repair, and a tree that reaches the macros through buffers of their own is left for the next pass.
+
 LLR buffer depth
 ~~~~~~~~~~~~~~~~
 
