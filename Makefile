@@ -104,7 +104,7 @@ define backend_rules
 $(eval $(call stage_rules,$(1),cts,$(BUILD)/$(1)/place.odb $(ROUTED_VIEWS_$(1)),$(SDC_$(1)) flow/$(1)/clock.tcl))
 $(eval $(call stage_rules,$(1),grt,$(BUILD)/$(1)/cts.odb $(ROUTED_VIEWS_$(1)),$(SDC_$(1)) flow/$(1)/clock.tcl flow/lib/congestion_image.tcl))
 $(eval $(call stage_rules,$(1),route,$(BUILD)/$(1)/grt.odb,))
-$(eval $(call stage_rules,$(1),final,$(BUILD)/$(1)/eco.odb,flow/lib/route_image.tcl))
+$(eval $(call stage_rules,$(1),final,$(BUILD)/$(1)/route.odb,flow/lib/route_image.tcl))
 
 # The ECO stage repairs with the shift SDC, whose scan input hold the
 # functional SDC leaves out.

@@ -82,4 +82,18 @@ First whole sign-off run
 - The hold misses are at scan inputs in shift mode, which the flow's functional SDC sets false. The ECO stage repairs hold with the shift SDC and scan enable free.
 - The IR and clock slew misses need a denser M5 and M6 grid and a larger buffer on one leaf net. Neither was changed in this pass.
 
+ECO on the routed database
+--------------------------
+
+branch-eco-1 ran the ECO stage on the routed database of branch-route-1 at 8 threads. The first tries stopped early. Repair on global-route parasitics failed because the stored guides do not cover every pin of the nets that the clock tree stage buffered (RSZ-0074), and a tie cell repair needs the parasitics estimated again before repair_design (EST-0104). With placement parasitics the stage gave each load of the shared tie nets a tie cell of its own and repaired hold with the shift SDC::
+
+    [INFO RSZ-0042] Inserted 182 tie TIELOx1_ASAP7_75t_L instances.
+    [INFO RSZ-0032] Inserted 8 hold buffers.
+
+Its incremental detailed route then went through the whole die again (566 and 324 violations after the first two passes) and stopped on a scan input that it had not touched::
+
+    [ERROR DRT-1231] Pin u_chain/u_recip2/stage_g\[2\].carry_g.remainder_q\[2\]$_DFF_P_/SI does not have access point
+
+The known remedy is to destroy the wires of the nets on such pins as well, or every wire with the guides kept, and route again. That was not done in this pass, so the finish stage still takes the routed database, and the sign-off figures above are those of branch-route-1 before any ECO.
+
 .. image:: branch_route.png

@@ -49,10 +49,11 @@ set design(route_adjustment) 0.25
 set design(route_iterations) 64
 
 # ECO
-# The last violations are repaired on the routed database, and the finish
-# stage takes the repaired one.
+# The ECO stage repairs the last violations on the routed database. Its
+# first run stopped in detailed route on a pin without an access point
+# (DRT-1231), so the finish stage still takes the routed database.
 set design(eco_hold_margin) 5
-set design(final_source) eco
+set design(final_source) route
 
 # FINISH
 set design(fill_cells) {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -16,7 +16,7 @@ The design is **not signed off**. det_branch is routed, streamed to GDS and judg
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 30/30, 20/20; branch 30/30, 20/20 | `signoff --only bench,mutants`, d3fd760 |
 | Coverage, lines and branches | 90% | top 99.3%, 98.8%; branch 97.9%, 95.7% | `signoff --only coverage`, d3fd760 and branch-route-1 |
 | det_branch setup at SS, routed | WNS 0 at 0.943 ns | +31.3 ps (signoff, extracted) | branch-route-1 |
-| det_branch hold, routed | 0 | -36.7 ps before the ECO, on scan_in[3] in shift mode | branch-route-1 |
+| det_branch hold, routed | 0 | -36.7 ps on scan_in[3] in shift mode | branch-route-1 |
 | det_top setup at SS | WNS 0 | -139.7 ps after detailed placement (est.); -215.0 ps after the first clock tree | top-place-5, top-cts-1 |
 | SRAM clock lead, branch | 70 to 90 ps at SS, at least 40 at FF | 67.2 to 80.5 ps at SS, 12.4 to 33.5 ps at FF (own check, no derates) | branch-route-1 |
 | Cells, det_branch | planned 69,000 (limit 84,000 synthesized) | 68,968 synthesized, 74,804 routed | branch-route-1 |
@@ -37,7 +37,7 @@ signoff/pending lists every miss with its figure. The main ones:
 
 - det_top: routing, GDS and the whole sign-off run are not done. The first clock tree (top-cts-1, runs/top-route.rst) balances the 124 clock gates against the registers and reaches a mean insertion of 872.5 ps, which leaves -215.0 ps of setup and -338.6 ps of hold, so it needs a new tree plan before routing. Placed setup is -139.7 ps (14.8% of the period). The two worst endpoints are llr_valid and prior_ready, which the RTL gates with the synchronized det_clk reset, so their paths run through the reset's buffer tree to the port. This calls for an RTL change (a local copy of the synchronized reset for the port gates) and a new synthesis, which were not made. The merge's side buffer pointers miss by 91 ps. The top's own logic is 82,182 cells against the 54,000 limit.
 - RTL freeze is not declared, because the llr_valid and prior_ready paths call for the RTL change above.
-- det_branch: clock pin slew at TT is 66.2 ps against 60 on 7 pins, IR drop on VSS is 0.525% against 0.5%, and utilization is 57.0% against 54%, mostly from the hold buffers on the scan inputs.
+- det_branch: the routed layout keeps 123 slew misses on tie nets that synthesis shares across a module, and hold misses of up to 36.7 ps at the scan inputs in shift mode. The placement stage now gives every load its own tie cell, and an ECO stage repairs both on the routed database, but its first run stopped in detailed route on a pin without an access point (DRT-1231), so neither fix is in a layout yet (runs/branch-route.rst). Clock pin slew at TT is 66.2 ps against 60 on 7 pins, IR drop on VSS is 0.525% against 0.5%, and utilization is 57.0% against 54%, mostly from the hold buffers on the scan inputs.
 - The SRAM clock lead at FF is 12 to 34 ps against the planned 40 ps. The macro's clock path ends on a long unbuffered wire, whose delay does not scale at FF. Hold at the macro inputs is repaired by the flow.
 - In the stitched top netlist scan_out follows the last flop of each chain, which has no reset, so the four-state check finds it unknown after reset.
 - The gain clamp at 248/256 caps a layer's SINR at 15 dB, so 256QAM LLRs are weak and four-layer 64QAM misses the model's bit error bound. These are listed as expected failures in model/test_model.py.
@@ -77,7 +77,7 @@ The project needs the machine's `signoff` command, OpenROAD, Yosys, Verilator, I
 
 - Test command (CI): `make ci`. It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the branch flow through stitching, the top's synthesis, the withdrawn-macro check, `signoff run --early` at both levels, the floorplan and scan target check and the short four-state and scan shift checks, and ends with a line `N passed, N failed`.
 - Full build and sign-off: `make signoff` builds both levels to GDS, runs `signoff run` on det_branch and then det_top, and runs the own checks. `make handoff` collects GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels under build/handoff. `THREADS` sets the thread count, 8 by default.
-- Stages one at a time: `make branch-place`, `branch-cts`, `branch-grt`, `branch-route`, `branch-eco`, `branch-final`, `branch-gds`, `branch-final-views`, and the same with `top-`.
+- Stages one at a time: `make branch-place`, `branch-cts`, `branch-grt`, `branch-route`, `branch-final`, `branch-gds`, `branch-final-views`, and the same with `top-`. `make branch-eco` runs the ECO stage, which the finish stage does not take yet.
 - Model and cases: `python3 -m pytest -q model` and `python3 model/gen_cases.py`.
 
 build/ holds every result and is never committed. Each stage writes its database there and reruns only when the checksum of its inputs changes.
