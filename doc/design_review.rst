@@ -48,17 +48,17 @@ Testbench runs are tb/det_top_tb.sv with the named +test plusarg. A row marked o
      - A 2 x 2 stack of branch macros, 84 um tall in an 88 um branch, blocks M1 to M4 over the whole height. About 640 nets must then cross it on M6 alone, which has about 810 usable tracks there.
      - medium
      - The four macros stand in one row of two facing pairs along the north core edge, which leaves 44 um of rows across the full width.
-     - Branch global route with no overflow, its congestion map and layout picture under runs/: open
+     - branch-route-1: global route with no overflow on M2 to M6 (M2 at 37% of its resources), congestion map runs/branch_congestion.png and layout picture runs/branch_route.png
    * - DR-8
      - A 60 ps SRAM clock lead at SS is about 35 ps at FF. Against the macros' 50 ps hold, 8 ps of hold uncertainty and OCV only a few picoseconds remain, and flat timing reads 4 to 6 ps worse.
      - medium
      - The lead is 70 to 90 ps at SS (at least 40 ps at FF), and every macro input is driven from a register beside its pair.
-     - Hold at FF on the macro input pins at both levels and in flat timing, with the SRAM clock arrival from the clock report: open
+     - branch-route-1: leads of 72.6 to 84.7 ps at SS but 12 to 34 ps at FF (port_clock check), so the FF part is missed. signoff hold in func at FF misses on no macro input, only on two scan inputs by 3.6 ps. The top and flat timing: open
    * - DR-9
      - The die runs at about 1.6 W/mm2 (72 mW of SRAMs and 130,000 cells). A branch fed over its pins needs about 0.2% of the 1% it had, while the top with point bump sources reads about 2.7% against its 2%. The top's SRAM column reaches about 4 W/mm2.
      - medium
      - The IR-drop budget is split as 0.5% in a branch and 2.5% in det_top. The top is fed at pad-sized bump landings on M9 with each rail's bumps at most 50 um apart, at the pitch given in the specification's Floorplan, clocking and power section.
-     - signoff ir on det_branch and det_top with those sources: open
+     - branch-route-1: signoff ir reads 0.525% on VSS against 0.5%, so the branch misses by 0.025 points. det_top with its bump sources: open
    * - DR-10
      - A bundle write taken in the first cycles after a det_clk reset is forwarded to a branch store while that branch is still held in reset, and is lost there.
      - medium
