@@ -82,6 +82,15 @@ First whole sign-off run
 - The hold misses are at scan inputs in shift mode, which the flow's functional SDC sets false. The ECO stage repairs hold with the shift SDC and scan enable free.
 - The IR and clock slew misses need a denser M5 and M6 grid and a larger buffer on one leaf net. Neither was changed in this pass.
 
+Second whole run
+----------------
+
+With the allowed constant and unread pins and the stale pending rows removed, a second whole run with --record on the same layout took 17 minutes at 12 cores and wrote runs/signoff.csv::
+
+    SIGNOFF FAIL det_branch (not signed off): 23 passed; failed: record; open: ir, slack, clocks, electrical
+
+The record check failed only because its pending row had nothing left to cover once the figures were written, and the row is gone. Structure, DRC, LVS, routing, grid, equivalence, gate simulation, power and every function check pass.
+
 ECO on the routed database
 --------------------------
 

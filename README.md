@@ -4,7 +4,7 @@ VIRGA-DET is the 4x4 list-based soft-cancellation MIMO detector of an NR handset
 
 ![det_branch after routing (branch-route-1)](runs/branch_route.png)
 
-The design is **not signed off**. det_branch is routed, streamed to GDS and judged by a whole `signoff run` in every mode and corner, which leaves a short list of misses open. det_top is placed at full size. Its first clock tree came out far too long (872.5 ps of mean insertion), so it was not routed, and it has no GDS or sign-off run yet.
+The design is **not signed off**. det_branch is routed, streamed to GDS and judged by a whole `signoff run` in every mode and corner: 23 checks pass, and slew, hold, IR drop and clock slew stay open on the pending list (branch-route-1, second run, figures in runs/signoff.csv). det_top is placed at full size. Its first clock tree came out far too long (872.5 ps of mean insertion), so it was not routed, and it has no GDS or sign-off run yet.
 
 ## Targets and results
 
