@@ -1297,3 +1297,8 @@ Resets
 Every register that a reset clears is cleared by the first edge at which its synchronized reset is high, and the branch stages carry that edge on. The only length that matters is the APB one, because CONFIG and CLIP clear at the fourth apb_clk edge of the reset. The synchronizer adds two edges after the pin rises, so apb_rst_n must be low for at least 2 apb_clk cycles and det_rst_n for at least 1 det_clk cycle. The specified 4 cycles of each clock cover both, with both clocks running.
 
 The counter copy recovers from a reset of either side. det_clk copies its counters whenever the synchronized request toggle differs from its answer toggle, and apb_clk takes the copy whenever the synchronized answer equals its request. A reset clears one toggle, which leaves the pair either equal or unequal, and both states lead to a new copy within a few apb_clk cycles. The det_clk copy has no reset, so a copy taken right after a det_clk reset is whole.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d38cb92, and no later commit changes a file under rtl/. Coverage and mutation runs stay in CI from then on. The placed and clock-tree runs of det_top called for no further RTL change. Its worst paths (llr_valid, prior_ready and the merge's side buffer pointers) start at the det_clk reset synchronizer and cross the branch stack, whose channels are blocked for placement, so their delay is in the unbuffered crossing and not in the logic. A local copy of the synchronized reset would not shorten them, because the port gates must still fall at once with the asserting edge of det_rst_n. The flow splits the synchronized reset at the stack instead, with a repeater at each mouth of the middle channel.

@@ -41,6 +41,8 @@ set design(cts_root_buffer) BUFx12f_ASAP7_75t_L
 set design(cts_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set design(cts_cluster_size) 20
 set design(cts_cluster_diameter) 30
+set design(cts_options) [list -sink_clustering_enable -sink_clustering_size $design(cts_cluster_size) \
+    -sink_clustering_max_diameter $design(cts_cluster_diameter)]
 set design(hold_margin) 10
 
 # ROUTE

@@ -57,6 +57,11 @@ set design(max_displacement) {3000 400}
 
 set design(repair_timing) 1
 
+# The synchronized reset gates llr_valid and prior_ready at the east edge
+# and smp_ready and bw_ready at the west edge, so it crosses the stack.
+set design(crossing_nets) {det_rst}
+set design(crossing_buffer) BUFx16f_ASAP7_75t_L
+
 # POWER
 set design(bump_pitch) 50.0
 set design(bump_landing) 10.0
@@ -73,9 +78,17 @@ set design(lead_rounds) 6
 set design(lead_wire_cost) 0.0     ;# ps of error per um from driver to pin
 set design(cts_root_buffer) BUFx12f_ASAP7_75t_L
 set design(cts_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set design(cts_cluster_size) 20
-set design(cts_cluster_diameter) 30
+# The tree builder would put the 124 clock gates on a tree of their own and
+# balance it against the ungated registers, which took the mean register
+# insertion to 872 ps. Balanced as registers, with clusters sized by the
+# builder, the trial tree on the same placement reached 609 ps.
+set design(cts_options) {-no_insertion_delay -sink_clustering_enable}
 set design(hold_margin) 10
+
+# GLOBAL ROUTE
+# The top's setup misses come from the skew of its clock tree (top-cts-2),
+# which timing repair cannot mend, so global route repairs hold only.
+set design(grt_repair_setup) 0
 
 # ROUTE
 set design(min_clock_layer) M4

@@ -49,8 +49,7 @@ puts "clock pins taken off the tree: [llength $early_pins]"
 
 # TREE
 clock_tree_synthesis -root_buf $design(cts_root_buffer) -buf_list $design(cts_buffers) \
-    -sink_clustering_enable -sink_clustering_size $design(cts_cluster_size) \
-    -sink_clustering_max_diameter $design(cts_cluster_diameter)
+    {*}$design(cts_options)
 set_propagated_clock [all_clocks]
 repair_clock_nets
 detailed_placement -max_displacement $design(max_displacement)
@@ -105,6 +104,7 @@ proc tree_nets {root} {
 }
 
 set clock_name $design(lead_clock)
+
 set root_trees [dict create]
 foreach entry $early_pins {
     lassign $entry inst root_net plan

@@ -13,6 +13,12 @@ set_routing_layers -signal $design(min_layer)-$design(max_layer) \
 global_route -start_incremental
 estimate_parasitics -placement
 
+set block [ord::get_db_block]
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
 # Synthesis gives each module one tie cell for all its constants, and
 # repair_design leaves constant nets alone, so one TIELO can drive 160 pins
 # at 0.8 ns of slew. Every load gets a tie cell of its own beside it.
@@ -24,6 +30,31 @@ repair_design
 repair_timing -hold -hold_margin $design(eco_hold_margin) -max_utilization $design(max_utilization)
 detailed_placement -max_displacement $design(max_displacement)
 check_placement -verbose -report_file_name [report_file eco_legality.rpt]
+
+# The legalizer also moves untouched neighbours, whose old wires then end
+# beside their pins and leave the router without an access point there
+# (DRT-1231). Every net of a new, moved or resized cell loses its wires and
+# is routed again.
+set rerouted 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+}
+puts "eco: wires of $rerouted nets taken off for rerouting"
 global_route -end_incremental -congestion_report_file [report_file eco.congestion.rpt]
 
 # INCREMENTAL DETAILED ROUTE

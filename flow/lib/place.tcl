@@ -13,6 +13,110 @@ foreach tie [list $kit(tie_hi) $kit(tie_lo)] {
     repair_tie_fanout [lindex $tie 0]/[lindex $tie 1]
 }
 
+# STACK CROSSINGS
+# The channels between the branches are blocked, so the resizer's buffers on
+# a net that crosses the stack land over a block and are legalized up to
+# 125 um away. Such a net is split here. Its root drives a buffer for its own
+# side and a repeater at the west mouth of the middle channel, which drives
+# one at the east mouth for every load east of the stack's centre. The root
+# and the channel nets are kept from the resizer.
+if {[info exists design(crossing_nets)]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set stack {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "det_branch"} {
+            lappend stack [$inst getBBox]
+        }
+    }
+    set stack [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $stack]
+    set stack_west [[lindex $stack 0] xMin]
+    set stack_east [[lindex $stack 0] xMax]
+    set middle_x [expr {($stack_west + $stack_east) / 2}]
+    set lower [lindex $stack [expr {[llength $stack] / 2 - 1}]]
+    set upper [lindex $stack [expr {[llength $stack] / 2}]]
+    set channel_y [expr {([$lower yMax] + [$upper yMin]) / 2}]
+    set mouth [expr {round(($design(macro_halo) + 1.5) * $dbu)}]
+    set repeater [[ord::get_db] findMaster $design(crossing_buffer)]
+
+    foreach net_name $design(crossing_nets) {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            fail "crossing net $net_name not found"
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            fail "crossing net $net_name has no driver"
+        }
+        lassign [[$driver getInst] getLocation] root_x root_y
+
+        # Global placement has buffered the net already: its tree comes out.
+        set queue [list $net]
+        set removed 0
+        while {[llength $queue] > 0} {
+            set tree_net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            foreach iterm [$tree_net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                    continue
+                }
+                set output [[$inst findITerm Y] getNet]
+                $iterm disconnect
+                odb::dbInst_destroy $inst
+                incr removed
+                if {$output eq "NULL"} {
+                    continue
+                }
+                foreach load [$output getITerms] {
+                    $load disconnect
+                    $load connect $net
+                }
+                odb::dbNet_destroy $output
+                lappend queue $net
+            }
+        }
+        set east_loads {}
+        set west_loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            if {$x > $middle_x} {
+                lappend east_loads $iterm
+            } else {
+                lappend west_loads $iterm
+            }
+        }
+
+        set pieces [list \
+            local [list $root_x $root_y $west_loads] \
+            west [list [expr {$stack_west - $mouth}] $channel_y {}] \
+            east [list [expr {$stack_east + $mouth}] $channel_y $east_loads]]
+        set buffers [dict create]
+        foreach {side piece} $pieces {
+            lassign $piece x y loads
+            set buffer [odb::dbInst_create $block $repeater ${net_name}_${side}_repeater]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set output [odb::dbNet_create $block ${net_name}_$side]
+            [$buffer findITerm Y] connect $output
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            dict set buffers $side $buffer
+        }
+        [[dict get $buffers local] findITerm A] connect $net
+        [[dict get $buffers west] findITerm A] connect $net
+        [[dict get $buffers east] findITerm A] connect [$block findNet ${net_name}_west]
+        $net setDoNotTouch 1
+        [$block findNet ${net_name}_west] setDoNotTouch 1
+        puts [format "crossing %s: %d buffers removed, %d loads west and %d east of the stack centre" \
+            $net_name $removed [llength $west_loads] [llength $east_loads]]
+    }
+}
+
 # REPAIR AND DETAILED PLACEMENT
 # Timing repair works on legal positions, and its new cells are legalized
 # once more. Cells stay LVT here.
