@@ -106,3 +106,14 @@ Its incremental detailed route then went through the whole die again (566 and 32
 The known remedy is to destroy the wires of the nets on such pins as well, or every wire with the guides kept, and route again. That was not done in this pass, so the finish stage still takes the routed database, and the sign-off figures above are those of branch-route-1 before any ECO.
 
 .. image:: branch_route.png
+
+Second ECO try (branch-eco-2)
+-----------------------------
+
+branch-eco-2 repeats the ECO at 4 threads with one change: after legalization, every net of a new, moved or resized cell loses its wires, so that the router rebuilds them and their pin access. The repair was the same as before (182 TIELO cells, 8 hold buffers), and 241 nets lost their wires::
+
+    eco: wires of 241 nets taken off for rerouting
+    [INFO DRT-0199]   Number of violations = 487.
+    [ERROR DRT-1231] Pin u_chain/u_recip2/stage_g\[2\].carry_g.remainder_q\[2\]$_DFF_P_/SI does not have access point
+
+The router again went through the whole die (487 violations after the first pass, in 41 minutes) and stopped in its second pass on the same scan input as branch-eco-1. That flop was neither moved nor resized, so its access point is lost to a neighbour, not to its own wires. The next try takes the wires off every net and keeps the guides, which the kit's notes give at about 20 minutes for a smaller block. The finish stage still takes the routed database, and the branch figures stay those of branch-route-1.

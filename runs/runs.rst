@@ -127,6 +127,50 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      - 82,912 placed, 14,708 inserted by repair
      -
      - :doc:`top-route`
+   * - top-place-6
+     - det_top
+     - detailed placement, reset split at the stack
+     - -110.1
+     - -586
+     -
+     -
+     -
+     - 82,903
+     - 11,830
+     - :doc:`top-place`
+   * - top-cts-2
+     - det_top
+     - clock tree
+     - -286.4
+     - -2,842
+     - -308.0
+     -
+     -
+     - 82,903 placed, 14,718 hold buffers
+     -
+     - :doc:`top-route`
+   * - top-grt-1
+     - det_top
+     - global route, slew repair only
+     - -306.4
+     - -7,666
+     - -318.6
+     - 0
+     -
+     -
+     -
+     - :doc:`top-route`
+   * - branch-eco-2
+     - det_branch
+     - ECO, stopped in detailed route (DRT-1231)
+     -
+     -
+     -
+     -
+     - 487 after the first pass
+     - 74,804 plus 190
+     -
+     - :doc:`branch-route`
    * - synth-booth-1
      - det_branch
      - synthesis

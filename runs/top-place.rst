@@ -96,7 +96,46 @@ top-place-5 takes the 800 ps target, the list bay, timing repair, and the east p
     TNS               -691.1 ps
     failing endpoints 8
 
-Five of the eight endpoints are u_merge's side buffer pointers (-91.3 ps at worst) and one is in the prior converter (-0.5 ps). The two worst are the outputs llr_valid (-139.7 ps) and prior_ready (-135.8 ps). Both are gated in the RTL by the synchronized det_clk reset (llr_valid = out_valid & ~rst), so their paths run from the reset synchronizer through the reset's buffer tree, which reaches every register of the top, to the port. That needs an RTL change, a local copy of the synchronized reset for the port gates, and a new synthesis.
+Five of the eight endpoints are u_merge's side buffer pointers (-91.3 ps at worst) and one is in the prior converter (-0.5 ps). The two worst are the outputs llr_valid (-139.7 ps) and prior_ready (-135.8 ps). Both are gated in the RTL by the synchronized det_clk reset (llr_valid = out_valid & ~rst), so their paths run from the reset synchronizer through the reset's buffer tree, which reaches every register of the top, to the port.
+
+Reset split at the stack
+------------------------
+
+A closer reading of top-place-5 showed that all eight failing endpoints but the one at -0.5 ps start at u_det_reset/stage2_n, and that the delay is in wires, not logic. The synchronizer stands near det_rst_n on the west edge, and the reset reaches the east strip across the branch stack. The channels are blocked for placement, so the resizer's buffers on that path were legalized up to 125 um away from their Steiner points and left nets of 450 to 500 um with slews up to 505 ps::
+
+               453.4  150.1  470.5 v u_merge/wire15348/A (BUFx16f_ASAP7_75t_L)
+               505.5  167.4  788.7 ^ u_merge/wire15346/A (BUFx16f_ASAP7_75t_L)
+
+A local copy of the reset would not help, since the port gates must still fall at once with det_rst_n (interface notes, Resets). top-place-6 reruns only the placement stage of top-place-5. It first takes the buffer tree of det_rst out (28 buffers) and drives the 177 loads west of the stack centre from a buffer beside the synchronizer and the 83 loads east of it from a repeater pair at the two mouths of the middle channel. The root and the channel net are dont_touch::
+
+    crossing det_rst: 28 buffers removed, 177 loads west and 83 east of the stack centre
+    WNS               -110.1 ps
+    TNS               -586.0 ps
+    failing endpoints 9
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - top-place-5
+     - top-place-6
+   * - llr_valid
+     - -139.7
+     - -110.1
+   * - prior_ready
+     - -135.8
+     - -108.4
+   * - u_merge/side_write[2]
+     - -90.6
+     - -86.0
+   * - u_merge/side_read[1]
+     - -91.3
+     - -56.0
+   * - u_merge/token[0]
+     - -54.4
+     - -60.7
+
+The channel net itself is now the largest term. At the platform's mean wire resistance (32 ohm/um) the 250 um crossing reads 152 ps and 459 ps of slew, and the merge's reset inverter, which stands in the east strip but also feeds the side buffer pointers in the west, makes a second crossing of its own. Routed on M6 (12 ohm/um) the crossing would take about a third of that. Cutting these paths further needs either placeable repeater sites in the channels, which the plan rules out, or the merge's side pointers on the same side as their logic.
 
 Not checked
 -----------
