@@ -86,9 +86,12 @@ set design(cts_options) {-no_insertion_delay -sink_clustering_enable}
 set design(hold_margin) 10
 
 # GLOBAL ROUTE
-# The top's setup misses come from the skew of its clock tree (top-cts-2),
-# which timing repair cannot mend, so global route repairs hold only.
+# The top's setup and hold misses come from the skew of its clock tree
+# (top-cts-2), which timing repair cannot mend. Hold repair here ran over
+# 35 minutes on 5,628 endpoints at -318.6 ps without a result, so global
+# route repairs only slew and capacitance at the top.
 set design(grt_repair_setup) 0
+set design(grt_repair_hold) 0
 
 # ROUTE
 set design(min_clock_layer) M4

@@ -22,8 +22,10 @@ estimate_parasitics -global_routing
 if {![info exists design(grt_repair_setup)] || $design(grt_repair_setup)} {
     repair_timing -setup -repair_tns 100 -max_utilization $design(max_utilization)
 }
-repair_timing -hold -hold_margin $design(hold_margin) -max_utilization $design(max_utilization) \
-    -max_buffer_percent 20
+if {![info exists design(grt_repair_hold)] || $design(grt_repair_hold)} {
+    repair_timing -hold -hold_margin $design(hold_margin) -max_utilization $design(max_utilization) \
+        -max_buffer_percent 20
+}
 global_route -start_incremental
 detailed_placement -max_displacement $design(max_displacement)
 global_route -end_incremental -congestion_report_file [report_file grt.congestion_repair_timing.rpt]
