@@ -99,6 +99,8 @@ ROUTED_VIEWS_det_branch :=
 ROUTED_VIEWS_det_top := $(BRANCH_FINAL_VIEWS)
 GDS_BLOCKS_det_branch :=
 GDS_BLOCKS_det_top := $(BUILD)/det_branch/final/det_branch.gds
+GDS_PAIRS_det_branch :=
+GDS_PAIRS_det_top := $(BRANCH_LEF) $(BUILD)/det_branch/final/det_branch.gds
 
 define backend_rules
 $(eval $(call stage_rules,$(1),cts,$(BUILD)/$(1)/place.odb $(ROUTED_VIEWS_$(1)),$(SDC_$(1)) flow/$(1)/clock.tcl))
@@ -122,7 +124,7 @@ $(BUILD)/$(1)/stamps/gds.sum: FORCE $(BUILD)/$(1)/final.odb $(GDS_BLOCKS_$(1))
 	@$(STAMP) $$@ $(BUILD)/$(1)/final.odb flow/lib/gds.sh $(GDS_BLOCKS_$(1))
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/stamps/gds.sum
-	flow/lib/gds.sh $(1) $(BUILD)/$(1) $(GDS_BLOCKS_$(1)) > $(BUILD)/$(1)/logs/gds.log 2>&1
+	flow/lib/gds.sh $(1) $(BUILD)/$(1) $(GDS_PAIRS_$(1)) > $(BUILD)/$(1)/logs/gds.log 2>&1
 endef
 
 $(foreach level,det_branch det_top,$(eval $(call backend_rules,$(level))))

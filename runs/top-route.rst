@@ -124,3 +124,14 @@ Not checked
 -----------
 
 Every sign-off check of det_top until the sign-off run below.
+
+Global and detailed route (top-grt-1)
+-------------------------------------
+
+Global route on top-cts-2 took 19 minutes at 12 threads and left no overflow, with M3 the fullest layer (26.7%) and M6 at 3.3%. It repairs slew and capacitance only (124 buffers in 121 nets). A first try that also repaired hold was stopped after 35 minutes on 5,628 endpoints at -318.6 ps::
+
+    Total          8908761       1399807           15.71%             0 /  0 /  0
+    grt: WNS -306.4 ps, TNS -7666.2 ps
+    grt: hold WNS -318.6 ps
+
+On routed parasitics the crossings read worse than the placement estimate, because they run on M2 to M4 (one data crossing has 683.8 ps of slew and 226.6 ps of wire delay). Detailed route at 14 threads was in its first pass (3,951 violations at 90%) when this record was written, so the top has no routed layout, GDS or sign-off run yet.

@@ -1,5 +1,6 @@
 #!/bin/sh
 # Streams a level's final DEF to GDS with the kit's cell layouts and, at det_top, the branch's GDS.
+# gds.sh LEVEL BUILD_DIR [BLOCK_LEF BLOCK_GDS]...
 set -eu
 level=$1
 build_dir=$2
@@ -12,10 +13,16 @@ platform=$FLOW_HOME/platforms/asap7
 # there. The SRAMs and the branch come in by LEF, the branch's layout by GDS.
 lefs="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $KIT_DIR/mem/lef/fakeram_256x64.lef"
 gds_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds"
-for block in "$@"; do
-    lefs="$lefs ${block%.gds}.lef"
-    gds_files="$gds_files $block"
+# Blocks come as pairs of abstract and layout.
+while [ $# -ge 2 ]; do
+    lefs="$lefs $1"
+    gds_files="$gds_files $2"
+    shift 2
 done
+if [ $# -ne 0 ]; then
+    echo "gds.sh: block $1 has no layout" >&2
+    exit 1
+fi
 $PYTHON_EXE $FLOW_HOME/util/generate_klayout_tech.py \
     --template $platform/KLayout/asap7.lyt --output $final_dir/klayout.lyt \
     --lef-files $lefs --reference-dir $final_dir

@@ -4,7 +4,7 @@ VIRGA-DET is the 4x4 list-based soft-cancellation MIMO detector of an NR handset
 
 ![det_branch after routing (branch-route-1)](runs/branch_route.png)
 
-The design is **not signed off**. det_branch is routed, streamed to GDS and judged by a whole `signoff run` in every mode and corner: 23 checks pass, and slew, hold, IR drop and clock slew stay open on the pending list (branch-route-1, second run, figures in runs/signoff.csv). det_top is placed at full size. Its first clock tree came out far too long (872.5 ps of mean insertion), so it was not routed, and it has no GDS or sign-off run yet.
+The design is **not signed off**. det_branch is routed, streamed to GDS and judged by a whole `signoff run` in every mode and corner: 23 checks pass, and slew, hold, IR drop and clock slew stay open on the pending list (branch-route-1, second run, figures in runs/signoff.csv). det_top has its clock tree and global route (top-cts-2, top-grt-1, no overflow), but its registers spread over 510 ps of clock arrival, so it misses setup by 306.4 ps and hold by 318.6 ps. Its detailed route had not finished when this state was recorded, and it has no GDS or sign-off run yet. The RTL is frozen at commit d38cb92.
 
 ## Targets and results
 
@@ -17,7 +17,9 @@ The design is **not signed off**. det_branch is routed, streamed to GDS and judg
 | Coverage, lines and branches | 90% | top 99.3%, 98.8%; branch 97.9%, 95.7% | `signoff --only coverage`, d3fd760 and branch-route-1 |
 | det_branch setup at SS, routed | WNS 0 at 0.943 ns | +31.3 ps (signoff, extracted) | branch-route-1 |
 | det_branch hold, routed | 0 | -36.7 ps on scan_in[3] in shift mode | branch-route-1 |
-| det_top setup at SS | WNS 0 | -139.7 ps after detailed placement (est.); -215.0 ps after the first clock tree | top-place-5, top-cts-1 |
+| det_top setup at SS | WNS 0 | -110.1 ps after detailed placement (est.); -286.4 ps after the clock tree; -306.4 ps at global route | top-place-6, top-cts-2, top-grt-1 |
+| det_top hold | 0 | -318.6 ps at global route | top-grt-1 |
+| det_top mean register insertion, det_clk, SS | near the branch's 332 ps | 664.9 ps, registers from 346.4 to 856.7 ps | top-cts-2 |
 | SRAM clock lead, branch | 70 to 90 ps at SS, at least 40 at FF | 67.2 to 80.5 ps at SS, 12.4 to 33.5 ps at FF (own check, no derates) | branch-route-1 |
 | Cells, det_branch | planned 69,000 (limit 84,000 synthesized) | 68,968 synthesized, 74,804 routed | branch-route-1 |
 | Cells, det_top own logic | limit 54,000 synthesized | 82,182 synthesized | top-place-5 |
@@ -35,9 +37,9 @@ Top figures rest on estimated views and are estimates. Every macro figure rests 
 
 signoff/pending lists every miss with its figure. The main ones:
 
-- det_top: routing, GDS and the whole sign-off run are not done. The first clock tree (top-cts-1, runs/top-route.rst) balances the 124 clock gates against the registers and reaches a mean insertion of 872.5 ps, which leaves -215.0 ps of setup and -338.6 ps of hold, so it needs a new tree plan before routing. Placed setup is -139.7 ps (14.8% of the period). The two worst endpoints are llr_valid and prior_ready, which the RTL gates with the synchronized det_clk reset, so their paths run through the reset's buffer tree to the port. This calls for an RTL change (a local copy of the synchronized reset for the port gates) and a new synthesis, which were not made. The merge's side buffer pointers miss by 91 ps. The top's own logic is 82,182 cells against the 54,000 limit.
+- det_top: detailed route, GDS and the whole sign-off run are not done. The branch stack (four 250 um wide blocks whose channels are blocked for placement) lies between the west region and the east strip. Every net and clock branch that crosses it runs 250 um or more without a repeater, and the legalizer moves buffers that the resizer drops over the blocks up to 125 um away. The synchronized reset is now split at the stack with a repeater at each mouth of the middle channel (top-place-6, -110.1 ps placed, from -139.7 ps). The second clock tree (top-cts-2, runs/top-route.rst) takes the clock gates into the register tree and brings the mean insertion from 872.5 to 664.9 ps, but the registers still spread from 346.4 to 856.7 ps, which gives -286.4 ps setup and -308.0 ps hold after 14,718 hold buffers. The next tree is a planned trunk with one subtree per region and the east fed along the north band. The top's own logic is 82,182 cells against the 54,000 limit.
 - The RTL is frozen at commit d38cb92 (specification, RTL freeze). The placed and clock-tree runs of det_top called for no RTL change, because their worst paths lie in the crossing of the branch stack and not in the logic.
-- det_branch: the routed layout keeps 123 slew misses on tie nets that synthesis shares across a module, and hold misses of up to 36.7 ps at the scan inputs in shift mode. The placement stage now gives every load its own tie cell, and an ECO stage repairs both on the routed database, but its first run stopped in detailed route on a pin without an access point (DRT-1231), so neither fix is in a layout yet (runs/branch-route.rst). Clock pin slew at TT is 66.2 ps against 60 on 7 pins, IR drop on VSS is 0.525% against 0.5%, and utilization is 57.0% against 54%, mostly from the hold buffers on the scan inputs.
+- det_branch: the routed layout keeps 123 slew misses on tie nets that synthesis shares across a module, and hold misses of up to 36.7 ps at the scan inputs in shift mode. The placement stage now gives every load its own tie cell, and an ECO stage repairs both on the routed database, but both runs stopped in detailed route on a pin without an access point (DRT-1231), the second after the wires of every moved cell were taken off, so neither fix is in a layout yet (runs/branch-route.rst). Clock pin slew at TT is 66.2 ps against 60 on 7 pins, IR drop on VSS is 0.525% against 0.5%, and utilization is 57.0% against 54%, mostly from the hold buffers on the scan inputs.
 - The SRAM clock lead at FF is 12 to 34 ps against the planned 40 ps. The macro's clock path ends on a long unbuffered wire, whose delay does not scale at FF. Hold at the macro inputs is repaired by the flow.
 - In the stitched top netlist scan_out follows the last flop of each chain, which has no reset, so the four-state check finds it unknown after reset.
 - The gain clamp at 248/256 caps a layer's SINR at 15 dB, so 256QAM LLRs are weak and four-layer 64QAM misses the model's bit error bound. These are listed as expected failures in model/test_model.py.
@@ -49,7 +51,7 @@ These scripts measure what `signoff` does not. Each refuses a bad input (scripts
 
 | Script | What it checks | Last result |
 |---|---|---|
-| flat_timing.py | setup and hold across the hierarchy in sta, both final netlists with each branch copy's SPEF by -path, every mode at SS and FF | not run on final outputs: no routed top |
+| flat_timing.py | setup and hold across the hierarchy in sta, both final netlists with each branch copy's SPEF by -path, every mode at SS and FF | not run on final outputs: no routed top (top-grt-1 is the last finished top stage) |
 | port_clock.py | skew and insertion at the port registers, SRAM clock lead at SS and FF | det_branch 16 passed, 5 failed (leads), branch-route-1 |
 | layout_targets.py | partition utilization, channel widths, pin sides, SLVT share, withdrawn macro | 20 passed, 1 failed (branch utilization), branch-route-1 with top-place-5 |
 | scan_shift.sh | a shift through every chain of the netlist with cell models | det_branch 4 of 4 chains on the routed netlist; det_top 21 of 21 on the stitched netlist |
@@ -77,7 +79,7 @@ The project needs the machine's `signoff` command, OpenROAD, Yosys, Verilator, I
 
 - Test command (CI): `make ci`. It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the branch flow through stitching, the top's synthesis, the withdrawn-macro check, `signoff run --early` at both levels, the floorplan and scan target check and the short four-state and scan shift checks, and ends with a line `N passed, N failed`.
 - Full build and sign-off: `make signoff` builds both levels to GDS, runs `signoff run` on det_branch and then det_top, and runs the own checks. `make handoff` collects GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels under build/handoff. `THREADS` sets the thread count, 8 by default.
-- Stages one at a time: `make branch-place`, `branch-cts`, `branch-grt`, `branch-route`, `branch-final`, `branch-gds`, `branch-final-views`, and the same with `top-`. `make branch-eco` runs the ECO stage, which the finish stage does not take yet.
+- Stages one at a time: `make branch-place`, `branch-cts`, `branch-grt`, `branch-route`, `branch-final`, `branch-gds`, `branch-final-views`, and the same with `top-`. `make branch-eco` runs the ECO stage, which the finish stage does not take yet, because its detailed route stops on a pin without an access point (branch-eco-1 and branch-eco-2).
 - Model and cases: `python3 -m pytest -q model` and `python3 model/gen_cases.py`.
 
 build/ holds every result and is never committed. Each stage writes its database there and reruns only when the checksum of its inputs changes.
