@@ -134,4 +134,10 @@ Global route on top-cts-2 took 19 minutes at 12 threads and left no overflow, wi
     grt: WNS -306.4 ps, TNS -7666.2 ps
     grt: hold WNS -318.6 ps
 
-On routed parasitics the crossings read worse than the placement estimate, because they run on M2 to M4 (one data crossing has 683.8 ps of slew and 226.6 ps of wire delay). Detailed route at 14 threads was in its first pass (3,951 violations at 90%) when this record was written, so the top has no routed layout, GDS or sign-off run yet.
+On routed parasitics the crossings read worse than the placement estimate, because they run on M2 to M4 (one data crossing has 683.8 ps of slew and 226.6 ps of wire delay). Detailed route (top-route-1) ran at 14 threads and about 30 GB. Pin access and the first pass took about 75 minutes, and each later pass about 20::
+
+    [INFO DRT-0199]   Number of violations = 23648.
+    [INFO DRT-0199]   Number of violations = 2867.
+    [INFO DRT-0199]   Number of violations = 1822.
+
+It was in its fourth pass when this record was written and could not finish within the session, so the top has no routed layout, GDS or sign-off run yet. A top route needs about three hours at this size and should start at the beginning of a session.
