@@ -96,7 +96,11 @@ set design(grt_repair_hold) 0
 # ROUTE
 set design(min_clock_layer) M4
 set design(route_adjustment) 0.25
-set design(route_iterations) 64
+# The top's first detailed route (top-route-1, 14 threads) took 48, 58 and
+# 39 minutes for its first three passes (23,648, 2,867 and 1,822
+# violations). Four passes bound the stage to about three and a half hours;
+# what they leave stands in the route's DRC report and in sign-off.
+set design(route_iterations) 4
 
 # ECO
 # The ECO stage repairs the last violations on the routed database. Its
