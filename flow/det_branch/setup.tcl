@@ -55,6 +55,9 @@ set design(route_iterations) 64
 # first run stopped in detailed route on a pin without an access point
 # (DRT-1231), so the finish stage still takes the routed database.
 set design(eco_hold_margin) 5
+# Both ECO runs stopped on DRT-1231; the next takes every wire off and keeps
+# the guides (see the ECO stage).
+set design(eco_reroute) all
 set design(final_source) route
 
 # FINISH

@@ -54,8 +54,26 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "eco: wires of $rerouted nets taken off for rerouting"
 global_route -end_incremental -congestion_report_file [report_file eco.congestion.rpt]
+
+# Taking off the touched nets' wires was not enough on the branch: detailed
+# route still stopped on DRT-1231 at a pin of an untouched net
+# (branch-eco-2). With design(eco_reroute) set to all, every signal net
+# loses its wires and is routed again on the global route's guides.
+if {[info exists design(eco_reroute)] && $design(eco_reroute) eq "all"} {
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+}
+puts "eco: wires of $rerouted nets taken off for rerouting"
 
 # INCREMENTAL DETAILED ROUTE
 detailed_route -output_drc [report_file eco.drc.rpt] -droute_end_iter $design(route_iterations) \
