@@ -98,8 +98,9 @@ set design(min_clock_layer) M4
 set design(route_adjustment) 0.25
 # The top's first detailed route (top-route-1, 14 threads) took 48, 58 and
 # 39 minutes for its first three passes (23,648, 2,867 and 1,822
-# violations). Four passes bound the stage to about three and a half hours;
-# what they leave stands in the route's DRC report and in sign-off.
+# violations). With the passes bounded at four, top-route-2 took 2 h 34 min
+# at 14 threads and left 15 violations (1,822 after the third pass, 75 after
+# the fourth); they stand in the route's DRC report and in sign-off.
 set design(route_iterations) 4
 
 # ECO
