@@ -56,6 +56,16 @@ scheme = "qualified"
 from = ["u_regs/det_copy*"]
 reason = "the apb_clk copy takes the det_clk counter copy only when the synchronized answer toggle equals the request toggle"
 
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the widest written field is CONFIG and CLIP's bits 4 to 0 (interface notes, register map); writes ignore bits 31 to 5"
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
