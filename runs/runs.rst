@@ -160,6 +160,28 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      -
      -
      - :doc:`top-route`
+   * - top-route-1
+     - det_top
+     - detailed route, ended with the session in its fourth pass
+     -
+     -
+     -
+     -
+     - 1,822 after the third pass
+     -
+     -
+     - :doc:`top-route`
+   * - top-route-2
+     - det_top
+     - detailed route in four passes, final, GDS, sign-off
+     - -302.2
+     - -7,129
+     - -347.7
+     - 0
+     - 15
+     - 79,163 (sign-off count, buffers and ties aside)
+     - 13,638
+     - :doc:`top-route`
    * - branch-eco-2
      - det_branch
      - ECO, stopped in detailed route (DRT-1231)
@@ -183,4 +205,4 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      - 8,549 (with the four macros' wrappers)
      - :doc:`branch-place`
 
-Placement runs leave the hold, overflow and DRC columns empty except where the placed report gave a figure. The det_top placement runs time the branches through an estimated view written from the placed branch database, so every top figure there is an estimate.
+Placement runs leave the hold, overflow and DRC columns empty except where the placed report gave a figure. The det_top placement runs time the branches through an estimated view written from the placed branch database, so every top figure there is an estimate. The figures of top-route-2 are those of its sign-off run, with the routed clock trees and extracted parasitics; the branches are timed there by their routed views.

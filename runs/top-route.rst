@@ -134,10 +134,104 @@ Global route on top-cts-2 took 19 minutes at 12 threads and left no overflow, wi
     grt: WNS -306.4 ps, TNS -7666.2 ps
     grt: hold WNS -318.6 ps
 
-On routed parasitics the crossings read worse than the placement estimate, because they run on M2 to M4 (one data crossing has 683.8 ps of slew and 226.6 ps of wire delay). Detailed route (top-route-1) ran at 14 threads and about 30 GB. Pin access and the first pass took about 75 minutes, and each later pass about 20::
+On routed parasitics the crossings read worse than the placement estimate, because they run on M2 to M4 (one data crossing has 683.8 ps of slew and 226.6 ps of wire delay).
+
+The first detailed route (top-route-1) ran at 14 threads and about 30 GB. Pin access took 8 minutes and the first three passes 48, 58 and 39 minutes::
 
     [INFO DRT-0199]   Number of violations = 23648.
     [INFO DRT-0199]   Number of violations = 2867.
     [INFO DRT-0199]   Number of violations = 1822.
 
-It was in its fourth pass when this record was written and could not finish within the session, so the top has no routed layout, GDS or sign-off run yet. A top route needs about three hours at this size and should start at the beginning of a session.
+It was in its fourth pass when the session ended, and left no database.
+
+Detailed route, final and GDS (top-route-2)
+-------------------------------------------
+
+top-route-2 routes the same global route (top-grt-1) with the passes bounded at four (design(route_iterations) in the top's setup). It ran at 14 threads, peaked at 32 GB and took 2 hours 34 minutes. Its passes came out as top-route-1's did to the third, and the fourth cut the count to 75::
+
+    [INFO DRT-0199]   Number of violations = 23648.
+    [INFO DRT-0199]   Number of violations = 2867.
+    [INFO DRT-0199]   Number of violations = 1822.
+    [INFO DRT-0199]   Number of violations = 75.
+    [INFO DRT-0199]   Number of violations = 15.
+    route: 15 violations
+    stage route: 9244 s
+
+The 15 left are 13 metal spacings, one end-of-line spacing and one end-of-line keep-out: seven on M4 at the SRAM column (x 22.25 um, each macro's edge against the next macro's rdata[0] pin), seven on M3 (the three that the report names lie against the VDD or VSS rails), one on M1 in u_merge. The final stage (fill, netlists, extraction of 103,878 nets, picture) took 78 s and the GDS 27 s; the views of the top were written in one session a corner. The stages ran outside make through the flow's Tcl, since the branch's stamps predate later flow edits.
+
+.. image:: top_route.png
+   :width: 600
+
+The layout picture shows the west region with its SRAM column at the left edge, the four branches in their column with the three channels between them, the north band above them and the east strip.
+
+Sign-off (top-route-2)
+----------------------
+
+`signoff run signoff/det_top.toml -j 11 --record` on the routed top took 79 minutes, most of it in drc (4,717 s, 312 of 1,558 windows), and ended SIGNOFF FAIL::
+
+    SIGNOFF FAIL det_top (not signed off): 8 passed; failed: equiv, crossings, macros, grid,
+    antenna, power, corners, parasitics, sdc, record; open: gatesim, size, rtl, structure,
+    placement, routing, ir, drc, lvs, slack, clocks, electrical, levels
+
+Nine of the failures were pending rows written before the route with nothing failing under them (equiv, crossings, macros, grid, antenna, power, corners, parasitics, record); those rows are gone. The tenth, sdc, and the open structure item were gaps in the configuration: no [[timing.port]] gave the scan inputs a budget in func mode, and the 27 write-data bits above the widest register field were not listed as unread. Both are now in signoff/det_top.toml, and `signoff run --only structure,sdc` on the same layout passes them; that run is no sign-off. The misses that stand, each with its figure in signoff/pending:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-route-2
+   * - slack, setup, func
+     - -302.2 ps at SS (205 endpoints), -83.4 ps at TT; the worst path runs from u_merge/token[45] in the east strip to u_merge/side_read[3] in the west
+   * - slack, hold
+     - -347.7 ps at SS, -278.0 ps at TT, -237.9 ps at FF in func; -530.0 ps in shift at SS
+   * - clocks
+     - det_clk port register skew 253.9 ps at SS against 47.2; clock pin slew 155.0 ps at TT on 44 pins
+   * - electrical
+     - 188 pins over the slew limit at SS, worst 0.921 ns at the end of a stack crossing
+   * - ir
+     - VDD 4.00%, VSS 3.81% against 2.5%
+   * - lvs
+     - one real short (an M2 wire in the branch's north band, where the placed branch's abstract has no metal), four joins of a branch's constant result bits, 23 n-wells without a tap
+   * - drc
+     - 29 markers of M9's 2 um width limit at the bump landings
+   * - placement
+     - 347 cells beyond 30 um from a tap
+   * - gatesim, rtl
+     - test=backpressure fails on the final netlist; 676 random-compare differences at u_branch3/elem_addr from cycle 0; causes not traced
+   * - size
+     - 79,163 cells against 54,000
+
+The power figure of the run is 200.6 mW for the top with its four branches at TT, where each branch counts with its own run's 31.52 mW; it rests on the typical-only SRAM view and is an estimate.
+
+The short in the branch's north band follows from building the top on the placed branch's abstract, whose obstructions end 0.3 um lower than the routed branch's. The top's next floorplan and route should take the routed branch's abstract. The joined constant bits come from the branch, where one tie cell drives result bits 83 to 80; a tie cell for each output port is the intended fix and was not tried.
+
+Own checks on the routed top
+----------------------------
+
+`python3 scripts/checks/post_layout.py --build build` ran on the final outputs of top-route-2 and of branch-route-1. Flat timing read both final netlists, the top's SPEF and the branch's SPEF for each copy (read_spef -path), one session for each mode and corner, four to eight minutes each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - func
+     - -301.0 (204)
+     - +43.3
+     - -346.7 (1,795)
+     - -242.3 (3,457)
+   * - shift
+     - +1,609.8
+     - +1,722.9
+     - -528.9 (37)
+     - -387.9 (78)
+   * - capture
+     - +696.9
+     - +815.0
+     - -346.7 (1,754)
+     - -242.3 (3,376)
+
+Flat setup in func at SS (-301.0 ps) lies within 1.2 ps of sign-off's, which times the branches by their views. Each session also finds 2,732 drivers without parasitics: the unread write-data inputs and, inside the branches, the tree's dummy loads, tie cells and outputs that drive nothing (one was looked at). The port register check gives det_clk arrivals at the top's port registers of 353.3 to 824.5 ps at SS, and SRAM leads of 38.6 to 125.0 ps at SS (-11.5 ps at FF on one macro). Scan shift passed through all 21 chains of the top netlist and the four of the branch, the four-state runs passed but for the listed scan_out bits, and the layout targets passed but for the branch's 57.0% utilization.

@@ -4,7 +4,9 @@ VIRGA-DET is the 4x4 list-based soft-cancellation MIMO detector of an NR handset
 
 ![det_branch after routing (branch-route-1)](runs/branch_route.png)
 
-The design is **not signed off**. det_branch is routed, streamed to GDS and judged by a whole `signoff run` in every mode and corner: 23 checks pass, and slew, hold, IR drop and clock slew stay open on the pending list (branch-route-1, second run, figures in runs/signoff.csv). det_top has its clock tree and global route (top-cts-2, top-grt-1, no overflow), but its registers spread over 510 ps of clock arrival, so it misses setup by 306.4 ps and hold by 318.6 ps. Its detailed route had not finished when this state was recorded, and it has no GDS or sign-off run yet. The RTL is frozen at commit d38cb92.
+![det_top after routing (top-route-2)](runs/top_route.png)
+
+The design is **not signed off**. det_branch is routed, streamed to GDS and judged by a whole `signoff run` in every mode and corner: 23 checks pass, and slew, hold, IR drop and clock slew stay open on the pending list (branch-route-1, second run, figures in runs/signoff.csv). det_top is routed (top-route-2, 15 router violations left), streamed to GDS with the branch's layout, and judged by a whole `signoff run` in every mode and corner, which ends SIGNOFF FAIL: 8 checks pass, the misses stand on the pending list, and the failures are pending rows that no longer failed and two configuration gaps, both since closed (runs/top-route.rst). Its registers spread over about 510 ps of clock arrival, so it misses setup by 302.2 ps and hold by 347.7 ps at SS. The RTL is frozen at commit d38cb92.
 
 ## Targets and results
 
@@ -17,27 +19,31 @@ The design is **not signed off**. det_branch is routed, streamed to GDS and judg
 | Coverage, lines and branches | 90% | top 99.3%, 98.8%; branch 97.9%, 95.7% | `signoff --only coverage`, d3fd760 and branch-route-1 |
 | det_branch setup at SS, routed | WNS 0 at 0.943 ns | +31.3 ps (signoff, extracted) | branch-route-1 |
 | det_branch hold, routed | 0 | -36.7 ps on scan_in[3] in shift mode | branch-route-1 |
-| det_top setup at SS | WNS 0 | -110.1 ps after detailed placement (est.); -286.4 ps after the clock tree; -306.4 ps at global route | top-place-6, top-cts-2, top-grt-1 |
-| det_top hold | 0 | -318.6 ps at global route | top-grt-1 |
-| det_top mean register insertion, det_clk, SS | near the branch's 332 ps | 664.9 ps, registers from 346.4 to 856.7 ps | top-cts-2 |
+| det_top setup at SS | WNS 0 | -302.2 ps routed (signoff), -301.0 ps flat (own check); -110.1 ps after detailed placement (est.) | top-route-2, top-place-6 |
+| det_top hold | 0 | -347.7 ps at SS, -237.9 ps at FF in func, -530.0 ps in shift (signoff) | top-route-2 |
+| det_top mean register insertion, det_clk, SS | near the branch's 332 ps | 664.9 ps, registers from 346.4 to 856.7 ps (tree stage); port registers 353.3 to 824.5 ps routed | top-cts-2, top-route-2 |
+| det_top port register skew, det_clk | at most 47.2 ps | 253.9 ps at SS (signoff) | top-route-2 |
 | SRAM clock lead, branch | 70 to 90 ps at SS, at least 40 at FF | 67.2 to 80.5 ps at SS, 12.4 to 33.5 ps at FF (own check, no derates) | branch-route-1 |
 | Cells, det_branch | planned 69,000 (limit 84,000 synthesized) | 68,968 synthesized, 74,804 routed | branch-route-1 |
-| Cells, det_top own logic | limit 54,000 synthesized | 82,182 synthesized | top-place-5 |
+| Cells, det_top own logic | limit 54,000 synthesized | 82,182 synthesized; 79,163 routed, buffers and ties aside | top-place-5, top-route-2 |
 | Partition utilization | 54% | 57.0% after routing | branch-route-1 |
 | Channels between partitions | at most 12 um | 11.99 um, blocked for placement | top-place-5 |
 | SLVT share | at most 25% | 0% at both levels | branch-route-1, top-place-5 |
 | IR drop, det_branch | at most 0.5% | VSS 0.525%, VDD within | branch-route-1 |
+| IR drop, det_top | at most 2.5% | VDD 4.00%, VSS 3.81% | top-route-2 |
 | DRC, LVS, antenna, routing, grid, macros | clean | pass | branch-route-1 |
+| DRC, LVS, routing, det_top | clean | 29 M9 width markers at the bump landings (312 of 1,558 windows); 5 shorts, 23 untapped n-wells; 15 router violations; grid, macros, antenna pass | top-route-2 |
 | Power, det_branch workload | estimate | 31.5 mW | branch-route-1 |
-| Withdrawn macro in any netlist | none | none in either synthesized netlist or the routed branch netlist | layout_targets on branch-route-1 |
+| Power, det_top with four branches, workload | estimate | 200.6 mW | top-route-2 |
+| Withdrawn macro in any netlist | none | none in either synthesized or either routed netlist | layout_targets on top-route-2 and branch-route-1 |
 
-Top figures rest on estimated views and are estimates. Every macro figure rests on the typical-only SRAM view.
+Top figures before top-route-2 rest on the placed branch's estimated view and are estimates; top-route-2 is timed with the routed branch's views. Every macro figure rests on the typical-only SRAM view.
 
 ## What is open
 
 signoff/pending lists every miss with its figure. The main ones:
 
-- det_top: detailed route, GDS and the whole sign-off run are not done. The branch stack (four 250 um wide blocks whose channels are blocked for placement) lies between the west region and the east strip. Every net and clock branch that crosses it runs 250 um or more without a repeater, and the legalizer moves buffers that the resizer drops over the blocks up to 125 um away. The synchronized reset is now split at the stack with a repeater at each mouth of the middle channel (top-place-6, -110.1 ps placed, from -139.7 ps). The second clock tree (top-cts-2, runs/top-route.rst) takes the clock gates into the register tree and brings the mean insertion from 872.5 to 664.9 ps, but the registers still spread from 346.4 to 856.7 ps, which gives -286.4 ps setup and -308.0 ps hold after 14,718 hold buffers. The next tree is a planned trunk with one subtree per region and the east fed along the north band. The top's own logic is 82,182 cells against the 54,000 limit.
+- det_top (top-route-2): the branch stack (four 250 um wide blocks whose channels are blocked for placement) lies between the west region and the east strip. Every net and clock branch that crosses it runs 250 um or more without a repeater, which gives 188 slew misses up to 0.92 ns, and the clock tree spreads the registers from about 346 to 857 ps, which gives setup -302.2 ps and hold -347.7 ps at SS and 253.9 ps of port register skew. The next tree is a planned trunk with one subtree per region and the east fed along the north band. The layout keeps 15 router violations, one short where a top wire runs in the branch's north band (the top was routed on the placed branch's abstract), 23 n-wells and 347 cells without a near tap west of the branch column, 29 M9 width markers at the bump landings, and IR drop of 4.00% against 2.5%. The final netlist fails one gate-level bench run (backpressure) and the RTL random compare, for causes not yet traced. The top's own logic is 82,182 cells against the 54,000 limit.
 - The RTL is frozen at commit d38cb92 (specification, RTL freeze). The placed and clock-tree runs of det_top called for no RTL change, because their worst paths lie in the crossing of the branch stack and not in the logic.
 - det_branch: the routed layout keeps 123 slew misses on tie nets that synthesis shares across a module, and hold misses of up to 36.7 ps at the scan inputs in shift mode. The placement stage now gives every load its own tie cell, and an ECO stage repairs both on the routed database, but both runs stopped in detailed route on a pin without an access point (DRT-1231), the second after the wires of every moved cell were taken off, so neither fix is in a layout yet (runs/branch-route.rst). Clock pin slew at TT is 66.2 ps against 60 on 7 pins, IR drop on VSS is 0.525% against 0.5%, and utilization is 57.0% against 54%, mostly from the hold buffers on the scan inputs.
 - The SRAM clock lead at FF is 12 to 34 ps against the planned 40 ps. The macro's clock path ends on a long unbuffered wire, whose delay does not scale at FF. Hold at the macro inputs is repaired by the flow.
@@ -51,11 +57,11 @@ These scripts measure what `signoff` does not. Each refuses a bad input (scripts
 
 | Script | What it checks | Last result |
 |---|---|---|
-| flat_timing.py | setup and hold across the hierarchy in sta, both final netlists with each branch copy's SPEF by -path, every mode at SS and FF | not run on final outputs: no routed top (top-grt-1 is the last finished top stage) |
-| port_clock.py | skew and insertion at the port registers, SRAM clock lead at SS and FF | det_branch 16 passed, 5 failed (leads), branch-route-1 |
-| layout_targets.py | partition utilization, channel widths, pin sides, SLVT share, withdrawn macro | 20 passed, 1 failed (branch utilization), branch-route-1 with top-place-5 |
-| scan_shift.sh | a shift through every chain of the netlist with cell models | det_branch 4 of 4 chains on the routed netlist; det_top 21 of 21 on the stitched netlist |
-| four_state.sh | no unknown control output after reset in Icarus | RTL 11 of 11; stitched top netlist 10 of 11 (scan_out) |
+| flat_timing.py | setup and hold across the hierarchy in sta, both final netlists with each branch copy's SPEF by -path, every mode at SS and FF | func setup -301.0 ps at SS, hold -346.7 ps at SS and -242.3 ps at FF, shift hold -528.9 ps; 2,732 drivers without parasitics (top-route-2 with branch-route-1) |
+| port_clock.py | skew and insertion at the port registers, SRAM clock lead at SS and FF | det_branch 16 passed, 5 failed (leads), branch-route-1; det_top port registers 353.3 to 824.5 ps at SS, 8 lead misses, top-route-2 |
+| layout_targets.py | partition utilization, channel widths, pin sides, SLVT share, withdrawn macro | 21 passed, 1 failed (branch utilization), top-route-2 with branch-route-1 |
+| scan_shift.sh | a shift through every chain of the netlist with cell models | det_branch 4 of 4 chains, det_top 21 of 21, both on the routed netlists (top-route-2, branch-route-1) |
+| four_state.sh | no unknown control output after reset in Icarus | RTL 11 of 11; routed top netlist 10 of 11 (scan_out), top-route-2 |
 | floorplan_targets.py | placed database against the floorplan and scan plan | det_branch 37 of 37 |
 
 ## Layout of the repository
