@@ -85,7 +85,7 @@ The project needs the machine's `signoff` command, OpenROAD, Yosys, Verilator, I
 
 - Test command (CI): `make ci`. It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the branch flow through stitching, the top's synthesis, the withdrawn-macro check, `signoff run --early` at both levels, the floorplan and scan target check and the short four-state and scan shift checks, and ends with a line `N passed, N failed`.
 - Full build and sign-off: `make signoff` builds both levels to GDS, runs `signoff run` on det_branch and then det_top, and runs the own checks. `make handoff` collects GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels under build/handoff. `THREADS` sets the thread count, 8 by default.
-- Stages one at a time: `make branch-place`, `branch-cts`, `branch-grt`, `branch-route`, `branch-final`, `branch-gds`, `branch-final-views`, and the same with `top-`. `make branch-eco` runs the ECO stage, which the finish stage does not take yet, because its detailed route stops on a pin without an access point (branch-eco-1 and branch-eco-2).
+- Stages one at a time: `make branch-place`, `branch-cts`, `branch-grt`, `branch-route`, `branch-final`, `branch-gds`, `branch-final-views`, and the same with `top-`. `make branch-eco` runs the ECO stage, which the finish stage does not take yet, because its detailed route stops on a pin without an access point (branch-eco-1 and branch-eco-2). For the branch it now takes every signal wire off and reroutes on the global route's guides (design(eco_reroute)); that has not been run yet.
 - Model and cases: `python3 -m pytest -q model` and `python3 model/gen_cases.py`.
 
 build/ holds every result and is never committed. Each stage writes its database there and reruns only when the checksum of its inputs changes.
