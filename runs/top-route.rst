@@ -197,7 +197,7 @@ Nine of the failures were pending rows written before the route with nothing fai
    * - placement
      - 347 cells beyond 30 um from a tap
    * - gatesim, rtl
-     - test=backpressure fails on the final netlist; 676 random-compare differences at u_branch3/elem_addr from cycle 0; causes not traced
+     - test=backpressure fails on the final netlist, likely because its scan port step pulses scan_en, which in the stitched netlist also shifts every chain (read from the bench, not traced); 676 random-compare differences at u_branch3/elem_addr from cycle 0, cause not traced
    * - size
      - 79,163 cells against 54,000
 

@@ -43,7 +43,7 @@ Top figures before top-route-2 rest on the placed branch's estimated view and ar
 
 signoff/pending lists every miss with its figure. The main ones:
 
-- det_top (top-route-2): the branch stack (four 250 um wide blocks whose channels are blocked for placement) lies between the west region and the east strip. Every net and clock branch that crosses it runs 250 um or more without a repeater, which gives 188 slew misses up to 0.92 ns, and the clock tree spreads the registers from about 346 to 857 ps, which gives setup -302.2 ps and hold -347.7 ps at SS and 253.9 ps of port register skew. The next tree is a planned trunk with one subtree per region and the east fed along the north band. The layout keeps 15 router violations, one short where a top wire runs in the branch's north band (the top was routed on the placed branch's abstract), 23 n-wells and 347 cells without a near tap west of the branch column, 29 M9 width markers at the bump landings, and IR drop of 4.00% against 2.5%. The final netlist fails one gate-level bench run (backpressure) and the RTL random compare, for causes not yet traced. The top's own logic is 82,182 cells against the 54,000 limit.
+- det_top (top-route-2): the branch stack (four 250 um wide blocks whose channels are blocked for placement) lies between the west region and the east strip. Every net and clock branch that crosses it runs 250 um or more without a repeater, which gives 188 slew misses up to 0.92 ns, and the clock tree spreads the registers from about 346 to 857 ps, which gives setup -302.2 ps and hold -347.7 ps at SS and 253.9 ps of port register skew. The next tree is a planned trunk with one subtree per region and the east fed along the north band. The layout keeps 15 router violations, one short where a top wire runs in the branch's north band (the top was routed on the placed branch's abstract), 23 n-wells and 347 cells without a near tap west of the branch column, 29 M9 width markers at the bump landings, and IR drop of 4.00% against 2.5%. The final netlist fails one gate-level bench run (backpressure), whose scan port step pulses scan_en and so, in the stitched netlist, also shifts the chains (the likely cause, read from the bench), and the RTL random compare, for a cause not yet traced. The top's own logic is 82,182 cells against the 54,000 limit.
 - The RTL is frozen at commit d38cb92 (specification, RTL freeze). The placed and clock-tree runs of det_top called for no RTL change, because their worst paths lie in the crossing of the branch stack and not in the logic.
 - det_branch: the routed layout keeps 123 slew misses on tie nets that synthesis shares across a module, and hold misses of up to 36.7 ps at the scan inputs in shift mode. The placement stage now gives every load its own tie cell, and an ECO stage repairs both on the routed database, but both runs stopped in detailed route on a pin without an access point (DRT-1231), the second after the wires of every moved cell were taken off, so neither fix is in a layout yet (runs/branch-route.rst). Clock pin slew at TT is 66.2 ps against 60 on 7 pins, IR drop on VSS is 0.525% against 0.5%, and utilization is 57.0% against 54%, mostly from the hold buffers on the scan inputs.
 - The SRAM clock lead at FF is 12 to 34 ps against the planned 40 ps. The macro's clock path ends on a long unbuffered wire, whose delay does not scale at FF. Hold at the macro inputs is repaired by the flow.
