@@ -27,11 +27,15 @@ port_budget $outside 460 [get_ports res_*]
 port_budget $outside 4000 [get_ports {scan_in* scan_out*}]
 
 # scan_en holds every scan flop on its functional input, so nothing that the
-# scan ports carry is used in mission mode. They are timed in shift and capture.
+# scan ports carry is used in mission mode, and their setup is timed in shift
+# and capture. Hold from the scan inputs stays timed here as well: the flow
+# repairs hold with this SDC, and the scan input's first flop must hold in
+# shift, where the chain's previous flop in det_top launches on the same
+# edge.
 set scan_inputs [stitched [get_ports scan_in*]]
 set scan_outputs [stitched [get_ports scan_out*]]
 if {[llength $scan_inputs] > 0} {
-    set_false_path -from $scan_inputs
+    set_false_path -setup -from $scan_inputs
 }
 if {[llength $scan_outputs] > 0} {
     set_false_path -to $scan_outputs

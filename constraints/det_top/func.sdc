@@ -42,11 +42,14 @@ port_budget $det_outside 4000 $det_scan_ports
 port_budget $apb_outside 4000 $apb_scan_ports
 
 # scan_en holds every scan flop on its functional input, so nothing that the
-# scan ports carry is used in mission mode. They are timed in shift and capture.
+# scan ports carry is used in mission mode, and their setup is timed in shift
+# and capture. Hold from the scan inputs stays timed here as well, so that
+# the flow, which repairs hold with this SDC, holds the first flop of each
+# chain in shift.
 set scan_inputs [stitched [get_ports scan_in*]]
 set scan_outputs [stitched [get_ports scan_out*]]
 if {[llength $scan_inputs] > 0} {
-    set_false_path -from $scan_inputs
+    set_false_path -setup -from $scan_inputs
 }
 if {[llength $scan_outputs] > 0} {
     set_false_path -to $scan_outputs

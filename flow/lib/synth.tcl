@@ -97,7 +97,10 @@ abc -script $abc_script_file {*}$liberty_args {*}$dont_use_args \
 
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell {*}$kit(tie_hi) -locell {*}$kit(tie_lo)
+# Each constant bit gets a tie cell of its own: with one shared tie cell,
+# constant outputs of a block join into one net, which the level above sees
+# as shorted ports.
+hilomap -hicell {*}$kit(tie_hi) -locell {*}$kit(tie_lo)
 insbuf -buf {*}$kit(buffer)
 
 # CHECKS AND REPORTS
