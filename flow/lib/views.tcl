@@ -31,6 +31,39 @@ file mkdir $view_dir
 set prefix $view_dir/${name}_$view
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $prefix.lef.tmp
+    # The bloated obstruction of each layer is the box of the layer's shapes,
+    # which leaves open a band of about 0.5 um at the north and south edges,
+    # outside the rails. The routed block has wires there, and det_top's
+    # router, taking the band for free, ran a wire across it (top-route-2,
+    # an LVS short). Each obstruction takes the whole outline.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set outline [format "%g %g %g %g" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+        [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+    set handle [open $prefix.lef.tmp r]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set in_obs 0
+    set widened 0
+    set out {}
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obs 1
+        } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+            set in_obs 0
+        } elseif {$in_obs && [regexp {^(\s*RECT\s+)[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+(\s*;.*)$} $line -> head tail]} {
+            set line "$head$outline$tail"
+            incr widened
+        }
+        lappend out $line
+    }
+    if {$widened == 0} {
+        fail "no obstruction found in the abstract of $name"
+    }
+    set handle [open $prefix.lef.tmp w]
+    puts -nonewline $handle [join $out "\n"]
+    close $handle
     file rename -force $prefix.lef.tmp $prefix.lef
 }
 write_timing_model -library_name ${name}_${view}_$corner ${prefix}_$corner.lib.tmp
