@@ -80,5 +80,88 @@ foreach blockage [$block getBlockages] {
 }
 puts "taps removed under blockages: $removed"
 
+# Rows that pass under a blockage keep their taps only outside it, and tapcell
+# spaces them from the row's start, not from the blockage's edge. A short
+# stretch of row between two blockages, such as a channel's mouth beside the
+# list bay, was left more than 70 um from a tap (top-route-2, at x 102.5 um).
+# Every free stretch of a row gets a tap at each end that lies farther than
+# the tap distance from the nearest tap in it.
+set dbu [$block getDbUnitsPerMicron]
+set distance [expr {round($design(tap_distance) * $dbu)}]
+set tap_master [$db findMaster $kit(tap_cell)]
+set tap_width [$tap_master getWidth]
+set blocked {}
+foreach blockage [$block getBlockages] {
+    lappend blocked [$blockage getBBox]
+}
+set taps_by_row [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $kit(tap_cell)} {
+        lassign [$inst getLocation] x y
+        dict lappend taps_by_row $y $x
+    }
+}
+set added 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set origin [$box xMin]
+    set free [list [list [$box xMin] [$box xMax]]]
+    foreach cut $blocked {
+        if {[$cut yMin] >= [$box yMax] || [$cut yMax] <= [$box yMin]} {
+            continue
+        }
+        set next {}
+        foreach stretch $free {
+            lassign $stretch low high
+            if {[$cut xMax] <= $low || [$cut xMin] >= $high} {
+                lappend next $stretch
+                continue
+            }
+            if {[$cut xMin] > $low} {
+                lappend next [list $low [$cut xMin]]
+            }
+            if {[$cut xMax] < $high} {
+                lappend next [list [$cut xMax] $high]
+            }
+        }
+        set free $next
+    }
+    set row_taps [lsort -integer [expr {[dict exists $taps_by_row [$box yMin]] ? [dict get $taps_by_row [$box yMin]] : {}}]]
+    foreach stretch $free {
+        lassign $stretch low high
+        # The first and last whole sites of the stretch.
+        set first [expr {$origin + (($low - $origin + $site_width - 1) / $site_width) * $site_width}]
+        set last [expr {$origin + (($high - $tap_width - $origin) / $site_width) * $site_width}]
+        if {$last < $first} {
+            continue
+        }
+        set inside {}
+        foreach x $row_taps {
+            if {$x >= $low && $x + $tap_width <= $high} {
+                lappend inside $x
+            }
+        }
+        set wanted {}
+        if {[llength $inside] == 0 || [lindex $inside 0] - $first > $distance} {
+            lappend wanted $first
+        }
+        if {[llength $inside] == 0 || $last - [lindex $inside end] > $distance} {
+            if {[llength $wanted] == 0 || $last - $first >= $tap_width} {
+                lappend wanted $last
+            }
+        }
+        foreach x [lsort -unique -integer $wanted] {
+            set tap [odb::dbInst_create $block $tap_master TAP_STRETCH_$added]
+            $tap setOrient [$row getOrient]
+            $tap setLocation $x [$box yMin]
+            $tap setPlacementStatus LOCKED
+            lappend row_taps $x
+            incr added
+        }
+    }
+}
+puts "taps added at the ends of free row stretches: $added"
+
 report_design_area
 save_stage floorplan
