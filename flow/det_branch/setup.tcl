@@ -36,7 +36,11 @@ set design(early_clock_pins) {
     fakeram_256x64 {pin clk lead 80 min 70 max 90 reach 100}
 }
 set design(lead_rounds) 6
-set design(lead_wire_cost) 0.0     ;# ps of error per um from driver to pin
+# The SRAM clock pins kept 67 to 81 ps of lead at SS but only 12 to 34 ps at
+# FF (branch-route-1): they hung on long unbuffered wires, whose delay does
+# not shrink at FF as the registers' buffers do. Each um from the driver
+# now counts as half a ps of error in the search.
+set design(lead_wire_cost) 0.5     ;# ps of error per um from driver to pin
 set design(cts_root_buffer) BUFx12f_ASAP7_75t_L
 set design(cts_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set design(cts_cluster_size) 20

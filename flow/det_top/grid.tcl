@@ -45,9 +45,12 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 # BUMP LANDINGS
 # Flip-chip bumps sit on each rail's M9 straps every 50 um, so that the two
-# rails alternate every 25 um along a row. Each bump lands on a 10 x 10 um
-# square of M9 centred on its strap, so that the current spreads over a
-# pad's area as it does in the package.
+# rails alternate every 25 um along a row. Each bump lands on a square pad
+# of M9, design(bump_landing) wide, centred on its strap, so that the current spreads over a pad's
+# area as it does in the package. M9 may be at most 2 um wide (M9.W.5), so
+# the pad is slotted: three bars each way, bump_bar wide, whose outer edges
+# make the pad's outline, with four square slots between them that keep the
+# 1 um spacing of wide M9 (M9.S.8).
 proc grid_finish {} {
     global design
     set block [ord::get_db_block]
@@ -55,6 +58,14 @@ proc grid_finish {} {
     set height [expr {[[$block getDieArea] dy] / double($dbu)}]
     set layer [[ord::get_db_tech] findLayer M9]
     set half [expr {$design(bump_landing) / 2}]
+    set bar_half [expr {$design(bump_bar) / 2}]
+    set step [expr {$half - $bar_half}]
+    set bars [list [expr {-$step}] 0.0 $step]
+    set slot [expr {$step - 2 * $bar_half}]
+    if {2 * $bar_half > 2.0 || $slot < 1.0} {
+        fail [format "bump landing bars of %.2f um leave slots of %.2f um; M9 wants bars of at most 2 um and slots of at least 1 um" \
+            $design(bump_bar) $slot]
+    }
     set bumps [open [report_file bumps.txt] w]
     foreach net_name {VDD VSS} {
         set net [$block findNet $net_name]
@@ -72,8 +83,15 @@ proc grid_finish {} {
         set landing [odb::dbSWire_create $net ROUTED]
         foreach x [lsort -real $columns] {
             for {set y 25.0} {$y + $half <= $height} {set y [expr {$y + $design(bump_pitch)}]} {
-                odb::dbSBox_create $landing $layer [expr {round(($x - $half) * $dbu)}] [expr {round(($y - $half) * $dbu)}] \
-                    [expr {round(($x + $half) * $dbu)}] [expr {round(($y + $half) * $dbu)}] STRIPE
+                foreach offset $bars {
+                    # A vertical and a horizontal bar at each offset.
+                    set cx [expr {$x + $offset}]
+                    set cy [expr {$y + $offset}]
+                    odb::dbSBox_create $landing $layer [expr {round(($cx - $bar_half) * $dbu)}] [expr {round(($y - $half) * $dbu)}] \
+                        [expr {round(($cx + $bar_half) * $dbu)}] [expr {round(($y + $half) * $dbu)}] STRIPE
+                    odb::dbSBox_create $landing $layer [expr {round(($x - $half) * $dbu)}] [expr {round(($cy - $bar_half) * $dbu)}] \
+                        [expr {round(($x + $half) * $dbu)}] [expr {round(($cy + $bar_half) * $dbu)}] STRIPE
+                }
                 puts $bumps [format "%s %.2f %.2f" $net_name $x $y]
             }
         }

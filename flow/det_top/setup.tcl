@@ -64,7 +64,11 @@ set design(crossing_buffer) BUFx16f_ASAP7_75t_L
 
 # POWER
 set design(bump_pitch) 50.0
-set design(bump_landing) 10.0
+# A bump's landing is a pad's size, 16 um: fed at nine points of a 10 um
+# landing, top-route-2 read 4.00% of static drop against 2.5%, and the
+# spread of the current under the bump counts as much as the grid.
+set design(bump_landing) 16.0
+set design(bump_bar) 1.6
 
 # CLOCK TREE
 # A branch's clock pin leads the top's registers by the branch's own
@@ -73,6 +77,13 @@ set design(lead_clock) det_clk
 set design(early_clock_pins) {
     fakeram_256x64 {pin clk lead 80 min 70 max 90 reach 100}
     det_branch {pin det_clk lead view tolerance 15 reach 600}
+}
+# The north band and the east strip get subtrees of their own, each hung on
+# the main tree at the lead that its subtree takes (see the clock tree
+# stage).
+set design(clock_regions) {
+    north {buffer BUFx16f_ASAP7_75t_L tolerance 15 reach 600}
+    east {buffer BUFx16f_ASAP7_75t_L tolerance 15 reach 600}
 }
 set design(lead_rounds) 6
 set design(lead_wire_cost) 0.0     ;# ps of error per um from driver to pin

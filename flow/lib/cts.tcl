@@ -5,6 +5,11 @@ set_routing_layers -signal $design(min_layer)-$design(max_layer)
 
 set block [ord::get_db_block]
 
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # EARLY CLOCK PINS
 # The tree builder would give the SRAMs, and at the top the branches, a tree
 # of their own, clocked far from the registers around them. Their clock pins
@@ -47,6 +52,118 @@ foreach inst [$block getInsts] {
 }
 puts "clock pins taken off the tree: [llength $early_pins]"
 
+# CLOCK REGIONS
+# At det_top one tree over the whole die put its upper levels over the
+# branch stack, where there are no rows; the legalizer moved those buffers
+# up to 100 um, and the east strip's registers arrived 510 ps after the west
+# region's (top-cts-2). Each region named in design(clock_regions) gets a
+# subtree of its own under a region buffer: the north band from a buffer at
+# its west end, the east strip from a buffer at the east mouth of the middle
+# channel, fed through the channel by a buffer at its west mouth. The region
+# buffer's input stays on the main tree while the trees are built, and is
+# then hung back on it at the lead that its own subtree takes, as an SRAM's
+# clock pin is.
+proc stack_geometry {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "fakeram_256x64"} {
+            lappend boxes [$inst getBBox]
+        }
+    }
+    if {[llength $boxes] < 2} {
+        fail "clock regions need the branch stack, found [llength $boxes] blocks"
+    }
+    set boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes]
+    set lower [lindex $boxes [expr {[llength $boxes] / 2 - 1}]]
+    set upper [lindex $boxes [expr {[llength $boxes] / 2}]]
+    return [dict create west [[lindex $boxes 0] xMin] east [[lindex $boxes 0] xMax] \
+        south [[lindex $boxes 0] yMin] north [[lindex $boxes end] yMax] \
+        channel_y [expr {([$lower yMax] + [$upper yMin]) / 2}]]
+}
+
+proc in_region {region x y stack} {
+    switch $region {
+        north {return [expr {$y > [dict get $stack north]}]}
+        east {return [expr {$x > [dict get $stack east] && $y <= [dict get $stack north]}]}
+    }
+    fail "unknown clock region $region"
+}
+
+set region_pins {}
+if {[info exists design(clock_regions)] && [llength $design(clock_regions)] > 0} {
+    set dbu [$block getDbUnitsPerMicron]
+    set stack [stack_geometry]
+    set core [$block getCoreArea]
+    set mouth [expr {round(($design(macro_halo) + 1.5) * $dbu)}]
+    set port [$block findBTerm $design(lead_clock)]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        fail "no net on the $design(lead_clock) port"
+    }
+    set root_net [$port getNet]
+    dict for {region plan} $design(clock_regions) {
+        set master [[ord::get_db] findMaster [dict get $plan buffer]]
+        if {$master eq "NULL"} {
+            fail "clock region $region: no cell [dict get $plan buffer]"
+        }
+        set moved {}
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [center [$iterm getInst]] x y
+            if {[in_region $region $x $y $stack]} {
+                lappend moved $iterm
+            }
+        }
+        if {[llength $moved] == 0} {
+            fail "clock region $region: no clock pin of $design(lead_clock) in it"
+        }
+        set region_net [odb::dbNet_create $block $design(lead_clock)_$region]
+        $region_net setSigType CLOCK
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $region_net
+        }
+        set root [odb::dbInst_create $block $master clkregion_${region}]
+        [$root findITerm Y] connect $region_net
+        switch $region {
+            north {
+                set x [dict get $stack west]
+                set y [expr {([dict get $stack north] + [$core yMax]) / 2}]
+                set entry $root
+            }
+            east {
+                set x [expr {[dict get $stack east] + $mouth}]
+                set y [dict get $stack channel_y]
+                set feeder [odb::dbInst_create $block $master clkregion_${region}_feed]
+                $feeder setLocation [expr {[dict get $stack west] - $mouth - [$master getWidth]}] $y
+                $feeder setPlacementStatus PLACED
+                set trunk [odb::dbNet_create $block $design(lead_clock)_${region}_trunk]
+                $trunk setSigType CLOCK
+                [$feeder findITerm Y] connect $trunk
+                [$root findITerm A] connect $trunk
+                $trunk setDoNotTouch 1
+                set entry $feeder
+            }
+        }
+        $root setLocation $x $y
+        $root setPlacementStatus PLACED
+        [$entry findITerm A] connect $root_net
+        lappend region_pins [list $region $entry $root_net [dict get $plan tolerance] [dict get $plan reach]]
+        puts [format "clock region %s: %d clock pins under %s" $region [llength $moved] [$root getName]]
+    }
+    detailed_placement -max_displacement $design(max_displacement)
+    if {[llength [info commands set_cts_config]] > 0} {
+        foreach entry $region_pins {
+            set trunk [$block findNet $design(lead_clock)_[lindex $entry 0]_trunk]
+            if {$trunk ne "NULL"} {
+                set_cts_config -skip_nets [$trunk getName]
+            }
+        }
+    }
+}
+
 # TREE
 clock_tree_synthesis -root_buf $design(cts_root_buffer) -buf_list $design(cts_buffers) \
     {*}$design(cts_options)
@@ -69,9 +186,32 @@ proc mean_register_arrival {clock {property arrival_max_rise}} {
     return [expr {$total / $count}]
 }
 
-proc center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# REGION LEADS
+# Each region's entry pin leads the mean register arrival by the delay from
+# it to its region's registers, measured on the built subtree. The pin then
+# comes off and is hung back like the others.
+foreach entry $region_pins {
+    lassign $entry region inst root_net tolerance reach
+    set iterm [$inst findITerm A]
+    set pin_arrival [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $design(lead_clock) -clock_pins] {
+        set reg [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        lassign [center $reg] x y
+        if {[in_region $region $x $y $stack]} {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        fail "clock region $region: no registers found after the tree"
+    }
+    set insertion [expr {$total / $count - $pin_arrival}]
+    puts [format "clock region %s: %d registers, %.1f ps from %s/A" $region $count $insertion [$inst getName]]
+    $iterm disconnect
+    lappend early_pins [list $inst $root_net [dict create pin A lead $insertion \
+        min [expr {$insertion - $tolerance}] max [expr {$insertion + $tolerance}] reach $reach]]
 }
 
 # LEAD

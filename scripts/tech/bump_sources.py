@@ -2,9 +2,11 @@ import argparse
 import sys
 from pathlib import Path
 
-# Each bump feeds its 10 x 10 um landing at nine points, three by three, as
-# a pad spreads its current, instead of one node at its centre.
-OFFSETS = (-4.0, 0.0, 4.0)
+# Each bump feeds its 16 x 16 um landing at nine points, where the landing's
+# three bars each way cross (7.2 um apart, as the grid stage draws them with
+# 1.6 um bars), as a pad spreads its current, instead of one node at its
+# centre.
+OFFSETS = (-7.2, 0.0, 7.2)
 
 
 def main():
