@@ -82,11 +82,15 @@ set design(early_clock_pins) {
 # the main tree at the lead that its subtree takes (see the clock tree
 # stage).
 set design(clock_regions) {
-    north {buffer BUFx16f_ASAP7_75t_L tolerance 15 reach 600}
-    east {buffer BUFx16f_ASAP7_75t_L tolerance 15 reach 600}
+    north {buffer BUFx16f_ASAP7_75t_L tolerance 15 reach 300}
+    east {buffer BUFx16f_ASAP7_75t_L tolerance 15 reach 300}
 }
+set design(clock_trunk_span) 90.0
 set design(lead_rounds) 6
-set design(lead_wire_cost) 0.0     ;# ps of error per um from driver to pin
+# With no cost for wire, a trial hung the east trunk on a tree net 300 um
+# away and loaded it with 970 fF, 3.3 ns of delay. Each um from the driver
+# counts as half a ps of error.
+set design(lead_wire_cost) 0.5     ;# ps of error per um from driver to pin
 set design(cts_root_buffer) BUFx12f_ASAP7_75t_L
 set design(cts_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # The tree builder would put the 124 clock gates on a tree of their own and

@@ -91,6 +91,7 @@ proc in_region {region x y stack} {
 }
 
 set region_pins {}
+set trunk_nets {}
 if {[info exists design(clock_regions)] && [llength $design(clock_regions)] > 0} {
     set dbu [$block getDbUnitsPerMicron]
     set stack [stack_geometry]
@@ -108,7 +109,7 @@ if {[info exists design(clock_regions)] && [llength $design(clock_regions)] > 0}
         }
         set moved {}
         foreach iterm [$root_net getITerms] {
-            if {[$iterm isOutputSignal]} {
+            if {[$iterm isOutputSignal] || [string match clkregion_* [[$iterm getInst] getName]]} {
                 continue
             }
             lassign [center [$iterm getInst]] x y
@@ -134,17 +135,34 @@ if {[info exists design(clock_regions)] && [llength $design(clock_regions)] > 0}
                 set entry $root
             }
             east {
+                # The trunk runs along the north band, where there are rows,
+                # from a feeder at its west end over repeaters no more than
+                # design(clock_trunk_span) apart to the region buffer at the
+                # east end, above the strip. A net through a channel would
+                # be 250 um long with no place for a repeater.
+                set y [expr {([dict get $stack north] + [$core yMax]) / 2}]
                 set x [expr {[dict get $stack east] + $mouth}]
-                set y [dict get $stack channel_y]
-                set feeder [odb::dbInst_create $block $master clkregion_${region}_feed]
-                $feeder setLocation [expr {[dict get $stack west] - $mouth - [$master getWidth]}] $y
-                $feeder setPlacementStatus PLACED
-                set trunk [odb::dbNet_create $block $design(lead_clock)_${region}_trunk]
-                $trunk setSigType CLOCK
-                [$feeder findITerm Y] connect $trunk
-                [$root findITerm A] connect $trunk
-                $trunk setDoNotTouch 1
-                set entry $feeder
+                set west_x [expr {[dict get $stack west] - $mouth - [$master getWidth]}]
+                set span [expr {round($design(clock_trunk_span) * $dbu)}]
+                set hops [expr {int(ceil(double($x - $west_x) / $span))}]
+                set previous ""
+                for {set hop 0} {$hop < $hops} {incr hop} {
+                    set stage [odb::dbInst_create $block $master clkregion_${region}_trunk$hop]
+                    $stage setLocation [expr {$west_x + $hop * ($x - $west_x) / $hops}] $y
+                    $stage setPlacementStatus PLACED
+                    set trunk [odb::dbNet_create $block $design(lead_clock)_${region}_trunk$hop]
+                    $trunk setSigType CLOCK
+                    [$stage findITerm Y] connect $trunk
+                    if {$previous ne ""} {
+                        [$stage findITerm A] connect [[$previous findITerm Y] getNet]
+                    }
+                    lappend trunk_nets [$trunk getName]
+                    if {$hop == 0} {
+                        set entry $stage
+                    }
+                    set previous $stage
+                }
+                [$root findITerm A] connect [[$previous findITerm Y] getNet]
             }
         }
         $root setLocation $x $y
@@ -154,13 +172,10 @@ if {[info exists design(clock_regions)] && [llength $design(clock_regions)] > 0}
         puts [format "clock region %s: %d clock pins under %s" $region [llength $moved] [$root getName]]
     }
     detailed_placement -max_displacement $design(max_displacement)
-    if {[llength [info commands set_cts_config]] > 0} {
-        foreach entry $region_pins {
-            set trunk [$block findNet $design(lead_clock)_[lindex $entry 0]_trunk]
-            if {$trunk ne "NULL"} {
-                set_cts_config -skip_nets [$trunk getName]
-            }
-        }
+    # The trunk keeps its repeaters: the tree builder skips its nets, and
+    # each is shorter than the longest clock wire that repair would buffer.
+    if {[llength $trunk_nets] > 0} {
+        set_cts_config -skip_nets $trunk_nets
     }
 }
 
@@ -197,7 +212,7 @@ foreach entry $region_pins {
     set total 0.0
     set count 0
     foreach pin [all_registers -clock $design(lead_clock) -clock_pins] {
-        set reg [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set reg [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         lassign [center $reg] x y
         if {[in_region $region $x $y $stack]} {
             set total [expr {$total + [get_property $pin arrival_max_rise]}]
@@ -210,8 +225,10 @@ foreach entry $region_pins {
     set insertion [expr {$total / $count - $pin_arrival}]
     puts [format "clock region %s: %d registers, %.1f ps from %s/A" $region $count $insertion [$inst getName]]
     $iterm disconnect
-    lappend early_pins [list $inst $root_net [dict create pin A lead $insertion \
-        min [expr {$insertion - $tolerance}] max [expr {$insertion + $tolerance}] reach $reach]]
+    # Region entries are hung first: their subtrees hold thousands of
+    # registers, and a pin hung after them would see its lead change.
+    set early_pins [linsert $early_pins 0 [list $inst $root_net [dict create pin A lead $insertion \
+        min [expr {$insertion - $tolerance}] max [expr {$insertion + $tolerance}] reach $reach]]]
 }
 
 # LEAD
