@@ -117,3 +117,26 @@ branch-eco-2 repeats the ECO at 4 threads with one change: after legalization, e
     [ERROR DRT-1231] Pin u_chain/u_recip2/stage_g\[2\].carry_g.remainder_q\[2\]$_DFF_P_/SI does not have access point
 
 The router again went through the whole die (487 violations after the first pass, in 41 minutes) and stopped in its second pass on the same scan input as branch-eco-1. That flop was neither moved nor resized, so its access point is lost to a neighbour, not to its own wires. The next try takes the wires off every net and keeps the guides, which the kit's notes give at about 20 minutes for a smaller block. The finish stage still takes the routed database, and the branch figures stay those of branch-route-1.
+
+Rebuild (branch-route-2)
+------------------------
+
+branch-route-2 rebuilds det_branch from synthesis on a new build folder with four changes against branch-route-1: synthesis gives each constant bit its own tie cell (hilomap without -singleton), the functional SDC keeps hold timed from the scan inputs (only their setup is a false path), the SRAM lead search counts half a ps of error per um of wire, and the abstract's obstructions take the whole outline. Placement ran at 8 threads (WNS +6.2 ps at placement), the clock tree, global route and detailed route at 10::
+
+    cts: WNS 0.1 ps, TNS 0.0 ps
+    cts: hold WNS 4.3 ps
+    Total          2568440        494103           19.24%             0 /  0 /  0
+    grt: WNS -0.8 ps, TNS -0.9 ps
+    grt: hold WNS 9.9 ps
+    route: 0 violations
+    stage route: 2896 s
+
+Detailed route converged in 2,896 s (13,228 violations after the first pass, 0 at the end). The SRAM clock leads at SS came out at 63.6 to 88.2 ps and at FF at 16.7 to 29.6 ps (the tree stage's report), so the wire cost did not lift the FF leads.
+
+`signoff run signoff/det_branch.toml -j 10` on the result ended SIGNOFF FAIL only on stale pending rows (slack and IR now passed) and on the record. With the rows rewritten, `signoff run signoff/det_branch.toml -j 10 --record` ended::
+
+    SIGNOFF OPEN det_branch (not signed off): 25 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Figures of that run: setup +16.3 ps at SS, hold +0.98 ps (worst of every mode and corner), static IR drop 0.372% on VDD and 0.359% on VSS against 0.5%, 0 router violations, 0 DRC markers in the 47 windows the deck ran, LVS clean, 66,626 cells buffers and ties aside (69,016 synthesized), 31.5 mW. Open: four input ports meet logic without a buffer (elem_first, elem_valid, rst_n, store_we), and clock pin slew at TT reaches 112.25 ps on 14 of 5,734 pins (u_chain/u_e24), against 60 ps. The leaf nets behind that slew were not traced.
+
+.. image:: branch_route.png

@@ -205,4 +205,16 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      - 8,549 (with the four macros' wrappers)
      - :doc:`branch-place`
 
+   * - branch-route-2
+     - det_branch
+     - rebuilt from synthesis: detailed route, final, GDS, views, sign-off
+     - +16.3
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 66,626 (sign-off count, buffers and ties aside)
+     - 9,621
+     - :doc:`branch-route`
+
 Placement runs leave the hold, overflow and DRC columns empty except where the placed report gave a figure. The det_top placement runs time the branches through an estimated view written from the placed branch database, so every top figure there is an estimate. The figures of top-route-2 are those of its sign-off run, with the routed clock trees and extracted parasitics; the branches are timed there by their routed views.
