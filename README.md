@@ -2,38 +2,38 @@
 
 VIRGA-DET is the 4x4 list-based soft-cancellation MIMO detector of an NR handset modem, one instance per downlink carrier, in ASAP7 at 1.06 GHz. It takes one resource element every 10 cycles (QPSK to 256QAM, up to four layers) and returns extrinsic LLRs at a fixed latency. This release is rebuilt for the memory release that withdraws the 256x128 SRAM: the twelve former instances now sit on 24 fakeram_256x64 macros in rebank pairs, with no change of latency in cycles. det_top holds the ports, the list stage, the merge and eight SRAMs. det_branch is hardened once and placed four times, each copy with four SRAMs.
 
-![det_branch after routing (branch-route-1)](runs/branch_route.png)
+![det_branch after routing (branch-route-2)](runs/branch_route.png)
 
 ![det_top after routing (top-route-2)](runs/top_route.png)
 
-The design is **not signed off**. det_branch is routed, streamed to GDS and judged by a whole `signoff run` in every mode and corner: 23 checks pass, and slew, hold, IR drop and clock slew stay open on the pending list (branch-route-1, second run, figures in runs/signoff.csv). det_top is routed (top-route-2, 15 router violations left), streamed to GDS with the branch's layout, and judged by a whole `signoff run` in every mode and corner, which ends SIGNOFF FAIL: 8 checks pass, the misses stand on the pending list, and the failures are pending rows that no longer failed and two configuration gaps, both since closed (runs/top-route.rst). Its registers spread over about 510 ps of clock arrival, so it misses setup by 302.2 ps and hold by 347.7 ps at SS. The RTL is frozen at commit d38cb92.
+The design is **not signed off**. det_branch is routed, streamed to GDS and judged by a whole `signoff run` in every mode and corner, which ends SIGNOFF OPEN: 25 checks pass, and four unbuffered input ports and clock pin slew at TT on 14 pins stay open on the pending list (branch-route-2, figures in runs/signoff.csv). det_top is routed (top-route-2, 15 router violations left), streamed to GDS with the branch's layout, and judged by a whole `signoff run` in every mode and corner, which ends SIGNOFF FAIL: 8 checks pass, the misses stand on the pending list, and the failures are pending rows that no longer failed and two configuration gaps, both since closed (runs/top-route.rst). Its registers spread over about 510 ps of clock arrival, so it misses setup by 302.2 ps and hold by 347.7 ps at SS. The RTL is frozen at commit d38cb92.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Element interval under full load | 10 cycles | 10 | testbench workload run, branch sign-off run of branch-route-1, 5b5c45a |
+| Element interval under full load | 10 cycles | 10 | testbench workload run, branch sign-off run of branch-route-2 |
 | Latency, first sample beat to last LLR beat | at most 120, fixed | 73, spread 0 | same |
-| LLRs against the bit-exact model | every beat | all twelve top runs and both det_branch runs pass | `signoff run` of det_branch, branch-route-1 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 30/30, 20/20; branch 30/30, 20/20 | `signoff --only bench,mutants`, d3fd760 |
-| Coverage, lines and branches | 90% | top 99.3%, 98.8%; branch 97.9%, 95.7% | `signoff --only coverage`, d3fd760 and branch-route-1 |
-| det_branch setup at SS, routed | WNS 0 at 0.943 ns | +31.3 ps (signoff, extracted) | branch-route-1 |
-| det_branch hold, routed | 0 | -36.7 ps on scan_in[3] in shift mode | branch-route-1 |
+| LLRs against the bit-exact model | every beat | all twelve top runs and both det_branch runs pass | `signoff run` of det_branch, branch-route-2 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 30/30, 20/20 (`signoff --only bench,mutants`, d3fd760); branch 30/30, 20/20 | branch: whole sign-off run of branch-route-2 |
+| Coverage, lines and branches | 90% | top 99.3%, 98.8% (`signoff --only coverage`, d3fd760); branch 100%, 98.9% | branch: whole sign-off run of branch-route-2 |
+| det_branch setup at SS, routed | WNS 0 at 0.943 ns | +16.3 ps (signoff, extracted) | branch-route-2 |
+| det_branch hold, routed | 0 | +0.98 ps, worst of every mode and corner | branch-route-2 |
 | det_top setup at SS | WNS 0 | -302.2 ps routed (signoff), -301.0 ps flat (own check); -110.1 ps after detailed placement (est.) | top-route-2, top-place-6 |
 | det_top hold | 0 | -347.7 ps at SS, -237.9 ps at FF in func, -530.0 ps in shift (signoff) | top-route-2 |
 | det_top mean register insertion, det_clk, SS | near the branch's 332 ps | 664.9 ps, registers from 346.4 to 856.7 ps (tree stage); port registers 353.3 to 824.5 ps routed | top-cts-2, top-route-2 |
 | det_top port register skew, det_clk | at most 47.2 ps | 253.9 ps at SS (signoff) | top-route-2 |
-| SRAM clock lead, branch | 70 to 90 ps at SS, at least 40 at FF | 67.2 to 80.5 ps at SS, 12.4 to 33.5 ps at FF (own check, no derates) | branch-route-1 |
-| Cells, det_branch | planned 69,000 (limit 84,000 synthesized) | 68,968 synthesized, 74,804 routed | branch-route-1 |
+| SRAM clock lead, branch | 70 to 90 ps at SS, at least 40 at FF | 58.4 to 99.4 ps at SS, 16.6 to 51.8 ps at FF (own check, no derates) | branch-route-2 |
+| Cells, det_branch | planned 69,000 (limit 84,000 synthesized) | 69,016 synthesized, 66,626 routed buffers and ties aside | branch-route-2 |
 | Cells, det_top own logic | limit 54,000 synthesized | 82,182 synthesized; 79,163 routed, buffers and ties aside | top-place-5, top-route-2 |
 | Partition utilization | 54% | 57.0% after routing | branch-route-1 |
 | Channels between partitions | at most 12 um | 11.99 um, blocked for placement | top-place-5 |
 | SLVT share | at most 25% | 0% at both levels | branch-route-1, top-place-5 |
-| IR drop, det_branch | at most 0.5% | VSS 0.525%, VDD within | branch-route-1 |
+| IR drop, det_branch | at most 0.5% | VDD 0.372%, VSS 0.359% | branch-route-2 |
 | IR drop, det_top | at most 2.5% | VDD 4.00%, VSS 3.81% | top-route-2 |
-| DRC, LVS, antenna, routing, grid, macros | clean | pass | branch-route-1 |
+| DRC, LVS, antenna, routing, grid, macros | clean | pass (antenna N/A: the kit has no rules) | branch-route-2 |
 | DRC, LVS, routing, det_top | clean | 29 M9 width markers at the bump landings (312 of 1,558 windows); 5 shorts, 23 untapped n-wells; 15 router violations; grid, macros, antenna pass | top-route-2 |
-| Power, det_branch workload | estimate | 31.5 mW | branch-route-1 |
+| Power, det_branch workload | estimate | 31.5 mW | branch-route-2 |
 | Power, det_top with four branches, workload | estimate | 200.6 mW | top-route-2 |
 | Withdrawn macro in any netlist | none | none in either synthesized or either routed netlist | layout_targets on top-route-2 and branch-route-1 |
 
@@ -45,11 +45,10 @@ signoff/pending lists every miss with its figure. The main ones:
 
 - det_top (top-route-2): the branch stack (four 250 um wide blocks whose channels are blocked for placement) lies between the west region and the east strip. Every net and clock branch that crosses it runs 250 um or more without a repeater, which gives 188 slew misses up to 0.92 ns, and the clock tree spreads the registers from about 346 to 857 ps, which gives setup -302.2 ps and hold -347.7 ps at SS and 253.9 ps of port register skew. The next tree is a planned trunk with one subtree per region and the east fed along the north band. The layout keeps 15 router violations, one short where a top wire runs in the branch's north band (the top was routed on the placed branch's abstract), 23 n-wells and 347 cells without a near tap west of the branch column, 29 M9 width markers at the bump landings, and IR drop of 4.00% against 2.5%. The final netlist fails one gate-level bench run (backpressure), whose scan port step pulses scan_en and so, in the stitched netlist, also shifts the chains (the likely cause, read from the bench), and the RTL random compare, for a cause not yet traced. The top's own logic is 82,182 cells against the 54,000 limit.
 - The RTL is frozen at commit d38cb92 (specification, RTL freeze). The placed and clock-tree runs of det_top called for no RTL change, because their worst paths lie in the crossing of the branch stack and not in the logic.
-- det_branch: the routed layout keeps 123 slew misses on tie nets that synthesis shares across a module, and hold misses of up to 36.7 ps at the scan inputs in shift mode. The placement stage now gives every load its own tie cell, and an ECO stage repairs both on the routed database, but both runs stopped in detailed route on a pin without an access point (DRT-1231), the second after the wires of every moved cell were taken off, so neither fix is in a layout yet (runs/branch-route.rst). Clock pin slew at TT is 66.2 ps against 60 on 7 pins, IR drop on VSS is 0.525% against 0.5%, and utilization is 57.0% against 54%, mostly from the hold buffers on the scan inputs.
-- The SRAM clock lead at FF is 12 to 34 ps against the planned 40 ps. The macro's clock path ends on a long unbuffered wire, whose delay does not scale at FF. Hold at the macro inputs is repaired by the flow.
+- det_branch (branch-route-2): four input ports meet logic without a buffer (elem_first, elem_valid, rst_n, store_we), since the flow buffers no port of the branch, and clock pin slew at TT reaches 112.25 ps on 14 of 5,734 pins (u_chain/u_e24), against 60 ps; the leaf nets were not traced. The tie and scan input misses of branch-route-1 are gone: synthesis now gives each constant bit its own tie cell, and the functional SDC keeps hold timed from the scan inputs.
+- The branch's SRAM clock leads are 58.4 to 99.4 ps at SS and 16.6 to 51.8 ps at FF (branch-route-2), against 70 to 90 ps and at least 40 ps. Counting wire length in the lead search did not lift the FF leads; why they shrink more than the register insertion does at FF was not traced. Hold at the macro inputs is repaired by the flow.
 - In the stitched top netlist scan_out follows the last flop of each chain, which has no reset, so the four-state check finds it unknown after reset.
 - The gain clamp at 248/256 caps a layer's SINR at 15 dB, so 256QAM LLRs are weak and four-layer 64QAM misses the model's bit error bound. These are listed as expected failures in model/test_model.py.
-- The top is floorplanned against the placed branch's abstract, whose obstructions end 0.3 um lower on the north edge than the routed branch's.
 
 ## Own checks
 
