@@ -78,19 +78,20 @@ set design(early_clock_pins) {
     fakeram_256x64 {pin clk lead 80 min 70 max 90 reach 100}
     det_branch {pin det_clk lead view tolerance 15 reach 600}
 }
-# The north band and the east strip get subtrees of their own, each hung on
-# the main tree at the lead that its subtree takes (see the clock tree
-# stage).
-set design(clock_regions) {
-    north {buffer BUFx16f_ASAP7_75t_L tolerance 15 reach 300}
-    east {buffer BUFx16f_ASAP7_75t_L tolerance 15 reach 300}
-}
+# Clock regions (the clock tree stage) are not used. top-cts-3 gave the
+# north band and the east strip subtrees of their own, the east fed along
+# the north band over repeaters 90 um apart, each hung on the main tree at
+# its measured lead with 0.5 ps of cost per um of wire. The east subtree
+# took 607 ps from its trunk's entry, and with the entry hung no earlier
+# than 312 ps ahead of the mean the east registers stayed late: setup
+# -369.6 ps and hold -843.7 ps after repair, against -286.4 and -308.0 ps
+# for top-cts-2's single tree.
+set design(clock_regions) {}
 set design(clock_trunk_span) 90.0
 set design(lead_rounds) 6
-# With no cost for wire, a trial hung the east trunk on a tree net 300 um
-# away and loaded it with 970 fF, 3.3 ns of delay. Each um from the driver
-# counts as half a ps of error.
-set design(lead_wire_cost) 0.5     ;# ps of error per um from driver to pin
+# A cost of 0.5 ps per um (top-cts-3) left the SRAM clock pins on nets
+# 255 to 311 ps ahead of the mean, so the search counts no wire here.
+set design(lead_wire_cost) 0.0     ;# ps of error per um from driver to pin
 set design(cts_root_buffer) BUFx12f_ASAP7_75t_L
 set design(cts_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # The tree builder would put the 124 clock gates on a tree of their own and
