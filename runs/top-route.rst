@@ -235,3 +235,62 @@ Own checks on the routed top
      - -242.3 (3,376)
 
 Flat setup in func at SS (-301.0 ps) lies within 1.2 ps of sign-off's, which times the branches by their views. Each session also finds 2,732 drivers without parasitics: the unread write-data inputs and, inside the branches, the tree's dummy loads, tie cells and outputs that drive nothing (one was looked at). The port register check gives det_clk arrivals at the top's port registers of 353.3 to 824.5 ps at SS, and SRAM leads of 38.6 to 125.0 ps at SS (-11.5 ps at FF on one macro). Scan shift passed through all 21 chains of the top netlist and the four of the branch, the four-state runs passed but for the listed scan_out bits, and the layout targets passed but for the branch's 57.0% utilization.
+
+Third pass: placement, clock regions and the single tree (top-place-7, top-cts-3, top-cts-4)
+--------------------------------------------------------------------------------------------
+
+The build folder was lost with the machine, so det_top was rebuilt from synthesis on the committed scripts, on the placed views of branch-route-2, with three floorplan fixes for the misses of top-route-2: the branch abstract's obstructions take the whole outline (the LVS short in the branch's north band), each free stretch of a row gets a tap at an end that lies farther than the tap distance from a tap (224 taps added, at the channel mouths and beside the list bay), and the bump landings are 16 um pads of three 1.6 um bars each way with 2.6 um slots (M9.W.5 and M9.S.8). Placement at 4 threads (top-place-7)::
+
+    place: WNS -113.9 ps, TNS -1041.5 ps
+    cells             83081 (flops 12717, clock gates 124, buffers 3906, SLVT 0)
+    taps              9588
+
+top-cts-3 tried clock regions on that placement: the north band's 256 clock pins and the east strip's 131 went under region buffers of their own, the east fed from the west end of the north band over three repeaters 85 um apart, and each region's entry was hung on the main tree at the lead that its subtree measured, with the lead search counting 0.5 ps per um of wire. It took 33 minutes at 4 threads::
+
+    clock region north: 1211 registers, 263.9 ps from clkregion_north/A
+    clock region east: 4467 registers, 607.2 ps from clkregion_east_trunk0/A
+    clkregion_east_trunk0    lead 312.0 ps at SS (plan 592.2 to 622.2)
+    [INFO RSZ-0032] Inserted 16385 hold buffers.
+    cts: WNS -369.6 ps, TNS -35847.1 ps
+    cts: hold WNS -843.7 ps
+
+The east subtree takes 607 ps from its entry, mostly the trunk along the north band and the clock gates' own subtrees, so even hung 312 ps ahead of the mean its registers arrive about 300 ps late, and with the wire cost the SRAM clock pins found only nets 255 to 311 ps ahead of the mean. A first trial without the wire cost hung the trunk on a tree net 300 um away and loaded it with 970 fF (3.3 ns of delay). The regions were set aside (the code stays in the clock tree stage, unused), and top-cts-4 builds the single tree of top-cts-2 on top-place-7, at 3 threads in 35 minutes::
+
+    mean register arrival at SS: 649.8 ps
+    [INFO RSZ-0032] Inserted 14736 hold buffers.
+    cts: WNS -147.6 ps, TNS -4938.6 ps
+    cts: hold WNS -237.5 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-cts-2
+     - top-cts-3 (regions)
+     - top-cts-4
+   * - Setup WNS after repair
+     - -286.4
+     - -369.6
+     - -147.6
+   * - Hold WNS after repair
+     - -308.0
+     - -843.7
+     - -237.5
+   * - Hold buffers
+     - 14,718
+     - 16,385
+     - 14,736
+   * - Mean register arrival, det_clk, SS
+     - 664.9
+     - 664.1
+     - 649.8
+   * - SRAM leads at SS (plan 70 to 90)
+     - 38.6 to 88.8
+     - 255.6 to 311.1
+     - 50.3 to 89.9, five of eight inside
+   * - Branch leads at SS (plan 302.3 to 332.3)
+     - 252.4 to 345.9
+     - 302.8 to 317.3
+     - 128.0, 305.7, 371.5, 351.0
+
+The worst setup paths after top-cts-4 start at det_rst_n and end at llr_valid and prior_ready (-100.1 ps in the stage's report), and the setup skew on det_clk is 435.8 ps between u_bus_south and u_branch2's clock pin. top-cts-4 differs from top-cts-2 only in its placement (top-place-7 against top-place-6); why its setup came out 139 ps better was not traced.
