@@ -294,3 +294,25 @@ The east subtree takes 607 ps from its entry, mostly the trunk along the north b
      - 128.0, 305.7, 371.5, 351.0
 
 The worst setup paths after top-cts-4 start at det_rst_n and end at llr_valid and prior_ready (-100.1 ps in the stage's report), and the setup skew on det_clk is 435.8 ps between u_bus_south and u_branch2's clock pin. top-cts-4 differs from top-cts-2 only in its placement (top-place-7 against top-place-6); why its setup came out 139 ps better was not traced.
+
+Global route (top-grt-2)
+------------------------
+
+Global route on top-cts-4 took 446 s at 14 threads and left no overflow. Setup fell from -147.6 ps on placement parasitics to -396.1 ps on routed ones::
+
+    Total          8756823       1388188           15.85%             0 /  0 /  0
+    grt: WNS -396.1 ps, TNS -37409.9 ps
+    grt: hold WNS -244.9 ps
+
+The worst path is the synchronized reset's crossing to the east strip (-287.4 ps at u_merge/token[0]): the repeater pair at the mouths of the middle channel is joined by a net of about 250 um that arrives with 707 ps of slew and 234 ps of wire delay, and a second unbuffered crossing inside u_merge adds 229 ps more::
+
+               128.5   17.2  128.3 ^ det_rst_west_repeater/A (BUFx16f_ASAP7_75t_L)
+     1   50.0   30.0   48.5  176.8 ^ det_rst_west_repeater/Y (BUFx16f_ASAP7_75t_L)
+               707.2  234.4  411.2 ^ det_rst_east_repeater/A (BUFx16f_ASAP7_75t_L)
+     ...
+     1   49.5   22.4   35.7  697.0 v u_merge/wire31920/Y (BUFx16f_ASAP7_75t_L)
+               689.6  228.5  925.5 v u_merge/wire31919/A (BUFx16f_ASAP7_75t_L)
+
+With the branch's obstructions now over its whole outline on M1 to M6, the congestion map shows the channels lightly used and the branch stack fully blocked below M7. Nets that cross the stack are left to route through the channels or on M7 as the router chooses; a layer assignment or repeater plan for them is the next step for timing.
+
+.. image:: top_congestion.png
