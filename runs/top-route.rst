@@ -239,7 +239,7 @@ Flat setup in func at SS (-301.0 ps) lies within 1.2 ps of sign-off's, which tim
 Third pass: placement, clock regions and the single tree (top-place-7, top-cts-3, top-cts-4)
 --------------------------------------------------------------------------------------------
 
-The build folder was lost with the machine, so det_top was rebuilt from synthesis on the committed scripts, on the placed views of branch-route-2, with three floorplan fixes for the misses of top-route-2: the branch abstract's obstructions take the whole outline (the LVS short in the branch's north band), each free stretch of a row gets a tap at an end that lies farther than the tap distance from a tap (224 taps added, at the channel mouths and beside the list bay), and the bump landings are 16 um pads of three 1.6 um bars each way with 2.6 um slots (M9.W.5 and M9.S.8). Placement at 4 threads (top-place-7)::
+The build folder was lost with the machine, so det_top was rebuilt from synthesis on the committed scripts, on the placed views of branch-route-2, with fixes for the misses of top-route-2: the branch abstract's obstructions take the whole outline (the LVS short in the branch's north band), and the bump landings are 16 um pads of three 1.6 um bars each way with 2.6 um slots (M9.W.5 and M9.S.8). A third fix, a tap at each end of a free row stretch that lies farther than the tap distance from a tap, landed in the floorplan stage while this placement was running: a later floorplan on the same scripts added 224 such taps (at the channel mouths and beside the list bay), but top-place-7, and everything built on it below, has none of them (9,588 taps). Placement at 4 threads (top-place-7)::
 
     place: WNS -113.9 ps, TNS -1041.5 ps
     cells             83081 (flops 12717, clock gates 124, buffers 3906, SLVT 0)
