@@ -56,6 +56,13 @@ scheme = "qualified"
 from = ["u_regs/det_copy*"]
 reason = "the apb_clk copy takes the det_clk counter copy only when the synchronized answer toggle equals the request toggle"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_branch*.scan_in"]
+modes = ["func"]
+reason = "the scan inputs carry data only in shift, where the shift SDC times them against det_clk; in func scan_en holds every scan flop on its functional input, and the func SDC times only their hold, so that the flow repairs it"
+
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
