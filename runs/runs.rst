@@ -217,4 +217,16 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      - 9,621
      - :doc:`branch-route`
 
+   * - top-route-3
+     - det_top
+     - rebuilt on branch-route-2 (top-place-7, top-cts-4, top-grt-2): detailed route in four passes, final, GDS, sign-off
+     - -212.1
+     - -9,903
+     - -285.5
+     - 0
+     - 22
+     - 79,163 (sign-off count, buffers and ties aside)
+     - 13,469
+     - :doc:`top-route`
+
 Placement runs leave the hold, overflow and DRC columns empty except where the placed report gave a figure. The det_top placement runs time the branches through an estimated view written from the placed branch database, so every top figure there is an estimate. The figures of top-route-2 are those of its sign-off run, with the routed clock trees and extracted parasitics; the branches are timed there by their routed views.

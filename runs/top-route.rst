@@ -316,3 +316,60 @@ The worst path is the synchronized reset's crossing to the east strip (-287.4 ps
 With the branch's obstructions now over its whole outline on M1 to M6, the congestion map shows the channels lightly used and the branch stack fully blocked below M7. Nets that cross the stack are left to route through the channels or on M7 as the router chooses; a layer assignment or repeater plan for them is the next step for timing.
 
 .. image:: top_congestion.png
+
+Detailed route, finish and sign-off (top-route-3)
+-------------------------------------------------
+
+Detailed route on top-grt-2 ran at 14 threads with the passes bounded at four and took 3,909 s: pin access 2 minutes, then 23,390, 2,888, 1,783 and 93 violations after the passes and 22 after the last repair. The 22 are 12 metal spacings, 7 rechecks and 3 end-of-line keep-outs; seven are M4 spacings at the SRAM column (x 22.25 um, each macro's edge against the next macro's rdata[0] pin, as in top-route-2) and the rest lie on M3 against the VDD and VSS rails. The finish stage took 48 s, the GDS about a minute, and the three timing views were written one corner a session. Reading the SPEF there reports 16 clone nets and instances of u_merge's side clock gate as not found (STA-1648, STA-1650); that was not traced.
+
+`signoff run signoff/det_top.toml -j 14` took 40 minutes (drc 2,005 s) and ended::
+
+    SIGNOFF FAIL det_top (not signed off): 16 passed; failed: crossings, drc, record; open: gatesim, size, rtl, placement, routing, ir, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+The three failures were of the configuration, not of the layout: the func SDC now times hold from the scan inputs, so crossings found the 16 scan inputs into the branches unlisted (listed since, and `--only crossings` passes on the same layout), the DRC row of the pending list had nothing left to fail (the slotted 16 um landings pass M9.W.5 and M9.S.8, and the deck found no marker), and the record's figures had moved. Against top-route-2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - top-route-2
+     - top-route-3
+   * - Setup at SS, func
+     - -302.2 ps
+     - -212.1 ps (166 endpoints); met at TT
+   * - Hold at SS, func
+     - -347.7 ps
+     - -245.1 ps (1,890 endpoints)
+   * - Hold in shift at SS
+     - -530.0 ps
+     - -285.5 ps
+   * - det_clk port register skew, SS
+     - 253.9 ps
+     - 205.5 ps
+   * - Slew over 0.32 ns at SS
+     - 188 pins, worst 0.921 ns
+     - 196 pins, worst 1.074 ns
+   * - Unbuffered ports
+     - 206
+     - 21
+   * - IR drop VDD, VSS
+     - 4.00%, 3.81%
+     - 3.55%, 3.74%
+   * - DRC markers
+     - 29 (M9.W.5)
+     - 0
+   * - LVS
+     - 5 shorts, 23 untapped n-wells
+     - no short, 20 untapped n-wells
+   * - Router violations (sign-off reading)
+     - 15
+     - 15
+   * - Power, workload
+     - 200.6 mW
+     - 200.1 mW
+
+The taps and n-well misses stand because top-place-7 predates the row-stretch taps. The gate-level backpressure run and the RTL random compare fail as in top-route-2.
+
+The own checks (`python3 scripts/checks/post_layout.py --build build`, on top-route-3 and branch-route-2) ended "post-layout checks: 8 passed, 0 failed", every miss on the pending list: flat setup -212.7 ps at SS in func, flat hold -254.2 ps at SS and -191.8 ps at FF in func and -283.6 ps in shift, 2,772 drivers without parasitics; det_clk port registers from 388.4 to 713.1 ps at SS; SRAM leads at SS from 37.9 to 113.7 ps and at FF down to -8.3 ps; layout targets 21 of 22 (branch utilization 57.1%); scan shift 21 of 21 chains at the top and 4 of 4 in the branch; four-state 11 of 11 on the RTL and 10 of 11 on the routed netlist (scan_out).
+
+.. image:: top_route.png
