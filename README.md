@@ -4,7 +4,7 @@ VIRGA-DET is the 4x4 list-based soft-cancellation MIMO detector of an NR handset
 
 ![det_branch after routing (branch-route-2)](runs/branch_route.png)
 
-![det_top after routing (top-route-2)](runs/top_route.png)
+![det_top after routing (top-route-3)](runs/top_route.png)
 
 The design is **not signed off**. det_branch is routed, streamed to GDS and judged by a whole `signoff run` in every mode and corner, which ends SIGNOFF OPEN: 25 checks pass, and four unbuffered input ports and clock pin slew at TT on 14 pins stay open on the pending list (branch-route-2, figures in runs/signoff.csv). det_top is routed (top-route-2, 15 router violations left), streamed to GDS with the branch's layout, and judged by a whole `signoff run` in every mode and corner, which ends SIGNOFF FAIL: 8 checks pass, the misses stand on the pending list, and the failures are pending rows that no longer failed and two configuration gaps, both since closed (runs/top-route.rst). Its registers spread over about 510 ps of clock arrival, so it misses setup by 302.2 ps and hold by 347.7 ps at SS. The RTL is frozen at commit d38cb92.
 
@@ -19,31 +19,31 @@ The design is **not signed off**. det_branch is routed, streamed to GDS and judg
 | Coverage, lines and branches | 90% | top 99.3%, 98.8% (`signoff --only coverage`, d3fd760); branch 100%, 98.9% | branch: whole sign-off run of branch-route-2 |
 | det_branch setup at SS, routed | WNS 0 at 0.943 ns | +16.3 ps (signoff, extracted) | branch-route-2 |
 | det_branch hold, routed | 0 | +0.98 ps, worst of every mode and corner | branch-route-2 |
-| det_top setup at SS | WNS 0 | -302.2 ps routed (signoff), -301.0 ps flat (own check); -110.1 ps after detailed placement (est.) | top-route-2, top-place-6 |
-| det_top hold | 0 | -347.7 ps at SS, -237.9 ps at FF in func, -530.0 ps in shift (signoff) | top-route-2 |
-| det_top mean register insertion, det_clk, SS | near the branch's 332 ps | 664.9 ps, registers from 346.4 to 856.7 ps (tree stage); port registers 353.3 to 824.5 ps routed | top-cts-2, top-route-2 |
-| det_top port register skew, det_clk | at most 47.2 ps | 253.9 ps at SS (signoff) | top-route-2 |
+| det_top setup at SS | WNS 0 | -212.1 ps routed (signoff), -212.7 ps flat (own check), met at TT; -113.9 ps after detailed placement (est.) | top-route-3, top-place-7 |
+| det_top hold | 0 | -245.1 ps at SS, -185.4 ps at FF in func, -285.5 ps in shift (signoff) | top-route-3 |
+| det_top mean register insertion, det_clk, SS | near the branch's 317 ps | 649.8 ps (tree stage); 598.9 ps routed, port registers 388.4 to 713.1 ps | top-cts-4, top-route-3 |
+| det_top port register skew, det_clk | at most 47.2 ps | 205.5 ps at SS (signoff) | top-route-3 |
 | SRAM clock lead, branch | 70 to 90 ps at SS, at least 40 at FF | 58.4 to 99.4 ps at SS, 16.6 to 51.8 ps at FF (own check, no derates) | branch-route-2 |
 | Cells, det_branch | planned 69,000 (limit 84,000 synthesized) | 69,016 synthesized, 66,626 routed buffers and ties aside | branch-route-2 |
-| Cells, det_top own logic | limit 54,000 synthesized | 82,182 synthesized; 79,163 routed, buffers and ties aside | top-place-5, top-route-2 |
-| Partition utilization | 54% | 57.0% after routing | branch-route-1 |
-| Channels between partitions | at most 12 um | 11.99 um, blocked for placement | top-place-5 |
-| SLVT share | at most 25% | 0% at both levels | branch-route-1, top-place-5 |
+| Cells, det_top own logic | limit 54,000 synthesized | 82,180 synthesized; 79,163 routed, buffers and ties aside | top-route-3 |
+| Partition utilization | 54% | 57.1% after routing | branch-route-2 |
+| Channels between partitions | at most 12 um | 11.99 um, blocked for placement | layout_targets on top-route-3 |
+| SLVT share | at most 25% | 0% at both levels and overall | layout_targets on top-route-3 and branch-route-2 |
 | IR drop, det_branch | at most 0.5% | VDD 0.372%, VSS 0.359% | branch-route-2 |
-| IR drop, det_top | at most 2.5% | VDD 4.00%, VSS 3.81% | top-route-2 |
+| IR drop, det_top | at most 2.5% | VDD 3.55%, VSS 3.74% | top-route-3 |
 | DRC, LVS, antenna, routing, grid, macros | clean | pass (antenna N/A: the kit has no rules) | branch-route-2 |
-| DRC, LVS, routing, det_top | clean | 29 M9 width markers at the bump landings (312 of 1,558 windows); 5 shorts, 23 untapped n-wells; 15 router violations; grid, macros, antenna pass | top-route-2 |
+| DRC, LVS, routing, det_top | clean | DRC pass (no marker in the windows the deck ran); LVS: no short, 20 untapped n-wells; 15 router violations; grid and macros pass, antenna N/A | top-route-3 |
 | Power, det_branch workload | estimate | 31.5 mW | branch-route-2 |
-| Power, det_top with four branches, workload | estimate | 200.6 mW | top-route-2 |
-| Withdrawn macro in any netlist | none | none in either synthesized or either routed netlist | layout_targets on top-route-2 and branch-route-1 |
+| Power, det_top with four branches, workload | estimate | 200.1 mW | top-route-3 |
+| Withdrawn macro in any netlist | none | none in either synthesized or either routed netlist | layout_targets on top-route-3 and branch-route-2 |
 
-Top figures before top-route-2 rest on the placed branch's estimated view and are estimates; top-route-2 is timed with the routed branch's views. Every macro figure rests on the typical-only SRAM view.
+Top figures at placement rest on the placed branch's estimated view and are estimates; from the clock tree on, the top is timed with the routed branch's views. Every macro figure rests on the typical-only SRAM view.
 
 ## What is open
 
 signoff/pending lists every miss with its figure. The main ones:
 
-- det_top (top-route-2): the branch stack (four 250 um wide blocks whose channels are blocked for placement) lies between the west region and the east strip. Every net and clock branch that crosses it runs 250 um or more without a repeater, which gives 188 slew misses up to 0.92 ns, and the clock tree spreads the registers from about 346 to 857 ps, which gives setup -302.2 ps and hold -347.7 ps at SS and 253.9 ps of port register skew. The next tree is a planned trunk with one subtree per region and the east fed along the north band. The layout keeps 15 router violations, one short where a top wire runs in the branch's north band (the top was routed on the placed branch's abstract), 23 n-wells and 347 cells without a near tap west of the branch column, 29 M9 width markers at the bump landings, and IR drop of 4.00% against 2.5%. The final netlist fails one gate-level bench run (backpressure), whose scan port step pulses scan_en and so, in the stitched netlist, also shifts the chains (the likely cause, read from the bench), and the RTL random compare, for a cause not yet traced. The top's own logic is 82,182 cells against the 54,000 limit.
+- det_top (top-route-3): the branch stack (four 250 um wide blocks whose channels are blocked for placement) lies between the west region and the east strip. Nets that cross it run 250 um or more without a repeater, which gives 196 slew misses up to 1.07 ns and puts the reset's crossing at the head of the setup misses; the clock tree spreads the port registers from 388 to 713 ps, which gives setup -212.1 ps and hold -245.1 ps at SS and 205.5 ps of port register skew. Subtrees of their own for the north band and the east strip (top-cts-3) left the east strip about 300 ps late and were set aside; the next step is a repeater and layer plan for the crossings and a tree that balances the east strip by delay rather than by an early tap. The layout keeps 15 router violations (seven at the SRAM column's M4 pins), 20 n-wells and 331 cells without a near tap beside the channel mouths (top-place-7 predates the floorplan's row-stretch taps), and IR drop of 3.55% and 3.74% against 2.5%. The final netlist fails one gate-level bench run (backpressure), whose scan port step pulses scan_en and so, in the stitched netlist, also shifts the chains (the likely cause, read from the bench), and the RTL random compare, for a cause not yet traced. The top's own logic is 82,180 cells against the 54,000 limit.
 - The RTL is frozen at commit d38cb92 (specification, RTL freeze). The placed and clock-tree runs of det_top called for no RTL change, because their worst paths lie in the crossing of the branch stack and not in the logic.
 - det_branch (branch-route-2): four input ports meet logic without a buffer (elem_first, elem_valid, rst_n, store_we), since the flow buffers no port of the branch, and clock pin slew at TT reaches 112.25 ps on 14 of 5,734 pins (u_chain/u_e24), against 60 ps; the leaf nets were not traced. The tie and scan input misses of branch-route-1 are gone: synthesis now gives each constant bit its own tie cell, and the functional SDC keeps hold timed from the scan inputs.
 - The branch's SRAM clock leads are 58.4 to 99.4 ps at SS and 16.6 to 51.8 ps at FF (branch-route-2), against 70 to 90 ps and at least 40 ps. Counting wire length in the lead search did not lift the FF leads; why they shrink more than the register insertion does at FF was not traced. Hold at the macro inputs is repaired by the flow.
@@ -56,11 +56,11 @@ These scripts measure what `signoff` does not. Each refuses a bad input (scripts
 
 | Script | What it checks | Last result |
 |---|---|---|
-| flat_timing.py | setup and hold across the hierarchy in sta, both final netlists with each branch copy's SPEF by -path, every mode at SS and FF | func setup -301.0 ps at SS, hold -346.7 ps at SS and -242.3 ps at FF, shift hold -528.9 ps; 2,732 drivers without parasitics (top-route-2 with branch-route-1) |
-| port_clock.py | skew and insertion at the port registers, SRAM clock lead at SS and FF | det_branch 16 passed, 5 failed (leads), branch-route-1; det_top port registers 353.3 to 824.5 ps at SS, 8 lead misses, top-route-2 |
-| layout_targets.py | partition utilization, channel widths, pin sides, SLVT share, withdrawn macro | 21 passed, 1 failed (branch utilization), top-route-2 with branch-route-1 |
-| scan_shift.sh | a shift through every chain of the netlist with cell models | det_branch 4 of 4 chains, det_top 21 of 21, both on the routed netlists (top-route-2, branch-route-1) |
-| four_state.sh | no unknown control output after reset in Icarus | RTL 11 of 11; routed top netlist 10 of 11 (scan_out), top-route-2 |
+| flat_timing.py | setup and hold across the hierarchy in sta, both final netlists with each branch copy's SPEF by -path, every mode at SS and FF | func setup -212.7 ps at SS, hold -254.2 ps at SS and -191.8 ps at FF, shift hold -283.6 ps; 2,772 drivers without parasitics (top-route-3 with branch-route-2) |
+| port_clock.py | skew and insertion at the port registers, SRAM clock lead at SS and FF | det_branch 15 passed, 6 failed (leads), branch-route-2; det_top port registers 388.4 to 713.1 ps at SS, 7 lead misses, top-route-3 |
+| layout_targets.py | partition utilization, channel widths, pin sides, SLVT share, withdrawn macro | 21 passed, 1 failed (branch utilization), top-route-3 with branch-route-2 |
+| scan_shift.sh | a shift through every chain of the netlist with cell models | det_branch 4 of 4 chains, det_top 21 of 21, both on the routed netlists (top-route-3, branch-route-2) |
+| four_state.sh | no unknown control output after reset in Icarus | RTL 11 of 11; routed top netlist 10 of 11 (scan_out), top-route-3 |
 | floorplan_targets.py | placed database against the floorplan and scan plan | det_branch 37 of 37 |
 
 ## Layout of the repository
