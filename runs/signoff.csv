@@ -21,16 +21,16 @@ det_top,bench_latency_cycles,73
 det_top,bench_latency_spread_cycles,0
 det_top,bench_workload_end_ns,3519
 det_top,bench_workload_start_ns,623
-det_top,cell_area_um2,13638.1
+det_top,cell_area_um2,13469.3
 det_top,core_area_um2,152580
 det_top,die_area_um2,153460
-det_top,excepted_endpoints,482
+det_top,excepted_endpoints,498
 det_top,exceptions,16
-det_top,hold_slack_ns,-0.529999
+det_top,hold_slack_ns,-0.28545
 det_top,max_delays_ns,10.943
 det_top,period_ns,0.943
-det_top,power_mw,200.596
-det_top,setup_slack_ns,-0.302158
-det_top,synth_cells,82170
+det_top,power_mw,200.062
+det_top,setup_slack_ns,-0.212045
+det_top,synth_cells,82180
 det_top,timed_endpoints,83469
-det_top,wire_length_um,799508
+det_top,wire_length_um,792470

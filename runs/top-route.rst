@@ -373,3 +373,9 @@ The taps and n-well misses stand because top-place-7 predates the row-stretch ta
 The own checks (`python3 scripts/checks/post_layout.py --build build`, on top-route-3 and branch-route-2) ended "post-layout checks: 8 passed, 0 failed", every miss on the pending list: flat setup -212.7 ps at SS in func, flat hold -254.2 ps at SS and -191.8 ps at FF in func and -283.6 ps in shift, 2,772 drivers without parasitics; det_clk port registers from 388.4 to 713.1 ps at SS; SRAM leads at SS from 37.9 to 113.7 ps and at FF down to -8.3 ps; layout targets 21 of 22 (branch utilization 57.1%); scan shift 21 of 21 chains at the top and 4 of 4 in the branch; four-state 11 of 11 on the RTL and 10 of 11 on the routed netlist (scan_out).
 
 .. image:: top_route.png
+
+With the crossing listed and the pending rows rewritten, a second whole run on the same layout, `signoff run signoff/det_top.toml -j 14 --record` (40 minutes), ended::
+
+    SIGNOFF OPEN det_top (not signed off): 18 passed; open: gatesim, size, rtl, placement, routing, ir, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+and wrote det_top's rows of runs/signoff.csv.

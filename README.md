@@ -6,7 +6,7 @@ VIRGA-DET is the 4x4 list-based soft-cancellation MIMO detector of an NR handset
 
 ![det_top after routing (top-route-3)](runs/top_route.png)
 
-The design is **not signed off**. det_branch is routed, streamed to GDS and judged by a whole `signoff run` in every mode and corner, which ends SIGNOFF OPEN: 25 checks pass, and four unbuffered input ports and clock pin slew at TT on 14 pins stay open on the pending list (branch-route-2, figures in runs/signoff.csv). det_top is routed (top-route-2, 15 router violations left), streamed to GDS with the branch's layout, and judged by a whole `signoff run` in every mode and corner, which ends SIGNOFF FAIL: 8 checks pass, the misses stand on the pending list, and the failures are pending rows that no longer failed and two configuration gaps, both since closed (runs/top-route.rst). Its registers spread over about 510 ps of clock arrival, so it misses setup by 302.2 ps and hold by 347.7 ps at SS. The RTL is frozen at commit d38cb92.
+The design is **not signed off**. det_branch is routed, streamed to GDS and judged by a whole `signoff run` in every mode and corner, which ends SIGNOFF OPEN: 25 checks pass, and four unbuffered input ports and clock pin slew at TT on 14 pins stay open on the pending list (branch-route-2, figures in runs/signoff.csv). det_top is routed (top-route-3, rebuilt on branch-route-2, 22 router violations left), streamed to GDS with the branch's layout, and judged by a whole `signoff run` in every mode and corner, which ends SIGNOFF OPEN: 18 checks pass and every miss stands on the pending list (runs/top-route.rst). Its port registers spread over about 325 ps of clock arrival, and nets that cross the branch stack run unbuffered, so it misses setup by 212.1 ps and hold by 245.1 ps at SS. The RTL is frozen at commit d38cb92.
 
 ## Targets and results
 
