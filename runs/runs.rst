@@ -217,6 +217,50 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      - 9,621
      - :doc:`branch-route`
 
+   * - top-place-7
+     - det_top
+     - detailed placement (on branch-route-2's placed view)
+     - -113.9
+     - -1,042
+     - 
+     - 
+     - 
+     - 83,081
+     - 
+     - :doc:`top-route`
+   * - top-cts-3
+     - det_top
+     - clock tree with north and east regions (set aside)
+     - -369.6
+     - -35,847
+     - -843.7
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top-route`
+   * - top-cts-4
+     - det_top
+     - clock tree, single tree
+     - -147.6
+     - -4,939
+     - -237.5
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top-route`
+   * - top-grt-2
+     - det_top
+     - global route
+     - -396.1
+     - -37,410
+     - -244.9
+     - 0
+     - 
+     - 
+     - 
+     - :doc:`top-route`
    * - top-route-3
      - det_top
      - rebuilt on branch-route-2 (top-place-7, top-cts-4, top-grt-2): detailed route in four passes, final, GDS, sign-off
