@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+cells = 72000
 
 [limits]
 ir_drop_pct = 2.5
@@ -82,3 +82,7 @@ max = 120
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 142000
