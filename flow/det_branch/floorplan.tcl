@@ -25,15 +25,15 @@ foreach inst $macros {
 }
 
 # CORE SIZE
-# The height stacks four branches in det_top. The area carries the macros and
-# the scanned netlist, with the growth that timing-driven placement brings,
-# at the planned utilization of the core.
+# The height stacks four branches in det_top. The free area around the
+# macros holds the scanned netlist, with the growth that repair, the clock
+# tree and routing bring, at the planned utilization.
 set site_width 0.054
 set channel $design(pin_channel)
 set core_height $design(core_height)
 set macro_area [expr {4 * $macro_width * $macro_height}]
 set placed_area [expr {($cell_area + $scan_growth) * $design(placement_growth)}]
-set core_width [expr {ceil(($placed_area + $macro_area) / $design(utilization) / $core_height / $site_width / 2) * 2 * $site_width}]
+set core_width [expr {ceil(($placed_area / $design(utilization) + $macro_area) / $core_height / $site_width / 2) * 2 * $site_width}]
 puts [format "det_branch core: %.3f x %.3f um" $core_width $core_height]
 if {$core_width > $design(width_plan)} {
     puts [format "FLOW-WARNING det_branch needs %.1f um of width at %.0f%%, the plan has %s" \

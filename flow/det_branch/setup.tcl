@@ -9,7 +9,9 @@ set design(non_scan) {}
 
 # FLOORPLAN
 set design(utilization) 0.54
-set design(placement_growth) 1.03
+# Routed cell area over the scanned netlist's: 10,913 over 8,761 um2 in
+# branch-route-2, whose core came out at 57.1%.
+set design(placement_growth) 1.245
 set design(core_height) 88.02       ;# 326 rows
 set design(core_margin) 0.54
 set design(width_plan) 150.0
@@ -25,6 +27,7 @@ set design(max_layer) M6
 set design(supply_layer) M6
 
 # PLACEMENT
+set design(port_buffer) BUFx4_ASAP7_75t_L
 set design(place_density) 0.60
 set design(max_utilization) 70
 set design(max_displacement) {500 100}
@@ -43,8 +46,11 @@ set design(lead_rounds) 6
 set design(lead_wire_cost) 0.5     ;# ps of error per um from driver to pin
 set design(cts_root_buffer) BUFx12f_ASAP7_75t_L
 set design(cts_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set design(cts_cluster_size) 20
-set design(cts_cluster_diameter) 30
+# A leaf of 14 registers behind clkbuf_4_15__f ran 37 um of wire and reached
+# 112 ps of clock slew at TT against 60 ps (branch-route-2), so leaves are
+# drawn tighter.
+set design(cts_cluster_size) 16
+set design(cts_cluster_diameter) 20
 set design(cts_options) [list -sink_clustering_enable -sink_clustering_size $design(cts_cluster_size) \
     -sink_clustering_max_diameter $design(cts_cluster_diameter)]
 set design(hold_margin) 10

@@ -46,6 +46,7 @@ set design(max_layer) M7
 set design(supply_layer) M9
 
 # PLACEMENT
+set design(port_buffer) BUFx4_ASAP7_75t_L
 set design(place_density) 0.60
 # The resizer counts the branches into its utilization, which starts at 83%
 # here. The regions are sized by the planned utilization instead.

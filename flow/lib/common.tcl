@@ -60,8 +60,14 @@ proc load_stage {name {corners slow}} {
     set_flow_dont_use
 }
 
+# A level may finish any stage with a script of its own, run just before the
+# stage's database is written.
 proc save_stage {name} {
-    global build_dir stage_start
+    global build_dir stage_start design kit level
+    set hook flow/$level/${name}_end.tcl
+    if {[file exists $hook]} {
+        source $hook
+    }
     write_db $build_dir/$name.odb.tmp
     file rename -force $build_dir/$name.odb.tmp $build_dir/$name.odb
     puts [format "stage %s: %d s" $name [expr {[clock seconds] - $stage_start}]]

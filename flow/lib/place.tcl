@@ -13,6 +13,26 @@ foreach tie [list $kit(tie_hi) $kit(tie_lo)] {
     repair_tie_fanout [lindex $tie 0]/[lindex $tie 1]
 }
 
+# PORT BUFFERS
+# Every port meets a buffer of its own. buffer_ports passes over inputs under
+# case analysis, which get one by insert_buffer.
+buffer_ports -inputs -outputs -buffer_cell $design(port_buffer)
+foreach port [get_ports -quiet {scan_en test_mode}] {
+    set net [$block findNet [get_full_name $port]]
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+        continue
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set pins {}
+        foreach iterm $loads {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        insert_buffer -buffer_cell $design(port_buffer) -net [get_full_name $port] -load_pins $pins \
+            -buffer_name [get_full_name $port]_port_buffer
+    }
+}
+
 # STACK CROSSINGS
 # The channels between the branches are blocked, so the resizer's buffers on
 # a net that crosses the stack land over a block and are legalized up to
