@@ -8,6 +8,10 @@ set_routing_layers -signal $design(min_layer)-$design(max_layer) \
 # The adjustment keeps a share of each layer's tracks for the detailed
 # router's pin access and vias.
 set_global_routing_layer_adjustment $design(min_layer)-$design(max_layer) $design(route_adjustment)
+set hook flow/$level/grt_begin.tcl
+if {[file exists $hook]} {
+    source $hook
+}
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file [report_file grt.congestion.rpt] -verbose
 
