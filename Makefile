@@ -41,7 +41,7 @@ define stage_rules
 $(BUILD)/$(1)/stamps/$(2).sum: FORCE $(3) $(KIT)/kit.tcl
 	@STAMP_SETTINGS="$$(SDC_$(1))" $(STAMP) $$@ $(3) $(KIT)/kit.tcl flow/lib/common.tcl \
 		flow/lib/$(2).tcl flow/$(1)/setup.tcl $(4) $$(wildcard constraints/$(1)/*.tcl) \
-		$$(wildcard flow/$(1)/$(2)_begin.tcl flow/$(1)/$(2)_end.tcl)
+		$$(wildcard flow/$(1)/$(2)_*.tcl)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sum
 	@mkdir -p $(BUILD)/$(1)/logs

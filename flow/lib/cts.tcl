@@ -180,8 +180,14 @@ if {[info exists design(clock_regions)] && [llength $design(clock_regions)] > 0}
 }
 
 # TREE
-clock_tree_synthesis -root_buf $design(cts_root_buffer) -buf_list $design(cts_buffers) \
-    {*}$design(cts_options)
+# A level may build its tree by a script of its own.
+set hook flow/$level/cts_tree.tcl
+if {[file exists $hook]} {
+    source $hook
+} else {
+    clock_tree_synthesis -root_buf $design(cts_root_buffer) -buf_list $design(cts_buffers) \
+        {*}$design(cts_options)
+}
 set_propagated_clock [all_clocks]
 repair_clock_nets
 detailed_placement -max_displacement $design(max_displacement)
