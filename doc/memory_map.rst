@@ -50,11 +50,43 @@ Instance paths are given from det_top in Verilog hierarchy, and each pair contai
      - lane 8
      - lane 9
 
-The last two rows stand for eight former instances, one pair of rows for each of u_branch0 to u_branch3. All four branch stores hold the same data, because lanes 6 to 9 are forwarded to every branch in the same cycle. The full list of the 24 macros is therefore:
+The last two rows stand for eight former instances, one pair of rows for each of u_branch0 to u_branch3. All four branch stores hold the same data, because lanes 6 to 9 are forwarded to every branch in the same cycle.
 
-- u_bundle.g_pair[p].u_ram.u_lo.u_macro and .u_hi.u_macro for p = 0, 1, 2 (six macros),
-- u_prior_buf.u_ram.u_lo.u_macro and u_prior_buf.u_ram.u_hi.u_macro (two macros),
-- u_branch\ *b*.u_store.pair_g[p].u_ram.u_lo.u_macro and .u_hi.u_macro for b = 0 to 3 and p = 0, 1 (sixteen macros).
+Macros
+------
+
+The table lists all 24 macros. Instance paths are those of the final netlists, which are flat: the hierarchy is joined with slashes, a generate block and its instance with a dot, and a branch macro is named from det_top through its copy. Word bits are those of the former 128-bit word. Read into gives the store word bits that macro bits 63:0 reach through the wrapper's read register, most significant first, under their names in the final netlists. Inside a branch that is the branch's own store_word. The two upper records of the prior buffer are never read and keep the pair's own name, read_word.
+
+.. csv-table::
+   :header: Instance, Macro, Word bits, Read into, Holds, Addresses
+   :widths: 34, 12, 8, 26, 10, 10
+
+   u_bundle/g_pair[0].u_ram/u_lo/u_macro, fakeram_256x64, 63:0, bundle_word[63:0], lane 0, "0 to 68, 128 to 196"
+   u_bundle/g_pair[0].u_ram/u_hi/u_macro, fakeram_256x64, 127:64, bundle_word[127:64], lane 1, "0 to 68, 128 to 196"
+   u_bundle/g_pair[1].u_ram/u_lo/u_macro, fakeram_256x64, 63:0, bundle_word[191:128], lane 2, "0 to 68, 128 to 196"
+   u_bundle/g_pair[1].u_ram/u_hi/u_macro, fakeram_256x64, 127:64, bundle_word[255:192], lane 3, "0 to 68, 128 to 196"
+   u_bundle/g_pair[2].u_ram/u_lo/u_macro, fakeram_256x64, 63:0, bundle_word[319:256], lane 4, "0 to 68, 128 to 196"
+   u_bundle/g_pair[2].u_ram/u_hi/u_macro, fakeram_256x64, 127:64, bundle_word[383:320], lane 5, "0 to 68, 128 to 196"
+   u_prior_buf/u_ram/u_lo/u_macro, fakeram_256x64, 63:0, prior_word[63:0], layer 2 and 3 records, 0 to 255
+   u_prior_buf/u_ram/u_hi/u_macro, fakeram_256x64, 127:64, "{u_prior_buf/read_word[127:96], prior_word[95:64]}", layer 4 record, 0 to 255
+   u_branch0/u_store/pair_g[0].u_ram/u_lo/u_macro, fakeram_256x64, 63:0, u_branch0/store_word[63:0], lane 6, "0 to 68, 128 to 196"
+   u_branch0/u_store/pair_g[0].u_ram/u_hi/u_macro, fakeram_256x64, 127:64, u_branch0/store_word[127:64], lane 7, "0 to 68, 128 to 196"
+   u_branch0/u_store/pair_g[1].u_ram/u_lo/u_macro, fakeram_256x64, 63:0, u_branch0/store_word[191:128], lane 8, "0 to 68, 128 to 196"
+   u_branch0/u_store/pair_g[1].u_ram/u_hi/u_macro, fakeram_256x64, 127:64, u_branch0/store_word[255:192], lane 9, "0 to 68, 128 to 196"
+   u_branch1/u_store/pair_g[0].u_ram/u_lo/u_macro, fakeram_256x64, 63:0, u_branch1/store_word[63:0], lane 6, "0 to 68, 128 to 196"
+   u_branch1/u_store/pair_g[0].u_ram/u_hi/u_macro, fakeram_256x64, 127:64, u_branch1/store_word[127:64], lane 7, "0 to 68, 128 to 196"
+   u_branch1/u_store/pair_g[1].u_ram/u_lo/u_macro, fakeram_256x64, 63:0, u_branch1/store_word[191:128], lane 8, "0 to 68, 128 to 196"
+   u_branch1/u_store/pair_g[1].u_ram/u_hi/u_macro, fakeram_256x64, 127:64, u_branch1/store_word[255:192], lane 9, "0 to 68, 128 to 196"
+   u_branch2/u_store/pair_g[0].u_ram/u_lo/u_macro, fakeram_256x64, 63:0, u_branch2/store_word[63:0], lane 6, "0 to 68, 128 to 196"
+   u_branch2/u_store/pair_g[0].u_ram/u_hi/u_macro, fakeram_256x64, 127:64, u_branch2/store_word[127:64], lane 7, "0 to 68, 128 to 196"
+   u_branch2/u_store/pair_g[1].u_ram/u_lo/u_macro, fakeram_256x64, 63:0, u_branch2/store_word[191:128], lane 8, "0 to 68, 128 to 196"
+   u_branch2/u_store/pair_g[1].u_ram/u_hi/u_macro, fakeram_256x64, 127:64, u_branch2/store_word[255:192], lane 9, "0 to 68, 128 to 196"
+   u_branch3/u_store/pair_g[0].u_ram/u_lo/u_macro, fakeram_256x64, 63:0, u_branch3/store_word[63:0], lane 6, "0 to 68, 128 to 196"
+   u_branch3/u_store/pair_g[0].u_ram/u_hi/u_macro, fakeram_256x64, 127:64, u_branch3/store_word[127:64], lane 7, "0 to 68, 128 to 196"
+   u_branch3/u_store/pair_g[1].u_ram/u_lo/u_macro, fakeram_256x64, 63:0, u_branch3/store_word[191:128], lane 8, "0 to 68, 128 to 196"
+   u_branch3/u_store/pair_g[1].u_ram/u_hi/u_macro, fakeram_256x64, 127:64, u_branch3/store_word[255:192], lane 9, "0 to 68, 128 to 196"
+
+scripts/checks/memory_map.py holds this table to the final netlists of both levels and runs with the post-layout checks. It finds every fakeram_256x64 of det_top and of each det_branch copy and fails on a macro missing from the table or a row without a macro. For each macro it follows every rd_out bit through buffers and inverters to the wrapper's read register of the same bit, then on to the store word bit of the table, and checks that bit against the word bits. For each pair it checks that both macros take ce_in, addr_in and wd_in from the same registers, bit for bit and in order, and have write enables of their own. Addresses are checked only for bit order, since which words are used is set by the logic in front of the pair. scripts/checks/memory_map_bad.sh runs the check on a swapped netlist, a swapped table and a crossed address bit and passes only if each is refused.
 
 Addresses
 ---------

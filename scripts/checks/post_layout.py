@@ -35,6 +35,8 @@ def checks(build):
         ("four_state", "det_top", ["bash", "scripts/checks/four_state.sh", "--out", f"{build}/checks/four_state_rtl", "rtl"]),
         ("four_state", "det_top", ["bash", "scripts/checks/four_state.sh", "--out", f"{build}/checks/four_state_netlist",
             "netlist", f"{top}/det_top.v", f"{branch}/det_branch.v"]),
+        ("memory_map", "det_top", ["python3", "scripts/checks/memory_map.py", "--top", f"{top}/det_top.v",
+            "--branch", f"{branch}/det_branch.v", "--kit", f"{build}/kit/kit.tcl"]),
     ]
 
 
