@@ -22,6 +22,7 @@
     "rtl/det_prior_xfer.v",
     "rtl/det_ram_256x128.v",
     "rtl/det_recip.v",
+    "rtl/det_reset_stage.v",
     "rtl/det_reset_sync.v",
     "rtl/det_run_ctrl.v",
     "rtl/det_smp_in.v",

@@ -78,9 +78,43 @@ module det_top (
     .rst       (apb_rst)
   );
 
-  // The branches take their reset through two stages here and their own pin
-  // register. bw_ready is a flop fed from the second stage, so it rises at
-  // the edge at which the branch pin registers release.
+  // Each region takes det_rst through three plain stages of its own, and the
+  // branches through two here and their pin register, so that every det_clk
+  // region leaves reset at the same edge and no transfer between two regions
+  // sees one side released before the other.
+  wire west_rst;
+  wire north_rst;
+  wire east_rst;
+
+  det_reset_stage #(
+    .STAGES (3)
+  ) u_west_reset (
+    .clk       (det_clk),
+    .rst_in    (det_rst),
+    .test_mode (test_mode),
+    .rst       (west_rst)
+  );
+
+  det_reset_stage #(
+    .STAGES (3)
+  ) u_north_reset (
+    .clk       (det_clk),
+    .rst_in    (det_rst),
+    .test_mode (test_mode),
+    .rst       (north_rst)
+  );
+
+  det_reset_stage #(
+    .STAGES (3)
+  ) u_east_reset (
+    .clk       (det_clk),
+    .rst_in    (det_rst),
+    .test_mode (test_mode),
+    .rst       (east_rst)
+  );
+
+  // bw_ready is a flop fed from the second branch stage, so it stays low until
+  // the branch pin registers have released.
   reg branch_reset_s1;
   reg branch_reset_s2;
 
@@ -90,6 +124,20 @@ module det_top (
   end
 
   wire branch_rst_n = ~branch_reset_s2;
+
+  // PORT GATES
+  // The ready and valid outputs also take det_rst_n itself, through buffers
+  // only, so that they close as soon as it falls and not three edges later
+  // with the region resets.
+  wire smp_ready_west;
+  wire bw_ready_west;
+  wire prior_ready_east;
+  wire llr_valid_east;
+
+  assign smp_ready   = smp_ready_west & det_rst_n;
+  assign bw_ready    = bw_ready_west & det_rst_n;
+  assign prior_ready = prior_ready_east & det_rst_n;
+  assign llr_valid   = llr_valid_east & det_rst_n;
 
   // REGISTERS AND RUN STATE
   wire        enable_sync;
@@ -119,7 +167,7 @@ module det_top (
     .apb_pready       (apb_pready),
     .apb_pslverr      (apb_pslverr),
     .det_clk          (det_clk),
-    .det_rst          (det_rst),
+    .det_rst          (north_rst),
     .scan_en          (scan_en),
     .det_idle         (idle),
     .det_running      (running),
@@ -133,7 +181,7 @@ module det_top (
 
   det_run_ctrl u_run (
     .clk              (det_clk),
-    .rst              (det_rst),
+    .rst              (west_rst),
     .enable_sync      (enable_sync),
     .idle             (idle),
     .config_raw       (config_value),
@@ -160,10 +208,10 @@ module det_top (
     .LLR_DEPTH (LLR_DEPTH)
   ) u_smp (
     .clk             (det_clk),
-    .rst             (det_rst),
+    .rst             (west_rst),
     .scan_en         (scan_en),
     .smp_valid       (smp_valid),
-    .smp_ready       (smp_ready),
+    .smp_ready       (smp_ready_west),
     .smp_data        (smp_data),
     .smp_sos         (smp_sos),
     .smp_slot        (smp_slot),
@@ -198,11 +246,11 @@ module det_top (
 
   det_bw_in u_bw (
     .clk              (det_clk),
-    .rst              (det_rst),
+    .rst              (west_rst),
     .scan_en          (scan_en),
     .branch_live      (branch_rst_n),
     .bw_valid         (bw_valid),
-    .bw_ready         (bw_ready),
+    .bw_ready         (bw_ready_west),
     .bw_lane          (bw_lane),
     .bw_slot          (bw_slot),
     .bw_bundle        (bw_bundle),
@@ -223,7 +271,7 @@ module det_top (
 
   det_bundle_store u_bundle (
     .clk           (det_clk),
-    .rst           (det_rst),
+    .rst           (west_rst),
     .scan_en       (scan_en),
     .read_enable   (accept),
     .read_address  (bundle_address),
@@ -254,10 +302,10 @@ module det_top (
 
   det_prior_in u_prior_in (
     .clk               (det_clk),
-    .rst               (det_rst),
+    .rst               (east_rst),
     .scan_en           (scan_en),
     .prior_valid       (prior_valid),
-    .prior_ready       (prior_ready),
+    .prior_ready       (prior_ready_east),
     .prior_data        (prior_data),
     .east_running      (east_running),
     .east_prior_enable (east_prior_enable),
@@ -274,7 +322,7 @@ module det_top (
     .STAGES (8)
   ) u_prior_xfer (
     .clk               (det_clk),
-    .rst               (det_rst),
+    .rst               (north_rst),
     .scan_en           (scan_en),
     .east_record_valid (east_record_valid),
     .east_record_epoch (east_record_epoch),
@@ -298,7 +346,7 @@ module det_top (
 
   det_prior_buf u_prior_buf (
     .clk              (det_clk),
-    .rst              (det_rst),
+    .rst              (west_rst),
     .scan_en          (scan_en),
     .flush            (flush),
     .record_valid     (west_record_valid),
@@ -324,7 +372,7 @@ module det_top (
 
   det_list u_list (
     .clk              (det_clk),
-    .rst              (det_rst),
+    .rst              (west_rst),
     .scan_en          (scan_en),
     .cfg_layers       (cfg_layers),
     .cfg_mod          (cfg_mod),
@@ -358,7 +406,7 @@ module det_top (
     .STAGES (FORWARD_DELAY)
   ) u_forward (
     .clk       (det_clk),
-    .rst       (det_rst),
+    .rst       (west_rst),
     .scan_en   (scan_en),
     .in_valid  (fwd_we),
     .in_data   ({fwd_lane, fwd_address, fwd_data}),
@@ -382,11 +430,12 @@ module det_top (
   wire [127:0] pair_store_data;
   wire         res_valid;
   wire [2:0]   unused_res_valid;
+  wire [15:0]  branch_scan_out;
   wire [383:0] res_data;
 
   det_bus_stage u_bus_north (
     .clk             (det_clk),
-    .rst             (det_rst),
+    .rst             (west_rst),
     .scan_en         (scan_en),
     .bus_valid       (bus_valid),
     .bus_first       (bus_first),
@@ -416,7 +465,7 @@ module det_top (
 
   det_bus_stage u_bus_south (
     .clk             (det_clk),
-    .rst             (det_rst),
+    .rst             (west_rst),
     .scan_en         (scan_en),
     .bus_valid       (bus_valid),
     .bus_first       (bus_first),
@@ -464,7 +513,7 @@ module det_top (
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[3:0]),
-    .scan_out    (scan_out[3:0])
+    .scan_out    (branch_scan_out[3:0])
   );
 
   det_branch u_branch1 (
@@ -487,7 +536,7 @@ module det_top (
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[7:4]),
-    .scan_out    (scan_out[7:4])
+    .scan_out    (branch_scan_out[7:4])
   );
 
   det_branch u_branch2 (
@@ -510,7 +559,7 @@ module det_top (
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[11:8]),
-    .scan_out    (scan_out[11:8])
+    .scan_out    (branch_scan_out[11:8])
   );
 
   det_branch u_branch3 (
@@ -533,10 +582,14 @@ module det_top (
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[15:12]),
-    .scan_out    (scan_out[15:12])
+    .scan_out    (branch_scan_out[15:12])
   );
 
-  // The top's own chains 16 to 20 are stitched after synthesis.
+  // SCAN OUTPUTS
+  // The last flop of a chain has no reset, so each scan output is held at 0
+  // outside shift. The top's own chains 16 to 20 are stitched after
+  // synthesis, and the stitch gates their ends with scan_en the same way.
+  assign scan_out[15:0]  = branch_scan_out & {16{scan_en}};
   assign scan_out[20:16] = 5'd0;
 
   wire [4:0] unused_scan_in = scan_in[20:16];
@@ -550,7 +603,7 @@ module det_top (
     .STAGES (3)
   ) u_side (
     .clk       (det_clk),
-    .rst       (det_rst),
+    .rst       (west_rst),
     .scan_en   (scan_en),
     .in_valid  (bus_first),
     .in_data   ({cand_sos, cand_bits}),
@@ -582,7 +635,7 @@ module det_top (
     .SIDE_DEPTH    (LLR_DEPTH)
   ) u_merge (
     .clk          (det_clk),
-    .rst          (det_rst),
+    .rst          (east_rst),
     .scan_en      (scan_en),
     .cfg_layers   (east_config_s2[1:0]),
     .cfg_mod      (east_config_s2[3:2]),
@@ -606,7 +659,7 @@ module det_top (
     .LLR_DEPTH (LLR_DEPTH)
   ) u_llr (
     .clk               (det_clk),
-    .rst               (det_rst),
+    .rst               (east_rst),
     .scan_en           (scan_en),
     .write_valid       (merge_write),
     .write_layer       (merge_layer),
@@ -614,7 +667,7 @@ module det_top (
     .write_sos         (merge_sos),
     .beat0_done        (beat0_done),
     .element_done      (element_done),
-    .llr_valid         (llr_valid),
+    .llr_valid         (llr_valid_east),
     .llr_ready         (llr_ready),
     .llr_data          (llr_data),
     .llr_last          (llr_last),
