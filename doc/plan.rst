@@ -321,7 +321,7 @@ det_top
      - in, out
      - 21, 21
      - north
-     - chains 0 to 15 run through the branches (4b to 4b+3 in u_branch b), 16 to 19 on det_clk in det_top, 20 on apb_clk
+     - chains 0 to 15 run through the branches (4b to 4b+3 in u_branch b), 16 to 19 on det_clk in det_top, 20 on apb_clk. scan_out is 0 while scan_en is 0
 
 Within a layer's eight LLR slots, slot i carries bit b_i. A layer with fewer bits leaves its upper slots at 0 on llr_data and ignores them on prior_data.
 
@@ -440,16 +440,19 @@ Clocks, resets and modes
 
 - det_clk (0.943 ns) clocks everything except the register block. apb_clk (10 ns) is asynchronous to it and clocks det_apb_regs only.
 - Modes are func, shift and capture. In shift and capture both clocks run at 10 ns and test_mode is 1. scan_en is 1 in shift only.
-- det_rst_n and apb_rst_n each feed a two-flop synchronizer (det_sync) whose output asserts asynchronously and releases on the clock. These four flops are the only asynchronous-reset flops and the only non-scan flops. Every other control register resets synchronously from the synchronized reset, and datapath registers have no reset. In test_mode the synchronizers are bypassed.
-- The synchronized reset forces the ready and valid outputs of its domain low through one gate after their flops, from the asserting edge on. No port accepts a transfer while the logic behind it is in reset.
-- The det_clk reset reaches the branches through two registered stages at the top and the branch's pin register. bw_ready stays low until the last branch stage has released.
+- det_rst_n and apb_rst_n each feed a two-flop synchronizer (det_reset_sync) whose output asserts asynchronously and releases on the clock. These four flops are the only asynchronous-reset flops and the only non-scan flops. In test_mode the synchronizers are bypassed.
+- The synchronized det_clk reset feeds plain flops and the test_mode bypasses only. The west region, the north band and the east strip each take it through three stages of their own (det_reset_stage), and the branches through two stages in det_top and their pin register, so every det_clk region leaves reset at the same edge. In test_mode the region stages are bypassed as well, while the two branch stages are not.
+- Every det_clk control register resets synchronously from its region's reset, and every APB register from the synchronized apb_clk reset. Datapath registers have no reset.
+- smp_ready, bw_ready, prior_ready and llr_valid are gated after their flops by det_rst_n itself, carried by buffers only, and by their region's reset. They fall as soon as det_rst_n falls and rise no earlier than the region's release. apb_pready and apb_pslverr are gated by the synchronized apb_clk reset. No port accepts a transfer while the logic behind it is in reset.
+- bw_ready stays low until the branch stages have released.
+- scan_out is 0 whenever scan_en is 0. A chain ends on a flop without reset, so each chain's end is gated with scan_en, in the RTL for chains 0 to 15 and by the scan stitch for chains 16 to 20.
 - After a det_clk reset the block stays stopped until it has seen the synchronized ENABLE low. Software must clear ENABLE, and the sources must drop partial elements, before the block runs again.
 - On an APB reset ENABLE clears first. CONFIG and CLIP clear three apb_clk cycles later, so det_clk never loads a configuration while it changes.
 - det_clk loads its configuration snapshot when the synchronized ENABLE is 1, the block is idle and ENABLE has been seen low since the last det_clk reset. The block is running from the load until the synchronized ENABLE falls. A short ENABLE low-high pulse therefore waits for the elements in flight to leave, and every element keeps the configuration it entered with.
 - When the synchronized ENABLE falls, the prior converter, the prior transport and the prior buffer are flushed, so that no prior of one configuration reaches an element of the next.
 - Counters are copied into apb_clk by a toggle-qualified transfer. STATUS bits pass through two-flop synchronizers.
 
-det_rst_n must stay low for at least 4 det_clk cycles and apb_rst_n for at least 4 apb_clk cycles, with both clocks running. The synchronizer output then holds the domain in reset for at least two further edges after release, which clears every staged reset, valid bit, pointer and handshake register of the domain.
+det_rst_n must stay low for at least 4 det_clk cycles and apb_rst_n for at least 4 apb_clk cycles, with both clocks running. The release cycles and the reason for these lengths are given under Top schedule and resets.
 
 Floorplan, clocking and power
 -----------------------------
@@ -1278,27 +1281,84 @@ When the synchronized ENABLE falls, running falls at the next edge and the prior
 Resets
 ~~~~~~
 
+The synchronized det_clk reset (det_rst) leaves u_det_reset for four flops, the first stage of each region and the first branch stage, and for the test_mode bypass of each region. Each region's control registers take the last of its own stages.
+
 .. list-table::
    :header-rows: 1
 
    * - Reset
      - Reaches
      - Effect
+   * - det_rst_n (port)
+     - u_det_reset, and through buffers the gates of smp_ready, bw_ready, prior_ready and llr_valid
+     - the four port outputs low at once, before any clock edge
    * - det_rst (u_det_reset)
-     - every det_clk control register of det_top, the ready and valid gates of the sample, bundle write, prior and LLR ports
-     - smp_ready, bw_ready, prior_ready and llr_valid low at once. Valid bits, pointers, counters, credits, epochs, run state and snapshot cleared at the first edge. smp_ready and prior_ready are high after the second edge following the release, because the block is stopped
-   * - branch reset stages
-     - two flops in det_top, then the branch pin register
-     - the branch pin registers follow det_rst three edges later. bw_ready is a flop fed from the second stage, so it rises at the fifth edge after the release of det_rst_n, when the branch pin registers release
+     - u_west_reset, u_north_reset, u_east_reset, branch_reset_s1
+     - none of its own
+   * - west_rst (u_west_reset, 3 stages)
+     - u_run, u_smp, u_bw, u_bundle, u_list, u_forward, u_bus_north, u_bus_south, u_side, u_prior_buf
+     - valid bits, pointers, counters, credits, run state and snapshot cleared. smp_ready and bw_ready held low
+   * - north_rst (u_north_reset, 3 stages)
+     - u_regs on det_clk, u_prior_xfer
+     - STATUS flops, the counter answer toggle and the transport stages cleared
+   * - east_rst (u_east_reset, 3 stages)
+     - u_prior_in, u_merge, u_llr
+     - valid bits, pointers, credits and merge tokens cleared. prior_ready and llr_valid held low
+   * - branch_reset_s1, branch_reset_s2
+     - the rst_n pin register of every branch
+     - the branch control registers cleared. bw_in holds bw_ready low while branch_reset_s2 is high
    * - apb_rst (u_apb_reset)
      - det_apb_regs
      - apb_pready and apb_pslverr low at once. ENABLE cleared at the first apb_clk edge, CONFIG to 0 and CLIP to 31 at the fourth, counter request and copies cleared. The APB port registers are not reset, so an access held through the reset completes once apb_pready rises. det_clk sees ENABLE low two or three cycles later and stops as for a write of 0
 
-Every register that a reset clears is cleared by the first edge at which its synchronized reset is high, and the branch stages carry that edge on. The only length that matters is the APB one, because CONFIG and CLIP clear at the fourth apb_clk edge of the reset. The synchronizer adds two edges after the pin rises, so apb_rst_n must be low for at least 2 apb_clk cycles and det_rst_n for at least 1 det_clk cycle. The specified 4 cycles of each clock cover both, with both clocks running.
+Release
+^^^^^^^
+
+Edge n below is the n-th rising edge of det_clk after det_rst_n rises, in func. A register is cleared at every edge before which its reset is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 2
+     - det_rst falls
+   * - 3
+     - the first region stages and branch_reset_s1 fall
+   * - 4
+     - the second region stages and branch_reset_s2 fall
+   * - 5
+     - west_rst, north_rst and east_rst fall and the branch pin registers release. This is the last edge at which a det_clk control register is cleared. smp_ready and prior_ready are high after it, because the block is stopped
+   * - 6
+     - the first edge at which a control register leaves its reset value and a sample or prior beat can be taken. bw_ready is high after it
+   * - 7
+     - the first edge at which a bundle write beat can be taken
+
+A beat offered from the first cycle after det_rst_n rises is therefore taken at edge 6 on the sample and prior ports, where it is dropped because the block is stopped, and at edge 7 on the bundle write port, where it is written. llr_valid stays low until an element has passed. In test_mode the synchronizer and the region stages follow det_rst_n, so smp_ready and prior_ready rise with det_rst_n itself. The branch stages still count edges there, so the branch pin registers release at edge 3 and the first bundle write beat is taken at edge 4.
+
+Assertion
+^^^^^^^^^
+
+The four port gates fall with det_rst_n and det_rst rises with it. The region resets and the branch pin registers rise after the third edge of the reset, and every det_clk control register is cleared from the fourth edge on. det_rst rises asynchronously, so a first stage may take it one edge late, which moves that region's reset to the fourth edge. Until its reset arrives a region runs on with its ports closed.
+
+Order between regions
+^^^^^^^^^^^^^^^^^^^^^
+
+Every det_clk control register of det_top and of the branches is released through exactly three flops after det_rst, so all of them leave reset at edge 5 and take their first step at edge 6. The transfers between regions are the element bus and store writes into the branches, the results, bus_first and the side information into the merge, the prior transport in both directions, the LLR credits from u_llr back to u_smp, the configuration snapshot to the east strip, and the status and counters into u_regs. None of them can find its sender running while its receiver is held. In the cycle after edge 5 every sender still shows its reset value, so nothing is sent before the receiver runs, and no transfer is lost or taken twice.
+
+We keep the counts equal rather than releasing receivers first, because the regions feed each other in both directions. Elements go east while LLR credits and prior records come back west, so no order of release suits every interface. At assertion a region whose first stage took det_rst late runs one cycle longer than the others and can send a transfer into a region that is already held. That transfer is lost, but both regions are then cleared again at every edge up to edge 5 of the release, so neither keeps state from before the reset.
+
+Minimum length
+^^^^^^^^^^^^^^
+
+At every edge from the assertion on, either det_rst_n must be low or the region reset must be high. Otherwise a port would open and take a transfer into logic that is about to be cleared. The region resets rise after the third edge of the reset, or after the fourth when a first stage takes det_rst late, so det_rst_n must be low across four edges, which the 4 det_clk cycles of Clocks, resets and modes give. After det_rst_n rises the region resets stay high up to edge 5, and the gates stay closed through the release. On the APB side CONFIG and CLIP clear at the fourth apb_clk edge of the reset, and the synchronizer adds two edges after the pin rises, so apb_rst_n needs 2 apb_clk cycles, and the specified 4 cover it.
 
 The counter copy recovers from a reset of either side. det_clk copies its counters whenever the synchronized request toggle differs from its answer toggle, and apb_clk takes the copy whenever the synchronized answer equals its request. A reset clears one toggle, which leaves the pair either equal or unequal, and both states lead to a new copy within a few apb_clk cycles. The det_clk copy has no reset, so a copy taken right after a det_clk reset is whole.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit d38cb92, and no later commit changes a file under rtl/. Coverage and mutation runs stay in CI from then on. The placed and clock-tree runs of det_top called for no further RTL change. Its worst paths (llr_valid, prior_ready and the merge's side buffer pointers) start at the det_clk reset synchronizer and cross the branch stack, whose channels are blocked for placement, so their delay is in the unbuffered crossing and not in the logic. A local copy of the synchronized reset would not shorten them, because the port gates must still fall at once with the asserting edge of det_rst_n. The flow splits the synchronized reset at the stack instead, with a repeater at each mouth of the middle channel.
+The RTL was frozen at commit d38cb92, and coverage and mutation runs stay in CI from then on. The placed and clock-tree runs of det_top called for no RTL change, because their worst paths lay in the unbuffered crossing of the branch stack and not in the logic. The first full layout (top-route-3) called for two changes, made together in commit 5a26e8a. No other commit changes a file under rtl/.
+
+- Reset distribution. In top-route-3 the synchronized det_clk reset fanned out from u_det_reset to every region and crossed the 250 um branch stack without a repeater, with 707 ps of slew, at the head of the setup misses. Following VIRGA-DET architecture, Revision for closure (Reset), each region now takes it through three stages of its own, and the port gates take det_rst_n itself so that they still close at once (Resets). Every det_clk region now releases at edge 5, where the branch pin registers already released, and the minimum reset length stays 4 cycles.
+- Scan outputs. The four-state check on top-route-3's netlist found 20 of 21 scan outputs unknown after reset, because every chain ends on a flop without reset. scan_out is now 0 while scan_en is 0, gated in the RTL for the branch chains and by the scan stitch for the top's own chains.
