@@ -464,20 +464,178 @@ Macro
 
 fakeram_256x64 is 16.72 x 42.0 um (702 um2). In R0 its 139 signal pins lie on M4 along the west edge, from 0.05 um to 41.7 um, with read data at the bottom, then write data, address, we_in, ce_in and clk at the top. M1 to M4 are blocked over the whole macro, so M5 and above cross it. The Liberty view is typical only. It gives 218 ps from clk to rd_out and 50 ps of setup and hold on every input.
 
+Unit sizes and die outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the synthesized size of every unit (run synth-units-1, at the RTL of commit 5a26e8a). scripts/tech/unit_sizes.tcl runs the flow's synthesis unchanged, which keeps each RTL module as a module of its own, and scripts/tech/unit_sizes.py sums the modules of each unit. Cells and area count standard cells only, flops are counted before scan insertion, and macros and branch instances are left out. det_top is mapped at its 800 ps delay target with det_branch as a black box, and det_branch at the default 1,100 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 9 8 9 48
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+     - Work
+   * - u_chain/lane_g[0..3].u_lane (det_cmac_lane), each of four
+     - 3,886
+     - 290
+     - 481.9
+     - one complex product of 10 x 12 bits a cycle (four real products), its rounding and saturation, and the antenna's residual
+   * - u_chain/u_demap (det_demap)
+     - 8,950
+     - 480
+     - 1,036.3
+     - nearest level of I and Q, squared distances to the levels that decide each bit, eight 22-bit differences e1 - e0, five copies of s
+   * - u_chain/u_recip1, u_recip2 (det_recip), each of two
+     - 1,792
+     - 212
+     - 218.4
+     - floor(2^20 / den) in seven stages of two 14-bit add-subtract steps
+   * - u_chain (det_layer_chain), rest
+     - 39,313
+     - 2,883
+     - 4,858.1
+     - 34 products with multipliers of up to 14 bits (gain, reciprocal operands, normalization, posterior and metric scaling), each a carry-save tree with one adder, the filter sum, and 1,444 flops of element copies along the 44-cycle chain
+   * - u_store (det_branch_store)
+     - 845
+     - 406
+     - 151.3
+     - two rebank pairs, each with a 72-bit access register and 128 read data flops (four macros)
+   * - u_elem_data_pin, u_elem_head_pin, u_store_pin (det_stage_reg)
+     - 751
+     - 374
+     - 137.1
+     - pin registers of the 256-bit element beat, the candidate with its metric and address, and the store write
+   * - det_branch, own
+     - 29
+     - 7
+     - 3.5
+     - valid, first-beat, write and configuration pin flops
+   * - **det_branch**
+     - **69,016**
+     - **5,734**
+     - **8,550.6**
+     -
+   * - u_list (det_list)
+     - 39,116
+     - 3,194
+     - 4,574.0
+     - sixteen 10 x 13 multipliers used in six operand cycles of an element (cancellation of layers 2 to 4, layer-1 filter, squared offsets, metric scaling), nine candidate distances with their 36 pairwise comparisons and the ranks, and 1,080 flops that park and copy the element
+   * - u_merge (det_merge)
+     - 19,993
+     - 2,708
+     - 2,508.0
+     - 320-bit result capture, three 256-bit lambda entries for each of layers 2 and 3, nine side entries, and a cycle's sixteen minima of four 8-bit terms and eight clipped differences
+   * - u_prior_in (det_prior_in, det_prior_conv, det_prior_dim)
+     - 9,579
+     - 1,080
+     - 1,141.1
+     - prior port and credits, and the 13-stage converter (soft bits, moment recursion over up to three bits, square of the mean, scaling by G and G^2), one dimension a cycle
+   * - u_llr (det_llr_out)
+     - 4,719
+     - 1,898
+     - 823.3
+     - nine 192-bit LLR entries, the 96-bit port register and the LLR element counter
+   * - u_prior_xfer (det_prior_xfer)
+     - 1,778
+     - 864
+     - 303.9
+     - eight stages west for the 96-bit record with its tag, eight east for configuration, run state, epoch and pops
+   * - u_bundle (det_bundle_store)
+     - 1,259
+     - 609
+     - 219.8
+     - three rebank pairs with their macro input registers and 384 read data flops (six macros)
+   * - u_bus_north, u_bus_south (det_bus_stage), each of two
+     - 852
+     - 417
+     - 142.2
+     - bus stage 2 for two branches: element beat, candidates and store write
+   * - u_forward (det_pipe)
+     - 762
+     - 375
+     - 128.1
+     - five 75-bit delay stages of the branch store writes
+   * - u_prior_buf (det_prior_buf)
+     - 863
+     - 331
+     - 137.6
+     - FIFO pointers, record intake, macro input registers and 128 read data flops (two macros)
+   * - u_regs (det_apb_regs)
+     - 799
+     - 269
+     - 125.7
+     - APB registers, three counter copies and the status synchronizers
+   * - u_smp (det_smp_in)
+     - 700
+     - 185
+     - 93.6
+     - sample port register, slot counter, LLR credits and two counters
+   * - u_bw (det_bw_in)
+     - 583
+     - 231
+     - 92.0
+     - bundle write port and holding registers, forward dispatch
+   * - u_side (det_pipe)
+     - 211
+     - 102
+     - 35.3
+     - three 33-bit stages of side information to the merge
+   * - u_run, u_det_reset, u_apb_reset, u_west_reset, u_north_reset, u_east_reset
+     - 107
+     - 26
+     - 14.3
+     - run state and snapshot, two reset synchronizers and three regional reset stages
+   * - det_top, own
+     - 71
+     - 20
+     - 9.9
+     - branch reset stages, the snapshot's two stages to the east strip and the port gates
+   * - **det_top**
+     - **82,244**
+     - **12,726**
+     - **10,491.0**
+     -
+
+The top's own logic is 82,244 cells, under the ceiling of 108,000 (1.5 times the specification's 72,000). The list stage, the merge and the prior converter make up 83% of it. In the branch the layer chain's own products and element copies are 57% of the cells.
+
+The die is sized from the routed areas at the specification's 54%. In branch-route-2 the cells, taps and macros filled 57.1% of a 249.16 x 88.02 um core, 12,520 um2. At 54% this needs about 23,200 um2, and a core of 262 x 88.02 um gives 54.3%. The top's own logic synthesizes to 10,491 um2. In top-route-3 the same logic without the regional reset stages (10,482 um2) came to 13,469 um2 after scan insertion, the clock tree, timing repair and hold buffers, 1.28 times its synthesized area, so we plan 13,500 um2. With the eight macros (5,620 um2) the top's own regions need (13,500 + 5,620) / 0.54 = 35,410 um2. The three channels are 12 um wide and as long as a branch, and hold routing and repeater rows only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Size
+     - Area (um2)
+   * - four branches at 54%
+     - 262 x 88.02 um each
+     - 92,240
+   * - three channels
+     - 12 x 262 um each
+     - 9,430
+   * - top's own logic and eight macros at 54%
+     - (13,500 + 5,620) / 0.54
+     - 35,410
+   * - die margin and channel repeaters
+     - 2%
+     - 2,740
+   * - die
+     - about 350 x 400 um
+     - 139,820
+
+The die stays under the specification's 142,000 um2 by 2,180 um2. The stack and the north band set the height at 4 x 88.02 + 3 x 12 + 12 = 400 um, which leaves about 88 um of width for the west region and the east strip together. The die of top-route-3 was 378.32 x 405.63 um (153,460 um2).
+
 Branch outline
 ~~~~~~~~~~~~~~
 
-The first synthesis at full size corrects the planned size. With LANES = 4, the smaller of the two lane counts that serve the 100 MHz carrier and so the nearer to the planned size, the branch synthesizes to 68,972 cells and 8,549 um2 with Booth recoding (run synth-booth-1), against the 28,000 cells planned, and the top's own logic to about 71,000 cells against 18,000. The planned sizes are therefore about 69,000 cells per branch and 71,000 for the top's own logic, about 350,000 in all. The flow sizes each core from the synthesized area, so the outline below, derived from the first estimate, is kept only to show the method. At the synthesized area the branch core is about 253 um wide at 88 um of height.
+The branch core is 88.02 um high (326 rows) and as wide as its area needs at 54%. The flow sizes it from the scanned netlist and the growth that repair, the clock tree and routing brought in branch-route-2, whose routed cells, taps and macros filled 57.1% of a 249.16 x 88.02 um core. The new core is about 262 x 88 um (Unit sizes and die outline).
 
-- Average cell area 0.16 um2. We assume one cell in five is a scan flop (SDFHx1, 0.36 um2) and the rest average 0.11 um2, which gives 0.2 x 0.36 + 0.8 x 0.11 = 0.16 um2.
-- Cell area 28,000 x 0.16 = 4,480 um2, and macro area 4 x 702 = 2,809 um2.
-- Utilization counts cells, taps and macros over the core, as the placement report does. The core is (4,480 + 2,809) / 0.54 = 13,500 um2.
 - Height 88 um: the 42 um macro row, a 2 um halo and 44 um of rows below it.
-- Width 13,500 / 88 = 153 um. Each further 1,000 um2 of cell area adds 21 um of width at the same height.
+- Each further 1,000 um2 of routed cell area adds about 21 um of width at 54% and this height.
 
-The outline is 153 x 88 um, snapped by the flow to the 0.054 um site and the 0.27 um row. At the synthesized and scanned area the flow gives a core of 249.16 x 88.02 um (branch-place-3), with the macro row kept on the north edge.
-
-The four macros form one row of two facing pairs. The low macro of a pair is mirrored (MY) so that its pins face east, and the high macro (R0) faces it across a 12 um pin channel, so a pair is 16.72 + 12 + 16.72 = 45.4 um wide and the row 90.9 x 42 um. The row sits flush with the north core edge from x = 20 um to x = 111 um.
+The four macros form one row of two facing pairs. The low macro of a pair is mirrored (MY) so that its pins face east, and the high macro (R0) faces it across a 12 um pin channel, so a pair is 16.72 + 12 + 16.72 = 45.4 um wide and the row 90.9 x 42 um. The row sits flush with the north core edge and is centred, so that the rows below it run the whole width.
 
 .. list-table::
    :header-rows: 1
@@ -486,19 +644,19 @@ The four macros form one row of two facing pairs. The low macro of a pair is mir
      - Size (um)
      - Holds
    * - west of the macro row
-     - 20 x 42
+     - 83 x 42
      - element bus pin registers, store write registers
    * - in each pin channel
      - 8 x 42
      - the pair's macro input and read data registers
    * - east of the macro row
-     - 42 x 42
+     - 83 x 42
      - end of the layer chain, result registers
    * - below the macro row
-     - 153 x 44
+     - 262 x 44
      - layer chain, running west to east
 
-Row segments beside a macro are at least 14 um long except inside the pin channels, which hold only the pair's own registers. The rows add up to about 10,300 um2, so their cell density is 4,480 / 10,300 = 44%.
+Row segments beside a macro are at least 14 um long except inside the pin channels, which hold only the pair's own registers. The rows add up to about 19,500 um2, which the routed cells of branch-route-2 (9,710 um2 with the taps) fill to about 50%.
 
 The layer chain runs west to east below the macro row, where 44 um of height gives 916 M4 tracks and 687 M6 tracks. M5 and M6 also cross the macro row. The west edge takes the element bus, store writes and controls (389 input pins) and the east edge the results (101 output pins), against 1,833 M4 tracks on each 88 um edge.
 
@@ -566,74 +724,118 @@ Routing uses M1 to M6 in a branch and M1 to M7 at the top, with M7 over the bran
 SRAM clock lead
 ~~~~~~~~~~~~~~~
 
-Each macro's clock pin is taken from the tree ahead of the registers around it. The lead helps the read path, which starts at the macro clock, and the hold check at the macro inputs, and it costs the same amount on the input setup path. We set it to 70 to 90 ps at SS. Tree buffers at FF are about 0.58 times as slow as at SS (BUFx4 alone is 0.55, and the wires scale less), so the lead is 41 to 52 ps at FF.
+Each macro's clock pin is taken from the tree ahead of the registers around it. The lead is the mean register arrival less the arrival at the macro clock pin, at one corner and without derates. It adds to the hold margin at the macro inputs and takes the same amount from the hold margin of the flops that register the read data. Each corner has a range of its own.
 
-The register that drives a macro input stands beside its pair, in the pin channel of a branch pair or in the rows east of the top column. The lead is then the only planned skew between them, and little of their clock path is not shared. The read data flops of the wrapper stand in the same rows.
+.. list-table::
+   :header-rows: 1
 
-Hold at a macro input, FF, at the smallest lead:
+   * - Corner
+     - Lead (ps)
+     - Low end from
+     - High end from
+   * - SS
+     - 15 to 140
+     - macro input hold at SS
+     - read data hold at SS
+   * - FF
+     - 40 to 150
+     - macro input hold at FF
+     - read data hold at FF
+
+The macro's Liberty view is typical only and serves every corner. Sign-off derates its 218 ps from clk to rd_out by 10% but not its 50 ps of hold, so the budgets take 50 ps. Every budget keeps a 10 ps margin, which also covers the 5 ps that a 10% derate on the hold would add and the 4 to 6 ps by which flat timing reads worse than the levels.
+
+Hold at a macro input, counted from the register that drives it:
 
 .. list-table::
    :header-rows: 1
 
    * - Term
-     - ps
-   * - clock lead (0.58 x 70)
-     - +40.6
-   * - flop clock-to-Q, at least 42 ps with 5.8 fF of load, less 5% derate
-     - +40.1
-   * - wire
+     - FF (ps)
+     - SS (ps)
+   * - lead
+     - +L
+     - +L
+   * - flop clock-to-QN into one inverter onto the pin (SDFHx1 at 1.4 fF, INVx3 at 5.8 fF, 10 ps slews), less 5%
+     - +37.4
+     - +69.2
+   * - wire in the pin channel
      - +1
-   * - macro hold (est.)
+     - +1
+   * - macro hold
+     - -50
      - -50
    * - hold uncertainty
      - -8
-   * - OCV on the unshared clock paths
-     - -4
-   * - slack
-     - +19.7
+     - -8
+   * - OCV, 5% of the unshared clock paths
+     - -8
+     - -13
+   * - margin
+     - -10
+     - -10
+   * - lead needed
+     - 37.6
+     - 10.8
 
-The 5.8 fF is the load of the smallest realistic net, since a macro input pin alone is 5 fF. If the 10% derate for a typical-only view also applies to the hold check, the slack is 14.7 ps. At the 80 ps target it is 25.5 ps (20.5 ps). A 60 ps lead would leave 8.9 ps at worst, and flat timing reads 4 to 6 ps worse than the levels, which is why the lead starts at 70 ps.
+The inverter path is the fastest a driver can have. A flop whose QN drives the pin alone takes 41.2 ps at FF, and the shortest routed path from a driving flop's clock pin to a macro input in branch-route-2 took 46.4 ps at FF. We keep 40 ps at FF and take 15 ps at SS.
 
-Setup at SS, each path at its worst lead:
+Read data path, from the macro clock pin to the flop that registers rd_out:
 
 .. list-table::
    :header-rows: 1
 
    * - Term
-     - Read path (ps)
-     - Input path (ps)
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Hold at FF (ps)
    * - period
-     - 943
-     - 943
-   * - clock lead
-     - +70
-     - -90
-   * - launch: macro clk to rd_out, 218 + 10% (est.), or flop clock-to-Q, 94 + 5%
-     - -240
-     - -99
+     - +943
+     -
+     -
+   * - lead
+     - +L
+     - -L
+     - -L
+   * - macro clk to rd_out, 218 + 10% for setup, 218 - 10% for hold
+     - -239.8
+     - +196.2
+     - +196.2
    * - wire
      - -15
-     - -15
-   * - capture: flop setup, or macro setup 50 + 10% (est.)
-     - -30
-     - -55
-   * - setup uncertainty
+     - 0
+     - 0
+   * - flop setup, or its hold as timed in branch-route-2
+     - -26
+     - -8.3
+     - -6.5
+   * - uncertainty
      - -28
-     - -28
-   * - OCV on the clock paths
-     - -15
-     - -15
-   * - slack
-     - 685
-     - 641
+     - -8
+     - -8
+   * - OCV, 5% of both clock paths
+     - -26
+     - -26
+     - -17
+   * - margin
+     - -10
+     - -10
+     - -10
+   * - bound on the lead
+     - at least -598
+     - at most 143.9
+     - at most 154.7
 
-Both paths keep over 600 ps, so no logic is placed between a macro and its registers. A driver 200 ps of wire away would still meet setup, but it would lose the shared clock path that the hold budget counts on.
+In branch-route-2 the register tree left the clock root apart from the macro clock nets, so the read paths got no reconvergence credit, and the budget carries the derate on both whole clock paths. The read data enters the wrapper's flop straight from rd_out, so the first logic stage starts at a register and the read path keeps about 600 ps of setup slack at any lead in range. The macro input setup path loses the lead, but keeps 728 ps less the lead at SS, so it sets no bound in practice. The high ends are rounded down to 140 ps at SS and 150 ps at FF.
+
+A lead built of tree buffers shrinks at FF with the registers' own insertion, to about 0.58 of its SS value (0.62 for the mean insertion of branch-route-2, 183.1 over 296.5 ps). A lead built of wire keeps its delay. With w ps of wire on the macro's branch of the tree alone, the FF lead is about 0.58 L(SS) - 0.42 w. The former rule set 70 to 90 ps at SS and read at least 40 ps at FF off it by the 0.58 ratio, which holds only for a lead of buffers. Its 40 ps at FF stands, now from the FF budget. Its SS range had no SS need behind it and gives way to 15 to 140 ps. The project's port clock check holds each corner to its own range. The flow still aims for 70 to 90 ps at SS, because a lead of buffers then gives about 40 to 52 ps at FF.
+
+The register that drives a macro input stands beside its pair, in the pin channel of a branch pair or in the rows east of the top column, and the read data flops of the wrapper stand in the same rows. The budgets count from these registers, while the check measures the lead against the mean register arrival, which stands in for them. In branch-route-2 the registers of a pair arrived between 21 ps ahead of the mean and 44 ps behind it, at both corners. The check therefore guards the tap, and sign-off hold at SS and FF on the macro pins and the read data flops judges the real registers. A driver that stands ahead of the mean is covered by hold repair on its input path, which costs nothing there, because those paths keep over 490 ps of setup slack at SS.
 
 The top's tree allows for the insertion delay of the branch clock given by the branch timing view, so top registers and branch pin registers meet at the same mean arrival.
 
 The flow sets both leads after the register tree is built. The macro and branch clock pins are taken off the clock net before clock tree synthesis, because the tree builder would give them a tree of their own. Each pin is then connected to the net of the ungated det_clk buffer tree whose driver comes nearest the mean register arrival less the lead, and it moves to an earlier or later net until the lead measured at the pin lies in its range. The range is 70 to 90 ps for a macro and the view's insertion delay plus or minus 15 ps for a branch. Nets behind a clock gate are never used.
 
-On the routed branch the leads at SS meet the range, but at FF they are only 12 to 34 ps. The chosen nets are three to five buffers deep and reach the macro over a long unbuffered wire, while the registers sit six to eleven buffers and a clock gate deep. The wire keeps its delay at FF, so the FF lead is 0.16 to 0.34 of the SS lead instead of the 0.58 assumed above. The hold budget at the macro inputs then rests on the flow's hold repair, and a tree that reaches the macros through buffers of their own is left for the next pass.
+In branch-route-2 the leads were 58.4 to 99.4 ps at SS, all in range, and 16.6 to 51.8 ps at FF, where three of the four macros miss 40 ps (16.6, 27.9 and 34.1 ps). Their nets are three to five buffers deep and reach the macro over long unbuffered wires, with up to 60 ps of wire delay at FF, while the registers sit six to eleven buffers and a clock gate deep. Sign-off hold at FF still passed on every macro input (worst +10.6 ps), with hold buffers that the flow added on the data side, and the read data hold at SS was +20.1 ps at the 99.4 ps lead. In top-route-3 the leads were 37.9 to 113.7 ps at SS and -8.3 to 67.5 ps at FF, three under 40 ps. The FF range needs a tree that reaches each macro through buffers of its own.
 
 LLR buffer depth
 ~~~~~~~~~~~~~~~~
