@@ -14,7 +14,10 @@ LEVELS = ("det_branch", "det_top")
 # or by the floor, whichever is larger.
 PORT_SHARE = 0.05
 PORT_FLOOR_PS = 30.0
-LEAD_PS = {"slow": (70.0, 90.0), "fast": (40.0, None)}
+# Each corner has its own lead range, the low end from the macro input hold
+# and the high end from the read data hold of that corner. A lead made of
+# wire keeps its delay at FF, so the SS range says nothing about FF.
+LEAD_PS = {"slow": (15.0, 140.0), "fast": (40.0, 150.0)}
 
 
 def read_session(log):
