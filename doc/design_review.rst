@@ -1,7 +1,7 @@
 Design review
 =============
 
-The specification was checked before any RTL was written by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the boundaries and corners, the clock and power plans, and the design's own hazards. Every fault below was shown with a failing case, and the specification now carries the fix. DR-1 to DR-10 came from the first pass and DR-11 to DR-15 from a second reading of the fixed specification.
+The specification was checked before any RTL was written by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the boundaries and corners, the clock and power plans, and the design's own hazards. Every fault below was shown with a failing case, and the specification now carries the fix. DR-1 to DR-10 came from the first pass and DR-11 to DR-15 from a second reading of the fixed specification. DR-16 to DR-20 came from a reading of the revision for closure against the figures of the first full build.
 
 Testbench runs are tb/det_top_tb.sv with the named +test plusarg. A row marked open has no run yet.
 
@@ -52,7 +52,7 @@ Testbench runs are tb/det_top_tb.sv with the named +test plusarg. A row marked o
    * - DR-8
      - A 60 ps SRAM clock lead at SS is about 35 ps at FF. Against the macros' 50 ps hold, 8 ps of hold uncertainty and OCV only a few picoseconds remain, and flat timing reads 4 to 6 ps worse.
      - medium
-     - The lead is 70 to 90 ps at SS (at least 40 ps at FF), and every macro input is driven from a register beside its pair.
+     - The lead is 70 to 90 ps at SS (at least 40 ps at FF), and every macro input is driven from a register beside its pair. The lead now has a range at each corner (DR-18).
      - branch-route-1: leads of 72.6 to 84.7 ps at SS but 12 to 34 ps at FF (port_clock check), so the FF part is missed. signoff hold in func at FF misses on no macro input, only on two scan inputs by 3.6 ps. The top and flat timing: open
    * - DR-9
      - The die runs at about 1.6 W/mm2 (72 mW of SRAMs and 130,000 cells). A branch fed over its pins needs about 0.2% of the 1% it had, while the top with point bump sources reads about 2.7% against its 2%. The top's SRAM column reaches about 4 W/mm2.
@@ -89,3 +89,28 @@ Testbench runs are tb/det_top_tb.sv with the named +test plusarg. A row marked o
      - medium
      - On an APB reset ENABLE clears first, and CONFIG and CLIP clear three apb_clk cycles later.
      - +test=reset_apb, +test=reset_xfer (APB reset in each cycle of a counter transfer)
+   * - DR-16
+     - The revision let east-west signals cross the branch stack on M7. M7 runs north to south and M1 to M6 are blocked over every branch, so no east-west path exists there. Left to the router, the reset crossing ran low and reached its east repeater with 707 ps of slew (top-grt-2). Unrepeated across 262 um, M2 gives about 530 ps of slew against the 320 ps limit.
+     - high
+     - Every east-west crossing runs through a named channel or the north band, is held to M6 or M4 by a layer constraint and is repeated in the channel rows where it runs lower. The specification lists each crossing.
+     - The specification's crossing table. The routed slew report of the rebuilt top with no crossing pin over 320 ps, and the layout check that holds the crossing nets to their layers, seen to fail once on a crossing moved to M2. Open: no top with these crossings has been routed, so neither run has been made.
+   * - DR-17
+     - The top's own logic synthesized to 82,180 cells, over the ceiling of 54,000 from the first limits, so the top could never pass. The revision's 72,000 came from the 1,100 ps synthesis, which misses the list stage's timing.
+     - high
+     - The planned size is corrected to the full-size synthesis at 800 ps. The specification's cells for det_top are 72,000, a synthesized ceiling of 108,000. The specification gives cells, flops and area for each unit, each explained by its operations, and logic that serves no function goes.
+     - The unit table, made in synth-units-1 (82,244 cells, 12,726 flops and 10,491 um2 for the top's own logic). signoff size at det_top against the corrected limit: open, because no sign-off run has been made since the limit changed (top-route-3 counted 79,163 cells against the former 54,000).
+   * - DR-18
+     - Balancing the east strip's registers at SS by padding the west subtree with buffers leaves the wire difference unmatched at FF: 125 ps of trunk wire gives about 53 ps of skew at FF against 47 ps. The SRAM leads at FF were 16.6 ps in the branch and -8.3 ps at the top, which leave -9.3 and -34.2 ps of macro input hold with the macro derate, for hold repair to make up.
+     - medium
+     - Regions are balanced by matched trunk wire on M6, not by buffers. The skew check runs at SS and FF. SRAM clock pins get buffers of their own, and the specification derives the lead at both corners from the macro input hold and the read data hold (15 to 140 ps at SS, 40 to 150 ps at FF).
+     - The project's port clock check at SS and FF (port registers within 47 ps of the mean, leads in range) and sign-off hold at FF on the macro pins at both levels. Made on branch-route-2: port registers within 33.9 ps at SS and 27.5 ps at FF, leads in range at SS but three of four short at FF (16.6 to 34.1 ps), and macro pin hold at FF +10.6 ps after hold repair. Open for the top: top-route-3 predates the fix (port registers 388.4 to 713.1 ps at SS, three leads short at FF).
+   * - DR-19
+     - A synchronizer for each region adds asynchronous, non-scan flops (16 with three regions and four branches) against the scan plan's four, and two synchronizers can release a cycle apart, so bw_ready could rise while a branch pin register is still in reset.
+     - medium
+     - One synchronizer stays. Its output reaches each region through ordinary scan flops, so each region releases on a fixed cycle. The port gates of far regions also take det_rst_n through buffers, so they close at once. The minimum reset length covers the longest stage count.
+     - +test=reset_det and +test=reset_both at the minimum length, with an access in the first cycle after release, and the scan report's count of non-scan flops (four). The bench runs are recorded as passing on the RTL with the regional stages (commit 5a26e8a). Open: the scan report on a scanned netlist with the stages.
+   * - DR-20
+     - The revision's IR rule (bumps of both rails within 25 um of every SRAM) is already met by the grid that gave 3.55%. The VDD hot spot at (13.9, 217.9) um is 26 um from its bump, and the rule does nothing for 3.74% on VSS at u_branch3. The first derivation assumed 124 mW against the 200 mW measured.
+     - medium
+     - The specification derives the drop again from the measured power and the strap and via resistances, and names a grid change that takes both hot spots under 17.5 mV.
+     - signoff ir at det_top at 2.5% or less, with the IR map picture. Open: the last run, top-route-3, read 3.55% on VDD and 3.74% on VSS on the former grid.
