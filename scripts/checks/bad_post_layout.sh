@@ -2,7 +2,7 @@
 
 set -u
 if [ $# -lt 5 ]; then
-    echo "usage: bad_post_layout.sh BRANCH_DB TOP_DB BRANCH_NETLIST TOP_NETLIST BRANCH_SPEF [PLACED_BRANCH_DB]" >&2
+    echo "usage: [OUT=DIR] bad_post_layout.sh BRANCH_DB TOP_DB BRANCH_NETLIST TOP_NETLIST BRANCH_SPEF [PLACED_BRANCH_DB]" >&2
     exit 2
 fi
 branch_db=$1
@@ -11,7 +11,7 @@ branch_netlist=$3
 top_netlist=$4
 branch_spef=$5
 placed_db=${6:-build/det_branch/place.odb}
-out=build/checks_sta/bad
+out=${OUT:-build/checks_sta/bad}
 rm -rf "$out"
 mkdir -p "$out"
 passed=0
@@ -68,6 +68,30 @@ openroad -python -exit -no_splash -threads 1 scripts/checks/layout_targets.py --
     --top "$top_db" --netlist "$branch_netlist" > "$out/layout_slvt.log" 2>&1
 expect "layout targets, SLVT majority" "$out/layout_slvt.log" $? \
     "FAIL  SLVT share det_branch" "FAIL  SLVT share chip"
+
+# LAYOUT WITH LOGIC IN A BRANCH CHANNEL
+# The moved cell is the first logic cell in the block's order, so the check
+# names it first among the channel's offenders.
+openroad -python -exit -no_splash -threads 1 scripts/checks/mutate_layout.py \
+    "$top_db" "$out/det_top.logic.odb" channel_logic u_branch2 u_branch1 > "$out/logic.log" 2>&1 || { cat "$out/logic.log"; exit 1; }
+cell=$(sed -n 's/^moved \([^ ]*\) .*/\1/p' "$out/logic.log")
+[ -n "$cell" ] || { cat "$out/logic.log"; exit 1; }
+openroad -python -exit -no_splash -threads 1 scripts/checks/layout_targets.py --branch "$branch_db" \
+    --top "$out/det_top.logic.odb" --netlist "$branch_netlist" > "$out/layout_logic.log" 2>&1
+expect "layout targets, logic in a channel" "$out/layout_logic.log" $? \
+    "FAIL  det_top channel cells u_branch2 u_branch1: " "($cell "
+
+# LAYOUT WITH AN M2 CROSSING
+# The run goes to the first net that crosses the channel, which the check
+# names first among the runs off M4 and M6.
+openroad -python -exit -no_splash -threads 1 scripts/checks/mutate_layout.py \
+    "$top_db" "$out/det_top.m2.odb" crossing_m2 u_branch2 u_branch1 > "$out/m2.log" 2>&1 || { cat "$out/m2.log"; exit 1; }
+net=$(sed -n 's/^added to \([^ ]*\) .*/\1/p' "$out/m2.log")
+[ -n "$net" ] || { cat "$out/m2.log"; exit 1; }
+openroad -python -exit -no_splash -threads 1 scripts/checks/layout_targets.py --branch "$branch_db" \
+    --top "$out/det_top.m2.odb" --netlist "$branch_netlist" > "$out/layout_m2.log" 2>&1
+expect "layout targets, M2 crossing" "$out/layout_m2.log" $? \
+    "FAIL  det_top channel M2 u_branch2 u_branch1: " "FAIL  det_top channel crossings u_branch2 u_branch1: " "($net M2 "
 
 # NETLIST WITH THE WITHDRAWN MACRO
 sed 's/^\( *\)fakeram_256x64 /\1fakeram_256x128 /' "$top_netlist" > "$out/det_top.withdrawn.v"
