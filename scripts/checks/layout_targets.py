@@ -15,7 +15,7 @@ SLVT_SHARE = 0.25
 SLVT_SUFFIX = "_ASAP7_75t_SL"
 PHYSICAL_ONLY = ("CORE_SPACER", "CORE_WELLTAP")      # fill, decap and taps
 WITHDRAWN_CHECK = ROOT / "scripts" / "tech" / "check_withdrawn_macro"
-CHANNEL_CELLS = re.compile(r"^(BUF|INV|HB|TAPCELL|DECAP|FILLER)")
+CHANNEL_CELLS = re.compile(r"^(BUF|INV|CKINV|HB|TAPCELL|DECAP|FILLER)")
 CROSSING_LAYERS = ("M4", "M6")
 CROSSING_RUN_UM = 20.0
 # M2 in a channel may only reach the pins of the channel's own repeaters.
