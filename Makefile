@@ -41,7 +41,7 @@ define stage_rules
 $(BUILD)/$(1)/stamps/$(2).sum: FORCE $(3) $(KIT)/kit.tcl
 	@STAMP_SETTINGS="$$(SDC_$(1))" $(STAMP) $$@ $(3) $(KIT)/kit.tcl flow/lib/common.tcl \
 		flow/lib/$(2).tcl flow/$(1)/setup.tcl $(4) $$(wildcard constraints/$(1)/*.tcl) \
-		$$(wildcard flow/$(1)/$(2)_*.tcl)
+		$$(wildcard flow/$(1)/$(2)_*.tcl flow/$(1)/channels.tcl)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sum
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -209,8 +209,17 @@ signoff: top-signoff post-layout-checks
 bump-sources: $(BUILD)/det_top/grid.odb
 	python3 scripts/tech/bump_sources.py $(BUILD)/det_top/reports/bumps.txt signoff/det_top.power.toml
 
-# HAND-OFF VIEWS
-$(TOP_VIEWS) &: $(BUILD)/det_top/final.odb
+# HAND-OFF
+# The top's views of the routed layout, one corner a session as for the
+# branch. The hand-off itself collects both levels under $(BUILD)/handoff,
+# checks them and lists every file in a manifest; it exits non-zero while any
+# check fails.
+$(BUILD)/det_top/stamps/final_views.sum: FORCE $(BUILD)/det_top/final.odb $(BRANCH_FINAL_VIEWS) $(KIT)/kit.tcl
+	@STAMP_SETTINGS="$(SDC_det_top)" $(STAMP) $@ $(BUILD)/det_top/final.odb $(BRANCH_FINAL_VIEWS) $(KIT)/kit.tcl \
+		flow/lib/common.tcl flow/lib/views.tcl flow/det_top/setup.tcl flow/det_top/clock.tcl $(SDC_det_top) \
+		$(wildcard constraints/det_top/*.tcl)
+
+$(TOP_VIEWS) &: $(BUILD)/det_top/stamps/final_views.sum
 	@mkdir -p $(BUILD)/det_top/logs
 	for corner in slow typical fast; do \
 		LEVEL=det_top STAGE=final BUILD_DIR=$(BUILD)/det_top SDC=$(SDC_det_top) VIEW=final CORNER=$$corner \
@@ -218,13 +227,7 @@ $(TOP_VIEWS) &: $(BUILD)/det_top/final.odb
 	done
 
 handoff: $(BUILD)/det_branch/final/det_branch.gds $(BRANCH_FINAL_VIEWS) $(BUILD)/det_top/final/det_top.gds $(TOP_VIEWS)
-	rm -rf $(BUILD)/handoff
-	for level in det_branch det_top; do \
-		mkdir -p $(BUILD)/handoff/$$level/sdc && \
-		cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/final/$$level.spef \
-			$(BUILD)/$$level/views/$${level}_final.lef $(BUILD)/$$level/views/$${level}_final_*.lib $(BUILD)/handoff/$$level/ && \
-		cp constraints/$$level/*.sdc constraints/$$level/*.tcl $(BUILD)/handoff/$$level/sdc/ || exit 1; \
-	done
+	sh scripts/handoff/build_handoff.sh $(BUILD) $(BUILD)/handoff
 
 ci:
 	bash scripts/ci.sh

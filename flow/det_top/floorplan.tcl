@@ -31,14 +31,13 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 
 # REGION SIZES
 # Each region holds the units that the data flow puts there, with the growth
-# that timing-driven placement brings, at the planned utilization. The west
-# region also holds the SRAM column and its keep-out.
+# that repair, the clock tree and routing bring, at the planned utilization.
+# The west region also holds the SRAM column and its keep-out.
 set regions {
-    list  {u_list}
     east  {u_prior_in u_merge u_llr}
     north {u_regs u_prior_xfer}
 }
-set region_area [dict create west 0.0 list 0.0 east 0.0 north 0.0]
+set region_area [dict create west 0.0 east 0.0 north 0.0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -58,42 +57,40 @@ foreach inst [$block getInsts] {
     }
     dict set region_area $home [expr {[dict get $region_area $home] + $area}]
 }
+proc region_width {area height} {
+    global design site_width
+    return [snap [expr {$area * $design(placement_growth) / $design(utilization) / $height}] $site_width]
+}
 
 set channel $design(branch_channel)
 set stack_height [expr {4 * $branch_height + 3 * $channel}]
 set north_height [snap [expr {max($design(north_height), [dict get $region_area north] * $design(placement_growth) / $design(utilization) / $branch_width)}] $row_height]
 set core_height [expr {$stack_height + $north_height}]
 
-# The west region is a strip beside the SRAM column for the units that
-# serve the macros, and a bay east of it at mid-height for the list stage.
-# Hard blockages above and below the bay keep the list stage compact, and a
-# channel along the stack stays open for the element bus buffers.
-set list_channel [snap $design(list_channel) $site_width]
+# The west region is the SRAM column behind the port band, and a strip east
+# of it for the units that serve the macros, the list stage and the element
+# bus. Stacked macros keep a gap, so that the M4 pins at one macro's edge
+# keep their spacing from the next macro.
+set sram_gap [snap $design(sram_gap) $row_height]
 set strip_offset [snap [expr {$design(port_band) + $sram_width + $design(macro_halo)}] $site_width]
-set strip_width [snap [expr {max($list_channel, [dict get $region_area west] * $design(placement_growth) / $design(utilization) / $core_height)}] $site_width]
-set list_width [snap $design(list_width) $site_width]
-set list_height [snap [expr {[dict get $region_area list] * $design(placement_growth) / $design(list_utilization) / $list_width}] $row_height]
-set west_width [snap [expr {max($design(west_width), $strip_offset + $strip_width + $list_width + $list_channel)}] $site_width]
-set east_width [snap [expr {max($design(east_width), [dict get $region_area east] * $design(placement_growth) / $design(utilization) / $core_height)}] $site_width]
+set strip_width [region_width [dict get $region_area west] $core_height]
+set west_width [snap [expr {max($design(west_width), $strip_offset + $strip_width)}] $site_width]
+set east_width [snap [expr {max($design(east_width), [region_width [dict get $region_area east] $core_height])}] $site_width]
 set core_width [expr {$west_width + $branch_width + $east_width}]
 dict for {region area} $region_area {
     puts [format "det_top %s region: %.0f um2 of cells" $region $area]
 }
 puts [format "det_top core: %.3f x %.3f um (west %.2f, east %.2f, north band %.2f)" \
     $core_width $core_height $west_width $east_width $north_height]
-puts [format "det_top list bay: %.2f x %.2f um, west strip %.2f um" $list_width $list_height $strip_width]
-if {$list_height > $stack_height} {
-    fail [format "the list bay needs %.0f um of height, the branch stack is %.0f um" $list_height $stack_height]
-}
-if {$core_width > $design(die_plan_width) || $core_height > $design(die_plan_height)} {
-    puts [format "FLOW-WARNING det_top needs %.0f x %.0f um at %.0f%%, the plan has %s x %s" \
-        $core_width $core_height [expr {100 * $design(utilization)}] \
-        $design(die_plan_width) $design(die_plan_height)]
-}
 
 set margin $design(core_margin)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+puts [format "det_top die: %.2f x %.2f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+if {$die_width * $die_height > $design(die_area_max)} {
+    puts [format "FLOW-WARNING det_top's die of %.0f um2 is over the %.0f um2 of the plan" \
+        [expr {$die_width * $die_height}] $design(die_area_max)]
+}
 initialize_floorplan -site $kit(site) \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -101,19 +98,13 @@ make_kit_tracks
 
 # BRANCH STACK
 # One column, u_branch0 at the north, each taking the element bus on its
-# west edge and returning results from its east edge.
+# west edge and returning results from its east edge. The channels between
+# them keep their rows for repeaters and clock buffers (floorplan_end).
 set stack_x [expr {$margin + $west_width}]
 set y [expr {$margin + $stack_height - $branch_height}]
 foreach inst $branches {
     place_macro -macro_name [$inst getName] -location [list $stack_x $y] -orientation R0
     set y [expr {$y - $branch_height - $channel}]
-}
-
-# The channels carry routing only.
-set y [expr {$margin + $branch_height}]
-for {set gap 0} {$gap < 3} {incr gap} {
-    create_blockage -region [list $stack_x $y [expr {$stack_x + $branch_width}] [expr {$y + $channel}]]
-    set y [expr {$y + $branch_height + $channel}]
 }
 
 # SRAM COLUMN
@@ -132,24 +123,13 @@ foreach inst $srams {
     }
 }
 set sram_x [expr {$margin + $design(port_band)}]
-set column_top [expr {$margin + ($stack_height + 8 * $sram_height) / 2}]
+set column_height [expr {8 * $sram_height + 7 * $sram_gap}]
+set column_top [expr {$margin + [snap [expr {($stack_height + $column_height) / 2}] $row_height]}]
 set y [expr {$column_top - $sram_height}]
 foreach inst $ordered {
     place_macro -macro_name [$inst getName] -location [list $sram_x $y] -orientation MY
-    set y [expr {$y - $sram_height}]
+    set y [expr {$y - $sram_height - $sram_gap}]
 }
-
-# LIST BAY
-# The bay is centred on the stack, as the SRAM column is. The blockages end
-# on whole rows, so that no tap is left on a cut row. A group fence is not
-# used because global placement counts every fixed cell of the die into a
-# region's own free area, which leaves the region a negative density.
-set list_x [expr {$margin + $strip_offset + $strip_width}]
-set list_east [expr {$list_x + $list_width}]
-set list_y [expr {$margin + [snap [expr {($stack_height - $list_height) / 2}] $row_height]}]
-create_blockage -region [list $list_x $margin $list_east $list_y]
-create_blockage -region [list $list_x [expr {$list_y + $list_height}] $list_east [expr {$margin + [snap $stack_height $row_height]}]]
-puts [format "det_top list bay: x %.2f to %.2f, y %.2f to %.2f" $list_x $list_east $list_y [expr {$list_y + $list_height}]]
 
 # PINS
 proc ports_matching {patterns} {

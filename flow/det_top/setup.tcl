@@ -22,18 +22,19 @@ set design(non_scan) {u_det_reset/* u_apb_reset/*}
 
 # FLOORPLAN
 set design(utilization) 0.54
-set design(placement_growth) 1.03
-set design(die_plan_width) 200.0
-set design(die_plan_height) 400.0
+# Routed cell area over the synthesized area with scan flops, as for the
+# branch (1.245 in branch-route-2), less the hold buffers of top-cts-4.
+set design(placement_growth) 1.21
+set design(die_area_max) 142000
 set design(core_margin) 0.54
 set design(north_height) 12.15      ;# 45 rows
 set design(west_width) 36.0
 set design(port_band) 5.0
 set design(east_width) 15.0
 set design(branch_channel) 12.0
-set design(list_width) 70.0
-set design(list_utilization) 0.50
-set design(list_channel) 5.0
+# Seven M4 spacing violations of top-route-3 lay where one macro's edge met
+# the next macro's rdata[0] pin.
+set design(sram_gap) 1.08
 set design(pin_layer) M4
 set design(east_pin_span) 100.0
 set design(macro_halo) 2.0
@@ -58,9 +59,9 @@ set design(max_displacement) {3000 400}
 
 set design(repair_timing) 1
 
-# The synchronized reset gates llr_valid and prior_ready at the east edge
-# and smp_ready and bw_ready at the west edge, so it crosses the stack.
-set design(crossing_nets) {det_rst}
+# The synchronized reset reaches each region through stages of its own, so
+# no net is split at the stack by the placement stage.
+set design(crossing_nets) {}
 set design(crossing_buffer) BUFx16f_ASAP7_75t_L
 
 # POWER
@@ -113,6 +114,7 @@ set design(grt_repair_hold) 0
 # ROUTE
 set design(min_clock_layer) M4
 set design(route_adjustment) 0.25
+set design(channel_m2_adjustment) 0.9
 # The top's first detailed route (top-route-1, 14 threads) took 48, 58 and
 # 39 minutes for its first three passes (23,648, 2,867 and 1,822
 # violations). With the passes bounded at four, top-route-2 took 2 h 34 min

@@ -1,0 +1,2 @@
+source flow/det_top/channels.tcl
+clear_channels
