@@ -1,7 +1,7 @@
 # BRANCH CHANNELS
 # A channel is the band between two stacked branches, over the stack's width.
 # Its rows hold repeaters, clock buffers, taps and fill only.
-set channel_cells {^(BUF|INV|CKINV|HB|TAPCELL|DECAP|FILLER)}
+set ::channel_cells {^(BUF|INV|CKINV|HB|TAPCELL|DECAP|FILLER)}
 
 proc channel_boxes {} {
     set block [ord::get_db_block]

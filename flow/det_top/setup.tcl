@@ -76,8 +76,11 @@ set design(bump_bar) 1.6
 # A branch's clock pin leads the top's registers by the branch's own
 # insertion delay, which its slow view gives.
 set design(lead_clock) det_clk
+# An SRAM's lead is aimed at 110 ps at SS, so that the wire to its clock pin,
+# whose delay does not shrink at FF, still leaves the 40 ps that hold at the
+# macro inputs needs there (specification, SRAM clock lead).
 set design(early_clock_pins) {
-    fakeram_256x64 {pin clk lead 80 min 70 max 90 reach 100}
+    fakeram_256x64 {pin clk lead 110 min 80 max 140 reach 100}
     det_branch {pin det_clk lead view tolerance 15 reach 600}
 }
 # Clock regions (the clock tree stage) are not used. top-cts-3 gave the
