@@ -86,7 +86,7 @@ The table lists all 24 macros. Instance paths are those of the final netlists, w
    u_branch3/u_store/pair_g[1].u_ram/u_lo/u_macro, fakeram_256x64, 63:0, u_branch3/store_word[191:128], lane 8, "0 to 68, 128 to 196"
    u_branch3/u_store/pair_g[1].u_ram/u_hi/u_macro, fakeram_256x64, 127:64, u_branch3/store_word[255:192], lane 9, "0 to 68, 128 to 196"
 
-scripts/checks/memory_map.py holds this table to the final netlists of both levels and runs with the post-layout checks. It finds every fakeram_256x64 of det_top and of each det_branch copy and fails on a macro missing from the table or a row without a macro. For each macro it follows every rd_out bit through buffers and inverters to the wrapper's read register of the same bit, then on to the store word bit of the table, and checks that bit against the word bits. For each pair it checks that both macros take ce_in, addr_in and wd_in from the same registers, bit for bit and in order, and have write enables of their own. Addresses are checked only for bit order, since which words are used is set by the logic in front of the pair. scripts/checks/memory_map_bad.sh runs the check on a swapped netlist, a swapped table and a crossed address bit and passes only if each is refused.
+scripts/checks/memory_map.py holds this table to the final netlists of both levels and runs with the post-layout checks. It finds every fakeram_256x64 of det_top and of each det_branch copy and fails on a macro missing from the table or a row without a macro. For each macro it follows every rd_out bit through buffers and inverters to the wrapper's read register of the same bit, then on to the store word bit of the table, and checks that bit against the word bits. For each pair it checks that both macros take ce_in, addr_in and wd_in from the same registers, bit for bit and in order, and have write enables of their own. Addresses are checked only for bit order, since which words are used is set by the logic in front of the pair. scripts/checks/memory_map_bad.sh runs the check on two read bits swapped in the branch netlist, two address bits crossed in one macro of a pair, the halves of a pair swapped in the table and a row left out, and passes only if each is refused.
 
 Addresses
 ---------
