@@ -33,7 +33,7 @@ sdc = ["constraints/det_top/capture.sdc"]
 scheme = "reset"
 from = ["det_rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "each raw reset reaches only the two flops of its det_reset_sync"
+reason = "each raw reset reaches only the two flops of its det_reset_sync among the registers; det_rst_n also closes the four ready and valid port gates through buffers, with no register between"
 
 [[crossing]]
 scheme = "other"
