@@ -14,24 +14,44 @@ foreach tie [list $kit(tie_hi) $kit(tie_lo)] {
 }
 
 # PORT BUFFERS
-# Every port meets a buffer of its own. buffer_ports passes over inputs under
-# case analysis, which get one by insert_buffer.
-buffer_ports -inputs -outputs -buffer_cell $design(port_buffer)
-foreach port [get_ports -quiet {scan_en test_mode}] {
-    set net [$block findNet [get_full_name $port]]
-    set loads [$net getITerms]
-    if {[llength $loads] == 0} {
-        continue
-    }
-    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-        set pins {}
-        foreach iterm $loads {
-            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-        insert_buffer -buffer_cell $design(port_buffer) -net [get_full_name $port] -load_pins $pins \
-            -buffer_name [get_full_name $port]_port_buffer
+# Every port that reaches logic other than a register gets a buffer of its
+# own. Inputs that meet only registers keep them at the pin: a buffer on each
+# of the 256 element bus bits crowded the branch's west edge, and global
+# route overflowed there. buffer_ports would also pass over inputs under
+# case analysis, such as scan_en.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
     }
 }
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net isSpecial] ||
+        [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+        continue
+    }
+    set loads [$net getITerms]
+    set logic 0
+    foreach iterm $loads {
+        if {![[[$iterm getInst] getMaster] isSequential]} {
+            set logic 1
+        }
+    }
+    if {!$logic} {
+        continue
+    }
+    set pins {}
+    foreach iterm $loads {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    insert_buffer -buffer_cell $design(port_buffer) -net [$net getName] -load_pins $pins \
+        -buffer_name [$bterm getName]_port_buffer
+    incr buffered
+}
+buffer_ports -outputs -buffer_cell $design(port_buffer)
+puts "port buffers: $buffered inputs"
 
 # STACK CROSSINGS
 # The channels between the branches are blocked, so the resizer's buffers on
