@@ -12,13 +12,42 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Rails and M5/M6 straps feed the top's own rows. M7 straps run over the
 # whole die, across the branches, and carry the M8/M9 mesh down. The supply
 # enters on M9, where the bumps land.
+#
+# The IR analysis draws a macro's current at the middle of each of its
+# supply pins, so the M7 pair is centred on the branch column and the M5
+# pair on the SRAM column. A branch centred between two M7 straps of its
+# rail reads about 7 mV more drop.
+proc centred_offset {master pair_pitch pitch} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            set box [$inst getBBox]
+            set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set offset [expr {fmod($centre - $pair_pitch / 2 - $core_x, $pitch)}]
+            if {$offset < 0} {
+                set offset [expr {$offset + $pitch}]
+            }
+            return [format %.3f $offset]
+        }
+    }
+    fail "no $master instance to centre the grid on"
+}
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+    -offset [centred_offset fakeram_256x64 0.192 5.4]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 \
+    -offset [centred_offset det_branch 0.64 10.8]
+
+# M8 carries the supply sideways from the bump columns to the branch and
+# SRAM columns, and nothing else uses it, so each rail has a strap every
+# 5.4 um. Straps this wide need 1 um between them (M8.S.8).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 
 # Each rail's M9 straps run through its own bump columns, 50 um apart, with
 # the other rail's straps halfway between. The offset counts from the core.
