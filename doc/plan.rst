@@ -845,29 +845,43 @@ An element holds one LLR buffer entry from its acceptance until its second LLR b
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-We estimate the power from 3 mW per SRAM, as the specification assumes, and about 0.4 uW per cell at 1.06 GHz with the clock tree included. The logic figure is a first guess until the workload power run.
+The grid is sized from the measured power. The workload power run of top-route-3 gives 200.1 mW for the whole die, with each branch at its own figure from branch-route-2. signoff ir adds the 3 mW per SRAM that the requirements assume to the 3.0 mW that the workload gives each top macro.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Power (mW)
-     - Area
+     - Area (um)
      - Density (W/mm2)
-   * - die (24 SRAMs, 130,000 cells)
-     - 72 + 52 = 124
-     - 204 x 400 um
-     - 1.5
-   * - one branch (4 SRAMs, 28,000 cells)
-     - 12 + 11 = 23
-     - 153 x 88 um
-     - 1.7
-   * - top SRAM column (8 SRAMs)
-     - 24
-     - 16.72 x 336 um
-     - 4.3
+   * - one branch (branch-route-2)
+     - 31.45
+     - 250.2 x 89.1
+     - 1.4
+   * - four branches
+     - 125.8
+     -
+     -
+   * - one top SRAM (3.0 + 3)
+     - 6.0
+     - 16.72 x 42.0
+     - 8.5
+   * - top SRAM column (8 macros)
+     - 48.0
+     - 16.72 x 336
+     - 8.5
+   * - top cells
+     - 26.3
+     -
+     -
+   * - die (top-route-3)
+     - 200.1
+     - 378.3 x 405.6
+     - 1.3
 
-All three rest on the SRAM figure and are estimates. The static IR-drop limit of 3% per rail is shared between the levels, because the top's drop reaches every branch at its pins.
+Each rail carries 200.1 / 0.7 = 285.8 mA, 44.9 mA of it for each branch and 8.6 mA for each top SRAM. The first derivation assumed 124 mW, so the figures below replace it.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because the top's drop reaches every branch at its pins.
 
 .. list-table::
    :header-rows: 1
@@ -882,15 +896,190 @@ All three rest on the SRAM figure and are estimates. The static IR-drop limit of
      - 2.5%
      - 17.5 mV
 
-A branch ends its supplies on M6 straps, which are its pins. Between the M5 straps, 5.4 um apart, a followpin rail segment of about 150 ohm (M1 and M2 in parallel) carries about 7 uA at 1.7 W/mm2, and fed from both ends it drops 7 uA x 150 ohm / 8 = 0.14 mV. The straps and vias add a similar amount, so a branch needs well under its 3.5 mV.
+A branch ends its supplies on M6 straps, which are its pins. Between the M5 straps, 5.4 um apart, a followpin rail segment of about 150 ohm (M1 and M2 in parallel) carries about 6 uA at 1.4 W/mm2, and fed from both ends it drops 6 uA x 150 ohm / 8 = 0.1 mV. The straps and vias add a similar amount. branch-route-2 read 2.6 mV on VDD and 2.5 mV on VSS, under the branch's 3.5 mV.
 
-The top is fed from flip-chip bumps. The die draws 124 / 0.7 = 177 mA on each rail.
+Bumps
+^^^^^
 
-- Each rail's bumps lie on a 50 um square grid, on the rail's own M9 straps, at y = 25 to 375 um. On the built die VSS columns stand at x = 14.2, 64.2 and so on up to 364.2 um and VDD columns at x = 39.2 to 339.2 um, so VDD and VSS alternate every 25 um along each row.
-- The 378 um die takes 8 VSS and 7 VDD columns, which gives 64 VSS and 56 VDD bumps, about 3.2 mA each on average. On the 200 um die of the first estimate each rail had 32 bumps.
-- Inside the die no point lies more than 36 um from a bump of each rail, and no corner more than 48 um.
-- Each bump lands on a 10 x 10 um square of M9, centred on the bump. The landing spreads the bump current over the area of a pad, as the package does, instead of feeding one node. It leaves 15 um to the other rail's landing.
-- The M9 straps of each rail run north to south through its bump columns, 25 um from the other rail's straps. M8 straps join them to M7 straps, which reach the M6 pins of the branches and the top's own grid.
+The top is fed from flip-chip bumps on M9.
+
+- Each rail's bumps lie on a 50 um square grid, on the rail's own M9 straps, from y = 25 um. The bump pitch is 50 um on each rail in both directions (design(bump_pitch)), and VDD and VSS alternate every 25 um along each row.
+- The M9 columns follow the west core edge. The first VSS column stands at x = 14.2 um, over the SRAM column, and the first VDD column 25 um east of it. On the 378 um die of top-route-3 this gave 8 VSS and 7 VDD columns, 64 VSS and 56 VDD bumps, 4.5 and 5.1 mA each on average.
+- Each bump lands on a 16 x 16 um pad of M9 (design(bump_landing)), slotted into three 1.6 um bars each way (design(bump_bar)) because M9 may be at most 2 um wide. signoff ir feeds each landing at the nine points where its bars cross.
+
+Grid
+^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per rail (um)
+     - Sheet per rail (ohm/sq)
+     - Placed
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     -
+     - on the rows (followpins)
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - 20.8
+     - pair centred on the SRAM column
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - 7.1
+     - top rows, and the branch pins
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - 8.0
+     - pair centred on the branch column, over the whole die
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.4 (25 in top-route-3)
+     - 1.35 (6.3)
+     - whole die, 1.1 um between the rails
+   * - M9
+     - vertical
+     - 1.6
+     - 50
+     - 12.5
+     - through each rail's bump columns
+
+The sheet per rail is the layer's resistance per square times pitch over width. The kit's layer RC gives the metals and cuts below. It has no figure for M8 and M9, and signoff ir reads both like M7, which we use here too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - ohm/sq
+     - Cut
+     - ohm per cut
+   * - M1, M2, M3
+     - 1.27, 0.83, 0.65
+     - V1 to V3
+     - 17.2
+   * - M4, M5
+     - 0.49, 0.46
+     - V4, V5
+     - 11.8
+   * - M6, M7
+     - 0.38, 0.40
+     - V6, V7
+     - 8.2
+   * - M8, M9
+     - 0.40
+     - V8
+     - 6.3
+
+A V6 array where an M7 strap crosses a branch pin has 4 x 7 cuts (0.29 ohm), and a V5 array over an SRAM only 1 x 2 (5.9 ohm).
+
+Drop at the hot spots
+^^^^^^^^^^^^^^^^^^^^^
+
+signoff ir draws a macro's current at the middle of each of its supply pins. In top-route-3 the current of u_branch3 leaves every M6 pin at x = 230.15 um, the block's centre, and each SRAM's current leaves its M4 pins at x = 13.9 um. A branch is therefore a line load of 44.9 mA along its 89.1 um centre line (0.50 mA/um, 2.5 mA on each of its 18 VSS pins), and the SRAM column one of 0.20 mA/um. The drop at such a line has three parts.
+
+- Sideways spreading. Only M8 and M6 run east to west, over a branch M6 being the branch's own pins. A line load of i per um, at distances d1 and d2 from the rail's two nearest bump columns, drops i x R x d1 x d2 / (d1 + d2), where R is M8 and M6 in parallel per rail: 3.3 ohm/sq with the old M8 and 1.14 ohm/sq with the new.
+- Entry. The current of each pin runs along the pin from the nearest M7 strap of its rail (M5 strap for an SRAM) and through that crossing's vias.
+- M9 and the landings, about 3 to 4 mV.
+
+The branch centre line lay 16 um from the VSS column at x = 214.2 um and 34 um from the one at 264.2 um, and 9 um from the VDD column at 239.2 um. The SRAM column has its VDD column 25.3 um to the east and none to the west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (mV)
+     - Branch VSS, old grid
+     - Branch VSS, new grid
+     - SRAM VDD, old grid
+     - SRAM VDD, new grid
+   * - sideways
+     - 0.50 x 3.3 x 10.9 = 18.3
+     - 0.50 x 1.14 x 10.9 = 6.2
+     - 0.20 x 3.3 x 25.3 = 17.2
+     - 0.20 x 1.14 x 25.3 = 5.9
+   * - entry
+     - 3.6 mA over 0.8 um of pin and one V6 array, 4.8
+     - 0.3 um of pin, under 1
+     - M4 pin, V4, M5 and the two-cut V5 arrays, about 6
+     - about 3, the M5 pair at the pins' middle
+   * - M9 and landings
+     - about 3
+     - about 3
+     - about 2
+     - about 2
+   * - sum
+     - 26
+     - 10
+     - 25
+     - 11
+   * - estimate, top-ir-1
+     - 26.2
+     - 9.4
+     - 24.8
+     - 10.2
+
+The sideways path over M8 was the largest part at both hot spots. In top-ir-1, making one layer ideal on the old grid gave the following worst drops (mV). An ideal M8 also shorts the sideways path across the die, so that run bounds the rest of the path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ideal in top-ir-1
+     - SRAM VDD
+     - Branch VSS
+   * - none (equals signoff ir on top-route-3)
+     - 24.8
+     - 26.2
+   * - M9
+     - 22.0
+     - 22.4
+   * - M8
+     - 8.0
+     - 10.4
+   * - V7 and V8
+     - 23.9
+     - 24.8
+   * - M7
+     - 18.8
+     - 21.5
+   * - V6 (the joins into the branches)
+     - 24.7
+     - 25.9
+   * - M4, V4, M5 and V5 (the SRAM joins)
+     - 17.1
+     - 26.2
+
+The grid therefore changes in three ways. M8 carries a strap of each rail every 5.4 um, since nothing else uses M8. The M7 pair is centred on the branch column so that a strap of each rail lies 0.3 um from every pin's middle. The M5 pair is centred on the SRAM column in the same way. The offsets follow the first det_branch and fakeram_256x64 instances, so the grid follows the floorplan. The M6 to M7 joins into the branches were not the problem, and the branch keeps its pins.
+
+Note that the entry term depends on where the branch centre falls. With the new M8 but the branch centre line midway between two M7 straps of VSS (5.4 um each way), top-ir-1 read 16.4 mV at the branches, within 1.1 mV of the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid in top-ir-1, on top-route-3's layout and power
+     - VDD (mV)
+     - VSS (mV)
+   * - as built (M8 every 25 um)
+     - 24.8 (3.55%)
+     - 26.2 (3.74%)
+   * - M8 every 5.4 um
+     - 11.6
+     - 11.4
+   * - M8 every 5.4 um, M7 and M5 pairs centred (flow/det_top/grid.tcl)
+     - 10.2 (1.46%)
+     - 9.4 (1.34%)
+
+The redesigned die keeps both columns, so the SRAM column keeps its distances to the bump columns. A branch centre line midway between two bump columns of its rail (12.5 um each way) gives 0.50 x 1.14 x 12.5 = 7.1 mV of sideways drop, against 6.2 mV above, which leaves the branches near 10 mV.
 
 signoff ir on det_top uses the bump landings as its sources.
 
