@@ -28,10 +28,11 @@ port_budget $det_outside 425 [get_ports llr_*]
 port_budget $apb_outside 4000 [get_ports apb_p*]
 
 # RESETS
-# det_rst_n and apb_rst_n are asynchronous. Each reaches only its reset
-# synchronizer and, through the synchronizer's clear, the gates on its domain's
-# ready and valid outputs. The bound is one period of the domain's clock, which
-# leaves the APB outputs their 4 ns budget.
+# det_rst_n and apb_rst_n are asynchronous. Each reaches its reset
+# synchronizer, and det_rst_n also the gates on the sample, bundle write,
+# prior and LLR ready and valid outputs, through buffers only. The bound is
+# one period of the domain's clock, which leaves the APB outputs their 4 ns
+# budget.
 set_max_delay 943 -ignore_clock_latency -from [get_ports det_rst_n]
 set_false_path -hold -from [get_ports det_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]

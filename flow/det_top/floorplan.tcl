@@ -34,8 +34,8 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 # that repair, the clock tree and routing bring, at the planned utilization.
 # The west region also holds the SRAM column and its keep-out.
 set regions {
-    east  {u_prior_in u_merge u_llr}
-    north {u_regs u_prior_xfer}
+    east  {u_prior_in u_merge u_llr u_east_reset}
+    north {u_regs u_prior_xfer u_north_reset}
 }
 set region_area [dict create west 0.0 east 0.0 north 0.0]
 foreach inst [$block getInsts] {
@@ -149,13 +149,16 @@ proc ports_matching {patterns} {
 set edge_low 2.0
 set top_high [expr {$die_height - 2.0}]
 set right_high [expr {$die_width - 2.0}]
+set middle [expr {$margin + $stack_height / 2}]
 set_io_pin_constraint -region left:$edge_low-$top_high \
-    -pin_names [ports_matching {smp_* bw_* det_clk det_rst_n}]
+    -pin_names [ports_matching {smp_* bw_*}]
+# det_clk and det_rst_n enter level with the middle channel, which the clock
+# trunk and the reset's crossing follow.
+set_io_pin_constraint -region left:[expr {$middle - 2.0}]-[expr {$middle + 2.0}] -pin_names {det_clk det_rst_n}
 # Priors enter at the north end of the east edge, next to the band that
 # takes them west, and LLRs leave at mid-height, where the merge gathers the
 # four branches' results.
 set east_span $design(east_pin_span)
-set middle [expr {$margin + $stack_height / 2}]
 set_io_pin_constraint -region right:[expr {$top_high - $east_span}]-$top_high \
     -pin_names [ports_matching {prior_*}]
 set_io_pin_constraint -region right:[expr {$middle - $east_span / 2}]-[expr {$middle + $east_span / 2}] \

@@ -59,10 +59,14 @@ set design(max_displacement) {3000 400}
 
 set design(repair_timing) 1
 
-# The synchronized reset reaches each region through stages of its own, so
-# no net is split at the stack by the placement stage.
-set design(crossing_nets) {}
+# The synchronized reset reaches each region through stages of its own.
+# det_rst_n itself also closes the east strip's port gates, through buffers
+# only, so it crosses the stack along the middle channel with a repeater
+# every 80 um: repaired by the resizer alone it reached llr_valid 136 ps late
+# (top-place-8).
+set design(crossing_nets) {det_rst_n}
 set design(crossing_buffer) BUFx16f_ASAP7_75t_L
+set design(crossing_span) 80.0
 
 # POWER
 set design(bump_pitch) 50.0

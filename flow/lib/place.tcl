@@ -54,12 +54,12 @@ buffer_ports -outputs -buffer_cell $design(port_buffer)
 puts "port buffers: $buffered inputs"
 
 # STACK CROSSINGS
-# The channels between the branches are blocked, so the resizer's buffers on
-# a net that crosses the stack land over a block and are legalized up to
-# 125 um away. Such a net is split here. Its root drives a buffer for its own
-# side and a repeater at the west mouth of the middle channel, which drives
-# one at the east mouth for every load east of the stack's centre. The root
-# and the channel nets are kept from the resizer.
+# A net named in design(crossing_nets) crosses the branch stack through the
+# middle channel. Its root drives a buffer for its own side and a chain of
+# repeaters along the channel, one at each mouth and one every
+# design(crossing_span) between, and the last drives every load east of the
+# stack's centre. The root and the channel nets are kept from the resizer.
+# A port's net is taken behind its port buffer.
 if {[info exists design(crossing_nets)]} {
     set dbu [$block getDbUnitsPerMicron]
     set stack {}
@@ -77,11 +77,21 @@ if {[info exists design(crossing_nets)]} {
     set channel_y [expr {([$lower yMax] + [$upper yMin]) / 2}]
     set mouth [expr {round(($design(macro_halo) + 1.5) * $dbu)}]
     set repeater [[ord::get_db] findMaster $design(crossing_buffer)]
+    set chain_west [expr {$stack_west - $mouth}]
+    set chain_east [expr {$stack_east + $mouth}]
+    set hops [expr {max(1, int(ceil(double($chain_east - $chain_west) / ($design(crossing_span) * $dbu))))}]
 
     foreach net_name $design(crossing_nets) {
         set net [$block findNet $net_name]
         if {$net eq "NULL"} {
             fail "crossing net $net_name not found"
+        }
+        if {[$block findBTerm $net_name] ne "NULL"} {
+            set port_loads [$net getITerms]
+            if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+                fail "crossing port $net_name does not meet one port buffer"
+            }
+            set net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
         }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
@@ -129,11 +139,13 @@ if {[info exists design(crossing_nets)]} {
             }
         }
 
-        set pieces [list \
-            local [list $root_x $root_y $west_loads] \
-            west [list [expr {$stack_west - $mouth}] $channel_y {}] \
-            east [list [expr {$stack_east + $mouth}] $channel_y $east_loads]]
-        set buffers [dict create]
+        set pieces [list local [list $root_x $root_y $west_loads]]
+        for {set hop 0} {$hop <= $hops} {incr hop} {
+            set x [expr {$chain_west + $hop * ($chain_east - $chain_west) / $hops}]
+            lappend pieces channel$hop [list $x $channel_y [expr {$hop == $hops ? $east_loads : {}}]]
+        }
+        set input $net
+        set kept [list $net]
         foreach {side piece} $pieces {
             lassign $piece x y loads
             set buffer [odb::dbInst_create $block $repeater ${net_name}_${side}_repeater]
@@ -145,15 +157,21 @@ if {[info exists design(crossing_nets)]} {
                 $iterm disconnect
                 $iterm connect $output
             }
-            dict set buffers $side $buffer
+            if {$side eq "local"} {
+                [$buffer findITerm A] connect $net
+                continue
+            }
+            [$buffer findITerm A] connect $input
+            set input $output
+            if {$side ne "channel$hops"} {
+                lappend kept $output
+            }
         }
-        [[dict get $buffers local] findITerm A] connect $net
-        [[dict get $buffers west] findITerm A] connect $net
-        [[dict get $buffers east] findITerm A] connect [$block findNet ${net_name}_west]
-        $net setDoNotTouch 1
-        [$block findNet ${net_name}_west] setDoNotTouch 1
-        puts [format "crossing %s: %d buffers removed, %d loads west and %d east of the stack centre" \
-            $net_name $removed [llength $west_loads] [llength $east_loads]]
+        foreach kept_net $kept {
+            $kept_net setDoNotTouch 1
+        }
+        puts [format "crossing %s: %d buffers removed, %d loads west and %d east of the stack centre, %d repeaters along the channel" \
+            $net_name $removed [llength $west_loads] [llength $east_loads] [expr {$hops + 1}]]
     }
 }
 
