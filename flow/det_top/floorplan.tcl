@@ -154,7 +154,7 @@ set_io_pin_constraint -region left:$edge_low-$top_high \
     -pin_names [ports_matching {smp_* bw_*}]
 # det_clk and det_rst_n enter level with the middle channel, which the clock
 # trunk and the reset's crossing follow.
-set_io_pin_constraint -region left:[expr {$middle - 2.0}]-[expr {$middle + 2.0}] -pin_names {det_clk det_rst_n}
+set_io_pin_constraint -region left:[expr {$middle - 8.0}]-[expr {$middle + 8.0}] -pin_names {det_clk det_rst_n}
 # Priors enter at the north end of the east edge, next to the band that
 # takes them west, and LLRs leave at mid-height, where the merge gathers the
 # four branches' results.
