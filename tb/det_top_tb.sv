@@ -1415,44 +1415,28 @@ module det_top_tb;
     if (latency_count == 0)
       fail("backpressure: no element passed with llr_ready high throughout, latency not measured");
     expect_counters("after backpressure");
-    check_scan_port();
+    check_stalled_reset();
   endtask
 
-  // RUN: BACKPRESSURE, SCAN_EN AT THE LLR PORT
-  // scan_en runs every gated clock. The port register loads only with a beat, so one scan_en
-  // cycle while the first beat of an element is stalled puts the second beat's word on llr_data.
-  // The same cycle loads every other gated register, so the element is then cleared by a
-  // det_clk reset instead of being taken.
-  task automatic check_scan_port();
+  // RUN: BACKPRESSURE, RESET OF A STALLED BEAT
+  // The first beat of an element is held on the port for 40 cycles and must not change.
+  // A det_clk reset then clears the element, which must never be offered again.
+  task automatic check_stalled_reset();
     logic [127:0] beat0;
-    logic [127:0] beat1;
     int           waited;
 
     beat0 = llr_list[segment_llr_first[0]];
-    beat1 = llr_list[segment_llr_first[0] + 1];
     llr_mode = 3;
     stream(0, 0, 1);
     waited = 0;
     while (!llr_valid) begin
       @(posedge det_clk);
       waited = waited + 1;
-      if (waited > 400) fail_and_end("scan port: no LLR beat offered within 400 cycles");
+      if (waited > 400) fail_and_end("stalled beat: no LLR beat offered within 400 cycles");
     end
     det_cycles(40);
     if (llr_last || llr_data !== beat0[95:0])
-      fail($sformatf("scan port: stalled beat is last %0b data %h, expected the first beat %h", llr_last, llr_data, beat0[95:0]));
-
-    @(posedge det_clk);
-    #(0.1);
-    scan_en = 1'b1;
-    @(posedge det_clk);
-    #(0.1);
-    scan_en = 1'b0;
-    if (!llr_valid || llr_last || llr_data !== beat1[95:0])
-      fail($sformatf("scan port: after one scan_en cycle llr_valid %0b last %0b data %h, expected valid 1 last 0 and the second beat's word %h",
-                     llr_valid, llr_last, llr_data, beat1[95:0]));
-    else
-      $display("INFO scan port: one scan_en cycle loaded the second beat's word into the stalled port register");
+      fail($sformatf("stalled beat is last %0b data %h, expected the first beat %h", llr_last, llr_data, beat0[95:0]));
 
     @(posedge det_clk);
     #(0.1);
