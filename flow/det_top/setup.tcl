@@ -87,14 +87,13 @@ set design(early_clock_pins) {
     fakeram_256x64 {pin clk lead 110 min 80 max 140 reach 100}
     det_branch {pin det_clk lead view tolerance 15 reach 600}
 }
-# Clock regions (the clock tree stage) are not used. top-cts-3 gave the
-# north band and the east strip subtrees of their own, the east fed along
-# the north band over repeaters 90 um apart, each hung on the main tree at
-# its measured lead with 0.5 ps of cost per um of wire. The east subtree
-# took 607 ps from its trunk's entry, and with the entry hung no earlier
-# than 312 ps ahead of the mean the east registers stayed late: setup
-# -369.6 ps and hold -843.7 ps after repair, against -286.4 and -308.0 ps
-# for top-cts-2's single tree.
+# The tree is designed (cts_tree): a trunk from the west pin along the
+# middle channel to the stack's centre, and two arms of equal length and
+# stage count back to the west region and on to the east strip, each with a
+# subtree of its own. On one placement (top-cts-probe-1 to 5) the stock tree
+# put the region means at 755, 780 and 834 ps at SS, the designed one at
+# 631, 655 and 648 ps. The clock region code of the clock tree stage
+# (top-cts-3) is not used.
 set design(clock_regions) {}
 set design(clock_trunk_span) 90.0
 set design(lead_rounds) 6
@@ -103,11 +102,11 @@ set design(lead_rounds) 6
 set design(lead_wire_cost) 0.0     ;# ps of error per um from driver to pin
 set design(cts_root_buffer) BUFx12f_ASAP7_75t_L
 set design(cts_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# The tree builder would put the 124 clock gates on a tree of their own and
-# balance it against the ungated registers, which took the mean register
-# insertion to 872 ps. Balanced as registers, with clusters sized by the
-# builder, the trial tree on the same placement reached 609 ps.
-set design(cts_options) {-no_insertion_delay -sink_clustering_enable}
+# Under the designed trunk the builder balances the clock gates' subtrees
+# against the ungated registers: without -no_insertion_delay the west
+# region spread over 516 to 838 ps at SS, with it over 504 to 878 ps
+# (top-cts-probe-3 and 4). -balance_levels changed nothing.
+set design(cts_options) {-sink_clustering_enable}
 set design(hold_margin) 10
 
 # GLOBAL ROUTE
