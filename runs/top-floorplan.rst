@@ -1,0 +1,97 @@
+det_top floorplan for closure
+=============================
+
+The first full pass (top-route-3) left the top's logic in a ring around the branch stack, whose channels were blocked for placement. Nets that crossed the stack ran unrepeated for 250 um or more, the reset's crossing headed the setup misses, and the clock tree spread the port registers over 325 ps. The floorplan was redrawn as the specification's Floorplan section now gives it, and each change was judged at placement and at the clock tree before routing.
+
+Changes
+-------
+
+- The channels keep their rows. Global placement sees them under hard blockages, which are taken off once it has finished, so that repair buffers, crossing repeaters and clock buffers can stand there. After detailed placement any logic cell that the legalizer put into a channel is moved out while the channel's own cells are held in place.
+- Global routing keeps 90% of M2 in the channels for pin access, so that the crossings run on M4 and M6.
+- The list bay and its blockages are gone. The west region is the SRAM column behind the port band and one strip of logic east of it, sized at 54% with a growth of 1.21 from synthesis to routing.
+- The eight top SRAMs stand 1.08 um apart, so that no M4 pin faces the edge of the next macro (seven of top-route-3's router violations lay there).
+- det_clk and det_rst_n enter the west edge within 8 um of the middle channel.
+- det_rst_n closes the east strip's port gates through buffers only, so it is carried along the middle channel by a chain of BUFx16f repeaters, one at each mouth and one every 80 um between.
+- The die follows the branch: with the 262.76 x 89.10 um branch of branch-route-3 it is 346.79 x 405.63 um, 140,668 um2, against the goal of 142,000.
+
+Placement runs
+--------------
+
+top-place-8 ran the new floorplan on the synthesis of the reset stages (commit 5a26e8a) with the placed view of the branch before its port buffers were limited. A trial run on the older synthesis (trial-place-1, not recorded in the run list) first showed that the stage hook that clears the channels could not read its cell pattern; that was fixed before top-place-8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-place-7 (first pass)
+     - top-place-8
+   * - Die
+     - 378.3 x 405.6 um, 153,460 um2
+     - 346.8 x 405.6 um, 140,668 um2
+   * - WNS, TNS after global placement (est.)
+     - not recorded
+     - -121.3 ps, -924.8 ps
+   * - WNS, TNS after detailed placement (est.)
+     - -113.9 ps
+     - -136.4 ps, -275.8 ps, 4 endpoints
+   * - Cells, cell area
+     - 83,001, 11,845.5 um2
+     - 84,932, 12,040.4 um2
+   * - Channel cells after placement
+     - none (blocked)
+     - 256 repeaters and clock buffers, 3 logic cells moved out
+
+Lines from the report of top-place-8::
+
+    llr_valid (output)                    518.0  654.4 -136.4 (VIOLATED)
+    prior_ready (output)                  473.0  605.6 -132.6 (VIOLATED)
+    u_prior_in/ready_q$_SDFF_PP1_/D (SDFHx1_ASAP7_75t_L)  878.0  882.1   -4.1 (VIOLATED)
+
+The two worst paths run from det_rst_n to the east port gates. The resizer's buffers on that net were spread over the west region and the stack, with one wire of 290 ps of slew. The next run carries the net along the middle channel on the repeater chain above. Every other endpoint met setup within 5 ps, so the logic itself no longer limits the top at placement.
+
+Clock tree probes
+-----------------
+
+Each probe ran the clock tree stage on trial-place-1's placement up to the tree, and read the register clock arrivals by region with placement parasitics at SS (max) and FF (min). Probes 3 to 5 leave the SRAM and branch clock pins off the tree, so they show the tree alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Tree
+     - West mean (min to max), SS
+     - East mean, SS
+     - North mean, SS
+     - West mean, FF
+   * - top-cts-probe-1
+     - stock, -no_insertion_delay, pins hung
+     - 755.1 (513.6 to 940.7)
+     - 779.7
+     - 834.1
+     - 455.4
+   * - top-cts-probe-2
+     - designed, -no_insertion_delay, pins hung
+     - 848.0 (679.6 to 1051.0)
+     - 847.5
+     - 829.9
+     - 503.9
+   * - top-cts-probe-3
+     - designed, gates balanced, pins off
+     - 630.6 (516.0 to 838.0)
+     - 655.0
+     - 648.3
+     - 355.3
+   * - top-cts-probe-4
+     - designed, -no_insertion_delay, pins off
+     - 670.8 (504.1 to 877.6)
+     - 678.5
+     - 658.4
+     - 373.1
+   * - top-cts-probe-5
+     - designed, gates balanced, -balance_levels, pins off
+     - 630.6 (516.0 to 838.0)
+     - 655.0
+     - 648.3
+     - 355.3
+
+The designed tree puts the three regions' means within 25 ps of each other at SS and within 19 ps at FF, where the stock tree left 79 ps between them. In probe 2 the trunk's stages were slow (turn to centre 228 ps) because the SRAM and branch clock pins were hung on trunk nets with long wires, and the trial placement's clock pin lay far from the channel. Within the west region the spread stays near 300 ps: the registers behind clock gates sit two to six levels deeper than the ungated ones. The flow now builds the designed tree with the gates balanced (probe 3). The spread within a region is still open.
