@@ -17,7 +17,7 @@ Changes
 Placement runs
 --------------
 
-top-place-8 ran the new floorplan on the synthesis of the reset stages (commit 5a26e8a) with the placed view of the branch before its port buffers were limited. A trial run on the older synthesis (trial-place-1, not recorded in the run list) first showed that the stage hook that clears the channels could not read its cell pattern; that was fixed before top-place-8.
+top-place-8 ran the new floorplan on the synthesis of the reset stages (commit 5a26e8a) with the placed view of the branch before its port buffers were limited. top-place-9 added the reset's repeater chain along the middle channel and the clock and reset pins beside it, on the placed view of branch-route-3. A trial run on the older synthesis (trial-place-1, not recorded in the run list) first showed that the stage hook that clears the channels could not read its cell pattern; that was fixed before top-place-8.
 
 .. list-table::
    :header-rows: 1
@@ -25,21 +25,27 @@ top-place-8 ran the new floorplan on the synthesis of the reset stages (commit 5
    * - Figure
      - top-place-7 (first pass)
      - top-place-8
+     - top-place-9
    * - Die
      - 378.3 x 405.6 um, 153,460 um2
+     - 346.8 x 405.6 um, 140,668 um2
      - 346.8 x 405.6 um, 140,668 um2
    * - WNS, TNS after global placement (est.)
      - not recorded
      - -121.3 ps, -924.8 ps
+     - -127.1 ps, -7,034.9 ps
    * - WNS, TNS after detailed placement (est.)
      - -113.9 ps
      - -136.4 ps, -275.8 ps, 4 endpoints
+     - -16.4 ps, -26.9 ps, 2 endpoints
    * - Cells, cell area
      - 83,001, 11,845.5 um2
      - 84,932, 12,040.4 um2
+     - 85,398, 12,077.9 um2
    * - Channel cells after placement
      - none (blocked)
      - 256 repeaters and clock buffers, 3 logic cells moved out
+     - 253 repeaters and clock buffers, 5 logic cells moved out
 
 Lines from the report of top-place-8::
 
@@ -47,7 +53,7 @@ Lines from the report of top-place-8::
     prior_ready (output)                  473.0  605.6 -132.6 (VIOLATED)
     u_prior_in/ready_q$_SDFF_PP1_/D (SDFHx1_ASAP7_75t_L)  878.0  882.1   -4.1 (VIOLATED)
 
-The two worst paths run from det_rst_n to the east port gates. The resizer's buffers on that net were spread over the west region and the stack, with one wire of 290 ps of slew. The next run carries the net along the middle channel on the repeater chain above. Every other endpoint met setup within 5 ps, so the logic itself no longer limits the top at placement.
+The two worst paths run from det_rst_n to the east port gates. The resizer's buffers on that net were spread over the west region and the stack, with one wire of 290 ps of slew. top-place-9 carries the net along the middle channel on the repeater chain above (5 repeaters; 5 loads west and 2 east of the stack's centre), and its worst endpoint is -16.4 ps. Every other endpoint met setup within 5 ps, so the logic itself no longer limits the top at placement.
 
 Clock tree probes
 -----------------
