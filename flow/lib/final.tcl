@@ -1,4 +1,14 @@
 source flow/lib/common.tcl
+
+# The make rule of this stage follows the routed database alone, so an ECO
+# database from before the last route is refused.
+set source_db $build_dir/$design(final_source).odb
+if {![file exists $source_db]} {
+    fail "$source_db not found"
+}
+if {[file mtime $source_db] < [file mtime $build_dir/route.odb]} {
+    fail "$source_db is older than the routed database"
+}
 load_stage $design(final_source)
 
 set block [ord::get_db_block]
