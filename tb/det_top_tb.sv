@@ -28,8 +28,10 @@ module det_top_tb;
   localparam int  DET_RESET_CYCLES = 4;      // minimum det_rst_n length
   localparam int  APB_RESET_CYCLES = 4;      // minimum apb_rst_n length
   localparam int  ISSUE_INTERVAL   = 10;
-  localparam int  SYNC_EDGES       = 2;      // reset synchronizer holds the domain for two edges after release
-  localparam int  BRANCH_RESET_EDGES = 5;    // synchronizer, two top stages and the branch pin register
+  localparam int  APB_SYNC_EDGES   = 2;      // the apb_clk synchronizer holds the registers for two edges after release
+  localparam int  REGION_RELEASE_EDGE = 5;   // last det_clk edge after release that clears a control register
+  localparam int  BW_FIRST_EDGE    = 7;      // first edge after release that can take a bundle write beat
+  localparam int  BW_FIRST_EDGE_TEST = 4;    // the same in test_mode, where only the branch stages count
   localparam int  MAX_FAILS        = 20;
   localparam int  COUNTER_SETTLE_CYCLES = 16;  // apb_clk cycles for a counter copy to settle
   localparam int  BUNDLE_SETTLE_CYCLES  = 40;  // det_clk cycles from the last bundle write to the first sample
@@ -213,6 +215,7 @@ module det_top_tb;
   bit     stopped_ready_reported;
   bit     track_interval;
   bit     report_release_write;
+  bit     offer_at_release;     // sample and prior beats queued during reset are offered at release
   int     interval_max;
   int     interval_min;
   int     interval_count;
@@ -247,9 +250,20 @@ module det_top_tb;
   bit     release_sample;
   int     placements_checked;
 
+  // RELEASE EDGES
+  // The first edge after det_rst_n rises at which each port was ready or took a beat, -1 if none yet.
+  int     first_smp_ready;
+  int     first_prior_ready;
+  int     first_bw_ready;
+  int     first_llr_valid;
+  int     first_smp_take;
+  int     first_prior_take;
+  int     first_bw_take;
+
   // APB SIDE STATE
   realtime apb_last_end;
   bit      apb_first_access;    // the access that follows a reset may wait
+  int      apb_first_done_edge; // apb_clk edge after release that completed that access
 
   // RANDOM NUMBERS
   int unsigned rng_state;
@@ -657,13 +671,27 @@ module det_top_tb;
       prior_take = 1'b0;
       bw_take = 1'b0;
       llr_take = 1'b0;
+      first_smp_ready = -1;
+      first_prior_ready = -1;
+      first_bw_ready = -1;
+      first_llr_valid = -1;
+      first_smp_take = -1;
+      first_prior_take = -1;
+      first_bw_take = -1;
     end else begin
       if (det_release_edges < 1000000)
         det_release_edges = det_release_edges + 1;
-      if (checks_armed && !test_mode && det_release_edges <= SYNC_EDGES && (smp_ready || prior_ready || llr_valid))
+      if (smp_ready && first_smp_ready < 0) first_smp_ready = det_release_edges;
+      if (prior_ready && first_prior_ready < 0) first_prior_ready = det_release_edges;
+      if (bw_ready && first_bw_ready < 0) first_bw_ready = det_release_edges;
+      if (llr_valid && first_llr_valid < 0) first_llr_valid = det_release_edges;
+      if (smp_take && first_smp_take < 0) first_smp_take = det_release_edges;
+      if (prior_take && first_prior_take < 0) first_prior_take = det_release_edges;
+      if (bw_take && first_bw_take < 0) first_bw_take = det_release_edges;
+      if (checks_armed && !test_mode && det_release_edges <= REGION_RELEASE_EDGE && (smp_ready || prior_ready || llr_valid))
         fail($sformatf("edge %0d after det_rst_n release: smp_ready %0b prior_ready %0b llr_valid %0b, the domain is still in reset",
                        det_release_edges, smp_ready, prior_ready, llr_valid));
-      if (checks_armed && det_release_edges <= (test_mode ? BRANCH_RESET_EDGES - SYNC_EDGES : BRANCH_RESET_EDGES) && bw_ready)
+      if (checks_armed && det_release_edges < (test_mode ? BW_FIRST_EDGE_TEST : BW_FIRST_EDGE) && bw_ready)
         fail($sformatf("bw_ready high at edge %0d after det_rst_n release, before the branch reset stages have released",
                        det_release_edges));
     end
@@ -736,12 +764,17 @@ module det_top_tb;
     end
 
     // SAMPLE SOURCE
+    // With offer_at_release, sample and prior beats queued during reset go on the port at the
+    // last reset edge, as bundle writes always do.
     if (!det_rst_n) begin
       if (det_reset_edges == 1) begin
         smp_queue.delete();
         prior_queue.delete();
       end
-      smp_valid <= 1'b0;
+      if (offer_at_release && det_reset_edges >= DET_RESET_CYCLES && smp_queue.size() > 0)
+        offer_next_sample();
+      else
+        smp_valid <= 1'b0;
       smp_stop_request = 1'b0;
     end else begin
       if (smp_stop_request) begin
@@ -767,7 +800,11 @@ module det_top_tb;
 
     // PRIOR SOURCE
     if (!det_rst_n) begin
-      prior_valid <= 1'b0;
+      if (offer_at_release && det_reset_edges >= DET_RESET_CYCLES && prior_queue.size() > 0) begin
+        prior_valid <= 1'b1;
+        prior_data  <= prior_queue[0].data;
+      end else
+        prior_valid <= 1'b0;
       prior_stop_request = 1'b0;
     end else begin
       if (prior_stop_request) begin
@@ -839,7 +876,7 @@ module det_top_tb;
     end else begin
       if (apb_release_edges < 1000000)
         apb_release_edges = apb_release_edges + 1;
-      if (checks_armed && !test_mode && apb_release_edges <= SYNC_EDGES && apb_pready)
+      if (checks_armed && !test_mode && apb_release_edges <= APB_SYNC_EDGES && apb_pready)
         fail($sformatf("apb_pready high at edge %0d after apb_rst_n release", apb_release_edges));
     end
   end
@@ -908,8 +945,10 @@ module det_top_tb;
     error = apb_pslverr;
     if (waits > 0 && !apb_first_access)
       fail($sformatf("APB %s of 0x%02h took %0d wait states", write ? "write" : "read", addr, waits));
-    apb_first_access = 1'b0;
     #(1.0);
+    if (apb_first_access)
+      apb_first_done_edge = apb_release_edges;
+    apb_first_access = 1'b0;
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
     apb_last_end = $realtime;
@@ -1894,6 +1933,10 @@ module det_top_tb;
     run_segment(last);
     expect_counters("after the segment that follows both resets");
     check_test_mode_resets(last);
+
+    // The design description lists twelve runs, the most that sign-off takes, so this run
+    // also carries the release sequence of reset_release.
+    run_reset_release();
   endtask
 
   // RUN: RESET_BOTH, TEST_MODE
@@ -1923,7 +1966,7 @@ module det_top_tb;
     if (!apb_pready)
       fail("test_mode: apb_pready low right after apb_rst_n release, it must follow the pin");
     apb_first_access = 1'b1;
-    repeat (SYNC_EDGES + 1) @(posedge apb_clk);
+    repeat (APB_SYNC_EDGES + 1) @(posedge apb_clk);
     test_mode = 1'b0;
 
     expect_reset_registers("after the test_mode resets");
@@ -1979,6 +2022,182 @@ module det_top_tb;
     wait_samples_taken("last element");
     wait_drain("last element");
     expect_counters("end of the sweep", 1'b0);
+  endtask
+
+  // RUN: RESET_RELEASE
+  // Each reset at its minimum length, det_rst_n alone, apb_rst_n alone and both together, with a
+  // transfer offered on every port in the first cycle after release. Before each det_clk reset an
+  // element is stalled on the LLR port and the probe lane is overwritten, and llr_ready is high
+  // from the assertion on. The sample and prior beats offered at release must be taken at edge 6
+  // and dropped, because the block is stopped, and the bundle write beat at edge 7, where it
+  // restores the probe lane ahead of the rest of the segment's bundles. An APB write set up at
+  // apb_rst_n release must complete at the third apb_clk edge and hold. Nothing may leave the
+  // LLR port until a new element has passed.
+  localparam int RELEASE_ELEMENTS = 8;
+
+  int          release_segment_used;
+  int          release_probe_index;
+  logic [75:0] release_probe;
+  logic [75:0] release_corrupt;
+  int          release_next;
+
+  // Stalls an element on the LLR port and overwrites the probe lane.
+  task automatic stall_before_reset(input string what);
+    int waited;
+    llr_mode = 3;
+    stream(release_segment_used, release_next, 2);
+    release_next = release_next + 2;
+    wait_samples_taken({what, ": elements before the reset"});
+    det_cycles(SLOT_REUSE_CYCLES);
+    bw_queue.push_back(release_corrupt);
+    wait_bundles_written();
+    waited = 0;
+    while (!llr_valid) begin
+      @(posedge det_clk);
+      waited = waited + 1;
+      if (waited > 400) fail_and_end($sformatf("%s: no LLR beat stalled on the port within 400 cycles", what));
+    end
+  endtask
+
+  // Releases apb_rst_n now, with a CONFIG write set up in the first apb_clk cycle after it.
+  task automatic apb_release_with_write(input bit [4:0] config_value);
+    apb_rst_n = 1'b1;
+    apb_first_access = 1'b1;
+    apb_first_done_edge = -1;
+    apb_last_end = $realtime;
+    apb_write(ADDR_CONFIG, {27'h0, config_value});
+    if (apb_first_done_edge != APB_SYNC_EDGES + 1)
+      fail($sformatf("CONFIG write set up at apb_rst_n release completed at apb_clk edge %0d, expected %0d",
+                     apb_first_done_edge, APB_SYNC_EDGES + 1));
+  endtask
+
+  // Asserts det_rst_n for the minimum length and puts a sample beat, two prior beats and the
+  // probe write on the ports for the first cycle after release. Every other bundle beat of the
+  // segment follows the probe, as the estimator rewrites its slots after a reset. With_apb
+  // asserts apb_rst_n at the same time and releases it after its own minimum length.
+  task automatic det_reset_with_offers(input bit with_apb, input bit [4:0] config_value);
+    int discarded;
+    discarded = discarded_samples;
+
+    @(posedge det_clk);
+    #(0.1);
+    det_rst_n = 1'b0;
+    bench_det_reset();
+    if (with_apb) begin
+      apb_rst_n = 1'b0;
+      bench_apb_reset();
+    end
+    llr_mode = 0;
+    repeat (2) @(posedge det_clk);
+    offer_at_release = 1'b1;
+    restart_prior_stream(0);
+    queue_samples(release_segment_used, 0, 1, 1'b1);
+    if (segment_priors(release_segment_used))
+      queue_priors(release_segment_used, 0, 1);
+    bw_queue.push_back(release_probe);
+    for (int i = 0; i < segment_bw_count[release_segment_used]; i++)
+      if (i != release_probe_index) bw_queue.push_back(bw_list[segment_bw_first[release_segment_used] + i][75:0]);
+    repeat (DET_RESET_CYCLES - 2) @(posedge det_clk);
+    #(0.1);
+    det_rst_n = 1'b1;
+
+    if (with_apb) begin
+      #(APB_RESET_CYCLES * APB_PERIOD_NS - DET_RESET_CYCLES * period_ns);
+      apb_release_with_write(config_value);
+    end else begin
+      // The APB side is not reset, so software clears ENABLE at once without wait states.
+      apb_write(ADDR_ENABLE, 32'h0);
+    end
+
+    det_cycles(20);
+    wait_offer_taken("beats offered at det_rst_n release");
+    wait_bundles_written();
+    offer_at_release = 1'b0;
+    if (first_smp_ready != REGION_RELEASE_EDGE + 1 || first_prior_ready != REGION_RELEASE_EDGE + 1)
+      fail($sformatf("smp_ready first high at edge %0d and prior_ready at edge %0d after det_rst_n release, both expected at %0d",
+                     first_smp_ready, first_prior_ready, REGION_RELEASE_EDGE + 1));
+    if (first_smp_take != REGION_RELEASE_EDGE + 1 || first_prior_take != REGION_RELEASE_EDGE + 1)
+      fail($sformatf("sample beat taken at edge %0d and prior beat at edge %0d after det_rst_n release, both expected at %0d",
+                     first_smp_take, first_prior_take, REGION_RELEASE_EDGE + 1));
+    if (first_bw_ready != BW_FIRST_EDGE || first_bw_take != BW_FIRST_EDGE)
+      fail($sformatf("bw_ready first high at edge %0d, write beat taken at edge %0d after det_rst_n release, both expected at %0d",
+                     first_bw_ready, first_bw_take, BW_FIRST_EDGE));
+    if (discarded_samples != discarded + 1)
+      fail($sformatf("%0d samples taken and dropped after det_rst_n release, expected 1", discarded_samples - discarded));
+    if (prior_beats_taken != 2)
+      fail($sformatf("%0d prior beats taken after det_rst_n release, expected 2", prior_beats_taken));
+    if (first_llr_valid >= 0)
+      fail($sformatf("llr_valid high at edge %0d after det_rst_n release with no element accepted", first_llr_valid));
+    $display("INFO reset_release: sample beat taken at edge %0d, prior beat at edge %0d, bundle write at edge %0d after det_rst_n release",
+             first_smp_take, first_prior_take, first_bw_take);
+  endtask
+
+  // Sets ENABLE without writing CONFIG, so the elements run on the value written last.
+  task automatic enable_and_run(input string what);
+    apb_write(ADDR_ENABLE, 32'h1);
+    wait_status(STATUS_RUNNING, 1'b1, what);
+    window_prior_enable = segment_priors(release_segment_used);
+    running_window = 1'b1;
+    stream(release_segment_used, 0, RELEASE_ELEMENTS);
+    release_next = RELEASE_ELEMENTS;
+    wait_samples_taken(what);
+    wait_drain(what);
+  endtask
+
+  task automatic run_reset_release();
+    bit [4:0] config_value;
+
+    release_segment_used = segment_count > 1 ? 1 : 0;
+    if (!segment_priors(release_segment_used)) fail_and_end("reset_release needs a segment with priors");
+    if (segment_elements(release_segment_used) < RELEASE_ELEMENTS + 6)
+      fail_and_end("reset_release: segment too short");
+    release_probe_index = pick_probe_record(release_segment_used);
+    if (release_probe_index < 0) fail_and_end("reset_release: no bundle write of the first element's bundle");
+    release_probe = bw_list[segment_bw_first[release_segment_used] + release_probe_index][75:0];
+    release_corrupt = {release_probe[75:64], ~release_probe[63:0]};
+    config_value = segment_config[release_segment_used];
+    release_next = 0;
+    configure(release_segment_used);
+    write_bundles(release_segment_used);
+
+    // det_rst_n alone
+    stall_before_reset("det_rst_n alone");
+    det_reset_with_offers(1'b0, config_value);
+    wait_status(STATUS_RUNNING, 1'b0, "after det_rst_n alone");
+    enable_and_run("after det_rst_n alone");
+    expect_counters("after det_rst_n alone");
+
+    // apb_rst_n alone, with the elements of a short stream still in flight
+    stream(release_segment_used, release_next, 4);
+    release_next = release_next + 4;
+    wait_samples_taken("elements before apb_rst_n");
+    close_running_window();
+    @(posedge apb_clk);
+    #(1.0);
+    apb_rst_n = 1'b0;
+    bench_apb_reset();
+    #(APB_RESET_CYCLES * APB_PERIOD_NS);
+    apb_release_with_write(config_value);
+    expect_register(ADDR_CONFIG, config_value, "CONFIG written at apb_rst_n release");
+    expect_register(ADDR_CLIP, CLIP_RESET, "CLIP after apb_rst_n alone");
+    expect_register(ADDR_ENABLE, 32'h0, "ENABLE after apb_rst_n alone");
+    wait_drain("elements in flight at apb_rst_n");
+    wait_status(STATUS_RUNNING, 1'b0, "after apb_rst_n alone");
+    wait_status(STATUS_IDLE, 1'b1, "after apb_rst_n alone");
+    expect_counters("after apb_rst_n alone", 1'b0);
+    enable_and_run("after apb_rst_n alone");
+    expect_counters("after the run that follows apb_rst_n", 1'b0);
+
+    // Both together
+    stall_before_reset("both resets");
+    det_reset_with_offers(1'b1, config_value);
+    expect_register(ADDR_CONFIG, config_value, "CONFIG written at apb_rst_n release after both resets");
+    expect_register(ADDR_CLIP, CLIP_RESET, "CLIP after both resets");
+    expect_register(ADDR_ENABLE, 32'h0, "ENABLE after both resets");
+    wait_status(STATUS_RUNNING, 1'b0, "after both resets");
+    wait_status(STATUS_IDLE, 1'b1, "after both resets");
+    enable_and_run("after both resets");
+    expect_counters("after both resets");
   endtask
 
   // RUN: REGS
@@ -2089,6 +2308,15 @@ module det_top_tb;
     stopped_ready_reported = 1'b0;
     track_interval = 1'b0;
     report_release_write = 1'b0;
+    offer_at_release = 1'b0;
+    first_smp_ready = -1;
+    first_prior_ready = -1;
+    first_bw_ready = -1;
+    first_llr_valid = -1;
+    first_smp_take = -1;
+    first_prior_take = -1;
+    first_bw_take = -1;
+    apb_first_done_edge = -1;
     interval_max = 0;
     interval_min = 1 << 30;
     interval_count = 0;
@@ -2156,7 +2384,7 @@ module det_top_tb;
     case (test_name)
       "modes", "workload", "backpressure", "gaps", "config_change", "two_jobs", "slot_rewrite":
         default_case = test_name;
-      "reset_det", "reset_apb", "reset_both", "reset_xfer", "regs":
+      "reset_det", "reset_apb", "reset_both", "reset_xfer", "reset_release", "regs":
         default_case = "resets";
       default:
         fail_and_end($sformatf("unknown test %s", test_name));
@@ -2199,6 +2427,7 @@ module det_top_tb;
       "reset_apb":     run_reset_apb();
       "reset_both":    run_reset_both();
       "reset_xfer":    run_reset_xfer();
+      "reset_release": run_reset_release();
       "regs":          run_regs();
       default: ;
     endcase
