@@ -361,7 +361,7 @@ Where requests meet
 Resets
 ------
 
-det_rst_n and apb_rst_n each feed a two-flop synchronizer whose output asserts at once and releases on the second edge of its clock after the pin rises. From the asserting edge on, the ready and valid outputs of the domain are forced low, so no port accepts a transfer while the logic behind it is in reset.
+det_rst_n and apb_rst_n each feed a two-flop synchronizer whose output asserts at once and releases on the second edge of its clock after the pin rises. The det_clk reset then reaches each region of the block through three registered stages, so every region releases at the fifth det_clk edge after det_rst_n rises. From the asserting edge on, the ready and valid outputs of the domain are forced low, det_rst_n closing the det_clk ones directly, so no port accepts a transfer while the logic behind it is in reset.
 
 det_rst_n must stay low for at least 4 det_clk cycles and apb_rst_n for at least 4 apb_clk cycles, with both clocks running. The two resets may be asserted and released in any order and overlap in any way.
 
@@ -374,11 +374,11 @@ det_rst_n must stay low for at least 4 det_clk cycles and apb_rst_n for at least
      - apb_rst_n alone
      - Both
    * - smp_ready, prior_ready
-     - Low from the asserting edge. No transfer at the first two det_clk edges after release. Then high while stopped.
+     - Low from the asserting edge. No transfer at the first five det_clk edges after release; the first beat is taken at the sixth. Then high while stopped.
      - Unchanged until the det_clk domain sees ENABLE low, then high while stopped.
      - As for det_rst_n.
    * - bw_ready
-     - Low from the asserting edge through the fifth det_clk edge after release, while the branch reset stages clear.
+     - Low from the asserting edge through the sixth det_clk edge after release; the first write is taken at the seventh.
      - Unchanged.
      - As for det_rst_n.
    * - llr_valid
