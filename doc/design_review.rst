@@ -108,7 +108,7 @@ Testbench runs are tb/det_top_tb.sv with the named +test plusarg. A row marked o
      - A synchronizer for each region adds asynchronous, non-scan flops (16 with three regions and four branches) against the scan plan's four, and two synchronizers can release a cycle apart, so bw_ready could rise while a branch pin register is still in reset.
      - medium
      - One synchronizer stays. Its output reaches each region through ordinary scan flops, so each region releases on a fixed cycle. The port gates of far regions also take det_rst_n through buffers, so they close at once. The minimum reset length covers the longest stage count.
-     - +test=reset_det and +test=reset_both at the minimum length, with an access in the first cycle after release, and the scan report's count of non-scan flops (four). The bench runs are recorded as passing on the RTL with the regional stages (commit 5a26e8a). Open: the scan report on a scanned netlist with the stages.
+     - +test=reset_release and +test=reset_both, which reset at the minimum length and put a sample, two prior beats, a bundle write, llr_ready and an APB write on the ports in the first cycle after release (commit 364a7c6), and the scan report's count of non-scan flops (four). Both pass on the RTL with the regional stages and on a synthesized netlist of commit 5a26e8a (top-gatesim-3). Open: the scan report on the scanned netlist of the next layout.
    * - DR-20
      - The revision's IR rule (bumps of both rails within 25 um of every SRAM) is already met by the grid that gave 3.55%. The VDD hot spot at (13.9, 217.9) um is 26 um from its bump, and the rule does nothing for 3.74% on VSS at u_branch3. The first derivation assumed 124 mW against the 200 mW measured.
      - medium
