@@ -47,13 +47,12 @@ port_budget $apb_outside 4000 $apb_scan_ports
 # and capture. Hold from the scan inputs stays timed here as well, so that
 # the flow, which repairs hold with this SDC, holds the first flop of each
 # chain in shift.
+# Every scan output is gated with scan_en, so under the case analysis above
+# none reaches a register, and the false path names them all.
 set scan_inputs [stitched [get_ports scan_in*]]
-set scan_outputs [stitched [get_ports scan_out*]]
 if {[llength $scan_inputs] > 0} {
     set_false_path -setup -from $scan_inputs
 }
-if {[llength $scan_outputs] > 0} {
-    set_false_path -to $scan_outputs
-}
+set_false_path -to [get_ports scan_out*]
 
 source [file join [file dirname [info script]] crossings.tcl]
