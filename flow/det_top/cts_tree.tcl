@@ -124,3 +124,78 @@ while {[llength $queue] > 0} {
 puts "designed tree: [llength $subtree_nets] subtree nets, [expr {[llength $subtree_nets] - 3}] behind clock gates"
 clock_tree_synthesis -root_buf $design(cts_root_buffer) -buf_list $design(cts_buffers) \
     -clk_nets [join $subtree_nets " "] {*}$design(cts_options)
+
+# BRANCH CLOCK FEEDS
+# A branch's clock pin must lead the top's registers by the branch's own
+# insertion delay. Hung on the tree with a wire of up to 150 um, the pins
+# loaded the trunk and came 87 to 333 ps ahead of the mean against 317 ps
+# (trial on top-place-9). Each branch therefore gets a chain of repeaters of
+# its own from the trunk's turn, with as many stages as bring its pin to the
+# mean register arrival less the lead. Its stages are buffers like those of
+# the registers' tree, so the lead keeps its share at FF.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc register_mean {} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock det_clk -clock_pins] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+set feed_source [[$block findInst clktrunk_turn0] findITerm Y]
+set feed_net [$feed_source getNet]
+lassign [center [$block findInst clktrunk_turn0]] feed_x feed_y
+set feed_step [expr {round(4.0 * $dbu)}]
+set kept_pins {}
+set feeds {}
+foreach entry $early_pins {
+    lassign $entry inst root_net plan
+    if {[[$inst getMaster] getName] ne "det_branch"} {
+        lappend kept_pins $entry
+        continue
+    }
+    lappend feeds [list $inst $plan]
+}
+set early_pins $kept_pins
+
+set mean [register_mean]
+foreach feed $feeds {
+    lassign $feed inst plan
+    set pin [$inst findITerm [dict get $plan pin]]
+    set box [$pin getBBox]
+    set pin_x [expr {[$box xMin] - round(3.0 * $dbu)}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set length [expr {abs($pin_x - $feed_x) + abs($pin_y - $feed_y)}]
+    set stages [expr {max(2, int(ceil(double($length) / $span)) + 1)}]
+    set name [string map {/ _} [$inst getName]]
+
+    # The chain runs straight to the pin and gets one more stage at a time until
+    # the lead falls inside its range.
+    for {set round 0} {$round < 12} {incr round} {
+        set net [trunk_chain clkfeed_${name}_ $feed_x $feed_y $pin_x $pin_y $stages $feed_net]
+        $pin connect $net
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins [$inst getName]/[dict get $plan pin]] arrival_max_rise]
+        set lead [expr {$mean - $arrival}]
+        if {$lead <= [dict get $plan max] || $stages >= 16} {
+            break
+        }
+        # Too early: take the chain off and build it one stage longer.
+        $pin disconnect
+        for {set index 0} {$index < $stages} {incr index} {
+            set stage [$block findInst clkfeed_${name}_$index]
+            set output [[$stage findITerm Y] getNet]
+            odb::dbInst_destroy $stage
+            odb::dbNet_destroy $output
+            set trunk_nets [lrange $trunk_nets 0 end-1]
+        }
+        incr stages
+    }
+    puts [format "branch clock feed %s: %d stages, lead %.1f ps at SS (plan %.1f to %.1f)" \
+        [$inst getName] $stages $lead [dict get $plan min] [dict get $plan max]]
+}
+detailed_placement -max_displacement $design(max_displacement)
