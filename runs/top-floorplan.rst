@@ -101,3 +101,27 @@ Each probe ran the clock tree stage on trial-place-1's placement up to the tree,
      - 355.3
 
 The designed tree puts the three regions' means within 25 ps of each other at SS and within 19 ps at FF, where the stock tree left 79 ps between them. In probe 2 the trunk's stages were slow (turn to centre 228 ps) because the SRAM and branch clock pins were hung on trunk nets with long wires, and the trial placement's clock pin lay far from the channel. Within the west region the spread stays near 300 ps: the registers behind clock gates sit two to six levels deeper than the ungated ones. The flow now builds the designed tree with the gates balanced (probe 3). The spread within a region is still open.
+
+A whole clock tree stage on top-place-9 with the designed tree (top-cts-trial-1, timed by the routed views of the earlier branch) showed why the pins matter. The branch clock pins, hung on trunk nets over wires of up to 150 um, loaded the trunk and ended 87 to 333 ps ahead of the mean register arrival (597.4 ps) against 302 to 332 ps. u_branch3's pin came 230 ps late, so hold at its inputs stood at -168.9 ps after 14,323 hold buffers. Each branch now gets a repeater chain of its own from the trunk's turn, lengthened one stage at a time until its lead is in range (top-cts-probe-6, on top-place-9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-cts-trial-1
+     - top-cts-probe-6
+   * - Branch clock pin leads at SS
+     - 332.6, 201.3, 160.1 and 86.9 ps
+     - 320.3, 330.6, 330.3 and 331.3 ps (7, 8, 8 and 6 stages)
+   * - Region means at SS (west, east, north)
+     - mean of all 597.4 ps after repair
+     - 558.9, 563.6 and 559.3 ps
+   * - West region spread at SS
+     - not read
+     - 448.7 to 699.5 ps
+   * - Region means at FF
+     - not read
+     - 310.6, 319.7 and 317.2 ps
+
+top-cts-trial-1 also showed the func SDC's false path to the scan outputs missing once the flow freed scan_en after the tree (scan_out[15] at -4.4 ns). The SDC now names every scan output.
+
