@@ -125,8 +125,9 @@ set design(channel_m2_adjustment) 0.9
 # 39 minutes for its first three passes (23,648, 2,867 and 1,822
 # violations). With the passes bounded at four, top-route-2 took 2 h 34 min
 # at 14 threads and left 15 violations (1,822 after the third pass, 75 after
-# the fourth); they stand in the route's DRC report and in sign-off.
-set design(route_iterations) 4
+# the fourth); they stand in the route's DRC report and in sign-off. With
+# the channels open, eight passes are allowed.
+set design(route_iterations) 8
 
 # ECO
 # The ECO stage repairs the last violations on the routed database. Its
