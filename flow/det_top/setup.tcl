@@ -108,6 +108,10 @@ set design(cts_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # (top-cts-probe-3 and 4). -balance_levels changed nothing.
 set design(cts_options) {-sink_clustering_enable}
 set design(hold_margin) 10
+# With scan_en free after the tree, the scan inputs' hold is repaired with
+# the functional paths: top-cts-6 stopped at the 20% buffer cap on 9,697
+# endpoints (RSZ-0060).
+set design(hold_buffer_percent) 50
 
 # GLOBAL ROUTE
 # The top's setup and hold misses come from the skew of its clock tree

@@ -354,7 +354,7 @@ detailed_placement -max_displacement $design(max_displacement)
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_utilization $design(max_utilization)
 repair_timing -hold -hold_margin $design(hold_margin) -max_utilization $design(max_utilization) \
-    -max_buffer_percent 20
+    -max_buffer_percent [expr {[info exists design(hold_buffer_percent)] ? $design(hold_buffer_percent) : 20}]
 detailed_placement -max_displacement $design(max_displacement)
 check_placement -verbose -report_file_name [report_file cts_legality.rpt]
 
