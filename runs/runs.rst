@@ -272,5 +272,60 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      - 79,163 (sign-off count, buffers and ties aside)
      - 13,469
      - :doc:`top-route`
+   * - branch-grt-3
+     - det_branch
+     - rebuilt from the floorplan (core 261.68 um wide, every input buffered): global route stopped on overflow
+     - 
+     - 
+     - 9.6 (tree stage)
+     - 95 (west edge, element bus port buffers)
+     -
+     -
+     -
+     - :doc:`branch-route`
+   * - top-place-8
+     - det_top
+     - new floorplan (channel rows, 140,668 um2 die), detailed placement
+     - -136.4
+     - -276
+     -
+     -
+     -
+     - 84,932
+     - 12,040
+     - :doc:`top-floorplan`
+   * - top-place-9
+     - det_top
+     - detailed placement, det_rst_n on a repeater chain along the middle channel
+     - -16.4
+     - -27
+     -
+     -
+     -
+     - 85,398
+     - 12,078
+     - :doc:`top-floorplan`
+   * - top-cts-6
+     - det_top
+     - designed clock tree with branch clock feeds; stopped in hold repair at the 20% buffer cap (RSZ-0060)
+     - -164.9
+     -
+     - -169.1 (before repair)
+     -
+     -
+     -
+     -
+     - :doc:`top-floorplan`
+   * - top-cts-7
+     - det_top
+     - designed clock tree, hold repair capped at 50%; timed by branch views estimated from branch-route-3's global route
+     - -164.4 (det_rst_n through the test-mode bypass, timed by the flow with test_mode free)
+     - -1,116
+     - -110.2 (21,058 hold buffers)
+     -
+     -
+     -
+     -
+     - :doc:`top-floorplan`
 
 Placement runs leave the hold, overflow and DRC columns empty except where the placed report gave a figure. The det_top placement runs time the branches through an estimated view written from the placed branch database, so every top figure there is an estimate. The figures of top-route-2 are those of its sign-off run, with the routed clock trees and extracted parasitics; the branches are timed there by their routed views.
