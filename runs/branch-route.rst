@@ -140,3 +140,19 @@ Detailed route converged in 2,896 s (13,228 violations after the first pass, 0 a
 Figures of that run: setup +16.3 ps at SS, hold +0.98 ps (worst of every mode and corner), static IR drop 0.372% on VDD and 0.359% on VSS against 0.5%, 0 router violations, 0 DRC markers in the 47 windows the deck ran, LVS clean, 66,626 cells buffers and ties aside (69,016 synthesized), 31.5 mW. Open: four input ports meet logic without a buffer (elem_first, elem_valid, rst_n, store_we), and clock pin slew at TT reaches 112.25 ps on 14 of 5,734 pins (u_chain/u_e24), against 60 ps. The leaf nets behind that slew were not traced.
 
 .. image:: branch_route.png
+
+Rebuild for closure (branch-grt-3, branch-route-3)
+--------------------------------------------------
+
+The branch is rebuilt from its floorplan with three changes: the core is sized from branch-route-2's growth to routing (261.68 x 88.02 um, for 54% after routing by the layout check's count of cells and macros over the core), the placement stage buffers the ports, and clock leaves are drawn tighter (16 sinks within 20 um) against the 37 um leaf wire behind the TT slew miss.
+
+branch-grt-3 buffered every input and every output (386 and 85 BUFx4). Global route then overflowed at the west edge, where the element bus enters::
+
+    M2              529055        188295           35.59%             3 /  0 / 32
+    Total          2709757        520018           19.19%             7 /  4 / 95
+    [ERROR GRT-0116] Global routing finished with congestion.
+    bbox = (6.2700, 27.9300) - (6.8400, 28.5000) on Layer -   (srcs: elem_data[50] ... u_elem_data_pin/_042_)
+
+Every congested box lay within 7.5 um of the west edge, among the element bus port buffers and the u_elem_data_pin registers. The port check of sign-off asks for a buffer where a port meets logic, and in branch-route-2 only the four inputs that reached logic failed it, so the placement stage now buffers an input only where one of its loads is not a register (8 of 386 inputs in the branch), and every output as before.
+
+branch-route-3 ran from placement with that rule. The clock tree stage left the SRAM clock leads at 41.7 to 82.9 ps at SS and -11.0 to 31.6 ps at FF: three of the four pins found no net within reach that was early enough, so the FF leads miss the specification's 40 ps. Global route had no overflow. Detailed route reached one violation (an M4 spacing) by its 25th pass and kept it through the remaining passes up to the bound of 64.
