@@ -125,3 +125,23 @@ A whole clock tree stage on top-place-9 with the designed tree (top-cts-trial-1,
 
 top-cts-trial-1 also showed the func SDC's false path to the scan outputs missing once the flow freed scan_en after the tree (scan_out[15] at -4.4 ns). The SDC now names every scan output.
 
+
+Clock tree and global route (top-cts-7, top-grt-3)
+--------------------------------------------------
+
+Both ran on top-place-9, timed by branch views written from branch-route-3's global route database (insertion 354.5 ps at SS), because the routed branch was not ready. top-cts-6 stopped in hold repair at the 20% buffer cap (RSZ-0060, 9,697 endpoints at -169.1 ps before repair). With scan_en free after the tree, the scan inputs' hold is repaired with the functional paths, so top-cts-7 raised the cap to 50%::
+
+    branch clock feed u_branch0: 5 stages, lead 346.1 ps at SS (plan 339.5 to 369.5)
+    branch clock feed u_branch3: 4 stages, lead 356.3 ps at SS (plan 339.5 to 369.5)
+    mean register arrival at SS: 566.6 ps
+    cts: WNS -164.4 ps, TNS -1115.8 ps
+    cts: hold WNS -110.2 ps          (21,058 hold buffers)
+    grt: WNS -234.5 ps, TNS -26112.0 ps
+    grt: hold WNS -199.1 ps
+
+Global route had no overflow (25.4% of the derated tracks). Seven of the eight SRAM clock pins took a lead of 74.0 to 129.3 ps at SS; u_bundle/g_pair[2].u_ram/u_lo found no earlier net within reach (6.7 ps).
+
+Two causes stand out in the worst paths:
+
+- det_rst_n to the port gates heads the list at the tree stage (-164.4 ps at llr_valid). That path runs through the synchronizer's and the region stage's test-mode bypass, which the flow times because it frees test_mode after the tree. With test_mode at 0, as sign-off's func mode holds it, the path does not exist.
+- At global route the worst path (-234.5 ps, u_smp/valid_q to u_bundle/g_pair[2].we_hi_q) starts at a register in the north band whose clock arrives at 812.8 ps against a mean of 566.6 ps. Its leaf buffer is fed from a west-subtree node that the legalizer put into the top channel (clkbuf_3_6_0 at 146.0, 301.3 um), about 96 um south of its eleven leaf buffers in the band. That wire crosses u_branch0 on M7 alone and reached 517 ps of slew and 172 ps of delay. The north band's registers need a subtree of their own, entered from the band, rather than branches of the west and east subtrees drawn over the stack.
