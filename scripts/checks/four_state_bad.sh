@@ -8,8 +8,9 @@ mkdir -p "$out/root/rtl"
 cp "$root"/rtl/*.v "$out/root/rtl/"
 
 # FAULT
-# The copy of det_top leaves prior_ready unconnected, so the port floats.
-sed -i 's/^\( *\.prior_ready *\)(prior_ready)/\1()/' "$out/root/rtl/det_top.v"
+# The copy of det_top leaves u_prior_in's prior_ready unconnected, so the
+# port gate behind it sees an undriven net.
+sed -i 's/^\( *\.prior_ready *\)(prior_ready_east)/\1()/' "$out/root/rtl/det_top.v"
 if ! grep -qE "^ *\.prior_ready *\(\)" "$out/root/rtl/det_top.v"; then
     echo "FAIL the prior_ready connection was not found in det_top"
     exit 1
