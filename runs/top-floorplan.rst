@@ -145,3 +145,39 @@ Two causes stand out in the worst paths:
 
 - det_rst_n to the port gates heads the list at the tree stage (-164.4 ps at llr_valid). That path runs through the synchronizer's and the region stage's test-mode bypass, which the flow times because it frees test_mode after the tree. With test_mode at 0, as sign-off's func mode holds it, the path does not exist.
 - At global route the worst path (-234.5 ps, u_smp/valid_q to u_bundle/g_pair[2].we_hi_q) starts at a register in the north band whose clock arrives at 812.8 ps against a mean of 566.6 ps. Its leaf buffer is fed from a west-subtree node that the legalizer put into the top channel (clkbuf_3_6_0 at 146.0, 301.3 um), about 96 um south of its eleven leaf buffers in the band. That wire crosses u_branch0 on M7 alone and reached 517 ps of slew and 172 ps of delay. The north band's registers need a subtree of their own, entered from the band, rather than branches of the west and east subtrees drawn over the stack.
+
+North band subtree (top-cts-probe-7 to 9)
+-----------------------------------------
+
+The north band's registers now take a subtree of their own, under an arm that climbs from the trunk's centre through the top channel into the band, over u_branch1 and u_branch0 on M7. Each probe ran the tree stage up to the tree on top-place-9, as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - North arm
+     - Means at SS (west, east, north)
+     - Means at FF
+     - North spread at SS
+   * - top-cts-probe-6
+     - none (north registers in the west and east subtrees)
+     - 558.9, 563.6, 559.3 ps
+     - 310.6, 319.7, 317.2 ps
+     - 450.0 to 588.6 ps
+   * - top-cts-probe-7
+     - 3 stages, as the west and east arms
+     - 555.0, 562.3, 491.3 ps
+     - 302.4, 310.5, 269.8 ps
+     - 418.5 to 527.8 ps
+   * - top-cts-probe-8
+     - 5 stages
+     - 555.3, 562.3, 518.6 ps
+     - 302.6, 310.5, 284.3 ps
+     - 451.5 to 560.7 ps
+   * - top-cts-probe-9
+     - 8 stages
+     - 555.8, 562.3, 560.4 ps
+     - 302.9, 310.5, 306.8 ps
+     - 502.0 to 611.3 ps
+
+The band's subtree (846 sinks) is shallower than the west and east ones, so its arm carries the difference in buffers, which scale with the corner as the subtrees' buffers do: with eight stages the three means lie within 7 ps at SS and 8 ps at FF. The flow builds the tree of probe 9. It has not been through a whole tree stage with repair, and the spread within the west and east regions (461.6 to 692.0 and 439.2 to 714.1 ps at SS) is still open.

@@ -1,12 +1,12 @@
 # DESIGNED det_clk TREE
 # det_clk enters at the west edge. A trunk of repeaters carries it into the
-# middle channel and along it to the centre of the stack. From there two arms
-# of equal length and equal stage count run back west to the west region's
-# entry and on east to the east strip's entry, so that both entries keep the
-# same delay at every corner: wire keeps its delay at FF while buffers speed
-# up. Each region's registers and clock gates hang on a subtree of their own
-# under its entry, built by the tree builder. The north band's registers
-# join the region on their side of the centre.
+# middle channel and along it to the centre of the stack. From there arms of
+# equal stage count run back west to the west region's entry, on east to the
+# east strip's entry and north to the north band's, the first two of equal
+# length, so that the entries keep the same delay at every corner: wire
+# keeps its delay at FF while buffers speed up. Each region's registers and
+# clock gates hang on a subtree of their own under its entry, built by the
+# tree builder.
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm $design(lead_clock)] getNet]
 set repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -48,20 +48,27 @@ proc trunk_chain {prefix from_x from_y to_x to_y count input} {
 }
 
 # SINKS
+# The north band's registers take a subtree of their own: drawn as branches
+# of the west and east subtrees, their leaves were fed from nodes that the
+# legalizer put into the top channel, over u_branch0 on M7 alone (top-grt-3).
+set north_y [expr {([dict get $stack north] + [$core yMax]) / 2}]
 set west_sinks {}
 set east_sinks {}
+set north_sinks {}
 foreach iterm [$clock_net getITerms] {
     if {[$iterm isOutputSignal]} {
         continue
     }
     lassign [center [$iterm getInst]] x y
-    if {$x < $centre_x} {
+    if {$y > [dict get $stack north]} {
+        lappend north_sinks $iterm
+    } elseif {$x < $centre_x} {
         lappend west_sinks $iterm
     } else {
         lappend east_sinks $iterm
     }
 }
-foreach iterm [concat $west_sinks $east_sinks] {
+foreach iterm [concat $west_sinks $east_sinks $north_sinks] {
     $iterm disconnect
 }
 
@@ -88,15 +95,29 @@ set west_entry [trunk_chain clkarm_west [expr {$centre_x - ($centre_x - $west_x)
     $west_x $channel_y $arm_stages $net]
 set east_entry [trunk_chain clkarm_east [expr {$centre_x + ($east_x - $centre_x) / $arm_stages}] $channel_y \
     $east_x $channel_y $arm_stages $net]
+
+# The north arm climbs from the centre through the top channel into the band
+# on M7, over u_branch1 and u_branch0. The band's subtree is shallower than
+# the others, and with as many arm stages its registers came 64 ps early at
+# SS and 36 ps at FF (top-cts-probe-7); two stages more took 27 and 15 ps
+# of that (top-cts-probe-8), so its arm takes five more. The difference lies
+# in buffers, which scale with the corner as these do.
+source flow/det_top/channels.tcl
+set top_channel [lindex [channel_boxes] end]
+set top_channel_y [expr {([lindex $top_channel 1] + [lindex $top_channel 3]) / 2}]
+set north_entry [trunk_chain clkarm_north $centre_x $top_channel_y $centre_x $north_y [expr {$arm_stages + 5}] $net]
 foreach iterm $west_sinks {
     $iterm connect $west_entry
 }
 foreach iterm $east_sinks {
     $iterm connect $east_entry
 }
-puts [format "designed tree: %d trunk and arm stages, centre at %.1f um, arms of %d stages to %.1f and %.1f um, %d west and %d east sinks" \
+foreach iterm $north_sinks {
+    $iterm connect $north_entry
+}
+puts [format "designed tree: %d trunk and arm stages, centre at %.1f um, arms of %d stages to %.1f and %.1f um and to the north band, %d west, %d east and %d north sinks" \
     [llength $trunk_nets] [expr {$centre_x / double($dbu)}] $arm_stages [expr {$west_x / double($dbu)}] \
-    [expr {$east_x / double($dbu)}] [llength $west_sinks] [llength $east_sinks]]
+    [expr {$east_x / double($dbu)}] [llength $west_sinks] [llength $east_sinks] [llength $north_sinks]]
 detailed_placement -max_displacement $design(max_displacement)
 
 # SUBTREES
@@ -104,8 +125,8 @@ detailed_placement -max_displacement $design(max_displacement)
 # entries and the clock gates, whose outputs are listed too. apb_clk gets a
 # tree of its own from its pin.
 set apb_net [[$block findBTerm apb_clk] getNet]
-set subtree_nets [list [$west_entry getName] [$east_entry getName] [$apb_net getName]]
-set queue [list $west_entry $east_entry $apb_net]
+set subtree_nets [list [$west_entry getName] [$east_entry getName] [$north_entry getName] [$apb_net getName]]
+set queue [list $west_entry $east_entry $north_entry $apb_net]
 while {[llength $queue] > 0} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -121,7 +142,7 @@ while {[llength $queue] > 0} {
         }
     }
 }
-puts "designed tree: [llength $subtree_nets] subtree nets, [expr {[llength $subtree_nets] - 3}] behind clock gates"
+puts "designed tree: [llength $subtree_nets] subtree nets, [expr {[llength $subtree_nets] - 4}] behind clock gates"
 clock_tree_synthesis -root_buf $design(cts_root_buffer) -buf_list $design(cts_buffers) \
     -clk_nets [join $subtree_nets " "] {*}$design(cts_options)
 
