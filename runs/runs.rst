@@ -329,3 +329,13 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      - :doc:`top-floorplan`
 
 Placement runs leave the hold, overflow and DRC columns empty except where the placed report gave a figure. The det_top placement runs time the branches through an estimated view written from the placed branch database, so every top figure there is an estimate. The figures of top-route-2 are those of its sign-off run, with the routed clock trees and extracted parasitics; the branches are timed there by their routed views.
+
+Other runs
+----------
+
+- branch-eco-3: the ECO stage on a copy of branch-route-2, with hold repaired on extracted parasitics (19 hold buffers, hold -35.8 ps before); detailed route stopped in its third pass on DRT-1231 at an untouched scan input, and the retry ran out of memory (:doc:`branch-eco`).
+- synth-units-1: synthesis of both levels summed by unit (det_top's own logic 82,244 cells, 12,726 flops, 10,491 um2; det_branch 69,016 cells, 5,734 flops, 8,551 um2), for the specification's unit table.
+- top-ir-1: the det_top grid's static drop estimated on top-route-3's layout and power, 24.8 and 26.2 mV for the first grid (as sign-off) and 10.2 and 9.4 mV for the new one (:doc:`top-ir`).
+- top-gatesim-1 to 3 and top-compare-1: the gate-level backpressure trace, the bench fixed, the reset runs on a synthesized netlist and the lock-step RTL compare (:doc:`top-gatesim`, :doc:`top-rtl-compare`).
+- handoff-1: the hand-off script on branch-route-2 and top-route-3, 21 items failed (:doc:`handoff`).
+- top-cts-probe-1 to 9 and top-cts-trial-1: clock tree trials on the new floorplan's placements (:doc:`top-floorplan`).
