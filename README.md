@@ -55,6 +55,7 @@ signoff/pending lists every miss of the last whole runs with its figure. The wor
 - det_branch: branch-route-3's detailed route keeps one M4 spacing violation after its 25th pass and runs to its bound of 64 passes; a route that converges without a bound, and resumes from a saved database, is not written yet. The SRAM clock leads at FF (-11.0 to 31.6 ps) miss 40 ps, because three pins found no early enough net within reach.
 - The ECO stage does not work yet. Three runs on the routed branch (branch-eco-1 to 3, runs/branch-eco.rst) stopped in detailed route on DRT-1231 at scan inputs in u_chain/u_recip2 that the ECO had not touched, so the finish stage takes the routed database.
 - The RTL is frozen at d38cb92 except the changes the specification's RTL freeze section lists (5a26e8a: region reset stages, port gates on det_rst_n, scan outputs gated). The result word's constant bits do not carry the side information yet; it crosses the stack through u_side.
+- The unit table (specification, Unit sizes and die outline; synth-units-1) names logic that serves no function and is still in the RTL: a third 256-bit lambda entry for layer 3 in the merge where the schedule needs two, bit 9 of the scale s registered in eight flops while always 0, and 92 read-data flops of the SRAM wrapper for bits that nothing reads.
 - One mutant survives at the top (the synchronizer's second stage left unreset), because the port gates now take det_rst_n itself; the specification allows a region to release one edge late, so no port-level test sees it.
 - The gain clamp at 248/256 caps a layer's SINR at 15 dB, so 256QAM LLRs are weak and four-layer 64QAM misses the model's bit error bound. These are listed as expected failures in model/test_model.py.
 
