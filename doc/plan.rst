@@ -663,6 +663,8 @@ The layer chain runs west to east below the macro row, where 44 um of height giv
 Die
 ~~~
 
+The floorplan stage sizes the die from the synthesized netlist and the branch abstract. With the 262.76 x 89.10 um branch of branch-route-3 it comes to 346.79 x 405.63 um (140,668 um2, top-place-9), inside a 0.54 um margin.
+
 .. list-table::
    :header-rows: 1
 
@@ -671,53 +673,32 @@ Die
      - y (um)
      - Contents
    * - west region
-     - 0 to 36
-     - 0 to 400
-     - SRAM column, port registers, list stage, APB registers (north-west corner)
-   * - u_branch0
-     - 36 to 189
-     - 300 to 388
-     - branch
-   * - u_branch1
-     - 36 to 189
-     - 200 to 288
-     - branch
-   * - u_branch2
-     - 36 to 189
-     - 100 to 188
-     - branch
-   * - u_branch3
-     - 36 to 189
-     - 0 to 88
+     - 0.54 to 57.02
+     - 0.54 to 392.94
+     - port band, SRAM column (8 macros 1.08 um apart), list stage, bus stages, sample and bundle write ports
+   * - u_branch3 to u_branch0
+     - 57.02 to 319.78
+     - 0.54 to 89.64, 101.64 to 190.74, 202.74 to 291.84, 303.84 to 392.94
      - branch
    * - channels
-     - 36 to 189
-     - 88 to 100, 188 to 200, 288 to 300
-     - routing only, blocked for placement
-   * - north band
-     - 36 to 189
-     - 388 to 400
-     - prior transport, north pin registers
+     - 57.02 to 319.78
+     - 89.64 to 101.64, 190.74 to 202.74, 291.84 to 303.84
+     - routing on M4 and M6, repeaters, clock buffers, taps and fill only
    * - east strip
-     - 189 to 204
-     - 0 to 400
-     - prior conversion, merge, LLR buffer
+     - 319.78 to 346.24
+     - 0.54 to 392.94
+     - prior conversion, merge, LLR buffer, prior and LLR ports
+   * - north band
+     - 0.54 to 346.24
+     - 392.94 to 405.09
+     - APB registers, prior transport, north pin registers
 
-The height is four branches and three 12 um channels, 4 x 88 + 3 x 12 = 388 um, plus the 12 um north band, which gives 400 um. The width is 36 + 153 + 15 = 204 um. All four branches are placed R0, so each takes the element bus on its west edge and returns results from its east edge.
+The height is four branches of 89.10 um and three 12 um channels, 392.40 um, plus the 12.15 um north band. The west region's width is the port band (5 um), an SRAM (16.72 um) and its 2 um halo, and a strip that holds the west region's logic at 54% with the growth of 1.21 from synthesis to routing. The east strip is sized the same way. All four branches are placed R0, so each takes the element bus on its west edge and returns results from its east edge.
 
-- The eight top macros stand in one column, 8 x 42 = 336 um tall, from y = 32 to y = 368. They are mirrored (MY) so that the pins face east, and they sit flush with the west core edge, because a port band between them and the edge would be a row shorter than 14 um. The west port pins are on M6 and cross the column to the port registers east of it.
-- From the north the column holds the prior buffer pair, nearest the end of the prior transport, and then bundle store pairs 2, 1 and 0.
-- East of the column, 16.72 um of macro and a 2 um halo leave 17.3 um of rows. They hold the port registers, the macro input and read data registers of each pair and, at mid-height, the list stage. The element bus leaves the list stage north and south to the four branch west edges, about 420 nets in each direction, against about 1,700 vertical tracks on M3, M5 and M7 in the west region.
-- The east strip holds the prior converter at the prior pins and the merge and LLR buffer at the LLR pins. Converted priors travel west through the north band in registered stages. Their latency does not matter, because the prior buffer holds them ahead of the samples.
-- The top's own 18,000 cells (2,900 um2 at 0.16 um2) sit in about 16,000 um2 of rows, so the top is sized by the branch column and the SRAM column, not by its logic.
-
-The west edge carries 187 pins over 400 um, the east edge 198 and the north edge 123 over 204 um.
-
-As built, the die follows the real areas and not this first estimate. The branch is 249.16 um wide, and the top's own logic (about 82,000 cells with the 800 ps synthesis target) needs far more room than the strips above allow. The flow therefore sizes every region from the synthesized area and gives the list stage a bay of its own.
-
-- The core is 377.24 x 404.55 um and the die 378.32 x 405.63 um.
-- The west region is 104.5 um wide. Beside the SRAM column and its halo runs a 5.7 um strip for the port, macro and bus registers. East of it, at mid-height, the list stage has a 70 x 138.5 um bay (y = 127.7 to 266.2 um) at 50% utilization. Hard blockages fill the rest of the bay's width, and a 5 um channel along the branch stack stays open for the element bus repeaters.
-- The east strip is 22.5 um wide. The prior pins lie on the top 100 um of the east edge, next to the north band that carries the priors west, and the LLR pins on 100 um centred on the stack, where the merge gathers the four branches' results.
+- The eight top macros stand in one column, 8 x 42 + 7 x 1.08 = 343.6 um tall, centred on the stack and mirrored (MY) so that the pins face east. The 1.08 um gaps keep the M4 pins at one macro's edge clear of the next macro. From the north the column holds the prior buffer pair, nearest the end of the prior transport, and then bundle store pairs 2, 1 and 0.
+- det_clk and det_rst_n enter the west edge within 8 um of the middle channel, which the clock trunk and the reset's repeater chain follow. The prior pins lie on the top 100 um of the east edge and the LLR pins on 100 um centred on the stack.
+- The channels keep their rows. Global placement sees them blocked, and after it they take only repeaters, clock buffers, taps and fill, as the floorplan stage's hooks and the layout check hold.
+- The first full pass (top-route-3) had a 378.32 x 405.63 um die with a list bay walled by hard blockages and channels blocked for placement.
 
 Routing uses M1 to M6 in a branch and M1 to M7 at the top, with M7 over the branches. M8 and M9 carry power only.
 
