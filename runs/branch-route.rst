@@ -155,4 +155,17 @@ branch-grt-3 buffered every input and every output (386 and 85 BUFx4). Global ro
 
 Every congested box lay within 7.5 um of the west edge, among the element bus port buffers and the u_elem_data_pin registers. The port check of sign-off asks for a buffer where a port meets logic, and in branch-route-2 only the four inputs that reached logic failed it, so the placement stage now buffers an input only where one of its loads is not a register (8 of 386 inputs in the branch), and every output as before.
 
-branch-route-3 ran from placement with that rule. The clock tree stage left the SRAM clock leads at 41.7 to 82.9 ps at SS and -11.0 to 31.6 ps at FF: three of the four pins found no net within reach that was early enough, so the FF leads miss the specification's 40 ps. Global route had no overflow. Detailed route reached one violation (an M4 spacing) by its 25th pass and kept it through the remaining passes up to the bound of 64.
+branch-route-3 ran from placement with that rule. The clock tree stage left the SRAM clock leads at 41.7 to 82.9 ps at SS and -11.0 to 31.6 ps at FF: three of the four pins found no net within reach that was early enough, so the FF leads miss the specification's 40 ps. Global route had no overflow (WNS -9.4 ps, hold +9.4 ps). Detailed route reached one violation (an M4 spacing) by its 25th pass, kept it through many slow passes and cleared it near the bound of 64::
+
+    route: 0 violations
+    stage route: 15466 s
+
+The route took 4 h 18 min at 8 threads, against 48 minutes for branch-route-2, most of it in passes with one violation left. A whole `signoff run signoff/det_branch.toml -j 14 --record` on the result ended::
+
+    SIGNOFF FAIL det_branch (not signed off): 21 passed; failed: power, ir, parasitics, slack, clocks, electrical
+
+- clocks and electrical failed only on their pending rows: the clock pin slew at TT and the port buffers now pass, so the rows go.
+- Utilization by the layout check's count is (9,677.6 + 2,819) / 23,033.4 um2 = 54.3% against 54% +/- 2.
+- parasitics, power and ir fail on one cause. The four port buffers named after bus ports (cfg_layers[0] and [1], cfg_mod[0] and [1]) keep the port's brackets in the instance name. The netlist writes it as an escaped name (\cfg_layers[0]_port_buffer3181) and the SPEF with escaped brackets (cfg_layers\[0\]_port_buffer3181), so 8 nets have no parasitics and the power run stops.
+- slack: setup -23.2 ps at SS on one input path (elem_data[151] to its pin register) and hold -3.6 ps at FF on 5 scan inputs in u_store.
+- DRC, LVS, routing, grid, macros, equivalence, the bench, mutants and coverage pass.

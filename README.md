@@ -2,16 +2,16 @@
 
 VIRGA-DET is the 4x4 list-based soft-cancellation MIMO detector of an NR handset modem, one instance per downlink carrier, in ASAP7 at 1.06 GHz. It takes one resource element every 10 cycles (QPSK to 256QAM, up to four layers) and returns extrinsic LLRs at a fixed latency. This release is rebuilt for the memory release that withdraws the 256x128 SRAM: the twelve former instances now sit on 24 fakeram_256x64 macros in rebank pairs, with no change of latency in cycles. det_top holds the ports, the list stage, the merge and eight SRAMs. det_branch is hardened once and placed four times, each copy with four SRAMs.
 
-![det_branch after routing (branch-route-2)](runs/branch_route.png)
+![det_branch after routing (branch-route-3)](runs/branch_route.png)
 
 ![det_top after routing (top-route-3, the first floorplan)](runs/top_route.png)
 
 ![det_top placed on the closure floorplan (top-place-9)](runs/top_place.png)
 
-The design is **not signed off**. The last whole `signoff run` of each level is still that of the first full pass: det_branch ends SIGNOFF OPEN with 25 checks passing (branch-route-2), and det_top ends SIGNOFF OPEN with 18 (top-route-3); their figures are in runs/signoff.csv. Both levels are being rebuilt for closure, and neither rebuild has reached a whole sign-off run yet:
+The design is **not signed off**. det_branch's last whole `signoff run` (branch-route-3) ends SIGNOFF FAIL with 21 checks passing, every miss now on the pending list; det_top's last whole run is still that of the first full pass (top-route-3, SIGNOFF OPEN, 18 passed). Their figures are in runs/signoff.csv. Both levels are being rebuilt for closure:
 
 - det_top has a new floorplan (runs/top-floorplan.rst): the channels keep their rows for repeaters and clock buffers, the die is 346.8 x 405.6 um (140,668 um2 against the goal of 142,000), det_rst_n crosses the stack on a repeater chain along the middle channel, and det_clk has a designed tree with a repeater chain of its own for each branch clock pin. Placement came to -16.4 ps of setup (top-place-9, against -113.9 ps in top-place-7), the clock tree put the branch leads in range (top-cts-7) and global route had no overflow (top-grt-3, WNS -234.5 ps, hold -199.1 ps). The worst paths there start at north band registers whose clock leaves were fed across u_branch0; the flow now gives the north band a subtree of its own, which has been judged on a probe only. The top has not been routed on the new floorplan.
-- det_branch is rebuilt at 261.68 x 88.02 um with buffered ports (branch-route-3, runs/branch-route.rst). Detailed route reached one M4 spacing violation by its 25th pass and ran on towards its bound of 64 passes.
+- det_branch is rebuilt at 261.68 x 88.02 um with buffered ports (branch-route-3, runs/branch-route.rst): routed clean after 4 h 18 min, utilization 54.3%. Its whole sign-off run ends SIGNOFF FAIL with 21 passed: clock slew and port buffers now pass, and the misses are a port buffer naming fault that leaves 8 nets without parasitics and stops power and IR, setup -23.2 ps on one input path and hold -3.6 ps on 5 scan inputs; the rows are on signoff/pending.
 - The top's reset now reaches each region through registered stages, every scan output is gated with scan_en, and the testbench has reset runs at the minimum length (RTL 5a26e8a, bench 364a7c6). The grid of det_top was redrawn for IR drop (estimated 10.2 and 9.4 mV against 17.5 mV, runs/top-ir.rst), not yet in a layout.
 
 ## Targets and results
@@ -33,7 +33,7 @@ The design is **not signed off**. The last whole `signoff run` of each level is 
 | Cells, det_branch | planned 69,000 (limit 84,000 synthesized) | 69,016 synthesized, 66,626 routed buffers and ties aside | branch-route-2 |
 | Cells, det_top own logic | limit 72,000 (ceiling 108,000 synthesized) | 82,256 synthesized (5a26e8a); 79,163 routed, buffers and ties aside | synthesis at 5a26e8a; top-route-3 |
 | Die, det_top | goal at most 142,000 um2 | 140,668 um2 (346.8 x 405.6 um); first pass 153,460 um2 | top-place-9; top-route-3 |
-| Partition utilization | 54% +/- 2 | 57.1% after routing; core now 261.68 x 88.02 um, sized for 54% after routing | branch-route-2; branch-route-3 |
+| Partition utilization | 54% +/- 2 | 54.3% after routing (261.68 x 88.02 um core); 57.1% in the first pass | branch-route-3 (signoff); branch-route-2 |
 | Channels between partitions | at most 12 um, repeaters and clock buffers only | 11.99 um; 253 repeaters and clock buffers after placement, logic moved out | top-place-9 |
 | SLVT share | at most 25% | 0% at both levels and overall | layout_targets on top-route-3 and branch-route-2 |
 | IR drop, det_branch | at most 0.5% | VDD 0.372%, VSS 0.359% | branch-route-2 |
@@ -52,7 +52,7 @@ signoff/pending lists every miss of the last whole runs with its figure. The wor
 
 - det_top, not yet routed on the new floorplan. The designed clock tree balances the regions' means (top-cts-probe-6: 559, 564 and 559 ps at SS), but registers behind clock gates sit two to six tree levels deeper than ungated ones, so each region still spreads over about 250 ps, and the tree stage added 21,058 hold buffers (top-cts-7). At global route (top-grt-3) the north band's leaves were fed from a west-subtree node that the legalizer put into the top channel, across u_branch0 on M7 (517 ps of slew). The flow now gives the north band its own arm and subtree (top-cts-probe-7 and 8); it has not been through a whole tree stage. The port register skew (at most 47.2 ps) has not been measured on the new tree.
 - The regions are not fenced. The crossing table (specification, Crossings, from top-place-9) finds 65 crossing rows over 373 nets, 41 of them not launched and captured by registers, mostly because the prior converter, the prior transport, u_run and u_smp straddle region boundaries.
-- det_branch: branch-route-3's detailed route keeps one M4 spacing violation after its 25th pass and runs to its bound of 64 passes; a route that converges without a bound, and resumes from a saved database, is not written yet. The SRAM clock leads at FF (-11.0 to 31.6 ps) miss 40 ps, because three pins found no early enough net within reach.
+- det_branch (branch-route-3): port buffers named after bus ports keep the port's brackets, so their nets have no parasitics in sign-off and the power and IR runs stop; setup misses by 23.2 ps on one input path and hold by 3.6 ps at FF on five scan inputs. The detailed route needed 4 h 18 min, most of it on a single violation; a route that resumes from a saved database is not written yet. The SRAM clock leads at FF (-11.0 to 31.6 ps) miss 40 ps, because three pins found no early enough net within reach.
 - The ECO stage does not work yet. Three runs on the routed branch (branch-eco-1 to 3, runs/branch-eco.rst) stopped in detailed route on DRT-1231 at scan inputs in u_chain/u_recip2 that the ECO had not touched, so the finish stage takes the routed database.
 - The RTL is frozen at d38cb92 except the changes the specification's RTL freeze section lists (5a26e8a: region reset stages, port gates on det_rst_n, scan outputs gated). The result word's constant bits do not carry the side information yet; it crosses the stack through u_side.
 - The unit table (specification, Unit sizes and die outline; synth-units-1) names logic that serves no function and is still in the RTL: a third 256-bit lambda entry for layer 3 in the merge where the schedule needs two, bit 9 of the scale s registered in eight flops while always 0, and 92 read-data flops of the SRAM wrapper for bits that nothing reads.
