@@ -169,3 +169,9 @@ The route took 4 h 18 min at 8 threads, against 48 minutes for branch-route-2, m
 - parasitics, power and ir fail on one cause. The four port buffers named after bus ports (cfg_layers[0] and [1], cfg_mod[0] and [1]) keep the port's brackets in the instance name. The netlist writes it as an escaped name (\cfg_layers[0]_port_buffer3181) and the SPEF with escaped brackets (cfg_layers\[0\]_port_buffer3181), so 8 nets have no parasitics and the power run stops.
 - slack: setup -23.2 ps at SS on one input path (elem_data[151] to its pin register) and hold -3.6 ps at FF on 5 scan inputs in u_store.
 - DRC, LVS, routing, grid, macros, equivalence, the bench, mutants and coverage pass.
+
+The final stage now renames port buffers whose names hold brackets (cfg_layers_0__port_buffer3181 and three more), and the placement stage names new ones without them. With branch-route-3's routed database taken through the final stage, the GDS and the views again, the whole run ended::
+
+    SIGNOFF OPEN det_branch (not signed off): 25 passed; open: ir, slack
+
+Parasitics and power now pass (31.5 mW on the workload). Static IR drop reads 0.665% on VDD and 0.544% on VSS against 0.5%, both at u_chain/delaybuf_20_det_clk (105.3, 58 um), where branch-route-2's narrower core read 0.372% and 0.359% on the same grid; this was not traced. Setup misses by 23.2 ps on one input path and hold by 3.6 ps at FF on five scan inputs, as before.

@@ -11,6 +11,7 @@ det_branch,excepted_endpoints,8
 det_branch,exceptions,8
 det_branch,hold_slack_ns,-0.003629
 det_branch,period_ns,0.943
+det_branch,power_mw,31.509
 det_branch,setup_slack_ns,-0.023187
 det_branch,synth_cells,69016
 det_branch,timed_endpoints,35713

@@ -15,6 +15,21 @@ set block [ord::get_db_block]
 set final_dir $build_dir/final
 file mkdir $final_dir
 
+# NAMES
+# A buffer named after a bus port kept the port's brackets in a flat
+# instance name, which the netlist writes as an escaped name and the SPEF
+# with escaped brackets, so sign-off found its nets without parasitics
+# (branch-route-3). Such names lose their brackets here.
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match *_port_buffer* $name] && [regexp {[][]} $name]} {
+        $inst rename [string map {[ _ ] _} $name]
+        incr renamed
+    }
+}
+puts "final: $renamed port buffers renamed"
+
 # FILL
 # Decap goes first, so that the supply gets what room is left, and plain
 # filler closes the rows.

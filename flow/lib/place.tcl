@@ -47,7 +47,7 @@ foreach bterm [$block getBTerms] {
         lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
     insert_buffer -buffer_cell $design(port_buffer) -net [$net getName] -load_pins $pins \
-        -buffer_name [$bterm getName]_port_buffer
+        -buffer_name [string map {[ _ ] _} [$bterm getName]]_port_buffer
     incr buffered
 }
 buffer_ports -outputs -buffer_cell $design(port_buffer)

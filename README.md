@@ -8,10 +8,10 @@ VIRGA-DET is the 4x4 list-based soft-cancellation MIMO detector of an NR handset
 
 ![det_top placed on the closure floorplan (top-place-9)](runs/top_place.png)
 
-The design is **not signed off**. det_branch's last whole `signoff run` (branch-route-3) ends SIGNOFF FAIL with 21 checks passing, every miss now on the pending list; det_top's last whole run is still that of the first full pass (top-route-3, SIGNOFF OPEN, 18 passed). Their figures are in runs/signoff.csv. Both levels are being rebuilt for closure:
+The design is **not signed off**. det_branch's last whole `signoff run` (branch-route-3) ends SIGNOFF OPEN with 25 checks passing, and IR drop and slack open; det_top's last whole run is still that of the first full pass (top-route-3, SIGNOFF OPEN, 18 passed). Their figures are in runs/signoff.csv. Both levels are being rebuilt for closure:
 
 - det_top has a new floorplan (runs/top-floorplan.rst): the channels keep their rows for repeaters and clock buffers, the die is 346.8 x 405.6 um (140,668 um2 against the goal of 142,000), det_rst_n crosses the stack on a repeater chain along the middle channel, and det_clk has a designed tree with a repeater chain of its own for each branch clock pin. Placement came to -16.4 ps of setup (top-place-9, against -113.9 ps in top-place-7), the clock tree put the branch leads in range (top-cts-7) and global route had no overflow (top-grt-3, WNS -234.5 ps, hold -199.1 ps). The worst paths there start at north band registers whose clock leaves were fed across u_branch0; the flow now gives the north band a subtree of its own, which has been judged on a probe only. The top has not been routed on the new floorplan.
-- det_branch is rebuilt at 261.68 x 88.02 um with buffered ports (branch-route-3, runs/branch-route.rst): routed clean after 4 h 18 min, utilization 54.3%. Its whole sign-off run ends SIGNOFF FAIL with 21 passed: clock slew and port buffers now pass, and the misses are a port buffer naming fault that leaves 8 nets without parasitics and stops power and IR, setup -23.2 ps on one input path and hold -3.6 ps on 5 scan inputs; the rows are on signoff/pending.
+- det_branch is rebuilt at 261.68 x 88.02 um with buffered ports (branch-route-3, runs/branch-route.rst): routed clean after 4 h 18 min, utilization 54.3%. Its whole sign-off run ends SIGNOFF OPEN with 25 passed: clock slew and port buffers now pass, and setup -23.2 ps on one input path, hold -3.6 ps on 5 scan inputs and IR drop of 0.665% and 0.544% against 0.5% stay open on signoff/pending.
 - The top's reset now reaches each region through registered stages, every scan output is gated with scan_en, and the testbench has reset runs at the minimum length (RTL 5a26e8a, bench 364a7c6). The grid of det_top was redrawn for IR drop (estimated 10.2 and 9.4 mV against 17.5 mV, runs/top-ir.rst), not yet in a layout.
 
 ## Targets and results
@@ -23,8 +23,8 @@ The design is **not signed off**. det_branch's last whole `signoff run` (branch-
 | LLRs against the bit-exact model | every beat | all twelve top runs and both det_branch runs pass | `signoff run` of det_branch, branch-route-2 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29/30, 20/20 (`signoff --only bench,coverage,mutants` at 364a7c6; the survivor leaves the synchronizer's second stage unreset); branch 30/30, 20/20 | branch: whole sign-off run of branch-route-2 |
 | Coverage, lines and branches | 90% | top 99.1%, 98.6% (same run at 364a7c6); branch 100%, 98.9% | branch: whole sign-off run of branch-route-2 |
-| det_branch setup at SS, routed | WNS 0 at 0.943 ns | +16.3 ps (signoff, extracted) | branch-route-2 |
-| det_branch hold, routed | 0 | +0.98 ps, worst of every mode and corner | branch-route-2 |
+| det_branch setup at SS, routed | WNS 0 at 0.943 ns | -23.2 ps on 1 of 11,818 endpoints (signoff); +16.3 ps in the first pass | branch-route-3; branch-route-2 |
+| det_branch hold, routed | 0 | -3.6 ps at FF on 5 scan inputs; +0.98 ps in the first pass | branch-route-3; branch-route-2 |
 | det_top setup at SS | WNS 0 | new floorplan: -16.4 ps after detailed placement, -234.5 ps at global route (est.); first pass: -212.1 ps routed (signoff) | top-place-9, top-grt-3; top-route-3 |
 | det_top hold | 0 | new floorplan: -199.1 ps at global route (est.), after 21,058 hold buffers at the tree stage; first pass: -245.1 ps at SS, -285.5 ps in shift (signoff) | top-grt-3; top-route-3 |
 | det_top mean register insertion, det_clk, SS | one target for all regions | 566.6 ps (tree stage), branch clock pins 346.1 to 359.2 ps ahead against 339.5 to 369.5; first pass 598.9 ps routed, port registers 388.4 to 713.1 ps | top-cts-7; top-route-3 |
@@ -36,7 +36,7 @@ The design is **not signed off**. det_branch's last whole `signoff run` (branch-
 | Partition utilization | 54% +/- 2 | 54.3% after routing (261.68 x 88.02 um core); 57.1% in the first pass | branch-route-3 (signoff); branch-route-2 |
 | Channels between partitions | at most 12 um, repeaters and clock buffers only | 11.99 um; 253 repeaters and clock buffers after placement, logic moved out | top-place-9 |
 | SLVT share | at most 25% | 0% at both levels and overall | layout_targets on top-route-3 and branch-route-2 |
-| IR drop, det_branch | at most 0.5% | VDD 0.372%, VSS 0.359% | branch-route-2 |
+| IR drop, det_branch | at most 0.5% | VDD 0.665%, VSS 0.544% (0.372% and 0.359% in the first pass) | branch-route-3; branch-route-2 |
 | IR drop, det_top | at most 2.5% | VDD 3.55%, VSS 3.74% (signoff) on the first grid; new grid estimated at 10.2 and 9.4 mV (1.46%, 1.34%) on top-route-3's layout and power | top-route-3; top-ir-1 |
 | DRC, LVS, antenna, routing, grid, macros | clean | pass (antenna N/A: the kit has no rules) | branch-route-2 |
 | DRC, LVS, routing, det_top | clean | DRC pass (no marker in the windows the deck ran); LVS: no short, 20 untapped n-wells; 15 router violations; grid and macros pass, antenna N/A | top-route-3 |
@@ -52,7 +52,7 @@ signoff/pending lists every miss of the last whole runs with its figure. The wor
 
 - det_top, not yet routed on the new floorplan. The designed clock tree balances the regions' means (top-cts-probe-6: 559, 564 and 559 ps at SS), but registers behind clock gates sit two to six tree levels deeper than ungated ones, so each region still spreads over about 250 ps, and the tree stage added 21,058 hold buffers (top-cts-7). At global route (top-grt-3) the north band's leaves were fed from a west-subtree node that the legalizer put into the top channel, across u_branch0 on M7 (517 ps of slew). The flow now gives the north band its own arm and subtree (top-cts-probe-7 and 8); it has not been through a whole tree stage. The port register skew (at most 47.2 ps) has not been measured on the new tree.
 - The regions are not fenced. The crossing table (specification, Crossings, from top-place-9) finds 65 crossing rows over 373 nets, 41 of them not launched and captured by registers, mostly because the prior converter, the prior transport, u_run and u_smp straddle region boundaries.
-- det_branch (branch-route-3): port buffers named after bus ports keep the port's brackets, so their nets have no parasitics in sign-off and the power and IR runs stop; setup misses by 23.2 ps on one input path and hold by 3.6 ps at FF on five scan inputs. The detailed route needed 4 h 18 min, most of it on a single violation; a route that resumes from a saved database is not written yet. The SRAM clock leads at FF (-11.0 to 31.6 ps) miss 40 ps, because three pins found no early enough net within reach.
+- det_branch (branch-route-3): setup misses by 23.2 ps on one input path and hold by 3.6 ps at FF on five scan inputs, and static IR drop is 0.665% (VDD) and 0.544% (VSS) against 0.5%, at u_chain/delaybuf_20_det_clk, not traced. Port buffers named after bus ports had kept the port's brackets, which left their nets without parasitics; the final stage renames them and placement no longer makes such names. The detailed route needed 4 h 18 min, most of it on a single violation; a route that resumes from a saved database is not written yet. The SRAM clock leads at FF (-11.0 to 31.6 ps) miss 40 ps, because three pins found no early enough net within reach.
 - The ECO stage does not work yet. Three runs on the routed branch (branch-eco-1 to 3, runs/branch-eco.rst) stopped in detailed route on DRT-1231 at scan inputs in u_chain/u_recip2 that the ECO had not touched, so the finish stage takes the routed database.
 - The RTL is frozen at d38cb92 except the changes the specification's RTL freeze section lists (5a26e8a: region reset stages, port gates on det_rst_n, scan outputs gated). The result word's constant bits do not carry the side information yet; it crosses the stack through u_side.
 - The unit table (specification, Unit sizes and die outline; synth-units-1) names logic that serves no function and is still in the RTL: a third 256-bit lambda entry for layer 3 in the merge where the schedule needs two, bit 9 of the scale s registered in eight flops while always 0, and 92 read-data flops of the SRAM wrapper for bits that nothing reads.
