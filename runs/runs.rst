@@ -327,6 +327,17 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      -
      -
      - :doc:`top-floorplan`
+   * - branch-route-3
+     - det_branch
+     - rebuilt from placement (inputs buffered where they meet logic): detailed route in 4 h 18 min, final, GDS, views, whole sign-off (SIGNOFF OPEN, 25 passed)
+     - -23.2
+     - -23
+     - -3.6
+     - 0
+     - 0
+     - 69,016 (synthesis)
+     - 9,678
+     - :doc:`branch-route`
 
 Placement runs leave the hold, overflow and DRC columns empty except where the placed report gave a figure. The det_top placement runs time the branches through an estimated view written from the placed branch database, so every top figure there is an estimate. The figures of top-route-2 are those of its sign-off run, with the routed clock trees and extracted parasitics; the branches are timed there by their routed views.
 
