@@ -103,22 +103,28 @@ GDS_BLOCKS_det_top := $(BUILD)/det_branch/final/det_branch.gds
 GDS_PAIRS_det_branch :=
 GDS_PAIRS_det_top := $(BRANCH_LEF) $(BUILD)/det_branch/final/det_branch.gds
 
+# The finish stage takes the database that the level's setup names.
+FINAL_SOURCE_det_branch := $(shell sed -n 's/^set design(final_source) \([a-z]*\).*/\1/p' flow/det_branch/setup.tcl)
+FINAL_SOURCE_det_top := $(shell sed -n 's/^set design(final_source) \([a-z]*\).*/\1/p' flow/det_top/setup.tcl)
+
 define backend_rules
 $(eval $(call stage_rules,$(1),cts,$(BUILD)/$(1)/place.odb $(ROUTED_VIEWS_$(1)),$(SDC_$(1)) flow/$(1)/clock.tcl))
 $(eval $(call stage_rules,$(1),grt,$(BUILD)/$(1)/cts.odb $(ROUTED_VIEWS_$(1)),$(SDC_$(1)) flow/$(1)/clock.tcl flow/lib/congestion_image.tcl))
 $(eval $(call stage_rules,$(1),route,$(BUILD)/$(1)/grt.odb,))
-$(eval $(call stage_rules,$(1),final,$(BUILD)/$(1)/route.odb,flow/lib/route_image.tcl))
+$(eval $(call stage_rules,$(1),final,$(BUILD)/$(1)/$(FINAL_SOURCE_$(1)).odb,flow/lib/route_image.tcl))
 
-# The ECO stage repairs with the shift SDC, whose scan input hold the
-# functional SDC leaves out.
+# The ECO stage swaps threshold voltages in the functional SDC (its repair
+# mode reads the shift SDC itself), and the finish stage takes its result
+# where the level's setup names eco as design(final_source).
 $(BUILD)/$(1)/stamps/eco.sum: FORCE $(BUILD)/$(1)/route.odb $(ROUTED_VIEWS_$(1)) $(KIT)/kit.tcl
-	@STAMP_SETTINGS="constraints/$(1)/shift.sdc" $(STAMP) $$@ $(BUILD)/$(1)/route.odb $(ROUTED_VIEWS_$(1)) $(KIT)/kit.tcl \
-		flow/lib/common.tcl flow/lib/eco.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)/shift.sdc \
+	@STAMP_SETTINGS="$$(SDC_$(1))" $(STAMP) $$@ $(BUILD)/$(1)/route.odb $(ROUTED_VIEWS_$(1)) $(KIT)/kit.tcl \
+		flow/lib/common.tcl flow/lib/eco.tcl flow/lib/vt_swap.tcl flow/lib/eco_judge.tcl flow/lib/eco_repair.tcl \
+		flow/$(1)/setup.tcl flow/$(1)/clock.tcl $$(SDC_$(1)) constraints/$(1)/shift.sdc \
 		$$(wildcard constraints/$(1)/*.tcl)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/stamps/eco.sum
 	@mkdir -p $(BUILD)/$(1)/logs
-	LEVEL=$(1) STAGE=eco BUILD_DIR=$(BUILD)/$(1) SDC=constraints/$(1)/shift.sdc \
+	LEVEL=$(1) STAGE=eco BUILD_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) \
 		$(OPENROAD) flow/lib/eco.tcl -log $(BUILD)/$(1)/logs/eco.log
 
 $(BUILD)/$(1)/stamps/gds.sum: FORCE $(BUILD)/$(1)/final.odb $(GDS_BLOCKS_$(1))

@@ -61,14 +61,25 @@ set design(route_adjustment) 0.25
 set design(route_iterations) 64
 
 # ECO
-# The ECO stage repairs the last violations on the routed database. Its
-# first run stopped in detailed route on a pin without an access point
-# (DRT-1231), so the finish stage still takes the routed database.
-set design(eco_hold_margin) 5
-# Both ECO runs stopped on DRT-1231; the next takes every wire off and keeps
-# the guides (see the ECO stage).
+# The ECO stage swaps threshold voltages by slack on the routed database,
+# which keeps every wire, and the finish stage takes its result. The repair
+# mode (hold buffers and a detailed route of the changed nets) stopped on
+# DRT-1231 in branch-eco-1 to branch-eco-3 and is not used.
+set design(eco_mode) swap
+set design(eco_setup_margin) 10
+set design(eco_hold_margin) 3
+set design(eco_swap_hold_room) 15
+set design(eco_swap_setup_room) 40
+set design(eco_swap_rounds) 8
 set design(eco_reroute) all
-set design(final_source) route
+set design(final_source) eco
+# SL cells stay under this share of the level's cells (specification: at
+# most 25%).
+set design(slvt_share) 0.20
+# The ports as sign-off drives and loads them (the branch's sign-off
+# configuration, timing ports).
+set design(port_driver) BUFx4_ASAP7_75t_L
+set design(port_load) 15
 
 # FINISH
 set design(fill_cells) {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

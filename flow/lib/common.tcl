@@ -7,8 +7,8 @@ set_thread_count $::env(THREADS)
 suppress_message STA 1212
 
 # LIBRARIES
-# Placement is judged at the slow corner alone. SLVT is loaded so that the
-# Vt swap can use it, and stays dont_use until then.
+# Placement is judged at the slow corner alone. RVT and SLVT are loaded so
+# that the Vt swap of the ECO stage can use them, and stay dont_use.
 proc load_libraries {{corners slow}} {
     global kit design
     if {[llength $corners] > 1} {
@@ -51,12 +51,27 @@ proc set_flow_dont_use {} {
     global kit
     set_dont_use $kit(dont_use)
     set_dont_use {*_ASAP7_75t_SL}
+    set_dont_use {*_ASAP7_75t_R}
+}
+
+# A database from before the kit offered a flavor lacks that flavor's
+# masters, which the Vt swap needs; they are added from the kit's LEF.
+proc load_missing_cell_lefs {} {
+    global kit
+    foreach flavor $kit(flavors) {
+        set name [file rootname [file tail $kit(cell_lef,$flavor)]]
+        if {[[ord::get_db] findLib $name] eq "NULL"} {
+            puts "load_stage: masters of $name added from the kit"
+            read_lef -library $kit(cell_lef,$flavor)
+        }
+    }
 }
 
 proc load_stage {name {corners slow}} {
     global build_dir
     load_libraries $corners
     read_db $build_dir/$name.odb
+    load_missing_cell_lefs
     set_flow_dont_use
 }
 

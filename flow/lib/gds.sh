@@ -11,8 +11,9 @@ platform=$FLOW_HOME/platforms/asap7
 # TECHNOLOGY FILE
 # klayout finds the LEFs relative to the DEF's folder, so the file is written
 # there. The SRAMs and the branch come in by LEF, the branch's layout by GDS.
-lefs="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $KIT_DIR/mem/lef/fakeram_256x64.lef"
-gds_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds"
+# The ECO stage's Vt swap can leave RVT and SLVT cells beside the LVT ones.
+lefs="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $KIT_DIR/mem/lef/fakeram_256x64.lef"
+gds_files="$platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds"
 # Blocks come as pairs of abstract and layout.
 while [ $# -ge 2 ]; do
     lefs="$lefs $1"

@@ -77,7 +77,7 @@ proc copy_liberty {source target patterns} {
 }
 
 set corners {slow SS typical TT fast FF}
-set flavors {L LVT SL SLVT}
+set flavors {R RVT L LVT SL SLVT}
 set groups {AO INVBUF OA SIMPLE SEQ}
 array set libs {}
 foreach {corner code} $corners {
@@ -85,7 +85,12 @@ foreach {corner code} $corners {
     foreach {tag vt} $flavors {
         set libs($corner,$tag) {}
         foreach group $groups {
-            set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_*.lib*]
+            set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_*.lib*]]
+            # SIMPLE RVT FF comes in two releases; the platform's corner
+            # lists name the earlier one, as for every other library.
+            if {[llength $found] > 1} {
+                set found [lrange $found 0 0]
+            }
             if {[llength $found] != 1} {
                 puts stderr "expected one $group $vt $code library, found [llength $found]"
                 exit 1
@@ -112,7 +117,9 @@ foreach {tag vt} $flavors {
     puts $out "set kit(cell_lef,$tag) $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef"
     puts $out "set kit(cell_gds,$tag) $platform/gds/asap7sc7p5t_28_${tag}_220121a.gds"
 }
-puts $out "set kit(flavors) {L SL}"
+# The flow places LVT cells. RVT and SLVT are loaded as well, for the Vt
+# swap of the ECO stage, and stay dont_use in every other stage.
+puts $out "set kit(flavors) {R L SL}"
 puts $out "set kit(corners) {slow typical fast}"
 foreach {corner code} $corners {
     foreach {tag vt} $flavors {
