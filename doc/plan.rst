@@ -877,7 +877,7 @@ The static IR-drop limit of 3% per rail is shared between the levels, because th
      - 2.5%
      - 17.5 mV
 
-A branch ends its supplies on M6 straps, which are its pins. Between the M5 straps, 5.4 um apart, a followpin rail segment of about 150 ohm (M1 and M2 in parallel) carries about 6 uA at 1.4 W/mm2, and fed from both ends it drops 6 uA x 150 ohm / 8 = 0.1 mV. The straps and vias add a similar amount. branch-route-2 read 2.6 mV on VDD and 2.5 mV on VSS, under the branch's 3.5 mV.
+A branch ends its supplies on M6 straps, which are its pins, and feeds its rails from M5 straps of each rail every 2.7 um. Between two M5 straps a followpin rail segment (M1 and M2 in parallel, about 75 ohm over 2.7 um) fed from both ends drops little; the SRAM pin channels set the pitch. The rows of a channel are 8 um long between the 2 um macro halos, and the clock lead buffers of the SRAMs sit there, beside the macros' clock pins. At the first pitch of 5.4 um one M5 pair crossed those rows, so each of their rail segments was fed at one point, and branch-route-3 read 4.65 mV on VDD (0.665%) and 3.81 mV on VSS at u_chain/delaybuf_20_det_clk in the first channel, against 3.5 mV. At 2.7 um three pairs cross every channel row: with the same estimated power on the two clock tree databases the worst drop fell from 1.28 to 0.72 mV and moved from the channel rows to the SRAMs' own pins (branch-ir-probe-1 and 2).
 
 Bumps
 ^^^^^

@@ -1,7 +1,28 @@
 det_branch ECO on the routed database
 =====================================
 
-The ECO stage repairs the hold misses that the routed database still has in shift timing, legalizes the new cells and routes the changed nets again. The finish stage still takes the routed database, because no ECO run has yet ended with a routed result.
+The ECO stage fixes the last timing misses on the routed database. Its first mode (branch-eco-1 to 3) repaired hold with new cells, legalized them and routed the changed nets again; none of those runs ended with a routed result. Its second mode, the threshold-voltage swap of branch-eco-4, changes no wire, and the finish stage now takes its result.
+
+Threshold-voltage swap (branch-eco-4)
+-------------------------------------
+
+The three flavors of an ASAP7 cell (RVT, LVT and SLVT) share one footprint and one pin layout and differ only in the implant, so a swap keeps every wire and needs no detailed route. The stage (flow/lib/eco.tcl in swap mode, flow/lib/vt_swap.tcl) reads the routed database at SS and FF, the functional SDC with the ports driven and loaded as the branch's sign-off configuration drives and loads them (BUFx4, 15 fF), and an extraction of the routed database made in a session of its own. Then:
+
+- setup rounds: every cell on a path with less than 10 ps of setup slack goes one flavor faster (RVT to LVT, LVT to SLVT) if the hold slack at its output keeps 15 ps;
+- hold rounds: on every path with less than 3 ps of hold slack the cell with the most setup slack above 40 ps goes one flavor slower;
+- clock network cells, clock gates and macros are never swapped, and SLVT cells stay under 20% of the level's cells (specification: at most 25%).
+
+The cells of every failing path are listed before the first swap, because a swap ends the path objects of the timing graph (the first try crashed there). The stage saves the result and times it afresh in a child session (flow/lib/eco_judge.tcl): in the swapping session the timing after the swaps read a setup WNS of -444.4 ps, and the same database read afresh +15.0 ps.
+
+branch-eco-4 ran at 4 threads on the routed database of branch-route-3, in the previous build folder::
+
+    eco: before the swap setup WNS -15.8 ps on 1 endpoints, hold WNS -3.6 ps on 6 endpoints
+    setup: 10 cells faster (LVT to SLVT)
+    hold: 33 cells slower (25 BUFx2, 1 INVx3 and 7 SDFHx1, LVT to RVT)
+    hold WNS +3.0 ps (swapping session)
+    eco-judge: setup WNS +15.0 ps, 0 violations
+
+The run's database was lost with that build folder before it went through the finish stage and sign-off. Setup read -15.8 ps in the stage and -23.2 ps in sign-off on the same routed database; the stage drives the ports with the same cell and load as sign-off, and the 7 ps between the two were not traced.
 
 Third run (branch-eco-3)
 ------------------------
@@ -98,7 +119,7 @@ On placement parasitics the same database read -36.0 ps on 23 endpoints, and rep
 Open
 ----
 
-- No ECO run has finished, so the finish stage keeps the routed database, and no ECO result has been through sign-off.
+- The repair mode has not finished a run, and it is not used.
 - The child loop has not yet run with the real router. At 3 threads a route session takes about an hour before it reaches the pass in which DRT-1231 appears. Running with more threads, and without a second route on the machine, should take less time.
 - The constant M1 and M2 spacing violations after the first two passes were not traced.
 - Functional setup after the ECO is not checked by the stage, which times the shift SDC alone.

@@ -175,3 +175,42 @@ The final stage now renames port buffers whose names hold brackets (cfg_layers_0
     SIGNOFF OPEN det_branch (not signed off): 25 passed; open: ir, slack
 
 Parasitics and power now pass (31.5 mW on the workload). Static IR drop reads 0.665% on VDD and 0.544% on VSS against 0.5%, both at u_chain/delaybuf_20_det_clk (105.3, 58 um), where branch-route-2's narrower core read 0.372% and 0.359% on the same grid; this was not traced. Setup misses by 23.2 ps on one input path and hold by 3.6 ps at FF on five scan inputs, as before.
+
+Rebuild with a denser M5 grid (branch-cts-4 and 5, branch-grt-4 and 5, branch-route-4)
+--------------------------------------------------------------------------------------
+
+The build folder of branch-route-3 was lost with its machine, so the branch was rebuilt from synthesis on the committed scripts, with the ECO stage's swap and the RVT libraries of the kit now loaded (dont_use outside the swap). Synthesis gave 69,020 cells. Two builds ran side by side from the same netlist, 6 threads each up to the clock tree and 5 to 6 for global route:
+
+- branch-cts-4 and branch-grt-4: the committed grid, M5 straps every 5.4 um;
+- branch-cts-5 and branch-grt-5: M5 straps every 2.7 um, with M6 and everything else unchanged.
+
+Cause of the IR miss. The floorplan stage puts the four SRAMs in one row at the north edge, and the rows of each 12 um pin channel between a facing pair are 8 um long between the 2 um macro halos (104.69 to 112.69 um in the first channel). At a pitch of 5.4 um one M5 pair crossed them (at 108.84 um), so each rail segment there was fed at one point, and the clock lead buffers of the SRAMs sit in those rows beside the macros' clock pins. branch-route-3's drop peaked there (u_chain/delaybuf_20_det_clk, 105.3 x 58 um). At 2.7 um three pairs cross every channel row.
+
+Both clock tree databases were put through analyze_power_grid with the same estimated activity (0.15 on every net and input, 28.2 mW), fed at the M6 straps, in a probe session that is not part of the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Grid
+     - Worst static drop, VDD / VSS
+     - Where
+   * - branch-ir-probe-1, on branch-cts-4
+     - M5 every 5.4 um
+     - 1.28 / 1.17 mV
+     - left end of the first pin channel's rows (104.76, 47.79 um), u_chain/u_e14
+   * - branch-ir-probe-2, on branch-cts-5
+     - M5 every 2.7 um
+     - 0.72 / 0.72 mV
+     - the SRAMs' own pin middles; no channel row in the worst ten
+
+Sign-off's figure on branch-route-3 was 4.65 mV at 31.5 mW of workload power, so the probe's absolute figures are lower, and only the ratio between the two grids and the place of the peak are read from them. The grid stage now draws M5 every 2.7 um (flow/det_branch/grid.tcl).
+
+The two builds compare as follows; branch-grt-4 repeats branch-route-3's global route to the figure::
+
+    branch-cts-4:  WNS  -0.9 ps, hold 9.6 ps, 5,903 hold buffers; SRAM leads at SS 41.7 to 82.9 ps, at FF -11.0 to 31.6 ps
+    branch-cts-5:  WNS  -0.1 ps, hold 7.6 ps, 5,911 hold buffers; SRAM leads at SS 73.0 to 86.5 ps, at FF 25.9 to 34.5 ps
+    branch-grt-4:  no overflow, 18.94% of the derated tracks, M5 4.26%; WNS  -9.4 ps, hold 9.4 ps (832 hold buffers)
+    branch-grt-5:  no overflow, 19.50% of the derated tracks, M5 4.48%; WNS -17.0 ps, hold 7.1 ps (552 hold buffers)
+
+The denser grid leaves M5 with plenty of room, and its placement put every SRAM clock lead at SS inside 70 to 90 ps; at FF they stay under the specification's 40 ps. branch-route-4 routes branch-grt-5 at 10 threads.
