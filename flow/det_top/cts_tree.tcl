@@ -157,6 +157,12 @@ clock_tree_synthesis -root_buf $design(cts_root_buffer) -buf_list $design(cts_bu
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The clock gates are balanced before the branches' feeds are measured
+# against the mean register arrival.
+if {[info exists design(gate_balance)]} {
+    balance_clock_gates det_clk $clock_net $trunk_nets
+}
+
 proc register_mean {} {
     set total 0.0
     set count 0

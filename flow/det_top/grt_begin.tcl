@@ -13,3 +13,87 @@ foreach channel [channel_boxes] {
     }
     set_global_routing_region_adjustment $box -layer M2 -adjustment $design(channel_m2_adjustment)
 }
+
+# M7 OVER THE BRANCHES
+# The global router blocks the layer above each layer that a block
+# obstructs, so with the branch abstract's M6 obstruction over the whole
+# outline it took M7 away over the stack too: no net of top-grt-5 had an M7
+# guide over a branch, and the north clock arm ran round the stack's east
+# end on M4 and M5 (274 ps of wire delay and 821 ps of slew at SS into
+# clkarm_north0). A probe with the M6 obstruction dropped gave M7 its full
+# capacity over the branches. For global route the branches therefore take
+# a copy of the abstract without the M6 obstruction, with M6 over each
+# branch kept from the top by a full adjustment, and the save hook
+# (grt_end.tcl) gives them the abstract back, which the detailed router,
+# whose obstructions are exact, works with.
+proc branch_route_master {} {
+    global design build_dir
+    set lef [lindex $design(block_lefs) 0]
+    set handle [open $lef r]
+    set text [read $handle]
+    close $handle
+    set start [string first "  OBS\n" $text]
+    set stop [string first "  END\nEND det_branch\n" $text $start]
+    if {$start < 0 || $stop < 0} {
+        fail "no obstruction section in $lef"
+    }
+    set kept {}
+    set dropped 0
+    set lines [split [string range $text [expr {$start + 6}] [expr {$stop - 1}]] "\n"]
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+        set line [lindex $lines $index]
+        if {[regexp {^\s*LAYER M6 ;} $line]} {
+            incr dropped
+            while {$index + 1 < [llength $lines] && ![regexp {^\s*LAYER } [lindex $lines [expr {$index + 1}]]]} {
+                incr index
+            }
+            continue
+        }
+        lappend kept $line
+    }
+    if {$dropped != 1} {
+        fail "$lef: expected one M6 obstruction, found $dropped"
+    }
+    set copy [string range $text 0 [expr {$start + 5}]][join $kept "\n"]\n[string range $text $stop end]
+    set copy [string map {"MACRO det_branch\n" "MACRO det_branch_grt\n" "END det_branch\n" "END det_branch_grt\n"} $copy]
+    set path [report_file det_branch_grt.lef]
+    set handle [open $path w]
+    puts -nonewline $handle $copy
+    close $handle
+    read_lef -library $path
+    # The timing graph takes a master swap only between cells of the same
+    # arcs, so the copy gets the branch's timing views under its name.
+    # The global route stage loads the slow and fast corners.
+    foreach corner {slow fast} {
+        set view [dict get [lindex $design(block_libs) 0] $corner]
+        set handle [open $view r]
+        set text [read $handle]
+        close $handle
+        if {![regsub {library \(([^)]*)\)} $text {library (\1_grt)} text] \
+            || ![regsub {cell \("?det_branch"?\)} $text {cell ("det_branch_grt")} text]} {
+            fail "$view: no library or det_branch cell"
+        }
+        set copy [report_file det_branch_grt_$corner.lib]
+        set handle [open $copy w]
+        puts -nonewline $handle $text
+        close $handle
+        read_liberty -corner $corner $copy
+    }
+    return [[ord::get_db] findMaster det_branch_grt]
+}
+
+set branch_master [[ord::get_db] findMaster det_branch]
+set branch_grt_master [branch_route_master]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getMaster] eq $branch_master} {
+        if {![$inst swapMaster $branch_grt_master]} {
+            fail "[$inst getName]: the global route copy of the abstract does not fit"
+        }
+        set box [$inst getBBox]
+        set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] -layer M6 -adjustment 1.0
+        incr swapped
+    }
+}
+puts "global route: $swapped branches with M7 open above them"

@@ -107,6 +107,17 @@ set design(cts_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # region spread over 516 to 838 ps at SS, with it over 504 to 878 ps
 # (top-cts-probe-3 and 4). -balance_levels changed nothing.
 set design(cts_options) {-sink_clustering_enable}
+# Clock gates whose registers' mean arrival lies more than 15 ps from the
+# mean of all registers are hung again on an earlier or later net of the
+# tree within reach, and gates that stay early get clock buffers in front
+# (balance_clock_gates in the clock tree stage). Before, the gated
+# registers spread over 489 to 714 ps at SS and hold repair added 20,401
+# buffers (top-cts-9); hung again within 60 um they spread over about
+# -67 to +39 ps of the mean and hold repair added 11,421 (top-cts-10).
+set design(gate_balance) {tolerance 15 reach 100 rounds 6 min_sinks 8 delay_buffer BUFx4_ASAP7_75t_L delay_rounds 4}
+# An SRAM clock pin that finds no net late enough within reach gets clock
+# buffers in front of it until its lead is in range.
+set design(lead_delay_buffer) BUFx4_ASAP7_75t_L
 set design(hold_margin) 10
 # With scan_en free after the tree, the scan inputs' hold is repaired with
 # the functional paths: top-cts-6 stopped at the 20% buffer cap on 9,697

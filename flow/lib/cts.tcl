@@ -179,6 +179,256 @@ if {[info exists design(clock_regions)] && [llength $design(clock_regions)] > 0}
     }
 }
 
+# CLOCK TREE HELPERS
+# Mean register arrival of a clock, late at SS or early at FF.
+proc mean_register_arrival {clock {property arrival_max_rise}} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set total [expr {$total + [get_property $pin $property]}]
+        incr count
+    }
+    if {$count == 0} {
+        fail "no registers on $clock"
+    }
+    return [expr {$total / $count}]
+}
+
+# The nets of a clock's buffer tree below a net, through buffers only.
+proc tree_nets {root} {
+    set found [list $root]
+    set queue [list $root]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [lsearch -exact $found $output] < 0} {
+                lappend found $output
+                lappend queue $output
+            }
+        }
+    }
+    return $found
+}
+
+# CLOCK GATE BALANCE
+# The tree builder builds each gated clock's subtree on its own and hangs
+# the gate on its parent's tree like a register, so the registers behind a
+# gate arrive later than the ungated ones by the gate's delay and its
+# subtree's depth, or earlier where that subtree is shallow. On top-cts-9
+# the registers behind det_top's 124 gates arrived at 489 to 714 ps at SS
+# and the ungated ones at 430 to 569 ps, and hold repair added 20,401
+# buffers. balance_clock_gates takes each gate whose registers' mean
+# arrival lies more than the tolerance from the mean of all registers off
+# its net and hangs it on the net of the clock's buffer tree, driven within
+# reach of the gate, whose arrival brings its registers nearest that mean.
+# The trunk's nets are left out, so that its stages keep their load.
+# design(gate_balance): tolerance (ps), reach (um), rounds, min_sinks, and
+# delay_buffer and delay_rounds for the gates that no later net serves.
+proc gate_sinks {gate} {
+    set sinks {}
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV)} $master]} {
+                set output [$inst findITerm Y]
+                if {$output ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            } elseif {![string match ICG* $master]} {
+                lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $sinks
+}
+
+proc pins_mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+proc balance_clock_gates {clock root_net skip_nets} {
+    global design
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set plan $design(gate_balance)
+    set tolerance [dict get $plan tolerance]
+    set reach [expr {[dict get $plan reach] * $dbu}]
+    set tree [tree_nets $root_net]
+    set on_tree [dict create]
+    foreach net $tree {
+        dict set on_tree [$net getName] 1
+    }
+
+    # Gates on the ungated tree, with their registers.
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set clk_net [[$inst findITerm CLK] getNet]
+        if {$clk_net eq "NULL" || ![dict exists $on_tree [$clk_net getName]]} {
+            continue
+        }
+        set sinks [gate_sinks $inst]
+        if {[llength $sinks] >= [dict get $plan min_sinks]} {
+            lappend gates [list $inst $sinks]
+        }
+    }
+
+    # Drivers of the tree's nets, the trunk's left out.
+    set drivers {}
+    foreach net $tree {
+        if {[lsearch -exact $skip_nets [$net getName]] >= 0} {
+            continue
+        }
+        foreach net_iterm [$net getITerms] {
+            if {[$net_iterm isOutputSignal]} {
+                set box [[$net_iterm getInst] getBBox]
+                lappend drivers [list $net [$net_iterm getInst] \
+                    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+    }
+
+    # Each pass moves every gate that lies outside the tolerance once, to
+    # the net whose arrival at the pass's start best brings its registers
+    # to the mean; a net takes at most one moved gate a pass, so that no
+    # leaf is loaded by several.
+    for {set pass 1} {$pass <= [dict get $plan rounds]} {incr pass} {
+        estimate_parasitics -placement
+        set mean [mean_register_arrival $clock]
+        set arrival [dict create]
+        foreach driver $drivers {
+            lassign $driver net inst
+            dict set arrival [$net getName] [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+        }
+        set offsets {}
+        foreach gate $gates {
+            lassign $gate inst sinks
+            lappend offsets [list $inst [expr {[pins_mean_arrival $sinks] - $mean}]]
+        }
+        set outside {}
+        set worst 0.0
+        foreach entry $offsets {
+            set size [expr {abs([lindex $entry 1])}]
+            set worst [expr {max($worst, $size)}]
+            if {$size > $tolerance} {
+                lappend outside [concat $entry $size]
+            }
+        }
+        puts [format "clock gates, pass %d: %d of %d gates more than %.0f ps from the mean register arrival %.1f ps, worst %.1f ps" \
+            $pass [llength $outside] [llength $gates] $tolerance $mean $worst]
+        if {[llength $outside] == 0} {
+            break
+        }
+        set used [dict create]
+        set moved 0
+        foreach entry [lsort -real -decreasing -index 2 $outside] {
+            lassign $entry inst offset
+            set clk [$inst findITerm CLK]
+            set current [[$clk getNet] getName]
+            set box [$inst getBBox]
+            set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set current_arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+            set aim [expr {$current_arrival - $offset}]
+            set best ""
+            set best_error [expr {abs($offset)}]
+            foreach driver $drivers {
+                lassign $driver net driver_inst x y
+                set name [$net getName]
+                if {$name eq $current || [dict exists $used $name] \
+                    || abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
+                    continue
+                }
+                set error [expr {abs([dict get $arrival $name] - $aim)}]
+                if {$error < $best_error - $tolerance / 2.0} {
+                    set best $net
+                    set best_error $error
+                }
+            }
+            if {$best eq ""} {
+                continue
+            }
+            dict set used [$best getName] 1
+            $clk disconnect
+            $clk connect $best
+            incr moved
+        }
+        puts "clock gates, pass $pass: $moved gates hung on another net"
+        if {$moved == 0} {
+            break
+        }
+    }
+    # A gate that stays early has no later net within reach, since the
+    # leaves are the tree's latest nets. It gets clock buffers in front of
+    # its clock pin, one more a pass while it stays early. These scale with
+    # the corner as the gated subtrees' own buffers do.
+    set delay_master [[ord::get_db] findMaster [dict get $plan delay_buffer]]
+    set delays 0
+    for {set pass 1} {$pass <= [dict get $plan delay_rounds]} {incr pass} {
+        estimate_parasitics -placement
+        set mean [mean_register_arrival $clock]
+        set early 0
+        foreach gate $gates {
+            lassign $gate inst sinks
+            if {[pins_mean_arrival $sinks] - $mean >= -$tolerance} {
+                continue
+            }
+            set clk [$inst findITerm CLK]
+            set input [$clk getNet]
+            set buffer [odb::dbInst_create $block $delay_master clkgate_delay_$delays]
+            set output [odb::dbNet_create $block clkgate_delay_${delays}_clk]
+            $output setSigType CLOCK
+            set box [$inst getBBox]
+            $buffer setLocation [$box xMin] [$box yMin]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $input
+            [$buffer findITerm Y] connect $output
+            $clk disconnect
+            $clk connect $output
+            incr delays
+            incr early
+        }
+        puts "clock gates, delay pass $pass: $early early gates got one clock buffer more"
+        if {$early == 0} {
+            break
+        }
+    }
+    detailed_placement -max_displacement $design(max_displacement)
+    estimate_parasitics -placement
+    set mean [mean_register_arrival $clock]
+    set report [open [report_file cts.clock_gates.rpt] w]
+    puts $report "clock buffers in front of early gates: $delays"
+    puts $report [format "mean register arrival at SS: %.1f ps" $mean]
+    foreach gate $gates {
+        lassign $gate inst sinks
+        puts $report [format "%-60s %4d registers, %6.1f ps from the mean" [$inst getName] [llength $sinks] \
+            [expr {[pins_mean_arrival $sinks] - $mean}]]
+    }
+    close $report
+}
+
 # TREE
 # A level may build its tree by a script of its own.
 set hook flow/$level/cts_tree.tcl
@@ -193,19 +443,6 @@ repair_clock_nets
 detailed_placement -max_displacement $design(max_displacement)
 estimate_parasitics -placement
 
-# Mean register arrival of a clock, late at SS or early at FF.
-proc mean_register_arrival {clock {property arrival_max_rise}} {
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set total [expr {$total + [get_property $pin $property]}]
-        incr count
-    }
-    if {$count == 0} {
-        fail "no registers on $clock"
-    }
-    return [expr {$total / $count}]
-}
 
 # REGION LEADS
 # Each region's entry pin leads the mean register arrival by the delay from
@@ -245,26 +482,6 @@ foreach entry $region_pins {
 # pin, with the new wire, falls outside its range. A long unbuffered wire
 # keeps its delay at FF while the registers' buffers speed up, so a cost per
 # um of wire can count against a net.
-proc tree_nets {root} {
-    set found [list $root]
-    set queue [list $root]
-    while {[llength $queue] > 0} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![string match BUF* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
-                continue
-            }
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL" && [lsearch -exact $found $output] < 0} {
-                lappend found $output
-                lappend queue $output
-            }
-        }
-    }
-    return $found
-}
 
 set clock_name $design(lead_clock)
 
@@ -339,7 +556,36 @@ foreach entry $early_pins {
         }
         set aim [expr {$aim - ($lead - $pin_lead)}]
     }
+    # A pin that found no net late enough within reach gets clock buffers in
+    # front of it, one at a time, until its lead falls inside the range
+    # (top-cts-10: u_bundle/g_pair[2].u_ram/u_lo kept 368.1 ps against 80
+    # to 140, and read data then missed hold by 201.7 ps at global route).
+    if {[info exists design(lead_delay_buffer)]} {
+        set delay_master [[ord::get_db] findMaster $design(lead_delay_buffer)]
+        set count 0
+        while {$pin_lead > [dict get $plan max] && $count < 8 && $delay_master ne "NULL"} {
+            set input [$iterm getNet]
+            set name clklead_delay_[string map {/ _ \\ {} [ {} ] {}} [$inst getName]]_$count
+            set buffer [odb::dbInst_create $block $delay_master $name]
+            set output [odb::dbNet_create $block ${name}_clk]
+            $output setSigType CLOCK
+            $buffer setLocation [expr {$pin_x - [$delay_master getWidth]}] [expr {$pin_y - [$delay_master getHeight] / 2}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $input
+            [$buffer findITerm Y] connect $output
+            $iterm disconnect
+            $iterm connect $output
+            estimate_parasitics -placement
+            set pin [get_pins [$inst getName]/[dict get $plan pin]]
+            set pin_lead [expr {[mean_register_arrival $clock_name] - [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+        if {$count > 0} {
+            puts [format "%s: %d clock buffers in front of the pin, lead %.1f ps at SS" [$inst getName] $count $pin_lead]
+        }
+    }
 }
+detailed_placement -max_displacement $design(max_displacement)
 estimate_parasitics -placement
 
 # CONSTRAINTS AFTER THE TREE

@@ -1,0 +1,144 @@
+det_top clock tree and global route for closure
+================================================
+
+These runs rebuilt det_top on the committed scripts in a new build folder, then looked for the causes behind the top's large setup and hold misses at global route. They are trials: the top was timed from its clock tree on by views written from the global-routed branch (branch-grt-4, at SS, TT and FF, one corner a session) in place of the routed branch's views, which did not exist yet. Every top figure here is therefore an estimate, and none of these databases was routed.
+
+Placement (top-place-10)
+------------------------
+
+top-place-10 ran synthesis to detailed placement at 5 threads on the closure floorplan, with the placed view of branch-place from the same rebuild. It repeats top-place-9 to the figure::
+
+    gplace: WNS -127.1 ps, TNS -7034.9 ps
+    place: WNS -16.4 ps, TNS -26.9 ps
+    channels: 5 logic cells moved out, 253 repeaters and clock buffers in place
+
+Clock tree as committed (top-cts-9)
+-----------------------------------
+
+top-cts-9 built the designed tree on top-place-10 at 6 threads in 36 minutes::
+
+    designed tree: 19 trunk and arm stages, centre at 188.4 um, arms of 3 stages to 43.8 and 333.0 um and to the north band, 708 west, 222 east and 231 north sinks
+    designed tree: 128 subtree nets, 124 behind clock gates
+    branch clock feed u_branch0 to 3: leads 343.1 to 356.2 ps at SS (plan 339.5 to 369.5)
+    RSZ-0032 Inserted 20401 hold buffers.
+    cts: WNS -165.1 ps, TNS -753.9 ps
+    cts: hold WNS -163.8 ps
+
+A probe session dumped the SS clock arrival of each of the 12,570 det_clk register clock pins with the first clock gate on its path. The regions' means agree, but the registers behind clock gates do not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Arrival at SS, min / mean / max (ps)
+   * - ungated
+     - 1,049
+     - 430 / 506 / 569 (the four branch clock pins, 197 to 213 ps, aside)
+   * - behind a clock gate
+     - 11,521
+     - 489 / 576 / 714
+   * - behind u_merge/u_capture_gate
+     - 320
+     - 640 / 676 / 714
+   * - behind the u_llr field gates (36 gates)
+     - 48 or 49 each
+     - about 73 to 77 ps before the mean of all registers
+
+The tree builder builds each gated clock's subtree on its own and hangs the gate on its parent's tree as if it were a register, so a gate's registers come late by the gate's delay and its subtree's depth, or early where that subtree is shallow. 112 of the 124 gates lay more than 15 ps from the mean of all registers (570.3 ps). The worst hold path after repair runs from east_config_s1[2] (384.1 ps at SS, early) to the scan input of u_merge/capture[18] (683.7 ps, behind the capture gate).
+
+Global route as committed (top-grt-5)
+-------------------------------------
+
+top-grt-5 routed top-cts-9 globally at 6 threads in 65 minutes, with no overflow after extra iterations::
+
+    grt: WNS -520.7 ps, TNS -865417.6 ps
+    grt: hold WNS -468.7 ps
+
+The worst setup path launches at u_east_reset/delay_q[2] and ends at u_merge/engine_layer[0]. Its launch clock is 1,061.6 ps late at SS, because the north clock arm loses 274.1 ps on the wire from clktrunk_centre2 to clkarm_north0 (821 ps of slew) and 201.5 ps on the wire from clkarm_north3 to clkarm_north4 (604.5 ps of slew). Those two wires should each climb about 100 um straight over a branch on M7. Their route guides show otherwise: clkarm_north3_clk runs east along the top channel on M4 to x = 320 um, up the east side of u_branch0 on M5 and back west along the north band (no M7 at all), and clktrunk_centre2_clk has 394 um of M4 against 14 um of M7. Of the 2,949 M7 guides of the whole design, none lies over a branch.
+
+The global router's capacity was read in probe sessions on top-place-10's grid database with every standard cell removed and one net from (188.4, 297.8) to (188.4, 395.0) um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - M6 capacity
+     - M7 capacity
+     - Route of the one net
+   * - as built
+     - 1,124,855
+     - 1,142,196
+     - round the stack's east end on M2 and M3
+   * - the top's M7 straps removed
+     - 1,124,855
+     - 1,228,173
+     - the same
+   * - branch abstract with obstructions on M1 to M5 only
+     - 2,057,959
+     - 3,419,487
+     - straight up on M7
+   * - branch abstract with obstructions on M1 to M4 only
+     - 3,375,553
+     - 3,419,487
+     - straight up
+   * - M6 obstruction inset by 1 um
+     - 1,159,821
+     - 1,210,071
+     - round the stack
+
+Without blocks M6 and M7 would each hold about 3.4 million track-gcells. The global router blocks the layer above each layer that a block obstructs, so the branch's M6 obstruction over the whole outline also took M7 away over the stack. The detailed router works with the exact obstructions and has no such rule. The top's power straps on M7 cost less than 8% of the layer.
+
+Fixes
+-----
+
+- Clock gate balance (flow/lib/cts.tcl, balance_clock_gates, called by the designed tree before the branch feeds are measured). Each gate whose registers' mean arrival lies more than 15 ps from the mean of all registers comes off its net and is hung on the net of the ungated tree, within reach, whose arrival brings its registers nearest the mean. The trunk's nets are left out, and a net takes at most one moved gate a pass, in up to six passes. A gate that stays early gets clock buffers in front of its clock pin, one more a pass.
+- M7 over the branches at global route (flow/det_top/grt_begin.tcl and grt_end.tcl). The branches take a copy of their abstract without the M6 obstruction for global route, with the branches' timing views under the copy's name, and M6 over each branch is kept from the top by a full region adjustment. The save hook gives them the abstract back, so that the routed database, the detailed route and the views keep the real abstract.
+- An SRAM clock pin that finds no net late enough within reach gets clock buffers in front of it until its lead is in range (design(lead_delay_buffer)).
+
+Results
+-------
+
+top-cts-10 ran the gate balance with a reach of 60 um and no gate buffers, at 3 threads in 50 minutes::
+
+    clock gates, pass 1: 112 of 124 gates more than 15 ps from the mean register arrival 549.3 ps, worst 103.2 ps
+    clock gates, pass 6: 62 of 124 gates more than 15 ps from the mean register arrival 556.0 ps, worst 65.8 ps
+    RSZ-0032 Inserted 11421 hold buffers.
+    cts: WNS -165.2 ps, TNS -758.9 ps
+    cts: hold WNS -160.0 ps
+
+After the passes the gates lie within -66.8 and +38.6 ps of the mean; the early ones (1,540 registers behind u_side and the u_merge side gates at about -66 ps) have no later net within reach. Hold repair added 11,421 buffers against 20,401.
+
+top-grt-6 routed top-cts-10 globally with M7 open over the branches, at 4 threads in 26 minutes::
+
+    M7         Vertical      3419487       2310889          32.42%
+    Total          7616831       1480977           19.44%             0 /  0 /  0
+    grt: WNS -220.5 ps, TNS -14390.8 ps
+    grt: hold WNS -201.7 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - top-grt-5 (as committed)
+     - top-grt-6 (gate balance, M7 open)
+   * - Worst setup (ps)
+     - -520.7
+     - -220.5
+   * - Setup TNS (ps)
+     - -865,417.6
+     - -14,390.8
+   * - Worst hold (ps)
+     - -468.7
+     - -201.7
+   * - Overflow
+     - 0
+     - 0
+
+The worst setup paths of top-grt-6 are det_rst_n to the outputs llr_valid (-220.5 ps) and prior_ready (-209.9 ps), the port gates that det_rst_n closes through buffers, against the 518 ps left by the output budget; the worst det_clk path is u_det_reset/stage2_n to prior_ready (-107.2 ps). The worst hold path is the read data of u_bundle/g_pair[2].u_ram/u_lo (-201.7 ps): that macro's clock pin found no net late enough within reach and kept a lead of 368.1 ps against 80 to 140 (top-cts-10's lead report). The fallback with clock buffers in front of the pin came after this run.
+
+Not done
+--------
+
+- top-cts-11 (the gate balance with a 100 um reach and buffers for early gates) and a global route on it ran after these records; see the run list.
+- No detailed route of the top was started: the reset path group misses by 220 ps at global route, and the top's views of the routed branch did not exist.
