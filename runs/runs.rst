@@ -338,6 +338,94 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      - 69,016 (synthesis)
      - 9,678
      - :doc:`branch-route`
+   * - branch-grt-4
+     - det_branch
+     - new build folder, committed grid (M5 every 5.4 um): synthesis to global route
+     - -9.4
+     - -32
+     - 9.4
+     - 0
+     -
+     - 69,020 (synthesis)
+     -
+     - :doc:`branch-route`
+   * - branch-grt-5
+     - det_branch
+     - M5 straps every 2.7 um: synthesis to global route; SRAM leads at SS 73.0 to 86.5 ps
+     - -17.0
+     - -21
+     - 7.1
+     - 0
+     -
+     - 69,020 (synthesis)
+     -
+     - :doc:`branch-route`
+   * - top-place-10
+     - det_top
+     - new build folder: synthesis to detailed placement, as top-place-9
+     - -16.4
+     - -27
+     -
+     -
+     -
+     -
+     -
+     - :doc:`top-cts`
+   * - top-cts-9
+     - det_top
+     - designed clock tree as committed; timed by views of branch-grt-4
+     - -165.1
+     - -754
+     - -163.8 (20,401 hold buffers)
+     -
+     -
+     -
+     -
+     - :doc:`top-cts`
+   * - top-grt-5
+     - det_top
+     - global route of top-cts-9; no M7 guide over any branch
+     - -520.7
+     - -865,418
+     - -468.7
+     - 0
+     -
+     -
+     -
+     - :doc:`top-cts`
+   * - top-cts-10
+     - det_top
+     - clock gates hung again by their registers' mean arrival
+     - -165.2
+     - -759
+     - -160.0 (11,421 hold buffers)
+     -
+     -
+     -
+     -
+     - :doc:`top-cts`
+   * - top-grt-6
+     - det_top
+     - global route of top-cts-10 with M7 open over the branches
+     - -220.5 (det_rst_n to llr_valid)
+     - -14,391
+     - -201.7
+     - 0
+     -
+     -
+     -
+     - :doc:`top-cts`
+   * - top-cts-11
+     - det_top
+     - gate buffers and 100 um reach; stopped at its end on a Tcl error after the script was edited during the run, nothing saved
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`top-cts`
 
 Placement runs leave the hold, overflow and DRC columns empty except where the placed report gave a figure. The det_top placement runs time the branches through an estimated view written from the placed branch database, so every top figure there is an estimate. The figures of top-route-2 are those of its sign-off run, with the routed clock trees and extracted parasitics; the branches are timed there by their routed views.
 
@@ -349,4 +437,6 @@ Other runs
 - top-ir-1: the det_top grid's static drop estimated on top-route-3's layout and power, 24.8 and 26.2 mV for the first grid (as sign-off) and 10.2 and 9.4 mV for the new one (:doc:`top-ir`).
 - top-gatesim-1 to 3 and top-compare-1: the gate-level backpressure trace, the bench fixed, the reset runs on a synthesized netlist and the lock-step RTL compare (:doc:`top-gatesim`, :doc:`top-rtl-compare`).
 - handoff-1: the hand-off script on branch-route-2 and top-route-3, 21 items failed (:doc:`handoff`).
+- branch-ir-probe-1 and 2: static drop of branch-cts-4 and branch-cts-5 with the same estimated power, 1.28 and 0.72 mV (:doc:`branch-route`).
+- top-grt-probe-1 to 5: the global router's M6 and M7 capacity over the branches with the abstract as built and with its obstructions cut back (:doc:`top-cts`).
 - top-cts-probe-1 to 9 and top-cts-trial-1: clock tree trials on the new floorplan's placements (:doc:`top-floorplan`).

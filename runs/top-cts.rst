@@ -87,7 +87,7 @@ The global router's capacity was read in probe sessions on top-place-10's grid d
      - 1,210,071
      - round the stack
 
-Without blocks M6 and M7 would each hold about 3.4 million track-gcells. The global router blocks the layer above each layer that a block obstructs, so the branch's M6 obstruction over the whole outline also took M7 away over the stack. The detailed router works with the exact obstructions and has no such rule. The top's power straps on M7 cost less than 8% of the layer.
+Three further probes that removed the obstruction boxes and the supply pins of the branch master inside the database changed nothing, because the boxes stayed (the master still held its 8 obstructions afterwards); the abstract copies above were read as a new master and swapped in. Without blocks M6 and M7 would each hold about 3.4 million track-gcells. The global router blocks the layer above each layer that a block obstructs, so the branch's M6 obstruction over the whole outline also took M7 away over the stack. The detailed router works with the exact obstructions and has no such rule. The top's power straps on M7 cost less than 8% of the layer.
 
 Fixes
 -----
@@ -140,5 +140,5 @@ The worst setup paths of top-grt-6 are det_rst_n to the outputs llr_valid (-220.
 Not done
 --------
 
-- top-cts-11 (the gate balance with a 100 um reach and buffers for early gates) and a global route on it ran after these records; see the run list.
+- top-cts-11 ran the gate balance with a 100 um reach and buffers for early gates. The stage script was edited while it ran, and the run stopped at its end with a Tcl error (STA-0341, incomplete command) before it saved its database, so none of its figures is used and no global route ran on it. top-cts-10 also printed a Tcl error after the same kind of edit, but only after it had saved its database and printed its figures. The buffers for early gates and the SRAM pin fallback have therefore not been judged in a whole run.
 - No detailed route of the top was started: the reset path group misses by 220 ps at global route, and the top's views of the routed branch did not exist.
