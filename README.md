@@ -10,7 +10,7 @@ VIRGA-DET is the 4x4 list-based soft-cancellation MIMO detector of an NR handset
 
 The design is **not signed off**. det_branch's last whole `signoff run` (branch-route-3) ends SIGNOFF OPEN with 25 checks passing, and IR drop and slack open; det_top's last whole run is still that of the first full pass (top-route-3, SIGNOFF OPEN, 18 passed). Their figures are in runs/signoff.csv. Both levels are being rebuilt for closure:
 
-- det_top has a new floorplan (runs/top-floorplan.rst): the channels keep their rows for repeaters and clock buffers, the die is 346.8 x 405.6 um (140,668 um2 against the goal of 142,000), det_rst_n crosses the stack on a repeater chain along the middle channel, and det_clk has a designed tree with a repeater chain of its own for each branch clock pin. Placement came to -16.4 ps of setup (top-place-9, against -113.9 ps in top-place-7), the clock tree put the branch leads in range (top-cts-7) and global route had no overflow (top-grt-3, WNS -234.5 ps, hold -199.1 ps). The worst paths there start at north band registers whose clock leaves were fed across u_branch0; the flow now gives the north band a subtree of its own, which has been judged on a probe only. The top has not been routed on the new floorplan.
+- det_top has a new floorplan (runs/top-floorplan.rst): the channels keep their rows for repeaters and clock buffers, the die is 346.8 x 405.6 um (140,668 um2 against the goal of 142,000), det_rst_n crosses the stack on a repeater chain along the middle channel, and det_clk has a designed tree with a repeater chain of its own for each branch clock pin. Placement came to -16.4 ps of setup (top-place-9, against -113.9 ps in top-place-7), the clock tree put the branch leads in range (top-cts-7) and global route had no overflow (top-grt-3, WNS -234.5 ps, hold -199.1 ps). The worst paths there start at north band registers whose clock leaves were fed across u_branch0; the flow now gives the north band a subtree of its own, which has been judged on a probe only. The top has not been routed on the new floorplan. Trials on a rebuilt placement (top-place-10, runs/top-cts.rst) found two causes of the global route misses: the global router blocks the layer above a block's top obstruction, so no net could use M7 over the branches and the north clock arm ran round the stack (top-grt-5: WNS -520.7 ps, hold -468.7 ps), and registers behind clock gates arrived at 489 to 714 ps at SS against 430 to 569 ps ungated (top-cts-9, 20,401 hold buffers). With the gates hung again by their registers' mean arrival and M7 opened over the branches for global route, global route read WNS -220.5 ps (det_rst_n to llr_valid), TNS -14,391 ps against -865,418 ps, and hold -201.7 ps at one SRAM whose clock pin found no late enough net (top-cts-10 with 11,421 hold buffers, top-grt-6); these trials were timed with views of the global-routed branch.
 - det_branch is rebuilt at 261.68 x 88.02 um with buffered ports (branch-route-3, runs/branch-route.rst): routed clean after 4 h 18 min, utilization 54.3%. Its whole sign-off run ends SIGNOFF OPEN with 25 passed: clock slew and port buffers now pass, and setup -23.2 ps on one input path, hold -3.6 ps on 5 scan inputs and IR drop of 0.665% and 0.544% against 0.5% stay open on signoff/pending.
 - The top's reset now reaches each region through registered stages, every scan output is gated with scan_en, and the testbench has reset runs at the minimum length (RTL 5a26e8a, bench 364a7c6). The grid of det_top was redrawn for IR drop (estimated 10.2 and 9.4 mV against 17.5 mV, runs/top-ir.rst), not yet in a layout.
 
@@ -52,8 +52,8 @@ signoff/pending lists every miss of the last whole runs with its figure. The wor
 
 - det_top, not yet routed on the new floorplan. The designed clock tree balances the regions' means (top-cts-probe-6: 559, 564 and 559 ps at SS), but registers behind clock gates sit two to six tree levels deeper than ungated ones, so each region still spreads over about 250 ps, and the tree stage added 21,058 hold buffers (top-cts-7). At global route (top-grt-3) the north band's leaves were fed from a west-subtree node that the legalizer put into the top channel, across u_branch0 on M7 (517 ps of slew). The flow now gives the north band its own arm and subtree (top-cts-probe-7 and 8); it has not been through a whole tree stage. The port register skew (at most 47.2 ps) has not been measured on the new tree.
 - The regions are not fenced. The crossing table (specification, Crossings, from top-place-9) finds 65 crossing rows over 373 nets, 41 of them not launched and captured by registers, mostly because the prior converter, the prior transport, u_run and u_smp straddle region boundaries.
-- det_branch (branch-route-3): setup misses by 23.2 ps on one input path and hold by 3.6 ps at FF on five scan inputs, and static IR drop is 0.665% (VDD) and 0.544% (VSS) against 0.5%, at u_chain/delaybuf_20_det_clk, not traced. Port buffers named after bus ports had kept the port's brackets, which left their nets without parasitics; the final stage renames them and placement no longer makes such names. The detailed route needed 4 h 18 min, most of it on a single violation; a route that resumes from a saved database is not written yet. The SRAM clock leads at FF (-11.0 to 31.6 ps) miss 40 ps, because three pins found no early enough net within reach.
-- The ECO stage does not work yet. Three runs on the routed branch (branch-eco-1 to 3, runs/branch-eco.rst) stopped in detailed route on DRT-1231 at scan inputs in u_chain/u_recip2 that the ECO had not touched, so the finish stage takes the routed database.
+- det_branch (branch-route-3): setup misses by 23.2 ps on one input path and hold by 3.6 ps at FF on five scan inputs, and static IR drop is 0.665% (VDD) and 0.544% (VSS) against 0.5%, at u_chain/delaybuf_20_det_clk. The drop is traced to the SRAM pin channels, whose 8 um rows had one M5 feed at the 5.4 um pitch; the grid now draws M5 every 2.7 um (branch-ir-probe-1 and 2: 1.28 to 0.72 mV on the same estimated power), and the branch is being rerouted on it (branch-route-4). Port buffers named after bus ports had kept the port's brackets, which left their nets without parasitics; the final stage renames them and placement no longer makes such names. The detailed route needed 4 h 18 min, most of it on a single violation; a route that resumes from a saved database is not written yet. The SRAM clock leads at FF (-11.0 to 31.6 ps) miss 40 ps, because three pins found no early enough net within reach.
+- The ECO stage now swaps threshold voltages by slack and changes no wire (branch-eco-4 on branch-route-3: setup -15.8 to +15.0 ps, hold -3.6 to +3.0 ps in the swapping session, runs/branch-eco.rst), and the branch's finish stage takes its result. That run's database was lost with its build folder before sign-off. The repair mode (branch-eco-1 to 3) stopped on DRT-1231 and is not used. det_top has no ECO settings yet.
 - The RTL is frozen at d38cb92 except the changes the specification's RTL freeze section lists (5a26e8a: region reset stages, port gates on det_rst_n, scan outputs gated). The result word's constant bits do not carry the side information yet; it crosses the stack through u_side.
 - The unit table (specification, Unit sizes and die outline; synth-units-1) names logic that serves no function and is still in the RTL: a third 256-bit lambda entry for layer 3 in the merge where the schedule needs two, bit 9 of the scale s registered in eight flops while always 0, and 92 read-data flops of the SRAM wrapper for bits that nothing reads.
 - One mutant survives at the top (the synchronizer's second stage left unreset), because the port gates now take det_rst_n itself; the specification allows a region to release one edge late, so no port-level test sees it.
@@ -95,7 +95,7 @@ The project needs the machine's `signoff` command, OpenROAD, Yosys, Verilator, I
 
 - Test command (CI): `make ci`. It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the branch flow through stitching, the top's synthesis, the withdrawn-macro check, `signoff run --early` at both levels, the floorplan and scan target check and the short four-state and scan shift checks, and ends with a line `N passed, N failed`.
 - Full build and sign-off: `make signoff` builds both levels to GDS, runs `signoff run` on det_branch and then det_top, and runs the own checks. `make handoff` runs scripts/handoff/build_handoff.sh, which collects GDS, the branch abstract, Liberty for each corner checked against the routed branch's own timing, netlists with and without fill and taps, SPEF for each corner, the SDC by mode and a manifest under build/handoff (handoff-1 on the first-pass databases: 21 items failed, runs/handoff.rst). `THREADS` sets the thread count, 8 by default.
-- Stages one at a time: `make branch-place`, `branch-cts`, `branch-grt`, `branch-route`, `branch-final`, `branch-gds`, `branch-final-views`, and the same with `top-`. `make branch-eco` runs the ECO stage, which the finish stage does not take yet, because its detailed route stops on a pin without an access point (branch-eco-1 to 3). It now repairs hold on an extraction of the routed database, locks the cells it leaves unchanged and routes in a session of its own that retries after each DRT-1231; that retry has not run with the real router.
+- Stages one at a time: `make branch-place`, `branch-cts`, `branch-grt`, `branch-route`, `branch-final`, `branch-gds`, `branch-final-views`, and the same with `top-`. `make branch-eco` runs the ECO stage, a threshold-voltage swap on the routed database judged afresh in a session of its own; the branch's finish stage takes its result (design(final_source) in the level's setup).
 - Model and cases: `python3 -m pytest -q model` and `python3 model/gen_cases.py`.
 
 build/ holds every result and is never committed. Each stage writes its database there and reruns only when the checksum of its inputs changes.
