@@ -214,3 +214,5 @@ The two builds compare as follows; branch-grt-4 repeats branch-route-3's global 
     branch-grt-5:  no overflow, 19.50% of the derated tracks, M5 4.48%; WNS -17.0 ps, hold 7.1 ps (552 hold buffers)
 
 The denser grid leaves M5 with plenty of room, and its placement put every SRAM clock lead at SS inside 70 to 90 ps; at FF they stay under the specification's 40 ps. branch-route-4 routes branch-grt-5 at 10 threads.
+
+branch-route-4 routed branch-grt-5 at 10 threads, beside the top's trial runs for most of its time. Its passes came down from 15,359 violations to 108 by the 13th, 17 by the 23rd and 3 by the 32nd, and still held 3 after the 39th, 3 h 20 min into the route, when this record was written. The route is bounded at 64 passes and cannot resume from a saved database, so the session's end stops it; the ECO, finish and sign-off of the denser grid have not run. A route that saves its database after a bounded number of passes and continues from it in a second session is still to be written.
