@@ -152,8 +152,12 @@ proc set_judging_margins {} {
 
 # After the tree the SDC is read with ::clock_tree_built set, so that the
 # clocks are propagated and the budgets refer to the mean register arrival.
-# Scan enable and test mode are then left free, so that hold repair also
-# sees the shift paths.
+# Scan enable is then left free, so that hold repair also sees the shift
+# paths. test_mode stays at 0: it only selects the reset synchronizers'
+# bypass, whose paths start at the reset ports and have the 4,000 ps budget
+# of the test modes. Left free, it put det_rst_n through the bypass and the
+# region resets under the mission-mode bound of one period (top-grt-6:
+# -220.5 ps to llr_valid, a path that mission mode never sensitizes).
 proc load_constraints {{tree_built 0}} {
     global kit
     if {$tree_built} {
@@ -166,7 +170,6 @@ proc load_constraints {{tree_built 0}} {
     set_clock_wire_model
     if {$tree_built} {
         unset_case_analysis [get_ports scan_en]
-        unset_case_analysis [get_ports test_mode]
     }
 }
 
