@@ -110,7 +110,7 @@ FINAL_SOURCE_det_top := $(shell sed -n 's/^set design(final_source) \([a-z]*\).*
 define backend_rules
 $(eval $(call stage_rules,$(1),cts,$(BUILD)/$(1)/place.odb $(ROUTED_VIEWS_$(1)),$(SDC_$(1)) flow/$(1)/clock.tcl))
 $(eval $(call stage_rules,$(1),grt,$(BUILD)/$(1)/cts.odb $(ROUTED_VIEWS_$(1)),$(SDC_$(1)) flow/$(1)/clock.tcl flow/lib/congestion_image.tcl))
-$(eval $(call stage_rules,$(1),route,$(BUILD)/$(1)/grt.odb,))
+$(eval $(call stage_rules,$(1),route,$(BUILD)/$(1)/grt.odb,flow/lib/route_take_off.tcl))
 $(eval $(call stage_rules,$(1),final,$(BUILD)/$(1)/$(FINAL_SOURCE_$(1)).odb,flow/lib/route_image.tcl))
 
 # The ECO stage swaps threshold voltages in the functional SDC (its repair
