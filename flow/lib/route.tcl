@@ -7,8 +7,8 @@
 # that the router's violation report names, and off the nets of every cell
 # within design(route_repair_reach) um of a violation, and routes them again
 # with a bound of design(route_repair_iterations) passes, for at most
-# design(route_repair_rounds) rounds. A round stops the route early once it
-# leaves no fewer violations than the round before.
+# design(route_repair_rounds) rounds. A repair round that leaves no fewer
+# violations than the round before is set aside and ends the route.
 #
 # Each round's database is kept as route_partial.odb, with the stage's stamp
 # and the round in route_partial.key. A route that a session end stopped
@@ -107,6 +107,13 @@ proc run_round {round source_db iterations take_off} {
     if {$violations > 0 && ![file exists $drc_report.round]} {
         fail "route round $round: $violations violations and no violation report"
     }
+    puts "route: round $round leaves $violations violations"
+    return $violations
+}
+
+# A round's result becomes the route's database and report.
+proc keep_round {round violations} {
+    global partial_db partial_key drc_report
     file rename -force $partial_db.tmp $partial_db
     if {[file exists $drc_report.round]} {
         file rename -force $drc_report.round $drc_report
@@ -114,12 +121,10 @@ proc run_round {round source_db iterations take_off} {
         set empty [open $drc_report w]
         close $empty
     }
-    set key [open $::partial_key w]
+    set key [open $partial_key w]
     puts $key [list round $round violations $violations]
     puts $key $::stamp
     close $key
-    puts "route: round $round leaves $violations violations"
-    return $violations
 }
 
 # RESUME
@@ -140,20 +145,26 @@ if {[file exists $partial_db] && [file exists $partial_key]} {
 }
 
 # ROUNDS
+# A repair round that leaves no fewer violations than the round before is
+# set aside, and the route ends on the round before.
 if {$round < 0} {
     set round 0
     set violations [run_round 0 $build_dir/grt.odb $first_iterations 0]
+    keep_round 0 $violations
 }
 while {$violations > 0 && $round < $repair_rounds} {
-    set before $violations
     incr round
-    set violations [run_round $round $partial_db $repair_iterations 1]
-    if {$violations >= $before} {
-        puts "route: round $round did not reduce the violations ($before to $violations)"
+    set after [run_round $round $partial_db $repair_iterations 1]
+    if {$after >= $violations} {
+        puts "route: round $round set aside, it left $after violations against $violations"
+        file delete -force $partial_db.tmp $drc_report.round
+        incr round -1
         break
     }
+    set violations $after
+    keep_round $round $violations
 }
-puts "route: $violations violations after $round rounds"
+puts "route: $violations violations after round $round"
 
 # The level's route_end hook would see no database here; the last round's
 # database is the stage's result.
