@@ -808,13 +808,13 @@ Read data path, from the macro clock pin to the flop that registers rd_out:
 
 In branch-route-2 the register tree left the clock root apart from the macro clock nets, so the read paths got no reconvergence credit, and the budget carries the derate on both whole clock paths. The read data enters the wrapper's flop straight from rd_out, so the first logic stage starts at a register and the read path keeps about 600 ps of setup slack at any lead in range. The macro input setup path loses the lead, but keeps 728 ps less the lead at SS, so it sets no bound in practice. The high ends are rounded down to 140 ps at SS and 150 ps at FF.
 
-A lead built of tree buffers shrinks at FF with the registers' own insertion, to about 0.58 of its SS value (0.62 for the mean insertion of branch-route-2, 183.1 over 296.5 ps). A lead built of wire keeps its delay. With w ps of wire on the macro's branch of the tree alone, the FF lead is about 0.58 L(SS) - 0.42 w. The former rule set 70 to 90 ps at SS and read at least 40 ps at FF off it by the 0.58 ratio, which holds only for a lead of buffers. Its 40 ps at FF stands, now from the FF budget. Its SS range had no SS need behind it and gives way to 15 to 140 ps. The project's port clock check holds each corner to its own range. The flow still aims for 70 to 90 ps at SS, because a lead of buffers then gives about 40 to 52 ps at FF.
+A lead built of tree buffers shrinks at FF with the registers' own insertion, to about 0.58 of its SS value (0.62 for the mean insertion of branch-route-2, 183.1 over 296.5 ps). A lead built of wire keeps its delay. With w ps of wire on the macro's branch of the tree alone, the FF lead is about 0.58 L(SS) - 0.42 w. The former rule set 70 to 90 ps at SS and read at least 40 ps at FF off it by the 0.58 ratio, which holds only for a lead of buffers. Its 40 ps at FF stands, now from the FF budget. Its SS range had no SS need behind it and gives way to 15 to 140 ps. The project's port clock check holds each corner to its own range. In the branch the macros' nets come out at about 0.36 to 0.40 of their SS lead at FF (branch-cts-5: 73.0 to 86.5 ps at SS, 25.9 to 34.5 ps at FF), so the branch's flow aims for 120 ps at SS and accepts 105 to 135 ps, which gave 108.3 to 121.2 ps at SS and 46.6 to 50.9 ps at FF (branch-cts-6). The top aims for 110 ps and accepts 80 to 140 ps at SS.
 
 The register that drives a macro input stands beside its pair, in the pin channel of a branch pair or in the rows east of the top column, and the read data flops of the wrapper stand in the same rows. The budgets count from these registers, while the check measures the lead against the mean register arrival, which stands in for them. In branch-route-2 the registers of a pair arrived between 21 ps ahead of the mean and 44 ps behind it, at both corners. The check therefore guards the tap, and sign-off hold at SS and FF on the macro pins and the read data flops judges the real registers. A driver that stands ahead of the mean is covered by hold repair on its input path, which costs nothing there, because those paths keep over 490 ps of setup slack at SS.
 
 The top's tree allows for the insertion delay of the branch clock given by the branch timing view, so top registers and branch pin registers meet at the same mean arrival.
 
-The flow sets both leads after the register tree is built. The macro and branch clock pins are taken off the clock net before clock tree synthesis, because the tree builder would give them a tree of their own. Each pin is then connected to the net of the ungated det_clk buffer tree whose driver comes nearest the mean register arrival less the lead, and it moves to an earlier or later net until the lead measured at the pin lies in its range. The range is 70 to 90 ps for a macro and the view's insertion delay plus or minus 15 ps for a branch. Nets behind a clock gate are never used.
+The flow sets both leads after the register tree is built. The macro and branch clock pins are taken off the clock net before clock tree synthesis, because the tree builder would give them a tree of their own. Each pin is then connected to the net of the ungated det_clk buffer tree whose driver comes nearest the mean register arrival less the lead, and it moves to an earlier or later net until the lead measured at the pin lies in its range. The range is the flow's aim for a macro, given above for each level, and the view's insertion delay plus or minus 15 ps for a branch. Nets behind a clock gate are never used.
 
 In branch-route-2 the leads were 58.4 to 99.4 ps at SS, all in range, and 16.6 to 51.8 ps at FF, where three of the four macros miss 40 ps (16.6, 27.9 and 34.1 ps). Their nets are three to five buffers deep and reach the macro over long unbuffered wires, with up to 60 ps of wire delay at FF, while the registers sit six to eleven buffers and a clock gate deep. Sign-off hold at FF still passed on every macro input (worst +10.6 ps), with hold buffers that the flow added on the data side, and the read data hold at SS was +20.1 ps at the 99.4 ps lead. In top-route-3 the leads were 37.9 to 113.7 ps at SS and -8.3 to 67.5 ps at FF, three under 40 ps. The FF range needs a tree that reaches each macro through buffers of its own.
 

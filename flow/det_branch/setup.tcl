@@ -35,8 +35,12 @@ set design(repair_timing) 1
 
 # CLOCK TREE
 set design(lead_clock) det_clk
+# The SRAM leads are aimed at 120 ps at SS, within the specification's 15 to
+# 140 ps: branch-cts-5 kept 73.0 to 86.5 ps at SS and only 25.9 to 34.5 ps at
+# FF, a ratio of 0.36 to 0.40, so an SS lead of 105 ps or more gives the 40
+# ps that the FF range asks for.
 set design(early_clock_pins) {
-    fakeram_256x64 {pin clk lead 80 min 70 max 90 reach 100}
+    fakeram_256x64 {pin clk lead 120 min 105 max 135 reach 100}
 }
 set design(lead_rounds) 6
 # The SRAM clock pins kept 67 to 81 ps of lead at SS but only 12 to 34 ps at
