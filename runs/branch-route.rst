@@ -216,3 +216,38 @@ The two builds compare as follows; branch-grt-4 repeats branch-route-3's global 
 The denser grid leaves M5 with plenty of room, and its placement put every SRAM clock lead at SS inside 70 to 90 ps; at FF they stay under the specification's 40 ps. branch-route-4 routes branch-grt-5 at 10 threads.
 
 branch-route-4 routed branch-grt-5 at 10 threads, beside the top's trial runs for most of its time. Its passes came down from 15,359 violations to 108 by the 13th, 17 by the 23rd and 3 by the 32nd, and still held 3 after the 39th, 3 h 20 min into the route, when this record was written. The route is bounded at 64 passes and cannot resume from a saved database, so the session's end stops it; the ECO, finish and sign-off of the denser grid have not run. A route that saves its database after a bounded number of passes and continues from it in a second session is still to be written.
+
+Route in rounds that resume (route-rounds-test-1)
+--------------------------------------------------
+
+The route stage (flow/lib/route.tcl) now routes in rounds, each in an OpenROAD session of its own, and keeps each round's database as route_partial.odb with the stage's stamp. Round 0 routes the global-routed database with a first bound of passes (30 on the branch, flow/det_branch/route_begin.tcl); each later round takes the wires off the nets that the router's violation report names and off the nets of every cell within 1 um of a violation (flow/lib/route_take_off.tcl), and routes them again in at most 10 passes. A round that leaves no fewer violations than the one before is set aside. When the stage runs again with the same stamp, it resumes after the last saved round; a saved round with another stamp is refused and the route starts again.
+
+route-rounds-test-1 ran the stage on a small block of the installed flow's examples (gcd, taken to global route by the installed flow at 1 thread), with round 0 bounded at one pass and two threads::
+
+    route-round: 9 violations
+    route: round 0 leaves 9 violations
+    route_take_off: 6 x Lef58EolKeepOut
+    route_take_off: 1 x Short
+    route_take_off: 2 x Metal Spacing
+    route_take_off: 9 violations, 355 cells near them, wires of 204 nets taken off
+    route-round: 0 violations
+    route: round 1 leaves 0 violations
+
+A second run was stopped once round 0 had been saved; run again, the stage printed ``route: resuming after round 0 with 9 violations`` and finished as above. A third run, with route_partial.odb kept under another stamp, printed ``route_partial.odb is from other inputs, starting again`` and routed from the global-routed database. A report line that the take-off does not understand stops the round (tried on a made-up report). The block is tiny, so the round times say nothing about the branch.
+
+Rebuild with the SRAM leads aimed at 120 ps (branch-cts-6, branch-grt-6, branch-route-5)
+----------------------------------------------------------------------------------------
+
+branch-cts-5 had left the SRAM clock leads at 0.36 to 0.40 of their SS value at FF, so the flow now aims for 120 ps at SS and accepts 105 to 135 ps (within the specification's 15 to 140 ps). The flow also keeps test_mode at 0 after the clock tree now (see runs/top-cts.rst, top-cts-12), which changes the shared flow script and so rebuilt the branch from its floorplan, on the same synthesized netlist. Floorplan to placement ran at 8 threads in 17 minutes, the clock tree in 713 s and global route in 1,432 s::
+
+    u_store/pair_g\[0\].u_ram/u_hi/u_macro   lead 117.8 ps at SS (plan 105.0 to 135.0), 50.0 ps at FF
+    u_store/pair_g\[0\].u_ram/u_lo/u_macro   lead 118.4 ps at SS (plan 105.0 to 135.0), 46.6 ps at FF
+    u_store/pair_g\[1\].u_ram/u_hi/u_macro   lead 121.2 ps at SS (plan 105.0 to 135.0), 47.5 ps at FF
+    u_store/pair_g\[1\].u_ram/u_lo/u_macro   lead 108.3 ps at SS (plan 105.0 to 135.0), 50.9 ps at FF
+    cts: WNS 0.0 ps, TNS 0.0 ps
+    cts: hold WNS 7.5 ps                     (5,587 hold buffers)
+    grt: WNS -20.6 ps, TNS -24.9 ps          (5 endpoints, elem_data[146] to u_elem_data_pin/q[146] the worst)
+    grt: hold WNS 9.2 ps                     (635 hold buffers; 75,225 cells)
+    Total          2625048        507105           19.32%             0 /  0 /  0
+
+Every SRAM lead now meets both corners' ranges at the tree stage. The setup misses at global route are input paths from the element bus to its pin registers, which the ECO stage's swap is for. branch-route-5 routes branch-grt-6 at 10 threads in rounds.

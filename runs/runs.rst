@@ -426,6 +426,50 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      -
      -
      - :doc:`top-cts`
+   * - top-cts-12
+     - det_top
+     - committed tree stage (gate balance and gate buffers), test_mode held at 0 after the tree
+     - -12.0
+     - -39
+     - -147.7 (12,960 hold buffers)
+     -
+     -
+     -
+     -
+     - :doc:`top-cts`
+   * - top-grt-7
+     - det_top
+     - global route of top-cts-12
+     - -92.3 (u_list, skew between two gated subtrees)
+     - -11,338
+     - -159.4
+     - 0
+     -
+     -
+     -
+     - :doc:`top-cts`
+   * - branch-cts-6
+     - det_branch
+     - SRAM leads aimed at 120 ps at SS
+     - 0.0
+     - 0
+     - +7.5 (5,587 hold buffers)
+     -
+     -
+     -
+     -
+     - :doc:`branch-route`
+   * - branch-grt-6
+     - det_branch
+     - global route of branch-cts-6
+     - -20.6
+     - -25
+     - +9.2
+     - 0
+     -
+     - 75,225
+     -
+     - :doc:`branch-route`
 
 Placement runs leave the hold, overflow and DRC columns empty except where the placed report gave a figure. The det_top placement runs time the branches through an estimated view written from the placed branch database, so every top figure there is an estimate. The figures of top-route-2 are those of its sign-off run, with the routed clock trees and extracted parasitics; the branches are timed there by their routed views.
 
@@ -437,6 +481,7 @@ Other runs
 - top-ir-1: the det_top grid's static drop estimated on top-route-3's layout and power, 24.8 and 26.2 mV for the first grid (as sign-off) and 10.2 and 9.4 mV for the new one (:doc:`top-ir`).
 - top-gatesim-1 to 3 and top-compare-1: the gate-level backpressure trace, the bench fixed, the reset runs on a synthesized netlist and the lock-step RTL compare (:doc:`top-gatesim`, :doc:`top-rtl-compare`).
 - handoff-1: the hand-off script on branch-route-2 and top-route-3, 21 items failed (:doc:`handoff`).
+- route-rounds-test-1: the route stage's rounds, resume and stamp refusal on a small block of the installed flow's examples (:doc:`branch-route`).
 - branch-ir-probe-1 and 2: static drop of branch-cts-4 and branch-cts-5 with the same estimated power, 1.28 and 0.72 mV (:doc:`branch-route`).
 - top-grt-probe-1 to 5: the global router's M6 and M7 capacity over the branches with the abstract as built and with its obstructions cut back (:doc:`top-cts`).
 - top-cts-probe-1 to 9 and top-cts-trial-1: clock tree trials on the new floorplan's placements (:doc:`top-floorplan`).

@@ -137,8 +137,33 @@ top-grt-6 routed top-cts-10 globally with M7 open over the branches, at 4 thread
 
 The worst setup paths of top-grt-6 are det_rst_n to the outputs llr_valid (-220.5 ps) and prior_ready (-209.9 ps), the port gates that det_rst_n closes through buffers, against the 518 ps left by the output budget; the worst det_clk path is u_det_reset/stage2_n to prior_ready (-107.2 ps). The worst hold path is the read data of u_bundle/g_pair[2].u_ram/u_lo (-201.7 ps): that macro's clock pin found no net late enough within reach and kept a lead of 368.1 ps against 80 to 140 (top-cts-10's lead report). The fallback with clock buffers in front of the pin came after this run.
 
+Reset bypass and the committed tree (top-cts-12, top-grt-7)
+-----------------------------------------------------------
+
+The det_rst_n misses of top-grt-6 ran through the reset synchronizer's test-mode bypass: det_rst_n into u_det_reset's mux (NAND2 and OA21), through u_east_reset's mux (AO21) and the LLR block's valid gate to llr_valid, 736.3 ps against the 518 ps that the bound of one period leaves after the output budget. test_mode selects nothing but that bypass, and the flow had left it free after the tree together with scan enable, so the flow timed a test-mode path against the mission-mode bound; sign-off's func mode holds test_mode at 0, and the test modes give det_rst_n 4,000 ps. The flow now keeps test_mode at 0 after the tree (flow/lib/common.tcl, load_constraints) and leaves scan enable alone free. The port gates' own path, det_rst_n through five BUFx16f repeaters in the middle channel to the AND gate, is the one the specification plans (514.3 ps, Crossings).
+
+top-cts-12 ran the committed clock tree stage (gate balance with a 100 um reach and clock buffers in front of gates that stay early, SRAM fallback) on top-place-10 at 6 threads in 3,076 s, timed with the same views of branch-grt-4 as the runs above; top-grt-7 routed it globally at 4 threads in 2,182 s::
+
+    clock gates, pass 1: 112 of 124 gates more than 15 ps from the mean register arrival 549.3 ps, worst 103.2 ps
+    clock gates, pass 6: 61 of 124 gates more than 15 ps from the mean register arrival 566.4 ps, worst 68.6 ps
+    clock gates, delay pass 1 to 4: 16, 6, 3 and 6 early gates got one clock buffer more
+    branch clock feed u_branch0 to 3: leads 360.6 to 364.4 ps at SS (plan 339.5 to 369.5)
+    [INFO RSZ-0046] Found 10756 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 12960 hold buffers.
+    cts: WNS -12.0 ps, TNS -39.3 ps
+    cts: hold WNS -147.7 ps
+    Total          7616872       1498805           19.68%             0 /  0 /  0
+    grt: WNS -92.3 ps, TNS -11338.2 ps
+    grt: hold WNS -159.4 ps
+
+After the tree the gates lie within -15.5 and +44.1 ps of their registers' mean (cts.clock_gates.rpt, against -66.8 to +38.6 ps in top-cts-10), and the reset paths meet at both stages (llr_valid +3.6 ps after the tree, +0.4 ps at global route; prior_ready +15.1 and +8.8 ps). The SRAM leads at SS are 83.9 to 132.8 ps except u_bundle/g_pair[2].u_ram/u_lo, which found no net early enough within reach and sits 48.9 ps behind the mean (-61.3 ps at FF); the fallback adds buffers only in front of a pin that is too early. At FF three more leads are under 40 ps (25.6, 30.6 and 38.8 ps).
+
+The worst setup path of top-grt-7 (-92.3 ps) runs inside the list stage, u_list/estimate[10] to u_list/operand_y[24]: the launch register sits behind u_estimate_gate and its clock arrives at 685.5 ps (late derate), the capture register behind u_operand_gate at 566.6 ps (early derate), so about 70 ps of the miss is skew between two gated subtrees that the tree stage measured closer on placement parasitics. The worst hold paths after repair are the bw_data inputs into u_bw/data_q (-145.6 ps at SS after the tree): those registers arrive about 59 ps after the mean at SS, the input's minimum delay of 0 counts from the mean, and the OCV of 5% on two unshared clock paths of about 600 ps adds about 60 ps; hold repair stopped with 10,756 endpoints found and 12,960 buffers inserted. The cause stands as in top-cts-9: the tree builder builds each gated subtree on its own, so the gates' registers spread, and the top's insertion of about 580 ps makes every unshared clock path costly in OCV.
+
 Not done
 --------
 
 - top-cts-11 ran the gate balance with a 100 um reach and buffers for early gates. The stage script was edited while it ran, and the run stopped at its end with a Tcl error (STA-0341, incomplete command) before it saved its database, so none of its figures is used and no global route ran on it. top-cts-10 also printed a Tcl error after the same kind of edit, but only after it had saved its database and printed its figures. The buffers for early gates and the SRAM pin fallback have therefore not been judged in a whole run.
-- No detailed route of the top was started: the reset path group misses by 220 ps at global route, and the top's views of the routed branch did not exist.
+- No detailed route of the top was started: global route still misses setup by 92.3 ps and hold by 159.4 ps (top-grt-7), and the top's views of the routed branch did not exist when these trials ran.
+- A tree that balances gated subtrees as the tree builder does for its own tree (signoff help closing, Clock gates, trunks and fences: 25 ps of skew with the stock tree against 84 ps with own tap nets, at 72 gates on ASAP7) and a lower insertion delay have not been tried at the top.
