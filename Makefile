@@ -51,9 +51,11 @@ endef
 
 # $(1) level
 define synth_rules
-# The listed files, and those that the last run also took from rtl/.
-$(1)_rtl := $$(shell tclsh flow/lib/design_files.tcl designs/$(1).json 2>/dev/null) \
-	$$(wildcard $$(shell cat $(BUILD)/$(1)/synth/rtl_files.txt 2>/dev/null || ls rtl/*.v))
+# The listed files and every file in rtl/. The list must not depend on the
+# last run: it once took the files of rtl_files.txt where that existed and
+# all of rtl/ where not, so that a fresh build synthesized each level a
+# second time at the next make (CI: check-withdrawn took 342 s doing so).
+$(1)_rtl := $$(sort $$(shell tclsh flow/lib/design_files.tcl designs/$(1).json 2>/dev/null) $$(wildcard rtl/*.v))
 
 # Only the synthesis lines of the level's settings count here, so that a
 # floorplan setting does not resynthesize.
