@@ -24,6 +24,17 @@ branch-eco-4 ran at 4 threads on the routed database of branch-route-3, in the p
 
 The run's database was lost with that build folder before it went through the finish stage and sign-off. Setup read -15.8 ps in the stage and -23.2 ps in sign-off on the same routed database; the stage drives the ports with the same cell and load as sign-off, and the 7 ps between the two were not traced.
 
+Swap on the rebuilt branch (branch-eco-5)
+-----------------------------------------
+
+branch-eco-5 ran the swap on branch-route-5 at 10 threads in 177 s::
+
+    eco: before the swap setup WNS -43.2 ps on 2 endpoints, hold WNS -3.0 ps on 18 endpoints
+    eco: 12 cells faster, 66 slower; SL 12 of 75043 cells (0.0%)
+    eco-judge: setup WNS 14.6 ps on 0 endpoints, hold WNS 3.1 ps on 0 endpoints
+
+The finish stage then stopped on its result at fill: filler_placement matches the filler to the implant of the cells beside it and found no RVT filler (DPL-0050, "No fillers found for RVTN"), because the swap had put RVT cells among the LVT ones and the fill list named LVT cells only. The finish stage now takes every fill and physical cell in each flavor that the database holds (flow/lib/final.tcl).
+
 Third run (branch-eco-3)
 ------------------------
 

@@ -251,3 +251,13 @@ branch-cts-5 had left the SRAM clock leads at 0.36 to 0.40 of their SS value at 
     Total          2625048        507105           19.32%             0 /  0 /  0
 
 Every SRAM lead now meets both corners' ranges at the tree stage. The setup misses at global route are input paths from the element bus to its pin registers, which the ECO stage's swap is for. branch-route-5 routes branch-grt-6 at 10 threads in rounds.
+
+branch-route-5 ran the route stage in rounds on branch-grt-6 at 10 threads. Round 0 took its 30 passes in about 2 h 20 min (15,314 violations after the first pass, 954 after the fourth, 218 after the twelfth, 95 after the eighteenth) and left one::
+
+    violation type: Short
+        srcs: net:elem_data[88] net:VDD
+        bbox = (3.6870, 16.9930) - (3.6900, 17.0270) on Layer M3
+    route: round 0 leaves 1 violations
+    route_take_off: 1 violations, 46 cells near them, wires of 96 nets taken off
+
+Repair round 1 read the routed database in a new session and routed the whole die again, as the ECO route of branch-eco-3 had: 1,109 violations after its first pass and 634 after its second, about 20 minutes a pass. It could not have finished in the session, so it was stopped by hand after its second pass, and round 0's database (route_partial.odb, with its stamp) was moved to route.odb by hand, which is what the stage does when a repair round is set aside. The route therefore stands with one violation: a 3 nm overlap of elem_data[88] with a VDD shape on M3 at the west pin edge, which was not traced further. A repair round as written does not pay on this block: the router treats a routed database as a new route. Rounds that resume still bound a route to what a session can hold.

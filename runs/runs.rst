@@ -470,6 +470,39 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      - 75,225
      -
      - :doc:`branch-route`
+   * - top-cts-13
+     - det_top
+     - second gate balance after clock net repair, early leaves delayed, 160 um SRAM reach (not kept)
+     - -48.5
+     - -290
+     - -146.3 (11,628 hold buffers)
+     -
+     -
+     -
+     -
+     - :doc:`top-cts`
+   * - branch-route-5
+     - det_branch
+     - detailed route in rounds; round 0 of 30 passes kept, repair round stopped by hand
+     -
+     -
+     -
+     -
+     - 1 (short, elem_data[88] against VDD on M3)
+     -
+     -
+     - :doc:`branch-route`
+   * - branch-eco-5
+     - det_branch
+     - threshold-voltage swap on branch-route-5
+     - +14.6 (-43.2 before)
+     -
+     - +3.1 (-3.0 before)
+     -
+     -
+     - 75,043
+     -
+     - :doc:`branch-eco`
 
 Placement runs leave the hold, overflow and DRC columns empty except where the placed report gave a figure. The det_top placement runs time the branches through an estimated view written from the placed branch database, so every top figure there is an estimate. The figures of top-route-2 are those of its sign-off run, with the routed clock trees and extracted parasitics; the branches are timed there by their routed views.
 

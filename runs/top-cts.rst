@@ -161,6 +161,21 @@ After the tree the gates lie within -15.5 and +44.1 ps of their registers' mean 
 
 The worst setup path of top-grt-7 (-92.3 ps) runs inside the list stage, u_list/estimate[10] to u_list/operand_y[24]: the launch register sits behind u_estimate_gate and its clock arrives at 685.5 ps (late derate), the capture register behind u_operand_gate at 566.6 ps (early derate), so about 70 ps of the miss is skew between two gated subtrees that the tree stage measured closer on placement parasitics. The worst hold paths after repair are the bw_data inputs into u_bw/data_q (-145.6 ps at SS after the tree): those registers arrive about 59 ps after the mean at SS, the input's minimum delay of 0 counts from the mean, and the OCV of 5% on two unshared clock paths of about 600 ps adds about 60 ps; hold repair stopped with 10,756 endpoints found and 12,960 buffers inserted. The cause stands as in top-cts-9: the tree builder builds each gated subtree on its own, so the gates' registers spread, and the top's insertion of about 580 ps makes every unshared clock path costly in OCV.
 
+Gate drift after the balance (top-cts-13, not kept)
+---------------------------------------------------
+
+A probe of top-cts-12's database (the SS arrival of each det_clk register with its first clock gate, with the judging derates) found the gates at -67 to +104 ps from the mean at the end of the stage, against -15.5 to +44.1 ps in the stage's own balance report, and u_bw's three port gates at +75 to +104 ps. top-cts-13 (4 threads, same placement and views) tried three changes in the top's tree script: the clock nets repaired and the gates balanced a second time after the first balance, clock buffers in front of the leaf nets of ungated registers that lay early (27 buffers), and a 160 um reach for the SRAM clock pins. Its first try stopped when the second balance reused the first one's buffer names (clkgate_delay_0); with the first balance adding no buffers it ran through::
+
+    clock gates, pass 1 (second balance): 47 of 124 gates more than 15 ps from the mean register arrival 569.8 ps, worst 44.7 ps
+    clock gates, pass 6 (second balance): 36 of 124 gates more than 15 ps from the mean register arrival 569.6 ps, worst 53.1 ps
+    clock leaves: 27 clock buffers in front of early registers
+    [INFO RSZ-0032] Inserted 11628 hold buffers.
+    FLOW-WARNING 4 clock pins outside their planned lead at SS
+    cts: WNS -48.5 ps, TNS -289.9 ps
+    cts: hold WNS -146.3 ps
+
+The stage's end hook now writes the gates' offsets once more after repair and legalization (cts.clock_gates_end.rpt). Against the balance report of the same run the gates moved by -25.1 to +90.6 ps relative to the mean (median -24.3 ps; u_list/u_distance_gate +90.6 ps, u_list/u_rounded_gate +60.9 ps, u_prior_xfer's record gates about +47 ps), so the balance is undone by the steps after it: the branch feeds and SRAM pins hung on the tree, repair and the hold buffers' legalization, which moves clock buffers and gates. The wider SRAM reach left four pins outside their range (22.1 to 158.6 ps at SS). Setup was worse and hold no better than top-cts-12, so the tree script and the reach went back to top-cts-12's; the end report stays. The balance has to come after the last step that moves the clock cells, or those cells have to be held in place from the balance on.
+
 Not done
 --------
 

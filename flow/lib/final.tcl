@@ -32,8 +32,28 @@ puts "final: $renamed port buffers renamed"
 
 # FILL
 # Decap goes first, so that the supply gets what room is left, and plain
-# filler closes the rows.
-filler_placement $design(fill_cells)
+# filler closes the rows. The filler must match the implant of the cells
+# beside it, and the ECO stage's swap puts RVT and SLVT cells among the LVT
+# ones, so each fill and physical cell is taken in every flavor that the
+# database holds (branch-eco-5's result stopped on DPL-0050, no fillers for
+# RVTN, with the LVT fill alone).
+proc in_every_flavor {names} {
+    set all {}
+    foreach name $names {
+        lappend all $name
+        if {[regexp {^(.*_ASAP7_75t_)L$} $name -> stem]} {
+            foreach flavor {R SL} {
+                if {[[ord::get_db] findMaster $stem$flavor] ne "NULL"} {
+                    lappend all $stem$flavor
+                }
+            }
+        }
+    }
+    return $all
+}
+set fill_cells [in_every_flavor $design(fill_cells)]
+set physical_cells [in_every_flavor $design(physical_cells)]
+filler_placement $fill_cells
 global_connect
 check_placement -verbose -report_file_name [report_file final_legality.rpt]
 
@@ -43,8 +63,8 @@ check_placement -verbose -report_file_name [report_file final_legality.rpt]
 set name $design(name)
 write_db $final_dir/$name.odb
 write_def $final_dir/$name.def
-write_verilog -remove_cells $design(physical_cells) $final_dir/$name.v
-write_verilog -include_pwr_gnd -remove_cells $design(physical_cells) $final_dir/$name.pg.v
+write_verilog -remove_cells $physical_cells $final_dir/$name.v
+write_verilog -include_pwr_gnd -remove_cells $physical_cells $final_dir/$name.pg.v
 
 # PARASITICS
 # The kit has one extraction rule set, so every corner's SPEF is the same
