@@ -261,3 +261,23 @@ branch-route-5 ran the route stage in rounds on branch-grt-6 at 10 threads. Roun
     route_take_off: 1 violations, 46 cells near them, wires of 96 nets taken off
 
 Repair round 1 read the routed database in a new session and routed the whole die again, as the ECO route of branch-eco-3 had: 1,109 violations after its first pass and 634 after its second, about 20 minutes a pass. It could not have finished in the session, so it was stopped by hand after its second pass, and round 0's database (route_partial.odb, with its stamp) was moved to route.odb by hand, which is what the stage does when a repair round is set aside. The route therefore stands with one violation: a 3 nm overlap of elem_data[88] with a VDD shape on M3 at the west pin edge, which was not traced further. A repair round as written does not pay on this block: the router treats a routed database as a new route. Rounds that resume still bound a route to what a session can hold.
+
+Finish and sign-off of branch-route-5
+-------------------------------------
+
+The ECO stage's swap (branch-eco-5, runs/branch-eco.rst) took setup from -43.2 to +14.6 ps and hold from -3.0 to +3.1 ps. The finish stage, GDS and the three views (one corner a session) then ran at 10 threads, and a whole `signoff run signoff/det_branch.toml -j 14 --record` took 19 minutes (branch-signoff-5)::
+
+    FAIL  electrical   16 of 19 items passed
+            fail slew/func/SS: 2 pins over; worst u_chain/u_gain_operand/q[19]$_DFF_P_/D 0.3431 ns (at most 0.32), u_chain/_65790_/Y 0.3347 ns (at most 0.32)
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 1 shorts: VDD to elem_data[88]
+    FAIL  clocks       9 of 15 items passed
+            fail port_skew/func/SS/det_clk: 0.06683 ns (at most 0.04715), u_chain/u_demap/mod_q[0]$_SDFF_PN0_/CLK at 0.3631, mean 0.2962; 16 of 536 port registers over
+            fail slew/func/TT: 114.43 ps (at most 60), u_chain/res_valid$_SDFF_PN0_/CLK; 1 of 5734 pins over
+    FAIL  routing      4 of 6 items passed
+            fail shorts: 1 shorts: VDD to elem_data[88] on M3 at 3.688 17.010 um
+    SIGNOFF FAIL det_branch (not signed off): 21 passed; failed: routing, ir, lvs, slack, clocks, electrical
+
+The slack and IR checks failed only because their pending rows had nothing left to cover: setup is +16.7 ps and hold +3.1 ps in every mode and corner, and the static drop is 2.42 mV (0.346% against 0.5%) on the 2.7 um M5 grid. Power, parasitics, DRC, grid, macros, equivalence, gate simulation and every function check pass; utilization is 54.4% of the core, 31.6 mW. The own port clock check on the final database passes the four SRAM leads at both corners (103.3 to 120.0 ps at SS, 48.4 to 63.4 ps at FF) and fails the port register skew (+65.0 ps at SS, +50.9 ps at FF at u_chain/u_demap/mod_q[0]). The short, the port register skew and the two slews are on signoff/pending; none of them was traced in this run.
+
+.. image:: branch_route.png
