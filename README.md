@@ -2,16 +2,16 @@
 
 VIRGA-DET is the 4x4 list-based soft-cancellation MIMO detector of an NR handset modem, one instance per downlink carrier, in ASAP7 at 1.06 GHz. It takes one resource element every 10 cycles (QPSK to 256QAM, up to four layers) and returns extrinsic LLRs at a fixed latency. This release is rebuilt for the memory release that withdraws the 256x128 SRAM: the twelve former instances now sit on 24 fakeram_256x64 macros in rebank pairs, with no change of latency in cycles. det_top holds the ports, the list stage, the merge and eight SRAMs. det_branch is hardened once and placed four times, each copy with four SRAMs.
 
-![det_branch after routing (branch-route-3)](runs/branch_route.png)
+![det_branch after routing (branch-route-5)](runs/branch_route.png)
 
 ![det_top after routing (top-route-3, the first floorplan)](runs/top_route.png)
 
 ![det_top placed on the closure floorplan (top-place-9)](runs/top_place.png)
 
-The design is **not signed off**. det_branch's last whole `signoff run` (branch-route-3) ends SIGNOFF OPEN with 25 checks passing, and IR drop and slack open; det_top's last whole run is still that of the first full pass (top-route-3, SIGNOFF OPEN, 18 passed). Their figures are in runs/signoff.csv. Both levels are being rebuilt for closure:
+The design is **not signed off**. det_branch's last whole `signoff run` (branch-route-5 with the swap ECO branch-eco-5) ends SIGNOFF FAIL with 21 checks passing: slack, IR drop, power, DRC and every function check pass, and one routing short (which LVS also finds), the port register skew, one clock pin's slew and two data pins' slew are open, each on signoff/pending; det_top's last whole run is still that of the first full pass (top-route-3, SIGNOFF OPEN, 18 passed). Their figures are in runs/signoff.csv. Both levels are being rebuilt for closure:
 
-- det_top has a new floorplan (runs/top-floorplan.rst): the channels keep their rows for repeaters and clock buffers, the die is 346.8 x 405.6 um (140,668 um2 against the goal of 142,000), det_rst_n crosses the stack on a repeater chain along the middle channel, and det_clk has a designed tree with a repeater chain of its own for each branch clock pin. Placement came to -16.4 ps of setup (top-place-9, against -113.9 ps in top-place-7), the clock tree put the branch leads in range (top-cts-7) and global route had no overflow (top-grt-3, WNS -234.5 ps, hold -199.1 ps). The worst paths there start at north band registers whose clock leaves were fed across u_branch0; the flow now gives the north band a subtree of its own, which has been judged on a probe only. The top has not been routed on the new floorplan. Trials on a rebuilt placement (top-place-10, runs/top-cts.rst) found two causes of the global route misses: the global router blocks the layer above a block's top obstruction, so no net could use M7 over the branches and the north clock arm ran round the stack (top-grt-5: WNS -520.7 ps, hold -468.7 ps), and registers behind clock gates arrived at 489 to 714 ps at SS against 430 to 569 ps ungated (top-cts-9, 20,401 hold buffers). With the gates hung again by their registers' mean arrival and M7 opened over the branches for global route, global route read WNS -220.5 ps (det_rst_n to llr_valid), TNS -14,391 ps against -865,418 ps, and hold -201.7 ps at one SRAM whose clock pin found no late enough net (top-cts-10 with 11,421 hold buffers, top-grt-6); these trials were timed with views of the global-routed branch.
-- det_branch is rebuilt at 261.68 x 88.02 um with buffered ports (branch-route-3, runs/branch-route.rst): routed clean after 4 h 18 min, utilization 54.3%. Its whole sign-off run ends SIGNOFF OPEN with 25 passed: clock slew and port buffers now pass, and setup -23.2 ps on one input path, hold -3.6 ps on 5 scan inputs and IR drop of 0.665% and 0.544% against 0.5% stay open on signoff/pending.
+- det_top has a new floorplan (runs/top-floorplan.rst): the channels keep their rows for repeaters and clock buffers, the die is 346.8 x 405.6 um (140,668 um2 against the goal of 142,000), det_rst_n crosses the stack on a repeater chain along the middle channel, and det_clk has a designed tree with a repeater chain of its own for each branch clock pin. Placement came to -16.4 ps of setup (top-place-9, against -113.9 ps in top-place-7), the clock tree put the branch leads in range (top-cts-7) and global route had no overflow (top-grt-3, WNS -234.5 ps, hold -199.1 ps). The worst paths there start at north band registers whose clock leaves were fed across u_branch0; the flow now gives the north band a subtree of its own, which has been judged on a probe only. The top has not been routed on the new floorplan. Trials on a rebuilt placement (top-place-10, runs/top-cts.rst) found two causes of the global route misses: the global router blocks the layer above a block's top obstruction, so no net could use M7 over the branches and the north clock arm ran round the stack (top-grt-5: WNS -520.7 ps, hold -468.7 ps), and registers behind clock gates arrived at 489 to 714 ps at SS against 430 to 569 ps ungated (top-cts-9, 20,401 hold buffers). With the gates hung again by their registers' mean arrival and M7 opened over the branches for global route, global route read WNS -220.5 ps (det_rst_n to llr_valid), TNS -14,391 ps against -865,418 ps, and hold -201.7 ps at one SRAM whose clock pin found no late enough net (top-cts-10 with 11,421 hold buffers, top-grt-6); these trials were timed with views of the global-routed branch. The det_rst_n miss ran through the reset synchronizers' test-mode bypass, which the flow timed with test_mode free; with test_mode held at 0 after the tree the reset paths meet, and global route reads -92.3 ps inside u_list (skew between two gated subtrees) and hold -159.4 ps (top-cts-12, top-grt-7). A probe then showed the gate balance undone after it by the later steps of the tree stage (-25 to +91 ps, top-cts-13), which is where the top's clock work stands.
+- det_branch was rebuilt on the 2.7 um M5 grid with the SRAM clock leads aimed at 120 ps at SS (branch-cts-6, runs/branch-route.rst) and routed in rounds (branch-route-5: the first round of 30 passes took 2 h 20 min and left one short). The ECO stage's threshold-voltage swap took setup from -43.2 to +14.6 ps and hold from -3.0 to +3.1 ps (branch-eco-5). Its sign-off run (branch-signoff-5) passes setup (+16.7 ps), hold (+3.1 ps), IR drop (2.42 mV, 0.346% against 0.5%) and power (31.6 mW), with 54.4% utilization, and the own port clock check passes all four SRAM leads at both corners (48.4 to 63.4 ps at FF against at least 40).
 - The top's reset now reaches each region through registered stages, every scan output is gated with scan_en, and the testbench has reset runs at the minimum length (RTL 5a26e8a, bench 364a7c6). The grid of det_top was redrawn for IR drop (estimated 10.2 and 9.4 mV against 17.5 mV, runs/top-ir.rst), not yet in a layout.
 
 ## Targets and results
@@ -23,24 +23,24 @@ The design is **not signed off**. det_branch's last whole `signoff run` (branch-
 | LLRs against the bit-exact model | every beat | all twelve top runs and both det_branch runs pass | `signoff run` of det_branch, branch-route-2 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29/30, 20/20 (`signoff --only bench,coverage,mutants` at 364a7c6; the survivor leaves the synchronizer's second stage unreset); branch 30/30, 20/20 | branch: whole sign-off run of branch-route-2 |
 | Coverage, lines and branches | 90% | top 99.1%, 98.6% (same run at 364a7c6); branch 100%, 98.9% | branch: whole sign-off run of branch-route-2 |
-| det_branch setup at SS, routed | WNS 0 at 0.943 ns | -23.2 ps on 1 of 11,818 endpoints (signoff); +16.3 ps in the first pass | branch-route-3; branch-route-2 |
-| det_branch hold, routed | 0 | -3.6 ps at FF on 5 scan inputs; +0.98 ps in the first pass | branch-route-3; branch-route-2 |
+| det_branch setup at SS, routed | WNS 0 at 0.943 ns | +16.7 ps (signoff; -43.2 ps before the swap ECO) | branch-route-5 with branch-eco-5 (0ac25c2) |
+| det_branch hold, routed | 0 | +3.1 ps, every mode and corner (signoff) | branch-route-5 with branch-eco-5 (0ac25c2) |
 | det_top setup at SS | WNS 0 | new floorplan: -16.4 ps after detailed placement, -234.5 ps at global route (est.); first pass: -212.1 ps routed (signoff) | top-place-9, top-grt-3; top-route-3 |
 | det_top hold | 0 | new floorplan: -199.1 ps at global route (est.), after 21,058 hold buffers at the tree stage; first pass: -245.1 ps at SS, -285.5 ps in shift (signoff) | top-grt-3; top-route-3 |
 | det_top mean register insertion, det_clk, SS | one target for all regions | 566.6 ps (tree stage), branch clock pins 346.1 to 359.2 ps ahead against 339.5 to 369.5; first pass 598.9 ps routed, port registers 388.4 to 713.1 ps | top-cts-7; top-route-3 |
 | det_top port register skew, det_clk | at most 47.2 ps | 205.5 ps at SS (signoff) | top-route-3 |
-| SRAM clock lead, branch | 15 to 140 ps at SS, 40 to 150 ps at FF (specification, SRAM clock lead) | 41.7 to 82.9 ps at SS, -11.0 to 31.6 ps at FF (tree stage report) | branch-route-3 |
+| SRAM clock lead, branch | 15 to 140 ps at SS, 40 to 150 ps at FF (specification, SRAM clock lead) | 103.3 to 120.0 ps at SS, 48.4 to 63.4 ps at FF (own port clock check on the final database) | branch-route-5 (0ac25c2) |
 | Cells, det_branch | planned 69,000 (limit 84,000 synthesized) | 69,016 synthesized, 66,626 routed buffers and ties aside | branch-route-2 |
 | Cells, det_top own logic | limit 72,000 (ceiling 108,000 synthesized) | 82,256 synthesized (5a26e8a); 79,163 routed, buffers and ties aside | synthesis at 5a26e8a; top-route-3 |
 | Die, det_top | goal at most 142,000 um2 | 140,668 um2 (346.8 x 405.6 um); first pass 153,460 um2 | top-place-9; top-route-3 |
-| Partition utilization | 54% +/- 2 | 54.3% after routing (261.68 x 88.02 um core); 57.1% in the first pass | branch-route-3 (signoff); branch-route-2 |
+| Partition utilization | 54% +/- 2 | 54.4% after routing (261.68 x 88.02 um core) | branch-route-5 (signoff) |
 | Channels between partitions | at most 12 um, repeaters and clock buffers only | 11.99 um; 253 repeaters and clock buffers after placement, logic moved out | top-place-9 |
 | SLVT share | at most 25% | 0% at both levels and overall | layout_targets on top-route-3 and branch-route-2 |
-| IR drop, det_branch | at most 0.5% | VDD 0.665%, VSS 0.544% (0.372% and 0.359% in the first pass) | branch-route-3; branch-route-2 |
+| IR drop, det_branch | at most 0.5% | 0.346% (2.42 mV), signoff | branch-route-5 (0ac25c2) |
 | IR drop, det_top | at most 2.5% | VDD 3.55%, VSS 3.74% (signoff) on the first grid; new grid estimated at 10.2 and 9.4 mV (1.46%, 1.34%) on top-route-3's layout and power | top-route-3; top-ir-1 |
-| DRC, LVS, antenna, routing, grid, macros | clean | pass (antenna N/A: the kit has no rules) | branch-route-2 |
+| DRC, LVS, antenna, routing, grid, macros, det_branch | clean | DRC, grid and macros pass; one short (elem_data[88] to VDD on M3) fails routing and LVS; antenna N/A (the kit has no rules) | branch-route-5 (signoff) |
 | DRC, LVS, routing, det_top | clean | DRC pass (no marker in the windows the deck ran); LVS: no short, 20 untapped n-wells; 15 router violations; grid and macros pass, antenna N/A | top-route-3 |
-| Power, det_branch workload | estimate | 31.5 mW | branch-route-2 |
+| Power, det_branch workload | estimate | 31.6 mW | branch-route-5 (signoff) |
 | Power, det_top with four branches, workload | estimate | 200.1 mW | top-route-3 |
 | Withdrawn macro in any netlist | none | none in either synthesized or either routed netlist | layout_targets on top-route-3 and branch-route-2 |
 
@@ -52,8 +52,8 @@ signoff/pending lists every miss of the last whole runs with its figure. The wor
 
 - det_top, not yet routed on the new floorplan. The designed clock tree balances the regions' means (top-cts-probe-6: 559, 564 and 559 ps at SS), but registers behind clock gates sit two to six tree levels deeper than ungated ones, so each region still spreads over about 250 ps, and the tree stage added 21,058 hold buffers (top-cts-7). At global route (top-grt-3) the north band's leaves were fed from a west-subtree node that the legalizer put into the top channel, across u_branch0 on M7 (517 ps of slew). The flow now gives the north band its own arm and subtree (top-cts-probe-7 and 8); it has not been through a whole tree stage. The port register skew (at most 47.2 ps) has not been measured on the new tree.
 - The regions are not fenced. The crossing table (specification, Crossings, from top-place-9) finds 65 crossing rows over 373 nets, 41 of them not launched and captured by registers, mostly because the prior converter, the prior transport, u_run and u_smp straddle region boundaries.
-- det_branch (branch-route-3): setup misses by 23.2 ps on one input path and hold by 3.6 ps at FF on five scan inputs, and static IR drop is 0.665% (VDD) and 0.544% (VSS) against 0.5%, at u_chain/delaybuf_20_det_clk. The drop is traced to the SRAM pin channels, whose 8 um rows had one M5 feed at the 5.4 um pitch; the grid now draws M5 every 2.7 um (branch-ir-probe-1 and 2: 1.28 to 0.72 mV on the same estimated power), and the branch is being rerouted on it (branch-route-4). Port buffers named after bus ports had kept the port's brackets, which left their nets without parasitics; the final stage renames them and placement no longer makes such names. The detailed route needed 4 h 18 min, most of it on a single violation; a route that resumes from a saved database is not written yet. The SRAM clock leads at FF (-11.0 to 31.6 ps) miss 40 ps, because three pins found no early enough net within reach.
-- The ECO stage now swaps threshold voltages by slack and changes no wire (branch-eco-4 on branch-route-3: setup -15.8 to +15.0 ps, hold -3.6 to +3.0 ps in the swapping session, runs/branch-eco.rst), and the branch's finish stage takes its result. That run's database was lost with its build folder before sign-off. The repair mode (branch-eco-1 to 3) stopped on DRT-1231 and is not used. det_top has no ECO settings yet.
+- det_branch (branch-route-5, signoff FAIL with 21 passed): one router short (elem_data[88] against VDD on M3, a 3 nm overlap at the west pin edge) fails routing and LVS; det_clk port register skew is 66.8 ps at SS (57.4 at TT, 51.4 at FF) against 47.2 ps on 16 of 536 port registers, worst u_chain/u_demap/mod_q[0]; one clock pin (u_chain/res_valid) reaches 114.4 ps of slew at TT against 60 ps, and two data pins 0.343 and 0.335 ns at SS against 0.32 ns. None of these was traced yet. The route stage now routes in rounds that resume from a saved round, but its repair round, which takes the wires off the nets around the violations left and routes them again, rerouted the whole die when it read the routed database (1,109 violations after its first pass), so it was stopped by hand and round 0's result taken.
+- The ECO stage swaps threshold voltages by slack and changes no wire (branch-eco-5: setup -43.2 to +14.6 ps, hold -3.0 to +3.1 ps, 12 SLVT cells of 75,043), and the branch's finish stage takes its result; the finish stage now fills with every flavor of the fill cells, since the swap's RVT cells need RVT filler. The repair mode (branch-eco-1 to 3) stopped on DRT-1231 and is not used. det_top has no ECO settings yet.
 - The RTL is frozen at d38cb92 except the changes the specification's RTL freeze section lists (5a26e8a: region reset stages, port gates on det_rst_n, scan outputs gated). The result word's constant bits do not carry the side information yet; it crosses the stack through u_side.
 - The unit table (specification, Unit sizes and die outline; synth-units-1) names logic that serves no function and is still in the RTL: a third 256-bit lambda entry for layer 3 in the merge where the schedule needs two, bit 9 of the scale s registered in eight flops while always 0, and 92 read-data flops of the SRAM wrapper for bits that nothing reads.
 - One mutant survives at the top (the synchronizer's second stage left unreset), because the port gates now take det_rst_n itself; the specification allows a region to release one edge late, so no port-level test sees it.
@@ -66,7 +66,7 @@ These scripts measure what `signoff` does not. Each refuses a bad input (scripts
 | Script | What it checks | Last result |
 |---|---|---|
 | flat_timing.py | setup and hold across the hierarchy in sta, both final netlists with each branch copy's SPEF by -path, every mode at SS and FF | func setup -212.7 ps at SS, hold -254.2 ps at SS and -191.8 ps at FF, shift hold -283.6 ps; 2,772 drivers without parasitics (top-route-3 with branch-route-2) |
-| port_clock.py | skew and insertion at the port registers, SRAM clock lead at SS and FF against the specification's bounds per corner | det_branch 18 passed, 3 failed (FF leads of 16.6 to 34.1 ps), branch-route-2; det_top 30 passed, 5 failed (port register skew at SS and FF, three FF leads), top-route-3 |
+| port_clock.py | skew and insertion at the port registers, SRAM clock lead at SS and FF against the specification's bounds per corner | det_branch 19 passed, 2 failed (port register skew +65.0 ps at SS and +50.9 ps at FF; every SRAM lead passes), branch-route-5; det_top 30 passed, 5 failed (port register skew at SS and FF, three FF leads), top-route-3 |
 | layout_targets.py | partition utilization, channel widths, channel contents (repeaters, clock buffers, taps and fill only), crossings on M4 or M6 in the channels, pin sides, SLVT share, withdrawn macro | 21 passed, 7 failed on top-route-3 with branch-route-2 (M2 crossings of 250 um in all three channels, branch utilization) |
 | scan_shift.sh | a shift through every chain of the netlist with cell models | det_branch 4 of 4 chains, det_top 21 of 21, both on the routed netlists (top-route-3, branch-route-2) |
 | four_state.sh | no unknown control output after reset in Icarus | RTL 11 of 11; routed top netlist 10 of 11 (scan_out), top-route-3; 11 of 11 on the synthesized top of 5a26e8a with branch-route-2 |
@@ -93,9 +93,9 @@ These scripts measure what `signoff` does not. Each refuses a bad input (scripts
 
 The project needs the machine's `signoff` command, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with NumPy and pytest (and matplotlib for the IR map picture, scripts/tech/ir_map.py), and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
-- Test command (CI): `make ci`. It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the branch flow through stitching, the top's synthesis, the withdrawn-macro check, `signoff run --early` at both levels, the floorplan and scan target check and the short four-state and scan shift checks, and ends with a line `N passed, N failed`.
+- Test command (CI): `make ci`. It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the branch flow through stitching, the top's synthesis, the withdrawn-macro check, `signoff run --early` at both levels, the floorplan and scan target check and the short four-state and scan shift checks, in four lanes side by side after the kit, and ends with a line `N passed, N failed`. The last CI on the machine of record took 3,025 s in one line of steps; the lanes passed 13 of 13 in 2,347 s at the lowest priority beside a 10-thread detailed route (ci-D), which says nothing yet of their time on an idle machine.
 - Full build and sign-off: `make signoff` builds both levels to GDS, runs `signoff run` on det_branch and then det_top, and runs the own checks. `make handoff` runs scripts/handoff/build_handoff.sh, which collects GDS, the branch abstract, Liberty for each corner checked against the routed branch's own timing, netlists with and without fill and taps, SPEF for each corner, the SDC by mode and a manifest under build/handoff (handoff-1 on the first-pass databases: 21 items failed, runs/handoff.rst). `THREADS` sets the thread count, 8 by default.
 - Stages one at a time: `make branch-place`, `branch-cts`, `branch-grt`, `branch-route`, `branch-final`, `branch-gds`, `branch-final-views`, and the same with `top-`. `make branch-eco` runs the ECO stage, a threshold-voltage swap on the routed database judged afresh in a session of its own; the branch's finish stage takes its result (design(final_source) in the level's setup).
 - Model and cases: `python3 -m pytest -q model` and `python3 model/gen_cases.py`.
 
-build/ holds every result and is never committed. Each stage writes its database there and reruns only when the checksum of its inputs changes.
+build/ holds every result and is never committed. Each stage writes its database there and reruns only when the checksum of its inputs changes. The detailed route runs in rounds and keeps each round's database (route_partial.odb with the stage's stamp), so that `make` resumes a route stopped between rounds; the bounds are in flow/LEVEL/route_begin.tcl.
