@@ -116,13 +116,15 @@ $(eval $(call stage_rules,$(1),route,$(BUILD)/$(1)/grt.odb,flow/lib/route_take_o
 $(eval $(call stage_rules,$(1),final,$(BUILD)/$(1)/$(FINAL_SOURCE_$(1)).odb,flow/lib/route_image.tcl))
 
 # The ECO stage swaps threshold voltages in the functional SDC (its repair
-# mode reads the shift SDC itself), and the finish stage takes its result
+# mode reads the shift SDC itself), after the level's own edits where it has
+# them (flow/<level>/eco_edits.tcl), and the finish stage takes its result
 # where the level's setup names eco as design(final_source).
 $(BUILD)/$(1)/stamps/eco.sum: FORCE $(BUILD)/$(1)/route.odb $(ROUTED_VIEWS_$(1)) $(KIT)/kit.tcl
 	@STAMP_SETTINGS="$$(SDC_$(1))" $(STAMP) $$@ $(BUILD)/$(1)/route.odb $(ROUTED_VIEWS_$(1)) $(KIT)/kit.tcl \
 		flow/lib/common.tcl flow/lib/eco.tcl flow/lib/vt_swap.tcl flow/lib/eco_judge.tcl flow/lib/eco_repair.tcl \
+		flow/lib/eco_route.tcl flow/lib/eco_fix.tcl flow/lib/route_take_off.tcl \
 		flow/$(1)/setup.tcl flow/$(1)/clock.tcl $$(SDC_$(1)) constraints/$(1)/shift.sdc \
-		$$(wildcard constraints/$(1)/*.tcl)
+		$$(wildcard constraints/$(1)/*.tcl flow/$(1)/eco_*.tcl)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/stamps/eco.sum
 	@mkdir -p $(BUILD)/$(1)/logs

@@ -812,6 +812,8 @@ A lead built of tree buffers shrinks at FF with the registers' own insertion, to
 
 The register that drives a macro input stands beside its pair, in the pin channel of a branch pair or in the rows east of the top column, and the read data flops of the wrapper stand in the same rows. The budgets count from these registers, while the check measures the lead against the mean register arrival, which stands in for them. In branch-route-2 the registers of a pair arrived between 21 ps ahead of the mean and 44 ps behind it, at both corners. The check therefore guards the tap, and sign-off hold at SS and FF on the macro pins and the read data flops judges the real registers. A driver that stands ahead of the mean is covered by hold repair on its input path, which costs nothing there, because those paths keep over 490 ps of setup slack at SS.
 
+At the top the eight macros stand in one column at the west edge, far from most nets of the tree. Hung straight on such a net, a macro loads it with its whole wire: in top-cts-12 two macros hung on one net of the west subtree, 144 and 74 um from its driver, which took 94.3 ps of wire at SS after the tree and 157.9 ps at global route, and every west register below that net came 35 to 63 ps later at global route than the tree stage had placed it, against 5 ps in the north band (top-grt-7). Each top macro therefore gets a clock buffer of its own (BUFx12f) beside the driver of the net it taps, so that the tapped net takes one input pin and the buffer drives the wire to the macro. With w ps of that wire at SS, the FF lead is again about 0.58 L(SS) - 0.42 w, so a macro 95 um from its tap (about 30 ps of wire) needs about 95 ps at SS for 40 ps at FF.
+
 The top's tree allows for the insertion delay of the branch clock given by the branch timing view, so top registers and branch pin registers meet at the same mean arrival.
 
 The flow sets both leads after the register tree is built. The macro and branch clock pins are taken off the clock net before clock tree synthesis, because the tree builder would give them a tree of their own. Each pin is then connected to the net of the ungated det_clk buffer tree whose driver comes nearest the mean register arrival less the lead, and it moves to an earlier or later net until the lead measured at the pin lies in its range. The range is the flow's aim for a macro, given above for each level, and the view's insertion delay plus or minus 15 ps for a branch. Nets behind a clock gate are never used.

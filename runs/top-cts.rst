@@ -176,6 +176,54 @@ A probe of top-cts-12's database (the SS arrival of each det_clk register with i
 
 The stage's end hook now writes the gates' offsets once more after repair and legalization (cts.clock_gates_end.rpt). Against the balance report of the same run the gates moved by -25.1 to +90.6 ps relative to the mean (median -24.3 ps; u_list/u_distance_gate +90.6 ps, u_list/u_rounded_gate +60.9 ps, u_prior_xfer's record gates about +47 ps), so the balance is undone by the steps after it: the branch feeds and SRAM pins hung on the tree, repair and the hold buffers' legalization, which moves clock buffers and gates. The wider SRAM reach left four pins outside their range (22.1 to 158.6 ps at SS). Setup was worse and hold no better than top-cts-12, so the tree script and the reach went back to top-cts-12's; the end report stays. The balance has to come after the last step that moves the clock cells, or those cells have to be held in place from the balance on.
 
+SRAM clock feeds (top-cts-14)
+-----------------------------
+
+Two probes on top-cts-12 and top-grt-7 (trial databases) found where the drift between the tree stage and global route comes from. The register arrivals moved by +33.2 ps on average (standard deviation 16.3 ps) from the tree stage to global route, but by region: +35 to +63 ps in the west region, +16 to +27 ps in the east strip and about +5 ps in the north band. The wire delay of each clock net, compared between the two stages, moved by 1.4 ps on average for nets of the upper tree levels and 1.0 ps for leaf nets, so the drift is not spread over the tree. It sits in a few nets, first among them clknet_1_0_0_clkarm_west2_clk_regs, one of the two nets below the west subtree's root: 94.3 ps of wire at SS after the tree and 157.9 ps at global route. Its driver stood at (28.2, 189.3) um, and the lead step had hung two SRAM clock pins on it, u_bundle/g_pair[2].u_ram/u_hi at (5.5, 68.1) um and g_pair[0].u_ram/u_hi at (5.5, 240.4) um, 144 and 74 um of wire away. Every west register below that net took the wire's delay as well. The same step loaded the nets after the gate balance, which explains the gate drift that top-cts-13 measured.
+
+Each top SRAM clock pin now gets a BUFx12f of its own at the driver of the net that it taps (flow/det_top/cts_tree.tcl, SRAM clock feeds). The tapped net takes one input pin, and the buffer drives the wire to the macro. The tap is the net of the ungated tree, the trunk and branch feeds left out, driven within 100 um of the pin, whose driver arrival plus the feed's delay comes nearest the mean less the lead of 110 ps. The feed's delay is measured on each try, and the next try aims with it. The stage's end hook writes the SRAM leads at SS and FF after repair (cts.sram_leads.rpt).
+
+top-cts-14 ran the stage with this change on the committed placement (top-place at 0c888f4, timed with branch-route-5's views) at 6 threads in 2,283 s::
+
+    clock gates, pass 6: 45 of 124 gates more than 15 ps from the mean register arrival 560.3 ps, worst 55.6 ps
+    branch clock feed u_branch0 to 3: leads 341.9 to 346.6 ps at SS (plan 323.5 to 353.5)
+    SRAM clock feed u_bundle/g_pair\[2\].u_ram/u_lo/u_macro: tap clknet_1_0_1_clkarm_west2_clk_regs (77.0 um from the pin), lead 75.1 ps at SS (plan 80.0 to 140.0)
+    [INFO RSZ-0046] Found 10776 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 847 hold buffers.
+    cts: WNS -4.1 ps, TNS -7.4 ps
+    cts: hold WNS -89.4 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - top-cts-12
+     - top-cts-14 (SRAM feeds)
+   * - Worst setup (ps)
+     - -12.0
+     - -4.1
+   * - Worst hold (ps)
+     - -147.7
+     - -89.4
+   * - Hold buffers
+     - 12,960
+     - 847
+   * - Gates from their registers' mean, end of stage (ps)
+     - -67 to +104 (probe)
+     - -21.0 to +54.7
+   * - Gate drift from the balance to the end of the stage (ps)
+     - -25.1 to +90.6 (top-cts-13)
+     - -12.4 to +7.7, median -1.6
+   * - SRAM leads at SS (ps)
+     - -48.9, 83.9 to 132.8
+     - 75.8 to 131.8
+   * - SRAM leads at FF (ps)
+     - -61.3, 25.6 to 55.7
+     - 23.4 to 65.9
+
+The gates now keep their balance to the end of the stage, and hold repair added a fifteenth of the buffers. The balance itself still leaves 45 gates more than 15 ps from the mean (worst +55.6 ps), since no net within reach fits them. At FF four SRAM leads fall under 40 ps (23.4, 28.9, 34.1 and 38.2 ps). These four are the macros tapped 64 to 95 um away with SS leads of 76 to 98 ps, as the feed's wire keeps its delay at FF (specification, SRAM clock lead). The worst hold path is still bw_data into u_bw/data_q (-89.4 ps), whose register arrives 18.6 ps after the mean at SS. The input's minimum delay of 0 counts from the mean, with the early derate on the reference and the late derate on the register's clock, so the path needs about 100 ps of data delay, and repair gave it one BUFx2.
+
 Not done
 --------
 

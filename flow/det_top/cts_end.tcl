@@ -20,3 +20,19 @@ foreach end_gate [[ord::get_db_block] getInsts] {
         [expr {[pins_mean_arrival $end_sinks] - $end_mean}]]
 }
 close $end_report
+
+# SRAM clock leads once the stage has repaired and legalized, at SS and at
+# FF, from the SRAM clock feeds of the tree script (cts_tree.tcl).
+set fast_mean [mean_register_arrival det_clk arrival_min_rise]
+set sram_report [open [report_file cts.sram_leads.rpt] w]
+puts $sram_report [format "mean register arrival: %.1f ps at SS, %.1f ps at FF" $end_mean $fast_mean]
+foreach sram [[ord::get_db_block] getInsts] {
+    if {[[$sram getMaster] getName] ne "fakeram_256x64"} {
+        continue
+    }
+    set sram_pin [get_pins [$sram getName]/clk]
+    puts $sram_report [format "%-45s lead %6.1f ps at SS, %6.1f ps at FF" [$sram getName] \
+        [expr {$end_mean - [get_property $sram_pin arrival_max_rise]}] \
+        [expr {$fast_mean - [get_property $sram_pin arrival_min_rise]}]]
+}
+close $sram_report

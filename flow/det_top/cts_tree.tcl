@@ -226,3 +226,139 @@ foreach feed $feeds {
         [$inst getName] $stages $lead [dict get $plan min] [dict get $plan max]]
 }
 detailed_placement -max_displacement $design(max_displacement)
+
+# SRAM CLOCK FEEDS
+# Hung straight on a net of the tree, an SRAM's clock pin loaded that net
+# with its whole wire: on top-cts-12 two SRAMs of the column hung on one
+# net of the west subtree, 144 um and 74 um from its driver, which took
+# 94.3 ps of wire at SS after the tree and 157.9 ps at global route, and
+# every west register below that net came 35 to 63 ps later at global route
+# than the tree stage had placed it, against 5 ps in the north band
+# (top-grt-7). Each SRAM clock pin therefore gets a buffer of its own,
+# placed at the driver of the net that it taps, so that the tapped net
+# takes one input pin and the buffer drives the wire to the macro. The tap
+# is the net of the ungated tree, the trunk and the branch feeds left out,
+# driven within reach of the pin, whose driver arrival plus the feed's delay
+# comes nearest the mean register arrival less the lead; the feed's delay
+# is measured on each try and the next try aims with it.
+set sram_entries {}
+set kept_pins {}
+foreach entry $early_pins {
+    if {[[[lindex $entry 0] getMaster] getName] eq "fakeram_256x64"} {
+        lappend sram_entries $entry
+    } else {
+        lappend kept_pins $entry
+    }
+}
+set early_pins $kept_pins
+# The feed buffer is of the trunk's size, as it drives up to 100 um of wire.
+set sram_feed_buffer BUFx12f_ASAP7_75t_L
+set feed_master [[ord::get_db] findMaster $sram_feed_buffer]
+if {$feed_master eq "NULL"} {
+    fail "no cell $sram_feed_buffer for the SRAM clock feeds"
+}
+set skip [dict create]
+foreach name $trunk_nets {
+    dict set skip $name 1
+}
+set taps {}
+foreach net [tree_nets $clock_net] {
+    if {[dict exists $skip [$net getName]] || [string match clkfeed_* [$net getName]]} {
+        continue
+    }
+    foreach net_iterm [$net getITerms] {
+        if {[$net_iterm isOutputSignal]} {
+            lappend taps [list $net [$net_iterm getInst]]
+        }
+    }
+}
+set sram_report {}
+set feed_delay 40.0
+foreach entry $sram_entries {
+    lassign $entry inst root_net plan
+    set iterm [$inst findITerm [dict get $plan pin]]
+    set pin_box [$iterm getBBox]
+    set pin_x [$pin_box xMin]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set reach [expr {[dict get $plan reach] * $dbu}]
+    set candidates {}
+    foreach tap $taps {
+        lassign $tap net driver
+        lassign [center $driver] x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} {
+            lappend candidates [list $net $driver [get_property [get_pins [$driver getName]/Y] arrival_max_rise]]
+        }
+    }
+    if {[llength $candidates] == 0} {
+        fail "[$inst getName]: no net of the det_clk tree driven within [dict get $plan reach] um of its clock pin"
+    }
+    set name clksram_[string map {/ _ \\ {} [ {} ] {}} [$inst getName]]
+    set buffer [odb::dbInst_create $block $feed_master $name]
+    set feed [odb::dbNet_create $block ${name}_clk]
+    $feed setSigType CLOCK
+    [$buffer findITerm Y] connect $feed
+    $iterm connect $feed
+    set lead_target [dict get $plan lead]
+    set tried {}
+    set best ""
+    for {set round 0} {$round < $design(lead_rounds)} {incr round} {
+        set aim [expr {[register_mean] - $lead_target - $feed_delay}]
+        set choice ""
+        set choice_error 1e9
+        foreach candidate $candidates {
+            lassign $candidate net driver arrival
+            if {[lsearch -exact $tried [$net getName]] >= 0} {
+                continue
+            }
+            set error [expr {abs($arrival - $aim)}]
+            if {$error < $choice_error} {
+                set choice $candidate
+                set choice_error $error
+            }
+        }
+        if {$choice eq ""} {
+            break
+        }
+        lassign $choice net driver arrival
+        lappend tried [$net getName]
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect $net
+        set driver_box [$driver getBBox]
+        $buffer setLocation [$driver_box xMax] [$driver_box yMin]
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+        set pin_arrival [get_property [get_pins [$inst getName]/[dict get $plan pin]] arrival_max_rise]
+        set tap_arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+        set pin_lead [expr {[register_mean] - $pin_arrival}]
+        set feed_delay [expr {$pin_arrival - $tap_arrival}]
+        set error [expr {abs($pin_lead - $lead_target)}]
+        if {$best eq "" || $error < [lindex $best 0]} {
+            set best [list $error $net $driver $pin_lead]
+        }
+        if {$pin_lead >= [dict get $plan min] && $pin_lead <= [dict get $plan max]} {
+            break
+        }
+    }
+    # The try nearest the lead stays.
+    lassign $best error net driver pin_lead
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne $net} {
+        $input disconnect
+        $input connect $net
+        set driver_box [$driver getBBox]
+        $buffer setLocation [$driver_box xMax] [$driver_box yMin]
+        estimate_parasitics -placement
+        set pin_lead [expr {[register_mean] - [get_property [get_pins [$inst getName]/[dict get $plan pin]] arrival_max_rise]}]
+    }
+    lassign [center $driver] x y
+    puts [format "SRAM clock feed %s: tap %s (%.1f um from the pin), lead %.1f ps at SS (plan %.1f to %.1f)" \
+        [$inst getName] [$net getName] [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}] $pin_lead \
+        [dict get $plan min] [dict get $plan max]]
+    if {$pin_lead < [dict get $plan min] || $pin_lead > [dict get $plan max]} {
+        puts "FLOW-WARNING [$inst getName]: SRAM clock lead $pin_lead ps outside its plan at SS"
+    }
+}
+detailed_placement -max_displacement $design(max_displacement)

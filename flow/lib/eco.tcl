@@ -2,33 +2,32 @@
 # The last violations are fixed on the routed database, and the finish
 # stage takes the result. design(eco_mode) chooses how:
 #   swap    threshold-voltage swap by slack (vt_swap.tcl): no cell moves and
-#           no wire changes, so the routed wiring stays as it is;
+#           no wire changes, so the routed wiring stays as it is (the fixes
+#           below aside);
 #   repair  hold and slew repair with legalization and a detailed route of
 #           the changed nets (eco_repair.tcl).
 source flow/lib/common.tcl
-load_stage route {slow fast}
+source flow/lib/eco_route.tcl
+
+# FIXES
+# A level whose routed database needs edits of its own (flow/<level>/
+# eco_edits.tcl) gets them first, in a session of its own (eco_fix.tcl):
+# the edits, legalization, an incremental route and eco_fix.odb, which the
+# rest of the stage then takes in place of route.odb.
+set eco_base route
+file delete -force $build_dir/eco_fix.odb
+if {[file exists flow/$level/eco_edits.tcl]} {
+    if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/lib/eco_fix.tcl \
+        >@ stdout 2>@ stderr} message] || ![file exists $build_dir/eco_fix.odb]} {
+        fail "the ECO fixes of $level: $message"
+    }
+    set eco_base eco_fix
+}
+load_stage $eco_base {slow fast}
 set block [ord::get_db_block]
 set eco_mode swap
 if {[info exists design(eco_mode)]} {
     set eco_mode $design(eco_mode)
-}
-
-# Extraction rewrites the wires that it reads, so a routed database is
-# extracted in a session of its own.
-proc extract_routed {db spef} {
-    global kit
-    set extract_script [report_file eco_extract.tcl]
-    set script [open $extract_script w]
-    puts $script "read_db $db"
-    puts $script "define_process_corner -ext_model_index 0 X"
-    puts $script "extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules"
-    puts $script "write_spef $spef"
-    close $script
-    file delete -force $spef
-    if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $extract_script \
-        >@ stdout 2>@ stderr} message] || ![file exists $spef]} {
-        fail "extraction of $db: $message"
-    }
 }
 
 if {$eco_mode eq "repair"} {
@@ -46,7 +45,7 @@ if {$eco_mode eq "repair"} {
         set_load $design(port_load) [all_outputs]
     }
     set spef [report_file eco.route.spef]
-    extract_routed $build_dir/route.odb $spef
+    extract_routed $build_dir/$eco_base.odb $spef
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
