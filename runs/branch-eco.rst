@@ -35,6 +35,82 @@ branch-eco-5 ran the swap on branch-route-5 at 10 threads in 177 s::
 
 The finish stage then stopped on its result at fill: filler_placement matches the filler to the implant of the cells beside it and found no RVT filler (DPL-0050, "No fillers found for RVTN"), because the swap had put RVT cells among the LVT ones and the fill list named LVT cells only. The finish stage now takes every fill and physical cell in each flavor that the database holds (flow/lib/final.tcl).
 
+Fixes on branch-route-5 (branch-eco-6 and 7)
+--------------------------------------------
+
+branch-signoff-5 left four misses on branch-route-5 with branch-eco-5. Probes on its final database, timed at SS on its SPEF, traced each one.
+
+- Port register skew and the res_valid clock slew have one cause. clknet_2_2__leaf_det_clk_regs, a second-level net of the register tree, drives seven leaf buffers across 84 by 54 um, and the tree builder also hung the register u_chain/res_valid on it. The global router keeps the clock layers (M4 to M6) only for clock nets that drive no register: in branch-grt-6 the guides of the 780 clock nets held 1,902 M4 and 701 M5 boxes on the nets without a register, and 10,052 M2, 4,683 M3 and 405 M4 boxes on the nets with one. The one register thus put the whole net on M2 and M3, including a 34 um M3 run to clkbuf_leaf_29. Wire delay reached 38.9 ps to res_valid (118.9 ps of slew at SS, 114.4 ps at TT in sign-off). Into clkbuf_leaf_27 it was 32.1 ps, with 109.4 ps of slew, and that BUFx8 then took 50.0 ps against about 33 ps at a sharp input. Its 17 registers came at 363 ps against the mean of 296 ps, which is the port register skew.
+- The two slew pins are one net. u_chain/_65790_ (AO21x1) drives 26.1 fF of wire to u_chain/u_gain_operand/q[19]/D: 334.7 ps at its output and 343.1 ps at the pin. The path keeps 326.6 ps of setup slack, so no timing repair looked at it.
+- The short: elem_data[88] runs from its M4 pin at (0.0, 24.6) um down on M3 at x 3.672 um to its hold buffer hold9042 at (5.13, 15.93) um. Its M3 wire (x 3.654 to 3.690 um) overlaps by 3 nm the M3 pad (x 3.687 to 3.777 um) of a VDD via stack, from the M2 rail at y 17.0 um to the M5 strap at x 3.672 um.
+
+The ECO stage now runs a level's own edits of the routed database before the swap, in a session of its own (flow/lib/eco_fix.tcl, with det_branch's edits in flow/det_branch/eco_edits.tcl). Each edit is a rule:
+
+- every register on a clock net that also drives clock buffers moves to the nearest of those buffers whose net clocks registers, and both nets are routed again;
+- repair_design on the extracted parasitics, with 10% margin on slew and capacitance;
+- the nets named in the route's violation report, and those of the cells under each violation, lose their wires.
+
+Only new and changed cells move; the rest stay locked. Their nets and the named nets are then routed again.
+
+branch-eco-6 (8 threads) found four registers on trunk nets::
+
+    eco-fix: before the edits setup WNS -43.2 ps, hold WNS -3.0 ps
+    eco-fix: store_we_q$_SDFF_PN0_ moved from clknet_2_1__leaf_det_clk_regs to clknet_leaf_13_det_clk_regs (clkbuf_leaf_13_det_clk_regs, 15.2 um away)
+    eco-fix: u_chain/res_valid$_SDFF_PN0_ moved from clknet_2_2__leaf_det_clk_regs to clknet_leaf_27_det_clk_regs (clkbuf_leaf_27_det_clk_regs, 28.9 um away)
+    eco-fix: 4 registers moved off trunk clock nets
+    [INFO RSZ-0034] Found 2 slew violations.
+    [INFO RSZ-0039] Resized 1 instances.
+    [INFO RSZ-0038] Inserted 1 buffers in 2 nets.
+    route_take_off: 1 violations, 1 cells near them, wires of 6 nets taken off
+    eco-fix: 1 cells added, 2 new, resized or moved, wires of 13 nets taken off
+    [INFO DRT-0199]   Number of violations = 436.
+
+The other two registers were in u_chain/u_demap, on the first level of its product_clk tree. The router's first pass took about 22 minutes and left 415 violations, 436 after its repair step, against the one that the route had left. That pass takes the wires off every net in each of its windows, so a detailed route after an ECO is a whole detailed route of the branch, however few nets changed. The route session then ran detailed_route again for as long as the count kept falling, and each call starts with such a pass. The run was stopped by hand in its second pass. The route session now runs detailed_route once, for up to the level's 64 passes, and writes its database whatever is left. The stage fails if any violation remains.
+
+branch-eco-7 (9 threads) ran the stage as committed in 2e0f127, with the same edits. Its route session stopped twice in the router's third pass, each time about 40 minutes in, on a pin that no edit had touched::
+
+    [INFO DRT-0199]   Number of violations = 436.
+    [INFO DRT-0199]   Number of violations = 279.
+    [ERROR DRT-1231] Pin u_chain/u_e12/q\[75\]$_DFF_P_/D does not have access point
+    [INFO DRT-0199]   Number of violations = 436.
+    [INFO DRT-0199]   Number of violations = 288.
+    [ERROR DRT-1231] Pin u_chain/lane_g\[1\].u_lane/_4288_/B does not have access point
+
+The route stage's repair round on branch-route-5 had stopped on the first of these pins as well. Each stop starts the route again with the pin's net taken off, so each costs a whole first pass. The run was stopped by hand after the second stop. The edits that need a route stay in flow/det_branch/eco_edits.tcl but are off (eco_routed_edits 0) until the stop is understood, and the two clock misses and the two slew pins stay open.
+
+The short needs no route. The signal's wire lies where the router put it, and the supply stack beside it is one of many on the same rail, 2.7 um apart. The rule for a short between a signal and a supply on M3 or M4 therefore takes off the stack's vias and pads at the short, and leaves the rail, the strap and the signal as they are. Any other kind of violation fails the stage. A fix session that changes no cell, connection or signal wire writes its database without a route (flow/lib/eco_fix.tcl).
+
+The first form of the rule (branch-eco-8) took every via whose box touched a window of 50 nm around the short, five shapes in all. A probe of its final database showed that one of them was the M1 to M2 via array of the VDD rail at y 17.0 um, which runs the whole row. The run was stopped before its views and sign-off. The rule now takes only shapes that lie wholly within 150 nm across and 50 nm along the rail (branch-eco-9, 8 threads, 349 s)::
+
+    eco-fix: short net:elem_data[88] net:VDD on M3 at (3.687, 16.993) um: 4 shapes of the VDD via stack taken off
+    eco-fix: 187 s, no signal wire changed, no route
+    eco: before the swap setup WNS -43.2 ps on 2 endpoints, hold WNS -3.0 ps on 18 endpoints
+    eco: 12 cells faster, 66 slower; SL 12 of 75043 cells (0.0%)
+    eco-judge: setup WNS 14.6 ps on 0 endpoints, hold WNS 3.1 ps on 0 endpoints
+
+The four shapes are the V4, V3 and V2 vias of the stack at (3.672, 17.0) um and its M3 pad. A probe of the final database found the rail's M1 to M2 via array and the M5 strap in place.
+
+Sign-off on branch-eco-9 (branch-signoff-6)
+-------------------------------------------
+
+The finish stage, the GDS and the three views were made again from branch-eco-9. `signoff run signoff/det_branch.toml -j 8 --record` then took 25 min 40 s::
+
+    PASS  lvs          7 of 7 items passed, 494 s
+    OPEN  electrical   16 of 19 items passed, 642 s
+    PASS  slack        54 of 54 items passed, 646 s
+    OPEN  clocks       9 of 15 items passed, 1018 s
+    PASS  routing      6 of 6 items passed, 1136 s
+    PASS  drc          3 of 3 items passed, 1385 s
+    PASS  ir           2 of 2 items passed, 1515 s
+    SIGNOFF OPEN det_branch (not signed off): 25 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Routing and LVS now pass, and their pending rows went before the run. Setup (+16.7 ps), hold (+3.1 ps at FF), IR drop (2.42 mV, 0.346%), power (31.6 mW) and utilization (54.4%) read as in branch-signoff-5, and the recorded figures did not change. Two items stay open, both on the pending list:
+
+- clocks: port register skew 66.8 ps at SS, 57.4 ps at TT and 51.4 ps at FF, at u_chain/u_demap/mod_q[0] behind clkbuf_leaf_27. Clock pin slew at TT is 114.4 ps at u_chain/res_valid in all three modes.
+- electrical: 0.343 ns at u_chain/u_gain_operand/q[19]/D and 0.335 ns at u_chain/_65790_/Y at SS, in all three modes.
+
+Both need the routed edits that stopped on DRT-1231.
+
 Third run (branch-eco-3)
 ------------------------
 

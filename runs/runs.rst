@@ -503,6 +503,72 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      - 75,043
      -
      - :doc:`branch-eco`
+   * - top-cts-14
+     - det_top
+     - SRAM clock feeds (a buffer of its own at the tapped net's driver), placement at 0c888f4, branch-route-5's views
+     - -4.1
+     - -7
+     - -89.4 (847 hold buffers)
+     -
+     -
+     -
+     -
+     - :doc:`top-cts`
+   * - top-grt-8
+     - det_top
+     - global route of top-cts-14, slew and capacitance repair only
+     - -76.3 (u_list/estimate[8] to operand_y[21])
+     - -8,263
+     - -93.7
+     - 0
+     -
+     -
+     -
+     - :doc:`top-cts`
+   * - branch-eco-6
+     - det_branch
+     - ECO fixes on branch-route-5 (four registers off trunk clock nets, one slew repair, the short's nets), stopped by hand in the second route pass
+     -
+     -
+     -
+     -
+     - 436 after the first pass
+     -
+     -
+     - :doc:`branch-eco`
+   * - branch-eco-7
+     - det_branch
+     - the same, one route session; stopped twice on DRT-1231 in the third pass, stopped by hand
+     -
+     -
+     -
+     -
+     - 288 after the second pass
+     -
+     -
+     - :doc:`branch-eco`
+   * - branch-eco-8
+     - det_branch
+     - short fix by the supply via stack only; took the rail's M1 to M2 via array too, stopped before sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`branch-eco`
+   * - branch-eco-9
+     - det_branch
+     - short fix by the supply via stack (four shapes), then the swap as branch-eco-5
+     - +14.6 (-43.2 before)
+     -
+     - +3.1 (-3.0 before)
+     -
+     -
+     - 75,043
+     -
+     - :doc:`branch-eco`
 
 Placement runs leave the hold, overflow and DRC columns empty except where the placed report gave a figure. The det_top placement runs time the branches through an estimated view written from the placed branch database, so every top figure there is an estimate. The figures of top-route-2 are those of its sign-off run, with the routed clock trees and extracted parasitics; the branches are timed there by their routed views.
 

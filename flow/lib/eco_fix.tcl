@@ -47,15 +47,23 @@ global_route -end_incremental -congestion_report_file [report_file eco_fix.conge
 puts [format "eco-fix: %d cells added, %d new, resized or moved, wires of %d nets taken off" \
     [expr {[llength [$block getInsts]] - $cells_before}] $cells_changed $rerouted]
 
-set route_iterations $design(route_iterations)
-if {[info exists design(eco_route_iterations)]} {
-    set route_iterations $design(eco_route_iterations)
+# Edits that change no cell, connection or signal wire (a supply shape
+# taken off) need no route.
+if {$cells_changed == 0 && $rerouted == 0} {
+    write_db $build_dir/eco_fix.odb.tmp
+    file rename -force $build_dir/eco_fix.odb.tmp $build_dir/eco_fix.odb
+    puts [format "eco-fix: %d s, no signal wire changed, no route" [expr {[clock seconds] - $stage_start}]]
+} else {
+    set route_iterations $design(route_iterations)
+    if {[info exists design(eco_route_iterations)]} {
+        set route_iterations $design(eco_route_iterations)
+    }
+    set routed_spef [report_file eco_fix.spef]
+    lassign [eco_detailed_route eco_fix $build_dir/eco_fix.odb.tmp $routed_spef $route_iterations] violations attempt
+    if {$violations != 0} {
+        fail "detailed route after the ECO fixes leaves $violations violations"
+    }
+    file rename -force $build_dir/eco_fix.odb.tmp $build_dir/eco_fix.odb
+    puts [format "eco-fix: %d s, %d route sessions, no routing violation" \
+        [expr {[clock seconds] - $stage_start}] $attempt]
 }
-set routed_spef [report_file eco_fix.spef]
-lassign [eco_detailed_route eco_fix $build_dir/eco_fix.odb.tmp $routed_spef $route_iterations] violations attempt
-if {$violations != 0} {
-    fail "detailed route after the ECO fixes leaves $violations violations"
-}
-file rename -force $build_dir/eco_fix.odb.tmp $build_dir/eco_fix.odb
-puts [format "eco-fix: %d s, %d route sessions, no routing violation" \
-    [expr {[clock seconds] - $stage_start}] $attempt]
