@@ -525,6 +525,17 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      -
      -
      - :doc:`top-cts`
+   * - top-cts-15
+     - det_top
+     - as top-cts-14, with a second hold repair at the end of the stage
+     - -31.3
+     -
+     - +7.9 (7,599 hold buffers)
+     -
+     -
+     -
+     -
+     - :doc:`top-cts`
    * - branch-eco-6
      - det_branch
      - ECO fixes on branch-route-5 (four registers off trunk clock nets, one slew repair, the short's nets), stopped by hand in the second route pass

@@ -224,6 +224,18 @@ top-cts-14 ran the stage with this change on the committed placement (top-place 
 
 The gates now keep their balance to the end of the stage, and hold repair added a fifteenth of the buffers. The balance itself still leaves 45 gates more than 15 ps from the mean (worst +55.6 ps), since no net within reach fits them. At FF four SRAM leads fall under 40 ps (23.4, 28.9, 34.1 and 38.2 ps). These four are the macros tapped 64 to 95 um away with SS leads of 76 to 98 ps, as the feed's wire keeps its delay at FF (specification, SRAM clock lead). The worst hold path is still bw_data into u_bw/data_q (-89.4 ps), whose register arrives 18.6 ps after the mean at SS. The input's minimum delay of 0 counts from the mean, with the early derate on the reference and the late derate on the register's clock, so the path needs about 100 ps of data delay, and repair gave it one BUFx2.
 
+Second hold repair (top-cts-15)
+-------------------------------
+
+A probe session on top-cts-14's saved database ran repair_timing -hold with the stage's settings: it found 5,298 endpoints, inserted 6,499 buffers and reached the 10 ps margin, with setup unchanged at -4.1 ps. In the stage the same repair had stopped after 847 buffers with RSZ-0064. Why the repair gives up inside the stage was not found. The top's end hook (flow/det_top/cts_end.tcl) now repairs hold a second time on the legalized result, before the channels are cleared. top-cts-15 ran the stage so on the placement rebuilt at these scripts (identical to top-cts-14's), at 7 threads in 2,551 s::
+
+    cts: WNS -4.1 ps, TNS -7.4 ps
+    cts: hold WNS -89.4 ps
+    [INFO RSZ-0032] Inserted 6752 hold buffers.
+    cts end: setup WNS -31.3 ps, hold WNS 7.9 ps after the second hold repair
+
+Up to the end hook it repeated top-cts-14 figure for figure, SRAM leads included. Hold now meets at SS and FF on placement parasitics with 7,599 hold buffers in all, against 12,960 in top-cts-12 with -147.7 ps left. Setup lost 27.2 ps to the hold buffers and their legalization.
+
 Not done
 --------
 

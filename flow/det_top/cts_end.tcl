@@ -1,3 +1,18 @@
+# SECOND HOLD REPAIR
+# In the stage the hold repair stopped after 847 buffers with 10,776
+# endpoints found (RSZ-0064, top-cts-14), while the same saved database in
+# a fresh session took 6,499 buffers to the margin with setup unchanged at
+# -4.1 ps (probe on top-cts-14). Why the first repair gives up was not
+# found; the top repairs hold once more on the legalized result.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $design(hold_margin) -max_utilization $design(max_utilization) \
+    -max_buffer_percent $design(hold_buffer_percent)
+detailed_placement -max_displacement $design(max_displacement)
+estimate_parasitics -placement
+puts [format "cts end: setup WNS %.1f ps, hold WNS %.1f ps after the second hold repair" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_checks -path_delay min -group_path_count 20 -digits 1 > [report_file cts.hold_end.rpt]
+
 source flow/det_top/channels.tcl
 clear_channels
 

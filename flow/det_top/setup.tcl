@@ -125,12 +125,13 @@ set design(hold_margin) 10
 set design(hold_buffer_percent) 50
 
 # GLOBAL ROUTE
-# The top's setup and hold misses come from the skew of its clock tree
-# (top-cts-2), which timing repair cannot mend. Hold repair here ran over
-# 35 minutes on 5,628 endpoints at -318.6 ps without a result, so global
-# route repairs only slew and capacitance at the top.
-set design(grt_repair_setup) 0
-set design(grt_repair_hold) 0
+# With the SRAM clock feeds the tree keeps its balance to global route,
+# where the top's worst paths (top-grt-8, -76.3 ps) are about half skew and
+# OCV and half weak drivers on long nets (a NAND3x1 driving 14.2 fF at 193 ps
+# of slew), so global route repairs setup and hold as the branch's does. On
+# the first floorplan (top-cts-2) hold repair here ran over 35 minutes on
+# 5,628 endpoints at -318.6 ps without a result, and the top repaired only
+# slew and capacitance at global route.
 
 # ROUTE
 set design(min_clock_layer) M4

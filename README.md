@@ -8,10 +8,10 @@ VIRGA-DET is the 4x4 list-based soft-cancellation MIMO detector of an NR handset
 
 ![det_top placed on the closure floorplan (top-place-9)](runs/top_place.png)
 
-The design is **not signed off**. det_branch's last whole `signoff run` (branch-route-5 with the swap ECO branch-eco-5) ends SIGNOFF FAIL with 21 checks passing: slack, IR drop, power, DRC and every function check pass, and one routing short (which LVS also finds), the port register skew, one clock pin's slew and two data pins' slew are open, each on signoff/pending; det_top's last whole run is still that of the first full pass (top-route-3, SIGNOFF OPEN, 18 passed). Their figures are in runs/signoff.csv. Both levels are being rebuilt for closure:
+The design is **not signed off**. det_branch's last whole `signoff run` (branch-signoff-6: branch-route-5 with the ECO branch-eco-9) ends SIGNOFF OPEN with 25 checks passing: slack, IR drop, power, DRC, LVS, routing and every function check pass, and the port register skew, one clock pin's slew and two data pins' slew are open, each on signoff/pending with its traced cause. det_top's last whole run is still that of the first full pass (top-route-3, SIGNOFF OPEN, 18 passed). Their figures are in runs/signoff.csv. Both levels are being rebuilt for closure:
 
-- det_top has a new floorplan (runs/top-floorplan.rst): the channels keep their rows for repeaters and clock buffers, the die is 346.8 x 405.6 um (140,668 um2 against the goal of 142,000), det_rst_n crosses the stack on a repeater chain along the middle channel, and det_clk has a designed tree with a repeater chain of its own for each branch clock pin. Placement came to -16.4 ps of setup (top-place-9, against -113.9 ps in top-place-7), the clock tree put the branch leads in range (top-cts-7) and global route had no overflow (top-grt-3, WNS -234.5 ps, hold -199.1 ps). The worst paths there start at north band registers whose clock leaves were fed across u_branch0; the flow now gives the north band a subtree of its own, which has been judged on a probe only. The top has not been routed on the new floorplan. Trials on a rebuilt placement (top-place-10, runs/top-cts.rst) found two causes of the global route misses: the global router blocks the layer above a block's top obstruction, so no net could use M7 over the branches and the north clock arm ran round the stack (top-grt-5: WNS -520.7 ps, hold -468.7 ps), and registers behind clock gates arrived at 489 to 714 ps at SS against 430 to 569 ps ungated (top-cts-9, 20,401 hold buffers). With the gates hung again by their registers' mean arrival and M7 opened over the branches for global route, global route read WNS -220.5 ps (det_rst_n to llr_valid), TNS -14,391 ps against -865,418 ps, and hold -201.7 ps at one SRAM whose clock pin found no late enough net (top-cts-10 with 11,421 hold buffers, top-grt-6); these trials were timed with views of the global-routed branch. The det_rst_n miss ran through the reset synchronizers' test-mode bypass, which the flow timed with test_mode free; with test_mode held at 0 after the tree the reset paths meet, and global route reads -92.3 ps inside u_list (skew between two gated subtrees) and hold -159.4 ps (top-cts-12, top-grt-7). A probe then showed the gate balance undone after it by the later steps of the tree stage (-25 to +91 ps, top-cts-13), which is where the top's clock work stands.
-- det_branch was rebuilt on the 2.7 um M5 grid with the SRAM clock leads aimed at 120 ps at SS (branch-cts-6, runs/branch-route.rst) and routed in rounds (branch-route-5: the first round of 30 passes took 2 h 20 min and left one short). The ECO stage's threshold-voltage swap took setup from -43.2 to +14.6 ps and hold from -3.0 to +3.1 ps (branch-eco-5). Its sign-off run (branch-signoff-5) passes setup (+16.7 ps), hold (+3.1 ps), IR drop (2.42 mV, 0.346% against 0.5%) and power (31.6 mW), with 54.4% utilization, and the own port clock check passes all four SRAM leads at both corners (48.4 to 63.4 ps at FF against at least 40).
+- det_top has a new floorplan (runs/top-floorplan.rst): the channels keep their rows for repeaters and clock buffers, the die is 346.8 x 405.6 um (140,668 um2 against the goal of 142,000), det_rst_n crosses the stack on a repeater chain along the middle channel, and det_clk has a designed tree with a repeater chain of its own for each branch clock pin. Placement came to -16.4 ps of setup (top-place-9, against -113.9 ps in top-place-7), the clock tree put the branch leads in range (top-cts-7) and global route had no overflow (top-grt-3, WNS -234.5 ps, hold -199.1 ps). The worst paths there start at north band registers whose clock leaves were fed across u_branch0; the flow now gives the north band a subtree of its own, which has been judged on a probe only. The top has not been routed on the new floorplan. Trials on a rebuilt placement (top-place-10, runs/top-cts.rst) found two causes of the global route misses: the global router blocks the layer above a block's top obstruction, so no net could use M7 over the branches and the north clock arm ran round the stack (top-grt-5: WNS -520.7 ps, hold -468.7 ps), and registers behind clock gates arrived at 489 to 714 ps at SS against 430 to 569 ps ungated (top-cts-9, 20,401 hold buffers). With the gates hung again by their registers' mean arrival and M7 opened over the branches for global route, global route read WNS -220.5 ps (det_rst_n to llr_valid), TNS -14,391 ps against -865,418 ps, and hold -201.7 ps at one SRAM whose clock pin found no late enough net (top-cts-10 with 11,421 hold buffers, top-grt-6); these trials were timed with views of the global-routed branch. The det_rst_n miss ran through the reset synchronizers' test-mode bypass, which the flow timed with test_mode free; with test_mode held at 0 after the tree the reset paths meet, and global route reads -92.3 ps inside u_list (skew between two gated subtrees) and hold -159.4 ps (top-cts-12, top-grt-7). A probe then showed the gate balance undone after it by the later steps of the tree stage (-25 to +91 ps, top-cts-13). Two probes on top-cts-12 and top-grt-7 then traced the drift between the tree stage and global route. The register arrivals moved by +35 to +63 ps in the west region and by about 5 ps in the north band, and the drift sat in one net below the west subtree's root: the lead step had hung two SRAM clock pins on it, 144 and 74 um away, which gave 94.3 ps of wire at SS after the tree and 157.9 ps at global route. Each top SRAM clock pin now gets a buffer of its own at the driver of the net it taps (runs/top-cts.rst). On the placement rebuilt at 0c888f4 (top-cts-14, a trial with branch-route-5's views), hold repair then added 847 buffers against 12,960, and the gates kept their balance to the end of the stage (-12.4 to +7.7 ps of drift against -25 to +91 ps). The tree stage read setup -4.1 ps and hold -89.4 ps, and global route read -76.3 ps and hold -93.7 ps with no repair (top-grt-8, a trial). At global route, 35 of 409 port registers lay more than 47.2 ps from the mean, most of them u_llr's, up to 138.9 ps early at SS. The stage's own hold repair stopped early there (RSZ-0064), while a fresh session on its database reached the margin with 6,499 buffers, so the stage's end hook now repairs hold a second time. Global route now repairs setup and hold at the top too.
+- det_branch was rebuilt on the 2.7 um M5 grid with the SRAM clock leads aimed at 120 ps at SS (branch-cts-6, runs/branch-route.rst) and routed in rounds (branch-route-5: the first round of 30 passes took 2 h 20 min and left one short). The ECO stage's threshold-voltage swap took setup from -43.2 to +14.6 ps and hold from -3.0 to +3.1 ps (branch-eco-5). Its sign-off run (branch-signoff-5) passes setup (+16.7 ps), hold (+3.1 ps), IR drop (2.42 mV, 0.346% against 0.5%) and power (31.6 mW), with 54.4% utilization, and the own port clock check passes all four SRAM leads at both corners (48.4 to 63.4 ps at FF against at least 40). The ECO stage now first runs the level's own edits of the routed database (runs/branch-eco.rst). The route's one short, elem_data[88] against the M3 pad of a VDD via stack, is fixed by taking off that stack's vias and pad, since the rail keeps its stacks 2.7 um apart (branch-eco-9). Routing and LVS then pass in sign-off (branch-signoff-6). The clock misses have one traced cause: the tree builder hung the register u_chain/res_valid on a second-level net, and the global router keeps M4 and up only for clock nets without a register, so it put that whole net on M2 and M3. An edit that moves such registers to the nearest leaf, and slew repair on the extracted parasitics, need a detailed route. That route stopped twice in its third pass on DRT-1231 at pins that no edit had touched (branch-eco-7), so both edits are off.
 - The top's reset now reaches each region through registered stages, every scan output is gated with scan_en, and the testbench has reset runs at the minimum length (RTL 5a26e8a, bench 364a7c6). The grid of det_top was redrawn for IR drop (estimated 10.2 and 9.4 mV against 17.5 mV, runs/top-ir.rst), not yet in a layout.
 
 ## Targets and results
@@ -38,7 +38,7 @@ The design is **not signed off**. det_branch's last whole `signoff run` (branch-
 | SLVT share | at most 25% | 0% at both levels and overall | layout_targets on top-route-3 and branch-route-2 |
 | IR drop, det_branch | at most 0.5% | 0.346% (2.42 mV), signoff | branch-route-5 (0ac25c2) |
 | IR drop, det_top | at most 2.5% | VDD 3.55%, VSS 3.74% (signoff) on the first grid; new grid estimated at 10.2 and 9.4 mV (1.46%, 1.34%) on top-route-3's layout and power | top-route-3; top-ir-1 |
-| DRC, LVS, antenna, routing, grid, macros, det_branch | clean | DRC, grid and macros pass; one short (elem_data[88] to VDD on M3) fails routing and LVS; antenna N/A (the kit has no rules) | branch-route-5 (signoff) |
+| DRC, LVS, antenna, routing, grid, macros, det_branch | clean | DRC, LVS, routing, grid and macros pass (the route's one short fixed by the ECO); antenna N/A (the kit has no rules) | branch-route-5 with branch-eco-9, branch-signoff-6 (e409032) |
 | DRC, LVS, routing, det_top | clean | DRC pass (no marker in the windows the deck ran); LVS: no short, 20 untapped n-wells; 15 router violations; grid and macros pass, antenna N/A | top-route-3 |
 | Power, det_branch workload | estimate | 31.6 mW | branch-route-5 (signoff) |
 | Power, det_top with four branches, workload | estimate | 200.1 mW | top-route-3 |
@@ -52,8 +52,8 @@ signoff/pending lists every miss of the last whole runs with its figure. The wor
 
 - det_top, not yet routed on the new floorplan. The designed clock tree balances the regions' means (top-cts-probe-6: 559, 564 and 559 ps at SS), but registers behind clock gates sit two to six tree levels deeper than ungated ones, so each region still spreads over about 250 ps, and the tree stage added 21,058 hold buffers (top-cts-7). At global route (top-grt-3) the north band's leaves were fed from a west-subtree node that the legalizer put into the top channel, across u_branch0 on M7 (517 ps of slew). The flow now gives the north band its own arm and subtree (top-cts-probe-7 and 8); it has not been through a whole tree stage. The port register skew (at most 47.2 ps) has not been measured on the new tree.
 - The regions are not fenced. The crossing table (specification, Crossings, from top-place-9) finds 65 crossing rows over 373 nets, 41 of them not launched and captured by registers, mostly because the prior converter, the prior transport, u_run and u_smp straddle region boundaries.
-- det_branch (branch-route-5, signoff FAIL with 21 passed): one router short (elem_data[88] against VDD on M3, a 3 nm overlap at the west pin edge) fails routing and LVS; det_clk port register skew is 66.8 ps at SS (57.4 at TT, 51.4 at FF) against 47.2 ps on 16 of 536 port registers, worst u_chain/u_demap/mod_q[0]; one clock pin (u_chain/res_valid) reaches 114.4 ps of slew at TT against 60 ps, and two data pins 0.343 and 0.335 ns at SS against 0.32 ns. None of these was traced yet. The route stage now routes in rounds that resume from a saved round, but its repair round, which takes the wires off the nets around the violations left and routes them again, rerouted the whole die when it read the routed database (1,109 violations after its first pass), so it was stopped by hand and round 0's result taken.
-- The ECO stage swaps threshold voltages by slack and changes no wire (branch-eco-5: setup -43.2 to +14.6 ps, hold -3.0 to +3.1 ps, 12 SLVT cells of 75,043), and the branch's finish stage takes its result; the finish stage now fills with every flavor of the fill cells, since the swap's RVT cells need RVT filler. The repair mode (branch-eco-1 to 3) stopped on DRT-1231 and is not used. det_top has no ECO settings yet.
+- det_branch (branch-signoff-6, SIGNOFF OPEN with 25 passed): det_clk port register skew is 66.8 ps at SS (57.4 at TT, 51.4 at FF) against 47.2 ps on 16 of 536 port registers, worst u_chain/u_demap/mod_q[0]; one clock pin (u_chain/res_valid) reaches 114.4 ps of slew at TT against 60 ps; two data pins reach 0.343 and 0.335 ns at SS against 0.32 ns. The first two come from one net: the register res_valid hung on a second-level clock net, which the global router therefore put on M2 and M3 (38.9 ps of wire, 109.4 ps of slew into the leaf buffer of those 16 registers). The slew pins are one AO21x1 driving 26.1 fF. The ECO edits for both need a detailed route, and the router's first pass takes the wires off every net, so the route after an ECO is a whole detailed route of the branch (about 20 minutes a pass at 8 threads). In branch-eco-7 it stopped twice in the third pass on DRT-1231 at pins that no edit had touched, about 40 minutes in each time; the route stage's repair round had stopped on the first of those pins too. At the cause, the tree stage should keep registers off trunk nets, which changes the branch's clock stage and means a new branch route.
+- The ECO stage runs a level's own edits first and then swaps threshold voltages by slack (branch-eco-9: the short's supply stack taken off, setup -43.2 to +14.6 ps, hold -3.0 to +3.1 ps, 12 SLVT cells of 75,043); the finish stage takes its result and fills with every flavor of the fill cells. The repair mode (branch-eco-1 to 3) stopped on DRT-1231 and is not used. det_top has no ECO settings yet.
 - The RTL is frozen at d38cb92 except the changes the specification's RTL freeze section lists (5a26e8a: region reset stages, port gates on det_rst_n, scan outputs gated). The result word's constant bits do not carry the side information yet; it crosses the stack through u_side.
 - The unit table (specification, Unit sizes and die outline; synth-units-1) names logic that serves no function and is still in the RTL: a third 256-bit lambda entry for layer 3 in the merge where the schedule needs two, bit 9 of the scale s registered in eight flops while always 0, and 92 read-data flops of the SRAM wrapper for bits that nothing reads.
 - One mutant survives at the top (the synchronizer's second stage left unreset), because the port gates now take det_rst_n itself; the specification allows a region to release one edge late, so no port-level test sees it.
