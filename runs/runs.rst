@@ -536,6 +536,17 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      -
      -
      - :doc:`top-cts`
+   * - top-grt-9
+     - det_top
+     - global route of top-cts-15 with setup and hold repair; hold repair not finished at the record
+     - -68.5 after setup repair (-159.4 before)
+     - -4,033 (endpoints)
+     - -79.0 before hold repair
+     - 0
+     -
+     -
+     -
+     - :doc:`top-cts`
    * - branch-eco-6
      - det_branch
      - ECO fixes on branch-route-5 (four registers off trunk clock nets, one slew repair, the short's nets), stopped by hand in the second route pass

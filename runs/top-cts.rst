@@ -236,6 +236,21 @@ A probe session on top-cts-14's saved database ran repair_timing -hold with the 
 
 Up to the end hook it repeated top-cts-14 figure for figure, SRAM leads included. Hold now meets at SS and FF on placement parasitics with 7,599 hold buffers in all, against 12,960 in top-cts-12 with -147.7 ps left. Setup lost 27.2 ps to the hold buffers and their legalization.
 
+Repair at global route (top-grt-9)
+----------------------------------
+
+top-grt-9 routed top-cts-15 globally at 7 threads with setup and hold repair on, as the top's settings now ask::
+
+    Total          7616752       1587534           20.84%             0 /  0 /  0
+    [INFO RSZ-0094] Found 438 endpoints with setup violations.
+           0* | ... | -159.354 |  -118988.2 |   -29314.4 |    438 | u_list/operand_y\[19\]$_DFF_P_/D
+        final | ... |  -68.485 |  -112211.9 |    -4033.0 |    183 | u_list/operand_x\[55\]$_DFF_P_/D
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 4436 endpoints with hold violations.
+            0 | ... | -78.989 | -46101.613 | u_list/list_bits[26]$_DFF_P_/SI
+
+Global route had no overflow. On global-route parasitics the tree stage's result read -159.4 ps of setup, against -31.3 ps on placement parasitics. Hold read -79.0 ps on 4,436 endpoints, against +7.9 ps, and the worst of them is a scan input. Setup repair took about 55 minutes, mostly single-threaded (about 2.7 cores in use). It took the worst path from -159.4 to -68.5 ps, with 789 buffers, 1,185 cells sized up and 866 pin swaps. Hold repair followed, and it was still running when this record was committed (at about 08:20, 25 minutes into hold repair), so no figure after hold repair is given here.
+
 Not done
 --------
 

@@ -25,8 +25,8 @@ The design is **not signed off**. det_branch's last whole `signoff run` (branch-
 | Coverage, lines and branches | 90% | top 99.1%, 98.6% (same run at 364a7c6); branch 100%, 98.9% | branch: whole sign-off run of branch-route-2 |
 | det_branch setup at SS, routed | WNS 0 at 0.943 ns | +16.7 ps (signoff; -43.2 ps before the swap ECO) | branch-route-5 with branch-eco-5 (0ac25c2) |
 | det_branch hold, routed | 0 | +3.1 ps, every mode and corner (signoff) | branch-route-5 with branch-eco-5 (0ac25c2) |
-| det_top setup at SS | WNS 0 | new floorplan: -16.4 ps after detailed placement, -234.5 ps at global route (est.); first pass: -212.1 ps routed (signoff) | top-place-9, top-grt-3; top-route-3 |
-| det_top hold | 0 | new floorplan: -199.1 ps at global route (est.), after 21,058 hold buffers at the tree stage; first pass: -245.1 ps at SS, -285.5 ps in shift (signoff) | top-grt-3; top-route-3 |
+| det_top setup at SS | WNS 0 | new floorplan: -31.3 ps after the tree and second hold repair, -76.3 ps at global route without repair (trials, est.); first pass: -212.1 ps routed (signoff) | top-cts-15 (18c9b04), top-grt-8 (2e0f127); top-route-3 |
+| det_top hold | 0 | new floorplan: +7.9 ps after the tree with 7,599 hold buffers, -93.7 ps at global route of a tree with 847 (trials, est.); first pass: -245.1 ps at SS, -285.5 ps in shift (signoff) | top-cts-15, top-grt-8; top-route-3 |
 | det_top mean register insertion, det_clk, SS | one target for all regions | 566.6 ps (tree stage), branch clock pins 346.1 to 359.2 ps ahead against 339.5 to 369.5; first pass 598.9 ps routed, port registers 388.4 to 713.1 ps | top-cts-7; top-route-3 |
 | det_top port register skew, det_clk | at most 47.2 ps | 205.5 ps at SS (signoff) | top-route-3 |
 | SRAM clock lead, branch | 15 to 140 ps at SS, 40 to 150 ps at FF (specification, SRAM clock lead) | 103.3 to 120.0 ps at SS, 48.4 to 63.4 ps at FF (own port clock check on the final database) | branch-route-5 (0ac25c2) |
@@ -50,7 +50,7 @@ Top figures at placement rest on the placed branch's estimated view and are esti
 
 signoff/pending lists every miss of the last whole runs with its figure. The work towards closure stands as follows.
 
-- det_top, not yet routed on the new floorplan. The designed clock tree balances the regions' means (top-cts-probe-6: 559, 564 and 559 ps at SS), but registers behind clock gates sit two to six tree levels deeper than ungated ones, so each region still spreads over about 250 ps, and the tree stage added 21,058 hold buffers (top-cts-7). At global route (top-grt-3) the north band's leaves were fed from a west-subtree node that the legalizer put into the top channel, across u_branch0 on M7 (517 ps of slew). The flow now gives the north band its own arm and subtree (top-cts-probe-7 and 8); it has not been through a whole tree stage. The port register skew (at most 47.2 ps) has not been measured on the new tree.
+- det_top, not yet routed on the new floorplan. On the placement rebuilt at 0c888f4 and branch-route-5's views (trials top-cts-14 and 15, top-grt-8), the SRAM clock feeds keep the gate balance to the end of the tree stage. The second hold repair meets hold at +7.9 ps with 7,599 hold buffers, for setup -31.3 ps. Without repair, global route read -76.3 ps and hold -93.7 ps, about half of the worst setup miss being skew and OCV between gated subtrees of u_list and half weak drivers on long nets. Global route now repairs setup and hold. In its first run (top-grt-9), the tree stage's result read -159.4 ps of setup and -79.0 ps of hold on global-route parasitics, and setup repair took about 55 minutes to reach -68.5 ps; hold repair was still running when this was committed. The balance still leaves 45 of 124 gates more than 15 ps from the mean (worst +55.6 ps), four SRAM leads are under 40 ps at FF (23.4 to 38.2 ps), and 35 of 409 port registers lie more than 47.2 ps from the mean at global route, u_llr's up to 138.9 ps early at SS. A top clock tree stage on the views of branch-eco-9 has not run; those views came after these trials.
 - The regions are not fenced. The crossing table (specification, Crossings, from top-place-9) finds 65 crossing rows over 373 nets, 41 of them not launched and captured by registers, mostly because the prior converter, the prior transport, u_run and u_smp straddle region boundaries.
 - det_branch (branch-signoff-6, SIGNOFF OPEN with 25 passed): det_clk port register skew is 66.8 ps at SS (57.4 at TT, 51.4 at FF) against 47.2 ps on 16 of 536 port registers, worst u_chain/u_demap/mod_q[0]; one clock pin (u_chain/res_valid) reaches 114.4 ps of slew at TT against 60 ps; two data pins reach 0.343 and 0.335 ns at SS against 0.32 ns. The first two come from one net: the register res_valid hung on a second-level clock net, which the global router therefore put on M2 and M3 (38.9 ps of wire, 109.4 ps of slew into the leaf buffer of those 16 registers). The slew pins are one AO21x1 driving 26.1 fF. The ECO edits for both need a detailed route, and the router's first pass takes the wires off every net, so the route after an ECO is a whole detailed route of the branch (about 20 minutes a pass at 8 threads). In branch-eco-7 it stopped twice in the third pass on DRT-1231 at pins that no edit had touched, about 40 minutes in each time; the route stage's repair round had stopped on the first of those pins too. At the cause, the tree stage should keep registers off trunk nets, which changes the branch's clock stage and means a new branch route.
 - The ECO stage runs a level's own edits first and then swaps threshold voltages by slack (branch-eco-9: the short's supply stack taken off, setup -43.2 to +14.6 ps, hold -3.0 to +3.1 ps, 12 SLVT cells of 75,043); the finish stage takes its result and fills with every flavor of the fill cells. The repair mode (branch-eco-1 to 3) stopped on DRT-1231 and is not used. det_top has no ECO settings yet.
@@ -93,7 +93,7 @@ These scripts measure what `signoff` does not. Each refuses a bad input (scripts
 
 The project needs the machine's `signoff` command, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with NumPy and pytest (and matplotlib for the IR map picture, scripts/tech/ir_map.py), and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
-- Test command (CI): `make ci`. It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the branch flow through stitching, the top's synthesis, the withdrawn-macro check, `signoff run --early` at both levels, the floorplan and scan target check and the short four-state and scan shift checks, in four lanes side by side after the kit, and ends with a line `N passed, N failed`. The last CI on the machine of record took 3,025 s in one line of steps. With the lanes, `.ci/run` with an empty HOME passed 13 of 13 steps in 911 s on this machine with nothing else running (ci-E, at f8e3d0d), the top's function checks being the longest lane.
+- Test command (CI): `make ci`. It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the branch flow through stitching, the top's synthesis, the withdrawn-macro check, `signoff run --early` at both levels, the floorplan and scan target check and the short four-state and scan shift checks, in four lanes side by side after the kit, and ends with a line `N passed, N failed`. The last CI on the machine of record took 3,025 s in one line of steps. With the lanes, `.ci/run` with an empty HOME passed 13 of 13 steps in 911 s on this machine with nothing else running (ci-E, at f8e3d0d), the top's function checks being the longest lane, and in 956 s from a fresh clone at 18c9b04 while one global route ran beside it (ci-F).
 - Full build and sign-off: `make signoff` builds both levels to GDS, runs `signoff run` on det_branch and then det_top, and runs the own checks. `make handoff` runs scripts/handoff/build_handoff.sh, which collects GDS, the branch abstract, Liberty for each corner checked against the routed branch's own timing, netlists with and without fill and taps, SPEF for each corner, the SDC by mode and a manifest under build/handoff (handoff-1 on the first-pass databases: 21 items failed, runs/handoff.rst). `THREADS` sets the thread count, 8 by default.
 - Stages one at a time: `make branch-place`, `branch-cts`, `branch-grt`, `branch-route`, `branch-final`, `branch-gds`, `branch-final-views`, and the same with `top-`. `make branch-eco` runs the ECO stage, a threshold-voltage swap on the routed database judged afresh in a session of its own; the branch's finish stage takes its result (design(final_source) in the level's setup).
 - Model and cases: `python3 -m pytest -q model` and `python3 model/gen_cases.py`.
