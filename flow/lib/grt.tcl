@@ -16,8 +16,11 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file [report_file grt.congestion.rpt] -verbose
 
 # REPAIR ON ROUTED PARASITICS
+# Slew and capacitance are repaired with a margin of 10%: on extracted
+# parasitics one AO21x1 of det_branch, under the limit here, drove 26.1 fF
+# of wire to 0.343 ns of slew against 0.32 ns (branch-signoff-6).
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement $design(max_displacement)
 global_route -end_incremental -congestion_report_file [report_file grt.congestion_repair_design.rpt]
