@@ -251,6 +251,47 @@ top-grt-9 routed top-cts-15 globally at 7 threads with setup and hold repair on,
 
 Global route had no overflow. On global-route parasitics the tree stage's result read -159.4 ps of setup, against -31.3 ps on placement parasitics. Hold read -79.0 ps on 4,436 endpoints, against +7.9 ps, and the worst of them is a scan input. Setup repair took about 55 minutes, mostly single-threaded (about 2.7 cores in use). It took the worst path from -159.4 to -68.5 ps, with 789 buffers, 1,185 cells sized up and 866 pin swaps. Hold repair followed, and it was still running when this record was committed (at about 08:20, 25 minutes into hold repair), so no figure after hold repair is given here.
 
+Clock drift at global route (top-grt-probe-6 to 9)
+--------------------------------------------------
+
+Four probe sessions read top-cts-15's database (the branch views of branch-eco-9) in the state that the global route stage starts from, timed it on placement parasitics, routed it globally as that stage does, without any repair, and timed it again on global-route parasitics. top-grt-probe-6 (7 threads) dumped every register's clock arrival and every hold path in both states::
+
+    probe cts: hold 7.88411006300082 setup -41.61859762351556
+    probe grt: hold -78.98939867111507 setup -159.35419714178286
+
+So the whole hold loss of top-grt-9 happens between the two parasitic estimates, before any repair. Of the 2,291 endpoints under 0 ps, 1,311 are D inputs, 927 scan inputs and 43 ports. At the worst of them the capturing register's clock came 75 to 117 ps later at FF on global-route parasitics, and the launching one 3 to 39 ps later. Over all 12,738 registers the FF arrival moved by a median of 27.6 ps and up to 140.5 ps. By region (register positions from the probe's database): the east strip's 5,111 registers and the north band's 842 moved by less than 20 ps (u_merge 14.9, u_llr 12.7 on average), while the west region's moved by 20 to 140 ps, most by 60 to 100 ps (u_bus_north and u_bus_south 78.8 and 78.9 on average, u_prior_xfer 70.7, u_list 64.8).
+
+top-grt-probe-7 (7 threads) traced the clock network itself: each clock pin's arrival and slew at FF in both states, and the global route's guides of each clock net. The drift starts at the west arm (9.5 ps at the west entry) and grows in the west subtree's upper levels, whose routes detour through the congested west region (the congestion picture of top-grt-8 shows it red between the SRAM column and the branches). The worst single nets::
+
+    net                                  wire at FF, tree stage -> global route   slew at FF
+    clknet_1_0_0_clkarm_west2_clk        25.5 -> 87.4 ps                          85 -> 290 ps
+    clknet_leaf_0_clkarm_west2_clk       14.7 -> 66.5 ps                          52 -> 221 ps
+    clknet_leaf_11_u_bus_south/beat_clk  10.0 -> 60.2 ps                          38 -> 200 ps
+    clknet_3_5__leaf_u_list/entry_clk    11.1 -> 50.7 ps                          38 -> 168 ps
+
+clknet_1_0_0_clkarm_west2_clk drives six leaf buffers and a clock gate over 46 by 78 um from (30.9, 250.0) um. Its guides ran 370 um on M4 to M7: to the leaf buffer at (48.6, 180.9) um the route went west over the SRAM column to x = 2.3 um, down on M5 over the column to y = 164 um and back east on M6. One of its loads, a leaf buffer, stands in the 5 um port band west of the SRAM column (x = 2.8 um) and drives two clock gates 23 and 44 um east of it; the leaf buffer at (48.6, 180.9) um drives the clock gate of u_smp's port registers, which stands in the port band at x = 2.0 um. The subtree thus crosses the column twice.
+
+Two variants of the global route were tried on the same database, each at 3 threads. top-grt-probe-8 put the clock nets on M6 and M7 only; it was still in the router's congestion iterations (28 of 50) after 55 minutes and was stopped. top-grt-probe-9 gave the 534 clock nets that clock no register directly (trunk, arms, subtree upper levels, clock gate inputs, SRAM and branch feeds) a rule of double width and spacing on M4 to M7::
+
+    probe: ndr on 534 nets
+    [INFO GRT-0018] Total wirelength: 1133360 um       (1085496 um in top-grt-probe-7)
+    [INFO GRT-0303] Global routing runtime = 00:51:34   (00:13:20 at 7 threads)
+
+It ran all 50 congestion iterations and ended without overflow. The register arrivals at FF now moved by a median of -11.8 ps (80% between -32.4 and -1.9 ps), against +27.7 ps (80% between 9.0 and 86.5 ps) without the rule: the wide nets come out faster than the tree stage's M5 estimate, and evenly. 53 registers still moved by more than 30 ps, all on leaf nets of u_list's gated subtrees (order_clk and rounded_clk). A leaf net clocks registers, so the router routes it on the signal layers, and with the wide clock nets taking more of the west region's tracks these detoured further: clknet_3_4_0_u_list/rounded_clk took 249.4 ps of wire and 829 ps of slew at FF, against 25.1 ps after the tree and 52.4 ps at global route without the rule.
+
+The top now takes the rule at global route (flow/det_top/grt_begin.tcl). The clock tree stage's second hold repair also frees the HB delay cells (flow/det_top/cts_end.tcl). A check for registers on nets that also drive leaf buffers, the branch's cause (branch-eco record, Fixes on branch-route-5), found none at the top (top-cts-16: "cts tree: 0 registers moved off trunk clock nets"), so the top does not take that rule; top-cts-16 ran it as a trial version of the stage.
+
+top-cts-16 ran the tree stage with the freed HB cells on top-cts-15's placement and views, at 7 threads in 2,603 s::
+
+    [INFO RSZ-0032] Inserted 847 hold buffers.
+    cts: WNS -4.1 ps, TNS -7.4 ps
+    cts: hold WNS -89.4 ps
+    [INFO RSZ-0032] Inserted 3145 hold buffers.
+    cts end: 5781 HB delay cells
+    cts end: setup WNS -4.1 ps, hold WNS 8.9 ps after the second hold repair
+
+The second repair met hold with 3,145 buffers against 6,752 and left setup at -4.1 ps against -31.3 ps; the stage now adds 3,992 hold buffers in all against 7,599. The count of HB cells is higher than the buffers inserted, since the repair also sized earlier hold buffers into HB cells.
+
 Not done
 --------
 

@@ -4,9 +4,23 @@
 # a fresh session took 6,499 buffers to the margin with setup unchanged at
 # -4.1 ps (probe on top-cts-14). Why the first repair gives up was not
 # found; the top repairs hold once more on the legalized result.
+#
+# The platform bars the HB delay cells (as *xp* cells); for this repair they
+# are free, since one gives the delay of several BUFx2 (signoff help
+# closing, asap7 at 20,000 cells and more: 2,200 hold buffers became 1,000).
+set hold_cells [get_lib_cells HB*_ASAP7_75t_L]
+unset_dont_use $hold_cells
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $design(hold_margin) -max_utilization $design(max_utilization) \
     -max_buffer_percent $design(hold_buffer_percent)
+set_dont_use $hold_cells
+set hb_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]]} {
+        incr hb_count
+    }
+}
+puts "cts end: $hb_count HB delay cells"
 detailed_placement -max_displacement $design(max_displacement)
 estimate_parasitics -placement
 puts [format "cts end: setup WNS %.1f ps, hold WNS %.1f ps after the second hold repair" \

@@ -97,3 +97,41 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "global route: $swapped branches with M7 open above them"
+
+# CLOCK WIRES OF DOUBLE WIDTH
+# The clock nets that clock no register directly, the trunk, the arms, the
+# subtrees' upper levels, the clock gates' inputs and the SRAM and branch
+# feeds, take a rule of double width and spacing on M4 to M7. On one
+# database (top-cts-15) the global router detoured those nets through the
+# congested west region: at FF the registers came a median of 27.7 ps and
+# up to 140.5 ps later than the tree stage had them, the west region's 60 to
+# 100 ps later, and hold read -79.0 ps against +7.9 ps (top-grt-probe-6 and
+# 7). With this rule the median moved to -11.8 ps and 80% of the registers
+# lay within -32.4 to -1.9 ps (top-grt-probe-9). The 53 left more than 30 ps
+# late hang on leaf nets of u_list's gated subtrees, which the router puts
+# on the signal layers and detours further with the rule than without
+# (clknet_3_4_0_u_list/rounded_clk: 25.1 ps of wire at FF after the tree,
+# 52.4 ps at global route without the rule, 249.4 ps with it).
+create_ndr -name clock_double -spacing {M4:M7 *2} -width {M4:M7 *2}
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set clocks_register 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && [$master getType] eq "CORE" && ![string match ICG* [$master getName]]} {
+            set clocks_register 1
+            break
+        }
+    }
+    if {!$clocks_register} {
+        assign_ndr -ndr clock_double -net [$net getName]
+        incr ndr_nets
+    }
+}
+puts "clock nets of double width: $ndr_nets"
