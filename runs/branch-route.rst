@@ -280,4 +280,56 @@ The ECO stage's swap (branch-eco-5, runs/branch-eco.rst) took setup from -43.2 t
 
 The slack and IR checks failed only because their pending rows had nothing left to cover: setup is +16.7 ps and hold +3.1 ps in every mode and corner, and the static drop is 2.42 mV (0.346% against 0.5%) on the 2.7 um M5 grid. Power, parasitics, DRC, grid, macros, equivalence, gate simulation and every function check pass; utilization is 54.4% of the core, 31.6 mW. The own port clock check on the final database passes the four SRAM leads at both corners (103.3 to 120.0 ps at SS, 48.4 to 63.4 ps at FF) and fails the port register skew (+65.0 ps at SS, +50.9 ps at FF at u_chain/u_demap/mod_q[0]). The short, the port register skew and the two slews are on signoff/pending; none of them was traced in this run.
 
+Registers off trunk clock nets (branch-cts-7, branch-grt-7, branch-route-6)
+---------------------------------------------------------------------------
+
+The port register skew and the res_valid clock slew of branch-signoff-6 come from registers that the tree builder hung on nets which also drive leaf buffers (runs/branch-eco.rst). The clock tree stage now moves each such register to the nearest leaf net right after the tree is built (flow/det_branch/cts_tree.tcl, with the rule in flow/det_branch/cts_sinks.tcl), and global route repairs slew and capacitance with 10% margin, for the AO21x1 net that reached 0.343 ns (flow/lib/grt.tcl). The branch was rebuilt from its clock tree on at 9d8ae9a, with `make branch-final-views branch-gds THREADS=8`.
+
+branch-cts-7 took 636 s::
+
+    cts tree: store_we_q$_SDFF_PN0_ moved from clknet_2_1__leaf_det_clk_regs to clknet_leaf_13_det_clk_regs (clkbuf_leaf_13_det_clk_regs, 15.4 um away)
+    cts tree: u_chain/res_valid$_SDFF_PN0_ moved from clknet_2_2__leaf_det_clk_regs to clknet_leaf_27_det_clk_regs (clkbuf_leaf_27_det_clk_regs, 29.2 um away)
+    cts tree: 4 registers moved off trunk clock nets
+    cts: WNS 0.0 ps, TNS 0.0 ps
+    cts: hold WNS 9.7 ps
+
+The two others are the u_demap registers that branch-eco-6 found. The SRAM leads came to 107.8 to 120.7 ps at SS and 46.2 to 50.5 ps at FF.
+
+branch-grt-7 took 3,636 s, against 1,432 s for branch-grt-6, since two probe sessions of the top ran beside it; global routing itself took 6 min 23 s and left no overflow. Slew repair added 2 buffers. Setup repair took the 302 endpoints from -49.0 to +0.0 ps (53 buffers, 168 cells sized up), and hold repair then found 660 endpoints and added 688 buffers; after legalization the stage read::
+
+    grt: WNS -30.4 ps, TNS -46.9 ps
+    grt: hold WNS 7.1 ps
+
+branch-route-6 routed it in rounds at 8 threads. Round 0 took its 30 passes in 2 h 23 min (15,262 violations after the first pass, 74 after the 13th, 13 after the 14th, 3 from the 28th on) and left three, all at the west pin edge on M3: two spacings to VSS at x 3.585 um (y 14.056 and 15.136 um) and one short to VDD at x 3.687 um (y 13.213 um), the same kind as branch-route-5's one short. Repair round 1 again routed the whole die anew (1,720 violations after its first pass, 15 min 33 s), and was stopped by hand for the same reason as in branch-route-5; round 0's database was moved to route.odb by hand, which is what the stage does with a round it sets aside, and the make then went on from the ECO stage. A repair round costs a whole detailed route on this block, so the branch should route in one round; that setting changes the route stage's inputs and waits for the next branch route.
+
+The ECO stage (branch-eco-10, 296 s) took off the three supply via stacks beside the violations, by the short rule, which now also covers a spacing between a signal and a supply stack (flow/det_branch/eco_edits.tcl)::
+
+    eco-fix: before the edits setup WNS -51.6 ps, hold WNS -5.6 ps
+    eco-fix: metal spacing net:net3790 net:VSS on M3 at (3.585, 14.056) um: 4 shapes of the VSS via stack taken off
+    eco-fix: metal spacing net:VSS net:net3907 on M3 at (3.585, 15.136) um: 4 shapes of the VSS via stack taken off
+    eco-fix: short net:VDD net:net8860 on M3 at (3.687, 13.213) um: 4 shapes of the VDD via stack taken off
+    eco: 34 cells faster, 90 slower; SL 34 of 75030 cells (0.0%)
+    eco-judge: setup WNS -0.3 ps on 1 endpoints, hold WNS 3.2 ps on 0 endpoints
+
+The one setup miss is elem_data[173] into its pin register u_elem_data_pin/q[173] through five hold buffers, all already SLVT. That register's clock arrives at 253.6 ps at SS against the 321.9 ps to which the input budget refers, 68.3 ps early, which is over the port register skew limit of 47.2 ps as well.
+
+The finish stage, the GDS and the three views (one corner a session) followed in the same make. `signoff run signoff/det_branch.toml -j 8 --record` then took 23 min 44 s (branch-signoff-7), beside the top's tree stage::
+
+    PASS  slack        54 of 54 items passed, 412 s
+    OPEN  electrical   16 of 19 items passed, 407 s
+            fail slew/func/SS: 1 pins over; worst u_chain/u_gain_operand/q[1]$_DFF_P_/D 0.3243 ns (at most 0.32)
+    OPEN  clocks       12 of 15 items passed, 912 s
+            fail slew/func/TT: 61.388 ps (at most 60), u_chain/u_e4/q[181]$_DFF_P_/CLK; 2 of 5734 pins over
+    PASS  routing      6 of 6 items passed, 1347 s
+    PASS  ir           2 of 2 items passed, 1399 s
+    PASS  drc          3 of 3 items passed, 1424 s
+    SIGNOFF OPEN det_branch (not signed off): 25 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup is +4.0 ps and hold +3.2 ps; the ECO stage's own judge had read -0.3 ps on one input path. The port register skew now passes (41.3 ps at SS against 47.2 ps, worst u_chain/u_demap/mod_q[0] at 336.4 ps against the mean of 295.2 ps), as does the res_valid clock slew; routing and LVS pass with the three supply stacks taken off, and the static drop is 2.33 mV (0.333%). Utilization is 54.4% and power 31.5 mW. Open are two clock pins at 61.4 ps of slew at TT (u_chain/u_e4/q[181]) and one data pin at 0.3243 ns at SS (u_chain/u_gain_operand/q[1]/D), each in all three modes; neither was traced. The own port clock check on the final database (port-clock-branch-7, `python3 scripts/checks/port_clock.py det_branch ...` as the post-layout checks call it) passed all 21 items::
+
+    PASS  port registers det_clk slow: 536 from 281.6 to 342.6 ps (spread 61.0), mean insertion 303.3 ps over 5734 registers, worst +39.3 ps at u_chain/u_demap/mod_q[0]$_SDFF_PN0_/CLK (limit 47.2)
+    PASS  port registers det_clk fast: 536 from 173.8 to 214.4 ps (spread 40.6), mean insertion 184.5 ps over 5734 registers, worst +29.9 ps at u_chain/u_demap/mod_q[0]$_SDFF_PN0_/CLK (limit 47.2)
+
+with the SRAM leads at 102.0 to 128.7 ps at SS and 47.1 to 68.3 ps at FF. The layout picture below is of this branch.
+
 .. image:: branch_route.png

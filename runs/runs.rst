@@ -591,6 +591,72 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      - 75,043
      -
      - :doc:`branch-eco`
+   * - branch-cts-7
+     - det_branch
+     - registers off trunk clock nets (four moved)
+     - 0.0
+     - 0
+     - +9.7
+     -
+     -
+     -
+     -
+     - :doc:`branch-route`
+   * - branch-grt-7
+     - det_branch
+     - global route of branch-cts-7, slew repair with 10% margin
+     - -30.4
+     - -47
+     - +7.1
+     - 0
+     -
+     -
+     -
+     - :doc:`branch-route`
+   * - branch-route-6
+     - det_branch
+     - detailed route in rounds; round 0 of 30 passes kept, repair round stopped by hand
+     -
+     -
+     -
+     -
+     - 3 (two M3 spacings to VSS, one M3 short to VDD, at the west pin edge)
+     -
+     -
+     - :doc:`branch-route`
+   * - branch-eco-10
+     - det_branch
+     - the three supply via stacks taken off, then the swap
+     - -0.3 (-51.6 before)
+     -
+     - +3.2 (-5.6 before)
+     -
+     - 0
+     - 75,030
+     -
+     - :doc:`branch-route`
+   * - top-cts-16
+     - det_top
+     - as top-cts-15, HB delay cells free for the second hold repair
+     - -4.1
+     - -7
+     - +8.9 (3,992 hold buffers)
+     -
+     -
+     -
+     -
+     - :doc:`top-cts`
+   * - top-grt-10
+     - det_top
+     - global route of top-cts-16, double-width clock nets, setup and hold repair
+     - -14.0 (-78.3 before repair)
+     - -62
+     - +7.6 (-26.1 before repair)
+     - 0
+     -
+     -
+     -
+     - :doc:`top-cts`
 
 Placement runs leave the hold, overflow and DRC columns empty except where the placed report gave a figure. The det_top placement runs time the branches through an estimated view written from the placed branch database, so every top figure there is an estimate. The figures of top-route-2 are those of its sign-off run, with the routed clock trees and extracted parasitics; the branches are timed there by their routed views.
 
@@ -605,4 +671,5 @@ Other runs
 - route-rounds-test-1: the route stage's rounds, resume and stamp refusal on a small block of the installed flow's examples (:doc:`branch-route`).
 - branch-ir-probe-1 and 2: static drop of branch-cts-4 and branch-cts-5 with the same estimated power, 1.28 and 0.72 mV (:doc:`branch-route`).
 - top-grt-probe-1 to 5: the global router's M6 and M7 capacity over the branches with the abstract as built and with its obstructions cut back (:doc:`top-cts`).
+- top-grt-probe-6 to 10: global route of top-cts-15 and top-cts-16 without repair, with each register's clock arrival and each clock net's guides dumped before and after; probe 8 (clock nets on M6 and M7 only) was stopped in the router's congestion iterations (:doc:`top-cts`).
 - top-cts-probe-1 to 9 and top-cts-trial-1: clock tree trials on the new floorplan's placements (:doc:`top-floorplan`).

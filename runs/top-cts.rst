@@ -292,6 +292,30 @@ top-cts-16 ran the tree stage with the freed HB cells on top-cts-15's placement 
 
 The second repair met hold with 3,145 buffers against 6,752 and left setup at -4.1 ps against -31.3 ps; the stage now adds 3,992 hold buffers in all against 7,599. The count of HB cells is higher than the buffers inserted, since the repair also sized earlier hold buffers into HB cells.
 
+Global route with the double-width clock nets (top-grt-probe-10, top-grt-10)
+---------------------------------------------------------------------------
+
+top-grt-probe-10 routed top-cts-16 globally with the rule, without repair, at 7 threads (global routing 8 min 21 s, 15 congestion iterations, no overflow)::
+
+    probe cts: hold 8.938988474063498 setup -4.1215919730875
+    probe grt: hold -26.087715425551522 setup -78.32023949592406
+
+201 endpoints lay under 0 ps of hold (2,291 on top-cts-15 without the rule), the worst u_list/list_bits[10] from u_list/near_bits[1]. The register arrivals at FF moved from the tree stage by -45.7 to +19.2 ps (80% between -32.5 and -7.5 ps, median -16.9 ps), with none of top-grt-probe-9's late leaf nets left.
+
+top-grt-10 then ran the global route stage on top-cts-16 as committed (825fa42), with setup and hold repair, at 7 threads in 3,149 s::
+
+    clock nets of double width: 534
+    Total          7616752       1570650           20.62%             0 /  0 /  0
+           0* | ... |  -78.320 |  -114905.5 |    -4961.0 |    256 | u_prior_in/ready_q$_SDFF_PP1_/D
+        final | ... |  -10.219 |  -110557.1 |      -28.0 |      7 | u_list/g_cancel\[1\].iq\[22\]$_DFF_P_/D
+    [INFO RSZ-0046] Found 890 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -26.088 | -1272.416 | u_list/list_bits[10]$_DFF_P_/D
+    final |       0 |       6 |            0 |    +0.1% |   8.697 |   0.000 | u_bus_south/cand_sym[37]$_DFF_P_/SI
+    grt: WNS -14.0 ps, TNS -61.7 ps
+    grt: hold WNS 7.6 ps
+
+Setup repair took about 17 minutes (288 buffers, 415 cells sized up) against about 55 minutes in top-grt-9, and hold repair, which found 890 endpoints under its 10 ps margin (worst -26.1 ps), ended at +8.7 ps after 6 buffers, with a warning that not every endpoint reached the margin (RSZ-0064). How 6 buffers cleared that much was not traced. With no overflow, hold met and setup 14.0 ps short on global-route parasitics, this is the first global route of the top that is ready for detailed routing. It is a trial on the views of branch-eco-9; the same stages on the rebuilt branch's views (branch-eco-10) were started at 825fa42 in the build folder (top-cts-17 and top-grt-11) and had not ended when this record was committed.
+
 Not done
 --------
 

@@ -36,7 +36,10 @@ if {$eco_routed_edits} {
 # the M3 pad of the VDD stack at x 3.672 um, y 17.0 um, 3 nm from the west
 # pin edge), the stack's vias and pads at that point come off; the rail
 # keeps its other stacks, 2.7 um apart, and the signal keeps its wire.
-# Any other violation fails the stage.
+# A spacing violation between a signal and such a stack takes the same fix
+# (the route rebuilt at 9d8ae9a left two on M3 at x 3.585 to 3.600 um
+# against VSS, beside a short against VDD at x 3.687 um). Any other
+# violation fails the stage.
 set drc_report [report_file route.drc.rpt]
 if {![file exists $drc_report]} {
     fail "the route's violation report $drc_report is missing"
@@ -68,7 +71,7 @@ foreach violation $violations {
             set supply $name
         }
     }
-    if {$type ne "Short" || $supply eq "" || $layer ni {M3 M4}} {
+    if {$type ni {Short {Metal Spacing}} || $supply eq "" || $layer ni {M3 M4}} {
         fail "route violation $type on $layer at ($x1, $y1) between $sources has no ECO rule"
     }
     # The stack's shapes: vias, and pads that are neither rail nor strap,
@@ -92,13 +95,13 @@ foreach violation $violations {
         }
     }
     if {[llength $stack] == 0} {
-        fail "no via stack of $supply at the short on $layer at ($x1, $y1)"
+        fail "no via stack of $supply at the [string tolower $type] on $layer at ($x1, $y1)"
     }
     foreach box $stack {
         odb::dbSBox_destroy $box
         incr removed
     }
-    puts [format "eco-fix: short %s on %s at (%.3f, %.3f) um: %d shapes of the %s via stack taken off" \
+    puts [format "eco-fix: [string tolower $type] %s on %s at (%.3f, %.3f) um: %d shapes of the %s via stack taken off" \
         $sources $layer $x1 $y1 [llength $stack] $supply]
 }
 puts "eco-fix: [llength $violations] route violations, $removed supply shapes taken off"
