@@ -8,7 +8,7 @@ VIRGA-DET is the 4x4 list-based soft-cancellation MIMO detector of an NR handset
 
 ![det_top placed on the closure floorplan (top-place-9)](runs/top_place.png)
 
-The design is **not signed off**. det_branch's last whole `signoff run` (branch-signoff-7: branch-route-6 with the ECO branch-eco-10, at 825fa42) ends SIGNOFF OPEN with 25 checks passing: slack (+4.0 ps setup, +3.2 ps hold), IR drop, power, DRC, LVS, routing, the port register skew and every function check pass, and two clock pins' slew at TT (61.4 ps against 60 ps) and one data pin's slew at SS (0.3243 ns against 0.32 ns) are open, each on signoff/pending. det_top's last whole run is still that of the first full pass (top-route-3, SIGNOFF OPEN, 18 passed). Their figures are in runs/signoff.csv. Both levels are being rebuilt for closure:
+The design is **not signed off**. det_branch's last whole `signoff run` (branch-signoff-7: branch-route-6 with the ECO branch-eco-10, scripts of 917f514) ends SIGNOFF OPEN with 25 checks passing: slack (+4.0 ps setup, +3.2 ps hold), IR drop, power, DRC, LVS, routing, the port register skew and every function check pass, and two clock pins' slew at TT (61.4 ps against 60 ps) and one data pin's slew at SS (0.3243 ns against 0.32 ns) are open, each on signoff/pending. det_top's last whole run is still that of the first full pass (top-route-3, SIGNOFF OPEN, 18 passed). Their figures are in runs/signoff.csv. Both levels are being rebuilt for closure:
 
 - det_top has a new floorplan (runs/top-floorplan.rst): the channels keep their rows for repeaters and clock buffers, the die is 346.8 x 405.6 um (140,668 um2 against the goal of 142,000), det_rst_n crosses the stack on a repeater chain along the middle channel, and det_clk has a designed tree with a repeater chain of its own for each branch clock pin. Placement came to -16.4 ps of setup (top-place-9, against -113.9 ps in top-place-7), the clock tree put the branch leads in range (top-cts-7) and global route had no overflow (top-grt-3, WNS -234.5 ps, hold -199.1 ps). The worst paths there start at north band registers whose clock leaves were fed across u_branch0; the flow now gives the north band a subtree of its own, which has been judged on a probe only. The top has not been routed on the new floorplan. Trials on a rebuilt placement (top-place-10, runs/top-cts.rst) found two causes of the global route misses: the global router blocks the layer above a block's top obstruction, so no net could use M7 over the branches and the north clock arm ran round the stack (top-grt-5: WNS -520.7 ps, hold -468.7 ps), and registers behind clock gates arrived at 489 to 714 ps at SS against 430 to 569 ps ungated (top-cts-9, 20,401 hold buffers). With the gates hung again by their registers' mean arrival and M7 opened over the branches for global route, global route read WNS -220.5 ps (det_rst_n to llr_valid), TNS -14,391 ps against -865,418 ps, and hold -201.7 ps at one SRAM whose clock pin found no late enough net (top-cts-10 with 11,421 hold buffers, top-grt-6); these trials were timed with views of the global-routed branch. The det_rst_n miss ran through the reset synchronizers' test-mode bypass, which the flow timed with test_mode free; with test_mode held at 0 after the tree the reset paths meet, and global route reads -92.3 ps inside u_list (skew between two gated subtrees) and hold -159.4 ps (top-cts-12, top-grt-7). A probe then showed the gate balance undone after it by the later steps of the tree stage (-25 to +91 ps, top-cts-13). Two probes on top-cts-12 and top-grt-7 then traced the drift between the tree stage and global route. The register arrivals moved by +35 to +63 ps in the west region and by about 5 ps in the north band, and the drift sat in one net below the west subtree's root: the lead step had hung two SRAM clock pins on it, 144 and 74 um away, which gave 94.3 ps of wire at SS after the tree and 157.9 ps at global route. Each top SRAM clock pin now gets a buffer of its own at the driver of the net it taps (runs/top-cts.rst). On the placement rebuilt at 0c888f4 (top-cts-14, a trial with branch-route-5's views), hold repair then added 847 buffers against 12,960, and the gates kept their balance to the end of the stage (-12.4 to +7.7 ps of drift against -25 to +91 ps). The tree stage read setup -4.1 ps and hold -89.4 ps, and global route read -76.3 ps and hold -93.7 ps with no repair (top-grt-8, a trial). At global route, 35 of 409 port registers lay more than 47.2 ps from the mean, most of them u_llr's, up to 138.9 ps early at SS. The stage's own hold repair stopped early there (RSZ-0064), while a fresh session on its database reached the margin with 6,499 buffers, so the stage's end hook now repairs hold a second time. Global route now repairs setup and hold at the top too.
 - det_branch was rebuilt from its clock tree with no register left on a trunk clock net and with slew repair at 10% margin at global route (branch-cts-7 to branch-eco-10, runs/branch-route.rst). Its sign-off (branch-signoff-7) now passes the port register skew (41.3 ps at SS) and the own port clock check passes at both corners (+39.3 ps at SS, +29.9 ps at FF; SRAM leads 102.0 to 128.7 ps at SS and 47.1 to 68.3 ps at FF). The route's repair round again routed the whole die anew and was stopped by hand; round 0's database was taken, as in branch-route-5.
@@ -24,22 +24,22 @@ The design is **not signed off**. det_branch's last whole `signoff run` (branch-
 | LLRs against the bit-exact model | every beat | all twelve top runs and both det_branch runs pass | `signoff run` of det_branch, branch-route-2 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29/30, 20/20 (`signoff --only bench,coverage,mutants` at 364a7c6; the survivor leaves the synchronizer's second stage unreset); branch 30/30, 20/20 | branch: whole sign-off run of branch-route-2 |
 | Coverage, lines and branches | 90% | top 99.1%, 98.6% (same run at 364a7c6); branch 100%, 98.9% | branch: whole sign-off run of branch-route-2 |
-| det_branch setup at SS, routed | WNS 0 at 0.943 ns | +4.0 ps (signoff; -51.6 ps before the ECO's swap) | branch-route-6 with branch-eco-10, branch-signoff-7 (825fa42) |
-| det_branch hold, routed | 0 | +3.2 ps, every mode and corner (signoff) | branch-route-6 with branch-eco-10, branch-signoff-7 (825fa42) |
+| det_branch setup at SS, routed | WNS 0 at 0.943 ns | +4.0 ps (signoff; -51.6 ps before the ECO's swap) | branch-route-6 with branch-eco-10, branch-signoff-7 (917f514) |
+| det_branch hold, routed | 0 | +3.2 ps, every mode and corner (signoff) | branch-route-6 with branch-eco-10, branch-signoff-7 (917f514) |
 | det_top setup at SS | WNS 0 | new floorplan: -4.1 ps after the tree, -14.0 ps after repair at global route with no overflow (trials on branch-eco-9's views, est.); first pass: -212.1 ps routed (signoff) | top-cts-16, top-grt-10 (825fa42); top-route-3 |
 | det_top hold | 0 | new floorplan: +8.9 ps after the tree with 3,992 hold buffers, +7.6 ps after repair at global route (trials, est.); first pass: -245.1 ps at SS, -285.5 ps in shift (signoff) | top-cts-16, top-grt-10; top-route-3 |
 | det_top mean register insertion, det_clk, SS | one target for all regions | 566.6 ps (tree stage), branch clock pins 346.1 to 359.2 ps ahead against 339.5 to 369.5; first pass 598.9 ps routed, port registers 388.4 to 713.1 ps | top-cts-7; top-route-3 |
 | det_top port register skew, det_clk | at most 47.2 ps | 205.5 ps at SS (signoff) | top-route-3 |
-| SRAM clock lead, branch | 15 to 140 ps at SS, 40 to 150 ps at FF (specification, SRAM clock lead) | 102.0 to 128.7 ps at SS, 47.1 to 68.3 ps at FF (own port clock check on the final database) | branch-route-6 with branch-eco-10 (825fa42), port-clock-branch-7 |
+| SRAM clock lead, branch | 15 to 140 ps at SS, 40 to 150 ps at FF (specification, SRAM clock lead) | 102.0 to 128.7 ps at SS, 47.1 to 68.3 ps at FF (own port clock check on the final database) | branch-route-6 with branch-eco-10 (917f514), port-clock-branch-7 |
 | Cells, det_branch | planned 69,000 (limit 84,000 synthesized) | 69,016 synthesized, 66,626 routed buffers and ties aside | branch-route-2 |
 | Cells, det_top own logic | limit 72,000 (ceiling 108,000 synthesized) | 82,256 synthesized (5a26e8a); 79,163 routed, buffers and ties aside | synthesis at 5a26e8a; top-route-3 |
 | Die, det_top | goal at most 142,000 um2 | 140,668 um2 (346.8 x 405.6 um); first pass 153,460 um2 | top-place-9; top-route-3 |
 | Partition utilization | 54% +/- 2 | 54.4% after routing (261.68 x 88.02 um core) | branch-route-6, branch-signoff-7 |
 | Channels between partitions | at most 12 um, repeaters and clock buffers only | 11.99 um; 253 repeaters and clock buffers after placement, logic moved out | top-place-9 |
 | SLVT share | at most 25% | 0% at both levels and overall | layout_targets on top-route-3 and branch-route-2 |
-| IR drop, det_branch | at most 0.5% | 0.333% (2.33 mV), signoff | branch-route-6, branch-signoff-7 (825fa42) |
+| IR drop, det_branch | at most 0.5% | 0.333% (2.33 mV), signoff | branch-route-6, branch-signoff-7 (917f514) |
 | IR drop, det_top | at most 2.5% | VDD 3.55%, VSS 3.74% (signoff) on the first grid; new grid estimated at 10.2 and 9.4 mV (1.46%, 1.34%) on top-route-3's layout and power | top-route-3; top-ir-1 |
-| DRC, LVS, antenna, routing, grid, macros, det_branch | clean | DRC, LVS, routing, grid and macros pass (the route's three supply-stack violations fixed by the ECO); antenna N/A (the kit has no rules) | branch-route-6 with branch-eco-10, branch-signoff-7 (825fa42) |
+| DRC, LVS, antenna, routing, grid, macros, det_branch | clean | DRC, LVS, routing, grid and macros pass (the route's three supply-stack violations fixed by the ECO); antenna N/A (the kit has no rules) | branch-route-6 with branch-eco-10, branch-signoff-7 (917f514) |
 | DRC, LVS, routing, det_top | clean | DRC pass (no marker in the windows the deck ran); LVS: no short, 20 untapped n-wells; 15 router violations; grid and macros pass, antenna N/A | top-route-3 |
 | Power, det_branch workload | estimate | 31.5 mW | branch-route-6 (signoff) |
 | Power, det_top with four branches, workload | estimate | 200.1 mW | top-route-3 |
