@@ -1,10 +1,13 @@
 # Route bounds of the top, read by the route stage.
 # top-route-2 (14 threads) took 2 h 34 min for four passes and left 75
-# violations after the fourth; each pass after the first is a fraction of
-# it. Round 0 therefore stops after four passes, so that it fits in one
-# session beside the stages before it, and each later round routes again
-# the nets around the violations left, in at most four passes, and saves.
-set design(route_first_iterations) 4
+# violations after the fourth, and top-route-3 stopped after its four with
+# 22. On the branch a repair round, which reads the routed database in a new
+# session, routed the whole die anew (branch-route-5 and 6: 1,109 and 1,720
+# violations after its first pass against 1 and 3 before it), so a round
+# costs a whole route. The top therefore routes in one round until the
+# router converges (at most 64 passes); the branch's round 0 of 30 passes
+# took 2 h 23 min at 8 threads and left 3 from its 28th pass on.
+set design(route_first_iterations) 64
 set design(route_repair_iterations) 4
-set design(route_repair_rounds) 8
+set design(route_repair_rounds) 0
 set design(route_repair_reach) 1.0
