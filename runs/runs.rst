@@ -657,6 +657,17 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      -
      -
      - :doc:`top-cts`
+   * - top-cts-17
+     - det_top
+     - as top-cts-16, on the views of branch-eco-10 (build folder)
+     - -4.1
+     - -7
+     - +8.9 (3,992 hold buffers)
+     -
+     -
+     -
+     -
+     - :doc:`top-cts`
 
 Placement runs leave the hold, overflow and DRC columns empty except where the placed report gave a figure. The det_top placement runs time the branches through an estimated view written from the placed branch database, so every top figure there is an estimate. The figures of top-route-2 are those of its sign-off run, with the routed clock trees and extracted parasitics; the branches are timed there by their routed views.
 

@@ -314,7 +314,16 @@ top-grt-10 then ran the global route stage on top-cts-16 as committed (825fa42),
     grt: WNS -14.0 ps, TNS -61.7 ps
     grt: hold WNS 7.6 ps
 
-Setup repair took about 17 minutes (288 buffers, 415 cells sized up) against about 55 minutes in top-grt-9, and hold repair, which found 890 endpoints under its 10 ps margin (worst -26.1 ps), ended at +8.7 ps after 6 buffers, with a warning that not every endpoint reached the margin (RSZ-0064). How 6 buffers cleared that much was not traced. With no overflow, hold met and setup 14.0 ps short on global-route parasitics, this is the first global route of the top that is ready for detailed routing. It is a trial on the views of branch-eco-9; the same stages on the rebuilt branch's views (branch-eco-10) were started at 825fa42 in the build folder (top-cts-17 and top-grt-11) and had not ended when this record was committed.
+Setup repair took about 17 minutes (288 buffers, 415 cells sized up) against about 55 minutes in top-grt-9, and hold repair, which found 890 endpoints under its 10 ps margin (worst -26.1 ps), ended at +8.7 ps after 6 buffers, with a warning that not every endpoint reached the margin (RSZ-0064). How 6 buffers cleared that much was not traced. With no overflow, hold met and setup 14.0 ps short on global-route parasitics, this is the first global route of the top that is ready for detailed routing. It is a trial on the views of branch-eco-9. The same stages then ran on the rebuilt branch's views (branch-eco-10) in the build folder, by `make top-grt THREADS=7` at 825fa42. top-cts-17 took 2,228 s and repeated top-cts-16 within a buffer::
+
+    branch clock feed u_branch0: 7 stages, lead 331.9 ps at SS (plan 316.0 to 346.0)
+    [INFO RSZ-0032] Inserted 848 hold buffers.
+    cts: WNS -4.1 ps, TNS -7.4 ps
+    cts: hold WNS -89.4 ps
+    [INFO RSZ-0032] Inserted 3144 hold buffers.
+    cts end: setup WNS -4.1 ps, hold WNS 8.9 ps after the second hold repair
+
+Its global route (top-grt-11) had not ended when this record was committed.
 
 Not done
 --------

@@ -51,7 +51,7 @@ Top figures at placement rest on the placed branch's estimated view and are esti
 
 signoff/pending lists every miss of the last whole runs with its figure. The work towards closure stands as follows.
 
-- det_top, not yet routed on the new floorplan. Probes on top-cts-15 found the whole hold loss between the tree stage and global route (+7.9 to -79.0 ps) before any repair: the west subtree's upper clock nets detoured through the congested west region, and the west registers came 60 to 100 ps later at FF (top-grt-probe-6, 7). The clock nets that clock no register now take double width and spacing at global route, and the tree stage's second hold repair may use the HB delay cells. On the views of branch-eco-9 that gave setup -4.1 ps and hold +8.9 ps after the tree with 3,992 hold buffers (top-cts-16, against 7,599), and -14.0 ps and +7.6 ps after repair at global route, with no overflow and 17 minutes of setup repair (top-grt-10). The same stages on the rebuilt branch's views (top-cts-17, top-grt-11) were running in the build folder when this was committed. Still open before a route: the gate balance (45 of 124 gates more than 15 ps from the mean in top-cts-14), SRAM leads under 40 ps at FF for far taps, u_llr's port registers early at global route, and the clock gates and leaf buffers that the placer puts in the 5 um port band west of the SRAM column, so that the subtree crosses the column.
+- det_top, not yet routed on the new floorplan. Probes on top-cts-15 found the whole hold loss between the tree stage and global route (+7.9 to -79.0 ps) before any repair: the west subtree's upper clock nets detoured through the congested west region, and the west registers came 60 to 100 ps later at FF (top-grt-probe-6, 7). The clock nets that clock no register now take double width and spacing at global route, and the tree stage's second hold repair may use the HB delay cells. On the views of branch-eco-9 that gave setup -4.1 ps and hold +8.9 ps after the tree with 3,992 hold buffers (top-cts-16, against 7,599), and -14.0 ps and +7.6 ps after repair at global route, with no overflow and 17 minutes of setup repair (top-grt-10). On the rebuilt branch's views the tree stage gave the same figures (top-cts-17); its global route (top-grt-11) was running when this was committed. Still open before a route: the gate balance (45 of 124 gates more than 15 ps from the mean in top-cts-14), SRAM leads under 40 ps at FF for far taps, u_llr's port registers early at global route, and the clock gates and leaf buffers that the placer puts in the 5 um port band west of the SRAM column, so that the subtree crosses the column.
 - The regions are not fenced. The crossing table (specification, Crossings, from top-place-9) finds 65 crossing rows over 373 nets, 41 of them not launched and captured by registers, mostly because the prior converter, the prior transport, u_run and u_smp straddle region boundaries.
 - det_branch (branch-signoff-7, SIGNOFF OPEN with 25 passed): two clock pins reach 61.4 ps of slew at TT against 60 ps (worst u_chain/u_e4/q[181]) and one data pin 0.3243 ns at SS against 0.32 ns (u_chain/u_gain_operand/q[1]/D); neither was traced. The port register skew (41.3 ps at SS) and the res_valid clock slew of branch-signoff-6 are fixed at their cause, the registers on trunk clock nets, in the clock tree stage. The route stage's repair round routes the whole die anew on this block (about 15 minutes a pass at 8 threads), so the branch should route in one round; that setting changes the route stage's inputs and waits for the next branch route.
 - The ECO stage runs a level's own edits first and then swaps threshold voltages by slack (branch-eco-9: the short's supply stack taken off, setup -43.2 to +14.6 ps, hold -3.0 to +3.1 ps, 12 SLVT cells of 75,043); the finish stage takes its result and fills with every flavor of the fill cells. The repair mode (branch-eco-1 to 3) stopped on DRT-1231 and is not used. det_top has no ECO settings yet.
@@ -94,7 +94,7 @@ These scripts measure what `signoff` does not. Each refuses a bad input (scripts
 
 The project needs the machine's `signoff` command, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with NumPy and pytest (and matplotlib for the IR map picture, scripts/tech/ir_map.py), and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
-- Test command (CI): `make ci`. It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the branch flow through stitching, the top's synthesis, the withdrawn-macro check, `signoff run --early` at both levels, the floorplan and scan target check and the short four-state and scan shift checks, in four lanes side by side after the kit, and ends with a line `N passed, N failed`. The last CI on the machine of record took 3,025 s in one line of steps. With the lanes, `.ci/run` with an empty HOME passed 13 of 13 steps in 911 s on this machine with nothing else running (ci-E, at f8e3d0d), the top's function checks being the longest lane, and in 956 s from a fresh clone at 18c9b04 while one global route ran beside it (ci-F).
+- Test command (CI): `make ci`. It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the branch flow through stitching, the top's synthesis, the withdrawn-macro check, `signoff run --early` at both levels, the floorplan and scan target check and the short four-state and scan shift checks, in four lanes side by side after the kit, and ends with a line `N passed, N failed`. The last CI on the machine of record took 3,025 s in one line of steps. With the lanes, `.ci/run` with an empty HOME passed 13 of 13 steps in 911 s on this machine with nothing else running (ci-E, at f8e3d0d), the top's function checks being the longest lane, in 956 s from a fresh clone at 18c9b04 while one global route ran beside it (ci-F), and in about 878 s from a fresh clone at 917f514 beside the top's clock tree stage (ci-G, 13 of 13).
 - Full build and sign-off: `make signoff` builds both levels to GDS, runs `signoff run` on det_branch and then det_top, and runs the own checks. `make handoff` runs scripts/handoff/build_handoff.sh, which collects GDS, the branch abstract, Liberty for each corner checked against the routed branch's own timing, netlists with and without fill and taps, SPEF for each corner, the SDC by mode and a manifest under build/handoff (handoff-1 on the first-pass databases: 21 items failed, runs/handoff.rst). `THREADS` sets the thread count, 8 by default.
 - Stages one at a time: `make branch-place`, `branch-cts`, `branch-grt`, `branch-route`, `branch-final`, `branch-gds`, `branch-final-views`, and the same with `top-`. `make branch-eco` runs the ECO stage, a threshold-voltage swap on the routed database judged afresh in a session of its own; the branch's finish stage takes its result (design(final_source) in the level's setup).
 - Model and cases: `python3 -m pytest -q model` and `python3 model/gen_cases.py`.
