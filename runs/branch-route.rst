@@ -325,7 +325,7 @@ The finish stage, the GDS and the three views (one corner a session) followed in
     PASS  drc          3 of 3 items passed, 1424 s
     SIGNOFF OPEN det_branch (not signed off): 25 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-Setup is +4.0 ps and hold +3.2 ps; the ECO stage's own judge had read -0.3 ps on one input path. The port register skew now passes (41.3 ps at SS against 47.2 ps, worst u_chain/u_demap/mod_q[0] at 336.4 ps against the mean of 295.2 ps), as does the res_valid clock slew; routing and LVS pass with the three supply stacks taken off, and the static drop is 2.33 mV (0.333%). Utilization is 54.4% and power 31.5 mW. Open are two clock pins at 61.4 ps of slew at TT (u_chain/u_e4/q[181]) and one data pin at 0.3243 ns at SS (u_chain/u_gain_operand/q[1]/D), each in all three modes; neither was traced. The own port clock check on the final database (port-clock-branch-7, `python3 scripts/checks/port_clock.py det_branch ...` as the post-layout checks call it) passed all 21 items::
+Setup is +4.0 ps and hold +3.2 ps; the ECO stage's own judge had read -0.3 ps on one input path. The port register skew now passes (41.3 ps at SS against 47.2 ps, worst u_chain/u_demap/mod_q[0] at 336.4 ps against the mean of 295.2 ps), as does the res_valid clock slew; routing and LVS pass with the three supply stacks taken off, and the static drop is 2.33 mV (0.333%). Utilization is 54.4% and power 31.5 mW. Open are two clock pins at 61.4 ps of slew at TT (u_chain/u_e4/q[181]) and one data pin at 0.3243 ns at SS (u_chain/u_gain_operand/q[1]/D), each in all three modes. A probe of the final database (branchslew-ss and branchslew-tt) found the data pin's driver, u_chain/_65836_ (AO21x1), at (151.7, 51.8) um, about 70 um east of its register at (82.5, 52.9) um, and the clock pins on the leaf net clknet_leaf_7_u_chain/u_e4/gated_clk; neither was traced further. The own port clock check on the final database (port-clock-branch-7, `python3 scripts/checks/port_clock.py det_branch ...` as the post-layout checks call it) passed all 21 items::
 
     PASS  port registers det_clk slow: 536 from 281.6 to 342.6 ps (spread 61.0), mean insertion 303.3 ps over 5734 registers, worst +39.3 ps at u_chain/u_demap/mod_q[0]$_SDFF_PN0_/CLK (limit 47.2)
     PASS  port registers det_clk fast: 536 from 173.8 to 214.4 ps (spread 40.6), mean insertion 184.5 ps over 5734 registers, worst +29.9 ps at u_chain/u_demap/mod_q[0]$_SDFF_PN0_/CLK (limit 47.2)
