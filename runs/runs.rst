@@ -668,6 +668,17 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      -
      -
      - :doc:`top-cts`
+   * - top-grt-11
+     - det_top
+     - global route of top-cts-17 as top-grt-10 (build folder)
+     - -72.0 (-58.8 before repair, -15.9 after setup repair)
+     - -2,624
+     - -14.6 (1,204 hold buffers)
+     - 0
+     -
+     -
+     -
+     - :doc:`top-cts`
 
 Placement runs leave the hold, overflow and DRC columns empty except where the placed report gave a figure. The det_top placement runs time the branches through an estimated view written from the placed branch database, so every top figure there is an estimate. The figures of top-route-2 are those of its sign-off run, with the routed clock trees and extracted parasitics; the branches are timed there by their routed views.
 

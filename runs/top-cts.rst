@@ -323,7 +323,16 @@ Setup repair took about 17 minutes (288 buffers, 415 cells sized up) against abo
     [INFO RSZ-0032] Inserted 3144 hold buffers.
     cts end: setup WNS -4.1 ps, hold WNS 8.9 ps after the second hold repair
 
-Its global route (top-grt-11) had not ended when this record was committed.
+Its global route (top-grt-11, 3,137 s) read, on the same scripts::
+
+       0* | ... |  -58.777 |  -114708.5 |    -4327.5 |    235 | u_list/operand_y\[21\]$_DFF_P_/D
+    final | ... |  -15.931 |  -110527.1 |      -31.1 |      3 | u_list/list_symbol\[13\]$_DFF_P_/D
+    [INFO RSZ-0046] Found 976 endpoints with hold violations.
+    final |       0 |    1204 |            0 |    +0.1% |  10.001 |   0.000 | u_bus_north/cand_sym[23]$_DFF_P_/D
+    grt: WNS -72.0 ps, TNS -2623.8 ps
+    grt: hold WNS -14.6 ps
+
+Against top-grt-10, hold repair here needed 1,204 buffers against 6, and after their legalization setup fell from -15.9 to -72.0 ps and hold from +10.0 to -14.6 ps. The worst hold endpoint is a north band register capturing a branch output (u_bus_north/cand_sym), so the rebuilt branch's views, the only input that differs, are the first suspect; this was not traced. Not ready for detailed routing.
 
 Not done
 --------
