@@ -328,11 +328,12 @@ Its global route (top-grt-11, 3,137 s) read, on the same scripts::
        0* | ... |  -58.777 |  -114708.5 |    -4327.5 |    235 | u_list/operand_y\[21\]$_DFF_P_/D
     final | ... |  -15.931 |  -110527.1 |      -31.1 |      3 | u_list/list_symbol\[13\]$_DFF_P_/D
     [INFO RSZ-0046] Found 976 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -30.313 | -1272.640 | u_list/rounded[31]$_DFF_P_/SI
     final |       0 |    1204 |            0 |    +0.1% |  10.001 |   0.000 | u_bus_north/cand_sym[23]$_DFF_P_/D
     grt: WNS -72.0 ps, TNS -2623.8 ps
     grt: hold WNS -14.6 ps
 
-Against top-grt-10, hold repair here needed 1,204 buffers against 6, and after their legalization setup fell from -15.9 to -72.0 ps and hold from +10.0 to -14.6 ps. The worst hold endpoint is a north band register capturing a branch output (u_bus_north/cand_sym), so the rebuilt branch's views, the only input that differs, are the first suspect; this was not traced. Not ready for detailed routing.
+Against top-grt-10, hold repair here needed 1,204 buffers against 6, and after their legalization setup fell from -15.9 to -72.0 ps and hold from +10.0 to -14.6 ps. Before hold repair the two runs were alike (worst -30.3 ps at u_list/rounded[31]/SI here, -26.1 ps there, total -1,272.6 and -1,272.4 ps), so why one repair took 1,204 buffers and the other 6 was not found. Not ready for detailed routing.
 
 Not done
 --------

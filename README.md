@@ -51,7 +51,7 @@ Top figures at placement rest on the placed branch's estimated view and are esti
 
 signoff/pending lists every miss of the last whole runs with its figure. The work towards closure stands as follows.
 
-- det_top, not yet routed on the new floorplan. Probes on top-cts-15 found the whole hold loss between the tree stage and global route (+7.9 to -79.0 ps) before any repair: the west subtree's upper clock nets detoured through the congested west region, and the west registers came 60 to 100 ps later at FF (top-grt-probe-6, 7). The clock nets that clock no register now take double width and spacing at global route, and the tree stage's second hold repair may use the HB delay cells. On the views of branch-eco-9 that gave setup -4.1 ps and hold +8.9 ps after the tree with 3,992 hold buffers (top-cts-16, against 7,599), and -14.0 ps and +7.6 ps after repair at global route, with no overflow and 17 minutes of setup repair (top-grt-10). On the rebuilt branch's views the tree stage gave the same figures (top-cts-17); its global route (top-grt-11) needed 1,204 hold buffers against 6, after whose legalization it read setup -72.0 ps and hold -14.6 ps, so it is not yet ready for detailed routing; the worst hold endpoint captures a branch output in the north band, and the cause was not traced. Still open before a route: the gate balance (45 of 124 gates more than 15 ps from the mean in top-cts-14), SRAM leads under 40 ps at FF for far taps, u_llr's port registers early at global route, and the clock gates and leaf buffers that the placer puts in the 5 um port band west of the SRAM column, so that the subtree crosses the column.
+- det_top, not yet routed on the new floorplan. Probes on top-cts-15 found the whole hold loss between the tree stage and global route (+7.9 to -79.0 ps) before any repair: the west subtree's upper clock nets detoured through the congested west region, and the west registers came 60 to 100 ps later at FF (top-grt-probe-6, 7). The clock nets that clock no register now take double width and spacing at global route, and the tree stage's second hold repair may use the HB delay cells. On the views of branch-eco-9 that gave setup -4.1 ps and hold +8.9 ps after the tree with 3,992 hold buffers (top-cts-16, against 7,599), and -14.0 ps and +7.6 ps after repair at global route, with no overflow and 17 minutes of setup repair (top-grt-10). On the rebuilt branch's views the tree stage gave the same figures (top-cts-17); its global route (top-grt-11) needed 1,204 hold buffers against 6, after whose legalization it read setup -72.0 ps and hold -14.6 ps, so it is not yet ready for detailed routing; before hold repair it read as top-grt-10 did (-30.3 against -26.1 ps), and why its repair took 1,204 buffers against 6 was not found. Still open before a route: the gate balance (45 of 124 gates more than 15 ps from the mean in top-cts-14), SRAM leads under 40 ps at FF for far taps, u_llr's port registers early at global route, and the clock gates and leaf buffers that the placer puts in the 5 um port band west of the SRAM column, so that the subtree crosses the column.
 - The regions are not fenced. The crossing table (specification, Crossings, from top-place-9) finds 65 crossing rows over 373 nets, 41 of them not launched and captured by registers, mostly because the prior converter, the prior transport, u_run and u_smp straddle region boundaries.
 - det_branch (branch-signoff-7, SIGNOFF OPEN with 25 passed): two clock pins reach 61.4 ps of slew at TT against 60 ps (worst u_chain/u_e4/q[181]) and one data pin 0.3243 ns at SS against 0.32 ns (u_chain/u_gain_operand/q[1]/D, whose AO21x1 driver stands about 70 um away); neither was traced to its cause. The port register skew (41.3 ps at SS) and the res_valid clock slew of branch-signoff-6 are fixed at their cause, the registers on trunk clock nets, in the clock tree stage. The route stage's repair round routes the whole die anew on this block (about 15 minutes a pass at 8 threads), so the branch should route in one round; that setting changes the route stage's inputs and waits for the next branch route.
 - The ECO stage runs a level's own edits first and then swaps threshold voltages by slack (branch-eco-9: the short's supply stack taken off, setup -43.2 to +14.6 ps, hold -3.0 to +3.1 ps, 12 SLVT cells of 75,043); the finish stage takes its result and fills with every flavor of the fill cells. The repair mode (branch-eco-1 to 3) stopped on DRT-1231 and is not used. det_top has no ECO settings yet.
