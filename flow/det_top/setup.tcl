@@ -146,11 +146,17 @@ set design(channel_m2_adjustment) 0.9
 set design(route_iterations) 8
 
 # ECO
-# The ECO stage repairs the last violations on the routed database. Its
-# first run stopped in detailed route on a pin without an access point
-# (DRT-1231), so the finish stage still takes the routed database.
+# As on the branch, the ECO stage swaps threshold voltages by slack, which
+# keeps every wire, and the finish stage takes its result. The repair mode
+# stopped in detailed route on a pin without an access point (DRT-1231).
+set design(eco_mode) swap
+set design(eco_setup_margin) 10
 set design(eco_hold_margin) 5
-set design(final_source) route
+set design(eco_swap_hold_room) 15
+set design(eco_swap_setup_room) 40
+set design(eco_swap_rounds) 8
+set design(final_source) eco
+set design(slvt_share) 0.20     ;# specification: at most 25%
 
 # FINISH
 set design(fill_cells) {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

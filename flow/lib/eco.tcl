@@ -54,8 +54,23 @@ if {$eco_mode eq "repair"} {
     puts [format "eco: before the swap setup WNS %.1f ps on %d endpoints, hold WNS %.1f ps on %d endpoints" \
         $setup_before [sta::endpoint_violation_count max] $hold_before [sta::endpoint_violation_count min]]
 
+    # CLOCK SLEW AT TT
+    # Sign-off holds register clock pins to 60 ps at TT, and the swap aims
+    # at 57 ps.
+    set clock_drivers_file [report_file eco.clock_slew.txt]
+    file delete -force $clock_drivers_file
+    if {[catch {exec env ECO_BASE=$eco_base ECO_SPEF=$spef ECO_CLOCK_SLEW=57 \
+        ECO_CLOCK_DRIVERS=$clock_drivers_file \
+        openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/lib/eco_clock_slew.tcl \
+        >@ stdout 2>@ stderr} message] || ![file exists $clock_drivers_file]} {
+        fail "clock slew at TT of $eco_base: $message"
+    }
+    set handle [open $clock_drivers_file r]
+    set clock_drivers [split [string trim [read $handle]] \n]
+    close $handle
+
     source flow/lib/vt_swap.tcl
-    set result [vt_swap]
+    set result [vt_swap $clock_drivers]
     set swaps [open [report_file eco.swaps.txt] w]
     puts $swaps "# Vt swaps of the ECO stage: reason, instance, old master, new master"
     foreach line [dict get $result log] {

@@ -9,7 +9,11 @@
 #   - a cell on a path that misses hold by design(eco_hold_margin) goes one
 #     flavor slower (SL to L, L to R), if the setup slack through its output
 #     stays above design(eco_swap_setup_room).
-# Clock network cells, clock gates, macros and blocks are never swapped.
+#   - a cell that drives a pin within 10% of the 320 ps slew limit at SS
+#     goes one flavor faster, if hold allows, and so does the driver of a
+#     register clock pin over the clock limit at TT that the stage lists.
+# Clock network cells, clock gates, macros and blocks are not swapped for
+# slack.
 # SL cells stay under design(slvt_share) of the level's cells, against the
 # specification's 25% (Vt mix).
 #
@@ -113,7 +117,7 @@ proc vt_count_flavor {flavor} {
     return [list $count $cells]
 }
 
-proc vt_swap {} {
+proc vt_swap {clock_drivers} {
     global design
     set setup_margin $design(eco_setup_margin)
     set hold_margin $design(eco_hold_margin)
@@ -122,6 +126,59 @@ proc vt_swap {} {
     set faster 0
     set slower 0
     set log {}
+
+    # SLEW
+    set block [ord::get_db_block]
+    set slew_drivers {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {CLOCK POWER GROUND}} {
+            continue
+        }
+        set driver NULL
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                set pin [get_pins -quiet [$iterm getName /]]
+                if {[llength $pin] == 1} {
+                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                }
+            }
+        }
+        if {$driver ne "NULL" && $worst > 288.0} {
+            lappend slew_drivers $driver
+        }
+    }
+    set data_drivers [llength $slew_drivers]
+    foreach name $clock_drivers {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            fail "clock driver $name not found"
+        }
+        lappend slew_drivers $inst
+    }
+    # A clock driver moves its registers' clock instead, which the hold
+    # rounds below and the stage's timing judge.
+    foreach inst $slew_drivers {
+        set twin [vt_twin [[$inst getMaster] getName] 1]
+        if {$twin eq "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+            lappend log "slew-none [$inst getName] [[$inst getMaster] getName]"
+            continue
+        }
+        set clock [expr {[lsearch -exact $slew_drivers $inst] >= $data_drivers}]
+        if {!$clock && [vt_output_slack $inst min] < $design(eco_swap_hold_room)} {
+            lappend log "slew-hold [$inst getName] [[$inst getMaster] getName]"
+            continue
+        }
+        lappend log "slew [$inst getName] [[$inst getMaster] getName] [$twin getName]"
+        $inst swapMaster $twin
+        incr faster
+        if {[vt_flavor [$twin getName]] eq "SL"} {
+            incr slvt
+        }
+    }
+    puts "vt_swap: [llength $slew_drivers] drivers of pins over the slew limits"
 
     # SETUP: one flavor faster per round along every failing path.
     for {set round 1} {$round <= $design(eco_swap_rounds)} {incr round} {
