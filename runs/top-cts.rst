@@ -335,6 +335,27 @@ Its global route (top-grt-11, 3,137 s) read, on the same scripts::
 
 Against top-grt-10, hold repair here needed 1,204 buffers against 6, and after their legalization setup fell from -15.9 to -72.0 ps and hold from +10.0 to -14.6 ps. Before hold repair the two runs were alike (worst -30.3 ps at u_list/rounded[31]/SI here, -26.1 ps there, total -1,272.6 and -1,272.4 ps), so why one repair took 1,204 buffers and the other 6 was not found. Not ready for detailed routing.
 
+Resistance-aware global route (top-grt-12)
+------------------------------------------
+
+The worst path of top-grt-11 after hold repair (-72.0 ps, u_list/valid_q[7] to u_list/operand_y[88]) spent 206 ps in three wires: net18810 carried 101 ps with 306.8 ps of slew at its far sink, u_list/net38046 55 ps and net13300 50 ps. A probe of the two global routes read the guides of those nets. In top-grt-11 net18810 ran 80 um on M2 and 128 um on M3, where top-grt-10 had put it 13 um on M2 and 100 um on M5, and net13300 ran 143 um with one BUFx10 behind it. The layer assignment does not weigh resistance, so a long net takes whatever layer the congestion leaves, and the incremental routes after each repair place the nets that the repair changed, which are the near-critical ones, on the tracks still free. Whether that also explains why the two hold repairs differed was not traced.
+
+Two trials ran the global route stage on top-cts-17 (the build's tree on branch-eco-10's views), 7 threads each, with the global router's resistance-aware layer assignment and 10% of the nets taken as critical (global_route -resistance_aware -critical_nets_percentage 10), and with a second setup repair after the hold repair's legalization. top-grt-12a kept the 10 ps hold margin and top-grt-12b took 5 ps, which is the top's ECO hold margin:
+
+======================================  ===============  ===============  ===============
+After                                   top-grt-11       top-grt-12a      top-grt-12b
+======================================  ===============  ===============  ===============
+global route, setup / hold              -58.8 / -30.3    -46.9 / -11.8    -46.9 / -11.8
+setup repair                            -15.9            -4.0             -4.0
+hold repair (endpoints, buffers)        976, 1,204       969, 1,060       458, 492
+legalization, setup / hold              -72.0 / -14.6    -5.9 / -2.8      -5.9 / +4.6
+second setup repair, setup / hold       (none)           -1.0 / -2.8      -1.0 / +4.6
+overflow                                0                0                0
+stage time                              3,137 s          3,835 s          3,098 s
+======================================  ===============  ===============  ===============
+
+The global route itself took 14 to 15 minutes against 6. The hold TNS before repair fell from -1,272.6 to -551.6 ps. top-grt-12b is the first global route of the top that meets hold and is within 1.0 ps of setup (TNS -1.2 ps), and its database went to the build folder for the detailed route. Its script differed from the stage's only in taking the options from the environment and printing the probe lines. Its slew report still lists 19 pins. The worst eight are the inputs of the five reset synchronizers' test-mode gates (u_apb_reset/_07_/B at 426.9 ps against 320). Their net is test_mode, driven by one BUFx4 at the port across 630 um to the four branches and the synchronizers. The functional SDC holds test_mode at 0, and the resizer leaves a net with a constant alone. A probe on the same database with the case lifted buffered it (224.3 ps with four buffers). wire19339/A (334.3 ps) hangs on a 160 um net that still runs on M2.
+
 Not done
 --------
 

@@ -13,15 +13,25 @@ if {[file exists $hook]} {
     source $hook
 }
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file [report_file grt.congestion.rpt] -verbose
+set route_options {}
+if {[info exists design(grt_options)]} {
+    set route_options $design(grt_options)
+}
+global_route -congestion_iterations 50 -congestion_report_file [report_file grt.congestion.rpt] -verbose \
+    {*}$route_options
 
 # REPAIR ON ROUTED PARASITICS
 # Slew and capacitance are repaired with a margin of 10%: on extracted
 # parasitics one AO21x1 of det_branch, under the limit here, drove 26.1 fF
 # of wire to 0.343 ns of slew against 0.32 ns (branch-signoff-6).
+# The resizer leaves a net under case analysis alone, and at the top the
+# one port buffer of test_mode drove 630 um of wire with 427 ps of slew at
+# SS (top-grt-12b), so the case is lifted for the repair.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
+set_case_analysis 0 [get_ports test_mode]
+global_route -start_incremental {*}$route_options
 detailed_placement -max_displacement $design(max_displacement)
 global_route -end_incremental -congestion_report_file [report_file grt.congestion_repair_design.rpt]
 
@@ -29,13 +39,26 @@ estimate_parasitics -global_routing
 if {![info exists design(grt_repair_setup)] || $design(grt_repair_setup)} {
     repair_timing -setup -repair_tns 100 -max_utilization $design(max_utilization)
 }
+set hold_margin $design(hold_margin)
+if {[info exists design(grt_hold_margin)]} {
+    set hold_margin $design(grt_hold_margin)
+}
 if {![info exists design(grt_repair_hold)] || $design(grt_repair_hold)} {
-    repair_timing -hold -hold_margin $design(hold_margin) -max_utilization $design(max_utilization) \
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $design(max_utilization) \
         -max_buffer_percent 20
 }
-global_route -start_incremental
+global_route -start_incremental {*}$route_options
 detailed_placement -max_displacement $design(max_displacement)
 global_route -end_incremental -congestion_report_file [report_file grt.congestion_repair_timing.rpt]
+
+# SETUP AFTER LEGALIZATION
+if {[info exists design(grt_setup_recovery)] && $design(grt_setup_recovery)} {
+    estimate_parasitics -global_routing
+    repair_timing -setup -repair_tns 100 -max_utilization $design(max_utilization)
+    global_route -start_incremental {*}$route_options
+    detailed_placement -max_displacement $design(max_displacement)
+    global_route -end_incremental
+}
 check_placement -verbose -report_file_name [report_file grt_legality.rpt]
 
 # JUDGING
