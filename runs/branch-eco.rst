@@ -111,6 +111,46 @@ Routing and LVS now pass, and their pending rows went before the run. Setup (+16
 
 Both need the routed edits that stopped on DRT-1231.
 
+Slew swap on branch-route-6 (branch-eco-11 to 13, branch-signoff-8)
+--------------------------------------------------------------------
+
+branch-signoff-7 left two slew items, one data pin at 0.3243 ns at SS against 0.32 ns and two clock pins at 61.4 ps at TT against 60 ps. Probes of its final database (slewdist-data-ss, slewdist-clk-tt, branchslew-leaf) found that only two data pins were within 10% of the limit at SS, both on AO21x1 drivers of u_chain/u_gain_operand::
+
+    DRV u_chain/_65838_ AO21x1_ASAP7_75t_L : 1 pins, {u_chain/u_gain_operand/q\[0\]$_DFF_P_/D 314.2}
+    DRV u_chain/_65836_ AO21x1_ASAP7_75t_L : 1 pins, {u_chain/u_gain_operand/q\[1\]$_DFF_P_/D 324.3}
+
+The two clock pins hang on one leaf, a BUFx8 at (83.1, 59.7) um whose twelve registers and dummy load (clkload134, a BUFx12f) spread from x 73.1 to 111.2 um, against the 20 um cluster diameter that the clock tree stage asks for. q[181] lies 28 um east of the leaf buffer. At SS the same pin reads 70.1 ps. None of the four registers that the tree stage moved off trunk nets is on this leaf.
+
+A flavor swap changes no footprint and no pin, so it keeps every wire. The ECO stage's swap now starts with a slew step. The driver of any data pin over 288 ps at SS (90% of the 320 ps limit) goes one flavor faster, if hold allows. So does the driver of any register clock pin over 57 ps at TT, which a session with only the typical corner lists, because a session with several corners reports the slow slew. The first run (branch-eco-11) stopped on a list read that dropped the escapes of the leaf's name, and branch-eco-12 swapped both AO21x1 and two clock leaves. One of those was clkbuf_leaf_9_det_clk (59.7 ps at an ICG's clock pin), which also clocks the SRAM u_store/pair_g[1].u_ram/u_lo. Its read data then launched earlier, and hold at three of its read registers fell to -2.5 ps, with no cell on those paths for the hold rounds to slow::
+
+    eco-judge: setup WNS -0.4 ps on 1 endpoints, hold WNS -2.5 ps on 3 endpoints
+
+A driver that also clocks a macro is now left alone. branch-eco-13 then swapped three cells and read as branch-eco-10 did::
+
+    eco-clock-slew: clkbuf_leaf_7_u_chain\/u_e4\/gated_clk drives u_chain/u_e4/q\[181\]$_DFF_P_/CLK at 61.4 ps at TT
+    vt_swap: 3 drivers of pins over the slew limits
+    eco: 37 cells faster, 89 slower; SL 37 of 75030 cells (0.0%)
+    eco-judge: setup WNS -0.3 ps on 1 endpoints, hold WNS 3.2 ps on 0 endpoints
+
+The finish stage, the GDS and the three views followed by `make branch-gds branch-final-views THREADS=3`. The own port clock check on the final database (port-clock-branch-8) passed all 21 items with the figures of port-clock-branch-7 (+39.3 ps at SS and +29.9 ps at FF, SRAM leads 101.9 to 128.7 ps at SS and 47.1 to 68.3 ps at FF). `signoff run signoff/det_branch.toml -j 3 --record` (branch-signoff-8, 61 minutes beside the top's detailed route) then passed every item of clocks and electrical, and failed both checks only for their pending rows::
+
+    FAIL  electrical   19 of 20 items passed, 2117 s
+            fail pending/*: nothing fails under the pending row det_branch:electrical: remove the row
+    FAIL  clocks       15 of 16 items passed, 3341 s
+            fail pending/*: nothing fails under the pending row det_branch:clocks: remove the row
+    SIGNOFF FAIL det_branch (not signed off): 25 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Both rows went from the pending list, and a second whole run on the same layout (branch-signoff-9, `signoff run signoff/det_branch.toml -j 3 --record`, 60 minutes) passed::
+
+    PASS  electrical   19 of 19 items passed, 2068 s
+    PASS  slack        54 of 54 items passed, 2074 s
+    PASS  clocks       15 of 15 items passed, 3251 s
+    SIGNOFF PASS det_branch: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup is +3.1 ps and hold +3.2 ps (+4.0 and +3.2 ps in branch-signoff-7), power 31.5 mW, and the recorded figures went to runs/signoff.csv.
+
+The leaf's spread was not traced to the clustering. The swap fixes the figure on this database, and the tree stage still builds such a leaf.
+
 Third run (branch-eco-3)
 ------------------------
 

@@ -9,10 +9,10 @@ det_branch,core_area_um2,23033.4
 det_branch,die_area_um2,23412.3
 det_branch,excepted_endpoints,8
 det_branch,exceptions,8
-det_branch,hold_slack_ns,0.003171
+det_branch,hold_slack_ns,0.003155
 det_branch,period_ns,0.943
-det_branch,power_mw,31.5495
-det_branch,setup_slack_ns,0.004011
+det_branch,power_mw,31.5496
+det_branch,setup_slack_ns,0.00314
 det_branch,synth_cells,69016
 det_branch,timed_endpoints,35713
 det_branch,wire_length_um,296275

@@ -8,7 +8,7 @@ VIRGA-DET is the 4x4 list-based soft-cancellation MIMO detector of an NR handset
 
 ![det_top placed on the closure floorplan (top-place-9)](runs/top_place.png)
 
-The design is **not signed off**. det_branch's last whole `signoff run` (branch-signoff-7: branch-route-6 with the ECO branch-eco-10, scripts of 917f514) ends SIGNOFF OPEN with 25 checks passing: slack (+4.0 ps setup, +3.2 ps hold), IR drop, power, DRC, LVS, routing, the port register skew and every function check pass, and two clock pins' slew at TT (61.4 ps against 60 ps) and one data pin's slew at SS (0.3243 ns against 0.32 ns) are open, each on signoff/pending. det_top's last whole run is still that of the first full pass (top-route-3, SIGNOFF OPEN, 18 passed). Their figures are in runs/signoff.csv. Both levels are being rebuilt for closure:
+The design is **not signed off**. det_branch passes: its last whole `signoff run` (branch-signoff-9: branch-route-6 with the ECO branch-eco-13, scripts of 239c4b5) ends SIGNOFF PASS with 27 checks passing, setup +3.1 ps and hold +3.2 ps. It ran on the stages of the build folder, made over several sessions, not from a clean checkout. det_top's last whole run is still that of the first full pass (top-route-3, SIGNOFF OPEN, 18 passed). Their figures are in runs/signoff.csv. Both levels are being rebuilt for closure:
 
 - det_top has a new floorplan (runs/top-floorplan.rst): the channels keep their rows for repeaters and clock buffers, the die is 346.8 x 405.6 um (140,668 um2 against the goal of 142,000), det_rst_n crosses the stack on a repeater chain along the middle channel, and det_clk has a designed tree with a repeater chain of its own for each branch clock pin. Placement came to -16.4 ps of setup (top-place-9, against -113.9 ps in top-place-7), the clock tree put the branch leads in range (top-cts-7) and global route had no overflow (top-grt-3, WNS -234.5 ps, hold -199.1 ps). The worst paths there start at north band registers whose clock leaves were fed across u_branch0; the flow now gives the north band a subtree of its own, which has been judged on a probe only. The top has not been routed on the new floorplan. Trials on a rebuilt placement (top-place-10, runs/top-cts.rst) found two causes of the global route misses: the global router blocks the layer above a block's top obstruction, so no net could use M7 over the branches and the north clock arm ran round the stack (top-grt-5: WNS -520.7 ps, hold -468.7 ps), and registers behind clock gates arrived at 489 to 714 ps at SS against 430 to 569 ps ungated (top-cts-9, 20,401 hold buffers). With the gates hung again by their registers' mean arrival and M7 opened over the branches for global route, global route read WNS -220.5 ps (det_rst_n to llr_valid), TNS -14,391 ps against -865,418 ps, and hold -201.7 ps at one SRAM whose clock pin found no late enough net (top-cts-10 with 11,421 hold buffers, top-grt-6); these trials were timed with views of the global-routed branch. The det_rst_n miss ran through the reset synchronizers' test-mode bypass, which the flow timed with test_mode free; with test_mode held at 0 after the tree the reset paths meet, and global route reads -92.3 ps inside u_list (skew between two gated subtrees) and hold -159.4 ps (top-cts-12, top-grt-7). A probe then showed the gate balance undone after it by the later steps of the tree stage (-25 to +91 ps, top-cts-13). Two probes on top-cts-12 and top-grt-7 then traced the drift between the tree stage and global route. The register arrivals moved by +35 to +63 ps in the west region and by about 5 ps in the north band, and the drift sat in one net below the west subtree's root: the lead step had hung two SRAM clock pins on it, 144 and 74 um away, which gave 94.3 ps of wire at SS after the tree and 157.9 ps at global route. Each top SRAM clock pin now gets a buffer of its own at the driver of the net it taps (runs/top-cts.rst). On the placement rebuilt at 0c888f4 (top-cts-14, a trial with branch-route-5's views), hold repair then added 847 buffers against 12,960, and the gates kept their balance to the end of the stage (-12.4 to +7.7 ps of drift against -25 to +91 ps). The tree stage read setup -4.1 ps and hold -89.4 ps, and global route read -76.3 ps and hold -93.7 ps with no repair (top-grt-8, a trial). At global route, 35 of 409 port registers lay more than 47.2 ps from the mean, most of them u_llr's, up to 138.9 ps early at SS. The stage's own hold repair stopped early there (RSZ-0064), while a fresh session on its database reached the margin with 6,499 buffers, so the stage's end hook now repairs hold a second time. Global route now repairs setup and hold at the top too.
 - det_branch was rebuilt from its clock tree with no register left on a trunk clock net and with slew repair at 10% margin at global route (branch-cts-7 to branch-eco-10, runs/branch-route.rst). Its sign-off (branch-signoff-7) now passes the port register skew (41.3 ps at SS) and the own port clock check passes at both corners (+39.3 ps at SS, +29.9 ps at FF; SRAM leads 102.0 to 128.7 ps at SS and 47.1 to 68.3 ps at FF). The route's repair round again routed the whole die anew and was stopped by hand; round 0's database was taken, as in branch-route-5.
@@ -24,13 +24,13 @@ The design is **not signed off**. det_branch's last whole `signoff run` (branch-
 | LLRs against the bit-exact model | every beat | all twelve top runs and both det_branch runs pass | `signoff run` of det_branch, branch-route-2 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29/30, 20/20 (`signoff --only bench,coverage,mutants` at 364a7c6; the survivor leaves the synchronizer's second stage unreset); branch 30/30, 20/20 | branch: whole sign-off run of branch-route-2 |
 | Coverage, lines and branches | 90% | top 99.1%, 98.6% (same run at 364a7c6); branch 100%, 98.9% | branch: whole sign-off run of branch-route-2 |
-| det_branch setup at SS, routed | WNS 0 at 0.943 ns | +4.0 ps (signoff; -51.6 ps before the ECO's swap) | branch-route-6 with branch-eco-10, branch-signoff-7 (917f514) |
-| det_branch hold, routed | 0 | +3.2 ps, every mode and corner (signoff) | branch-route-6 with branch-eco-10, branch-signoff-7 (917f514) |
+| det_branch setup at SS, routed | WNS 0 at 0.943 ns | +3.1 ps (signoff; -51.6 ps before the ECO's swap) | branch-route-6 with branch-eco-13, branch-signoff-9 (239c4b5) |
+| det_branch hold, routed | 0 | +3.2 ps, every mode and corner (signoff) | branch-route-6 with branch-eco-13, branch-signoff-9 (239c4b5) |
 | det_top setup at SS | WNS 0 | new floorplan: -4.1 ps after the tree, -14.0 ps after repair at global route with no overflow (trials on branch-eco-9's views, est.); first pass: -212.1 ps routed (signoff) | top-cts-16, top-grt-10 (825fa42); top-route-3 |
 | det_top hold | 0 | new floorplan: +8.9 ps after the tree with 3,992 hold buffers, +7.6 ps after repair at global route (trials, est.); first pass: -245.1 ps at SS, -285.5 ps in shift (signoff) | top-cts-16, top-grt-10; top-route-3 |
 | det_top mean register insertion, det_clk, SS | one target for all regions | 566.6 ps (tree stage), branch clock pins 346.1 to 359.2 ps ahead against 339.5 to 369.5; first pass 598.9 ps routed, port registers 388.4 to 713.1 ps | top-cts-7; top-route-3 |
 | det_top port register skew, det_clk | at most 47.2 ps | 205.5 ps at SS (signoff) | top-route-3 |
-| SRAM clock lead, branch | 15 to 140 ps at SS, 40 to 150 ps at FF (specification, SRAM clock lead) | 102.0 to 128.7 ps at SS, 47.1 to 68.3 ps at FF (own port clock check on the final database) | branch-route-6 with branch-eco-10 (917f514), port-clock-branch-7 |
+| SRAM clock lead, branch | 15 to 140 ps at SS, 40 to 150 ps at FF (specification, SRAM clock lead) | 101.9 to 128.7 ps at SS, 47.1 to 68.3 ps at FF (own port clock check on the final database) | branch-route-6 with branch-eco-13 (239c4b5), port-clock-branch-8 |
 | Cells, det_branch | planned 69,000 (limit 84,000 synthesized) | 69,016 synthesized, 66,626 routed buffers and ties aside | branch-route-2 |
 | Cells, det_top own logic | limit 72,000 (ceiling 108,000 synthesized) | 82,256 synthesized (5a26e8a); 79,163 routed, buffers and ties aside | synthesis at 5a26e8a; top-route-3 |
 | Die, det_top | goal at most 142,000 um2 | 140,668 um2 (346.8 x 405.6 um); first pass 153,460 um2 | top-place-9; top-route-3 |
@@ -39,9 +39,9 @@ The design is **not signed off**. det_branch's last whole `signoff run` (branch-
 | SLVT share | at most 25% | 0% at both levels and overall | layout_targets on top-route-3 and branch-route-2 |
 | IR drop, det_branch | at most 0.5% | 0.333% (2.33 mV), signoff | branch-route-6, branch-signoff-7 (917f514) |
 | IR drop, det_top | at most 2.5% | VDD 3.55%, VSS 3.74% (signoff) on the first grid; new grid estimated at 10.2 and 9.4 mV (1.46%, 1.34%) on top-route-3's layout and power | top-route-3; top-ir-1 |
-| DRC, LVS, antenna, routing, grid, macros, det_branch | clean | DRC, LVS, routing, grid and macros pass (the route's three supply-stack violations fixed by the ECO); antenna N/A (the kit has no rules) | branch-route-6 with branch-eco-10, branch-signoff-7 (917f514) |
+| DRC, LVS, antenna, routing, grid, macros, det_branch | clean | DRC, LVS, routing, grid and macros pass (the route's three supply-stack violations fixed by the ECO); antenna N/A (the kit has no rules) | branch-route-6 with branch-eco-13, branch-signoff-9 (239c4b5) |
 | DRC, LVS, routing, det_top | clean | DRC pass (no marker in the windows the deck ran); LVS: no short, 20 untapped n-wells; 15 router violations; grid and macros pass, antenna N/A | top-route-3 |
-| Power, det_branch workload | estimate | 31.5 mW | branch-route-6 (signoff) |
+| Power, det_branch workload | estimate | 31.5 mW | branch-route-6 with branch-eco-13, branch-signoff-9 |
 | Power, det_top with four branches, workload | estimate | 200.1 mW | top-route-3 |
 | Withdrawn macro in any netlist | none | none in either synthesized or either routed netlist | layout_targets on top-route-3 and branch-route-2 |
 
@@ -53,7 +53,7 @@ signoff/pending lists every miss of the last whole runs with its figure. The wor
 
 - det_top, not yet routed on the new floorplan. Probes on top-cts-15 found the whole hold loss between the tree stage and global route (+7.9 to -79.0 ps) before any repair: the west subtree's upper clock nets detoured through the congested west region, and the west registers came 60 to 100 ps later at FF (top-grt-probe-6, 7). The clock nets that clock no register now take double width and spacing at global route, and the tree stage's second hold repair may use the HB delay cells. On the views of branch-eco-9 that gave setup -4.1 ps and hold +8.9 ps after the tree with 3,992 hold buffers (top-cts-16, against 7,599), and -14.0 ps and +7.6 ps after repair at global route, with no overflow and 17 minutes of setup repair (top-grt-10). On the rebuilt branch's views the tree stage gave the same figures (top-cts-17); its global route (top-grt-11) needed 1,204 hold buffers against 6, after whose legalization it read setup -72.0 ps and hold -14.6 ps, so it is not yet ready for detailed routing; before hold repair it read as top-grt-10 did (-30.3 against -26.1 ps), and why its repair took 1,204 buffers against 6 was not found. Still open before a route: the gate balance (45 of 124 gates more than 15 ps from the mean in top-cts-14), SRAM leads under 40 ps at FF for far taps, u_llr's port registers early at global route, and the clock gates and leaf buffers that the placer puts in the 5 um port band west of the SRAM column, so that the subtree crosses the column.
 - The regions are not fenced. The crossing table (specification, Crossings, from top-place-9) finds 65 crossing rows over 373 nets, 41 of them not launched and captured by registers, mostly because the prior converter, the prior transport, u_run and u_smp straddle region boundaries.
-- det_branch (branch-signoff-7, SIGNOFF OPEN with 25 passed): two clock pins reach 61.4 ps of slew at TT against 60 ps (worst u_chain/u_e4/q[181]) and one data pin 0.3243 ns at SS against 0.32 ns (u_chain/u_gain_operand/q[1]/D, whose AO21x1 driver stands about 70 um away); neither was traced to its cause. The port register skew (41.3 ps at SS) and the res_valid clock slew of branch-signoff-6 are fixed at their cause, the registers on trunk clock nets, in the clock tree stage. The route stage's repair round routes the whole die anew on this block (about 15 minutes a pass at 8 threads), so the branch should route in one round; that setting changes the route stage's inputs and waits for the next branch route.
+- det_branch passes sign-off (branch-signoff-9). The last two slew items of branch-signoff-7 were closed by the ECO stage's slew step, which swaps the drivers of pins near their limit one flavor faster (runs/branch-eco.rst): the two AO21x1 drivers of u_chain/u_gain_operand/q[0] and q[1] and the leaf buffer of u_chain/u_e4/q[181]. That leaf spreads over 38 um against the tree stage's 20 um cluster diameter, which was not traced, and the data pins' driver stands about 70 um from its register. The port register skew (41.3 ps at SS) and the res_valid clock slew of branch-signoff-6 are fixed at their cause, the registers on trunk clock nets, in the clock tree stage. The route stage's repair round routes the whole die anew on this block (about 15 minutes a pass at 8 threads), so the branch should route in one round; that setting changes the route stage's inputs and waits for the next branch route.
 - The ECO stage runs a level's own edits first and then swaps threshold voltages by slack (branch-eco-9: the short's supply stack taken off, setup -43.2 to +14.6 ps, hold -3.0 to +3.1 ps, 12 SLVT cells of 75,043); the finish stage takes its result and fills with every flavor of the fill cells. The repair mode (branch-eco-1 to 3) stopped on DRT-1231 and is not used. det_top has no ECO settings yet.
 - The RTL is frozen at d38cb92 except the changes the specification's RTL freeze section lists (5a26e8a: region reset stages, port gates on det_rst_n, scan outputs gated). The result word's constant bits do not carry the side information yet; it crosses the stack through u_side.
 - The unit table (specification, Unit sizes and die outline; synth-units-1) names logic that serves no function and is still in the RTL: a third 256-bit lambda entry for layer 3 in the merge where the schedule needs two, bit 9 of the scale s registered in eight flops while always 0, and 92 read-data flops of the SRAM wrapper for bits that nothing reads.
