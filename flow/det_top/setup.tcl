@@ -132,6 +132,15 @@ set design(hold_buffer_percent) 50
 # the first floorplan (top-cts-2) hold repair here ran over 35 minutes on
 # 5,628 endpoints at -318.6 ps without a result, and the top repaired only
 # slew and capacitance at global route.
+# Without resistance-aware layers the repairs' nets went to M2 and M3 and
+# legalization undid the repair (top-grt-11: -72.0 ps); with them, and with
+# setup repaired once more after the hold buffers' legalization, global
+# route ends at -1.0 ps. A 10 ps hold margin took 1,060 buffers and left
+# -2.8 ps after legalization, 5 ps took 492 and left +4.6 ps (top-grt-12a
+# and 12b).
+set design(grt_options) {-resistance_aware -critical_nets_percentage 10}
+set design(grt_hold_margin) 5
+set design(grt_setup_recovery) 1
 
 # ROUTE
 set design(min_clock_layer) M4
