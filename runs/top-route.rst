@@ -379,3 +379,17 @@ With the crossing listed and the pending rows rewritten, a second whole run on t
     SIGNOFF OPEN det_top (not signed off): 18 passed; open: gatesim, size, rtl, placement, routing, ir, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 and wrote det_top's rows of runs/signoff.csv.
+
+Detailed route on the closure floorplan (top-route-4, stopped)
+--------------------------------------------------------------
+
+top-route-4 routed top-grt-12b (runs/top-cts.rst) in the build folder with the route stage run by hand (`flow/lib/route.tcl`, 12 threads, one round of at most 64 passes, as flow/det_top/route_begin.tcl sets), beside the branch's finish stage and sign-off at 3 threads. Pin access took 8 minutes. The passes went::
+
+    [INFO DRT-0199]   Number of violations = 43273.
+    [INFO DRT-0267] cpu time = 09:31:43, elapsed time = 00:54:08, memory = 21413.29 (MB), peak = 24420.37 (MB)
+    [INFO DRT-0199]   Number of violations = 17795.
+    [INFO DRT-0267] cpu time = 13:28:01, elapsed time = 01:19:37, memory = 22269.68 (MB), peak = 26634.63 (MB)
+
+On the first floorplan, top-route-3 had 23,390 violations after its first pass and 2,888 after its second, in about an hour for four passes at 14 threads. At 17,795 after 2 h 14 min the route could not converge within the session, so it was stopped in its third pass. The router writes its violation report only at the end, so the types and places of the violations were not read. A repeat of the first two passes on the same database (12 threads) gave the same 43,273 after the first pass, so the route repeats exactly at a pinned thread count. Its report had not been written at this landing.
+
+Against top-route-3 the layout differs in the floorplan (140,668 um2 against 153,460 um2, channels of repeater rows with M2 held at a 0.9 adjustment), in the 534 clock nets of double width and spacing on M4 to M7, and in the resistance-aware layer assignment of global route. Which of these makes the route slower was not tried.

@@ -26,8 +26,8 @@ The design is **not signed off**. det_branch passes: its last whole `signoff run
 | Coverage, lines and branches | 90% | top 99.1%, 98.6% (same run at 364a7c6); branch 100%, 98.9% | branch: whole sign-off run of branch-route-2 |
 | det_branch setup at SS, routed | WNS 0 at 0.943 ns | +3.1 ps (signoff; -51.6 ps before the ECO's swap) | branch-route-6 with branch-eco-13, branch-signoff-9 (239c4b5) |
 | det_branch hold, routed | 0 | +3.2 ps, every mode and corner (signoff) | branch-route-6 with branch-eco-13, branch-signoff-9 (239c4b5) |
-| det_top setup at SS | WNS 0 | new floorplan: -4.1 ps after the tree, -14.0 ps after repair at global route with no overflow (trials on branch-eco-9's views, est.); first pass: -212.1 ps routed (signoff) | top-cts-16, top-grt-10 (825fa42); top-route-3 |
-| det_top hold | 0 | new floorplan: +8.9 ps after the tree with 3,992 hold buffers, +7.6 ps after repair at global route (trials, est.); first pass: -245.1 ps at SS, -285.5 ps in shift (signoff) | top-cts-16, top-grt-10; top-route-3 |
+| det_top setup at SS | WNS 0 | new floorplan: -4.1 ps after the tree, -1.0 ps (TNS -1.7 ps) after repair at global route with no overflow (est.); not yet routed; first pass: -212.1 ps routed (signoff) | top-cts-17, top-grt-13 (f848300); top-route-3 |
+| det_top hold | 0 | new floorplan: +8.9 ps after the tree with 3,992 hold buffers, +4.6 ps after repair at global route with 491 more (est.); first pass: -245.1 ps at SS, -285.5 ps in shift (signoff) | top-cts-17, top-grt-13 (f848300); top-route-3 |
 | det_top mean register insertion, det_clk, SS | one target for all regions | 566.6 ps (tree stage), branch clock pins 346.1 to 359.2 ps ahead against 339.5 to 369.5; first pass 598.9 ps routed, port registers 388.4 to 713.1 ps | top-cts-7; top-route-3 |
 | det_top port register skew, det_clk | at most 47.2 ps | 205.5 ps at SS (signoff) | top-route-3 |
 | SRAM clock lead, branch | 15 to 140 ps at SS, 40 to 150 ps at FF (specification, SRAM clock lead) | 101.9 to 128.7 ps at SS, 47.1 to 68.3 ps at FF (own port clock check on the final database) | branch-route-6 with branch-eco-13 (239c4b5), port-clock-branch-8 |
@@ -51,10 +51,10 @@ Top figures at placement rest on the placed branch's estimated view and are esti
 
 signoff/pending lists every miss of the last whole runs with its figure. The work towards closure stands as follows.
 
-- det_top, not yet routed on the new floorplan. Probes on top-cts-15 found the whole hold loss between the tree stage and global route (+7.9 to -79.0 ps) before any repair: the west subtree's upper clock nets detoured through the congested west region, and the west registers came 60 to 100 ps later at FF (top-grt-probe-6, 7). The clock nets that clock no register now take double width and spacing at global route, and the tree stage's second hold repair may use the HB delay cells. On the views of branch-eco-9 that gave setup -4.1 ps and hold +8.9 ps after the tree with 3,992 hold buffers (top-cts-16, against 7,599), and -14.0 ps and +7.6 ps after repair at global route, with no overflow and 17 minutes of setup repair (top-grt-10). On the rebuilt branch's views the tree stage gave the same figures (top-cts-17); its global route (top-grt-11) needed 1,204 hold buffers against 6, after whose legalization it read setup -72.0 ps and hold -14.6 ps, so it is not yet ready for detailed routing; before hold repair it read as top-grt-10 did (-30.3 against -26.1 ps), and why its repair took 1,204 buffers against 6 was not found. Still open before a route: the gate balance (45 of 124 gates more than 15 ps from the mean in top-cts-14), SRAM leads under 40 ps at FF for far taps, u_llr's port registers early at global route, and the clock gates and leaf buffers that the placer puts in the 5 um port band west of the SRAM column, so that the subtree crosses the column.
+- det_top, not yet routed on the new floorplan. The clock nets that clock no register take double width and spacing at global route, and the tree stage's second hold repair may use the HB delay cells (top-cts-17: setup -4.1 ps, hold +8.9 ps after the tree with 3,992 hold buffers). Global route now assigns layers by resistance, repairs hold to a 5 ps margin and repairs setup once more after the hold buffers' legalization. It ends at setup -1.0 ps, TNS -1.7 ps and hold +4.6 ps with no overflow (top-grt-13 as committed; top-grt-12b as a trial), where top-grt-11 had ended at -72.0 and -14.6 ps after the repairs' nets went to M2 and M3 (runs/top-cts.rst). The first detailed route on top-grt-12b (top-route-4, 12 threads, one round of at most 64 passes) left 43,273 violations after its first pass (54 min) and 17,795 after its second (80 min), against 23,390 and 2,888 in top-route-3 on the first floorplan. It was stopped, because at that rate it could not converge within the session, and since the router writes its report only at the end, where the violations lie was not read. Global route still leaves 9 slew pins up to 334.3 ps (wire19339/A, a 160 um net on M2). Still open before a route: the gate balance (45 of 124 gates more than 15 ps from the mean in top-cts-14), SRAM leads under 40 ps at FF for far taps, u_llr's port registers early at global route, and the clock gates and leaf buffers that the placer puts in the 5 um port band west of the SRAM column, so that the subtree crosses the column.
 - The regions are not fenced. The crossing table (specification, Crossings, from top-place-9) finds 65 crossing rows over 373 nets, 41 of them not launched and captured by registers, mostly because the prior converter, the prior transport, u_run and u_smp straddle region boundaries.
 - det_branch passes sign-off (branch-signoff-9). The last two slew items of branch-signoff-7 were closed by the ECO stage's slew step, which swaps the drivers of pins near their limit one flavor faster (runs/branch-eco.rst): the two AO21x1 drivers of u_chain/u_gain_operand/q[0] and q[1] and the leaf buffer of u_chain/u_e4/q[181]. That leaf spreads over 38 um against the tree stage's 20 um cluster diameter, which was not traced, and the data pins' driver stands about 70 um from its register. The port register skew (41.3 ps at SS) and the res_valid clock slew of branch-signoff-6 are fixed at their cause, the registers on trunk clock nets, in the clock tree stage. The route stage's repair round routes the whole die anew on this block (about 15 minutes a pass at 8 threads), so the branch should route in one round; that setting changes the route stage's inputs and waits for the next branch route.
-- The ECO stage runs a level's own edits first and then swaps threshold voltages by slack (branch-eco-9: the short's supply stack taken off, setup -43.2 to +14.6 ps, hold -3.0 to +3.1 ps, 12 SLVT cells of 75,043); the finish stage takes its result and fills with every flavor of the fill cells. The repair mode (branch-eco-1 to 3) stopped on DRT-1231 and is not used. det_top has no ECO settings yet.
+- The ECO stage runs a level's own edits first and then swaps threshold voltages by slack (branch-eco-9: the short's supply stack taken off, setup -43.2 to +14.6 ps, hold -3.0 to +3.1 ps, 12 SLVT cells of 75,043); the finish stage takes its result and fills with every flavor of the fill cells. The swap starts with a slew step, in which the drivers of pins near their slew limit go one flavor faster (branch-eco-13). The repair mode (branch-eco-1 to 3) stopped on DRT-1231 and is not used. det_top takes the same swap stage, which has not run there yet.
 - The RTL is frozen at d38cb92 except the changes the specification's RTL freeze section lists (5a26e8a: region reset stages, port gates on det_rst_n, scan outputs gated). The result word's constant bits do not carry the side information yet; it crosses the stack through u_side.
 - The unit table (specification, Unit sizes and die outline; synth-units-1) names logic that serves no function and is still in the RTL: a third 256-bit lambda entry for layer 3 in the merge where the schedule needs two, bit 9 of the scale s registered in eight flops while always 0, and 92 read-data flops of the SRAM wrapper for bits that nothing reads.
 - One mutant survives at the top (the synchronizer's second stage left unreset), because the port gates now take det_rst_n itself; the specification allows a region to release one edge late, so no port-level test sees it.
