@@ -103,7 +103,7 @@ Testbench runs are tb/det_top_tb.sv with the named +test plusarg. A row marked o
      - Balancing the east strip's registers at SS by padding the west subtree with buffers leaves the wire difference unmatched at FF: 125 ps of trunk wire gives about 53 ps of skew at FF against 47 ps. The SRAM leads at FF were 16.6 ps in the branch and -8.3 ps at the top, which leave -9.3 and -34.2 ps of macro input hold with the macro derate, for hold repair to make up.
      - medium
      - Regions are balanced by matched trunk wire on M6, not by buffers. The skew check runs at SS and FF. SRAM clock pins get buffers of their own, and the specification derives the lead at both corners from the macro input hold and the read data hold (15 to 140 ps at SS, 40 to 150 ps at FF).
-     - The project's port clock check at SS and FF (port registers within 47 ps of the mean, leads in range) and sign-off hold at FF on the macro pins at both levels. Made on branch-route-2: port registers within 33.9 ps at SS and 27.5 ps at FF, leads in range at SS but three of four short at FF (16.6 to 34.1 ps), and macro pin hold at FF +10.6 ps after hold repair. Open for the top: top-route-3 predates the fix (port registers 388.4 to 713.1 ps at SS, three leads short at FF).
+     - The project's port clock check at SS and FF (port registers within 47 ps of the mean, leads in range) and sign-off hold at FF on the macro pins at both levels. On the branch both are made and pass: port registers within 39.3 ps of the mean at SS and 29.9 ps at FF, leads 101.9 to 128.7 ps at SS and 47.1 to 68.3 ps at FF (port-clock-branch-8), and hold met in every mode at FF (branch-signoff-9, on branch-route-6 with branch-eco-13). Open for the top: top-route-3 predates the fix (port registers 388.4 to 713.1 ps at SS, three leads short at FF).
    * - DR-19
      - A synchronizer for each region adds asynchronous, non-scan flops (16 with three regions and four branches) against the scan plan's four, and two synchronizers can release a cycle apart, so bw_ready could rise while a branch pin register is still in reset.
      - medium
