@@ -356,7 +356,9 @@ stage time                              3,137 s          3,835 s          3,098 
 
 The global route itself took 14 to 15 minutes against 6. The hold TNS before repair fell from -1,272.6 to -551.6 ps. top-grt-12b is the first global route of the top that meets hold and is within 1.0 ps of setup (TNS -1.2 ps), and its database went to the build folder for the detailed route. Its script differed from the stage's only in taking the options from the environment and printing the probe lines. Its slew report still lists 19 pins. The worst eight are the inputs of the five reset synchronizers' test-mode gates (u_apb_reset/_07_/B at 426.9 ps against 320). Their net is test_mode, driven by one BUFx4 at the port across 630 um to the four branches and the synchronizers. The functional SDC holds test_mode at 0, and the resizer leaves a net with a constant alone. A probe on the same database with the case lifted buffered it (224.3 ps with four buffers). wire19339/A (334.3 ps) hangs on a 160 um net that still runs on M2.
 
-The stage as committed at f848300 then ran on top-cts-17 (top-grt-13, 2 threads, 4,838 s beside the detailed route), with slew repair now lifting the case analysis on test_mode. It repeated top-grt-12b within a few buffers (491 hold buffers, setup -1.0 ps, TNS -1.7 ps, hold +4.6 ps, no overflow), and the test_mode pins are gone from its slew report, which lists 9 pins up to 334.3 ps (wire19339/A, a 160 um net on M2, and seven buffer outputs from 320.6 to 325.7 ps). Its database replaced top-grt-12b's in the build folder for the next detailed route. Its tree stage (top-cts-17) ran on branch-eco-10's views and its global route on branch-eco-13's, whose slow and fast libraries, as global route copies them, are equal to branch-eco-10's line for line.
+The stage as committed at f848300 then ran on top-cts-17 (top-grt-13, 2 threads, 4,838 s beside the detailed route), with slew repair now lifting the case analysis on test_mode. It repeated top-grt-12b within a few buffers (491 hold buffers, setup -1.0 ps, TNS -1.7 ps, hold +4.6 ps, no overflow), and the test_mode pins are gone from its slew report, which lists 9 pins up to 334.3 ps (wire19339/A, a 160 um net on M2, and seven buffer outputs from 320.6 to 325.7 ps). Its database replaced top-grt-12b's in the build folder for the next detailed route. Its tree stage (top-cts-17) ran on branch-eco-10's views and its global route on branch-eco-13's, whose slow and fast libraries, as global route copies them, are equal to branch-eco-10's line for line. Its congestion map shows the west region, between the SRAM column and the branches, and the east strip as the fullest parts of the die, with the channels between them:
+
+.. image:: top_congestion_grt13.png
 
 Not done
 --------
