@@ -390,6 +390,17 @@ top-route-4 routed top-grt-12b (runs/top-cts.rst) in the build folder with the r
     [INFO DRT-0199]   Number of violations = 17795.
     [INFO DRT-0267] cpu time = 13:28:01, elapsed time = 01:19:37, memory = 22269.68 (MB), peak = 26634.63 (MB)
 
-On the first floorplan, top-route-3 had 23,390 violations after its first pass and 2,888 after its second, in about an hour for four passes at 14 threads. At 17,795 after 2 h 14 min the route could not converge within the session, so it was stopped in its third pass. The router writes its violation report only at the end, so the types and places of the violations were not read. A repeat of the first two passes on the same database (12 threads) gave the same 43,273 after the first pass, so the route repeats exactly at a pinned thread count. Its report had not been written at this landing.
+On the first floorplan, top-route-3 had 23,390 violations after its first pass and 2,888 after its second, in about an hour for four passes at 14 threads. At 17,795 after 2 h 14 min the route could not converge within the session, so it was stopped in its third pass. The router writes its violation report only at the end, so the types and places of the violations were not read. A repeat of the first two passes on the same database (12 threads, 2 h 16 min) gave the same 43,273 and 17,795, so the route repeats exactly at a pinned thread count, and wrote the router's report. A short script read its 15,385 markers by type, region and source::
+
+    type ('Rect Only', 'M5') 6641
+    type ('Rect Only', 'M4') 2765
+    type ('Lef58EolKeepOut', 'M2') 807
+    type ('Rect Only', 'M6') 504
+    region west region 8503
+    region east strip 4775
+    sources ('clock',) 10785
+    sources ('signal',) 2560
+
+Nearly two thirds of the markers are Rect Only on M4 to M6, and 10,785 name clock nets alone. These are the 534 clock nets that global route gives double width and spacing, whose wide wires meet at joins that are not rectangles. The non-default rule is therefore the main cause of the slow route, and the next route needs clock nets with the default width (double spacing only, or no rule). That has not been tried.
 
 Against top-route-3 the layout differs in the floorplan (140,668 um2 against 153,460 um2, channels of repeater rows with M2 held at a 0.9 adjustment), in the 534 clock nets of double width and spacing on M4 to M7, and in the resistance-aware layer assignment of global route. Which of these makes the route slower was not tried.
