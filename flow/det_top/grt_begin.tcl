@@ -98,21 +98,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "global route: $swapped branches with M7 open above them"
 
-# CLOCK WIRES OF DOUBLE WIDTH
+# CLOCK WIRES OF DOUBLE SPACING
 # The clock nets that clock no register directly, the trunk, the arms, the
 # subtrees' upper levels, the clock gates' inputs and the SRAM and branch
-# feeds, take a rule of double width and spacing on M4 to M7. On one
-# database (top-cts-15) the global router detoured those nets through the
-# congested west region: at FF the registers came a median of 27.7 ps and
-# up to 140.5 ps later than the tree stage had them, the west region's 60 to
+# feeds, take a rule of double spacing on M4 to M7. On one database
+# (top-cts-15) the global router detoured those nets through the congested
+# west region: at FF the registers came a median of 27.7 ps and up to
+# 140.5 ps later than the tree stage had them, the west region's 60 to
 # 100 ps later, and hold read -79.0 ps against +7.9 ps (top-grt-probe-6 and
-# 7). With this rule the median moved to -11.8 ps and 80% of the registers
-# lay within -32.4 to -1.9 ps (top-grt-probe-9). The 53 left more than 30 ps
-# late hang on leaf nets of u_list's gated subtrees, which the router puts
-# on the signal layers and detours further with the rule than without
-# (clknet_3_4_0_u_list/rounded_clk: 25.1 ps of wire at FF after the tree,
-# 52.4 ps at global route without the rule, 249.4 ps with it).
-create_ndr -name clock_double -spacing {M4:M7 *2} -width {M4:M7 *2}
+# 7). A rule of double width and spacing moved the median to -11.8 ps
+# (top-grt-probe-9), but its wide wires met the default-width vias and
+# stubs in shapes that were not rectangles: of the 15,385 markers after the
+# first pass of top-route-4, 10,785 came from clock nets alone, most of
+# them Rect Only on M4 to M6, and 17,795 violations were left after the
+# second pass. The rule therefore keeps the default width and only doubles
+# the spacing, which still reserves the nets' tracks in the global router.
+create_ndr -name clock_double -spacing {M4:M7 *2}
 set ndr_nets 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -134,4 +135,4 @@ foreach net [[ord::get_db_block] getNets] {
         incr ndr_nets
     }
 }
-puts "clock nets of double width: $ndr_nets"
+puts "clock nets of double spacing: $ndr_nets"
