@@ -702,7 +702,7 @@ The height is four branches of 89.10 um and three 12 um channels, 392.40 um, plu
 
 Routing uses M1 to M6 in a branch and M1 to M7 at the top, with M7 over the branches. M8 and M9 carry power only.
 
-Clock nets route on M4 and up where they clock no register, and on the signal layers where they do; no register hangs on a net that also drives leaf buffers, at either level. At det_top the clock nets that clock no register (trunk, arms, the subtrees' upper levels, the clock gates' inputs and the SRAM and branch feeds) take double width and spacing on M4 to M7, so that a congested region cannot stretch them: at single width the global router's detours in the west region delayed its registers by 60 to 100 ps at FF against the clock tree stage's estimate, and at double width they came within -45.7 to +19.2 ps of it (runs top-grt-probe-6 and 10).
+Clock nets route on M4 and up where they clock no register, and on the signal layers where they do; no register hangs on a net that also drives leaf buffers, at either level. At det_top the clock nets that clock no register (trunk, arms, the subtrees' upper levels, the clock gates' inputs and the SRAM and branch feeds) take double spacing on M4 to M7, so that a congested region cannot stretch them: with no rule the global router's detours in the west region delayed its registers by 60 to 100 ps at FF against the clock tree stage's estimate, and with double width and spacing they came within -45.7 to +19.2 ps of it (runs top-grt-probe-6 and 10). The double width made shapes at the wires' joins with default-width vias that were not rectangles (Rect Only), most of the markers of top-route-4, so the rule keeps the default width; with double spacing alone, hold before repair at global route was -2.5 ps (top-grt-14).
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
