@@ -380,6 +380,46 @@ pins over the slew limit at SS          9 (worst 334.3)  5 (worst 350.3)
 
 So the narrower clock wires did not bring back the detours that the double width had been added against: hold before repair was within 2.5 ps, and the repair took two buffers (RSZ-0064 left endpoints inside the 5 ps margin, none below zero). The worst slew pin is place17086/Y at 350.3 ps, with place16894/Y, u_bus_north/_685_/Y, place17067/Y and place17073/Y from 320.8 to 323.8 ps; the ECO stage's swap repairs data drivers over 288 ps. top-grt-14's database is the one routed in top-route-5.
 
+Ungated register subtrees (top-cts-18 to 20, trials)
+----------------------------------------------------
+
+The port clock check, run on top-grt-14's database with global-route parasitics in place of its usual placement estimate (a copy of scripts/checks/port_clock.tcl that differs in that one call), passed every SRAM lead (91.9 to 137.9 ps at SS, 50.5 to 81.4 ps at FF) and failed the det_clk port registers: 408 from 415.7 to 545.4 ps at SS around a mean of 521.3 ps, worst -105.6 ps at u_llr/beat1_ready[8], and -65.0 ps at FF. 31 port registers lie beyond 47.2 ps at SS and 28 at FF, 28 of them on one subtree. Grouped by the net that clocks them, the registers read, at SS and FF:
+
+======================================  =========  ===============  ===============
+Registers                               count      mean at SS       mean at FF
+======================================  =========  ===============  ===============
+west region, ungated subtree            666        -58.0            -37.3
+east strip, ungated subtree             141        -91.7            -56.3
+north band, ungated subtree             219        -48.8            -29.2
+behind the 124 clock gates              11,532     +5.4             +3.4
+======================================  =========  ===============  ===============
+
+The gate balance of the tree stage brings the gated registers, nine in ten, to the mean and so sets it; the tree builder's subtrees for the ungated registers under the three region entries are a few buffer levels shallower (14 buffers from the pin to u_prior_in/ready_q against 17 to u_llr/llr_data[1]), and nothing moves them. Their offsets at FF are 0.61 to 0.64 of those at SS, as for buffer delay. A probe of the east subtree's paths on the same database found at least 103.1 ps of setup slack at SS on every path that it launches, so a delay of about 60 to 90 ps in front of it costs no setup there; the paths it captures from the llr_ready input had 10.6 ps, which such a delay only adds to.
+
+balance_register_subtrees (flow/lib/cts.tcl) puts BUFx4 stages in front of each ungated subtree's root on its entry net while its registers' mean lies more than 15 ps before the mean of all registers. Three trials ran the tree stage on the build's placement (top-place at 0c888f4, as top-cts-17), 2 threads each, in scratch folders:
+
+======================================  ===============  ===============  ===============  ===============
+After the tree stage                    top-cts-17       top-cts-18       top-cts-19       top-cts-20
+======================================  ===============  ===============  ===============  ===============
+order                                   gates only       subtrees, gates  subtrees, gates  gates, subtrees
+SRAM taps judged at                     SS               SS               SS and FF        SS and FF
+buffers in front of register subtrees   0                9                9                22, stopped
+buffers in front of early gates         24               195              195              24
+gates outside 15 ps after six passes    45               90               90               45
+mean register arrival at SS             573.0            595.7            595.7            (stopped)
+hold buffers, first and second repair   848 + 3,144      5,496 + 4,934    4,208 + 4,956    (stopped)
+setup / hold at the stage's end         -4.1 / +8.9      -30.2 / +8.5     -30.2 / +8.5     (stopped)
+stage time (s)                          2,228            3,126            3,832            (stopped)
+======================================  ===============  ===============  ===============  ===============
+
+In top-cts-18 the three subtrees took 25 to 28 ps a BUFx4 at SS and came within -10.8 to -1.1 ps of the mean after four passes (cts.register_subtrees.rpt). The gate balance then ended with its gates closer to the mean than in top-cts-17 (-17.2 to +39.3 ps against -23.8 to +50.2 ps) but needed eight times the buffers in front of early gates, and the port clock check, on placement parasitics, passed the det_clk port registers at both corners (worst +44.1 ps at SS at u_llr/beat1_ready[1], +27.9 ps at FF) and failed four SRAM leads at FF (-24.6 to 39.2 ps). Those SRAMs had taken taps 86 to 100 um away, where the wire to the pin keeps its delay at FF.
+
+top-cts-19 judged each SRAM tap at both corners (fast_min 45 in the SRAM's plan, ten tries). Six SRAMs then met both corners (47.3 to 63.8 ps at FF), but u_bundle/g_pair[2] hi kept 38.0 ps at FF and u_bundle/g_pair[2] lo ended at 14.4 ps at SS and -16.3 ps at FF. A probe that listed every net of the ungated tree within 100 um of each SRAM clock pin on top-cts-19's database found only 27 near g_pair[2] lo's pin (y = 66.7 um), and the three with lead enough at their driver (109.8 to 138.1 ps at SS) stand 86.5 to 99.7 um away. The port clock check passed the port registers at both corners (408 from 558.6 to 613.4 ps at SS, worst +45.8 ps at u_west_reset/delay_q[2]; +30.6 ps at FF) and failed that SRAM's lead at both.
+
+top-cts-20 balanced the gates first and the register subtrees after. The gate balance repeated top-cts-17's, but the gates that it had hung on the register subtrees' nets moved with each buffer put in front of a subtree, so the mean register arrival rose by about 17 ps a pass (563.3 to 681.6 ps at SS in eight passes) with all three subtrees still 10.0 to 34.6 ps early. It was stopped after that step.
+
+None of the three went to global route: top-cts-19's tree meets the port registers at the tree stage, but costs 26 ps of setup, more than twice the hold buffers, and an SRAM lead, and no cause for the larger hold repair was traced. The stage keeps top-cts-17's behaviour: design(register_balance) and the SRAM plan's fast_min stay unset in flow/det_top/setup.tcl, and the code for both stays in the stage for the next tree. The port registers on top-route-5 are therefore those of top-cts-17.
+
 Not done
 --------
 

@@ -157,8 +157,16 @@ clock_tree_synthesis -root_buf $design(cts_root_buffer) -buf_list $design(cts_bu
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The clock gates are balanced before the branches' feeds are measured
-# against the mean register arrival.
+# The ungated register subtrees and then the clock gates are balanced before
+# the branches' feeds are measured against the mean register arrival. The
+# other order (top-cts-20) failed: the gate balance hangs gates on the
+# register subtrees' nets, so each buffer in front of a subtree delayed
+# those gates too, and the mean register arrival rose by about 17 ps a pass,
+# from 563.3 to 681.6 ps at SS in eight passes, with every subtree still
+# early.
+if {[info exists design(register_balance)]} {
+    balance_register_subtrees det_clk [list $west_entry $east_entry $north_entry]
+}
 if {[info exists design(gate_balance)]} {
     balance_clock_gates det_clk $clock_net $trunk_nets
 }
@@ -272,6 +280,32 @@ foreach net [tree_nets $clock_net] {
         }
     }
 }
+# The lead at SS and at FF, each against the mean register arrival of its
+# corner. A tap far from the pin leaves a long wire on the feed, which keeps
+# its delay at FF while the registers' buffers speed up, so the FF lead is
+# about 0.58 of the SS lead less 0.42 of that wire's delay: top-cts-18 took
+# taps 86 to 100 um from three pins, whose leads of 103.9 to 106.0 ps at SS
+# came to 34.0 to 39.2 ps at FF. Where the plan gives fast_min, each try is
+# therefore judged at both corners. The first try inside the range stays,
+# or else the one nearest the SS aim, with the FF shortfall added.
+proc sram_leads {inst pin} {
+    set path [get_pins [$inst getName]/$pin]
+    set slow_lead [expr {[register_mean] - [get_property $path arrival_max_rise]}]
+    set fast_lead [expr {[mean_register_arrival det_clk arrival_min_rise] - [get_property $path arrival_min_rise]}]
+    return [list $slow_lead $fast_lead]
+}
+proc sram_lead_error {plan slow_lead fast_lead} {
+    set slow_in [expr {$slow_lead >= [dict get $plan min] && $slow_lead <= [dict get $plan max]}]
+    set fast_in [expr {![dict exists $plan fast_min] || $fast_lead >= [dict get $plan fast_min]}]
+    if {$slow_in && $fast_in} {
+        return 0.0
+    }
+    set error [expr {abs($slow_lead - [dict get $plan lead])}]
+    if {!$fast_in} {
+        set error [expr {$error + [dict get $plan fast_min] - $fast_lead}]
+    }
+    return $error
+}
 set sram_report {}
 set feed_delay 40.0
 foreach entry $sram_entries {
@@ -330,20 +364,19 @@ foreach entry $sram_entries {
         $buffer setLocation [$driver_box xMax] [$driver_box yMin]
         $buffer setPlacementStatus PLACED
         estimate_parasitics -placement
-        set pin_arrival [get_property [get_pins [$inst getName]/[dict get $plan pin]] arrival_max_rise]
+        lassign [sram_leads $inst [dict get $plan pin]] pin_lead fast_lead
         set tap_arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
-        set pin_lead [expr {[register_mean] - $pin_arrival}]
-        set feed_delay [expr {$pin_arrival - $tap_arrival}]
-        set error [expr {abs($pin_lead - $lead_target)}]
+        set feed_delay [expr {[register_mean] - $pin_lead - $tap_arrival}]
+        set error [sram_lead_error $plan $pin_lead $fast_lead]
         if {$best eq "" || $error < [lindex $best 0]} {
-            set best [list $error $net $driver $pin_lead]
+            set best [list $error $net $driver $pin_lead $fast_lead]
         }
-        if {$pin_lead >= [dict get $plan min] && $pin_lead <= [dict get $plan max]} {
+        if {$error == 0.0} {
             break
         }
     }
-    # The try nearest the lead stays.
-    lassign $best error net driver pin_lead
+    # The try nearest both ranges stays.
+    lassign $best error net driver pin_lead fast_lead
     set input [$buffer findITerm A]
     if {[$input getNet] ne $net} {
         $input disconnect
@@ -351,14 +384,14 @@ foreach entry $sram_entries {
         set driver_box [$driver getBBox]
         $buffer setLocation [$driver_box xMax] [$driver_box yMin]
         estimate_parasitics -placement
-        set pin_lead [expr {[register_mean] - [get_property [get_pins [$inst getName]/[dict get $plan pin]] arrival_max_rise]}]
+        lassign [sram_leads $inst [dict get $plan pin]] pin_lead fast_lead
     }
     lassign [center $driver] x y
-    puts [format "SRAM clock feed %s: tap %s (%.1f um from the pin), lead %.1f ps at SS (plan %.1f to %.1f)" \
+    puts [format "SRAM clock feed %s: tap %s (%.1f um from the pin), lead %.1f ps at SS (plan %.1f to %.1f), %.1f ps at FF" \
         [$inst getName] [$net getName] [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}] $pin_lead \
-        [dict get $plan min] [dict get $plan max]]
-    if {$pin_lead < [dict get $plan min] || $pin_lead > [dict get $plan max]} {
-        puts "FLOW-WARNING [$inst getName]: SRAM clock lead $pin_lead ps outside its plan at SS"
+        [dict get $plan min] [dict get $plan max] $fast_lead]
+    if {[sram_lead_error $plan $pin_lead $fast_lead] > 0.0} {
+        puts "FLOW-WARNING [$inst getName]: SRAM clock lead $pin_lead ps at SS, $fast_lead ps at FF, outside its plan"
     }
 }
 detailed_placement -max_displacement $design(max_displacement)

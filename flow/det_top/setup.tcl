@@ -82,7 +82,11 @@ set design(bump_bar) 1.6
 set design(lead_clock) det_clk
 # An SRAM's lead is aimed at 110 ps at SS, so that the wire to its clock pin,
 # whose delay does not shrink at FF, still leaves the 40 ps that hold at the
-# macro inputs needs there (specification, SRAM clock lead).
+# macro inputs needs there (specification, SRAM clock lead). A fast_min in
+# the plan judges each try of a tap at FF as well; with fast_min 45 and ten
+# tries (top-cts-19) two of the eight SRAMs found no tap within 100 um that
+# met both corners (u_bundle/g_pair[2] lo: 14.4 ps at SS, -16.3 ps at FF),
+# so the plan stays on SS alone.
 set design(early_clock_pins) {
     fakeram_256x64 {pin clk lead 110 min 80 max 140 reach 100}
     det_branch {pin det_clk lead view tolerance 15 reach 600}
@@ -115,6 +119,14 @@ set design(cts_options) {-sink_clustering_enable}
 # buffers (top-cts-9); hung again within 60 um they spread over about
 # -67 to +39 ps of the mean and hold repair added 11,421 (top-cts-10).
 set design(gate_balance) {tolerance 15 reach 100 rounds 6 min_sinks 8 delay_buffer BUFx4_ASAP7_75t_L delay_rounds 4}
+# The ungated register subtrees under the region entries can get BUFx4
+# stages in front while more than 15 ps early (cts.tcl, REGISTER SUBTREE
+# BALANCE), with design(register_balance) set to
+# {tolerance 15 delay_buffer BUFx4_ASAP7_75t_L rounds 8}. It stays unset: on
+# this placement it brought the port registers within 47.2 ps at the tree
+# stage, but the tree stage's hold repair then took 9,164 buffers against
+# 3,992 and left setup at -30.2 ps against -4.1 ps (top-cts-19, against
+# top-cts-17).
 # An SRAM clock pin that finds no net late enough within reach gets clock
 # buffers in front of it until its lead is in range.
 set design(lead_delay_buffer) BUFx4_ASAP7_75t_L

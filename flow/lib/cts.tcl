@@ -429,6 +429,108 @@ proc balance_clock_gates {clock root_net skip_nets} {
     close $report
 }
 
+# REGISTER SUBTREE BALANCE
+# Under each region entry of det_top's designed tree the tree builder gives
+# the ungated registers a subtree of their own, beside the clock gates. The
+# gate balance brings the gated registers, 11,532 of 12,558, to the mean,
+# and so sets the mean, while the ungated subtrees stay where the builder
+# left them: on top-grt-14 (global-route parasitics) the west region's 666
+# ungated registers came 58.0 ps before the mean at SS and 37.3 ps at FF,
+# the north band's 219 48.8 and 29.2 ps, and the east strip's 141 91.7 and
+# 56.3 ps, which put 28 of its port registers up to 105.6 ps early at SS
+# against 47.2 ps. The offsets shrink to 0.61 of their SS size at FF, as a
+# buffer delay does, since those subtrees are a few buffer levels shallower
+# than the gated ones. balance_register_subtrees therefore puts clock
+# buffers in front of each such subtree's root on the entry net, one more a
+# pass while its registers' mean lies more than the tolerance before the
+# mean of all registers.
+# design(register_balance): tolerance (ps), delay_buffer, rounds.
+proc subtree_registers {root} {
+    set sinks {}
+    set queue [list [[$root findITerm Y] getNet]]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[regexp {^BUF} [$master getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+                lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $sinks
+}
+
+proc balance_register_subtrees {clock entry_nets} {
+    global design
+    set block [ord::get_db_block]
+    set plan $design(register_balance)
+    set tolerance [dict get $plan tolerance]
+    set delay_master [[ord::get_db] findMaster [dict get $plan delay_buffer]]
+    if {$delay_master eq "NULL"} {
+        fail "register balance: no master [dict get $plan delay_buffer]"
+    }
+    set report [open [report_file cts.register_subtrees.rpt] w]
+    set delays 0
+    for {set pass 1} {$pass <= [dict get $plan rounds]} {incr pass} {
+        estimate_parasitics -placement
+        set mean [mean_register_arrival $clock]
+        set early 0
+        set checked 0
+        foreach entry $entry_nets {
+            foreach iterm [$entry getITerms] {
+                set root [$iterm getInst]
+                if {[$iterm isOutputSignal] || ![regexp {^BUF} [[$root getMaster] getName]]} {
+                    continue
+                }
+                set sinks [subtree_registers $root]
+                if {[llength $sinks] == 0} {
+                    continue
+                }
+                incr checked
+                set offset [expr {[pins_mean_arrival $sinks] - $mean}]
+                puts $report [format "pass %d: %-40s %5d registers, %6.1f ps from the mean %.1f ps" \
+                    $pass [$root getName] [llength $sinks] $offset $mean]
+                if {$offset >= -$tolerance} {
+                    continue
+                }
+                set buffer [odb::dbInst_create $block $delay_master clkregs_delay_$delays]
+                set output [odb::dbNet_create $block clkregs_delay_${delays}_clk]
+                $output setSigType CLOCK
+                set box [$root getBBox]
+                $buffer setLocation [$box xMin] [$box yMin]
+                $buffer setPlacementStatus PLACED
+                [$buffer findITerm A] connect $entry
+                [$buffer findITerm Y] connect $output
+                $iterm disconnect
+                $iterm connect $output
+                incr delays
+                incr early
+            }
+        }
+        if {$checked == 0} {
+            close $report
+            fail "register balance: no register subtree under the entries"
+        }
+        puts "register subtrees, pass $pass: $early of $checked early subtrees got one clock buffer more"
+        if {$early == 0} {
+            break
+        }
+    }
+    detailed_placement -max_displacement $design(max_displacement)
+    puts $report "clock buffers in front of early register subtrees: $delays"
+    close $report
+}
+
 # TREE
 # A level may build its tree by a script of its own.
 set hook flow/$level/cts_tree.tcl
