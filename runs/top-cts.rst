@@ -293,7 +293,7 @@ top-cts-16 ran the tree stage with the freed HB cells on top-cts-15's placement 
 The second repair met hold with 3,145 buffers against 6,752 and left setup at -4.1 ps against -31.3 ps; the stage now adds 3,992 hold buffers in all against 7,599. The count of HB cells is higher than the buffers inserted, since the repair also sized earlier hold buffers into HB cells.
 
 Global route with the double-width clock nets (top-grt-probe-10, top-grt-10)
----------------------------------------------------------------------------
+----------------------------------------------------------------------------
 
 top-grt-probe-10 routed top-cts-16 globally with the rule, without repair, at 7 threads (global routing 8 min 21 s, 15 congestion iterations, no overflow)::
 
