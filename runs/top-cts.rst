@@ -363,20 +363,20 @@ The stage as committed at f848300 then ran on top-cts-17 (top-grt-13, 2 threads,
 Clock rule of double spacing (top-grt-14)
 -----------------------------------------
 
-top-route-4 on top-grt-12b's database stopped with 17,795 violations after two passes, and the markers of a repeat of its first pass lay mostly on the clock nets of double width (runs/top-route.rst). The rule of grt_begin.tcl now keeps the default width on M4 to M7 and only doubles the spacing. The stage ran with it on top-cts-17 at 14 threads (top-grt-14, 1,720 s), on the same 535 clock nets, with the resistance-aware layers, the 5 ps hold margin and the second setup repair of top-grt-13. The stage's log and reports:
+top-route-4 on top-grt-12b's database stopped with 17,795 violations after two passes, and the markers of a repeat of its first pass lay mostly on the clock nets of double width (detailed route record, top-route-4). The rule of grt_begin.tcl now keeps the default width on M4 to M7 and only doubles the spacing. The stage ran with it on top-cts-17 at 14 threads (top-grt-14, 1,720 s), on the same 535 clock nets, with the resistance-aware layers, the 5 ps hold margin and the second setup repair of top-grt-13. The stage's log and reports:
 
-======================================  ===============  ===============
-After                                   top-grt-13       top-grt-14
-======================================  ===============  ===============
-global route, setup                     -46.9            -42.7
-setup repair                            -4.0             -7.9
-hold before repair (worst, total)       (not kept)       -2.5, -6.4
-hold repair (endpoints, buffers)        457, 491         176, 2
-second setup repair, setup              -1.0             -0.3
-stage end, setup / TNS / hold           -1.0 / -1.7 / +4.6   -0.3 / -0.3 / +2.5
-overflow                                0                0
-pins over the slew limit at SS          9 (worst 334.3)  5 (worst 350.3)
-======================================  ===============  ===============
+======================================  ====================  ====================
+After                                   top-grt-13            top-grt-14
+======================================  ====================  ====================
+global route, setup                     -46.9                 -42.7
+setup repair                            -4.0                  -7.9
+hold before repair (worst, total)       (not kept)            -2.5, -6.4
+hold repair (endpoints, buffers)        457, 491              176, 2
+second setup repair, setup              -1.0                  -0.3
+stage end, setup / TNS / hold           -1.0 / -1.7 / +4.6    -0.3 / -0.3 / +2.5
+overflow                                0                     0
+pins over the slew limit at SS          9 (worst 334.3)       5 (worst 350.3)
+======================================  ====================  ====================
 
 So the narrower clock wires did not bring back the detours that the double width had been added against: hold before repair was within 2.5 ps, and the repair took two buffers (RSZ-0064 left endpoints inside the 5 ps margin, none below zero). The worst slew pin is place17086/Y at 350.3 ps, with place16894/Y, u_bus_north/_685_/Y, place17067/Y and place17073/Y from 320.8 to 323.8 ps; the ECO stage's swap repairs data drivers over 288 ps. top-grt-14's database is the one routed in top-route-5.
 
