@@ -404,3 +404,21 @@ On the first floorplan, top-route-3 had 23,390 violations after its first pass a
 Nearly two thirds of the markers are Rect Only on M4 to M6, and 10,785 name clock nets alone. These are the 534 clock nets that global route gives double width and spacing, whose wide wires meet at joins that are not rectangles. The non-default rule is therefore the main cause of the slow route, and the next route needs clock nets with the default width (double spacing only, or no rule). That has not been tried.
 
 Against top-route-3 the layout differs in the floorplan (140,668 um2 against 153,460 um2, channels of repeater rows with M2 held at a 0.9 adjustment), in the 534 clock nets of double width and spacing on M4 to M7, and in the resistance-aware layer assignment of global route. Which of these makes the route slower was not tried.
+
+Detailed route with the clock nets at default width (top-route-5)
+-----------------------------------------------------------------
+
+top-route-5 routes top-grt-14 (the clock nets' rule at double spacing and default width, runs/top-cts.rst) in the build folder, with the route stage run by hand at 14 threads, one round of at most 64 passes. Pin access took 4 min 25 s. The router's counts after each pass, from its log:
+
+======  ==========  ============
+Pass    violations  pass time
+======  ==========  ============
+0       26,235      38 min 38 s
+1       3,791       58 min 1 s
+2       2,813       37 min 28 s
+3       647         20 min 33 s
+4       530         5 min 32 s
+5 to 16 522 to 353  about 5 to 7 min each
+======  ==========  ============
+
+Against top-route-4 the first pass left 26,235 violations against 43,273 and the second 3,791 against 17,795, so the double-width rule was the main cause of the slow start. From the fifth pass on the count falls by about 5% a pass. On the branch the same router fell slowly in the same way and then dropped from 74 to 13 (branch-route-2, passes 12 to 13) and from 95 to 11 (branch-route-5, passes 15 to 16). The route was still running when this was written; its database is saved only at the end of the round.
