@@ -410,15 +410,15 @@ Detailed route with the clock nets at default width (top-route-5)
 
 top-route-5 routes top-grt-14 (the clock nets' rule at double spacing and default width, runs/top-cts.rst) in the build folder, with the route stage run by hand at 14 threads, one round of at most 64 passes. Pin access took 4 min 25 s. The router's counts after each pass, from its log:
 
-======  ==========  ============
-Pass    violations  pass time
-======  ==========  ============
-0       26,235      38 min 38 s
-1       3,791       58 min 1 s
-2       2,813       37 min 28 s
-3       647         20 min 33 s
-4       530         5 min 32 s
-5 to 16 522 to 353  about 5 to 7 min each
-======  ==========  ============
+==========  ============  ======================
+Pass        violations    pass time
+==========  ============  ======================
+0           26,235        38 min 38 s
+1           3,791         58 min 1 s
+2           2,813         37 min 28 s
+3           647           20 min 33 s
+4           530           5 min 32 s
+5 to 17     522 to 352    about 5 to 7 min each
+==========  ============  ======================
 
-Against top-route-4 the first pass left 26,235 violations against 43,273 and the second 3,791 against 17,795, so the double-width rule was the main cause of the slow start. From the fifth pass on the count falls by about 5% a pass. On the branch the same router fell slowly in the same way and then dropped from 74 to 13 (branch-route-2, passes 12 to 13) and from 95 to 11 (branch-route-5, passes 15 to 16). The route was still running when this was written; its database is saved only at the end of the round.
+Against top-route-4 the first pass left 26,235 violations against 43,273 and the second 3,791 against 17,795, so the double-width rule was the main cause of the slow start. From the fifth pass on the count falls by about 3% a pass. On the branch the same router fell slowly in the same way and then dropped from 74 to 13 (branch-route-2, passes 12 to 13) and from 95 to 11 (branch-route-5, passes 15 to 16). The route was still running when this was written; its database is saved only at the end of the round.
