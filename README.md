@@ -26,10 +26,10 @@ The design is **not signed off**. det_branch passes: its last whole `signoff run
 | Coverage, lines and branches | 90% | top 99.1%, 98.6% (same run at 364a7c6); branch 100%, 98.9% | branch: whole sign-off run of branch-route-2 |
 | det_branch setup at SS, routed | WNS 0 at 0.943 ns | +3.1 ps (signoff; -51.6 ps before the ECO's swap) | branch-route-6 with branch-eco-13, branch-signoff-9 (239c4b5) |
 | det_branch hold, routed | 0 | +3.2 ps, every mode and corner (signoff) | branch-route-6 with branch-eco-13, branch-signoff-9 (239c4b5) |
-| det_top setup at SS | WNS 0 | new floorplan: -4.1 ps after the tree, -1.0 ps (TNS -1.7 ps) after repair at global route with no overflow (est.); not yet routed; first pass: -212.1 ps routed (signoff) | top-cts-17, top-grt-13 (f848300); top-route-3 |
-| det_top hold | 0 | new floorplan: +8.9 ps after the tree with 3,992 hold buffers, +4.6 ps after repair at global route with 491 more (est.); first pass: -245.1 ps at SS, -285.5 ps in shift (signoff) | top-cts-17, top-grt-13 (f848300); top-route-3 |
+| det_top setup at SS | WNS 0 | new floorplan: -4.1 ps after the tree, -0.3 ps (TNS -0.3 ps) after repair at global route with no overflow (est.); routing; first pass: -212.1 ps routed (signoff) | top-cts-17, top-grt-14 (148e30f); top-route-3 |
+| det_top hold | 0 | new floorplan: +8.9 ps after the tree with 3,992 hold buffers, +2.5 ps after repair at global route with 2 more (est.); first pass: -245.1 ps at SS, -285.5 ps in shift (signoff) | top-cts-17, top-grt-14 (148e30f); top-route-3 |
 | det_top mean register insertion, det_clk, SS | one target for all regions | 566.6 ps (tree stage), branch clock pins 346.1 to 359.2 ps ahead against 339.5 to 369.5; first pass 598.9 ps routed, port registers 388.4 to 713.1 ps | top-cts-7; top-route-3 |
-| det_top port register skew, det_clk | at most 47.2 ps | 205.5 ps at SS (signoff) | top-route-3 |
+| det_top port register skew, det_clk | at most 47.2 ps | new floorplan: worst -105.6 ps at SS, -65.0 ps at FF at global route (port clock check, global-route parasitics); first pass: 205.5 ps at SS (signoff) | top-grt-14; top-route-3 |
 | SRAM clock lead, branch | 15 to 140 ps at SS, 40 to 150 ps at FF (specification, SRAM clock lead) | 101.9 to 128.7 ps at SS, 47.1 to 68.3 ps at FF (own port clock check on the final database) | branch-route-6 with branch-eco-13 (239c4b5), port-clock-branch-8 |
 | Cells, det_branch | planned 69,000 (limit 84,000 synthesized) | 69,016 synthesized, 66,626 routed buffers and ties aside | branch-route-2 |
 | Cells, det_top own logic | limit 72,000 (ceiling 108,000 synthesized) | 82,256 synthesized (5a26e8a); 79,163 routed, buffers and ties aside | synthesis at 5a26e8a; top-route-3 |
