@@ -418,6 +418,8 @@ top-cts-19 judged each SRAM tap at both corners (fast_min 45 in the SRAM's plan,
 
 top-cts-20 balanced the gates first and the register subtrees after. The gate balance repeated top-cts-17's, but the gates that it had hung on the register subtrees' nets moved with each buffer put in front of a subtree, so the mean register arrival rose by about 17 ps a pass (563.3 to 681.6 ps at SS in eight passes) with all three subtrees still 10.0 to 34.6 ps early. It was stopped after that step.
 
+Before the tree stage's first hold repair, top-cts-19 read hold at FF of -148.4 ps worst and -82,719 ps total (worst at u_merge/pointer4[1]/SI) against -109.4 and -119,271 ps in top-cts-17 (worst at u_bw/data_q[7]/D): less violation in all, but a deeper worst. The first repair of top-cts-17 stopped after 848 buffers at -90.5 ps (RSZ-0064) and its second, at the stage's end, took 3,144; top-cts-19's took 4,208 and 4,956. Where the extra buffers went was not read.
+
 None of the three went to global route: top-cts-19's tree meets the port registers at the tree stage, but costs 26 ps of setup, more than twice the hold buffers, and an SRAM lead, and no cause for the larger hold repair was traced. The stage keeps top-cts-17's behaviour: design(register_balance) and the SRAM plan's fast_min stay unset in flow/det_top/setup.tcl, and the code for both stays in the stage for the next tree. The port registers on top-route-5 are therefore those of top-cts-17.
 
 Not done
