@@ -405,20 +405,22 @@ Nearly two thirds of the markers are Rect Only on M4 to M6, and 10,785 name cloc
 
 Against top-route-3 the layout differs in the floorplan (140,668 um2 against 153,460 um2, channels of repeater rows with M2 held at a 0.9 adjustment), in the 534 clock nets of double width and spacing on M4 to M7, and in the resistance-aware layer assignment of global route. Which of these makes the route slower was not tried.
 
-Detailed route with the clock nets at default width (top-route-5)
------------------------------------------------------------------
+Detailed route with the clock nets at default width (top-route-5, stopped)
+--------------------------------------------------------------------------
 
-top-route-5 routes top-grt-14 (the clock nets' rule at double spacing and default width, runs/top-cts.rst) in the build folder, with the route stage run by hand at 14 threads, one round of at most 64 passes. Pin access took 4 min 25 s. The router's counts after each pass, from its log:
+top-route-5 routed top-grt-14 (the clock nets' rule at double spacing and default width, runs/top-cts.rst) in the build folder, with the route stage run by hand at 14 threads, one round of at most 64 passes. Pin access took 4 min 25 s. The router's counts after each pass, from its log:
 
-==========  ============  ======================
-Pass        violations    pass time
-==========  ============  ======================
-0           26,235        38 min 38 s
-1           3,791         58 min 1 s
-2           2,813         37 min 28 s
-3           647           20 min 33 s
-4           530           5 min 32 s
-5 to 17     522 to 352    about 5 to 7 min each
-==========  ============  ======================
+==========  ==========================================  =========================================
+Passes      violations                                  pass time
+==========  ==========================================  =========================================
+0 to 3      26,235, 3,791, 2,813, 647                   38.6, 58.0, 37.5, 20.6 min
+4 to 11     530, 522, 518, 499, 489, 484, 475, 454      5.5, 2.1, 1.9, 2.1, 1.7, 1.7, 2.3, 4.6 min
+12 to 19    454, 438, 406, 384, 353, 352, 335, 317      8.0, 5.1, 10.1, 11.2, 10.5, 1.6, 14.6, 14.6 min
+==========  ==========================================  =========================================
 
-Against top-route-4 the first pass left 26,235 violations against 43,273 and the second 3,791 against 17,795, so the double-width rule was the main cause of the slow start. From the fifth pass on the count falls by about 3% a pass. On the branch the same router fell slowly in the same way and then dropped from 74 to 13 (branch-route-2, passes 12 to 13) and from 95 to 11 (branch-route-5, passes 15 to 16). The route was still running when this was written; its database is saved only at the end of the round.
+Against top-route-4 the first pass left 26,235 violations against 43,273 and the second 3,791 against 17,795, so the double-width rule was the main cause of that route's slow start. From the fifth pass on the count fell by about 3% a pass, and the passes grew longer while the machine's load average read 2.6, 3.3 and 3.9 over the last 1, 5 and 15 minutes against 14 threads: the router then works only in the windows around the violations, and a few windows set each pass's length. On the branch the same router fell slowly in the same way and then dropped from 74 to 13 (branch-route-2, passes 12 to 13) and from 95 to 11 (branch-route-5, passes 15 to 16); no such drop came here by the twentieth pass. At 15 minutes a pass the 44 passes left could not end within the session, and the round saves its database only at its end, so the route was stopped after 4 h 19 min, in its twentieth pass. Its violation report was not written.
+
+Where the violations stand
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The report of top-route-4's repeated first pass (above) holds 3,969 markers that name no clock net. Read with the same script, they lie in the west region (2,038; 218 more on the SRAM column's edge), the east strip (971) and over the branches (608, on M6 and M7), and only one in a channel. The 20 um tiles with most markers are all in the west region between the SRAM column and the branches: x 40 to 60 um at y 240 (379), 220 (215), 140 (205) and 160 (172), and x 20 to 40 um at y 240 (218). Most are M2 and M3 end-of-line keep-outs, M3 spacing and shorts on M2 to M6. These are the parts of the die that top-grt-13's congestion map shows fullest, with the list stage placed there. That the slow tail of top-route-5 lies in the same tiles has not been read: a diagnostic route of top-grt-14 with the router's report written after each pass (detailed_route -drc_report_iter_step 1, four passes, 14 threads, outside the flow) was started to show it.
