@@ -423,4 +423,6 @@ Against top-route-4 the first pass left 26,235 violations against 43,273 and the
 Where the violations stand
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The report of top-route-4's repeated first pass (above) holds 3,969 markers that name no clock net. Read with the same script, they lie in the west region (2,038; 218 more on the SRAM column's edge), the east strip (971) and over the branches (608, on M6 and M7), and only one in a channel. The 20 um tiles with most markers are all in the west region between the SRAM column and the branches: x 40 to 60 um at y 240 (379), 220 (215), 140 (205) and 160 (172), and x 20 to 40 um at y 240 (218). Most are M2 and M3 end-of-line keep-outs, M3 spacing and shorts on M2 to M6. These are the parts of the die that top-grt-13's congestion map shows fullest, with the list stage placed there. That the slow tail of top-route-5 lies in the same tiles has not been read: a diagnostic route of top-grt-14 with the router's report written after each pass (detailed_route -drc_report_iter_step 1, four passes, 14 threads, outside the flow) was started to show it.
+The report of top-route-4's repeated first pass (above) holds 3,969 markers that name no clock net. Read with the same script, they lie in the west region (2,038; 218 more on the SRAM column's edge), the east strip (971) and over the branches (608, on M6 and M7), and only one in a channel. The 20 um tiles with most markers are all in the west region between the SRAM column and the branches: x 40 to 60 um at y 240 (379), 220 (215), 140 (205) and 160 (172), and x 20 to 40 um at y 240 (218). Most are M2 and M3 end-of-line keep-outs, M3 spacing and shorts on M2 to M6. These are the parts of the die that top-grt-13's congestion map shows fullest, with the list stage placed there.
+
+A diagnostic route of top-grt-14 (top-route-diag-5: detailed_route with -drc_report_iter_step 1 and at most four passes, 14 threads, outside the flow, beside ci-I) repeated top-route-5's counts exactly (26,235 and 3,791 after the first two passes) and wrote the router's report after the second pass; it wrote none after the first. Read with the same script, its 3,791 markers lie in the west region (1,936; 190 more on the SRAM column's edge), the east strip (909), the north band (165) and along the branches (591), and 372 name a clock net. The 591 'over a branch' lie, all but 10, at x 55 to 60 um, that is on the branches' west edge at x = 57.02 um: shorts on M2 to M6 (about 520), cut spacing on V3 to V6 and spacing against the branch. In the west tiles with most markers (x 40 to 60 um, y 220 to 260 um) 211 of 560 lie at x = 57 um, and their sources are mostly u_list's cells and nets, the branch copies themselves and the branch_cand and pair_data nets. The branch abstract has 389 of its 492 signal pins on that edge, all on M4, 0.096 um apart (every second M4 track) over 72.4 um of its 89.1 um height, and the top's placement reaches the edge. So the route's hardest places are the four branches' west pin walls, where every second M4 track ends on a pin beside the list stage's cells, and the dense rows of the east strip (cell area 0.65 to 0.79 of the row area in the 20 um tiles at x 320 to 340 um, y 200 to 320 um, on top-grt-14's database; the narrow tiles at the east edge read up to 1.07, since a probe script counted each cell in the tile of its centre). Whether the slow tail of top-route-5 lies there too was not read: the diagnostic route's later reports come after this record.
