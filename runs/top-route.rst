@@ -426,3 +426,28 @@ Where the violations stand
 The report of top-route-4's repeated first pass (above) holds 3,969 markers that name no clock net. Read with the same script, they lie in the west region (2,038; 218 more on the SRAM column's edge), the east strip (971) and over the branches (608, on M6 and M7), and only one in a channel. The 20 um tiles with most markers are all in the west region between the SRAM column and the branches: x 40 to 60 um at y 240 (379), 220 (215), 140 (205) and 160 (172), and x 20 to 40 um at y 240 (218). Most are M2 and M3 end-of-line keep-outs, M3 spacing and shorts on M2 to M6. These are the parts of the die that top-grt-13's congestion map shows fullest, with the list stage placed there.
 
 A diagnostic route of top-grt-14 (top-route-diag-5: detailed_route with -drc_report_iter_step 1 and at most four passes, 14 threads, outside the flow, beside ci-I) repeated top-route-5's counts exactly (26,235 and 3,791 after the first two passes) and wrote the router's report after the second pass; it wrote none after the first. Read with the same script, its 3,791 markers lie in the west region (1,936; 190 more on the SRAM column's edge), the east strip (909), the north band (165) and along the branches (591), and 372 name a clock net. The 591 'over a branch' lie, all but 10, at x 55 to 60 um, that is on the branches' west edge at x = 57.02 um: shorts on M2 to M6 (about 520), cut spacing on V3 to V6 and spacing against the branch. In the west tiles with most markers (x 40 to 60 um, y 220 to 260 um) 211 of 560 lie at x = 57 um, and their sources are mostly u_list's cells and nets, the branch copies themselves and the branch_cand and pair_data nets. The branch abstract has 389 of its 492 signal pins on that edge, all on M4, 0.096 um apart (every second M4 track) over 72.4 um of its 89.1 um height, and the top's placement reaches the edge. So the route's hardest places are the four branches' west pin walls, where every second M4 track ends on a pin beside the list stage's cells, and the dense rows of the east strip (cell area 0.65 to 0.79 of the row area in the 20 um tiles at x 320 to 340 um, y 200 to 320 um, on top-grt-14's database; the narrow tiles at the east edge read up to 1.07, since a probe script counted each cell in the tile of its centre). Whether the slow tail of top-route-5 lies there too was not read: the diagnostic route's later reports come after this record.
+
+Lower layers, pin walls and narrower channels (top-grt-15, top-route-6, top-place-11, top-cts-21)
+-------------------------------------------------------------------------------------------------
+
+The markers of top-route-diag-5 were mostly M2 and M3 end-of-line keep-outs, M3 spacing and shorts, and global route had used 28% of M2's tracks and 36% of M3's over the die against 13% of M4's, 11% of M6's and 10.5% of M7's. Two changes to global route were written (flow/det_top/grt_begin.tcl): a share of each named layer's tracks kept from the global router for pin access (design(layer_adjustments)), and pin walls, a strip 3 um wide west of each branch where M3 and M5 keep 80% of their tracks from it, so that the wires that enter the branch pins find room to turn there (design(pin_wall)).
+
+top-grt-15 ran global route on top-cts-17's database in a build folder of its own with M2 at 0.45 and M3 at 0.40 and the pin walls. The derated resources fell to 675,989 on M2 and 1,070,858 on M3, against 906,943 and 1,429,043 in top-grt-14. The router could not remove its overflow: after 55 minutes it stood in the 29th of 50 extra iterations, against 15 iterations and 10.5 minutes for top-grt-14, and it was stopped there. The west region has no lower-layer tracks to spare, so design(layer_adjustments) stays unset; the pin walls stay set.
+
+A probe script (chanuse) summed the global route guides of top-grt-14 by channel and layer:
+
+==========================  ==============  ==============  ==============
+Channel                     M2 (um)         M4 (um)         M6 (um)
+==========================  ==============  ==============  ==============
+channel 0-1                 2,575           5,572           1,087
+channel 1-2 (middle)        3,370           14,841          2,598
+channel 2-3                 3,040           5,008           2,136
+==========================  ==============  ==============  ==============
+
+Over the channels' length of 262.76 um, the busiest (channel 1-2) used about 57 of its 250 M4 tracks and 10 of its 187 M6 tracks. The 12 um channels therefore hold far more routing than the crossings take, while the two regions that the route could not finish are full. The floorplan now gives the channels 6 um (the specification allows at most 12 um), and the 18 um of height that this gives back widens the west region from 36.0 to 68.5 um and the east strip from 15.0 to 32.5 um within the 142,000 um2 goal; the placement density falls from 0.60 to 0.55, since the regions then stand at 41% (west) and 46% (east) of their rows.
+
+top-route-6 started the same route as top-route-5 on top-grt-14 (a copy of its database, 14 threads) with round 0 bounded at ten passes, so that the round saves a database within a session. Its counts repeated top-route-5's exactly (26,235 after the first pass, 3,791 after the second); the machine was restarted in its third pass, which ended the run without a database.
+
+top-place-11 placed the narrower channels in a build folder of its own, on the same synthesis and branch view: a die of 364.88 x 387.63 um (141,438 um2), a core of 363.80 x 386.55 um, west region 68.53 um, east strip 32.51 um, north band 12.15 um, with 5,904, 4,770 and 507 um2 of cells in the west, east and north regions. Placement ended with 83,942 cells and WNS -96.6 ps on two endpoints, det_rst_n to the port gates of llr_valid and prior_ready, and moved 4 logic cells out of the channels. The cells spread over the whole width of the west region, clustered at mid-height.
+
+top-cts-21 built the clock tree on it (2,599 s). It was worse than top-cts-17 on the old floorplan in three ways: 44 of 124 clock gates lay more than 15 ps from their registers' mean (worst 49.6 ps, mean insertion 560.0 ps); two SRAM leads fell outside the plan (u_bundle/g_pair[2] lo at 49.7 ps at SS and 7.7 ps at FF, its tap 80 um away, and u_prior_buf hi at 71.7 and 23.7 ps); and hold repair added 12,275 buffers and 18 more (848 and 3,144 in top-cts-17) for 10,738 endpoints, the worst -102.3 ps at the scan input of u_merge/g_lambda[1].entry3[24]. Setup stood at -62.3 ps, from u_east_reset/delay_q[2] to llr_valid (-61.7 ps) and prior_ready (-55.7 ps), and from llr_ready to u_llr/element_taken (-21.1 ps). Its global route was started and ended by the same machine restart. The wider floorplan is therefore not yet judged on routing, and its clock tree needs work before a route.
