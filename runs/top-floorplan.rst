@@ -181,3 +181,22 @@ The north band's registers now take a subtree of their own, under an arm that cl
      - 502.0 to 611.3 ps
 
 The band's subtree (846 sinks) is shallower than the west and east ones, so its arm carries the difference in buffers, which scale with the corner as the subtrees' buffers do: with eight stages the three means lie within 7 ps at SS and 8 ps at FF. The flow builds the tree of probe 9. It has not been through a whole tree stage with repair, and the spread within the west and east regions (461.6 to 692.0 and 439.2 to 714.1 ps at SS) is still open.
+
+Narrower channels and region reset stages (top-place-12, top-place-13)
+-----------------------------------------------------------------------
+
+The channels are 6 um wide and the west region and east strip 68.5 and 32.5 um (runs/top-route.rst, the channels' guide usage). top-place-12 repeats the trial top-place-11 in the build folder, from a fresh synthesis, with the placed view of branch-place of this build (a rebuild from synthesis on the committed scripts), at 5 threads: the same die (364.88 x 387.63 um, 141,438 um2), 83,942 cells, 11,945.9 um2 of cells, and WNS -96.2 ps, TNS -186.3 ps on two endpoints, the port gates of llr_valid and prior_ready. Global placement took 1,873 s.
+
+Both misses start at u_east_reset/delay_q[2]. A probe of the placed database found all three region reset stages clustered beside the synchronizer in the west region, at about (64, 336) um, so the east stage's output, which resets the east strip, ran from x 65 um along the north band to the port gates at x 348 um through five buffers (about 300 ps of wire and buffers). The floorplan stage now holds each region's reset stage at the centre of the region that it resets (flow/det_top/floorplan_end.tcl): the cells stand side by side in the row there, held (FIRM) through global placement and released for legalization. The crossing from the synchronizer to each stage is then a register-to-register path of a whole cycle.
+
+top-place-13, with that change, 4 threads::
+
+    region reset stages: 7 cells of u_west_reset held at (45.66, 187.65) um
+    region reset stages: 7 cells of u_north_reset held at (182.44, 380.70) um
+    region reset stages: 7 cells of u_east_reset held at (348.08, 187.65) um
+    region reset stages: 12 cells released
+    place: WNS -17.2 ps, TNS -17.2 ps
+    cells             84271 (flops 12726, clock gates 124, buffers 5026, SLVT 0)
+    cell area         11969.3 um2
+
+llr_valid and prior_ready now meet with 99.7 and 34.9 ps. The one failing endpoint is a list stage path of 26 logic stages (u_list/operand_x[49] to u_list/g_cancel[1].iq[22], -17.2 ps), which the later repair steps take. Of the 21 held cells only 12 were still held at the end of global placement; the other 9 (the flops) had been released on the way, and legalization left each stage's cells together at its anchor. The synchronizer u_det_reset itself was placed beside the east stage, at (343, 197) um, about 343 um from the det_rst_n pin; its reset input is asynchronous, and every path from it to the three stages is register to register.

@@ -14,6 +14,40 @@ foreach channel [channel_boxes] {
     set_global_routing_region_adjustment $box -layer M2 -adjustment $design(channel_m2_adjustment)
 }
 
+# LOWER LAYERS AND PIN WALLS
+# Each layer that design(layer_adjustments) names keeps that share of its
+# tracks from the global router, over the level's route_adjustment, for the
+# detailed router's pin access. Beside each branch's west edge, where its
+# signal pins stand on every second M4 track, the vertical layers of
+# design(pin_wall) keep a larger share over the given width, so that the
+# wires that enter the pins find room to turn there and other wires pass
+# further west.
+if {[info exists design(layer_adjustments)]} {
+    foreach {layer adjustment} $design(layer_adjustments) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+if {[info exists design(pin_wall)]} {
+    set wall_width [dict get $design(pin_wall) width]
+    set walls 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "det_branch"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set wall [list [expr {[$box xMin] / double($dbu) - $wall_width}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        foreach layer [dict get $design(pin_wall) layers] {
+            set_global_routing_region_adjustment $wall -layer $layer -adjustment [dict get $design(pin_wall) adjustment]
+        }
+        incr walls
+    }
+    if {$walls != 4} {
+        fail "pin walls: found $walls branches, expected 4"
+    }
+    puts "global route: $walls pin walls of $wall_width um"
+}
+
 # M7 OVER THE BRANCHES
 # The global router blocks the layer above each layer that a block
 # obstructs, so with the branch abstract's M6 obstruction over the whole

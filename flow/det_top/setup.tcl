@@ -28,10 +28,19 @@ set design(placement_growth) 1.21
 set design(die_area_max) 142000
 set design(core_margin) 0.54
 set design(north_height) 12.15      ;# 45 rows
-set design(west_width) 36.0
+# Channels of 12 um and regions sized at 54% left the west region and the
+# east strip too full to route: the detailed route of top-grt-14 fell by
+# about 3% a pass from its fifth pass on (top-route-5), with its markers in
+# those two regions, while the channels' global route guides used about 57
+# of the 250 M4 tracks and 10 of the 187 M6 tracks of the busiest channel
+# (channel 1-2). The channels are therefore 6 um wide, within the
+# specification's 12 um, and the 18 um of height they give back widens the
+# west region by 12 um and the east strip by 6 um within the die's
+# 142,000 um2 (specification, Floorplan).
+set design(west_width) 68.5
 set design(port_band) 5.0
-set design(east_width) 15.0
-set design(branch_channel) 12.0
+set design(east_width) 32.5
+set design(branch_channel) 6.0
 # Seven M4 spacing violations of top-route-3 lay where one macro's edge met
 # the next macro's rdata[0] pin.
 set design(sram_gap) 1.08
@@ -48,7 +57,9 @@ set design(supply_layer) M9
 
 # PLACEMENT
 set design(port_buffer) BUFx4_ASAP7_75t_L
-set design(place_density) 0.60
+# The regions stand at 41% (west) and 46% (east), so the placer spreads them to
+# 55% rather than packing them to 60% in part of each region.
+set design(place_density) 0.55
 # The resizer counts the branches into its utilization, which starts at 83%
 # here. The regions are sized by the planned utilization instead.
 set design(max_utilization) 100
@@ -150,6 +161,17 @@ set design(hold_buffer_percent) 50
 # route ends at -1.0 ps. A 10 ps hold margin took 1,060 buffers and left
 # -2.8 ps after legalization, 5 ps took 492 and left +4.6 ps (top-grt-12a
 # and 12b).
+# After the second pass of the detailed route on top-grt-14 (top-route-diag-5)
+# most markers were M2 and M3 end-of-line keep-outs, M3 spacing and shorts,
+# in the west region and on the branches' west pin walls, while global route
+# had used 28% of M2's tracks and 36% of M3's against 13% of M4's and 11% of
+# M6's over the die. With 45% of M2's tracks and 40% of M3's kept from it for
+# pin access (design(layer_adjustments), grt_begin.tcl), global route on top-cts-17
+# could not remove its overflow in 29 extra passes and 55 minutes (top-grt-15,
+# stopped), against 15 passes and 10.5 minutes at 25%: the west region has no
+# lower-layer tracks to spare, so the adjustment stays unset. The vertical
+# layers beside each pin wall keep a larger share (design(pin_wall)).
+set design(pin_wall) {width 3.0 layers {M3 M5} adjustment 0.8}
 set design(grt_options) {-resistance_aware -critical_nets_percentage 10}
 set design(grt_hold_margin) 5
 set design(grt_setup_recovery) 1
