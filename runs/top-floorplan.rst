@@ -199,4 +199,4 @@ top-place-13, with that change, 4 threads::
     cells             84271 (flops 12726, clock gates 124, buffers 5026, SLVT 0)
     cell area         11969.3 um2
 
-llr_valid and prior_ready now meet with 99.7 and 34.9 ps. The one failing endpoint is a list stage path of 26 logic stages (u_list/operand_x[49] to u_list/g_cancel[1].iq[22], -17.2 ps), which the later repair steps take. Of the 21 held cells only 12 were still held at the end of global placement; the other 9 (the flops) had been released on the way, and legalization left each stage's cells together at its anchor. The synchronizer u_det_reset itself was placed beside the east stage, at (343, 197) um, about 343 um from the det_rst_n pin; its reset input is asynchronous, and every path from it to the three stages is register to register.
+llr_valid and prior_ready now meet with 99.7 and 34.9 ps. The one failing endpoint is a list stage path of 26 logic stages (u_list/operand_x[49] to u_list/g_cancel[1].iq[22], -17.2 ps), which the later repair steps take. Of the 21 held cells only the 12 gates were still held at the end of global placement: the scan stage, which runs between the floorplan and global placement, swaps each flop to its scan cell and so leaves the 9 flops unplaced (a probe read their status in the floorplan, scan and grid databases). Global placement put them beside their held gates, so each stage still stands at its anchor. The synchronizer u_det_reset itself was placed beside the east stage, at (343, 197) um, about 343 um from the det_rst_n pin; its reset input is asynchronous, and every path from it to the three stages is register to register.
