@@ -428,3 +428,20 @@ Not done
 - top-cts-11 ran the gate balance with a 100 um reach and buffers for early gates. The stage script was edited while it ran, and the run stopped at its end with a Tcl error (STA-0341, incomplete command) before it saved its database, so none of its figures is used and no global route ran on it. top-cts-10 also printed a Tcl error after the same kind of edit, but only after it had saved its database and printed its figures. The buffers for early gates and the SRAM pin fallback have therefore not been judged in a whole run.
 - No detailed route of the top was started: global route still misses setup by 92.3 ps and hold by 159.4 ps (top-grt-7), and the top's views of the routed branch did not exist when these trials ran.
 - A tree that balances gated subtrees as the tree builder does for its own tree (signoff help closing, Clock gates, trunks and fences: 25 ps of skew with the stock tree against 84 ps with own tap nets, at 72 gates on ASAP7) and a lower insertion delay have not been tried at the top.
+
+Scan chains by clock gate (top-cts-22, stitch of top-place-14)
+--------------------------------------------------------------
+
+top-cts-22 built the clock tree on top-place-12 (the 6 um channels) in a build folder of its own, timed with views of this build's global-routed branch (branch-grt-8), at 3 threads, in 2,742 s. It repeated the trial top-cts-21 to the figure: hold repair found 10,728 endpoints and inserted 12,265 buffers, the second repair 18 more, and the stage ended at setup -62.3 ps (the east reset path that top-place-13 removes) and hold +8.1 ps. A probe of its database followed the loads of the 15,421 cells named hold*: 6,694 are scan inputs, 2,125 data inputs, 1,455 other logic inputs, and 6,821 the next hold buffer of a chain. Most of the repair is therefore hold at scan inputs, where a chain passes between flops on different clock gates' subtrees; the gate balance report of the same run puts the gates' register means up to 29 ps from the mean of all registers, and the ungated registers sit on subtrees of their own.
+
+The stitch stage cut each chain's band into strips and took the flops in snake order, whatever their clock gate. With clock_plan(chain_order) set to gate (flow/det_top/clock.tcl), it now groups a band's flops by the clock gate that clocks them, takes the groups in the snake order of their centres and each group in snake order (flow/lib/stitch.tcl, gate_order), and logs how often each chain changes gate. On top-place-13's global placement (a probe run of the stitch stage into a folder of its own, then the stage itself for top-place-14)::
+
+    snake order:  chain 16: 1675, chain 17: 1956, chain 18: 2268, chain 19: 1934 changes of clock gate (3,139 flops each)
+    gate order:   chain 16:   41, chain 17:   92, chain 18:   73, chain 19:   49
+    chain 20 (apb_clk, 166 flops): 0 in both
+
+The scan links grow from 46,791 um to 79,404 um of Manhattan distance between each flop and the next (links over 100 um: 78 and 88), about 5% of the placement's half-perimeter wire length of 638,859 um.
+
+top-place-14 runs the stitch and placement stages again on top-place-13's global placement with the chains in gate order (3 threads, 510 s for placement)::
+
+    place: WNS 1.4 ps, TNS 0.0 ps

@@ -152,6 +152,59 @@ proc snake_order {band strip} {
     return $ordered
 }
 
+# The first clock gate on the way from a clock pin back to its port, or ""
+# where the flop's clock reaches it through buffers and inverters only.
+proc clock_gate {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver [output_term $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst getName]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# With clock_plan(chain_order) gate, a band's flops are grouped by the clock
+# gate that clocks them, the groups taken in the snake order of their
+# centres and each group walked in snake order, so that neighbours in a chain
+# share their clock subtree. Hold at a scan input is then at risk only where
+# the chain passes from one group to the next.
+proc gate_order {band strip} {
+    set groups [dict create]
+    foreach unit $band {
+        dict lappend groups [clock_gate [[lindex $unit 0] findITerm CLK]] $unit
+    }
+    set keyed {}
+    dict for {gate units} $groups {
+        set x 0.0
+        set y 0.0
+        foreach unit $units {
+            lassign [location [lindex $unit 0]] unit_x unit_y
+            set x [expr {$x + $unit_x}]
+            set y [expr {$y + $unit_y}]
+        }
+        set x [expr {int($x / [llength $units])}]
+        set y [expr {int($y / [llength $units])}]
+        set row [expr {$y / $strip}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $gate]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered {*}[snake_order [dict get $groups [lindex $entry 2]] $strip]
+    }
+    return $ordered
+}
+
 # STITCH
 set report [open [report_file scan_chains.rpt] w]
 puts $report [format "%-6s %-10s %7s  %-9s %s" chain clock flops inverted "first / last"]
@@ -159,7 +212,11 @@ set tie_drivers {}
 set total 0
 foreach chain_id [lsort -integer [dict keys $chains]] {
     lassign [dict get $chains $chain_id] port band
-    set units [snake_order $band $strip]
+    if {[info exists clock_plan(chain_order)] && $clock_plan(chain_order) eq "gate"} {
+        set units [gate_order $band $strip]
+    } else {
+        set units [snake_order $band $strip]
+    }
 
     set scan_in [$block findBTerm "scan_in\[$chain_id\]"]
     set scan_out [$block findBTerm "scan_out\[$chain_id\]"]
@@ -176,6 +233,16 @@ foreach chain_id [lsort -integer [dict keys $chains]] {
         set units [lreverse $units]
     }
     set flops [concat {*}$units]
+    set changes 0
+    set last_gate ""
+    foreach inst $flops {
+        set gate [clock_gate [$inst findITerm CLK]]
+        if {$inst ne [lindex $flops 0] && $gate ne $last_gate} {
+            incr changes
+        }
+        set last_gate $gate
+    }
+    puts "chain $chain_id: [llength $flops] flops, $changes changes of clock gate along the chain"
 
     set in_net [$scan_in getNet]
     if {$in_net eq "NULL"} {
