@@ -333,3 +333,17 @@ Setup is +4.0 ps and hold +3.2 ps; the ECO stage's own judge had read -0.3 ps on
 with the SRAM leads at 102.0 to 128.7 ps at SS and 47.1 to 68.3 ps at FF. The layout picture below is of this branch.
 
 .. image:: branch_route.png
+
+Rebuild from synthesis on a new machine (branch-cts-8, branch-grt-8, branch-route-7)
+-----------------------------------------------------------------------------------
+
+The build folder was lost with its machine, so the branch was rebuilt from synthesis on the committed scripts (dea883e) with `make branch-views branch-final-views branch-gds THREADS=10`, the route in one round of 30 passes (flow/det_branch/route_begin.tcl). Synthesis to placement took about 8 minutes. The clock tree stage (branch-cts-8, 494 s) and global route (branch-grt-8, 3,447 s beside the top's placement) repeated branch-cts-7 and branch-grt-7 to the figure: the same four registers moved off trunk clock nets, WNS 0.0 and hold +9.7 ps after the tree, WNS -30.4 ps, TNS -46.9 ps and hold +7.1 ps after global route.
+
+branch-route-7 routed it at 10 threads in 9,665 s, against 8 threads for branch-route-6. Its counts after each pass: 15,265, 3,587, 2,711, 1,013, 662 in the first five passes, 82 after the 21st, 10 from the 28th on. The 10 lie at the west pin edge between x 3.49 and 6.30 um and y 14.0 and 19.2 um: one M3 short to VDD, six metal spacings to VSS (five on M3, one on M4) and three M5 end-of-line keep-outs between elem_data[34] and another signal net. The ECO stage's edits took off three VSS via stacks and then stopped, since no via stack stands at the M4 spacing::
+
+    eco-fix: before the edits setup WNS -49.3 ps, hold WNS -5.6 ps
+    FLOW-ERROR no via stack of VSS at the metal spacing on M4 at (3.4880, 15.0960)
+
+The same global route gave 3 violations at 8 threads and 10 at 10 threads, so the router's result depends on its thread count. The route stage now takes its thread count from design(route_threads) where a level sets it, and the branch sets 8 (flow/lib/route.tcl, flow/det_branch/route_begin.tcl). Whether 8 threads repeat branch-route-6 on this global route was not run in this session: a route takes about 2 h 40 min at 8 threads.
+
+The branch build folder is not consistent after this session. The edit of the shared stitch stage (gate order for the top's chains, runs/top-cts.rst) changed the branch's stitch stamp, and the top's `make top-place` then ran the branch's stitch and placement stages again at 3 threads, beside this route, since the top's placement takes the branch's placed view. The branch's stitched database is unchanged in content, but its placement now differs from the one its clock tree, global route and route were built on, so the next make of the branch starts again at the clock tree.

@@ -445,3 +445,20 @@ The scan links grow from 46,791 um to 79,404 um of Manhattan distance between ea
 top-place-14 runs the stitch and placement stages again on top-place-13's global placement with the chains in gate order (3 threads, 510 s for placement)::
 
     place: WNS 1.4 ps, TNS 0.0 ps
+
+top-cts-23 built the clock tree on top-place-14 in a build folder of its own, with the same views of branch-grt-8, at 3 threads, in 2,087 s::
+
+    [INFO RSZ-0046] Found 4747 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4710 hold buffers.
+    cts: WNS -90.0 ps, TNS -348.6 ps
+    cts: hold WNS 9.8 ps
+    [INFO RSZ-0032] Inserted 14 hold buffers.
+    cts end: setup WNS -90.0 ps, hold WNS 10.0 ps after the second hold repair
+
+Against top-cts-22 the chains in gate order took the hold repair from 10,728 endpoints and 12,283 buffers to 4,747 endpoints and 4,724 buffers. The gates' register means at the end of the stage lie from -20.7 to +52.1 ps of the mean, 39 of 124 beyond 15 ps (top-cts-22: -15.1 to +57.3 ps, 33 of 124).
+
+The east reset paths now meet (llr_valid +99.2 ps, prior_ready +34.9 ps, both from det_rst_n). The new worst paths are sample inputs into u_smp's port registers: smp_data[78] to u_smp/data_q[78] at -98.2 ps in a session on the stage's database (-90.0 ps in the stage), through nine hold buffers (418 ps at SS) that the stage's hold repair put on the input. In that session the same path holds +179.7 ps at FF, so the repair went far past what hold needed there (about 60 ps at FF). The input's hold budget refers to the mean register arrival through a register of u_llr in the east strip (314.7 ps at FF), and the capturing register arrives at 360.4 ps at FF but at 492.6 ps at SS against a mean of 559.8 ps: it stands behind the west arm, whose last stages drive long wires (clkarm_west2 30.6 ps and clkbuf_leaf_8 43.2 ps at FF), which keep their delay at FF while the east arm's buffers speed up. This is the port register skew between the arms that the specification's Clock section asks to balance by matched wire rather than by buffers; it is not fixed.
+
+The SRAM clock feeds of top-cts-23 took taps 44.5 to 91.1 um from their pins, since the wider west region puts the leaf nets further from the SRAM column; four of the eight leads miss the plan's 40 ps at FF (u_bundle/g_pair[2] lo 35.8 ps at SS and -1.7 ps at FF, g_pair[2] hi 18.8 ps, u_prior_buf hi 18.5 ps and g_pair[0] lo 33.5 ps at FF). top-cts-17 on the 36 um west region met every lead. A feed for the SRAM column that does not depend on the leaf nets of the west region is still to be written.
+
+top-grt-16 ran global route on top-cts-22 (5 threads, 2,118 s) with the pin walls: no overflow after 9 extra iterations, M2 26.73%, M3 34.64%, M4 12.74%, M5 25.26%, M6 8.96%, M7 7.73% of the derated tracks, 969,836 um of wire, and after repair WNS 0.0 ps and hold +5.0 ps (50 endpoints, 51 buffers); 16 pins stay up to 9 ps over the 320 ps slew limit, in u_bus_south and its repair buffers. Its congestion map shows the west region fullest at mid-height, between y of about 150 and 280 um, over its whole width, and the east strip at mid-height; the north and south ends of the west region stay nearly empty.

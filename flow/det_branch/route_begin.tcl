@@ -11,3 +11,10 @@ set design(route_first_iterations) 30
 set design(route_repair_iterations) 10
 set design(route_repair_rounds) 0
 set design(route_repair_reach) 1.0
+# The router's result depends on its thread count: branch-route-6 (8
+# threads) left 3 violations at the west pin edge, each beside a supply via
+# stack that the ECO stage takes off, while branch-route-7 (10 threads, the
+# same global route) left 10, among them an M4 spacing with no via stack and
+# M5 end-of-line keep-outs between two signal nets, which the ECO's edits do
+# not fix. The branch therefore routes at 8 threads whatever THREADS is.
+set design(route_threads) 8

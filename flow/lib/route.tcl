@@ -35,6 +35,10 @@ set first_iterations [route_setting route_first_iterations $design(route_iterati
 set repair_iterations [route_setting route_repair_iterations 8]
 set repair_rounds [route_setting route_repair_rounds 4]
 set repair_reach [route_setting route_repair_reach 2.0]
+# The detailed router's result depends on its thread count, so a level may
+# pin it (design(route_threads)); otherwise THREADS holds.
+set route_threads [route_setting route_threads $::env(THREADS)]
+puts "route: $route_threads threads"
 
 set partial_db $build_dir/route_partial.odb
 set partial_key $build_dir/route_partial.key
@@ -80,7 +84,7 @@ proc run_round {round source_db iterations take_off} {
         puts $script "puts \"route-round: \$violations violations\""
         close $script
         file delete -force $partial_db.tmp $drc_report.round
-        set channel [open "|openroad -no_init -no_splash -exit -threads $::env(THREADS) $script_path 2>@1" r]
+        set channel [open "|openroad -no_init -no_splash -exit -threads $::route_threads $script_path 2>@1" r]
         set violations -1
         set pins {}
         while {[gets $channel line] >= 0} {
