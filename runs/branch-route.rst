@@ -346,4 +346,4 @@ branch-route-7 routed it at 10 threads in 9,665 s, against 8 threads for branch-
 
 The same global route gave 3 violations at 8 threads and 10 at 10 threads, so the router's result depends on its thread count. The route stage now takes its thread count from design(route_threads) where a level sets it, and the branch sets 8 (flow/lib/route.tcl, flow/det_branch/route_begin.tcl). Whether 8 threads repeat branch-route-6 on this global route was not run in this session: a route takes about 2 h 40 min at 8 threads.
 
-The branch build folder is not consistent after this session. The edit of the shared stitch stage (gate order for the top's chains, runs/top-cts.rst) changed the branch's stitch stamp, and the top's `make top-place` then ran the branch's stitch and placement stages again at 3 threads, beside this route, since the top's placement takes the branch's placed view. The branch's stitched database is unchanged in content, but its placement now differs from the one its clock tree, global route and route were built on, so the next make of the branch starts again at the clock tree.
+The branch build folder is not consistent after this session. The edit of the shared stitch stage (gate order for the top's chains, runs/top-cts.rst) changed the branch's stitch stamp, and the top's `make top-place` then ran the branch's stitch and placement stages again at 3 threads, beside this route, since the top's placement takes the branch's placed view. The branch's chains stay in snake order, but neither the rebuilt stitched database nor the rebuilt placement has the checksum of the first, so the next make of the branch starts again after the stitch stage, and the clock tree, global route and route above rest on the first placement.
