@@ -679,6 +679,105 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      -
      -
      - :doc:`top-cts`
+   * - branch-cts-8
+     - det_branch
+     - clock tree, rebuild from synthesis on a new machine (dea883e)
+     - 0.0
+     - 0
+     - +9.7
+     -
+     -
+     -
+     -
+     - :doc:`branch-route`
+   * - branch-grt-8
+     - det_branch
+     - global route with repair
+     - -30.4
+     - -46.9
+     - +7.1
+     - 0
+     -
+     -
+     -
+     - :doc:`branch-route`
+   * - branch-route-7
+     - det_branch
+     - detailed route, one round of 30 passes at 10 threads; the ECO's edits stopped
+     -
+     -
+     -
+     -
+     - 10
+     -
+     -
+     - :doc:`branch-route`
+   * - top-place-12
+     - det_top
+     - detailed placement, 6 um channels (build folder)
+     - -96.2
+     - -186.3
+     -
+     -
+     -
+     - 83,942
+     - 11,945.9
+     - :doc:`top-floorplan`
+   * - top-place-13
+     - det_top
+     - detailed placement, region reset stages held at their regions' centres
+     - -17.2
+     - -17.2
+     -
+     -
+     -
+     - 84,271
+     - 11,969.3
+     - :doc:`top-floorplan`
+   * - top-place-14
+     - det_top
+     - stitch and detailed placement, chains in gate order
+     - +1.4
+     - 0
+     -
+     -
+     -
+     - 84,283
+     - 11,975.7
+     - :doc:`top-cts`
+   * - top-cts-22
+     - det_top
+     - clock tree of top-place-12 with branch-grt-8's views (trial folder)
+     - -62.3
+     -
+     - +8.1 (12,283 hold buffers)
+     -
+     -
+     -
+     -
+     - :doc:`top-cts`
+   * - top-cts-23
+     - det_top
+     - clock tree of top-place-14 with branch-grt-8's views (trial folder)
+     - -90.0
+     - -348.6
+     - +10.0 (4,724 hold buffers)
+     -
+     -
+     -
+     -
+     - :doc:`top-cts`
+   * - top-grt-16
+     - det_top
+     - global route of top-cts-22 with pin walls (trial folder)
+     - 0.0
+     - 0
+     - +5.0 (51 hold buffers)
+     - 0
+     -
+     -
+     -
+     - :doc:`top-cts`
 
 Placement runs leave the hold, overflow and DRC columns empty except where the placed report gave a figure. The det_top placement runs time the branches through an estimated view written from the placed branch database, so every top figure there is an estimate. The figures of top-route-2 are those of its sign-off run, with the routed clock trees and extracted parasitics; the branches are timed there by their routed views.
 
@@ -695,3 +794,7 @@ Other runs
 - top-grt-probe-1 to 5: the global router's M6 and M7 capacity over the branches with the abstract as built and with its obstructions cut back (:doc:`top-cts`).
 - top-grt-probe-6 to 10: global route of top-cts-15 and top-cts-16 without repair, with each register's clock arrival and each clock net's guides dumped before and after; probe 8 (clock nets on M6 and M7 only) was stopped in the router's congestion iterations (:doc:`top-cts`).
 - top-cts-probe-1 to 9 and top-cts-trial-1: clock tree trials on the new floorplan's placements (:doc:`top-floorplan`).
+- top-route-4 and top-route-5: detailed routes of the closure floorplan's global routes, stopped (17,795 violations after two passes with double-width clock nets; 317 after twenty passes with default width) (:doc:`top-route`).
+- top-route-diag-5: the first two passes of top-route-5 again with the router's report after each (:doc:`top-route`).
+- top-grt-15: global route of top-cts-17 with lower-layer adjustments, stopped in its overflow iterations; top-route-6: top-route-5 repeated with round 0 bounded, ended by a machine restart in its third pass (:doc:`top-route`).
+- top-place-11 and top-cts-21: the 6 um channels in a trial folder, repeated as top-place-12 and top-cts-22 (:doc:`top-route`).
