@@ -462,3 +462,5 @@ The east reset paths now meet (llr_valid +99.2 ps, prior_ready +34.9 ps, both fr
 The SRAM clock feeds of top-cts-23 took taps 44.5 to 91.1 um from their pins, since the wider west region puts the leaf nets further from the SRAM column; four of the eight leads miss the plan's 40 ps at FF (u_bundle/g_pair[2] lo 35.8 ps at SS and -1.7 ps at FF, g_pair[2] hi 18.8 ps, u_prior_buf hi 18.5 ps and g_pair[0] lo 33.5 ps at FF). top-cts-17 on the 36 um west region met every lead. A feed for the SRAM column that does not depend on the leaf nets of the west region is still to be written.
 
 top-grt-16 ran global route on top-cts-22 (5 threads, 2,118 s) with the pin walls: no overflow after 9 extra iterations, M2 26.73%, M3 34.64%, M4 12.74%, M5 25.26%, M6 8.96%, M7 7.73% of the derated tracks, 969,836 um of wire, and after repair WNS 0.0 ps and hold +5.0 ps (50 endpoints, 51 buffers); 16 pins stay up to 9 ps over the 320 ps slew limit, in u_bus_south and its repair buffers. Its congestion map shows the west region fullest at mid-height, between y of about 150 and 280 um, over its whole width, and the east strip at mid-height; the north and south ends of the west region stay nearly empty.
+
+top-grt-17 ran global route on top-cts-23 (5 threads, 3,156 s): no overflow, but only after 30 extra iterations against 9 for top-grt-16, and with 1,040,677 um of wire against 969,836 um. The chains in gate order thus cost about 71 mm of routed wire for the 33 mm that they add between scan flops, more than the hold buffers that they save. Against top-grt-16 every layer is fuller: M2 28.75% (26.73%), M3 36.54% (34.64%), M4 15.49% (12.74%), M5 26.69% (25.26%), M6 10.53% (8.96%), M7 8.38% (7.73%), and the congestion map shows the west region's full band spread from y of about 120 to 330 um, against 150 to 280 um (runs/top_congestion_grt17.png against runs/top_congestion_grt16.png). After repair it read WNS -22.2 ps, TNS -40.9 ps and hold +5.0 ps (56 endpoints, 57 buffers); four pins lie far over the slew limit, each the input of the first hold buffer on a long input net (hold17901/A at 807 ps). The gate order therefore trades hold buffers for routing in the region that limits the route. A cheaper grouping, by gate within small tiles of the snake, has not been tried; the setting stays while the detailed route decides (runs/top-route.rst).
