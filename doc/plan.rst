@@ -446,6 +446,7 @@ Clocks, resets and modes
 - smp_ready, bw_ready, prior_ready and llr_valid are gated after their flops by det_rst_n itself, carried by buffers only, and by their region's reset. They fall as soon as det_rst_n falls and rise no earlier than the region's release. apb_pready and apb_pslverr are gated by the synchronized apb_clk reset. No port accepts a transfer while the logic behind it is in reset.
 - bw_ready stays low until the branch stages have released.
 - scan_out is 0 whenever scan_en is 0. A chain ends on a flop without reset, so each chain's end is gated with scan_en, in the RTL for chains 0 to 15 and by the scan stitch for chains 16 to 20.
+- The top's chains 16 to 19 are cut into bands by height, and each band takes its flops clock gate by clock gate, each gate's flops in snake order, so that neighbours in a chain mostly share a clock subtree: 255 changes of gate along the four chains against 7,833 in snake order alone (top-place-14). This took the clock tree stage's hold buffers from 12,283 to 4,724 and added about 71 mm of routed wire (top-cts-22 and 23, top-grt-16 and 17).
 - After a det_clk reset the block stays stopped until it has seen the synchronized ENABLE low. Software must clear ENABLE, and the sources must drop partial elements, before the block runs again.
 - On an APB reset ENABLE clears first. CONFIG and CLIP clear three apb_clk cycles later, so det_clk never loads a configuration while it changes.
 - det_clk loads its configuration snapshot when the synchronized ENABLE is 1, the block is idle and ENABLE has been seen low since the last det_clk reset. The block is running from the load until the synchronized ENABLE falls. A short ENABLE low-high pulse therefore waits for the elements in flight to leave, and every element keeps the configuration it entered with.
@@ -601,7 +602,7 @@ The table gives the synthesized size of every unit (run synth-units-1, at the RT
 
 The top's own logic is 82,244 cells, under the ceiling of 108,000 (1.5 times the specification's 72,000). The list stage, the merge and the prior converter make up 83% of it. In the branch the layer chain's own products and element copies are 57% of the cells.
 
-The die is sized from the routed areas at the specification's 54%. In branch-route-2 the cells, taps and macros filled 57.1% of a 249.16 x 88.02 um core, 12,520 um2. At 54% this needs about 23,200 um2, and a core of 262 x 88.02 um gives 54.3%. The top's own logic synthesizes to 10,491 um2. In top-route-3 the same logic without the regional reset stages (10,482 um2) came to 13,469 um2 after scan insertion, the clock tree, timing repair and hold buffers, 1.28 times its synthesized area, so we plan 13,500 um2. With the eight macros (5,620 um2) the top's own regions need (13,500 + 5,620) / 0.54 = 35,410 um2. The three channels are 12 um wide and as long as a branch, and hold routing and repeater rows only.
+The die is sized from the routed areas at the specification's 54%. In branch-route-2 the cells, taps and macros filled 57.1% of a 249.16 x 88.02 um core, 12,520 um2. At 54% this needs about 23,200 um2, and a core of 262 x 88.02 um gives 54.3%. The top's own logic synthesizes to 10,491 um2. In top-route-3 the same logic without the regional reset stages (10,482 um2) came to 13,469 um2 after scan insertion, the clock tree, timing repair and hold buffers, 1.28 times its synthesized area, so we plan 13,500 um2. With the eight macros (5,620 um2) the top's own regions need (13,500 + 5,620) / 0.54 = 35,410 um2. The three channels are 6 um wide and as long as a branch, and hold routing and repeater rows only.
 
 .. list-table::
    :header-rows: 1
@@ -613,19 +614,22 @@ The die is sized from the routed areas at the specification's 54%. In branch-rou
      - 262 x 88.02 um each
      - 92,240
    * - three channels
-     - 12 x 262 um each
-     - 9,430
+     - 6 x 262 um each
+     - 4,720
    * - top's own logic and eight macros at 54%
      - (13,500 + 5,620) / 0.54
      - 35,410
    * - die margin and channel repeaters
      - 2%
      - 2,740
-   * - die
-     - about 350 x 400 um
-     - 139,820
+   * - die at 54%
+     - about 350 x 386 um
+     - 135,110
+   * - die as drawn
+     - 364.88 x 387.63 um
+     - 141,438
 
-The die stays under the specification's 142,000 um2 by 2,180 um2. The stack and the north band set the height at 4 x 88.02 + 3 x 12 + 12 = 400 um, which leaves about 88 um of width for the west region and the east strip together. The die of top-route-3 was 378.32 x 405.63 um (153,460 um2).
+At 54% the die would stay under the specification's 142,000 um2 by about 6,900 um2. The first closure floorplan had 12 um channels and regions sized at 54% (346.79 x 405.63 um, 140,668 um2), and its detailed routes could not converge in the west region and the east strip, while the busiest channel's global route guides used about 57 of its 250 M4 tracks and 10 of its 187 M6 tracks (top-route-5, runs/top-route.rst). The channels are therefore 6 um wide, and the height that this gives back goes to the width of the west region and the east strip: the stack and the north band set the height at 4 x 89.10 + 3 x 5.99 + 12.15 = 386.55 um of core, and the top's own regions take 42,260 um2 of the core, against 35,410 um2 at 54%, so their cells and macros fill about 45% of them. The die stays under 142,000 um2 by 562 um2. The die of top-route-3 was 378.32 x 405.63 um (153,460 um2).
 
 Branch outline
 ~~~~~~~~~~~~~~
@@ -663,7 +667,7 @@ The layer chain runs west to east below the macro row, where 44 um of height giv
 Die
 ~~~
 
-The floorplan stage sizes the die from the synthesized netlist and the branch abstract. With the 262.76 x 89.10 um branch of branch-route-3 it comes to 346.79 x 405.63 um (140,668 um2, top-place-9), inside a 0.54 um margin.
+The floorplan stage sizes the die from the branch abstract, the channel width and the widths of the west region and the east strip that the level's setup gives (68.5 and 32.5 um). With the 262.76 x 89.10 um branch it comes to 364.88 x 387.63 um (141,438 um2, top-place-12 to 14), inside a 0.54 um margin.
 
 .. list-table::
    :header-rows: 1
@@ -673,27 +677,27 @@ The floorplan stage sizes the die from the synthesized netlist and the branch ab
      - y (um)
      - Contents
    * - west region
-     - 0.54 to 57.02
-     - 0.54 to 392.94
+     - 0.54 to 69.07
+     - 0.54 to 374.94
      - port band, SRAM column (8 macros 1.08 um apart), list stage, bus stages, sample and bundle write ports
    * - u_branch3 to u_branch0
-     - 57.02 to 319.78
-     - 0.54 to 89.64, 101.64 to 190.74, 202.74 to 291.84, 303.84 to 392.94
+     - 69.07 to 331.83
+     - 0.58 to 89.68, 95.66 to 184.76, 190.75 to 279.85, 285.84 to 374.94
      - branch
    * - channels
-     - 57.02 to 319.78
-     - 89.64 to 101.64, 190.74 to 202.74, 291.84 to 303.84
+     - 69.07 to 331.83
+     - 89.68 to 95.66, 184.76 to 190.75, 279.85 to 285.84
      - routing on M4 and M6, repeaters, clock buffers, taps and fill only
    * - east strip
-     - 319.78 to 346.24
-     - 0.54 to 392.94
+     - 331.83 to 364.34
+     - 0.54 to 374.94
      - prior conversion, merge, LLR buffer, prior and LLR ports
    * - north band
-     - 0.54 to 346.24
-     - 392.94 to 405.09
+     - 0.54 to 364.34
+     - 374.94 to 387.09
      - APB registers, prior transport, north pin registers
 
-The height is four branches of 89.10 um and three 12 um channels, 392.40 um, plus the 12.15 um north band. The west region's width is the port band (5 um), an SRAM (16.72 um) and its 2 um halo, and a strip that holds the west region's logic at 54% with the growth of 1.21 from synthesis to routing. The east strip is sized the same way. All four branches are placed R0, so each takes the element bus on its west edge and returns results from its east edge.
+The height is four branches of 89.10 um and three 6 um channels (5.99 um on the row grid), 374.36 um, plus the 12.15 um north band. The west region's width is the port band (5 um), an SRAM (16.72 um) and its 2 um halo, and 44.8 um of rows for the west region's logic; the east strip is 32.5 um of rows. Both are wider than 54% would make them (36.0 and 15.0 um in top-place-9), for the reason given under the die outline. Each region's reset stage stands at the region's centre: (45.7, 187.7) um in the west region, (182.4, 380.7) um in the north band and (348.1, 187.7) um in the east strip (floorplan_end.tcl). All four branches are placed R0, so each takes the element bus on its west edge and returns results from its east edge.
 
 - The eight top macros stand in one column, 8 x 42 + 7 x 1.08 = 343.6 um tall, centred on the stack and mirrored (MY) so that the pins face east. The 1.08 um gaps keep the M4 pins at one macro's edge clear of the next macro. From the north the column holds the prior buffer pair, nearest the end of the prior transport, and then bundle store pairs 2, 1 and 0.
 - det_clk and det_rst_n enter the west edge within 8 um of the middle channel, which the clock trunk and the reset's repeater chain follow. The prior pins lie on the top 100 um of the east edge and the LLR pins on 100 um centred on the stack.
@@ -1071,7 +1075,7 @@ signoff ir on det_top uses the bump landings as its sources.
 Crossings
 ~~~~~~~~~
 
-A crossing is a signal whose driver and one of whose loads stand in different regions among the west region, the north band and the east strip. The regions are taken from the branch boxes. The west region lies west of the stack and below its top edge, the east strip lies east of it, and the north band takes every row above the stack over the whole width of the die, its two corners included. Between the west region and the east strip a signal passes the stack through one of the three 12 um channels or through the north band, because the top has only M7, north-south, over a branch. Global routing keeps M2 in the channels for the pin access of the repeaters there, so crossings run on M4 and M6.
+A crossing is a signal whose driver and one of whose loads stand in different regions among the west region, the north band and the east strip. The regions are taken from the branch boxes. The west region lies west of the stack and below its top edge, the east strip lies east of it, and the north band takes every row above the stack over the whole width of the die, its two corners included. Between the west region and the east strip a signal passes the stack through one of the three 6 um channels or through the north band, because the top has only M7, north-south, over a branch. Global routing keeps M2 in the channels for the pin access of the repeaters there, so crossings run on M4 and M6.
 
 By design every crossing is launched and captured by registers, with two exceptions. det_rst_n closes the port gates of prior_ready and llr_valid asynchronously, through buffers only, on a chain of BUFx16f repeaters every 80 um along the middle channel (channel 1-2). det_clk is the other.
 
