@@ -74,7 +74,7 @@ These scripts measure what `signoff` does not. Each refuses a bad input (scripts
 | four_state.sh | no unknown control output after reset in Icarus | RTL 11 of 11; routed top netlist 10 of 11 (scan_out), top-route-3; 11 of 11 on the synthesized top of 5a26e8a with branch-route-2 |
 | floorplan_targets.py | placed database against the floorplan and scan plan | det_branch 36 of 37 on branch-route-3's stitched database (utilization 50.9% before routing, listed) |
 | memory_map.py | every fakeram_256x64 of both final netlists, its pair and its data bits against the memory map | 41 of 41 on top-route-3 with branch-route-2 |
-| crossing_table.py | every signal between the west region, the north band and the east strip, with its route, stages, repeaters and delay at SS | 65 rows over 373 nets on top-place-9 (specification, Crossings) |
+| crossing_table.py | every signal between the west region, the north band and the east strip, with its route, stages, repeaters and delay at SS | 51 rows over 350 nets, 41 not launched and captured by registers, on top-place-14 (specification, Crossings; 65 rows over 373 nets on top-place-9) |
 
 ## Layout of the repository
 
