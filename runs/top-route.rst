@@ -451,3 +451,8 @@ top-route-6 started the same route as top-route-5 on top-grt-14 (a copy of its d
 top-place-11 placed the narrower channels in a build folder of its own, on the same synthesis and branch view: a die of 364.88 x 387.63 um (141,438 um2), a core of 363.80 x 386.55 um, west region 68.53 um, east strip 32.51 um, north band 12.15 um, with 5,904, 4,770 and 507 um2 of cells in the west, east and north regions. Placement ended with 83,942 cells and WNS -96.6 ps on two endpoints, det_rst_n to the port gates of llr_valid and prior_ready, and moved 4 logic cells out of the channels. The cells spread over the whole width of the west region, clustered at mid-height.
 
 top-cts-21 built the clock tree on it (2,599 s). It was worse than top-cts-17 on the old floorplan in three ways: 44 of 124 clock gates lay more than 15 ps from their registers' mean (worst 49.6 ps, mean insertion 560.0 ps); two SRAM leads fell outside the plan (u_bundle/g_pair[2] lo at 49.7 ps at SS and 7.7 ps at FF, its tap 80 um away, and u_prior_buf hi at 71.7 and 23.7 ps); and hold repair added 12,275 buffers and 18 more (848 and 3,144 in top-cts-17) for 10,738 endpoints, the worst -102.3 ps at the scan input of u_merge/g_lambda[1].entry3[24]. Setup stood at -62.3 ps, from u_east_reset/delay_q[2] to llr_valid (-61.7 ps) and prior_ready (-55.7 ps), and from llr_ready to u_llr/element_taken (-21.1 ps). Its global route was started and ended by the same machine restart. The wider floorplan is therefore not yet judged on routing, and its clock tree needs work before a route.
+
+Diagnostic routes of the 6 um channels (top-route-diag-6 and 7)
+----------------------------------------------------------------
+
+top-route-diag-6 runs the first two passes of the detailed router on top-grt-16 (10 threads, outside the flow, the router's report after each pass), for comparison with top-route-5's 26,235 and 3,791 violations after its first two passes on the 12 um channels. top-route-diag-7 ran the first pass on top-grt-17 (the chains in gate order) at 5 threads beside it; at 23 and 18 GB of memory the two left 6 GB free, so top-route-diag-7 was stopped after 53 minutes, before its first count. OpenROAD holds the log of top-route-diag-6 in its buffer: 90 minutes after the router started (14.2 CPU hours against about 8.4 for the pin access and first pass of top-route-5) it had written no count yet, so the floorplan's effect on the detailed route is not known at this record.
