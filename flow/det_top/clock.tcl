@@ -10,10 +10,17 @@ proc set_clock_wire_model {} {
 # chains on det_clk and one on apb_clk.
 set clock_plan(chains) {det_clk {16 17 18 19} apb_clk {20}}
 
-# Each chain takes its flops clock gate by clock gate (stitch.tcl, gate_order).
-# In snake order alone, the four det_clk chains changed clock gate 7,833
-# times in 12,556 flops (stitch of top-place-13's global placement), and the
-# clock tree stage's hold repair of top-cts-22 left 6,694 of its hold
-# buffers' loads on scan inputs against 2,125 on data inputs: neighbours on
-# different gates' subtrees differ by up to about 50 ps at the tree stage.
-set clock_plan(chain_order) gate
+# Each chain takes its flops clock gate by clock gate within windows of 16
+# flops of the snake (stitch.tcl, window_gate_order). In snake order alone,
+# the four det_clk chains changed clock gate 7,833 times in 12,556 flops
+# (stitch of top-place-13's global placement), and the clock tree stage's
+# hold repair of top-cts-22 left 6,694 of its hold buffers' loads on scan
+# inputs against 2,125 on data inputs: neighbours on different gates'
+# subtrees differ by up to about 50 ps at the tree stage. Taken gate by gate
+# over each whole band, the chains changed gate 255 times and hold repair
+# took 4,724 buffers against 12,283 (top-cts-23), but the scan links grew
+# from 46,791 to 79,404 um and global route needed 71 mm more wire and 30
+# overflow iterations against 9 (top-grt-17, top-grt-16). Windows of 16, 64
+# and 256 flops give 4,542, 2,738 and 1,580 changes for 52,405, 62,067 and
+# 73,483 um of scan links; 16 keeps most of the snake's wire.
+set clock_plan(chain_order) {gate 16}

@@ -205,6 +205,25 @@ proc gate_order {band strip} {
     return $ordered
 }
 
+# With clock_plan(chain_order) {gate N}, the snake order is cut into windows
+# of N flops and each window takes its flops gate by gate, in the order in
+# which the gates first appear in it, so that the chain stays near the snake
+# while neighbours mostly share a clock subtree.
+proc window_gate_order {band strip window} {
+    set snake [snake_order $band $strip]
+    set ordered {}
+    for {set first 0} {$first < [llength $snake]} {incr first $window} {
+        set groups [dict create]
+        foreach unit [lrange $snake $first [expr {$first + $window - 1}]] {
+            dict lappend groups [clock_gate [[lindex $unit 0] findITerm CLK]] $unit
+        }
+        dict for {gate units} $groups {
+            lappend ordered {*}$units
+        }
+    }
+    return $ordered
+}
+
 # STITCH
 set report [open [report_file scan_chains.rpt] w]
 puts $report [format "%-6s %-10s %7s  %-9s %s" chain clock flops inverted "first / last"]
@@ -212,7 +231,14 @@ set tie_drivers {}
 set total 0
 foreach chain_id [lsort -integer [dict keys $chains]] {
     lassign [dict get $chains $chain_id] port band
-    if {[info exists clock_plan(chain_order)] && $clock_plan(chain_order) eq "gate"} {
+    set order snake
+    set window 0
+    if {[info exists clock_plan(chain_order)]} {
+        lassign $clock_plan(chain_order) order window
+    }
+    if {$order eq "gate" && $window ne "" && $window > 0} {
+        set units [window_gate_order $band $strip $window]
+    } elseif {$order eq "gate"} {
         set units [gate_order $band $strip]
     } else {
         set units [snake_order $band $strip]
