@@ -446,7 +446,7 @@ Clocks, resets and modes
 - smp_ready, bw_ready, prior_ready and llr_valid are gated after their flops by det_rst_n itself, carried by buffers only, and by their region's reset. They fall as soon as det_rst_n falls and rise no earlier than the region's release. apb_pready and apb_pslverr are gated by the synchronized apb_clk reset. No port accepts a transfer while the logic behind it is in reset.
 - bw_ready stays low until the branch stages have released.
 - scan_out is 0 whenever scan_en is 0. A chain ends on a flop without reset, so each chain's end is gated with scan_en, in the RTL for chains 0 to 15 and by the scan stitch for chains 16 to 20.
-- The top's chains 16 to 19 are cut into bands by height, and each band takes its flops clock gate by clock gate, each gate's flops in snake order, so that neighbours in a chain mostly share a clock subtree: 255 changes of gate along the four chains against 7,833 in snake order alone (top-place-14). This took the clock tree stage's hold buffers from 12,283 to 4,724 and added about 71 mm of routed wire (top-cts-22 and 23, top-grt-16 and 17).
+- The top's chains 16 to 19 are cut into bands by height, each band is walked in snake order, and the snake is cut into windows of 16 flops, each of which takes its flops clock gate by clock gate, so that neighbours in a chain mostly share a clock subtree: 4,542 changes of gate along the four chains against 7,833 in snake order alone, for 52,405 um of scan links against 46,791 um. Taken gate by gate over whole bands, the chains changed gate 255 times, which took the clock tree stage's hold buffers from 12,283 to 4,724 but added 33 mm of scan links and about 71 mm of routed wire (top-cts-22 and 23, top-grt-16 and 17), so the windows keep the snake's wire.
 - After a det_clk reset the block stays stopped until it has seen the synchronized ENABLE low. Software must clear ENABLE, and the sources must drop partial elements, before the block runs again.
 - On an APB reset ENABLE clears first. CONFIG and CLIP clear three apb_clk cycles later, so det_clk never loads a configuration while it changes.
 - det_clk loads its configuration snapshot when the synchronized ENABLE is 1, the block is idle and ENABLE has been seen low since the last det_clk reset. The block is running from the load until the synchronized ENABLE falls. A short ENABLE low-high pulse therefore waits for the elements in flight to leave, and every element keeps the configuration it entered with.
