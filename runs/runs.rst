@@ -778,6 +778,39 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      -
      -
      - :doc:`top-cts`
+   * - top-grt-17
+     - det_top
+     - global route of top-cts-23 (trial folder)
+     - -22.2
+     - -40.9
+     - +5.0 (57 hold buffers)
+     - 0
+     -
+     -
+     -
+     - :doc:`top-cts`
+   * - top-place-15
+     - det_top
+     - stitch (windows of 16) and detailed placement of top-place-13's global placement (trial folder)
+     - +1.2
+     - 0
+     -
+     -
+     -
+     -
+     -
+     - :doc:`top-cts`
+   * - top-cts-24
+     - det_top
+     - clock tree of top-place-15 with branch-grt-8's views (trial folder)
+     - -18.2
+     - -36.2
+     - +9.9 (8,055 hold buffers)
+     -
+     -
+     -
+     -
+     - :doc:`top-cts`
 
 Placement runs leave the hold, overflow and DRC columns empty except where the placed report gave a figure. The det_top placement runs time the branches through an estimated view written from the placed branch database, so every top figure there is an estimate. The figures of top-route-2 are those of its sign-off run, with the routed clock trees and extracted parasitics; the branches are timed there by their routed views.
 
