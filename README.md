@@ -27,8 +27,8 @@ The design is **not signed off**. det_branch passes: its last whole `signoff run
 | Coverage, lines and branches | 90% | top 99.1%, 98.6% (same run at 364a7c6); branch 100%, 98.9% | branch: whole sign-off run of branch-route-2 |
 | det_branch setup at SS, routed | WNS 0 at 0.943 ns | +3.1 ps (signoff; -51.6 ps before the ECO's swap) | branch-route-6 with branch-eco-13, branch-signoff-9 (239c4b5) |
 | det_branch hold, routed | 0 | +3.2 ps, every mode and corner (signoff) | branch-route-6 with branch-eco-13, branch-signoff-9 (239c4b5) |
-| det_top setup at SS | WNS 0 | 6 um channels (trial folders, timed with branch-grt-8's views): +1.4 ps placed, -90.0 ps after the tree (input paths through hold buffers), -22.2 ps (TNS -40.9 ps) after repair at global route (est.); 12 um channels: -4.1 ps after the tree, -0.3 ps (TNS -0.3 ps) after repair at global route with no overflow (est.); routing; first pass: -212.1 ps routed (signoff) | top-place-14, top-cts-23, top-grt-17 (e656d25); top-cts-17, top-grt-14 (148e30f); top-route-3 |
-| det_top hold | 0 | 6 um channels (trial): +10.0 ps after the tree with 4,724 hold buffers (12,283 with the chains in snake order, top-cts-22), +5.0 ps at global route (est.); 12 um channels: +8.9 ps after the tree with 3,992 hold buffers, +2.5 ps after repair at global route with 2 more (est.); first pass: -245.1 ps at SS, -285.5 ps in shift (signoff) | top-cts-23, top-grt-17 (e656d25); top-cts-17, top-grt-14 (148e30f); top-route-3 |
+| det_top setup at SS | WNS 0 | 6 um channels (trial folders, timed with branch-grt-8's views): +1.4 ps placed, -90.0 ps after the tree (input paths through hold buffers), -22.2 ps (TNS -40.9 ps) after repair at global route (est.); with the chains in windows of 16 (the flow's setting), +1.2 ps placed and -18.2 ps after the tree, not yet globally routed (top-place-15, top-cts-24, 181945b); 12 um channels: -4.1 ps after the tree, -0.3 ps (TNS -0.3 ps) after repair at global route with no overflow (est.); routing; first pass: -212.1 ps routed (signoff) | top-place-14, top-cts-23, top-grt-17 (e656d25); top-cts-17, top-grt-14 (148e30f); top-route-3 |
+| det_top hold | 0 | 6 um channels (trial): +10.0 ps after the tree with 4,724 hold buffers (12,283 with the chains in snake order, top-cts-22; 8,055 in windows of 16, +9.9 ps, top-cts-24), +5.0 ps at global route (est.); 12 um channels: +8.9 ps after the tree with 3,992 hold buffers, +2.5 ps after repair at global route with 2 more (est.); first pass: -245.1 ps at SS, -285.5 ps in shift (signoff) | top-cts-23, top-grt-17 (e656d25); top-cts-17, top-grt-14 (148e30f); top-route-3 |
 | det_top mean register insertion, det_clk, SS | one target for all regions | 566.6 ps (tree stage), branch clock pins 346.1 to 359.2 ps ahead against 339.5 to 369.5; first pass 598.9 ps routed, port registers 388.4 to 713.1 ps | top-cts-7; top-route-3 |
 | det_top port register skew, det_clk | at most 47.2 ps | new floorplan: worst -105.6 ps at SS, -65.0 ps at FF at global route (port clock check, global-route parasitics); first pass: 205.5 ps at SS (signoff) | top-grt-14; top-route-3 |
 | SRAM clock lead, branch | 15 to 140 ps at SS, 40 to 150 ps at FF (specification, SRAM clock lead) | 101.9 to 128.7 ps at SS, 47.1 to 68.3 ps at FF (own port clock check on the final database) | branch-route-6 with branch-eco-13 (239c4b5), port-clock-branch-8 |
