@@ -161,7 +161,7 @@ Each reset enters a two-flop synchronizer of its own domain. It asserts at once,
    * - det_rst_n
      - det_clk
      - 4 det_clk cycles with both clocks running
-     - smp_ready and prior_ready high after the second edge, bw_ready after the fifth
+     - smp_ready and prior_ready high after the fifth edge, bw_ready after the sixth
    * - apb_rst_n
      - apb_clk
      - 4 apb_clk cycles with both clocks running
@@ -258,7 +258,7 @@ The static IR drop limit of 3% per rail is shared between the levels, because th
 Test
 ----
 
-The block has 21 scan chains. In shift both clocks run at 10 ns (100 MHz), test_mode is 1 and scan_en is 1. Capture is the same with scan_en at 0. The change of scan_en is not timed, so the tester must hold scan_en steady for a full 10 ns cycle on either side of it. test_mode bypasses the reset synchronizers, whose four flops are the only flops off the chains.
+The block has 21 scan chains. In shift both clocks run at 10 ns (100 MHz), test_mode is 1 and scan_en is 1. Capture is the same with scan_en at 0. The change of scan_en is not timed, so the tester must hold scan_en steady for a full 10 ns cycle on either side of it. In capture the test program never pulses det_clk and apb_clk in the same capture cycle, because hold between them is not timed. test_mode bypasses the reset synchronizers, whose four flops are the only flops off the chains.
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +280,7 @@ The block has 21 scan chains. In shift both clocks run at 10 ns (100 MHz), test_
      - 166
      - register block
 
-A shift through every chain passed on the routed netlists of top-route-3 and branch-route-2 with the cell models. scan_out reads unknown after a reset, because each chain ends on a flop without reset.
+A shift through every chain passed on the routed netlists of top-route-3 and branch-route-2 with the cell models. scan_out is 0 whenever scan_en is 0.
 
 What is not signed off
 ----------------------

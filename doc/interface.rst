@@ -204,11 +204,11 @@ An element's priors arrive as two beats. prior_data holds sixteen 6-bit LLR slot
 
 Within a layer's eight slots, slot i carries bit b_i of the symbol. Slots beyond the 2m bits of the configured modulation, layers beyond the configured layer count and all of layer 1 are received and ignored. Layer 1 is enumerated by the list stage, so its priors have no use.
 
-Priors are matched to samples by order. The nth prior element accepted after the configuration started running belongs to the nth sample accepted in it. The prior buffer holds 256 element records. prior_ready falls before it would overflow, counting the records still in conversion and transport, so the decoder can run some 250 elements ahead of the samples and no prior is ever dropped. While the block runs with priors enabled, prior_ready is high in at most two cycles of every four, which takes up to one element every four cycles against the one in ten that the samples need.
+Priors are matched to samples by order. The nth prior element accepted after the configuration started running belongs to the nth sample accepted in it. The prior buffer holds 256 element records. prior_ready falls before it would overflow, counting the records still in conversion and transport, so the decoder can run some 250 elements ahead of the samples and no prior is ever dropped. While the block runs with priors enabled, prior_ready is high in at most two cycles of every eight, which takes up to one element every eight cycles against the one in ten that the samples need.
 
 prior_ready is high only while the block is running with priors enabled, or while it is stopped (see Enable and configuration). While the block runs with priors disabled, prior_ready is low and the decoder must send nothing.
 
-The decoder sends the priors of a configuration only after that configuration is running (STATUS.RUNNING read as 1). Beats offered earlier are accepted and discarded, which would shift every later prior onto the wrong element.
+The decoder sends the priors of a configuration only after that configuration is running (STATUS.RUNNING read as 1). Beats offered earlier are accepted and discarded, which would shift every later prior onto the wrong element. With priors enabled, det_clk must run at a period of at most 3 ns, with apb_clk at 10 ns.
 
 LLRs
 ----
@@ -297,7 +297,7 @@ The following accesses return apb_pslverr and change nothing: a write to CONFIG 
 
 The counters live on det_clk and are cleared only by a det_clk reset. They wrap at 2^32. ELEMENTS does not count sample beats that were discarded while stopped. STALLS counts every running cycle with smp_valid high and smp_ready low, which includes the nine cycles between issue slots. A source that holds a sample ready ahead of its slot therefore adds up to nine stall cycles per element even at full rate.
 
-Each counter is copied to apb_clk by a toggle-qualified transfer, so a read returns a whole value that the counter held a few cycles earlier, never a mix of two. Once the counted events have stopped, every read that starts 16 apb_clk cycles later returns the final value. STATUS bits pass through two-flop synchronizers and follow the det_clk state within three apb_clk cycles.
+Each counter is copied to apb_clk by a toggle-qualified transfer, so a read returns a whole value that the counter held a few cycles earlier, never a mix of two. Once the counted events have stopped, every read that starts 16 apb_clk cycles later returns the final value. A counter read that starts within 16 apb_clk cycles after apb_rst_n rises may return any value. STATUS bits pass through two-flop synchronizers and follow the det_clk state within three apb_clk cycles.
 
 Enable and configuration
 ------------------------
@@ -332,9 +332,9 @@ Where requests meet
    * - Case
      - Outcome
    * - Bundle write of lanes 0 to 5 in the cycle of an element's bundle read
-     - The read takes the macros. The write beat waits one cycle in a holding register and is written in the next cycle. The read returns the word as it was before the write, and no beat is lost or reordered. bw_ready is low for the cycle after any beat that may meet a read, so that the holding register drains before the next beat. It can therefore drop for one cycle near every issue slot even when no element is read.
+     - The read takes the macros. The write beat waits one cycle in a holding register and is written in the next cycle. The read returns the word as it was before the write, and no beat is lost or reordered. bw_ready is low in the cycle after every open issue slot (smp_ready high while running), whether or not a beat or a sample was taken, so that the holding register drains before the next beat. Apart from the release after a reset, it is never low in two cycles running.
    * - Bundle write of lanes 6 to 9 in the cycle of the element bus's first beat
-     - The same, with bw_ready low for the cycle after any beat that may meet a first beat. Branch store writes are issued only in cycles in which no branch reads its store.
+     - The same, with bw_ready low in cycle 14 of every element. Branch store writes are issued only in cycles in which no branch reads its store.
    * - Two write beats to the same lane, slot and bundle
      - The later beat wins.
    * - Bundle write to the slot in use

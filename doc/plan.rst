@@ -441,7 +441,7 @@ Clocks, resets and modes
 - det_clk (0.943 ns) clocks everything except the register block. apb_clk (10 ns) is asynchronous to it and clocks det_apb_regs only.
 - Modes are func, shift and capture. In shift and capture both clocks run at 10 ns and test_mode is 1. scan_en is 1 in shift only.
 - det_rst_n and apb_rst_n each feed a two-flop synchronizer (det_reset_sync) whose output asserts asynchronously and releases on the clock. These four flops are the only asynchronous-reset flops and the only non-scan flops. In test_mode the synchronizers are bypassed.
-- The synchronized det_clk reset feeds plain flops and the test_mode bypasses only. The west region, the north band and the east strip each take it through three stages of their own (det_reset_stage), and the branches through two stages in det_top and their pin register, so every det_clk region leaves reset at the same edge. In test_mode the region stages are bypassed as well, while the two branch stages are not.
+- The synchronized det_clk reset feeds plain flops and the test_mode bypasses only. The west region, the north band and the east strip each take it through three stages of their own (det_reset_stage), and the branches through two stages in det_top, so their control registers leave reset one edge before the regions, while their inputs still carry the bus stages' reset values. In test_mode the region stages are bypassed as well, while the two branch stages are not.
 - Every det_clk control register resets synchronously from its region's reset, and every APB register from the synchronized apb_clk reset. Datapath registers have no reset.
 - smp_ready, bw_ready, prior_ready and llr_valid are gated after their flops by det_rst_n itself, carried by buffers only, and by their region's reset. They fall as soon as det_rst_n falls and rise no earlier than the region's release. apb_pready and apb_pslverr are gated by the synchronized apb_clk reset. No port accepts a transfer while the logic behind it is in reset.
 - bw_ready stays low until the branch stages have released.
@@ -1638,7 +1638,7 @@ Resets and crossings
 
 - In func det_rst_n and apb_rst_n have no input delay. Each is bounded from its port by set_max_delay -ignore_clock_latency to one period of its own clock, 943 ps and 10,000 ps, and its hold is not checked. The bound covers the synchronizer clear and the path on to the gated ready and valid outputs, whose own output budget comes off it. The assertion therefore reaches smp_ready within 518 ps and apb_pready within 6,000 ps.
 - In shift and capture test_mode bypasses the synchronizers, and both resets are timed like every other input.
-- Every path between apb_clk and det_clk is bounded to 943 ps in both directions by set_max_delay -ignore_clock_latency, and its hold is not checked. This holds in func and capture. In shift no path crosses, because every scan flop takes its scan input and each chain stays in one domain.
+- Every path between apb_clk and det_clk is bounded to 943 ps in both directions by set_max_delay -ignore_clock_latency, and its hold is not checked. This holds in func and capture. In capture the test program never pulses det_clk and apb_clk in the same capture cycle, because hold between them is not timed. In shift no path crosses, because every scan flop takes its scan input and each chain stays in one domain.
 
 Floorplan and scan check
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2087,7 +2087,7 @@ The port register of llr_data, llr_last and llr_sos is the output register of de
 Bundle writes
 ~~~~~~~~~~~~~
 
-The element read loads the input registers of the three bundle pairs in cycle 1. A write beat accepted in cycle t reaches those registers in cycle t + 1 and the branch pins in cycle t + 8, one cycle later when it waits. A write to lanes 0 to 5 waits if an element loads the macro registers in cycle t + 1, and a write to lanes 6 to 9 waits if a first beat reaches the branch pins in cycle t + 8. bw_ready is low in the cycle after every beat that might wait, which is known a cycle ahead from the issue flag and from the element in list cycle 13. Lanes 10 to 15 are taken and dropped.
+The element read loads the input registers of the three bundle pairs in cycle 1. A write beat accepted in cycle t reaches those registers in cycle t + 1 and the branch pins in cycle t + 8, one cycle later when it waits. A write to lanes 0 to 5 waits if an element loads the macro registers in cycle t + 1, and a write to lanes 6 to 9 waits if a first beat reaches the branch pins in cycle t + 8. bw_ready is low in the cycle after every open issue slot (smp_ready high while running), whether or not a beat or a sample was taken, and in cycle 14 of every element, which is known a cycle ahead from the issue flag and from the element in list cycle 13. Lanes 10 to 15 are taken and dropped.
 
 These delays give two rules for the estimator, counted in det_clk edges at the ports:
 
@@ -2132,7 +2132,7 @@ The synchronized det_clk reset (det_rst) leaves u_det_reset for four flops, the 
      - u_prior_in, u_merge, u_llr
      - valid bits, pointers, credits and merge tokens cleared. prior_ready and llr_valid held low
    * - branch_reset_s1, branch_reset_s2
-     - the rst_n pin register of every branch
+     - the rst_n pin of every branch, which its control registers take directly
      - the branch control registers cleared. bw_in holds bw_ready low while branch_reset_s2 is high
    * - apb_rst (u_apb_reset)
      - det_apb_regs
@@ -2153,25 +2153,25 @@ Edge n below is the n-th rising edge of det_clk after det_rst_n rises, in func. 
    * - 3
      - the first region stages and branch_reset_s1 fall
    * - 4
-     - the second region stages and branch_reset_s2 fall
+     - the second region stages and branch_reset_s2 fall, and the branch control registers release. This is the last edge at which they are cleared
    * - 5
-     - west_rst, north_rst and east_rst fall and the branch pin registers release. This is the last edge at which a det_clk control register is cleared. smp_ready and prior_ready are high after it, because the block is stopped
+     - west_rst, north_rst and east_rst fall. This is the last edge at which a det_clk control register of det_top is cleared. smp_ready and prior_ready are high after it, because the block is stopped
    * - 6
      - the first edge at which a control register leaves its reset value and a sample or prior beat can be taken. bw_ready is high after it
    * - 7
      - the first edge at which a bundle write beat can be taken
 
-A beat offered from the first cycle after det_rst_n rises is therefore taken at edge 6 on the sample and prior ports, where it is dropped because the block is stopped, and at edge 7 on the bundle write port, where it is written. llr_valid stays low until an element has passed. In test_mode the synchronizer and the region stages follow det_rst_n, so smp_ready and prior_ready rise with det_rst_n itself. The branch stages still count edges there, so the branch pin registers release at edge 3 and the first bundle write beat is taken at edge 4.
+A beat offered from the first cycle after det_rst_n rises is therefore taken at edge 6 on the sample and prior ports, where it is dropped because the block is stopped, and at edge 7 on the bundle write port, where it is written. llr_valid stays low until an element has passed. In test_mode the synchronizer and the region stages follow det_rst_n, so smp_ready and prior_ready rise with det_rst_n itself. The branch stages still count edges there, so the branch control registers release at edge 2 and the first bundle write beat is taken at edge 4.
 
 Assertion
 ^^^^^^^^^
 
-The four port gates fall with det_rst_n and det_rst rises with it. The region resets and the branch pin registers rise after the third edge of the reset, and every det_clk control register is cleared from the fourth edge on. det_rst rises asynchronously, so a first stage may take it one edge late, which moves that region's reset to the fourth edge. Until its reset arrives a region runs on with its ports closed.
+The four port gates fall with det_rst_n and det_rst rises with it. The region resets rise after the third edge of the reset, so every det_clk control register of det_top is cleared from the fourth edge on. branch_reset_s2 rises after the second edge, so the branch control registers are cleared from the third. det_rst rises asynchronously, so a first stage may take it one edge late, which moves that region's reset to the fourth edge. Until its reset arrives a region runs on with its ports closed.
 
 Order between regions
 ^^^^^^^^^^^^^^^^^^^^^
 
-Every det_clk control register of det_top and of the branches is released through exactly three flops after det_rst, so all of them leave reset at edge 5 and take their first step at edge 6. The transfers between regions are the element bus and store writes into the branches, the results, bus_first and the side information into the merge, the prior transport in both directions, the LLR credits from u_llr back to u_smp, the configuration snapshot to the east strip, and the status and counters into u_regs. None of them can find its sender running while its receiver is held. In the cycle after edge 5 every sender still shows its reset value, so nothing is sent before the receiver runs, and no transfer is lost or taken twice.
+Every det_clk control register of det_top is released through exactly three flops after det_rst, so all of them leave reset at edge 5 and take their first step at edge 6. The branches are the one exception. Their control registers take branch_reset_s2 directly, so they leave reset at edge 4 and step at edge 5, and at assertion they are cleared from the third edge. Nothing is taken early, because at edge 5 the branch inputs still carry the bus stages' reset values. The transfers between regions are the element bus and store writes into the branches, the results, bus_first and the side information into the merge, the prior transport in both directions, the LLR credits from u_llr back to u_smp, the configuration snapshot to the east strip, and the status and counters into u_regs. None of them can find its sender running while its receiver is held. In the cycle after edge 5 every sender still shows its reset value, so nothing is sent before the receiver runs, and no transfer is lost or taken twice.
 
 We keep the counts equal rather than releasing receivers first, because the regions feed each other in both directions. Elements go east while LLR credits and prior records come back west, so no order of release suits every interface. At assertion a region whose first stage took det_rst late runs one cycle longer than the others and can send a transfer into a region that is already held. That transfer is lost, but both regions are then cleared again at every edge up to edge 5 of the release, so neither keeps state from before the reset.
 
