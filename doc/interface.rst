@@ -306,7 +306,7 @@ The block is running, stopped or in reset. det_clk keeps a snapshot of CONFIG an
 
 - the synchronized ENABLE is 1,
 - the block is idle (no element in flight and the LLR buffer empty),
-- the synchronized ENABLE has been seen low since the last det_clk reset.
+- the synchronized ENABLE has been seen low since the last det_clk reset was asserted.
 
 The block is running from the load until the synchronized ENABLE falls, and STATUS.RUNNING shows it. Every element is computed with the snapshot that was in force when it was accepted, so an element in flight keeps its configuration through any ENABLE change. Note that the load waits for the LLR buffer to empty, so a decoder that holds llr_ready low also holds off the next configuration.
 

@@ -449,7 +449,7 @@ Clocks, resets and modes
 - The top's chains 16 to 19 are cut into bands by height, each band is walked in snake order, and the snake is cut into windows of 16 flops, each of which takes its flops clock gate by clock gate, so that neighbours in a chain mostly share a clock subtree: 4,542 changes of gate along the four chains against 7,833 in snake order alone, for 52,405 um of scan links against 46,791 um. Taken gate by gate over whole bands, the chains changed gate 255 times, which took the clock tree stage's hold buffers from 12,283 to 4,724 but added 33 mm of scan links and about 71 mm of routed wire (top-cts-22 and 23, top-grt-16 and 17), so the windows keep the snake's wire.
 - After a det_clk reset the block stays stopped until it has seen the synchronized ENABLE low. Software must clear ENABLE, and the sources must drop partial elements, before the block runs again.
 - On an APB reset ENABLE clears first. CONFIG and CLIP clear three apb_clk cycles later, so det_clk never loads a configuration while it changes.
-- det_clk loads its configuration snapshot when the synchronized ENABLE is 1, the block is idle and ENABLE has been seen low since the last det_clk reset. The block is running from the load until the synchronized ENABLE falls. A short ENABLE low-high pulse therefore waits for the elements in flight to leave, and every element keeps the configuration it entered with.
+- det_clk loads its configuration snapshot when the synchronized ENABLE is 1, the block is idle and the synchronized ENABLE has been seen low since the last det_clk reset was asserted. The block is running from the load until the synchronized ENABLE falls. A short ENABLE low-high pulse therefore waits for the elements in flight to leave, and every element keeps the configuration it entered with.
 - When the synchronized ENABLE falls, the prior converter, the prior transport and the prior buffer are flushed, so that no prior of one configuration reaches an element of the next.
 - Counters are copied into apb_clk by a toggle-qualified transfer. STATUS bits pass through two-flop synchronizers.
 
@@ -2180,7 +2180,7 @@ Minimum length
 
 At every edge from the assertion on, either det_rst_n must be low or the region reset must be high. Otherwise a port would open and take a transfer into logic that is about to be cleared. The region resets rise after the third edge of the reset, or after the fourth when a first stage takes det_rst late, so det_rst_n must be low across four edges, which the 4 det_clk cycles of Clocks, resets and modes give. After det_rst_n rises the region resets stay high up to edge 5, and the gates stay closed through the release. On the APB side CONFIG and CLIP clear at the fourth apb_clk edge of the reset, and the synchronizer adds two edges after the pin rises, so apb_rst_n needs 2 apb_clk cycles, and the specified 4 cover it.
 
-The counter copy recovers from a reset of either side. det_clk copies its counters whenever the synchronized request toggle differs from its answer toggle, and apb_clk takes the copy whenever the synchronized answer equals its request. A reset clears one toggle, which leaves the pair either equal or unequal, and both states lead to a new copy within a few apb_clk cycles. The det_clk copy has no reset, so a copy taken right after a det_clk reset is whole.
+The counter copy recovers from a reset of either side. det_clk copies its counters whenever the synchronized request toggle differs from its answer toggle and north_rst is low, and apb_clk takes the copy whenever the synchronized answer equals its request. A reset clears one toggle, which leaves the pair either equal or unequal, and both states lead to a new copy within a few apb_clk cycles. The det_clk copy holds still through a det_clk reset, which clears the answer toggle while a request may be pending, so it changes only at an edge at which the answer toggles. The copy has no reset, so a copy taken right after a det_clk reset is whole.
 
 RTL freeze
 ----------

@@ -161,7 +161,11 @@ module det_apb_regs (
     .q   (answer_sync)
   );
 
-  wire det_capture = request_sync != answer;
+  // The copy loads only where answer toggles, in normal operation and at the
+  // first edge after a det_clk reset: during the reset answer is held at 0
+  // while request_sync may be 1, and a load then could change det_copy while
+  // apb_clk takes it.
+  wire det_capture = (request_sync != answer) & ~det_rst;
   wire det_copy_clk;
 
   det_clock_gate u_det_copy_gate (

@@ -16,7 +16,13 @@ module det_run_ctrl (
 );
 
   reg seen_low;
+  reg rst_d1;
   reg running_d1;
+
+  // seen_low clears in the first cycle of the region reset and sets on any low
+  // enable_sync, in reset as well, so that ENABLE set again before the reset
+  // ends still starts the block, while a reset with ENABLE left at 1 does not.
+  wire reset_first = rst & ~rst_d1;
 
   wire load = ~running & enable_sync & idle & seen_low;
 
@@ -24,13 +30,18 @@ module det_run_ctrl (
 
   // RUN STATE
   always @(posedge clk) begin
+    rst_d1 <= rst;
+    if (!enable_sync)
+      seen_low <= 1'b1;
+    else if (reset_first)
+      seen_low <= 1'b0;
+  end
+
+  always @(posedge clk) begin
     if (rst) begin
-      seen_low   <= 1'b0;
       running    <= 1'b0;
       running_d1 <= 1'b0;
     end else begin
-      if (!enable_sync)
-        seen_low <= 1'b1;
       running    <= running_next;
       running_d1 <= running;
     end

@@ -78,10 +78,12 @@ module det_top (
     .rst       (apb_rst)
   );
 
-  // Each region takes det_rst through three plain stages of its own, and the
-  // branches through two here and their pin register, so that every det_clk
+  // Each region takes det_rst through three plain stages of its own, so every
   // region leaves reset at the same edge and no transfer between two regions
-  // sees one side released before the other.
+  // sees one side released first. The branches take it through two stages
+  // here and no pin register, so they leave reset one edge before the regions
+  // and are cleared one edge earlier. Their inputs still carry the bus
+  // stages' reset values at that edge, so nothing is taken early.
   wire west_rst;
   wire north_rst;
   wire east_rst;

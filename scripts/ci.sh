@@ -73,6 +73,9 @@ lane_branch_function() {
   # signoff.
   step four_state_rtl bash scripts/checks/four_state.sh --out build/ci/four_state rtl
   step four_state_bad bash scripts/checks/four_state_bad.sh
+  # Counter copy in a det_clk reset
+  step copy_xfer bash scripts/checks/copy_xfer.sh --out build/ci/copy_xfer
+  step copy_xfer_bad bash scripts/checks/copy_xfer_bad.sh
   step scan_shift_small bash scripts/checks/scan_shift.sh --sim icarus --out build/ci/scan_shift_small det_branch tests/cases/scan_shift_branch.v
 }
 
@@ -86,7 +89,7 @@ lane_top_flow() {
   step top_synth make THREADS=1 top-synth
 }
 
-steps="kit model top_function branch_function four_state_rtl four_state_bad scan_shift_small branch_place branch_early branch_targets top_synth withdrawn_macro top_early"
+steps="kit model top_function branch_function four_state_rtl four_state_bad copy_xfer copy_xfer_bad scan_shift_small branch_place branch_early branch_targets top_synth withdrawn_macro top_early"
 for name in $steps; do
   rm -f "$out/$name.status"
 done

@@ -1830,6 +1830,36 @@ module det_top_tb;
     stream(segment, 0, elements);
     wait_samples_taken("segment after det_rst_n");
     wait_drain("segment after det_rst_n");
+    check_enable_pulse_in_reset(segment);
+  endtask
+
+  // RUN: RESET_DET, ENABLE PULSE INSIDE THE RESET
+  // det_rst_n stays low across a write of ENABLE to 0 and one back to 1, so the block has seen
+  // the synchronized ENABLE low since the assertion and must start at the release by itself.
+  localparam int RESTART_ELEMENTS = 12;    // elements checked after a start inside a reset
+
+  task automatic check_enable_pulse_in_reset(input int segment);
+    @(posedge det_clk);
+    #(0.1);
+    det_rst_n = 1'b0;
+    bench_det_reset();
+    repeat (DET_RESET_CYCLES) @(posedge det_clk);
+    apb_write(ADDR_ENABLE, 32'h0);
+    apb_write(ADDR_ENABLE, 32'h1);
+    det_cycles(20);
+    #(0.1);
+    det_rst_n = 1'b1;
+
+    wait_status(STATUS_RUNNING, 1'b1, "ENABLE cleared and set during det_rst_n");
+    window_prior_enable = segment_priors(segment);
+    running_window = 1'b1;
+    write_bundles(segment);
+    stream(segment, 0, RESTART_ELEMENTS);
+    wait_samples_taken("elements after the ENABLE pulse in det_rst_n");
+    wait_drain("elements after the ENABLE pulse in det_rst_n");
+    expect_counters("after the ENABLE pulse in det_rst_n");
+    $display("INFO reset_det: running after an ENABLE pulse inside det_rst_n, segment %0d, %0d elements",
+             segment, RESTART_ELEMENTS);
   endtask
 
   // RUN: RESET_APB
@@ -1935,8 +1965,55 @@ module det_top_tb;
     check_test_mode_resets(last);
 
     // The design description lists twelve runs, the most that sign-off takes, so this run
-    // also carries the release sequence of reset_release.
+    // also carries the release sequence of reset_release and the early configuration below.
     run_reset_release();
+    check_configure_in_det_reset();
+  endtask
+
+  // RUN: RESET_BOTH, CONFIGURATION BEFORE THE DET_CLK RELEASE
+  // Both resets start together and apb_rst_n is released first. CONFIG, CLIP and ENABLE are
+  // written while det_rst_n is still low, and the block must start at the det_clk release.
+  // No case has CONFIG 0x06 with CLIP 31, so the modes case's segment with CONFIG 0x06
+  // (three layers, 16QAM, priors off) and its CLIP of 12 is used.
+  localparam bit [4:0] EARLY_CONFIG = 5'h06;
+
+  task automatic check_configure_in_det_reset();
+    int segment;
+    int first;
+
+    first = segment_count;
+    load_case("modes");
+    segment = -1;
+    for (int s = first; s < segment_count; s++)
+      if (segment_config[s] == EARLY_CONFIG && segment < 0) segment = s;
+    if (segment < 0) fail_and_end("reset_both: the modes case has no segment with CONFIG 0x06");
+
+    @(posedge det_clk);
+    #(0.1);
+    det_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    bench_det_reset();
+    bench_apb_reset();
+    #(APB_RESET_CYCLES * APB_PERIOD_NS);
+    apb_rst_n = 1'b1;
+    apb_first_access = 1'b1;
+    apb_write(ADDR_CONFIG, {27'h0, segment_config[segment]});
+    apb_write(ADDR_CLIP, {27'h0, segment_clip[segment]});
+    apb_write(ADDR_ENABLE, 32'h1);
+    det_cycles(20);
+    #(0.1);
+    det_rst_n = 1'b1;
+
+    wait_status(STATUS_RUNNING, 1'b1, "configured and enabled before det_rst_n release");
+    window_prior_enable = 1'b0;
+    running_window = 1'b1;
+    write_bundles(segment);
+    stream(segment, 0, segment_elements(segment) < RESTART_ELEMENTS ? segment_elements(segment) : RESTART_ELEMENTS);
+    wait_samples_taken("elements after the early configuration");
+    wait_drain("elements after the early configuration");
+    expect_counters("after the early configuration");
+    $display("INFO reset_both: running after CONFIG 0x%02h and CLIP %0d were written inside det_rst_n, %0d elements",
+             segment_config[segment], segment_clip[segment], elements_since_det_reset);
   endtask
 
   // RUN: RESET_BOTH, TEST_MODE
