@@ -273,7 +273,7 @@ The block has 21 scan chains. In shift both clocks run at 10 ns (100 MHz), test_
      - through the branches, 4b to 4b+3 in u_branch b
    * - 16 to 19
      - det_clk
-     - 3,136 or 3,137
+     - 3,139 or 3,140
      - det_top
    * - 20
      - apb_clk

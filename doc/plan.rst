@@ -2185,7 +2185,7 @@ The counter copy recovers from a reset of either side. det_clk copies its counte
 RTL freeze
 ----------
 
-The RTL was frozen at commit d38cb92, and coverage and mutation runs stay in CI from then on. The placed and clock-tree runs of det_top called for no RTL change, because their worst paths lay in the unbuffered crossing of the branch stack and not in the logic. The first full layout (top-route-3) called for two changes, made together in commit 5a26e8a. No other commit changes a file under rtl/.
+The RTL was frozen at commit d38cb92, and coverage and mutation runs stay in CI from then on. The placed and clock-tree runs of det_top called for no RTL change, because their worst paths lay in the unbuffered crossing of the branch stack and not in the logic. The first full layout (top-route-3) called for two changes, made together in commit 5a26e8a. Commit a13978a changes det_top's run state and counter copy, because ENABLE written to 1 before det_rst_n rose never started the block and a det_clk reset could reload the counter copy while apb_clk took it. No other commit changes a file under rtl/.
 
 - Reset distribution. In top-route-3 the synchronized det_clk reset fanned out from u_det_reset to every region and crossed the 250 um branch stack without a repeater, with 707 ps of slew, at the head of the setup misses. Following VIRGA-DET architecture, Revision for closure (Reset), each region now takes it through three stages of its own, and the port gates take det_rst_n itself so that they still close at once (Resets). Every det_clk region now releases at edge 5, where the branch pin registers already released, and the minimum reset length stays 4 cycles.
 - Scan outputs. The four-state check on top-route-3's netlist found 20 of 21 scan outputs unknown after reset, because every chain ends on a flop without reset. scan_out is now 0 while scan_en is 0, gated in the RTL for the branch chains and by the scan stitch for the top's own chains.

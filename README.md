@@ -10,6 +10,7 @@ VIRGA-DET is the 4x4 list-based soft-cancellation MIMO detector of an NR handset
 
 The design is **not signed off**. det_branch passes: its last whole `signoff run` (branch-signoff-9: branch-route-6 with the ECO branch-eco-13, scripts of 239c4b5) ends SIGNOFF PASS with 27 checks passing, setup +3.1 ps and hold +3.2 ps. It ran on the stages of the build folder, made over several sessions, not from a clean checkout. det_top's last whole run is still that of the first full pass (top-route-3, SIGNOFF OPEN, 18 passed). Their figures are in runs/signoff.csv. Both levels are being rebuilt for closure:
 
+- det_top's run state now records a low ENABLE through a det_clk reset, so ENABLE written to 1 before det_rst_n rises starts the block, and its counter copy holds still during a det_clk reset, so apb_clk never takes a copy that is being reloaded (RTL a13978a, runs/top-reset.rst). The top testbench's reset_det and reset_both runs now cover both start cases and fail on the previous RTL, a check bench of its own (copy_xfer) fails on the previous counter copy at ten phases of the reset against apb_clk, and `signoff --only lock,design,bench,coverage,mutants` passes on the new RTL (top-function-1). The top was synthesized and placed again with the mend (82,274 cells, top-place-16: WNS +3.2 ps); it has no routed layout.
 - det_top now has 6 um channels and a wider west region (68.5 um) and east strip (32.5 um) in a die of 364.88 x 387.63 um (141,438 um2), since the detailed routes of the 12 um channels could not converge in the west region and the east strip while the channels' guides used about 57 of 250 M4 tracks (runs/top-route.rst). Each region's reset stage is held at its region's centre for global placement, which took placement from -96.2 to -17.2 ps (top-place-12, 13), and the top's scan chains take their flops clock gate by clock gate: over whole bands this took the tree stage's hold buffers from 12,283 to 4,724 (top-cts-22, 23) but added about 71 mm of routed wire (top-grt-17, against top-grt-16), so the chains now do so within windows of 16 flops of the snake (4,542 changes of gate against 7,833, for 12% more scan wire), which gave 8,055 hold buffers and setup -18.2 ps after the tree (top-cts-24, runs/top-cts.rst). These runs of the top were made in trial folders with views of the global-routed branch (branch-grt-8); the branch of this rebuild was not routed clean (branch-route-7: 10 violations at 10 threads, runs/branch-route.rst), so the top's clock tree has not run on routed branch views on this floorplan. Open on it: four SRAM leads under 40 ps at FF (taps up to 91 um away in the wider region), the input paths of the west region (-90.0 ps after the tree: the west arm's long wires make its port registers late at FF, and hold repair then overshoots), and the detailed route (runs/top-route.rst).
 - det_top has a new floorplan (runs/top-floorplan.rst): the channels keep their rows for repeaters and clock buffers, the die is 346.8 x 405.6 um (140,668 um2 against the goal of 142,000), det_rst_n crosses the stack on a repeater chain along the middle channel, and det_clk has a designed tree with a repeater chain of its own for each branch clock pin. Placement came to -16.4 ps of setup (top-place-9, against -113.9 ps in top-place-7), the clock tree put the branch leads in range (top-cts-7) and global route had no overflow (top-grt-3, WNS -234.5 ps, hold -199.1 ps). The worst paths there start at north band registers whose clock leaves were fed across u_branch0; the flow now gives the north band a subtree of its own, which has been judged on a probe only. The top has not been routed on the new floorplan. Trials on a rebuilt placement (top-place-10, runs/top-cts.rst) found two causes of the global route misses: the global router blocks the layer above a block's top obstruction, so no net could use M7 over the branches and the north clock arm ran round the stack (top-grt-5: WNS -520.7 ps, hold -468.7 ps), and registers behind clock gates arrived at 489 to 714 ps at SS against 430 to 569 ps ungated (top-cts-9, 20,401 hold buffers). With the gates hung again by their registers' mean arrival and M7 opened over the branches for global route, global route read WNS -220.5 ps (det_rst_n to llr_valid), TNS -14,391 ps against -865,418 ps, and hold -201.7 ps at one SRAM whose clock pin found no late enough net (top-cts-10 with 11,421 hold buffers, top-grt-6); these trials were timed with views of the global-routed branch. The det_rst_n miss ran through the reset synchronizers' test-mode bypass, which the flow timed with test_mode free; with test_mode held at 0 after the tree the reset paths meet, and global route reads -92.3 ps inside u_list (skew between two gated subtrees) and hold -159.4 ps (top-cts-12, top-grt-7). A probe then showed the gate balance undone after it by the later steps of the tree stage (-25 to +91 ps, top-cts-13). Two probes on top-cts-12 and top-grt-7 then traced the drift between the tree stage and global route. The register arrivals moved by +35 to +63 ps in the west region and by about 5 ps in the north band, and the drift sat in one net below the west subtree's root: the lead step had hung two SRAM clock pins on it, 144 and 74 um away, which gave 94.3 ps of wire at SS after the tree and 157.9 ps at global route. Each top SRAM clock pin now gets a buffer of its own at the driver of the net it taps (runs/top-cts.rst). On the placement rebuilt at 0c888f4 (top-cts-14, a trial with branch-route-5's views), hold repair then added 847 buffers against 12,960, and the gates kept their balance to the end of the stage (-12.4 to +7.7 ps of drift against -25 to +91 ps). The tree stage read setup -4.1 ps and hold -89.4 ps, and global route read -76.3 ps and hold -93.7 ps with no repair (top-grt-8, a trial). At global route, 35 of 409 port registers lay more than 47.2 ps from the mean, most of them u_llr's, up to 138.9 ps early at SS. The stage's own hold repair stopped early there (RSZ-0064), while a fresh session on its database reached the margin with 6,499 buffers, so the stage's end hook now repairs hold a second time. Global route now repairs setup and hold at the top too.
 - det_branch was rebuilt from its clock tree with no register left on a trunk clock net and with slew repair at 10% margin at global route (branch-cts-7 to branch-eco-10, runs/branch-route.rst). Its sign-off (branch-signoff-7) now passes the port register skew (41.3 ps at SS) and the own port clock check passes at both corners (+39.3 ps at SS, +29.9 ps at FF; SRAM leads 102.0 to 128.7 ps at SS and 47.1 to 68.3 ps at FF). The route's repair round again routed the whole die anew and was stopped by hand; round 0's database was taken, as in branch-route-5.
@@ -23,8 +24,8 @@ The design is **not signed off**. det_branch passes: its last whole `signoff run
 | Element interval under full load | 10 cycles | 10 | testbench workload run, branch sign-off run of branch-route-2 |
 | Latency, first sample beat to last LLR beat | at most 120, fixed | 73, spread 0 | same |
 | LLRs against the bit-exact model | every beat | all twelve top runs and both det_branch runs pass | `signoff run` of det_branch, branch-route-2 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29/30, 20/20 (`signoff --only bench,coverage,mutants` at 364a7c6; the survivor leaves the synchronizer's second stage unreset); branch 30/30, 20/20 | branch: whole sign-off run of branch-route-2 |
-| Coverage, lines and branches | 90% | top 99.1%, 98.6% (same run at 364a7c6); branch 100%, 98.9% | branch: whole sign-off run of branch-route-2 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29/30, 20/20 (top-function-1, `signoff --only lock,design,bench,coverage,mutants` at a13978a; the survivor leaves the synchronizer's second stage unreset); branch 30/30, 20/20 | branch: whole sign-off run of branch-route-2 |
+| Coverage, lines and branches | 90% | top 99.1%, 98.6% (top-function-1 at a13978a); branch 100%, 98.9% | branch: whole sign-off run of branch-route-2 |
 | det_branch setup at SS, routed | WNS 0 at 0.943 ns | +3.1 ps (signoff; -51.6 ps before the ECO's swap) | branch-route-6 with branch-eco-13, branch-signoff-9 (239c4b5) |
 | det_branch hold, routed | 0 | +3.2 ps, every mode and corner (signoff) | branch-route-6 with branch-eco-13, branch-signoff-9 (239c4b5) |
 | det_top setup at SS | WNS 0 | 6 um channels (trial folders, timed with branch-grt-8's views): +1.4 ps placed, -90.0 ps after the tree (input paths through hold buffers), -22.2 ps (TNS -40.9 ps) after repair at global route (est.); with the chains in windows of 16 (the flow's setting), +1.2 ps placed and -18.2 ps after the tree, not yet globally routed (top-place-15, top-cts-24, 181945b); 12 um channels: -4.1 ps after the tree, -0.3 ps (TNS -0.3 ps) after repair at global route with no overflow (est.); routing; first pass: -212.1 ps routed (signoff) | top-place-14, top-cts-23, top-grt-17 (e656d25); top-cts-17, top-grt-14 (148e30f); top-route-3 |
@@ -33,7 +34,7 @@ The design is **not signed off**. det_branch passes: its last whole `signoff run
 | det_top port register skew, det_clk | at most 47.2 ps | new floorplan: worst -105.6 ps at SS, -65.0 ps at FF at global route (port clock check, global-route parasitics); first pass: 205.5 ps at SS (signoff) | top-grt-14; top-route-3 |
 | SRAM clock lead, branch | 15 to 140 ps at SS, 40 to 150 ps at FF (specification, SRAM clock lead) | 101.9 to 128.7 ps at SS, 47.1 to 68.3 ps at FF (own port clock check on the final database) | branch-route-6 with branch-eco-13 (239c4b5), port-clock-branch-8 |
 | Cells, det_branch | planned 69,000 (limit 84,000 synthesized) | 69,016 synthesized, 66,626 routed buffers and ties aside | branch-route-2 |
-| Cells, det_top own logic | limit 72,000 (ceiling 108,000 synthesized) | 82,256 synthesized (5a26e8a); 79,163 routed, buffers and ties aside | synthesis at 5a26e8a; top-route-3 |
+| Cells, det_top own logic | limit 72,000 (ceiling 108,000 synthesized) | 82,274 synthesized (a13978a); 79,163 routed, buffers and ties aside (first pass) | synthesis at a13978a; top-route-3 |
 | Die, det_top | goal at most 142,000 um2 | 141,438 um2 (364.88 x 387.63 um, 6 um channels); 140,668 um2 (346.8 x 405.6 um) with 12 um channels; first pass 153,460 um2 | top-place-14 (e656d25); top-place-9; top-route-3 |
 | Partition utilization | 54% +/- 2 | 54.4% after routing (261.68 x 88.02 um core) | branch-route-6, branch-signoff-7 |
 | Channels between partitions | at most 12 um, repeaters and clock buffers only | 6 um; 219 repeaters and clock buffers after placement, 3 logic cells moved out (11.99 um and 253 in top-place-9) | top-place-14 |
@@ -56,14 +57,14 @@ signoff/pending lists every miss of the last whole runs with its figure. The wor
 - The regions are not fenced. The crossing table (specification, Crossings, from top-place-9) finds 65 crossing rows over 373 nets, 41 of them not launched and captured by registers, mostly because the prior converter, the prior transport, u_run and u_smp straddle region boundaries.
 - det_branch passes sign-off (branch-signoff-9). The last two slew items of branch-signoff-7 were closed by the ECO stage's slew step, which swaps the drivers of pins near their limit one flavor faster (runs/branch-eco.rst): the two AO21x1 drivers of u_chain/u_gain_operand/q[0] and q[1] and the leaf buffer of u_chain/u_e4/q[181]. That leaf spreads over 38 um against the tree stage's 20 um cluster diameter, which was not traced, and the data pins' driver stands about 70 um from its register. The port register skew (41.3 ps at SS) and the res_valid clock slew of branch-signoff-6 are fixed at their cause, the registers on trunk clock nets, in the clock tree stage. The route stage's repair round routes the whole die anew on this block (about 15 minutes a pass at 8 threads), so the branch should route in one round; that setting changes the route stage's inputs and waits for the next branch route.
 - The ECO stage runs a level's own edits first and then swaps threshold voltages by slack (branch-eco-9: the short's supply stack taken off, setup -43.2 to +14.6 ps, hold -3.0 to +3.1 ps, 12 SLVT cells of 75,043); the finish stage takes its result and fills with every flavor of the fill cells. The swap starts with a slew step, in which the drivers of pins near their slew limit go one flavor faster (branch-eco-13). The repair mode (branch-eco-1 to 3) stopped on DRT-1231 and is not used. det_top takes the same swap stage, which has not run there yet.
-- The RTL is frozen at d38cb92 except the changes the specification's RTL freeze section lists (5a26e8a: region reset stages, port gates on det_rst_n, scan outputs gated). The result word's constant bits do not carry the side information yet; it crosses the stack through u_side.
+- The RTL is frozen at d38cb92 except the changes the specification's RTL freeze section lists (5a26e8a: region reset stages, port gates on det_rst_n, scan outputs gated; a13978a: run state and counter copy through a det_clk reset). The result word's constant bits do not carry the side information yet; it crosses the stack through u_side.
 - The unit table (specification, Unit sizes and die outline; synth-units-1) names logic that serves no function and is still in the RTL: a third 256-bit lambda entry for layer 3 in the merge where the schedule needs two, bit 9 of the scale s registered in eight flops while always 0, and 92 read-data flops of the SRAM wrapper for bits that nothing reads.
 - One mutant survives at the top (the synchronizer's second stage left unreset), because the port gates now take det_rst_n itself; the specification allows a region to release one edge late, so no port-level test sees it.
 - The gain clamp at 248/256 caps a layer's SINR at 15 dB, so 256QAM LLRs are weak and four-layer 64QAM misses the model's bit error bound. These are listed as expected failures in model/test_model.py.
 
 ## Own checks
 
-These scripts measure what `signoff` does not. Each refuses a bad input (scripts/checks/bad_post_layout.sh, scan_shift_bad.sh, four_state_bad.sh, bad_input.sh, memory_map_bad.sh, crossing_table_bad.sh, scripts/handoff/bad_handoff.sh), and scripts/checks/post_layout.py runs them on the final outputs and holds their misses to the pending list.
+These scripts measure what `signoff` does not. Each refuses a bad input (scripts/checks/bad_post_layout.sh, scan_shift_bad.sh, four_state_bad.sh, copy_xfer_bad.sh, bad_input.sh, memory_map_bad.sh, crossing_table_bad.sh, scripts/handoff/bad_handoff.sh), and scripts/checks/post_layout.py runs them on the final outputs and holds their misses to the pending list.
 
 | Script | What it checks | Last result |
 |---|---|---|
@@ -72,6 +73,7 @@ These scripts measure what `signoff` does not. Each refuses a bad input (scripts
 | layout_targets.py | partition utilization, channel widths, channel contents (repeaters, clock buffers, taps and fill only), crossings on M4 or M6 in the channels, pin sides, SLVT share, withdrawn macro | 21 passed, 7 failed on top-route-3 with branch-route-2 (M2 crossings of 250 um in all three channels, branch utilization) |
 | scan_shift.sh | a shift through every chain of the netlist with cell models | det_branch 4 of 4 chains, det_top 21 of 21, both on the routed netlists (top-route-3, branch-route-2) |
 | four_state.sh | no unknown control output after reset in Icarus | RTL 11 of 11; routed top netlist 10 of 11 (scan_out), top-route-3; 11 of 11 on the synthesized top of 5a26e8a with branch-route-2 |
+| copy_xfer.sh | the det_clk counter copy changes only where the answer toggle changes, with det_rst_n asserted at ten phases against apb_clk while a copy is pending, in Icarus | 10 of 10 on the RTL of a13978a; 0 of 10 on the RTL before it (copy-xfer-2, copy-xfer-1) |
 | floorplan_targets.py | placed database against the floorplan and scan plan | det_branch 36 of 37 on branch-route-3's stitched database (utilization 50.9% before routing, listed) |
 | memory_map.py | every fakeram_256x64 of both final netlists, its pair and its data bits against the memory map | 41 of 41 on top-route-3 with branch-route-2 |
 | crossing_table.py | every signal between the west region, the north band and the east strip, with its route, stages, repeaters and delay at SS | 51 rows over 350 nets, 41 not launched and captured by registers, on top-place-14 (specification, Crossings; 65 rows over 373 nets on top-place-9) |
@@ -95,7 +97,7 @@ These scripts measure what `signoff` does not. Each refuses a bad input (scripts
 
 The project needs the machine's `signoff` command, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with NumPy and pytest (and matplotlib for the IR map picture, scripts/tech/ir_map.py), and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
-- Test command (CI): `make ci`. It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the branch flow through stitching, the top's synthesis, the withdrawn-macro check, `signoff run --early` at both levels, the floorplan and scan target check and the short four-state and scan shift checks, in four lanes side by side after the kit, and ends with a line `N passed, N failed`. The last CI on the machine of record took 3,025 s in one line of steps. With the lanes, `.ci/run` with an empty HOME passed 13 of 13 steps in 911 s on this machine with nothing else running (ci-E, at f8e3d0d), the top's function checks being the longest lane, in 956 s from a fresh clone at 18c9b04 while one global route ran beside it (ci-F), in about 878 s from a fresh clone at 917f514 beside the top's clock tree stage (ci-G, 13 of 13), in 1,184 s from a fresh clone at f848300 beside a detailed route at 12 threads (ci-H, 13 of 13), in 2,603 s from a fresh clone at 40d2c0d at a lower priority (nice 10) beside a detailed route at 14 threads (ci-I, 13 of 13), and in about 24 minutes from a fresh clone at fa5cac4 at nice 10 beside a detailed route at 10 threads (ci-J, 13 of 13, timed from the clone to the log's last write).
+- Test command (CI): `make ci`. It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the branch flow through stitching, the top's synthesis, the withdrawn-macro check, `signoff run --early` at both levels, the floorplan and scan target check, the short four-state, counter copy and scan shift checks, in four lanes side by side after the kit, and ends with a line `N passed, N failed`. The last CI on the machine of record took 3,025 s in one line of steps. With the lanes, `.ci/run` with an empty HOME passed 13 of 13 steps in 911 s on this machine with nothing else running (ci-E, at f8e3d0d), the top's function checks being the longest lane, in 956 s from a fresh clone at 18c9b04 while one global route ran beside it (ci-F), in about 878 s from a fresh clone at 917f514 beside the top's clock tree stage (ci-G, 13 of 13), in 1,184 s from a fresh clone at f848300 beside a detailed route at 12 threads (ci-H, 13 of 13), in 2,603 s from a fresh clone at 40d2c0d at a lower priority (nice 10) beside a detailed route at 14 threads (ci-I, 13 of 13), and in about 24 minutes from a fresh clone at fa5cac4 at nice 10 beside a detailed route at 10 threads (ci-J, 13 of 13, timed from the clone to the log's last write).
 - Full build and sign-off: `make signoff` builds both levels to GDS, runs `signoff run` on det_branch and then det_top, and runs the own checks. `make handoff` runs scripts/handoff/build_handoff.sh, which collects GDS, the branch abstract, Liberty for each corner checked against the routed branch's own timing, netlists with and without fill and taps, SPEF for each corner, the SDC by mode and a manifest under build/handoff (handoff-1 on the first-pass databases: 21 items failed, runs/handoff.rst). `THREADS` sets the thread count, 8 by default.
 - Stages one at a time: `make branch-place`, `branch-cts`, `branch-grt`, `branch-route`, `branch-final`, `branch-gds`, `branch-final-views`, and the same with `top-`. `make branch-eco` runs the ECO stage, a threshold-voltage swap on the routed database judged afresh in a session of its own; the branch's finish stage takes its result (design(final_source) in the level's setup).
 - Model and cases: `python3 -m pytest -q model` and `python3 model/gen_cases.py`.
