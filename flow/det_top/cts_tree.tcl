@@ -47,6 +47,18 @@ proc trunk_chain {prefix from_x from_y to_x to_y count input} {
     return $net
 }
 
+# The last chain built under a prefix, taken off again.
+proc remove_chain {prefix stages} {
+    global block trunk_nets
+    for {set index 0} {$index < $stages} {incr index} {
+        set stage [$block findInst ${prefix}$index]
+        set output [[$stage findITerm Y] getNet]
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $output
+        set trunk_nets [lrange $trunk_nets 0 end-1]
+    }
+}
+
 # SINKS
 # The north band's registers take a subtree of their own: drawn as branches
 # of the west and east subtrees, their leaves were fed from nodes that the
@@ -221,13 +233,7 @@ foreach feed $feeds {
         }
         # Too early: take the chain off and build it one stage longer.
         $pin disconnect
-        for {set index 0} {$index < $stages} {incr index} {
-            set stage [$block findInst clkfeed_${name}_$index]
-            set output [[$stage findITerm Y] getNet]
-            odb::dbInst_destroy $stage
-            odb::dbNet_destroy $output
-            set trunk_nets [lrange $trunk_nets 0 end-1]
-        }
+        remove_chain clkfeed_${name}_ $stages
         incr stages
     }
     puts [format "branch clock feed %s: %d stages, lead %.1f ps at SS (plan %.1f to %.1f)" \
@@ -237,18 +243,16 @@ detailed_placement -max_displacement $design(max_displacement)
 
 # SRAM CLOCK FEEDS
 # Hung straight on a net of the tree, an SRAM's clock pin loaded that net
-# with its whole wire: on top-cts-12 two SRAMs of the column hung on one
-# net of the west subtree, 144 um and 74 um from its driver, which took
-# 94.3 ps of wire at SS after the tree and 157.9 ps at global route, and
-# every west register below that net came 35 to 63 ps later at global route
-# than the tree stage had placed it, against 5 ps in the north band
-# (top-grt-7). Each SRAM clock pin therefore gets a buffer of its own,
-# placed at the driver of the net that it taps, so that the tapped net
-# takes one input pin and the buffer drives the wire to the macro. The tap
-# is the net of the ungated tree, the trunk and the branch feeds left out,
-# driven within reach of the pin, whose driver arrival plus the feed's delay
-# comes nearest the mean register arrival less the lead; the feed's delay
-# is measured on each try and the next try aims with it.
+# with its whole wire, and the west registers below it drifted by 35 to
+# 63 ps between the tree stage and global route (top-cts-12, top-grt-7).
+# A buffer of its own at the driver of a tapped leaf net then drove up to
+# 84 um of wire to the pin, whose delay stays at FF while the registers'
+# buffers speed up, so four of the eight leads fell under 40 ps at FF
+# (top-cts-25: 13.7 ps at u_bundle/g_pair[2] lo, its tap 84 um away). Each
+# SRAM clock pin therefore gets a chain of repeaters of its own from the
+# west region's entry down the column's east side, as the branch clock pins
+# do, one stage longer at a time until its lead at SS is within 15 ps above
+# the aim. Its delay then lies in buffers, and its last wire is short.
 set sram_entries {}
 set kept_pins {}
 foreach entry $early_pins {
@@ -259,139 +263,56 @@ foreach entry $early_pins {
     }
 }
 set early_pins $kept_pins
-# The feed buffer is of the trunk's size, as it drives up to 100 um of wire.
-set sram_feed_buffer BUFx12f_ASAP7_75t_L
-set feed_master [[ord::get_db] findMaster $sram_feed_buffer]
-if {$feed_master eq "NULL"} {
-    fail "no cell $sram_feed_buffer for the SRAM clock feeds"
-}
-set skip [dict create]
-foreach name $trunk_nets {
-    dict set skip $name 1
-}
-set taps {}
-foreach net [tree_nets $clock_net] {
-    if {[dict exists $skip [$net getName]] || [string match clkfeed_* [$net getName]]} {
-        continue
-    }
-    foreach net_iterm [$net getITerms] {
-        if {[$net_iterm isOutputSignal]} {
-            lappend taps [list $net [$net_iterm getInst]]
-        }
-    }
-}
+
 # The lead at SS and at FF, each against the mean register arrival of its
-# corner. A tap far from the pin leaves a long wire on the feed, which keeps
-# its delay at FF while the registers' buffers speed up, so the FF lead is
-# about 0.58 of the SS lead less 0.42 of that wire's delay: top-cts-18 took
-# taps 86 to 100 um from three pins, whose leads of 103.9 to 106.0 ps at SS
-# came to 34.0 to 39.2 ps at FF. Where the plan gives fast_min, each try is
-# therefore judged at both corners. The first try inside the range stays,
-# or else the one nearest the SS aim, with the FF shortfall added.
+# corner.
 proc sram_leads {inst pin} {
     set path [get_pins [$inst getName]/$pin]
     set slow_lead [expr {[register_mean] - [get_property $path arrival_max_rise]}]
     set fast_lead [expr {[mean_register_arrival det_clk arrival_min_rise] - [get_property $path arrival_min_rise]}]
     return [list $slow_lead $fast_lead]
 }
-proc sram_lead_error {plan slow_lead fast_lead} {
-    set slow_in [expr {$slow_lead >= [dict get $plan min] && $slow_lead <= [dict get $plan max]}]
-    set fast_in [expr {![dict exists $plan fast_min] || $fast_lead >= [dict get $plan fast_min]}]
-    if {$slow_in && $fast_in} {
-        return 0.0
-    }
-    set error [expr {abs($slow_lead - [dict get $plan lead])}]
-    if {!$fast_in} {
-        set error [expr {$error + [dict get $plan fast_min] - $fast_lead}]
-    }
-    return $error
-}
-set sram_report {}
-set feed_delay 40.0
+
+# A pin still late with its shortest chain starts again from the stage
+# before the entry.
+set west_last [$block findInst clkarm_west[expr {$arm_stages - 1}]]
+set west_before [$block findInst clkarm_west[expr {max(0, $arm_stages - 2)}]]
+set chain_sources [list [concat $west_entry [center $west_last]] \
+    [concat [[$west_last findITerm A] getNet] [center $west_before]]]
+set stage_length [expr {round(30.0 * $dbu)}]
 foreach entry $sram_entries {
     lassign $entry inst root_net plan
     set iterm [$inst findITerm [dict get $plan pin]]
-    set pin_box [$iterm getBBox]
-    set pin_x [$pin_box xMin]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set reach [expr {[dict get $plan reach] * $dbu}]
-    set candidates {}
-    foreach tap $taps {
-        lassign $tap net driver
-        lassign [center $driver] x y
-        if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} {
-            lappend candidates [list $net $driver [get_property [get_pins [$driver getName]/Y] arrival_max_rise]]
-        }
-    }
-    if {[llength $candidates] == 0} {
-        fail "[$inst getName]: no net of the det_clk tree driven within [dict get $plan reach] um of its clock pin"
-    }
-    set name clksram_[string map {/ _ \\ {} [ {} ] {}} [$inst getName]]
-    set buffer [odb::dbInst_create $block $feed_master $name]
-    set feed [odb::dbNet_create $block ${name}_clk]
-    $feed setSigType CLOCK
-    [$buffer findITerm Y] connect $feed
-    $iterm connect $feed
-    set lead_target [dict get $plan lead]
-    set tried {}
-    set best ""
-    for {set round 0} {$round < $design(lead_rounds)} {incr round} {
-        set aim [expr {[register_mean] - $lead_target - $feed_delay}]
-        set choice ""
-        set choice_error 1e9
-        foreach candidate $candidates {
-            lassign $candidate net driver arrival
-            if {[lsearch -exact $tried [$net getName]] >= 0} {
-                continue
+    set box [$iterm getBBox]
+    set pin_x [expr {[$box xMax] + round(2.0 * $dbu)}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set prefix clksram_[string map {/ _ \\ {} [ {} ] {}} [$inst getName]]_
+    foreach source $chain_sources {
+        lassign $source net x y
+        set length [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        set first [expr {max(2, int(ceil(double($length) / $stage_length)) + 1)}]
+        set stages $first
+        while {1} {
+            $iterm connect [trunk_chain $prefix $x $y $pin_x $pin_y $stages $net]
+            estimate_parasitics -placement
+            lassign [sram_leads $inst [dict get $plan pin]] slow_lead fast_lead
+            if {$slow_lead <= [dict get $plan lead] + 15.0 || $stages >= 24} {
+                break
             }
-            set error [expr {abs($arrival - $aim)}]
-            if {$error < $choice_error} {
-                set choice $candidate
-                set choice_error $error
-            }
+            $iterm disconnect
+            remove_chain $prefix $stages
+            incr stages
         }
-        if {$choice eq ""} {
+        if {$slow_lead >= [dict get $plan min] || $stages > $first || $source eq [lindex $chain_sources end]} {
             break
         }
-        lassign $choice net driver arrival
-        lappend tried [$net getName]
-        set input [$buffer findITerm A]
-        if {[$input getNet] ne "NULL"} {
-            $input disconnect
-        }
-        $input connect $net
-        set driver_box [$driver getBBox]
-        $buffer setLocation [$driver_box xMax] [$driver_box yMin]
-        $buffer setPlacementStatus PLACED
-        estimate_parasitics -placement
-        lassign [sram_leads $inst [dict get $plan pin]] pin_lead fast_lead
-        set tap_arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
-        set feed_delay [expr {[register_mean] - $pin_lead - $tap_arrival}]
-        set error [sram_lead_error $plan $pin_lead $fast_lead]
-        if {$best eq "" || $error < [lindex $best 0]} {
-            set best [list $error $net $driver $pin_lead $fast_lead]
-        }
-        if {$error == 0.0} {
-            break
-        }
+        $iterm disconnect
+        remove_chain $prefix $stages
     }
-    # The try nearest both ranges stays.
-    lassign $best error net driver pin_lead fast_lead
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne $net} {
-        $input disconnect
-        $input connect $net
-        set driver_box [$driver getBBox]
-        $buffer setLocation [$driver_box xMax] [$driver_box yMin]
-        estimate_parasitics -placement
-        lassign [sram_leads $inst [dict get $plan pin]] pin_lead fast_lead
-    }
-    lassign [center $driver] x y
-    puts [format "SRAM clock feed %s: tap %s (%.1f um from the pin), lead %.1f ps at SS (plan %.1f to %.1f), %.1f ps at FF" \
-        [$inst getName] [$net getName] [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}] $pin_lead \
-        [dict get $plan min] [dict get $plan max] $fast_lead]
-    if {[sram_lead_error $plan $pin_lead $fast_lead] > 0.0} {
-        puts "FLOW-WARNING [$inst getName]: SRAM clock lead $pin_lead ps at SS, $fast_lead ps at FF, outside its plan"
+    puts [format "SRAM clock feed %s: %d stages from %s, lead %.1f ps at SS (plan %.1f to %.1f), %.1f ps at FF" \
+        [$inst getName] $stages [$net getName] $slow_lead [dict get $plan min] [dict get $plan max] $fast_lead]
+    if {$slow_lead < [dict get $plan min] || $slow_lead > [dict get $plan max]} {
+        puts "FLOW-WARNING [$inst getName]: SRAM clock lead $slow_lead ps at SS, $fast_lead ps at FF, outside its plan"
     }
 }
 detailed_placement -max_displacement $design(max_displacement)

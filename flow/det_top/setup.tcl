@@ -91,15 +91,13 @@ set design(bump_bar) 1.6
 # A branch's clock pin leads the top's registers by the branch's own
 # insertion delay, which its slow view gives.
 set design(lead_clock) det_clk
-# An SRAM's lead is aimed at 110 ps at SS, so that the wire to its clock pin,
-# whose delay does not shrink at FF, still leaves the 40 ps that hold at the
-# macro inputs needs there (specification, SRAM clock lead). A fast_min in
-# the plan judges each try of a tap at FF as well; with fast_min 45 and ten
-# tries (top-cts-19) two of the eight SRAMs found no tap within 100 um that
-# met both corners (u_bundle/g_pair[2] lo: 14.4 ps at SS, -16.3 ps at FF),
-# so the plan stays on SS alone.
+# An SRAM's lead is aimed at 110 ps at SS, so that it keeps the 40 ps that
+# hold at the macro inputs needs at FF (specification, SRAM clock lead).
+# Each SRAM clock pin has a repeater chain of its own (cts_tree), whose
+# leads came to 96.0 to 123.7 ps at SS and 51.6 to 67.0 ps at FF at the end
+# of top-cts-27.
 set design(early_clock_pins) {
-    fakeram_256x64 {pin clk lead 110 min 80 max 140 reach 100}
+    fakeram_256x64 {pin clk lead 110 min 80 max 140}
     det_branch {pin det_clk lead view tolerance 15 reach 600}
 }
 # The tree is designed (cts_tree): a trunk from the west pin along the
@@ -111,10 +109,6 @@ set design(early_clock_pins) {
 # (top-cts-3) is not used.
 set design(clock_regions) {}
 set design(clock_trunk_span) 90.0
-set design(lead_rounds) 6
-# A cost of 0.5 ps per um (top-cts-3) left the SRAM clock pins on nets
-# 255 to 311 ps ahead of the mean, so the search counts no wire here.
-set design(lead_wire_cost) 0.0     ;# ps of error per um from driver to pin
 set design(cts_root_buffer) BUFx12f_ASAP7_75t_L
 set design(cts_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # Under the designed trunk the builder balances the clock gates' subtrees
@@ -138,14 +132,18 @@ set design(gate_balance) {tolerance 15 reach 100 rounds 6 min_sinks 8 delay_buff
 # stage, but the tree stage's hold repair then took 9,164 buffers against
 # 3,992 and left setup at -30.2 ps against -4.1 ps (top-cts-19, against
 # top-cts-17).
-# An SRAM clock pin that finds no net late enough within reach gets clock
-# buffers in front of it until its lead is in range.
-set design(lead_delay_buffer) BUFx4_ASAP7_75t_L
 set design(hold_margin) 10
 # With scan_en free after the tree, the scan inputs' hold is repaired with
 # the functional paths: top-cts-6 stopped at the 20% buffer cap on 9,697
 # endpoints (RSZ-0060).
 set design(hold_buffer_percent) 50
+# The tree stage's first hold repair may use the HB delay cells too. With
+# BUFx2 alone it inserted 15,463 buffers on top-cts-25, 7,108 of them
+# driving the next hold buffer of a chain, mostly on scan inputs in u_llr,
+# u_merge and u_list, and global route could not remove its overflow
+# (top-grt-18). With the HB cells it inserted 8,130 (top-cts-26), and
+# global route had no overflow after 5 extra iterations (top-grt-19).
+set design(hold_delay_cells) HB*_ASAP7_75t_L
 
 # GLOBAL ROUTE
 # With the SRAM clock feeds the tree keeps its balance to global route,

@@ -701,8 +701,17 @@ repair_design
 detailed_placement -max_displacement $design(max_displacement)
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_utilization $design(max_utilization)
+# A level may free delay cells that the platform bars for this repair
+# (design(hold_delay_cells)), where one of them replaces a chain of buffers.
+if {[info exists design(hold_delay_cells)]} {
+    set delay_cells [get_lib_cells $design(hold_delay_cells)]
+    unset_dont_use $delay_cells
+}
 repair_timing -hold -hold_margin $design(hold_margin) -max_utilization $design(max_utilization) \
     -max_buffer_percent [expr {[info exists design(hold_buffer_percent)] ? $design(hold_buffer_percent) : 20}]
+if {[info exists design(hold_delay_cells)]} {
+    set_dont_use $delay_cells
+}
 detailed_placement -max_displacement $design(max_displacement)
 check_placement -verbose -report_file_name [report_file cts_legality.rpt]
 
