@@ -347,3 +347,16 @@ branch-route-7 routed it at 10 threads in 9,665 s, against 8 threads for branch-
 The same global route gave 3 violations at 8 threads and 10 at 10 threads, so the router's result depends on its thread count. The route stage now takes its thread count from design(route_threads) where a level sets it, and the branch sets 8 (flow/lib/route.tcl, flow/det_branch/route_begin.tcl). Whether 8 threads repeat branch-route-6 on this global route was not run in this session: a route takes about 2 h 40 min at 8 threads.
 
 The branch build folder is not consistent after this session. The edit of the shared stitch stage (gate order for the top's chains, runs/top-cts.rst) changed the branch's stitch stamp, and the top's `make top-place` then ran the branch's stitch and placement stages again at 3 threads, beside this route, since the top's placement takes the branch's placed view. The branch's chains stay in snake order, but neither the rebuilt stitched database nor the rebuilt placement has the checksum of the first, so the next make of the branch starts again after the stitch stage, and the clock tree, global route and route above rest on the first placement.
+
+Stacks off the west pin edge (branch-cts-9, branch-grt-9, branch-route-8)
+-------------------------------------------------------------------------
+
+The machine was replaced again, and the branch was rebuilt from synthesis on the scripts of a13978a with `make branch-views branch-final-views branch-gds THREADS=8`, the route pinned at 8 threads. This machine ran the stages about twice as fast: clock tree 257 s, global route 1,518 s and the route's 30 passes 4,835 s. branch-cts-9 and branch-grt-9 repeated branch-cts-8 and branch-grt-8 (setup 0.0 ps and hold +9.7 ps after the tree, WNS -30.4 ps and hold +7.1 ps at global route).
+
+branch-route-8 repeated branch-route-7 pass by pass (15,265 and 3,587 after the first two passes, 82 after the 21st, 10 from the 28th on), at 8 threads against 10, and left the same 10 violations at the west pin edge. The thread count was therefore not what separated branch-route-6's 3 from branch-route-7's 10. The ECO stage stopped on them as before::
+
+    FLOW-ERROR no via stack of VSS at the metal spacing on M4 at (3.4880, 15.0960)
+
+A probe of the routed database listed the supply shapes there. The first M5 pairs stand at x 3.480 (VSS) and 3.672 um (VDD), 2.9 um inside the core, and the next at 6.180 and 6.372 um, and each pair drops a stack of VIA23, VIA34 and VIA45 with M3 pads onto every rail, every 0.27 um up the edge, where 423 pins sit on every second M4 track. The M4 spacing's stack had been taken off already by the M3 spacing just above it, since the ECO rule took each violation's shapes off before it looked at the next, and the three M5 end-of-line keep-outs between elem_data[34] and net3623 have no ECO rule at all.
+
+Two changes follow. The ECO rule now finds every violation's shapes before any comes off, so two violations at one stack no longer stop it. The cause is taken away in the grid stage (flow/det_branch/grid.tcl, grid_finish): the stacks below M5 of the two pairs within 7 um of the west edge come off, 3,924 shapes in a trial of the grid stage, so the rails there are fed by the third pair, 8.3 um in, and the two pairs stay on the M6 straps. The branch is being rebuilt from the grid on these scripts.

@@ -811,6 +811,116 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      -
      -
      - :doc:`top-cts`
+   * - branch-cts-9
+     - det_branch
+     - clock tree, rebuild from synthesis on a new machine (a13978a)
+     - 0.0
+     - 0
+     - +9.7
+     -
+     -
+     -
+     -
+     - :doc:`branch-route`
+   * - branch-grt-9
+     - det_branch
+     - global route with repair
+     - -30.4
+     - -46.9
+     - +7.1
+     - 0
+     -
+     -
+     -
+     - :doc:`branch-route`
+   * - branch-route-8
+     - det_branch
+     - detailed route, one round of 30 passes at 8 threads
+     -
+     -
+     -
+     -
+     - 10
+     -
+     -
+     - :doc:`branch-route`
+   * - top-place-16
+     - det_top
+     - synthesis of a13978a, floorplan to detailed placement
+     - +3.2
+     - 0
+     -
+     -
+     -
+     - 83,835
+     - 11,934.0
+     - :doc:`top-cts`
+   * - top-cts-25
+     - det_top
+     - clock tree of top-place-16 with branch-grt-9's views (trial folder)
+     - -31.9
+     - -51.8
+     - +9.8 (15,463 + 1,090 hold cells)
+     -
+     -
+     -
+     -
+     - :doc:`top-cts`
+   * - top-grt-18
+     - det_top
+     - global route of top-cts-25, stopped with overflow
+     -
+     -
+     -
+     - not removed
+     -
+     -
+     -
+     - :doc:`top-cts`
+   * - top-cts-26
+     - det_top
+     - clock tree, HB delay cells in the first hold repair (trial folder)
+     - -31.5
+     - -58.7
+     - +10.0 (8,130 + 23 hold cells)
+     -
+     -
+     -
+     -
+     - :doc:`top-cts`
+   * - top-grt-19
+     - det_top
+     - global route of top-cts-26 with repair
+     - -1.1
+     - -1.1
+     - +5.0
+     - 0
+     -
+     -
+     -
+     - :doc:`top-cts`
+   * - top-cts-27
+     - det_top
+     - clock tree, and a repeater chain for each SRAM clock pin (trial folder)
+     - -37.3
+     - -49.0
+     - +10.0 (8,085 + 19 hold cells)
+     -
+     -
+     -
+     -
+     - :doc:`top-cts`
+   * - top-grt-20
+     - det_top
+     - global route of top-cts-27 with repair
+     - +0.1
+     - 0
+     - +5.0
+     - 0
+     -
+     -
+     -
+     - :doc:`top-cts`
 
 Placement runs leave the hold, overflow and DRC columns empty except where the placed report gave a figure. The det_top placement runs time the branches through an estimated view written from the placed branch database, so every top figure there is an estimate. The figures of top-route-2 are those of its sign-off run, with the routed clock trees and extracted parasitics; the branches are timed there by their routed views.
 

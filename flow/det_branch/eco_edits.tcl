@@ -62,7 +62,9 @@ while {[gets $handle line] >= 0} {
     }
 }
 close $handle
-set removed 0
+# Two violations can name one stack, so every violation's shapes are found
+# before any comes off.
+set doomed [dict create]
 foreach violation $violations {
     lassign $violation type sources x1 y1 x2 y2 layer
     set supply ""
@@ -98,10 +100,13 @@ foreach violation $violations {
         fail "no via stack of $supply at the [string tolower $type] on $layer at ($x1, $y1)"
     }
     foreach box $stack {
-        odb::dbSBox_destroy $box
-        incr removed
+        dict set doomed $box 1
     }
-    puts [format "eco-fix: [string tolower $type] %s on %s at (%.3f, %.3f) um: %d shapes of the %s via stack taken off" \
+    puts [format "eco-fix: [string tolower $type] %s on %s at (%.3f, %.3f) um: %d shapes of the %s via stack" \
         $sources $layer $x1 $y1 [llength $stack] $supply]
+}
+set removed [dict size $doomed]
+foreach box [dict keys $doomed] {
+    odb::dbSBox_destroy $box
 }
 puts "eco-fix: [llength $violations] route violations, $removed supply shapes taken off"

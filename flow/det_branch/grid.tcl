@@ -28,3 +28,49 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
     -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# WEST PIN EDGE
+# The M4 pins of the west edge lie on every second track over the whole
+# height, and the first two M5 pairs stand 2.9 and 5.6 um inside it with a
+# via stack on every rail. The pins' wires could not turn between the
+# stacks: branch-route-7 and branch-route-8 (10 and 8 threads) both left 10
+# violations there, M3 and M4 spacings and a short against the stacks and
+# M5 end-of-line keep-outs between two signal wires, and ECO edits cannot
+# take off the keep-outs. The stacks of those two pairs come off, so the
+# rails within 7 um of the edge are fed by the third pair, 8.3 um in, and
+# the two pairs stay joined to the M6 straps.
+proc grid_finish {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {[[$block getCoreArea] xMin] + round(7.0 * $dbu)}]
+    set removed 0
+    foreach net_name {VDD VSS} {
+        foreach wire [[$block findNet $net_name] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box xMax] >= $limit} {
+                    continue
+                }
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    set bottom [[$via getBottomLayer] getName]
+                } else {
+                    set bottom [[$box getTechLayer] getName]
+                    if {[$box getWireShapeType] in {STRIPE FOLLOWPIN}} {
+                        continue
+                    }
+                }
+                if {$bottom in {M2 M3 M4}} {
+                    odb::dbSBox_destroy $box
+                    incr removed
+                }
+            }
+        }
+    }
+    if {$removed == 0} {
+        fail "grid: no via stack found within 7 um of the west pin edge"
+    }
+    puts "grid: $removed shapes of the via stacks within 7 um of the west pin edge taken off"
+}
