@@ -359,4 +359,14 @@ branch-route-8 repeated branch-route-7 pass by pass (15,265 and 3,587 after the 
 
 A probe of the routed database listed the supply shapes there. The first M5 pairs stand at x 3.480 (VSS) and 3.672 um (VDD), 2.9 um inside the core, and the next at 6.180 and 6.372 um, and each pair drops a stack of VIA23, VIA34 and VIA45 with M3 pads onto every rail, every 0.27 um up the edge, where 423 pins sit on every second M4 track. The M4 spacing's stack had been taken off already by the M3 spacing just above it, since the ECO rule took each violation's shapes off before it looked at the next, and the three M5 end-of-line keep-outs between elem_data[34] and net3623 have no ECO rule at all.
 
-Two changes follow. The ECO rule now finds every violation's shapes before any comes off, so two violations at one stack no longer stop it. The cause is taken away in the grid stage (flow/det_branch/grid.tcl, grid_finish): the stacks below M5 of the two pairs within 7 um of the west edge come off, 3,924 shapes in a trial of the grid stage, so the rails there are fed by the third pair, 8.3 um in, and the two pairs stay on the M6 straps. The branch is being rebuilt from the grid on these scripts.
+Two changes follow. The ECO rule now finds every violation's shapes before any comes off, so two violations at one stack no longer stop it. The cause is taken away in the grid stage (flow/det_branch/grid.tcl, grid_finish): the stacks below M5 of the two pairs within 7 um of the west edge come off, 3,924 shapes in a trial of the grid stage, so the rails there are fed by the third pair, 8.3 um in, and the two pairs stay on the M6 straps. The branch was then rebuilt from the grid on these scripts (9f5990d), at 8 threads. Placement read +16.2 ps, the clock tree 0.0 ps and hold +9.7 ps (branch-cts-10, 229 s), and global route -101.0 ps and hold +7.7 ps (branch-grt-10, 420 s) against -30.4 ps in branch-grt-9: the worst path is again an element bus input into its pin register, elem_data[174] to u_elem_data_pin/q[174], through five BUFx2 hold buffers (313 ps at SS) with the pin register's clock 79 ps ahead of the budget's reference register. branch-route-9 took 4,913 s::
+
+    passes 0 to 9:    15,054, 3,145, 2,449, 726, 615, 559, 531, 482, 436, 421
+    passes 10 to 19:  420, 250, 227, 192, 150, 149, 147, 147, 107, 45
+    passes 20 to 29:  34, 21, 17, 15, 9, 9, 8, 8, 8, 8
+
+The 8 left lie at the same corner of the pin band, x 3.45 to 4.88 um and y 13.5 to 14.0 um, but now all between signal nets: two M2 shorts (u_elem_data_pin/net5753 against net8659, u_elem_data_pin/_159_ against net7229) and, between net6877 and net7060, an M5 spacing, an end-of-line spacing, three end-of-line keep-outs and a V4 cut spacing. The ECO stage read setup -140.3 ps and hold -2.4 ps on the extracted parasitics and stopped on the first short, which no ECO rule takes::
+
+    FLOW-ERROR route violation Short on M2 at (3.4510, 13.5360) between net:u_elem_data_pin/net5753 net:net8659 has no ECO rule
+
+The stacks were therefore one cause among others. The west pins start at y of about 14 um and hold 48 to 54 pins in every 5 um up to y = 60 um, so the violations sit where the densest band of pins begins and its wires fan out into the empty rows below it. The branch is not routed clean on this machine, its sign-off was not run, and no final views were written; the spread of the west pins, which the top's abstract would follow, is the next change to judge.

@@ -844,6 +844,39 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      -
      -
      - :doc:`branch-route`
+   * - branch-cts-10
+     - det_branch
+     - clock tree on the grid without west-edge stacks (9f5990d)
+     - 0.0
+     - 0
+     - +9.7
+     -
+     -
+     -
+     -
+     - :doc:`branch-route`
+   * - branch-grt-10
+     - det_branch
+     - global route with repair
+     - -101.0
+     - -149.8
+     - +7.7
+     - 0
+     -
+     -
+     -
+     - :doc:`branch-route`
+   * - branch-route-9
+     - det_branch
+     - detailed route, one round of 30 passes at 8 threads; the ECO stage stopped on a short
+     - -140.3 (extracted)
+     -
+     - -2.4
+     -
+     - 8
+     -
+     -
+     - :doc:`branch-route`
    * - top-place-16
      - det_top
      - synthesis of a13978a, floorplan to detailed placement

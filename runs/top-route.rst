@@ -456,3 +456,14 @@ Diagnostic routes of the 6 um channels (top-route-diag-6 and 7)
 ----------------------------------------------------------------
 
 top-route-diag-6 runs the first two passes of the detailed router on top-grt-16 (10 threads, outside the flow, the router's report after each pass), for comparison with top-route-5's 26,235 and 3,791 violations after its first two passes on the 12 um channels. top-route-diag-7 ran the first pass on top-grt-17 (the chains in gate order) at 5 threads beside it; at 23 and 18 GB of memory the two left 6 GB free, so top-route-diag-7 was stopped after 53 minutes, before its first count. OpenROAD holds the log of top-route-diag-6 in its buffer: 90 minutes after the router started (14.2 CPU hours against about 8.4 for the pin access and first pass of top-route-5) it had written no count, and at 3 h 04 min and 29 CPU hours, near the session's end, still none, so the session's end stops it. The floorplan's effect on the detailed route is therefore not known. Against top-route-5's 38.6 and 58.0 minutes at 14 threads for its first two passes, these two passes are slower by the CPU time alone; whether that comes from the layout or from the thread count and the runs beside it was not separated. A next diagnostic route should write its log unbuffered (or read the router's per-pass report files) and run alone at 14 threads.
+
+Diagnostic route of top-grt-20 (top-route-diag-8)
+-------------------------------------------------
+
+top-route-diag-8 runs the first two passes of the detailed router on top-grt-20 (the HB hold cells and the SRAM clock chains, runs/top-cts.rst) outside the flow, at 6 threads beside the branch's detailed route, under a terminal so that its log is written as it goes. Pin access took about 8 minutes. The first pass took 47 min 16 s (4 h 36 min of CPU) and peaked at 22.2 GB::
+
+    Completing 100% with 15131 violations.
+    [INFO DRT-0199]   Number of violations = 22949.
+    Total wire length = 797453 um.
+
+Against top-route-5 on the 12 um channels, whose first pass left 26,235 violations, the 6 um channels with the wider west region leave 22,949, 13% fewer. The router wrote no report after the first pass, as in top-route-diag-5.

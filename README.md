@@ -11,6 +11,7 @@ VIRGA-DET is the 4x4 list-based soft-cancellation MIMO detector of an NR handset
 The design is **not signed off**. det_branch passes: its last whole `signoff run` (branch-signoff-9: branch-route-6 with the ECO branch-eco-13, scripts of 239c4b5) ends SIGNOFF PASS with 27 checks passing, setup +3.1 ps and hold +3.2 ps. It ran on the stages of the build folder, made over several sessions, not from a clean checkout. det_top's last whole run is still that of the first full pass (top-route-3, SIGNOFF OPEN, 18 passed). Their figures are in runs/signoff.csv. Both levels are being rebuilt for closure:
 
 - det_top's run state now records a low ENABLE through a det_clk reset, so ENABLE written to 1 before det_rst_n rises starts the block, and its counter copy holds still during a det_clk reset, so apb_clk never takes a copy that is being reloaded (RTL a13978a, runs/top-reset.rst). The top testbench's reset_det and reset_both runs now cover both start cases and fail on the previous RTL, a check bench of its own (copy_xfer) fails on the previous counter copy at ten phases of the reset against apb_clk, and `signoff --only lock,design,bench,coverage,mutants` passes on the new RTL (top-function-1). The top was synthesized and placed again with the mend (82,274 cells, top-place-16: WNS +3.2 ps). Its clock tree stage now lets the first hold repair use the HB delay cells, which took the tree's hold cells from 16,553 to 8,153 and removed the overflow that global route could not clear (top-cts-25, 26; top-grt-18, 19), and each SRAM clock pin gets a repeater chain of its own, which put all eight leads within plan at both corners (51.6 to 67.0 ps at FF against four under 40 ps). With both, global route ended with no overflow at WNS +0.1 ps and hold +5.0 ps (top-cts-27, top-grt-20, trial folders with branch-grt-9's views, runs/top-cts.rst). The top has no routed layout with the mend.
+- det_branch, rebuilt from synthesis on this machine, does not route clean. At 8 threads the route repeated the 10 violations of branch-route-7 at the west pin edge (branch-route-8), so the thread count was not their cause. The grid now keeps the via stacks off the two strap pairs within 7 um of that edge and the ECO rule handles two violations at one stack, but the route then left 8 violations between signal nets at the same corner of the pin band (x 3.5 to 4.9 um, y 13.5 to 14.0 um), which no ECO rule takes, with setup at -140.3 ps on the extracted parasitics (branch-route-9, runs/branch-route.rst). Its sign-off was not run on this build, so branch-signoff-9 remains its last pass, and the top's trials use the global-routed branch's views.
 - det_top now has 6 um channels and a wider west region (68.5 um) and east strip (32.5 um) in a die of 364.88 x 387.63 um (141,438 um2), since the detailed routes of the 12 um channels could not converge in the west region and the east strip while the channels' guides used about 57 of 250 M4 tracks (runs/top-route.rst). Each region's reset stage is held at its region's centre for global placement, which took placement from -96.2 to -17.2 ps (top-place-12, 13), and the top's scan chains take their flops clock gate by clock gate: over whole bands this took the tree stage's hold buffers from 12,283 to 4,724 (top-cts-22, 23) but added about 71 mm of routed wire (top-grt-17, against top-grt-16), so the chains now do so within windows of 16 flops of the snake (4,542 changes of gate against 7,833, for 12% more scan wire), which gave 8,055 hold buffers and setup -18.2 ps after the tree (top-cts-24, runs/top-cts.rst). These runs of the top were made in trial folders with views of the global-routed branch (branch-grt-8); the branch of this rebuild was not routed clean (branch-route-7: 10 violations at 10 threads, runs/branch-route.rst), so the top's clock tree has not run on routed branch views on this floorplan. Open on it: four SRAM leads under 40 ps at FF (taps up to 91 um away in the wider region), the input paths of the west region (-90.0 ps after the tree: the west arm's long wires make its port registers late at FF, and hold repair then overshoots), and the detailed route (runs/top-route.rst).
 - det_top has a new floorplan (runs/top-floorplan.rst): the channels keep their rows for repeaters and clock buffers, the die is 346.8 x 405.6 um (140,668 um2 against the goal of 142,000), det_rst_n crosses the stack on a repeater chain along the middle channel, and det_clk has a designed tree with a repeater chain of its own for each branch clock pin. Placement came to -16.4 ps of setup (top-place-9, against -113.9 ps in top-place-7), the clock tree put the branch leads in range (top-cts-7) and global route had no overflow (top-grt-3, WNS -234.5 ps, hold -199.1 ps). The worst paths there start at north band registers whose clock leaves were fed across u_branch0; the flow now gives the north band a subtree of its own, which has been judged on a probe only. The top has not been routed on the new floorplan. Trials on a rebuilt placement (top-place-10, runs/top-cts.rst) found two causes of the global route misses: the global router blocks the layer above a block's top obstruction, so no net could use M7 over the branches and the north clock arm ran round the stack (top-grt-5: WNS -520.7 ps, hold -468.7 ps), and registers behind clock gates arrived at 489 to 714 ps at SS against 430 to 569 ps ungated (top-cts-9, 20,401 hold buffers). With the gates hung again by their registers' mean arrival and M7 opened over the branches for global route, global route read WNS -220.5 ps (det_rst_n to llr_valid), TNS -14,391 ps against -865,418 ps, and hold -201.7 ps at one SRAM whose clock pin found no late enough net (top-cts-10 with 11,421 hold buffers, top-grt-6); these trials were timed with views of the global-routed branch. The det_rst_n miss ran through the reset synchronizers' test-mode bypass, which the flow timed with test_mode free; with test_mode held at 0 after the tree the reset paths meet, and global route reads -92.3 ps inside u_list (skew between two gated subtrees) and hold -159.4 ps (top-cts-12, top-grt-7). A probe then showed the gate balance undone after it by the later steps of the tree stage (-25 to +91 ps, top-cts-13). Two probes on top-cts-12 and top-grt-7 then traced the drift between the tree stage and global route. The register arrivals moved by +35 to +63 ps in the west region and by about 5 ps in the north band, and the drift sat in one net below the west subtree's root: the lead step had hung two SRAM clock pins on it, 144 and 74 um away, which gave 94.3 ps of wire at SS after the tree and 157.9 ps at global route. Each top SRAM clock pin now gets a buffer of its own at the driver of the net it taps (runs/top-cts.rst). On the placement rebuilt at 0c888f4 (top-cts-14, a trial with branch-route-5's views), hold repair then added 847 buffers against 12,960, and the gates kept their balance to the end of the stage (-12.4 to +7.7 ps of drift against -25 to +91 ps). The tree stage read setup -4.1 ps and hold -89.4 ps, and global route read -76.3 ps and hold -93.7 ps with no repair (top-grt-8, a trial). At global route, 35 of 409 port registers lay more than 47.2 ps from the mean, most of them u_llr's, up to 138.9 ps early at SS. The stage's own hold repair stopped early there (RSZ-0064), while a fresh session on its database reached the margin with 6,499 buffers, so the stage's end hook now repairs hold a second time. Global route now repairs setup and hold at the top too.
 - det_branch was rebuilt from its clock tree with no register left on a trunk clock net and with slew repair at 10% margin at global route (branch-cts-7 to branch-eco-10, runs/branch-route.rst). Its sign-off (branch-signoff-7) now passes the port register skew (41.3 ps at SS) and the own port clock check passes at both corners (+39.3 ps at SS, +29.9 ps at FF; SRAM leads 102.0 to 128.7 ps at SS and 47.1 to 68.3 ps at FF). The route's repair round again routed the whole die anew and was stopped by hand; round 0's database was taken, as in branch-route-5.
