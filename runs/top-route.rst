@@ -466,4 +466,9 @@ top-route-diag-8 runs the first two passes of the detailed router on top-grt-20 
     [INFO DRT-0199]   Number of violations = 22949.
     Total wire length = 797453 um.
 
-Against top-route-5 on the 12 um channels, whose first pass left 26,235 violations, the 6 um channels with the wider west region leave 22,949, 13% fewer. The router wrote no report after the first pass, as in top-route-diag-5.
+Against top-route-5 on the 12 um channels, whose first pass left 26,235 violations, the 6 um channels with the wider west region leave 22,949, 13% fewer. The router wrote no report after the first pass, as in top-route-diag-5. The second pass took 82 min at 6 threads and left 2,928 violations against top-route-5's 3,791, 23% fewer, with 794,985 um of wire::
+
+    [INFO DRT-0199]   Number of violations = 2928.
+    [INFO DRT-0267] cpu time = 08:01:44, elapsed time = 01:22:01, memory = 21519.97 (MB), peak = 23792.78 (MB)
+
+Its report, read with a short script by the markers' centres, puts 1,616 in the west region between the SRAM column and the branches, 844 in the east strip, 290 on the branches' west edges (x 66 to 70.5 um), 123 in the north band, 53 on the SRAM column and 2 in the channels, and 270 name a clock net. The commonest are M2 end-of-line keep-outs (690), M2 and M3 rechecks (528), M3 spacings (217), V6 cut spacings (192) and M2 to M4 shorts (311). The 20 um tiles with most markers lie in the west region at mid-height: x 40 to 60 um at y 220 um (218), x 20 to 40 um at y 220 um (150), and x 40 to 60 um at y 120 and 200 um (93 and 92), the same part of the die that top-route-diag-5 found fullest, beside the list stage. The pin walls and the wider west region thus took about a quarter off the early counts, while the west region at mid-height still holds more than half of the markers. Whether the route converges was not run: a whole route of this design takes longer than a session at this speed, and the round saves its database only at its end.
