@@ -370,3 +370,10 @@ The 8 left lie at the same corner of the pin band, x 3.45 to 4.88 um and y 13.5 
     FLOW-ERROR route violation Short on M2 at (3.4510, 13.5360) between net:u_elem_data_pin/net5753 net:net8659 has no ECO rule
 
 The stacks were therefore one cause among others. The west pins start at y of about 14 um and hold 48 to 54 pins in every 5 um up to y = 60 um, so the violations sit where the densest band of pins begins and its wires fan out into the empty rows below it. The branch is not routed clean on this machine, its sign-off was not run, and no final views were written; the spread of the west pins, which the top's abstract would follow, is the next change to judge.
+
+A probe session on branch-grt-10's database (global-route parasitics, both corners) timed the two worst inputs. Each passes through five BUFx2 hold buffers, three from the clock tree stage's repair and two from global route's, and holds far more hold slack than the 10 ps margin asks::
+
+    elem_data[174] to u_elem_data_pin/q[174]: hold +141.3 ps at FF (the five buffers 136.2 ps), setup -101.0 ps at SS (the five buffers 296.4 ps)
+    elem_data[173] to u_elem_data_pin/q[173]: hold +106.6 ps at FF, setup -35.7 ps at SS
+
+So the repairs overshoot hold on these inputs by three or four buffers, and the setup miss at global route is theirs rather than the route's. Why global route's repair added two more where the path held this much slack was not traced; the input's budget refers to the register nearest the mean arrival, which the constraints choose anew in each session.
