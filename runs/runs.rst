@@ -974,5 +974,5 @@ Other runs
 - top-route-diag-5: the first two passes of top-route-5 again with the router's report after each (:doc:`top-route`).
 - top-grt-15: global route of top-cts-17 with lower-layer adjustments, stopped in its overflow iterations; top-route-6: top-route-5 repeated with round 0 bounded, ended by a machine restart in its third pass (:doc:`top-route`).
 - top-place-11 and top-cts-21: the 6 um channels in a trial folder, repeated as top-place-12 and top-cts-22 (:doc:`top-route`).
-- top-route-diag-8: the first passes of the detailed router on top-grt-20, 22,949 and 2,928 violations after the first two against top-route-5's 26,235 and 3,791 (:doc:`top-route`).
+- top-route-diag-8: the first three passes of the detailed router on top-grt-20, 22,949, 2,928 and 1,847 violations against top-route-5's 26,235, 3,791 and 2,813 (:doc:`top-route`).
 - top-bench-1 and 2, copy-xfer-1 and 2, top-function-1: the reset mend's tests on the RTL before and after it, and the function checks of sign-off on the mend (:doc:`top-reset`).

@@ -460,7 +460,7 @@ top-route-diag-6 runs the first two passes of the detailed router on top-grt-16 
 Diagnostic route of top-grt-20 (top-route-diag-8)
 -------------------------------------------------
 
-top-route-diag-8 runs the first two passes of the detailed router on top-grt-20 (the HB hold cells and the SRAM clock chains, runs/top-cts.rst) outside the flow, at 6 threads beside the branch's detailed route, under a terminal so that its log is written as it goes. Pin access took about 8 minutes. The first pass took 47 min 16 s (4 h 36 min of CPU) and peaked at 22.2 GB::
+top-route-diag-8 runs the first three passes of the detailed router on top-grt-20 (the HB hold cells and the SRAM clock chains, runs/top-cts.rst) outside the flow, at 6 threads beside the branch's detailed route, under a terminal so that its log is written as it goes. Pin access took about 8 minutes. The first pass took 47 min 16 s (4 h 36 min of CPU) and peaked at 22.2 GB::
 
     Completing 100% with 15131 violations.
     [INFO DRT-0199]   Number of violations = 22949.
@@ -471,4 +471,14 @@ Against top-route-5 on the 12 um channels, whose first pass left 26,235 violatio
     [INFO DRT-0199]   Number of violations = 2928.
     [INFO DRT-0267] cpu time = 08:01:44, elapsed time = 01:22:01, memory = 21519.97 (MB), peak = 23792.78 (MB)
 
-Its report, read with a short script by the markers' centres, puts 1,616 in the west region between the SRAM column and the branches, 844 in the east strip, 290 on the branches' west edges (x 66 to 70.5 um), 123 in the north band, 53 on the SRAM column and 2 in the channels, and 270 name a clock net. The commonest are M2 end-of-line keep-outs (690), M2 and M3 rechecks (528), M3 spacings (217), V6 cut spacings (192) and M2 to M4 shorts (311). The 20 um tiles with most markers lie in the west region at mid-height: x 40 to 60 um at y 220 um (218), x 20 to 40 um at y 220 um (150), and x 40 to 60 um at y 120 and 200 um (93 and 92), the same part of the die that top-route-diag-5 found fullest, beside the list stage. The pin walls and the wider west region thus took about a quarter off the early counts, while the west region at mid-height still holds more than half of the markers. Whether the route converges was not run: a whole route of this design takes longer than a session at this speed, and the round saves its database only at its end.
+Its report, read with a short script by the markers' centres, puts 1,616 in the west region between the SRAM column and the branches, 844 in the east strip, 290 on the branches' west edges (x 66 to 70.5 um), 123 in the north band, 53 on the SRAM column and 2 in the channels, and 270 name a clock net. The commonest are M2 end-of-line keep-outs (690), M2 and M3 rechecks (528), M3 spacings (217), V6 cut spacings (192) and M2 to M4 shorts (311). The 20 um tiles with most markers lie in the west region at mid-height: x 40 to 60 um at y 220 um (218), x 20 to 40 um at y 220 um (150), and x 40 to 60 um at y 120 and 200 um (93 and 92), the same part of the die that top-route-diag-5 found fullest, beside the list stage. The pin walls and the wider west region thus took about a quarter off the early counts, while the west region at mid-height still holds more than half of the markers. The third pass took 40 min 48 s and left 1,847 violations against top-route-5's 2,813 after its third, 34% fewer; the session's whole run took 2 h 50 min (16.6 CPU hours) and peaked at 23.8 GB. Of its markers 1,139 lie in the west region, 412 in the east strip, 249 on the branches' west edges, 34 in the north band, 11 on the SRAM column and 2 in the channels; end-of-line keep-outs (583), rechecks (349), shorts (314) and metal spacings (297) lead.
+
+==========  ======================  ======================
+Pass        top-route-5 (12 um)     top-route-diag-8 (6 um)
+==========  ======================  ======================
+0           26,235                  22,949
+1           3,791                   2,928
+2           2,813                   1,847
+==========  ======================  ======================
+
+Whether the route converges was not run: a whole route of this design takes longer than a session at this speed, and the round saves its database only at its end.
