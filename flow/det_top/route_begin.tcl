@@ -11,3 +11,7 @@ set design(route_first_iterations) 64
 set design(route_repair_iterations) 4
 set design(route_repair_rounds) 0
 set design(route_repair_reach) 1.0
+# The router's result depends on its thread count (branch-route-6 and 7), so
+# the top pins it too. Eight threads leave room beside the top's route for
+# a branch route in 47 GB (top-route-diag-8 took 22 to 24 GB at 6 threads).
+set design(route_threads) 8
