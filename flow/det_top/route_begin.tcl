@@ -15,3 +15,7 @@ set design(route_repair_reach) 1.0
 # the top pins it too. Eight threads leave room beside the top's route for
 # a branch route in 47 GB (top-route-diag-8 took 22 to 24 GB at 6 threads).
 set design(route_threads) 8
+# top-route-5 fell by about 3% a pass from its fifth pass on, in passes of
+# up to 15 minutes that a few windows set, and wrote no report before its
+# end; the router's report after each pass shows where such a tail lies.
+set design(route_report_step) 1

@@ -77,7 +77,14 @@ proc run_round {round source_db iterations take_off} {
             puts $script "source flow/lib/route_take_off.tcl"
             puts $script "route_take_off $drc_report $repair_reach $nets_file $pins_file"
         }
-        puts $script "detailed_route -output_drc $drc_report.round -droute_end_iter $iterations -save_guide_updates -verbose 1"
+        # design(route_report_step) N has the router write its report after
+        # every Nth pass (route.drc.rpt.round-<pass>.rpt), so that a slow
+        # tail can be read while the round runs.
+        set report_step {}
+        if {[info exists design(route_report_step)]} {
+            set report_step [list -drc_report_iter_step $design(route_report_step)]
+        }
+        puts $script "detailed_route -output_drc $drc_report.round [join $report_step] -droute_end_iter $iterations -save_guide_updates -verbose 1"
         puts $script "set violations \[detailed_route_num_drvs\]"
         puts $script "check_antennas -report_file [report_file route.antenna.rpt]"
         puts $script "write_db $partial_db.tmp"
