@@ -58,6 +58,15 @@ set design(cts_cluster_diameter) 20
 set design(cts_options) [list -sink_clustering_enable -sink_clustering_size $design(cts_cluster_size) \
     -sink_clustering_max_diameter $design(cts_cluster_diameter)]
 set design(hold_margin) 10
+# The first hold repair may use the HB delay cells, as at the top. With
+# BUFx2 alone it gave each element bus input a chain of five buffers at the
+# port (branch-cts-10), which legalization spread up to 15 um apart across
+# the full rows by the pin band, so that the chain ran 20 um a hop: a probe
+# of branch-cts-10 read +67.0 ps of hold at FF where the repair had stopped
+# at +10.0 ps, and global route -101.0 ps of setup at SS on elem_data[174]
+# (branch-grt-10). The buffers so pushed filled the rows below the band,
+# where branch-route-9 left its 8 violations.
+set design(hold_delay_cells) HB*_ASAP7_75t_L
 
 # ROUTE
 set design(min_clock_layer) M4
