@@ -377,3 +377,28 @@ A probe session on branch-grt-10's database (global-route parasitics, both corne
     elem_data[173] to u_elem_data_pin/q[173]: hold +106.6 ps at FF, setup -35.7 ps at SS
 
 So the repairs overshoot hold on these inputs by three or four buffers, and the setup miss at global route is theirs rather than the route's. Why global route's repair added two more where the path held this much slack was not traced; the input's budget refers to the register nearest the mean arrival, which the constraints choose anew in each session.
+
+HB delay cells in the first hold repair (branch-cts-11, branch-grt-11, branch-route-10)
+--------------------------------------------------------------------------------------
+
+A probe of branch-cts-10's database traced the element bus inputs' hold buffers. elem_data[174] enters at (0.0, 32.4) um and runs through five BUFx2, which the repair had placed at the port and legalization had spread over the full rows by the pin band, at (1.5, 17.5), (15.5, 31.6), (0.6, 17.0), (14.6, 30.5) and (1.2, 17.5) um: about 20 um of wire a hop. Read with the stage's own constraints and placement parasitics, the path held +67.0 ps of hold at FF, where the repair had stopped at +10.0 ps on u_elem_data_pin/q[155] (the repair's own last line), and reading the SDC twice, as the stage does, gave the same. So the overshoot is the wire that legalization added behind the repair, and the rows that took the pushed buffers are those below the pin band where branch-route-9 left its 8 violations: 1,301 cells stood in x < 14 um, y 6 to 22 um there.
+
+The first hold repair of the branch may now use the HB delay cells, as the top's does (design(hold_delay_cells), flow/det_branch/setup.tcl), so that one cell stands for a chain of buffers. The branch was rebuilt from its floorplan on the same synthesized netlist, at 6 threads:
+
+==============================  ======================  ======================
+Figure                          branch-grt-10           branch-grt-11
+==============================  ======================  ======================
+hold cells, tree stage          5,519 BUFx2             3,010 (HB and BUFx2)
+hold cells, global route        610                     330
+setup after the tree            0.0 ps                  -0.2 ps
+hold after the tree             +9.7 ps                 +9.7 ps
+setup at global route           -101.0 ps               -2.3 ps
+hold at global route            +7.7 ps                 +9.8 ps
+cells                           75,225                  72,343
+global route wire               507,105 um              480,242 um
+cells in x < 14, y 6 to 22 um   1,301 (route)           673
+==============================  ======================  ======================
+
+elem_data[174] now passes two HB4xp67 cells, at (0.6, 22.9) and (0.6, 22.7) um, and its register stands at (0.6, 31.6) um; the worst path at global route lies inside the chain (u_chain/u_scale_operand/q[2] to u_chain/u_scaled/q[100]). The SRAM leads after the tree are 107.8 to 120.7 ps at SS and 46.2 to 50.5 ps at FF, and the same four registers moved off trunk clock nets. Global route left no overflow.
+
+branch-route-10 routed it in one round at 8 threads, beside the top's detailed route, in 3,068 s: 12,559, 1,597, 1,136, 31 and 0 violations after its first five passes (against 15,054, 3,145, 2,449, 726 and 615 in branch-route-9), with 276,222 um of wire and a peak of 21.1 GB. The router stopped at zero after the fifth pass, and the antenna check found no violation.
