@@ -402,3 +402,9 @@ cells in x < 14, y 6 to 22 um   1,301 (route)           673
 elem_data[174] now passes two HB4xp67 cells, at (0.6, 22.9) and (0.6, 22.7) um, and its register stands at (0.6, 31.6) um; the worst path at global route lies inside the chain (u_chain/u_scale_operand/q[2] to u_chain/u_scaled/q[100]). The SRAM leads after the tree are 107.8 to 120.7 ps at SS and 46.2 to 50.5 ps at FF, and the same four registers moved off trunk clock nets. Global route left no overflow.
 
 branch-route-10 routed it in one round at 8 threads, beside the top's detailed route, in 3,068 s: 12,559, 1,597, 1,136, 31 and 0 violations after its first five passes (against 15,054, 3,145, 2,449, 726 and 615 in branch-route-9), with 276,222 um of wire and a peak of 21.1 GB. The router stopped at zero after the fifth pass, and the antenna check found no violation.
+
+The ECO stage (branch-eco-14, 243 s) found no route violation to edit and read setup +15.8 ps and hold -0.1 ps on one endpoint on the extracted parasitics; its swap made 8 cells slower and none faster (no SLVT cell), and its judge read setup +15.8 ps and hold +3.1 ps. The finish stage, the GDS and the three views (one corner a session) followed in the same make (`make branch-final-views branch-gds THREADS=6`). The routed abstract has the pins of the global-routed view, line for line.
+
+`signoff run signoff/det_branch.toml -j 6 --record` on it (branch-signoff-10, 21 min 40 s, beside the top's detailed route) ended SIGNOFF PASS with 27 checks passing: setup +17.8 ps and hold +3.1 ps over every mode and corner, 31.4 mW, 276,220 um of wire, 9,519.9 um2 of cells (53.9% of the core), static drop 2.36 mV on VDD (0.337%) and 0.286% on VSS, LVS with no short and no open of 72,654 nets, and every electrical, clock, routing and DRC item passing. The own port clock check on the final database (port-clock-branch-10) passed its 21 items: port registers +38.5 ps at SS and +27.3 ps at FF from the mean (limit 47.2), SRAM leads 102.9 to 126.0 ps at SS and 49.2 to 66.1 ps at FF. The layout picture below is of this branch.
+
+.. image:: branch_route.png

@@ -877,6 +877,61 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      -
      -
      - :doc:`branch-route`
+   * - branch-cts-11
+     - det_branch
+     - clock tree, first hold repair with HB delay cells
+     - -0.2
+     - -0.4
+     - +9.7 (3,010 hold cells)
+     -
+     -
+     -
+     -
+     - :doc:`branch-route`
+   * - branch-grt-11
+     - det_branch
+     - global route with repair
+     - -2.3
+     - -3.6
+     - +9.8 (330 hold cells)
+     - 0
+     -
+     - 72,343
+     -
+     - :doc:`branch-route`
+   * - branch-route-10
+     - det_branch
+     - detailed route, one round at 8 threads, zero after five passes
+     - +15.8 (extracted)
+     -
+     - -0.1
+     -
+     - 0
+     -
+     -
+     - :doc:`branch-route`
+   * - branch-eco-14
+     - det_branch
+     - threshold-voltage swap, finish, GDS and views
+     - +15.8
+     - 0
+     - +3.1
+     -
+     - 0
+     - 72,161
+     -
+     - :doc:`branch-route`
+   * - branch-signoff-10
+     - det_branch
+     - whole sign-off, SIGNOFF PASS (27 checks)
+     - +17.8
+     - 0
+     - +3.1
+     -
+     - 0
+     -
+     - 9,519.9
+     - :doc:`branch-route`
    * - top-place-16
      - det_top
      - synthesis of a13978a, floorplan to detailed placement

@@ -4,18 +4,18 @@ det_branch,bench_latency_cycles,73
 det_branch,bench_latency_spread_cycles,0
 det_branch,bench_workload_end_ns,3521
 det_branch,bench_workload_start_ns,623
-det_branch,cell_area_um2,9641.42
+det_branch,cell_area_um2,9519.85
 det_branch,core_area_um2,23033.4
 det_branch,die_area_um2,23412.3
 det_branch,excepted_endpoints,8
 det_branch,exceptions,8
-det_branch,hold_slack_ns,0.003155
+det_branch,hold_slack_ns,0.003075
 det_branch,period_ns,0.943
-det_branch,power_mw,31.5496
-det_branch,setup_slack_ns,0.00314
+det_branch,power_mw,31.4393
+det_branch,setup_slack_ns,0.017757
 det_branch,synth_cells,69016
 det_branch,timed_endpoints,35713
-det_branch,wire_length_um,296275
+det_branch,wire_length_um,276222
 det_top,bench_element_interval_cycles,10
 det_top,bench_latency_cycles,73
 det_top,bench_latency_spread_cycles,0
