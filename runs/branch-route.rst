@@ -408,3 +408,8 @@ The ECO stage (branch-eco-14, 243 s) found no route violation to edit and read s
 `signoff run signoff/det_branch.toml -j 6 --record` on it (branch-signoff-10, 21 min 40 s, beside the top's detailed route) ended SIGNOFF PASS with 27 checks passing: setup +17.8 ps and hold +3.1 ps over every mode and corner, 31.4 mW, 276,220 um of wire, 9,519.9 um2 of cells (53.9% of the core), static drop 2.36 mV on VDD (0.337%) and 0.286% on VSS, LVS with no short and no open of 72,654 nets, and every electrical, clock, routing and DRC item passing. The own port clock check on the final database (port-clock-branch-10) passed its 21 items: port registers +38.5 ps at SS and +27.3 ps at FF from the mean (limit 47.2), SRAM leads 102.9 to 126.0 ps at SS and 49.2 to 66.1 ps at FF. The layout picture below is of this branch.
 
 .. image:: branch_route.png
+
+Pins three tracks apart (branch-grt-12, set aside)
+--------------------------------------------------
+
+The branch's west pins fill every second M4 track, 46 to 52 pins in every 5 um from y 15.6 to 56.3 um, and at the top 1,247 of the 1,963 route markers west of the branches after the second pass of top-route-10 lay at the heights of the four branches' pin bands (736 at u_branch1's), which are 46% of the edge. A trial set place_pins to keep pins at least three tracks apart (0.144 um): the 303 element bus and candidate pins then filled y 1.2 to 44.5 um at 34 to 35 per 5 um, and the store and control pins y 48.7 to 60.2 um. Rebuilt from the floorplan on the same netlist at 6 threads, placement read +11.5 ps, the tree stage -2.8 ps and hold +8.3 ps with 3,015 hold cells, and global route -23.7 ps (TNS -88.2 ps, inside the chain: u_chain/u_post/q[60] to u_chain/u_gain/q[23]) and hold +3.5 ps with 876 hold cells against branch-grt-11's 330, with no overflow. Its detailed route was stopped in its first pass, when top-route-10 on the present pins fell to 184 violations with passes of about a minute (runs/top-route.rst): a new branch abstract would have meant placing and routing the top anew, which does not fit in the session, while the present branch, whose pins top-route-10 has, passes sign-off. The floorplan change was therefore not kept, and the branch build folder was put back to branch-route-10 and branch-eco-14 from a copy made before the trial. Whether the spread pins lower the top's markers was not run.
