@@ -932,6 +932,50 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      -
      - 9,519.9
      - :doc:`branch-route`
+   * - branch-grt-12
+     - det_branch
+     - global route with pins three tracks apart (trial, set aside)
+     - -23.7
+     - -88.2
+     - +3.5 (876 hold cells)
+     - 0
+     - 
+     - 
+     - 
+     - :doc:`branch-route`
+   * - top-route-10
+     - det_top
+     - detailed route of top-grt-20, one round of 64 passes at 8 threads (trial folder)
+     - 
+     - 
+     - 
+     - 
+     - 16
+     - 
+     - 
+     - :doc:`top-route`
+   * - top-eco-1
+     - det_top
+     - threshold-voltage swap on top-route-10 with the routed branch views, finish, GDS
+     - +10.9
+     - 0
+     - +2.3
+     - 
+     - 16
+     - 95,057
+     - 
+     - :doc:`top-route`
+   * - top-signoff-1
+     - det_top
+     - whole sign-off of top-eco-1 (trial folder)
+     - +43.5
+     - 0
+     - +10.1 (func); -314.7 (shift)
+     - 
+     - 16
+     - 
+     - 
+     - :doc:`top-route`
    * - top-place-16
      - det_top
      - synthesis of a13978a, floorplan to detailed placement

@@ -482,3 +482,37 @@ Pass        top-route-5 (12 um)     top-route-diag-8 (6 um)
 ==========  ======================  ======================
 
 Whether the route converges was not run: a whole route of this design takes longer than a session at this speed, and the round saves its database only at its end.
+
+Whole route of top-grt-20 (top-route-10)
+----------------------------------------
+
+The route stage ran on top-grt-20 (a copy of its database in a trial folder, scripts of ecb27db) in one round of at most 64 passes, the router pinned at 8 threads (flow/det_top/route_begin.tcl) and its report written after every pass (design(route_report_step)). It ran beside branch-route-10, branch-signoff-10 and the branch trials, and took 15,821 s (4 h 24 min) with a peak of 26.2 GB. Its first three passes repeated top-route-diag-8 at 6 threads to the marker, report for report, so on this database the thread count did not change the route. The counts after each pass:
+
+==========  ==========================================================  ==============================
+Passes      violations                                                  pass time
+==========  ==========================================================  ==============================
+0 to 3      22,949, 2,928, 1,847, 265                                   47.7, 67.7, 36.2, 16.2 min
+4 to 15     231, 225, 223, 220, 220, 219, 213, 209, 207, 193, 192, 192  about 1 min each
+16 to 28    184, 174, 166, 146, 141, 138, 106, 106, 106, 112, 102, 102, 93   1 to 3 min each
+29 to 63    26, 18, 17, 17, then 16 from the 33rd pass on                0.2 to 3.5 min each
+==========  ==========================================================  ==============================
+
+Against top-route-5 on the 12 um channels (647 after the fourth pass, 317 after the twentieth, in passes of up to 15 minutes), the fourth pass left 265 and the tail ran in passes of about a minute. The router ended with 794,949 um of wire and 944,972 vias, and the antenna check found nothing.
+
+The reports show where the tail stood. After the second pass (2,928) the markers lay as in top-route-diag-8: 1,963 west of the branches' west edge at x = 69.066 um, of which 1,247 at the heights of the four branches' pin bands (736 at u_branch1's, y 205 to 247 um), and 847 in the east strip; u_list's nets were named in 1,579 of the west markers. After the 18th pass all 166 lay within a micron of the branches' west edge, 165 of them shorts on M2 to M6, 147 against the branch instances themselves: wires and vias that reach a pin of the branch inside its outline, where the branch abstract obstructs every layer. The 16 left at the end are all on M6 at that edge: six metal spacings and six end-of-line spacings at x 69.035 to 69.066 um between a top wire end and the branch's M6 obstruction, and four shorts reaching up to 0.1 um into the outline (nets pair_valid[1], pair_store_lane[3], net12765, net12767, net12775, net14104 and net14895, at u_branch0 to u_branch3). The branch's west pins fill every second M4 track over the bands, so every M4 track at the edge ends on a pin or lies between two, and a wire can only arrive on its pin's own track; and the abstract, written with every occupied layer obstructed over the whole outline (flow/lib/views.tcl), leaves the router no room inside the edge, although no cell stands in the branch's 0.54 um core margin (which of the branch's own shapes lie there was not read). No ECO rule takes these 16. Two causes are open for the next build: the pin spacing of the branch (a trial with three tracks is in runs/branch-route.rst) and the abstract's obstruction at the pin edge.
+
+ECO, finish and sign-off of top-route-10 (top-eco-1, top-signoff-1)
+-------------------------------------------------------------------
+
+The ECO stage, the finish stage and the GDS then ran in the same trial folder on the scripts of d15eaa3, with the routed branch's views and GDS of branch-route-10 and branch-eco-14 (flow/lib/eco.tcl, final.tcl and gds.sh run by hand, 12 threads). The top's timing stages before the route had used branch-grt-9's views, whose abstract has the same pins line for line; the ECO stage and everything after it timed the branches by their routed views. The ECO stage (top-eco-1, 316 s) read setup -30.7 ps on 39 endpoints and hold -2.6 ps on 2 endpoints on the extracted parasitics, made 1,039 cells faster and 155 slower (SLVT 1,039 of 95,057 cells, 1.1%), and its judge read setup +10.9 ps and hold +2.3 ps. Its clock slew step found 27 clock drivers over 57 ps at TT. The finish stage took 77 s and the GDS 28 s. The layout picture (top_route.png) is of this database.
+
+.. image:: top_route.png
+
+The own post-layout checks (`python3 scripts/checks/post_layout.py --build build` in the trial folder) ran beside the sign-off:
+
+- flat timing (flat-timing-top-1, both levels' netlists and parasitics): func setup -7.0 ps at SS on 1 endpoint, func hold -4.4 ps at SS and -0.1 ps at FF on 1 endpoint each, shift hold -314.7 ps at SS (14 endpoints, the toggle synchronizers) and capture hold -16.1 ps (3 endpoints); shift and capture meet setup; 2,738 drivers without parasitics in each session (the top ports' nets);
+- port clock (port-clock-top-1): every SRAM lead within plan, 73.2 to 97.4 ps at SS and 48.1 to 62.4 ps at FF; det_clk port registers from 372.3 to 548.8 ps at SS (worst u_llr/out_valid -120.7 ps) and 232.6 to 335.0 ps at FF (-75.0 ps) against 47.2 ps; apb_clk port registers pass; the branch's check (port-clock-branch-10) passed 21 of 21;
+- layout targets: 25 passed and 6 failed, all six M2 runs over 20 um in the three channels (24, 35 and 24 nets, mostly u_bus_north and u_bus_south); no withdrawn macro in either final netlist;
+- memory map 41 of 41 and four-state on the RTL 11 of 11.
+
+The scan shift checks of both levels and four-state on the final netlists first stopped in their simulator builds: the ECO stages' swaps had left RVT cells (8 in the branch, 155 in the top), and the cell models held LVT and SLVT only. The models now take the RVT Liberty too and the clock gate and physical cell stubs have RVT names (scripts/checks/scan_shift_cells.sh, tb/scan_shift_cells.v), and the models are made again when the list of Liberty files changes, not only when a file is newer. Run again (scan-shift-branch-2, scan-shift-top-2, four-state-netlist-2), the branch's scan shift passed 4 of 4 chains and four-state on the netlists 11 of 11, while the top's scan shift failed all 21 chains: its trace breaks the 16 branch chains at branch_scan_out[0] to [15] after 1,433 or 1,434 flops and the top's five after 3,139, 3,140 or 166 flops, and the simulation then measures no chain. That was not traced; its last pass was on top-route-3, before the top's scan outputs were gated with scan_en (signoff/pending).

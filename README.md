@@ -4,13 +4,13 @@ VIRGA-DET is the 4x4 list-based soft-cancellation MIMO detector of an NR handset
 
 ![det_branch after routing (branch-route-10)](runs/branch_route.png)
 
-![det_top after routing (top-route-3, the first floorplan)](runs/top_route.png)
+![det_top after routing and the ECO (top-route-10 with top-eco-1, 6 um channels)](runs/top_route.png)
 
 ![det_top placed on the closure floorplan (top-place-9)](runs/top_place.png)
 
-The design is **not signed off**. det_branch passes: its last whole `signoff run` (branch-signoff-10: branch-route-10 with the ECO branch-eco-14, scripts of 7b2e45a) ends SIGNOFF PASS with 27 checks passing, setup +17.8 ps and hold +3.1 ps. Its stages, from the floorplan on, ran in one session by `make` on the committed scripts, on a synthesized netlist of the same build folder; it was not run from a clean checkout. det_top's last whole run is still that of the first full pass (top-route-3, SIGNOFF OPEN, 18 passed). Their figures are in runs/signoff.csv. Both levels are being rebuilt for closure:
+The design is **not signed off**. det_branch passes: its last whole `signoff run` (branch-signoff-10: branch-route-10 with the ECO branch-eco-14, scripts of 7b2e45a) ends SIGNOFF PASS with 27 checks passing, setup +17.8 ps and hold +3.1 ps. Its stages, from the floorplan on, ran in one session by `make` on the committed scripts, on a synthesized netlist of the same build folder; it was not run from a clean checkout. det_top's last whole run (top-signoff-1: top-route-10 with the ECO top-eco-1, scripts of d15eaa3, in a trial folder whose clock tree and global route used branch-grt-9's views; see below) is not signed off; its figures and misses are in runs/top-route.rst and signoff/pending. Their figures are in runs/signoff.csv. Both levels are being rebuilt for closure:
 
-- det_top's run state now records a low ENABLE through a det_clk reset, so ENABLE written to 1 before det_rst_n rises starts the block, and its counter copy holds still during a det_clk reset, so apb_clk never takes a copy that is being reloaded (RTL a13978a, runs/top-reset.rst). The top testbench's reset_det and reset_both runs now cover both start cases and fail on the previous RTL, a check bench of its own (copy_xfer) fails on the previous counter copy at ten phases of the reset against apb_clk, and `signoff --only lock,design,bench,coverage,mutants` passes on the new RTL (top-function-1). The top was synthesized and placed again with the mend (82,274 cells, top-place-16: WNS +3.2 ps). Its clock tree stage now lets the first hold repair use the HB delay cells, which took the tree's hold cells from 16,553 to 8,153 and removed the overflow that global route could not clear (top-cts-25, 26; top-grt-18, 19), and each SRAM clock pin gets a repeater chain of its own, which put all eight leads within plan at both corners (51.6 to 67.0 ps at FF against four under 40 ps). With both, global route ended with no overflow at WNS +0.1 ps and hold +5.0 ps (top-cts-27, top-grt-20, trial folders with branch-grt-9's views, runs/top-cts.rst). The top has no routed layout with the mend.
+- det_top's run state now records a low ENABLE through a det_clk reset, so ENABLE written to 1 before det_rst_n rises starts the block, and its counter copy holds still during a det_clk reset, so apb_clk never takes a copy that is being reloaded (RTL a13978a, runs/top-reset.rst). The top testbench's reset_det and reset_both runs now cover both start cases and fail on the previous RTL, a check bench of its own (copy_xfer) fails on the previous counter copy at ten phases of the reset against apb_clk, and `signoff --only lock,design,bench,coverage,mutants` passes on the new RTL (top-function-1). The top was synthesized and placed again with the mend (82,274 cells, top-place-16: WNS +3.2 ps). Its clock tree stage now lets the first hold repair use the HB delay cells, which took the tree's hold cells from 16,553 to 8,153 and removed the overflow that global route could not clear (top-cts-25, 26; top-grt-18, 19), and each SRAM clock pin gets a repeater chain of its own, which put all eight leads within plan at both corners (51.6 to 67.0 ps at FF against four under 40 ps). With both, global route ended with no overflow at WNS +0.1 ps and hold +5.0 ps (top-cts-27, top-grt-20, trial folders with branch-grt-9's views, runs/top-cts.rst). The top is now routed with the mend: top-route-10 routed top-grt-20 in one round of 64 passes in 4 h 24 min at 8 threads and left 16 violations, all on M6 at the branches' west pin edge; the ECO's swap took setup from -30.7 to +10.9 ps (1,039 SLVT cells, 1.1%), and det_top's sign-off (top-signoff-1), flat timing and the own post-layout checks ran on the result (runs/top-route.rst). This layout was made in trial folders: its clock tree and global route (top-cts-27, top-grt-20) timed the branches by branch-grt-9's views, whose abstract has the routed branch's pins line for line, and its ECO, finish and sign-off used the routed branch of branch-route-10; `make` from a clean checkout runs the tree and global route again with the routed views, which was not run.
 - det_branch routes clean again. Its first hold repair may now use the HB delay cells: with BUFx2 alone the element bus inputs took chains of five buffers at the port, which legalization spread up to 15 um apart over the full rows by the pin band, so that each input held +67 ps of hold at FF where the repair had stopped at +10 ps, setup at global route fell to -101.0 ps, and the pushed buffers filled the rows below the pin band where branch-route-9 left 8 violations between signal nets. With the HB cells the tree stage inserted 3,010 hold cells against 5,519, global route read -2.3 ps against -101.0 ps (branch-grt-11), and the detailed route reached zero violations after five passes in 51 minutes (branch-route-10, against 8 left after 30 passes). The ECO's swap then read +15.8 ps and hold +3.1 ps, and branch-signoff-10 passes (runs/branch-route.rst). The grid also keeps the via stacks off the two strap pairs within 7 um of the west pin edge (branch-route-8 had left 10 violations there). The top's trials so far used the global-routed branch's views; its next build takes these routed views.
 - det_top now has 6 um channels and a wider west region (68.5 um) and east strip (32.5 um) in a die of 364.88 x 387.63 um (141,438 um2), since the detailed routes of the 12 um channels could not converge in the west region and the east strip while the channels' guides used about 57 of 250 M4 tracks (runs/top-route.rst). Each region's reset stage is held at its region's centre for global placement, which took placement from -96.2 to -17.2 ps (top-place-12, 13), and the top's scan chains take their flops clock gate by clock gate: over whole bands this took the tree stage's hold buffers from 12,283 to 4,724 (top-cts-22, 23) but added about 71 mm of routed wire (top-grt-17, against top-grt-16), so the chains now do so within windows of 16 flops of the snake (4,542 changes of gate against 7,833, for 12% more scan wire), which gave 8,055 hold buffers and setup -18.2 ps after the tree (top-cts-24, runs/top-cts.rst). These runs of the top were made in trial folders with views of the global-routed branch (branch-grt-8); the branch of this rebuild was not routed clean (branch-route-7: 10 violations at 10 threads, runs/branch-route.rst), so the top's clock tree has not run on routed branch views on this floorplan. Open on it: four SRAM leads under 40 ps at FF (taps up to 91 um away in the wider region), the input paths of the west region (-90.0 ps after the tree: the west arm's long wires make its port registers late at FF, and hold repair then overshoots), and the detailed route (runs/top-route.rst).
 - det_top has a new floorplan (runs/top-floorplan.rst): the channels keep their rows for repeaters and clock buffers, the die is 346.8 x 405.6 um (140,668 um2 against the goal of 142,000), det_rst_n crosses the stack on a repeater chain along the middle channel, and det_clk has a designed tree with a repeater chain of its own for each branch clock pin. Placement came to -16.4 ps of setup (top-place-9, against -113.9 ps in top-place-7), the clock tree put the branch leads in range (top-cts-7) and global route had no overflow (top-grt-3, WNS -234.5 ps, hold -199.1 ps). The worst paths there start at north band registers whose clock leaves were fed across u_branch0; the flow now gives the north band a subtree of its own, which has been judged on a probe only. The top has not been routed on the new floorplan. Trials on a rebuilt placement (top-place-10, runs/top-cts.rst) found two causes of the global route misses: the global router blocks the layer above a block's top obstruction, so no net could use M7 over the branches and the north clock arm ran round the stack (top-grt-5: WNS -520.7 ps, hold -468.7 ps), and registers behind clock gates arrived at 489 to 714 ps at SS against 430 to 569 ps ungated (top-cts-9, 20,401 hold buffers). With the gates hung again by their registers' mean arrival and M7 opened over the branches for global route, global route read WNS -220.5 ps (det_rst_n to llr_valid), TNS -14,391 ps against -865,418 ps, and hold -201.7 ps at one SRAM whose clock pin found no late enough net (top-cts-10 with 11,421 hold buffers, top-grt-6); these trials were timed with views of the global-routed branch. The det_rst_n miss ran through the reset synchronizers' test-mode bypass, which the flow timed with test_mode free; with test_mode held at 0 after the tree the reset paths meet, and global route reads -92.3 ps inside u_list (skew between two gated subtrees) and hold -159.4 ps (top-cts-12, top-grt-7). A probe then showed the gate balance undone after it by the later steps of the tree stage (-25 to +91 ps, top-cts-13). Two probes on top-cts-12 and top-grt-7 then traced the drift between the tree stage and global route. The register arrivals moved by +35 to +63 ps in the west region and by about 5 ps in the north band, and the drift sat in one net below the west subtree's root: the lead step had hung two SRAM clock pins on it, 144 and 74 um away, which gave 94.3 ps of wire at SS after the tree and 157.9 ps at global route. Each top SRAM clock pin now gets a buffer of its own at the driver of the net it taps (runs/top-cts.rst). On the placement rebuilt at 0c888f4 (top-cts-14, a trial with branch-route-5's views), hold repair then added 847 buffers against 12,960, and the gates kept their balance to the end of the stage (-12.4 to +7.7 ps of drift against -25 to +91 ps). The tree stage read setup -4.1 ps and hold -89.4 ps, and global route read -76.3 ps and hold -93.7 ps with no repair (top-grt-8, a trial). At global route, 35 of 409 port registers lay more than 47.2 ps from the mean, most of them u_llr's, up to 138.9 ps early at SS. The stage's own hold repair stopped early there (RSZ-0064), while a fresh session on its database reached the margin with 6,499 buffers, so the stage's end hook now repairs hold a second time. Global route now repairs setup and hold at the top too.
@@ -29,12 +29,12 @@ The design is **not signed off**. det_branch passes: its last whole `signoff run
 | Coverage, lines and branches | 90% | top 99.1%, 98.6% (top-function-1 at a13978a); branch 100%, 98.9% | branch: whole sign-off run of branch-route-2 |
 | det_branch setup at SS, routed | WNS 0 at 0.943 ns | +17.8 ps (signoff; +15.8 ps before the ECO's swap) | branch-route-10 with branch-eco-14, branch-signoff-10 (7b2e45a) |
 | det_branch hold, routed | 0 | +3.1 ps, every mode and corner (signoff) | branch-route-10 with branch-eco-14, branch-signoff-10 (7b2e45a) |
-| det_top setup at SS | WNS 0 | 6 um channels, RTL of a13978a (trial folders, timed with branch-grt-9's views): +3.2 ps placed, -37.3 ps after the tree (llr_ready to u_llr/element_taken), +0.1 ps (TNS 0) after repair at global route with no overflow (est.); not detail-routed on this floorplan; first pass: -212.1 ps routed (signoff) | top-place-16, top-cts-27, top-grt-20 (6b65043); top-route-3 |
-| det_top hold | 0 | 6 um channels (trial): +10.0 ps after the tree with 8,085 and 19 hold cells (HB delay cells allowed; 15,463 and 1,090 with BUFx2 alone, top-cts-25), +5.0 ps at global route (est.); first pass: -245.1 ps at SS, -285.5 ps in shift (signoff) | top-cts-27, top-grt-20 (6b65043); top-cts-25; top-route-3 |
-| det_top mean register insertion, det_clk, SS | one target for all regions | 566.6 ps (tree stage), branch clock pins 346.1 to 359.2 ps ahead against 339.5 to 369.5; first pass 598.9 ps routed, port registers 388.4 to 713.1 ps | top-cts-7; top-route-3 |
-| det_top port register skew, det_clk | at most 47.2 ps | new floorplan: worst -105.6 ps at SS, -65.0 ps at FF at global route (port clock check, global-route parasitics); first pass: 205.5 ps at SS (signoff) | top-grt-14; top-route-3 |
+| det_top setup at SS | WNS 0 | +43.5 ps in func at SS (signoff, top-route-10 with top-eco-1; -30.7 ps before the ECO swap); flat timing with the branches' netlists and parasitics -7.0 ps on 1 endpoint | top-signoff-1, flat-timing-top-1 (d15eaa3, trial folder) |
+| det_top hold | 0 | +10.1 ps in func at FF (signoff); in shift -314.7 ps at SS at the toggle synchronizers of u_regs and -16.1 ps of removal at u_apb_reset (signoff/pending) | top-signoff-1 (d15eaa3, trial folder) |
+| det_top mean register insertion, det_clk, SS | one target for all regions | 493.0 ps over 12,559 registers, port registers 372.3 to 548.8 ps (own port clock check on the final database) | top-route-10 with top-eco-1, port-clock-top-1 |
+| det_top port register skew, det_clk | at most 47.2 ps | 115.8 ps at SS, 72.5 ps at FF (signoff), worst u_llr/out_valid early; own check -120.7 ps at SS, -75.0 ps at FF | top-signoff-1, port-clock-top-1 |
 | SRAM clock lead, branch | 15 to 140 ps at SS, 40 to 150 ps at FF (specification, SRAM clock lead) | 102.9 to 126.0 ps at SS, 49.2 to 66.1 ps at FF (own port clock check on the final database) | branch-route-10 with branch-eco-14 (7b2e45a), port-clock-branch-10 |
-| SRAM clock lead, top | same | 96.0 to 123.7 ps at SS, 51.6 to 67.0 ps at FF after the tree (the stage's report, placement parasitics; trial) | top-cts-27 (6b65043) |
+| SRAM clock lead, top | same | 73.2 to 97.4 ps at SS, 48.1 to 62.4 ps at FF (own port clock check on the final database) | top-route-10 with top-eco-1, port-clock-top-1 |
 | Cells, det_branch | planned 69,000 (limit 84,000 synthesized) | 69,016 synthesized, 66,626 routed buffers and ties aside | branch-route-2 |
 | Cells, det_top own logic | limit 72,000 (ceiling 108,000 synthesized) | 82,274 synthesized (a13978a); 79,163 routed, buffers and ties aside (first pass) | synthesis at a13978a; top-route-3 |
 | Die, det_top | goal at most 142,000 um2 | 141,438 um2 (364.88 x 387.63 um, 6 um channels); 140,668 um2 (346.8 x 405.6 um) with 12 um channels; first pass 153,460 um2 | top-place-14 (e656d25); top-place-9; top-route-3 |
@@ -55,7 +55,7 @@ Top figures at placement rest on the placed branch's estimated view and are esti
 
 signoff/pending lists every miss of the last whole runs with its figure. The work towards closure stands as follows.
 
-- det_top, not yet routed on the 6 um channels. With the HB hold cells and the SRAM clock chains, a diagnostic route of top-grt-20 left 22,949, 2,928 and 1,847 violations after its first three passes, against top-route-5's 26,235, 3,791 and 2,813 on the 12 um channels, more than half of them in the west region at mid-height beside the list stage (top-route-diag-8, 6 threads, 2 h 50 min, runs/top-route.rst); a whole route has not been run on this floorplan. On the 12 um channels: The clock nets that clock no register take double spacing at default width at global route; with double width too, the first detailed route (top-route-4) left 17,795 violations after two passes, most of them Rect Only markers where the wide clock wires join (runs/top-route.rst). With the rule at default width, global route ends at setup -0.3 ps, TNS -0.3 ps and hold +2.5 ps with 2 hold buffers and no overflow (top-grt-14 on top-cts-17; top-grt-13 with the double width: -1.0, -1.7 and +4.6 ps with 491), and its detailed route (top-route-5, 14 threads, one round of at most 64 passes) fell from 26,235 violations after its first pass to 647 after its fourth, then by about 3% a pass to 317 after its twentieth with passes of up to 15 minutes; it was stopped there, since it could not end within the session, and left no database. After the second pass half of the markers lie in the west region, many of them on the branches' west edge, where each branch has 389 M4 pins 0.096 um apart beside the list stage's cells, and most of the rest in the dense east strip (top-route-diag-5, runs/top-route.rst). On top-grt-14 the port clock check, run with global-route parasitics, passes every SRAM lead and fails the det_clk port registers (worst -105.6 ps at SS, -65.0 ps at FF against 47.2 ps): the ungated registers of the three regions sit on subtrees of their own, 49 to 92 ps before the gated ones. A balance of those subtrees in the tree stage met the limit there, but more than doubled the tree stage's hold buffers and cost 26 ps of setup and an SRAM lead, so it stays unset (top-cts-18 to 20, runs/top-cts.rst). Global route still leaves 5 slew pins up to 350.3 ps. Still open before a route: the gate balance (27 of 124 gates more than 15 ps from the mean at the end of top-cts-27), u_llr's port registers early at global route, and the clock gates and leaf buffers that the placer puts in the 5 um port band west of the SRAM column, so that the subtree crosses the column.
+- det_top routed on the 6 um channels (top-route-10): the route fell to 265 violations after its fourth pass and to 16 from its 33rd, in passes of about a minute after the fourth; the 16 are spacings, end-of-line spacings and shorts on M6 within 0.1 um of the branches' west edge, where the branch's pins fill every second M4 track and its abstract obstructs every layer over the whole outline, and no ECO rule takes them. LVS on the merged GDS found no short and no open. Open at the top after top-signoff-1 (signoff/pending): slew on 21 pins at SS, 28 scan and test ports without a port buffer, hold in shift at the apb_clk to det_clk toggle synchronizers (-314.7 ps) and the apb_rst_n removal (-16.1 ps), det_clk port register skew (115.8 ps at SS) and 33 clock pins over 60 ps at TT, one false path to the gated scan outputs that matches no path, and M2 runs in the channels. Two causes of the route's last violations are open for the next build: the branch's pin spacing (a trial at three tracks reached global route, runs/branch-route.rst) and the abstract's obstruction at the pin edge. Earlier, on the 12 um channels: The clock nets that clock no register take double spacing at default width at global route; with double width too, the first detailed route (top-route-4) left 17,795 violations after two passes, most of them Rect Only markers where the wide clock wires join (runs/top-route.rst). With the rule at default width, global route ends at setup -0.3 ps, TNS -0.3 ps and hold +2.5 ps with 2 hold buffers and no overflow (top-grt-14 on top-cts-17; top-grt-13 with the double width: -1.0, -1.7 and +4.6 ps with 491), and its detailed route (top-route-5, 14 threads, one round of at most 64 passes) fell from 26,235 violations after its first pass to 647 after its fourth, then by about 3% a pass to 317 after its twentieth with passes of up to 15 minutes; it was stopped there, since it could not end within the session, and left no database. After the second pass half of the markers lie in the west region, many of them on the branches' west edge, where each branch has 389 M4 pins 0.096 um apart beside the list stage's cells, and most of the rest in the dense east strip (top-route-diag-5, runs/top-route.rst). On top-grt-14 the port clock check, run with global-route parasitics, passes every SRAM lead and fails the det_clk port registers (worst -105.6 ps at SS, -65.0 ps at FF against 47.2 ps): the ungated registers of the three regions sit on subtrees of their own, 49 to 92 ps before the gated ones. A balance of those subtrees in the tree stage met the limit there, but more than doubled the tree stage's hold buffers and cost 26 ps of setup and an SRAM lead, so it stays unset (top-cts-18 to 20, runs/top-cts.rst). Global route still leaves 5 slew pins up to 350.3 ps. Still open before a route: the gate balance (27 of 124 gates more than 15 ps from the mean at the end of top-cts-27), u_llr's port registers early at global route, and the clock gates and leaf buffers that the placer puts in the 5 um port band west of the SRAM column, so that the subtree crosses the column.
 - The regions are not fenced. The crossing table (specification, Crossings, from top-place-9) finds 65 crossing rows over 373 nets, 41 of them not launched and captured by registers, mostly because the prior converter, the prior transport, u_run and u_smp straddle region boundaries.
 - det_branch passes sign-off (branch-signoff-10; before it branch-signoff-9 on branch-route-6). The last two slew items of branch-signoff-7 were closed by the ECO stage's slew step, which swaps the drivers of pins near their limit one flavor faster (runs/branch-eco.rst): the two AO21x1 drivers of u_chain/u_gain_operand/q[0] and q[1] and the leaf buffer of u_chain/u_e4/q[181]. That leaf spreads over 38 um against the tree stage's 20 um cluster diameter, which was not traced, and the data pins' driver stands about 70 um from its register. The port register skew (41.3 ps at SS) and the res_valid clock slew of branch-signoff-6 are fixed at their cause, the registers on trunk clock nets, in the clock tree stage. The route stage's repair round routes the whole die anew on this block (about 15 minutes a pass at 8 threads), so the branch routes in one round of at most 30 passes at 8 threads.
 - The ECO stage runs a level's own edits first and then swaps threshold voltages by slack (branch-eco-9: the short's supply stack taken off, setup -43.2 to +14.6 ps, hold -3.0 to +3.1 ps, 12 SLVT cells of 75,043); the finish stage takes its result and fills with every flavor of the fill cells. The swap starts with a slew step, in which the drivers of pins near their slew limit go one flavor faster (branch-eco-13). The repair mode (branch-eco-1 to 3) stopped on DRT-1231 and is not used. det_top takes the same swap stage, which has not run there yet.
