@@ -42,7 +42,7 @@ The design is **not signed off**. det_branch passes: its last whole `signoff run
 | Channels between partitions | at most 12 um, repeaters and clock buffers only | 6 um; 219 repeaters and clock buffers after placement, 3 logic cells moved out (11.99 um and 253 in top-place-9) | top-place-14 |
 | SLVT share | at most 25% | 0% at both levels and overall | layout_targets on top-route-3 and branch-route-2 |
 | IR drop, det_branch | at most 0.5% | 0.337% (2.36 mV) on VDD, 0.286% on VSS, signoff | branch-route-10, branch-signoff-10 (7b2e45a) |
-| IR drop, det_top | at most 2.5% | VDD 3.55%, VSS 3.74% (signoff) on the first grid; new grid estimated at 10.2 and 9.4 mV (1.46%, 1.34%) on top-route-3's layout and power | top-route-3; top-ir-1 |
+| IR drop, det_top | at most 2.5% | VDD 1.50% (10.5 mV at u_bundle/g_pair[0] lo), VSS 1.28% (8.96 mV at u_branch2), signoff, static, fed at the 504 points of each supply's bump landings | top-route-10 with top-eco-1, top-ir-2 (`signoff run --only ir` after the sources were regenerated, 20b1cdb) |
 | DRC, LVS, antenna, routing, grid, macros, det_branch | clean | DRC, LVS, routing, grid and macros pass (the route left no violation); antenna N/A (the kit has no rules) | branch-route-10 with branch-eco-14, branch-signoff-10 (7b2e45a) |
 | DRC, LVS, routing, det_top | clean | DRC pass (no marker in the windows the deck ran); LVS: no short, 20 untapped n-wells; 15 router violations; grid and macros pass, antenna N/A | top-route-3 |
 | Power, det_branch workload | estimate | 31.4 mW | branch-route-10 with branch-eco-14, branch-signoff-10 |
