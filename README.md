@@ -36,18 +36,18 @@ The design is **not signed off**. det_branch passes: its last whole `signoff run
 | SRAM clock lead, branch | 15 to 140 ps at SS, 40 to 150 ps at FF (specification, SRAM clock lead) | 102.9 to 126.0 ps at SS, 49.2 to 66.1 ps at FF (own port clock check on the final database) | branch-route-10 with branch-eco-14 (7b2e45a), port-clock-branch-10 |
 | SRAM clock lead, top | same | 73.2 to 97.4 ps at SS, 48.1 to 62.4 ps at FF (own port clock check on the final database) | top-route-10 with top-eco-1, port-clock-top-1 |
 | Cells, det_branch | planned 69,000 (limit 84,000 synthesized) | 69,016 synthesized, 66,626 routed buffers and ties aside | branch-route-2 |
-| Cells, det_top own logic | limit 72,000 (ceiling 108,000 synthesized) | 82,274 synthesized (a13978a); 79,163 routed, buffers and ties aside (first pass) | synthesis at a13978a; top-route-3 |
+| Cells, det_top own logic | limit 72,000 (ceiling 108,000 synthesized) | 82,274 synthesized (a13978a); the size check passes on the routed top (its figure was not copied here); first pass 79,163 routed, buffers and ties aside | synthesis at a13978a; top-signoff-1; top-route-3 |
 | Die, det_top | goal at most 142,000 um2 | 141,438 um2 (364.88 x 387.63 um, 6 um channels); 140,668 um2 (346.8 x 405.6 um) with 12 um channels; first pass 153,460 um2 | top-place-14 (e656d25); top-place-9; top-route-3 |
 | Partition utilization | 54% +/- 2 | 53.9% after routing (261.68 x 88.02 um core) | branch-route-10, branch-signoff-10 (7b2e45a) |
 | Channels between partitions | at most 12 um, repeaters and clock buffers only | 6 um; 219 repeaters and clock buffers after placement, 3 logic cells moved out (11.99 um and 253 in top-place-9) | top-place-14 |
-| SLVT share | at most 25% | 0% at both levels and overall | layout_targets on top-route-3 and branch-route-2 |
+| SLVT share | at most 25% | det_top 1.1% (1,039 of 95,066 cells, after the ECO swap), det_branch 0.0%, 0.3% over the chip with four branch copies | layout_targets on top-route-10 with top-eco-1 and branch-route-10 |
 | IR drop, det_branch | at most 0.5% | 0.337% (2.36 mV) on VDD, 0.286% on VSS, signoff | branch-route-10, branch-signoff-10 (7b2e45a) |
 | IR drop, det_top | at most 2.5% | VDD 1.50% (10.5 mV at u_bundle/g_pair[0] lo), VSS 1.28% (8.96 mV at u_branch2), signoff, static, fed at the 504 points of each supply's bump landings | top-route-10 with top-eco-1, top-ir-2 (`signoff run --only ir` after the sources were regenerated, 20b1cdb) |
 | DRC, LVS, antenna, routing, grid, macros, det_branch | clean | DRC, LVS, routing, grid and macros pass (the route left no violation); antenna N/A (the kit has no rules) | branch-route-10 with branch-eco-14, branch-signoff-10 (7b2e45a) |
-| DRC, LVS, routing, det_top | clean | DRC pass (no marker in the windows the deck ran); LVS: no short, 20 untapped n-wells; 15 router violations; grid and macros pass, antenna N/A | top-route-3 |
+| DRC, LVS, routing, det_top | clean | LVS on the merged GDS: no short, no open, no untapped well; 16 router violations on M6 at the branches' west edge (signoff/pending); grid and macros pass, antenna N/A; DRC had not ended when this was written | top-signoff-1 (top-route-10 with top-eco-1) |
 | Power, det_branch workload | estimate | 31.4 mW | branch-route-10 with branch-eco-14, branch-signoff-10 |
-| Power, det_top with four branches, workload | estimate | 200.1 mW | top-route-3 |
-| Withdrawn macro in any netlist | none | none in either synthesized or either routed netlist | layout_targets on top-route-3 and branch-route-2 |
+| Power, det_top with four branches, workload | estimate | 200.1 mW on the first pass; top-signoff-1's power check passed, and its figure goes to runs/signoff.csv when the run's record step ends | top-route-3; top-signoff-1 |
+| Withdrawn macro in any netlist | none | none in either synthesized or either routed netlist | layout_targets on top-route-10 with top-eco-1 and branch-route-10 |
 
 Top figures at placement rest on the placed branch's estimated view and are estimates; from the clock tree on, the top is timed with the routed branch's views. Every macro figure rests on the typical-only SRAM view.
 
