@@ -968,9 +968,9 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
    * - top-signoff-1
      - det_top
      - whole sign-off of top-eco-1 (trial folder)
-     - +43.5
+     - +10.9
      - 0
-     - +10.1 (func); -314.7 (shift)
+     - +5.0 (func); -314.7 (shift)
      - 
      - 16
      - 

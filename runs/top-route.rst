@@ -517,10 +517,10 @@ The own post-layout checks (`python3 scripts/checks/post_layout.py --build build
 
 The scan shift checks of both levels and four-state on the final netlists first stopped in their simulator builds: the ECO stages' swaps had left RVT cells (8 in the branch, 155 in the top), and the cell models held LVT and SLVT only. The models now take the RVT Liberty too and the clock gate and physical cell stubs have RVT names (scripts/checks/scan_shift_cells.sh, tb/scan_shift_cells.v), and the models are made again when the list of Liberty files changes, not only when a file is newer. Run again (scan-shift-branch-2, scan-shift-top-2, four-state-netlist-2), the branch's scan shift passed 4 of 4 chains and four-state on the netlists 11 of 11, while the top's scan shift failed all 21 chains: its trace breaks the 16 branch chains at branch_scan_out[0] to [15] after 1,433 or 1,434 flops and the top's five after 3,139, 3,140 or 166 flops, and the simulation then measures no chain. That was not traced; its last pass was on top-route-3, before the top's scan outputs were gated with scan_en (signoff/pending).
 
-`signoff run signoff/det_top.toml -j 6 --record` on it (top-signoff-1) ran in the trial folder's checkout (d15eaa3), which has no lock beside it, so lock was not applicable there; `signoff run --only lock` in the project's checkout is the lock's check. When this record was written, after 50 minutes, every check but drc (113 of its 289 windows done), levels and record had ended:
+`signoff run signoff/det_top.toml -j 6 --record` on it (top-signoff-1) ran in the trial folder's checkout (d15eaa3), which has no lock beside it, so lock was not applicable there; `signoff run --only lock` in the project's checkout is the lock's check. It took 82 minutes, drc the longest (4,919 s over 289 of the die's 1,443 windows, no judged marker), and ended SIGNOFF FAIL with 16 checks passing:
 
-- pass: design, bench (16 of 16), structure, grid, equiv, coverage, crossings, macros, parasitics, corners, power, constrained, sdc and mutants; func setup +43.5 ps at SS and hold +10.1 ps at FF;
-- the only fail of size, placement, lvs and gatesim is that their pending rows had nothing left to cover, so the rows went: the top's size and tap distances now meet their limits, LVS on the merged GDS found no short, no open and no untapped well, and the gate-level simulation of the final netlist passed;
+- pass: design, bench (16 of 16), structure, grid, equiv, coverage, crossings, macros, parasitics, corners, power, constrained, sdc and mutants; func setup +10.9 ps at SS (u_list/operand_y[66] to u_list/g_cancel[1].qq[14]) and hold +5.0 ps at FF (+9.1 ps at SS);
+- the only fail of size, placement, lvs, gatesim and levels is that their pending rows had nothing left to cover, so the rows went: 79,250 cells, buffers and ties aside, within the 108,000 ceiling, every cell within 12.42 um of a tap, LVS on the merged GDS with no short, no open and no untapped well, the gate-level simulation of the final netlist passing, and the branch run of branch-signoff-10 passing on the same GDS and RTL; drc and goals pass, and power reads 200.2 mW;
 - ir could not place one VSS source: signoff/det_top.power.toml still held the bump landings of a wider die. Regenerated from the grid stage's bump list (20b1cdb) and run again alone (top-ir-2, `signoff run --only ir --out ...`), the static drop is 1.50% on VDD (10.5 mV at u_bundle/g_pair[0] lo) and 1.28% on VSS (8.96 mV at u_branch2) against 2.5%, and that row went too;
 - open on pending rows: electrical (21 slew pins at SS, 28 ports without a port buffer), slack (shift hold -314.7 ps at the toggle synchronizers, removal -16.1 ps at u_apb_reset), clocks (port register skew 115.8 ps at SS, 33 clock pins over 60 ps at TT), routing (the route's 16) and rtl (the tool row's 676 differences, repeated);
 - fail with no row: exceptions, since set_false_path -to scan_out* matches no path in func; it now has a row.

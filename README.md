@@ -8,7 +8,7 @@ VIRGA-DET is the 4x4 list-based soft-cancellation MIMO detector of an NR handset
 
 ![det_top placed on the closure floorplan (top-place-9)](runs/top_place.png)
 
-The design is **not signed off**. det_branch passes: its last whole `signoff run` (branch-signoff-10: branch-route-10 with the ECO branch-eco-14, scripts of 7b2e45a) ends SIGNOFF PASS with 27 checks passing, setup +17.8 ps and hold +3.1 ps. Its stages, from the floorplan on, ran in one session by `make` on the committed scripts, on a synthesized netlist of the same build folder; it was not run from a clean checkout. det_top's last whole run (top-signoff-1: top-route-10 with the ECO top-eco-1, scripts of d15eaa3, in a trial folder whose clock tree and global route used branch-grt-9's views; see below) is not signed off; its figures and misses are in runs/top-route.rst and signoff/pending. Their figures are in runs/signoff.csv. Both levels are being rebuilt for closure:
+The design is **not signed off**. det_branch passes: its last whole `signoff run` (branch-signoff-10: branch-route-10 with the ECO branch-eco-14, scripts of 7b2e45a) ends SIGNOFF PASS with 27 checks passing, setup +17.8 ps and hold +3.1 ps. Its stages, from the floorplan on, ran in one session by `make` on the committed scripts, on a synthesized netlist of the same build folder; it was not run from a clean checkout. det_top's last whole run (top-signoff-1: top-route-10 with the ECO top-eco-1, scripts of d15eaa3, in a trial folder whose clock tree and global route used branch-grt-9's views; see below) ends SIGNOFF FAIL with 16 checks passing: exceptions fails (a false path that matches no path), rtl, routing, slack, clocks and electrical are open on pending rows, ir is open on the stale sources and passes on the regenerated ones (top-ir-2), and the only fail of gatesim, size, placement, lvs and levels was that their pending rows had nothing left to cover, so those rows went; figures and misses are in runs/top-route.rst and signoff/pending. Their figures are in runs/signoff.csv. Both levels are being rebuilt for closure:
 
 - det_top's run state now records a low ENABLE through a det_clk reset, so ENABLE written to 1 before det_rst_n rises starts the block, and its counter copy holds still during a det_clk reset, so apb_clk never takes a copy that is being reloaded (RTL a13978a, runs/top-reset.rst). The top testbench's reset_det and reset_both runs now cover both start cases and fail on the previous RTL, a check bench of its own (copy_xfer) fails on the previous counter copy at ten phases of the reset against apb_clk, and `signoff --only lock,design,bench,coverage,mutants` passes on the new RTL (top-function-1). The top was synthesized and placed again with the mend (82,274 cells, top-place-16: WNS +3.2 ps). Its clock tree stage now lets the first hold repair use the HB delay cells, which took the tree's hold cells from 16,553 to 8,153 and removed the overflow that global route could not clear (top-cts-25, 26; top-grt-18, 19), and each SRAM clock pin gets a repeater chain of its own, which put all eight leads within plan at both corners (51.6 to 67.0 ps at FF against four under 40 ps). With both, global route ended with no overflow at WNS +0.1 ps and hold +5.0 ps (top-cts-27, top-grt-20, trial folders with branch-grt-9's views, runs/top-cts.rst). The top is now routed with the mend: top-route-10 routed top-grt-20 in one round of 64 passes in 4 h 24 min at 8 threads and left 16 violations, all on M6 at the branches' west pin edge; the ECO's swap took setup from -30.7 to +10.9 ps (1,039 SLVT cells, 1.1%), and det_top's sign-off (top-signoff-1), flat timing and the own post-layout checks ran on the result (runs/top-route.rst). This layout was made in trial folders: its clock tree and global route (top-cts-27, top-grt-20) timed the branches by branch-grt-9's views, whose abstract has the routed branch's pins line for line, and its ECO, finish and sign-off used the routed branch of branch-route-10; `make` from a clean checkout runs the tree and global route again with the routed views, which was not run.
 - det_branch routes clean again. Its first hold repair may now use the HB delay cells: with BUFx2 alone the element bus inputs took chains of five buffers at the port, which legalization spread up to 15 um apart over the full rows by the pin band, so that each input held +67 ps of hold at FF where the repair had stopped at +10 ps, setup at global route fell to -101.0 ps, and the pushed buffers filled the rows below the pin band where branch-route-9 left 8 violations between signal nets. With the HB cells the tree stage inserted 3,010 hold cells against 5,519, global route read -2.3 ps against -101.0 ps (branch-grt-11), and the detailed route reached zero violations after five passes in 51 minutes (branch-route-10, against 8 left after 30 passes). The ECO's swap then read +15.8 ps and hold +3.1 ps, and branch-signoff-10 passes (runs/branch-route.rst). The grid also keeps the via stacks off the two strap pairs within 7 um of the west pin edge (branch-route-8 had left 10 violations there). The top's trials so far used the global-routed branch's views; its next build takes these routed views.
@@ -29,14 +29,14 @@ The design is **not signed off**. det_branch passes: its last whole `signoff run
 | Coverage, lines and branches | 90% | top 99.1%, 98.6% (top-function-1 at a13978a); branch 100%, 98.9% | branch: whole sign-off run of branch-route-2 |
 | det_branch setup at SS, routed | WNS 0 at 0.943 ns | +17.8 ps (signoff; +15.8 ps before the ECO's swap) | branch-route-10 with branch-eco-14, branch-signoff-10 (7b2e45a) |
 | det_branch hold, routed | 0 | +3.1 ps, every mode and corner (signoff) | branch-route-10 with branch-eco-14, branch-signoff-10 (7b2e45a) |
-| det_top setup at SS | WNS 0 | +43.5 ps in func at SS (signoff, top-route-10 with top-eco-1; -30.7 ps before the ECO swap); flat timing with the branches' netlists and parasitics -7.0 ps on 1 endpoint | top-signoff-1, flat-timing-top-1 (d15eaa3, trial folder) |
-| det_top hold | 0 | +10.1 ps in func at FF (signoff); in shift -314.7 ps at SS at the toggle synchronizers of u_regs and -16.1 ps of removal at u_apb_reset (signoff/pending) | top-signoff-1 (d15eaa3, trial folder) |
+| det_top setup at SS | WNS 0 | +10.9 ps in func at SS (signoff, u_list/operand_y[66] to u_list/g_cancel[1].qq[14]; top-route-10 with top-eco-1; -30.7 ps before the ECO swap); flat timing with the branches' netlists and parasitics -7.0 ps on 1 endpoint | top-signoff-1, flat-timing-top-1 (d15eaa3, trial folder) |
+| det_top hold | 0 | +5.0 ps in func at FF, +9.1 ps at SS (signoff); in shift -314.7 ps at SS at the toggle synchronizers of u_regs and -16.1 ps of removal at u_apb_reset (signoff/pending) | top-signoff-1 (d15eaa3, trial folder) |
 | det_top mean register insertion, det_clk, SS | one target for all regions | 493.0 ps over 12,559 registers, port registers 372.3 to 548.8 ps (own port clock check on the final database) | top-route-10 with top-eco-1, port-clock-top-1 |
 | det_top port register skew, det_clk | at most 47.2 ps | 115.8 ps at SS, 72.5 ps at FF (signoff), worst u_llr/out_valid early; own check -120.7 ps at SS, -75.0 ps at FF | top-signoff-1, port-clock-top-1 |
 | SRAM clock lead, branch | 15 to 140 ps at SS, 40 to 150 ps at FF (specification, SRAM clock lead) | 102.9 to 126.0 ps at SS, 49.2 to 66.1 ps at FF (own port clock check on the final database) | branch-route-10 with branch-eco-14 (7b2e45a), port-clock-branch-10 |
 | SRAM clock lead, top | same | 73.2 to 97.4 ps at SS, 48.1 to 62.4 ps at FF (own port clock check on the final database) | top-route-10 with top-eco-1, port-clock-top-1 |
 | Cells, det_branch | planned 69,000 (limit 84,000 synthesized) | 69,016 synthesized, 66,626 routed buffers and ties aside | branch-route-2 |
-| Cells, det_top own logic | limit 72,000 (ceiling 108,000 synthesized) | 82,274 synthesized (a13978a); the size check passes on the routed top (its figure was not copied here); first pass 79,163 routed, buffers and ties aside | synthesis at a13978a; top-signoff-1; top-route-3 |
+| Cells, det_top own logic | limit 72,000 (ceiling 108,000 synthesized) | 82,274 synthesized (a13978a); 79,250 routed, buffers and ties aside (signoff size check, within the ceiling) | synthesis at a13978a; top-signoff-1 |
 | Die, det_top | goal at most 142,000 um2 | 141,438 um2 (364.88 x 387.63 um, 6 um channels); 140,668 um2 (346.8 x 405.6 um) with 12 um channels; first pass 153,460 um2 | top-place-14 (e656d25); top-place-9; top-route-3 |
 | Partition utilization | 54% +/- 2 | 53.9% after routing (261.68 x 88.02 um core) | branch-route-10, branch-signoff-10 (7b2e45a) |
 | Channels between partitions | at most 12 um, repeaters and clock buffers only | 6 um; 219 repeaters and clock buffers after placement, 3 logic cells moved out (11.99 um and 253 in top-place-9) | top-place-14 |
@@ -44,9 +44,9 @@ The design is **not signed off**. det_branch passes: its last whole `signoff run
 | IR drop, det_branch | at most 0.5% | 0.337% (2.36 mV) on VDD, 0.286% on VSS, signoff | branch-route-10, branch-signoff-10 (7b2e45a) |
 | IR drop, det_top | at most 2.5% | VDD 1.50% (10.5 mV at u_bundle/g_pair[0] lo), VSS 1.28% (8.96 mV at u_branch2), signoff, static, fed at the 504 points of each supply's bump landings | top-route-10 with top-eco-1, top-ir-2 (`signoff run --only ir` after the sources were regenerated, 20b1cdb) |
 | DRC, LVS, antenna, routing, grid, macros, det_branch | clean | DRC, LVS, routing, grid and macros pass (the route left no violation); antenna N/A (the kit has no rules) | branch-route-10 with branch-eco-14, branch-signoff-10 (7b2e45a) |
-| DRC, LVS, routing, det_top | clean | LVS on the merged GDS: no short, no open, no untapped well; 16 router violations on M6 at the branches' west edge (signoff/pending); grid and macros pass, antenna N/A; DRC had not ended when this was written | top-signoff-1 (top-route-10 with top-eco-1) |
+| DRC, LVS, routing, det_top | clean | DRC pass (289 of the die's 1,443 windows, as the deck draws them); LVS on the merged GDS: no short, no open, no untapped well; 16 router violations on M6 at the branches' west edge (signoff/pending); grid and macros pass, antenna N/A | top-signoff-1 (top-route-10 with top-eco-1) |
 | Power, det_branch workload | estimate | 31.4 mW | branch-route-10 with branch-eco-14, branch-signoff-10 |
-| Power, det_top with four branches, workload | estimate | 200.1 mW on the first pass; top-signoff-1's power check passed, and its figure goes to runs/signoff.csv when the run's record step ends | top-route-3; top-signoff-1 |
+| Power, det_top with four branches, workload | estimate | 200.2 mW (each branch with its own run's 31.44 mW) | top-signoff-1 (top-route-10 with top-eco-1) |
 | Withdrawn macro in any netlist | none | none in either synthesized or either routed netlist | layout_targets on top-route-10 with top-eco-1 and branch-route-10 |
 
 Top figures at placement rest on the placed branch's estimated view and are estimates; from the clock tree on, the top is timed with the routed branch's views. Every macro figure rests on the typical-only SRAM view.
