@@ -524,3 +524,5 @@ The scan shift checks of both levels and four-state on the final netlists first 
 - ir could not place one VSS source: signoff/det_top.power.toml still held the bump landings of a wider die. Regenerated from the grid stage's bump list (20b1cdb) and run again alone (top-ir-2, `signoff run --only ir --out ...`), the static drop is 1.50% on VDD (10.5 mV at u_bundle/g_pair[0] lo) and 1.28% on VSS (8.96 mV at u_branch2) against 2.5%, and that row went too;
 - open on pending rows: electrical (21 slew pins at SS, 28 ports without a port buffer), slack (shift hold -314.7 ps at the toggle synchronizers, removal -16.1 ps at u_apb_reset), clocks (port register skew 115.8 ps at SS, 33 clock pins over 60 ps at TT), routing (the route's 16) and rtl (the tool row's 676 differences, repeated);
 - fail with no row: exceptions, since set_false_path -to scan_out* matches no path in func; it now has a row.
+
+The false path to the scan outputs was then dropped from the functional SDC, and `signoff run --only exceptions,constrained,sdc` on the same database (top-exceptions-1, 24 minutes) passed all three: constrained 26 of 26, sdc 30 of 30, and exceptions with 15 exceptions against 16, its only fail the pending row that had nothing left to cover, which went. The timed and excepted endpoints are those of top-signoff-1 (83,505 and 485), so no timing figure changes; the SDC enters every stage's inputs, so the next make of the top runs its stages again.

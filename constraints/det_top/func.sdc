@@ -48,11 +48,11 @@ port_budget $apb_outside 4000 $apb_scan_ports
 # the flow, which repairs hold with this SDC, holds the first flop of each
 # chain in shift.
 # Every scan output is gated with scan_en, so under the case analysis above
-# none reaches a register, and the false path names them all.
+# each is a constant that no path reaches; a false path to them matched no
+# path in func (top-signoff-1) and is not set.
 set scan_inputs [stitched [get_ports scan_in*]]
 if {[llength $scan_inputs] > 0} {
     set_false_path -setup -from $scan_inputs
 }
-set_false_path -to [get_ports scan_out*]
 
 source [file join [file dirname [info script]] crossings.tcl]

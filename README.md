@@ -8,7 +8,7 @@ VIRGA-DET is the 4x4 list-based soft-cancellation MIMO detector of an NR handset
 
 ![det_top placed on the closure floorplan (top-place-9)](runs/top_place.png)
 
-The design is **not signed off**. det_branch passes: its last whole `signoff run` (branch-signoff-10: branch-route-10 with the ECO branch-eco-14, scripts of 7b2e45a) ends SIGNOFF PASS with 27 checks passing, setup +17.8 ps and hold +3.1 ps. Its stages, from the floorplan on, ran in one session by `make` on the committed scripts, on a synthesized netlist of the same build folder; it was not run from a clean checkout. det_top's last whole run (top-signoff-1: top-route-10 with the ECO top-eco-1, scripts of d15eaa3, in a trial folder whose clock tree and global route used branch-grt-9's views; see below) ends SIGNOFF FAIL with 16 checks passing: exceptions fails (a false path that matches no path), rtl, routing, slack, clocks and electrical are open on pending rows, ir is open on the stale sources and passes on the regenerated ones (top-ir-2), and the only fail of gatesim, size, placement, lvs and levels was that their pending rows had nothing left to cover, so those rows went; figures and misses are in runs/top-route.rst and signoff/pending. Their figures are in runs/signoff.csv. Both levels are being rebuilt for closure:
+The design is **not signed off**. det_branch passes: its last whole `signoff run` (branch-signoff-10: branch-route-10 with the ECO branch-eco-14, scripts of 7b2e45a) ends SIGNOFF PASS with 27 checks passing, setup +17.8 ps and hold +3.1 ps. Its stages, from the floorplan on, ran in one session by `make` on the committed scripts, on a synthesized netlist of the same build folder; it was not run from a clean checkout. det_top's last whole run (top-signoff-1: top-route-10 with the ECO top-eco-1, scripts of d15eaa3, in a trial folder whose clock tree and global route used branch-grt-9's views; see below) ends SIGNOFF FAIL with 16 checks passing: exceptions failed on a false path that matched no path, which the functional SDC no longer sets (top-exceptions-1 passes exceptions, constrained and sdc on the same database), rtl, routing, slack, clocks and electrical are open on pending rows, ir is open on the stale sources and passes on the regenerated ones (top-ir-2), and the only fail of gatesim, size, placement, lvs and levels was that their pending rows had nothing left to cover, so those rows went; figures and misses are in runs/top-route.rst and signoff/pending. Their figures are in runs/signoff.csv. Both levels are being rebuilt for closure:
 
 - det_top's run state now records a low ENABLE through a det_clk reset, so ENABLE written to 1 before det_rst_n rises starts the block, and its counter copy holds still during a det_clk reset, so apb_clk never takes a copy that is being reloaded (RTL a13978a, runs/top-reset.rst). The top testbench's reset_det and reset_both runs now cover both start cases and fail on the previous RTL, a check bench of its own (copy_xfer) fails on the previous counter copy at ten phases of the reset against apb_clk, and `signoff --only lock,design,bench,coverage,mutants` passes on the new RTL (top-function-1). The top was synthesized and placed again with the mend (82,274 cells, top-place-16: WNS +3.2 ps). Its clock tree stage now lets the first hold repair use the HB delay cells, which took the tree's hold cells from 16,553 to 8,153 and removed the overflow that global route could not clear (top-cts-25, 26; top-grt-18, 19), and each SRAM clock pin gets a repeater chain of its own, which put all eight leads within plan at both corners (51.6 to 67.0 ps at FF against four under 40 ps). With both, global route ended with no overflow at WNS +0.1 ps and hold +5.0 ps (top-cts-27, top-grt-20, trial folders with branch-grt-9's views, runs/top-cts.rst). The top is now routed with the mend: top-route-10 routed top-grt-20 in one round of 64 passes in 4 h 24 min at 8 threads and left 16 violations, all on M6 at the branches' west pin edge; the ECO's swap took setup from -30.7 to +10.9 ps (1,039 SLVT cells, 1.1%), and det_top's sign-off (top-signoff-1), flat timing and the own post-layout checks ran on the result (runs/top-route.rst). This layout was made in trial folders: its clock tree and global route (top-cts-27, top-grt-20) timed the branches by branch-grt-9's views, whose abstract has the routed branch's pins line for line, and its ECO, finish and sign-off used the routed branch of branch-route-10; `make` from a clean checkout runs the tree and global route again with the routed views, which was not run.
 - det_branch routes clean again. Its first hold repair may now use the HB delay cells: with BUFx2 alone the element bus inputs took chains of five buffers at the port, which legalization spread up to 15 um apart over the full rows by the pin band, so that each input held +67 ps of hold at FF where the repair had stopped at +10 ps, setup at global route fell to -101.0 ps, and the pushed buffers filled the rows below the pin band where branch-route-9 left 8 violations between signal nets. With the HB cells the tree stage inserted 3,010 hold cells against 5,519, global route read -2.3 ps against -101.0 ps (branch-grt-11), and the detailed route reached zero violations after five passes in 51 minutes (branch-route-10, against 8 left after 30 passes). The ECO's swap then read +15.8 ps and hold +3.1 ps, and branch-signoff-10 passes (runs/branch-route.rst). The grid also keeps the via stacks off the two strap pairs within 7 um of the west pin edge (branch-route-8 had left 10 violations there). The top's trials so far used the global-routed branch's views; its next build takes these routed views.
@@ -55,7 +55,7 @@ Top figures at placement rest on the placed branch's estimated view and are esti
 
 signoff/pending lists every miss of the last whole runs with its figure. The work towards closure stands as follows.
 
-- det_top routed on the 6 um channels (top-route-10): the route fell to 265 violations after its fourth pass and to 16 from its 33rd, in passes of about a minute after the fourth; the 16 are spacings, end-of-line spacings and shorts on M6 within 0.1 um of the branches' west edge, where the branch's pins fill every second M4 track and its abstract obstructs every layer over the whole outline, and no ECO rule takes them. LVS on the merged GDS found no short and no open. Open at the top after top-signoff-1 (signoff/pending): slew on 21 pins at SS, 28 scan and test ports without a port buffer, hold in shift at the apb_clk to det_clk toggle synchronizers (-314.7 ps) and the apb_rst_n removal (-16.1 ps), det_clk port register skew (115.8 ps at SS) and 33 clock pins over 60 ps at TT, one false path to the gated scan outputs that matches no path, and M2 runs in the channels. Two causes of the route's last violations are open for the next build: the branch's pin spacing (a trial at three tracks reached global route, runs/branch-route.rst) and the abstract's obstruction at the pin edge. Earlier, on the 12 um channels: The clock nets that clock no register take double spacing at default width at global route; with double width too, the first detailed route (top-route-4) left 17,795 violations after two passes, most of them Rect Only markers where the wide clock wires join (runs/top-route.rst). With the rule at default width, global route ends at setup -0.3 ps, TNS -0.3 ps and hold +2.5 ps with 2 hold buffers and no overflow (top-grt-14 on top-cts-17; top-grt-13 with the double width: -1.0, -1.7 and +4.6 ps with 491), and its detailed route (top-route-5, 14 threads, one round of at most 64 passes) fell from 26,235 violations after its first pass to 647 after its fourth, then by about 3% a pass to 317 after its twentieth with passes of up to 15 minutes; it was stopped there, since it could not end within the session, and left no database. After the second pass half of the markers lie in the west region, many of them on the branches' west edge, where each branch has 389 M4 pins 0.096 um apart beside the list stage's cells, and most of the rest in the dense east strip (top-route-diag-5, runs/top-route.rst). On top-grt-14 the port clock check, run with global-route parasitics, passes every SRAM lead and fails the det_clk port registers (worst -105.6 ps at SS, -65.0 ps at FF against 47.2 ps): the ungated registers of the three regions sit on subtrees of their own, 49 to 92 ps before the gated ones. A balance of those subtrees in the tree stage met the limit there, but more than doubled the tree stage's hold buffers and cost 26 ps of setup and an SRAM lead, so it stays unset (top-cts-18 to 20, runs/top-cts.rst). Global route still leaves 5 slew pins up to 350.3 ps. Still open before a route: the gate balance (27 of 124 gates more than 15 ps from the mean at the end of top-cts-27), u_llr's port registers early at global route, and the clock gates and leaf buffers that the placer puts in the 5 um port band west of the SRAM column, so that the subtree crosses the column.
+- det_top routed on the 6 um channels (top-route-10): the route fell to 265 violations after its fourth pass and to 16 from its 33rd, in passes of about a minute after the fourth; the 16 are spacings, end-of-line spacings and shorts on M6 within 0.1 um of the branches' west edge, where the branch's pins fill every second M4 track and its abstract obstructs every layer over the whole outline, and no ECO rule takes them. LVS on the merged GDS found no short and no open. Open at the top after top-signoff-1 (signoff/pending): slew on 21 pins at SS, 28 scan and test ports without a port buffer, hold in shift at the apb_clk to det_clk toggle synchronizers (-314.7 ps) and the apb_rst_n removal (-16.1 ps), det_clk port register skew (115.8 ps at SS) and 33 clock pins over 60 ps at TT, and M2 runs in the channels. Two causes of the route's last violations are open for the next build: the branch's pin spacing (a trial at three tracks reached global route, runs/branch-route.rst) and the abstract's obstruction at the pin edge. Earlier, on the 12 um channels: The clock nets that clock no register take double spacing at default width at global route; with double width too, the first detailed route (top-route-4) left 17,795 violations after two passes, most of them Rect Only markers where the wide clock wires join (runs/top-route.rst). With the rule at default width, global route ends at setup -0.3 ps, TNS -0.3 ps and hold +2.5 ps with 2 hold buffers and no overflow (top-grt-14 on top-cts-17; top-grt-13 with the double width: -1.0, -1.7 and +4.6 ps with 491), and its detailed route (top-route-5, 14 threads, one round of at most 64 passes) fell from 26,235 violations after its first pass to 647 after its fourth, then by about 3% a pass to 317 after its twentieth with passes of up to 15 minutes; it was stopped there, since it could not end within the session, and left no database. After the second pass half of the markers lie in the west region, many of them on the branches' west edge, where each branch has 389 M4 pins 0.096 um apart beside the list stage's cells, and most of the rest in the dense east strip (top-route-diag-5, runs/top-route.rst). On top-grt-14 the port clock check, run with global-route parasitics, passes every SRAM lead and fails the det_clk port registers (worst -105.6 ps at SS, -65.0 ps at FF against 47.2 ps): the ungated registers of the three regions sit on subtrees of their own, 49 to 92 ps before the gated ones. A balance of those subtrees in the tree stage met the limit there, but more than doubled the tree stage's hold buffers and cost 26 ps of setup and an SRAM lead, so it stays unset (top-cts-18 to 20, runs/top-cts.rst). Global route still leaves 5 slew pins up to 350.3 ps. Still open before a route: the gate balance (27 of 124 gates more than 15 ps from the mean at the end of top-cts-27), u_llr's port registers early at global route, and the clock gates and leaf buffers that the placer puts in the 5 um port band west of the SRAM column, so that the subtree crosses the column.
 - The regions are not fenced. The crossing table (specification, Crossings, from top-place-9) finds 65 crossing rows over 373 nets, 41 of them not launched and captured by registers, mostly because the prior converter, the prior transport, u_run and u_smp straddle region boundaries.
 - det_branch passes sign-off (branch-signoff-10; before it branch-signoff-9 on branch-route-6). The last two slew items of branch-signoff-7 were closed by the ECO stage's slew step, which swaps the drivers of pins near their limit one flavor faster (runs/branch-eco.rst): the two AO21x1 drivers of u_chain/u_gain_operand/q[0] and q[1] and the leaf buffer of u_chain/u_e4/q[181]. That leaf spreads over 38 um against the tree stage's 20 um cluster diameter, which was not traced, and the data pins' driver stands about 70 um from its register. The port register skew (41.3 ps at SS) and the res_valid clock slew of branch-signoff-6 are fixed at their cause, the registers on trunk clock nets, in the clock tree stage. The route stage's repair round routes the whole die anew on this block (about 15 minutes a pass at 8 threads), so the branch routes in one round of at most 30 passes at 8 threads.
 - The ECO stage runs a level's own edits first and then swaps threshold voltages by slack (branch-eco-9: the short's supply stack taken off, setup -43.2 to +14.6 ps, hold -3.0 to +3.1 ps, 12 SLVT cells of 75,043); the finish stage takes its result and fills with every flavor of the fill cells. The swap starts with a slew step, in which the drivers of pins near their slew limit go one flavor faster (branch-eco-13). The repair mode (branch-eco-1 to 3) stopped on DRT-1231 and is not used. det_top takes the same swap stage, which has not run there yet.
