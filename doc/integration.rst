@@ -149,7 +149,7 @@ The insertion figures are the least and greatest clock tree paths, rise or fall,
 Resets
 ------
 
-Each reset enters a two-flop synchronizer of its own domain. It asserts at once, forces the domain's ready and valid outputs low from the asserting edge on, and releases on the second edge of its clock after the pin rises. The two resets may come in any order and overlap.
+Each reset enters a two-flop synchronizer of its own domain. It asserts at once, forces the domain's ready and valid outputs low from the asserting edge on, and releases on the second edge of its clock after the pin rises. The two resets may come in any order and overlap, except that after power-up apb_rst_n must have been low for at least its minimum length before det_rst_n first rises.
 
 .. list-table::
    :header-rows: 1

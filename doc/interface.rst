@@ -363,7 +363,7 @@ Resets
 
 det_rst_n and apb_rst_n each feed a two-flop synchronizer whose output asserts at once and releases on the second edge of its clock after the pin rises. The det_clk reset then reaches each region of the block through three registered stages, so every region releases at the fifth det_clk edge after det_rst_n rises. From the asserting edge on, the ready and valid outputs of the domain are forced low, det_rst_n closing the det_clk ones directly, so no port accepts a transfer while the logic behind it is in reset.
 
-det_rst_n must stay low for at least 4 det_clk cycles and apb_rst_n for at least 4 apb_clk cycles, with both clocks running. The two resets may be asserted and released in any order and overlap in any way.
+det_rst_n must stay low for at least 4 det_clk cycles and apb_rst_n for at least 4 apb_clk cycles, with both clocks running. The two resets may be asserted and released in any order and overlap in any way. After power-up, apb_rst_n must have been low for at least its minimum length before det_rst_n first rises.
 
 .. list-table::
    :header-rows: 1
