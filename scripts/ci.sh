@@ -77,6 +77,11 @@ lane_branch_function() {
   step copy_xfer bash scripts/checks/copy_xfer.sh --out build/ci/copy_xfer
   step copy_xfer_bad bash scripts/checks/copy_xfer_bad.sh
   step scan_shift_small bash scripts/checks/scan_shift.sh --sim icarus --out build/ci/scan_shift_small det_branch tests/cases/scan_shift_branch.v
+  step scan_shift_gate_bad bash scripts/checks/scan_shift_gate_bad.sh
+  # The proof behind the test-mode reset exceptions of det_top's shift and
+  # capture SDCs, and its refusal of a synchronizer without the bypass.
+  step reset_bypass bash scripts/checks/reset_bypass_proof.sh --out build/ci/reset_bypass
+  step reset_bypass_bad bash scripts/checks/reset_bypass_proof_bad.sh
 }
 
 lane_branch_flow() {
@@ -89,7 +94,7 @@ lane_top_flow() {
   step top_synth make THREADS=1 top-synth
 }
 
-steps="kit model top_function branch_function four_state_rtl four_state_bad copy_xfer copy_xfer_bad scan_shift_small branch_place branch_early branch_targets top_synth withdrawn_macro top_early"
+steps="kit model top_function branch_function four_state_rtl four_state_bad copy_xfer copy_xfer_bad scan_shift_small scan_shift_gate_bad reset_bypass reset_bypass_bad branch_place branch_early branch_targets top_synth withdrawn_macro top_early"
 for name in $steps; do
   rm -f "$out/$name.status"
 done

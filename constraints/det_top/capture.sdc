@@ -25,4 +25,13 @@ set apb_outside [at_mean_arrival apb_clk]
 port_budget $apb_outside 4000 [concat [get_ports {apb_rst_n apb_p*}] $apb_scan_ports]
 port_budget $det_outside 4000 [concat [get_ports {smp_* bw_* prior_* llr_* det_rst_n test_mode scan_en}] $det_scan_ports]
 
+# RESET SYNCHRONIZERS
+# test_mode bypasses both reset synchronizers (det_reset_sync drives its
+# reset output from the pin itself), so in test mode their two flops feed
+# nothing that is used, and removal from the pin to them is not checked;
+# recovery stays timed. The bypass is proved by scripts/checks/
+# reset_bypass_proof.sh.
+set_false_path -hold -from [get_ports {det_rst_n apb_rst_n}] \
+    -to [get_pins {u_det_reset/stage*_n*/RESETN u_apb_reset/stage*_n*/RESETN}]
+
 source [file join [file dirname [info script]] crossings.tcl]
