@@ -15,6 +15,13 @@ TOKEN = re.compile(r"""
 
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+# A gate passes the chain where the shift mode holds each of its other
+# inputs at the value that does not decide the output: 1 for AND and NAND,
+# 0 for OR and NOR. NAND and NOR invert.
+GATE = re.compile(r"^(N?AND|N?OR)\d")
+TIE = {"TIEHI": ("H", 1), "TIELO": ("L", 0)}
+# Shift mode (the level's shift SDC): scan_en and test_mode at 1.
+SHIFT_PORTS = {"scan_en": 1, "test_mode": 1}
 
 
 class Module:
@@ -165,6 +172,62 @@ class Tracer:
         self.loads = {}
         self.drivers = {}
         self.sub_chains = {}
+        self.constants = {}
+
+    def held(self, module, port_values):
+        """Nets that the shift mode holds, with their values, given the
+        values at the module's inputs. Values pass buffers, inverters,
+        assigns and tie cells."""
+        key = (module.name, tuple(sorted(port_values.items())))
+        if key in self.constants:
+            return self.constants[key]
+        loads, drivers = self.index(module)
+        values = {}
+        pending = list(port_values.items())
+        for name, (cell, pins) in module.instances.items():
+            for prefix, (pin, value) in TIE.items():
+                if cell.startswith(prefix) and len(pins.get(pin, [])) == 1:
+                    pending.append((pins[pin][0], value))
+        while pending:
+            net, value = pending.pop()
+            if net in values:
+                if values[net] != value:
+                    raise ValueError(f"{module.name}: net {net} held at both 0 and 1 in shift")
+                continue
+            values[net] = value
+            for name, pin in loads.get(net, []):
+                if name == "assign":
+                    pending.append((pin, value))
+                    continue
+                cell, _ = module.instances[name]
+                if self.modules.get(cell) is not None or pin != "A":
+                    continue
+                output = drivers.get((name, "Y"))
+                if output is None:
+                    continue
+                if BUFFER.match(cell):
+                    pending.append((output, value))
+                elif INVERTER.match(cell):
+                    pending.append((output, 1 - value))
+        self.constants[key] = values
+        return values
+
+    def child_ports(self, module, instance, held):
+        """Values that the shift mode holds at a child module's inputs."""
+        cell, pins = module.instances[instance]
+        child = self.modules[cell]
+        values = {}
+        for pin, bits in pins.items():
+            if child.direction.get(pin) != "input":
+                continue
+            for pin_bit, net in zip(child.bits(pin), bits):
+                if net.startswith("const:"):
+                    literal = net.split("'")[-1][1:] if "'" in net else net[6:]
+                    if literal in ("0", "1"):
+                        values[pin_bit] = int(literal)
+                elif net in held:
+                    values[pin_bit] = held[net]
+        return values
 
     def index(self, module):
         if module.name in self.loads:
@@ -191,8 +254,9 @@ class Tracer:
         self.drivers[module.name] = drivers
         return loads, drivers
 
-    def next_stage(self, module, net):
-        """Chain elements reached from a net through buffers, inverters and assigns."""
+    def next_stage(self, module, net, held):
+        """Chain elements reached from a net through buffers, inverters,
+        assigns and gates that the shift mode opens."""
         loads, drivers = self.index(module)
         found = []
         visited = set()
@@ -220,16 +284,24 @@ class Tracer:
                     pending.append((drivers.get((name, "Y")), inversions))
                 elif pin == "A" and INVERTER.match(cell):
                     pending.append((drivers.get((name, "Y")), inversions + 1))
+                elif GATE.match(cell) and pin != "Y":
+                    kind = GATE.match(cell).group(1)
+                    opens = 1 if kind.endswith("AND") else 0
+                    _, gate_pins = module.instances[name]
+                    others = [bits for other, bits in gate_pins.items() if other not in (pin, "Y")]
+                    if others and all(len(bits) == 1 and held.get(bits[0]) == opens for bits in others):
+                        pending.append((drivers.get((name, "Y")), inversions + kind.startswith("N")))
         return found
 
-    def trace(self, module, start):
+    def trace(self, module, start, port_values):
         """Follow one chain from an input net. Returns a dict, or raises on a break."""
+        held = self.held(module, port_values)
         flops = []
         inversions = 0
         path = []
         net = start
         for _ in range(1000000):
-            found = self.next_stage(module, net)
+            found = self.next_stage(module, net, held)
             if not found:
                 raise ValueError(f"{module.name}: chain breaks after {len(flops)} flops at net {net}")
             if len(found) > 1:
@@ -255,7 +327,7 @@ class Tracer:
                 continue
             instance, pin = target
             cell, _ = module.instances[instance]
-            inner = self.sub_chain(cell, pin)
+            inner = self.sub_chain(cell, pin, self.child_ports(module, instance, held))
             flops += [f"{instance}/{name}" for name in inner["flops"]]
             inversions += inner["inversions"]
             path.append(f"{instance} {pin} to {inner['out']}")
@@ -265,10 +337,10 @@ class Tracer:
                 raise ValueError(f"{module.name}: {instance} pin {inner['out']} is open")
         raise ValueError(f"{module.name}: chain from {start} does not end")
 
-    def sub_chain(self, cell, pin):
-        key = (cell, pin)
+    def sub_chain(self, cell, pin, port_values):
+        key = (cell, pin, tuple(sorted(port_values.items())))
         if key not in self.sub_chains:
-            self.sub_chains[key] = self.trace(self.modules[cell], pin)
+            self.sub_chains[key] = self.trace(self.modules[cell], pin, port_values)
         return self.sub_chains[key]
 
 
@@ -306,6 +378,7 @@ def main():
         sys.exit(f"FAIL {args.level} has no scan_in or scan_out bus")
     count = len(top.bits("scan_in"))
     tracer = Tracer(modules)
+    shift_ports = {port: value for port, value in SHIFT_PORTS.items() if top.direction.get(port) == "input"}
 
     expected = chain_report(args.report) if args.report else {}
     table = open(args.chains, "w")
@@ -315,7 +388,7 @@ def main():
         note = ""
         differs = 0
         try:
-            result = tracer.trace(top, f"scan_in[{chain}]")
+            result = tracer.trace(top, f"scan_in[{chain}]", shift_ports)
             if result["out"] != f"scan_out[{chain}]":
                 raise ValueError(f"chain ends at {result['out']}")
             length = len(result["flops"])

@@ -33,6 +33,8 @@ module det_branch (det_clk, rst_n, elem_valid, elem_first, elem_addr, elem_data,
  wire e_out;
  wire f_qn;
  wire f_alias;
+ wire scan_en_buffered;
+ wire f_gated;
  wire data;
 
  // CHAIN 0, TWO FLOPS AND AN INVERTER
@@ -52,10 +54,12 @@ module det_branch (det_clk, rst_n, elem_valid, elem_first, elem_addr, elem_data,
  // CHAIN 2, NO FLOP
  BUFx2_ASAP7_75t_L scan_out_driver_2 (.A(scan_in[2]), .Y(scan_out[2]));
 
- // CHAIN 3, ONE FLOP AND AN ASSIGN
+ // CHAIN 3, ONE FLOP, AN ASSIGN AND AN OUTPUT GATE THAT SCAN_EN OPENS
  SDFHx1_ASAP7_75t_L f_q (.CLK(det_clk), .D(elem_first), .QN(f_qn), .SE(scan_en), .SI(scan_in[3]));
  assign f_alias = f_qn;
- INVx2_ASAP7_75t_L scan_out_driver_3 (.A(f_alias), .Y(scan_out[3]));
+ BUFx2_ASAP7_75t_L u_enable_buffer (.A(scan_en), .Y(scan_en_buffered));
+ AND2x2_ASAP7_75t_L scan_out_gate_3 (.A(f_alias), .B(scan_en_buffered), .Y(f_gated));
+ INVx2_ASAP7_75t_L scan_out_driver_3 (.A(f_gated), .Y(scan_out[3]));
 
  AND2x2_ASAP7_75t_L u_data (.A(a_qn), .B(f_qn), .Y(data));
  TIELOx1_ASAP7_75t_L u_tie (.L(res_valid));
