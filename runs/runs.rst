@@ -1053,6 +1053,50 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      -
      -
      - :doc:`top-cts`
+   * - top-place-19
+     - det_top
+     - synthesis of a13978a, floorplan to detailed placement by make with branch-route-10's views, 29 port buffers at the end
+     - +3.2
+     - 0
+     - 
+     - 
+     - 
+     - 83,835 (before the 29)
+     - 11,934.0
+     - :doc:`top-route`
+   * - top-cts-28
+     - det_top
+     - clock tree of top-place-19, scan outputs timed in func (stopped after the stage)
+     - -4,019.0
+     - -71,739.3
+     - +10.0
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top-route`
+   * - top-cts-29
+     - det_top
+     - clock tree of top-place-19
+     - -39.3
+     - -53.4
+     - +10.0 (8,370 + 22 hold cells)
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top-route`
+   * - top-grt-22
+     - det_top
+     - global route of top-cts-29 with repair, M7 kept off the branches' west edges
+     - +0.1
+     - 0
+     - +5.0
+     - 0
+     - 
+     - 95,377 (with taps)
+     - 
+     - :doc:`top-route`
 
 Placement runs leave the hold, overflow and DRC columns empty except where the placed report gave a figure. The det_top placement runs time the branches through an estimated view written from the placed branch database, so every top figure there is an estimate. The figures of top-route-2 are those of its sign-off run, with the routed clock trees and extracted parasitics; the branches are timed there by their routed views.
 
@@ -1075,3 +1119,4 @@ Other runs
 - top-place-11 and top-cts-21: the 6 um channels in a trial folder, repeated as top-place-12 and top-cts-22 (:doc:`top-route`).
 - top-route-diag-8: the first three passes of the detailed router on top-grt-20, 22,949, 2,928 and 1,847 violations against top-route-5's 26,235, 3,791 and 2,813 (:doc:`top-route`).
 - top-bench-1 and 2, copy-xfer-1 and 2, top-function-1: the reset mend's tests on the RTL before and after it, and the function checks of sign-off on the mend (:doc:`top-reset`).
+- top-sdc-1, scan-shift-top-3, post-layout-2 and top-rtl-2: on top-route-10 with top-eco-1, the shift and capture SDCs with the crossings and the reset bypass (slack, constrained, exceptions, sdc and crossings pass), the scan trace through the output gates (21 of 21 chains), the own post-layout checks (9 of 9 against the pending list) and the rtl check alone (the tool row's 676 differences again) (:doc:`top-route`).

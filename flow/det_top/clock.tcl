@@ -24,3 +24,21 @@ set clock_plan(chains) {det_clk {16 17 18 19} apb_clk {20}}
 # and 256 flops give 4,542, 2,738 and 1,580 changes for 52,405, 62,067 and
 # 73,483 um of scan links; 16 keeps most of the snake's wire.
 set clock_plan(chain_order) {gate 16}
+
+# SCAN OUTPUTS AFTER THE TREE
+# From the tree stage on, load_constraints lifts scan_en's case analysis, so
+# that shift hold at the scan inputs is repaired with the functional paths.
+# The scan outputs, which scan_en gates to 0 in func, are then timed against
+# func's 4 ns output budget in a 943 ps period: the tree stage of top-cts-28
+# read -4,019.0 ps at 21 of them, and its setup repair resized cells on
+# their paths. Sign-off times them in shift alone. In the functional SDC,
+# while scan_en is still held at 0, no path may reach a scan output, which
+# shows each to be a constant there; the flow then leaves them untimed. The
+# stitch stage reads this file for the chain plan alone, with no SDC.
+if {[file tail $::env(SDC)] eq "func.sdc" && [llength [all_clocks]] > 0} {
+    set scan_outputs [get_ports scan_out*]
+    if {[llength [find_timing_paths -to $scan_outputs -path_delay min_max -group_path_count 1]] > 0} {
+        fail "a timing path reaches a scan output with scan_en at 0"
+    }
+    set_false_path -to $scan_outputs
+}

@@ -170,3 +170,47 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts "clock nets of double spacing: $ndr_nets"
+
+# M7 BESIDE THE BRANCHES' WEST EDGES
+# The wires into the branch pins run north and south on M7 along the west
+# edge and drop to M6 there. top-route-10 ended with 16 violations, all at
+# VIA67 cuts on the M7 tracks at x 69.008, 69.072 and 69.2 um against the
+# west edge at 69.066 um: the via's M6 enclosure, 0.027 um from its centre
+# each way, came 0.031 um from the abstract's M6 obstruction, which as a
+# wide shape needs 0.072 um (the M6 spacing table), or into it. Each branch
+# therefore gets an M7 obstruction over the tracks from the first within
+# 0.099 um west of its edge to the last within 0.3 um east of it, over the
+# branch's height; the tracks further west keep their vias 0.072 um clear of
+# the edge. The obstruction counts as a wire of minimum width for spacing,
+# so the next track on either side stays usable.
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_grid [[ord::get_db_block] findTrackGrid $m7]
+if {$m7 eq "NULL" || $m7_grid eq "NULL"} {
+    fail "M7 obstructions: no M7 layer or track grid"
+}
+set m7_half [expr {[$m7 getWidth] / 2}]
+set edge_keepouts 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match det_branch* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set west [$box xMin]
+    set tracks {}
+    foreach x [$m7_grid getGridX] {
+        if {$x >= $west - round(0.099 * $dbu) && $x <= $west + round(0.3 * $dbu)} {
+            lappend tracks $x
+        }
+    }
+    if {[llength $tracks] == 0} {
+        fail "M7 obstructions: no M7 track at the west edge of [$inst getName]"
+    }
+    set keepout [odb::dbObstruction_create [ord::get_db_block] $m7 \
+        [expr {[lindex $tracks 0] - $m7_half}] [$box yMin] [expr {[lindex $tracks end] + $m7_half}] [$box yMax]]
+    $keepout setEffectiveWidth [$m7 getWidth]
+    incr edge_keepouts
+}
+if {$edge_keepouts != 4} {
+    fail "M7 obstructions: found $edge_keepouts branches, expected 4"
+}
+puts "global route: M7 kept off the west edges of $edge_keepouts branches"

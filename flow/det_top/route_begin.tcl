@@ -12,9 +12,11 @@ set design(route_repair_iterations) 4
 set design(route_repair_rounds) 0
 set design(route_repair_reach) 1.0
 # The router's result depends on its thread count (branch-route-6 and 7), so
-# the top pins it too. Eight threads leave room beside the top's route for
-# a branch route in 47 GB (top-route-diag-8 took 22 to 24 GB at 6 threads).
-set design(route_threads) 8
+# the top pins it too. At 8 threads top-route-10 took 4 h 24 min and 26.2 GB
+# beside a branch route; with the branch routed, the top routes alone at 12
+# (top-route-5 took 38.6, 58.0 and 37.5 minutes for its first three passes
+# at 14 threads against 47.7, 67.7 and 36.2 at 8 in top-route-10).
+set design(route_threads) 12
 # top-route-5 fell by about 3% a pass from its fifth pass on, in passes of
 # up to 15 minutes that a few windows set, and wrote no report before its
 # end; the router's report after each pass shows where such a tail lies.
