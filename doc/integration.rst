@@ -167,7 +167,7 @@ Each reset enters a two-flop synchronizer of its own domain. It asserts at once,
      - 4 apb_clk cycles with both clocks running
      - apb_pready high after the second edge
 
-In func the constraints bound each reset from its pin to one period of its own clock (943 ps and 10,000 ps), ignoring clock latency, and do not check its hold. In shift and capture test_mode bypasses the synchronizers, and both resets are timed like any other input. After a det_clk reset the block stays stopped until software has written ENABLE to 0, as the interface notes describe.
+In func the constraints bound each reset from its pin to one period of its own clock (943 ps and 10,000 ps), ignoring clock latency, and do not check its hold. In shift and capture test_mode bypasses the synchronizers, and both resets are timed like any other input, except that removal from each pin to its synchronizer's two flops is not checked, since the bypass leaves their output unused there. After a det_clk reset the block stays stopped until software has written ENABLE to 0, as the interface notes describe.
 
 Port budgets and constraints
 ----------------------------
@@ -210,7 +210,7 @@ Budgets count from the mean register arrival of the port's clock. Each resolved 
      - 4,000, cut
      - 4,000
 
-Every path between det_clk and apb_clk is bounded to 943 ps in both directions, ignoring clock latency, with its hold unchecked, in func and capture. Nothing crosses in shift. test_mode and scan_en are held by case analysis in each mode, so their own timing binds nothing.
+Every path between det_clk and apb_clk is bounded to 943 ps in both directions, ignoring clock latency, with its hold unchecked, in every mode. In shift no such path reaches a scan input, since each chain runs on one clock, so none is captured there. test_mode and scan_en are held by case analysis in each mode, so their own timing binds nothing.
 
 The SDC sources under sdc/source read a proc of the sign-off tool for the mean arrival. The resolved files sdc/det_top_func.sdc, _shift and _capture need nothing else, because sta wrote them from the routed netlist at SS with every reference resolved. They are the ones to use at the chip.
 
@@ -235,7 +235,7 @@ The block takes VDD and VSS from flip-chip bumps. Each rail's bumps stand on its
      - 8, from 25 to 375
      - 64
 
-The workload power of one det_top with its four branches is 200.1 mW at TT (top-route-3, an estimate on the typical SRAM view). At 0.70 V that is 286 mA on each rail, about 5.1 mA for each VDD bump and 4.5 mA for each VSS bump on average.
+The workload power of one det_top with its four branches is 200.2 mW at TT (top-signoff-1 on top-route-10, an estimate on the typical SRAM view). At 0.70 V that is 286 mA on each rail, about 5.1 mA for each VDD bump and 4.5 mA for each VSS bump on average.
 
 The static IR drop limit of 3% per rail is shared between the levels, because the top's drop reaches every branch at its pins.
 
@@ -249,11 +249,11 @@ The static IR drop limit of 3% per rail is shared between the levels, because th
    * - det_top, bumps to the branch pins and its own cells
      - 2.5%
      - 17.5 mV
-     - VDD 3.55%, VSS 3.74% (top-route-3)
+     - VDD 1.50%, VSS 1.28% (top-ir-2 on top-route-10)
    * - det_branch, from its M6 straps
      - 0.5%
      - 3.5 mV
-     - VDD 0.372%, VSS 0.359% (branch-route-2)
+     - VDD 0.337%, VSS 0.286% (branch-signoff-10 on branch-route-10)
 
 Test
 ----
@@ -280,12 +280,12 @@ The block has 21 scan chains. In shift both clocks run at 10 ns (100 MHz), test_
      - 166
      - register block
 
-A shift through every chain passed on the routed netlists of top-route-3 and branch-route-2 with the cell models. scan_out is 0 whenever scan_en is 0.
+A shift through every chain passed on the routed netlists of top-route-10 and branch-route-10 with the cell models (scan-shift-top-3). scan_out is 0 whenever scan_en is 0.
 
 What is not signed off
 ----------------------
 
-Neither level is signed off. det_branch ends SIGNOFF OPEN on branch-route-2 and det_top ends SIGNOFF OPEN on top-route-3, with every miss on the pending list. The misses that matter at the chip:
+det_branch is signed off: branch-signoff-10 on branch-route-10 ends SIGNOFF PASS. det_top is not: its last whole run, top-signoff-1 on top-route-10, ends SIGNOFF FAIL, and a later run of slack, constrained, exceptions, sdc and crossings on the same layout with the present test-mode constraints passes all five (top-sdc-1). The misses that matter at the chip, the first seven on the pending list and the last two found by the hand-off script's run on earlier layouts:
 
 .. list-table::
    :header-rows: 1
@@ -293,41 +293,32 @@ Neither level is signed off. det_branch ends SIGNOFF OPEN on branch-route-2 and 
    * - Item
      - Figure
      - Run
-   * - det_top setup, func
-     - -212.1 ps at SS on 166 endpoints, met at TT
-     - top-route-3
-   * - det_top hold
-     - -245.1 ps at SS and -185.4 ps at FF in func, -285.5 ps in shift
-     - top-route-3
    * - det_clk port register skew
-     - 205.5 ps at SS, against 47.2 ps
-     - top-route-3
+     - 115.8 ps at SS, 72.5 ps at FF, against 47.2 ps; worst u_llr/out_valid early
+     - top-signoff-1
+   * - Clock pin slew at TT
+     - 98.3 ps on 33 of 12,727 clock pins, against 60 ps
+     - top-signoff-1
    * - Slew
-     - 196 pins over 0.32 ns at SS, worst 1.074 ns
-     - top-route-3
-   * - IR drop, det_top
-     - VDD 3.55%, VSS 3.74%, against 2.5%
-     - top-route-3
+     - 21 pins over 0.32 ns at SS, worst 0.370 ns
+     - top-signoff-1
+   * - Port buffers
+     - scan_in 0 to 7 and the 20 gated scan outputs meet logic without a buffer
+     - top-signoff-1
    * - Layout, det_top
-     - 15 router violations in the sign-off reading, 20 n-wells without a tap, 331 cells farther than 30 um from a tap
-     - top-route-3
-   * - Gate-level simulation, det_top
-     - the backpressure test fails on the final netlist, and the RTL random compare finds 676 differences
-     - top-route-3
-   * - Size, det_top
-     - 79,163 own cells, buffers and ties aside, against 72,000, and a die of 153,460 um2 against 142,000 um2
-     - top-route-3
-   * - Clock pin slew, det_branch
-     - 112.25 ps at TT on 14 of 5,734 pins, against 60 ps
-     - branch-route-2
-   * - Unbuffered inputs, det_branch
-     - elem_first, elem_valid, rst_n and store_we meet logic without a buffer
-     - branch-route-2
+     - 16 router violations on M6 at the branches' west edge; LVS on the merged GDS finds no short and no open
+     - top-signoff-1
+   * - RTL compare, det_top
+     - the random compare finds 676 differences in cycle 0, at the unreset stage-2 bus copies, which the compare's reading of the RTL merges into one register; the proof covers the outputs and 12,432 of 12,835 next states
+     - top-signoff-1, top-rtl-2
+   * - Flat timing, det_top with the branch netlists
+     - func setup -7.0 ps at SS and hold -4.4 ps at SS on 1 endpoint each
+     - flat-timing-top-2
    * - SRAM layout
      - fakeram_256x64 is an empty cell in both GDS files, because the kit has no layout for it
      - handoff-1
    * - Branch timing views
-     - clock-to-output arcs 2.6 to 10.9 ps earlier than the routed branch at the same corner
+     - clock-to-output arcs 2.6 to 10.9 ps earlier than the routed branch at the same corner (not measured again since)
      - handoff-1
 
 The SRAM layout must be merged from the memory's own delivery before the chip's stream is checked. The early branch outputs matter only where det_top is timed from the branch views, as in the top's own sign-off. At the chip det_top is timed from its own views, and those were written with the branches timed by their views, so the same error is inside them.
