@@ -235,7 +235,7 @@ The block takes VDD and VSS from flip-chip bumps. Each rail's bumps stand on its
      - 8, from 25 to 375
      - 64
 
-The workload power of one det_top with its four branches is 200.2 mW at TT (top-signoff-1 on top-route-10, an estimate on the typical SRAM view). At 0.70 V that is 286 mA on each rail, about 5.1 mA for each VDD bump and 4.5 mA for each VSS bump on average.
+The workload power of one det_top with its four branches is 200.3 mW at TT (top-signoff-2 on top-route-11, an estimate on the typical SRAM view). At 0.70 V that is 286 mA on each rail, about 5.1 mA for each VDD bump and 4.5 mA for each VSS bump on average.
 
 The static IR drop limit of 3% per rail is shared between the levels, because the top's drop reaches every branch at its pins.
 
@@ -249,7 +249,7 @@ The static IR drop limit of 3% per rail is shared between the levels, because th
    * - det_top, bumps to the branch pins and its own cells
      - 2.5%
      - 17.5 mV
-     - VDD 1.50%, VSS 1.28% (top-ir-2 on top-route-10)
+     - VDD 1.50%, VSS 1.28% (top-signoff-2 on top-route-11)
    * - det_branch, from its M6 straps
      - 0.5%
      - 3.5 mV
@@ -280,12 +280,12 @@ The block has 21 scan chains. In shift both clocks run at 10 ns (100 MHz), test_
      - 166
      - register block
 
-A shift through every chain passed on the routed netlists of top-route-10 and branch-route-10 with the cell models (scan-shift-top-3). scan_out is 0 whenever scan_en is 0.
+A shift through every chain passed on the routed netlists of top-route-11 and branch-route-10 with the cell models (post-layout-3). scan_out is 0 whenever scan_en is 0.
 
 What is not signed off
 ----------------------
 
-det_branch is signed off: branch-signoff-10 on branch-route-10 ends SIGNOFF PASS. det_top is not: its last whole run, top-signoff-1 on top-route-10, ends SIGNOFF FAIL, and a later run of slack, constrained, exceptions, sdc and crossings on the same layout with the present test-mode constraints passes all five (top-sdc-1). The misses that matter at the chip, the first seven on the pending list and the last two found by the hand-off script's run on earlier layouts:
+det_branch is signed off: branch-signoff-10 on branch-route-10 ends SIGNOFF PASS. det_top is not: its last whole run, top-signoff-2 on top-route-11 (built by make), ends SIGNOFF FAIL with 24 checks passing; slack passes in every mode and corner, and flat timing with the branches' netlists meets setup and hold (flat-timing-top-3). The misses that matter at the chip, the first five on the pending list and the last two found by the hand-off script's run on earlier layouts:
 
 .. list-table::
    :header-rows: 1
@@ -294,26 +294,20 @@ det_branch is signed off: branch-signoff-10 on branch-route-10 ends SIGNOFF PASS
      - Figure
      - Run
    * - det_clk port register skew
-     - 115.8 ps at SS, 72.5 ps at FF, against 47.2 ps; worst u_llr/out_valid early
-     - top-signoff-1
+     - 119.1 ps at SS, 72.3 ps at FF, against 47.2 ps; worst u_llr/llr_sos early
+     - top-signoff-2
    * - Clock pin slew at TT
-     - 98.3 ps on 33 of 12,727 clock pins, against 60 ps
-     - top-signoff-1
+     - 84.8 ps on 31 of 12,727 clock pins, against 60 ps
+     - top-signoff-2
    * - Slew
-     - 21 pins over 0.32 ns at SS, worst 0.370 ns
-     - top-signoff-1
-   * - Port buffers
-     - scan_in 0 to 7 and the 20 gated scan outputs meet logic without a buffer
-     - top-signoff-1
+     - 35 pins over 0.32 ns at SS, worst 0.375 ns
+     - top-signoff-2
    * - Layout, det_top
-     - 16 router violations on M6 at the branches' west edge; LVS on the merged GDS finds no short and no open
-     - top-signoff-1
+     - 10 router shorts on M6 inside the branch outlines at their west edges, one of them a short to VDD in LVS on the merged GDS
+     - top-signoff-2
    * - RTL compare, det_top
      - the random compare finds 676 differences in cycle 0, at the unreset stage-2 bus copies, which the compare's reading of the RTL merges into one register; the proof covers the outputs and 12,432 of 12,835 next states
-     - top-signoff-1, top-rtl-2
-   * - Flat timing, det_top with the branch netlists
-     - func setup -7.0 ps at SS and hold -4.4 ps at SS on 1 endpoint each
-     - flat-timing-top-2
+     - top-signoff-1, top-rtl-2, top-signoff-2
    * - SRAM layout
      - fakeram_256x64 is an empty cell in both GDS files, because the kit has no layout for it
      - handoff-1

@@ -1097,6 +1097,50 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      - 95,377 (with taps)
      - 
      - :doc:`top-route`
+   * - top-route-11
+     - det_top
+     - detailed route of top-grt-22 by make, one round of 64 passes at 12 threads
+     - 
+     - 
+     - 
+     - 
+     - 10
+     - 
+     - 
+     - :doc:`top-route`
+   * - top-eco-2
+     - det_top
+     - threshold-voltage swap on top-route-11, finish, GDS, by make
+     - +10.7
+     - 0
+     - +5.0
+     - 
+     - 10
+     - 95,368
+     - 
+     - :doc:`top-route`
+   * - top-signoff-2
+     - det_top
+     - whole sign-off of top-eco-2
+     - +10.7
+     - 0
+     - +5.0
+     - 
+     - 10
+     - 95,377
+     - 13,161.8
+     - :doc:`top-route`
+   * - top-cts-30
+     - det_top
+     - clock tree of top-place-19 with a port register balance in the end hook (trial folder; stopped by a segmentation fault in the hook)
+     - -39.3
+     - -53.4
+     - +7.3 (before the hook)
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top-route`
 
 Placement runs leave the hold, overflow and DRC columns empty except where the placed report gave a figure. The det_top placement runs time the branches through an estimated view written from the placed branch database, so every top figure there is an estimate. The figures of top-route-2 are those of its sign-off run, with the routed clock trees and extracted parasitics; the branches are timed there by their routed views.
 
@@ -1120,3 +1164,4 @@ Other runs
 - top-route-diag-8: the first three passes of the detailed router on top-grt-20, 22,949, 2,928 and 1,847 violations against top-route-5's 26,235, 3,791 and 2,813 (:doc:`top-route`).
 - top-bench-1 and 2, copy-xfer-1 and 2, top-function-1: the reset mend's tests on the RTL before and after it, and the function checks of sign-off on the mend (:doc:`top-reset`).
 - top-sdc-1, scan-shift-top-3, post-layout-2 and top-rtl-2: on top-route-10 with top-eco-1, the shift and capture SDCs with the crossings and the reset bypass (slack, constrained, exceptions, sdc and crossings pass), the scan trace through the output gates (21 of 21 chains), the own post-layout checks (9 of 9 against the pending list) and the rtl check alone (the tool row's 676 differences again) (:doc:`top-route`).
+- flat-timing-top-3, port-clock-top-3 and the rest of post-layout-3: the own post-layout checks on top-route-11 with top-eco-2, 9 of 9 against the pending list; flat timing meets setup and hold in every mode (:doc:`top-route`).
