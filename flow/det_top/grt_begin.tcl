@@ -57,9 +57,13 @@ if {[info exists design(pin_wall)]} {
 # clkarm_north0). A probe with the M6 obstruction dropped gave M7 its full
 # capacity over the branches. For global route the branches therefore take
 # a copy of the abstract without the M6 obstruction, with M6 over each
-# branch kept from the top by a full adjustment, and the save hook
-# (grt_end.tcl) gives them the abstract back, which the detailed router,
-# whose obstructions are exact, works with.
+# branch kept from the top by a full adjustment and by an obstruction of the
+# top's own, and the save hook (grt_end.tcl) gives them the abstract back,
+# which the detailed router, whose obstructions are exact, works with. The
+# adjustment alone leaves M6 capacity inside the outline: on top-place-20
+# two nets had M6 guides in the first gcell column wholly inside a west edge
+# with no overflow (top-grt-probe-11), and none with the obstruction
+# (top-grt-probe-12). The top's obstruction does not take M7 with it.
 proc branch_route_master {} {
     global design build_dir
     set lef [lindex $design(block_lefs) 0]
@@ -127,6 +131,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         set box [$inst getBBox]
         set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
             [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] -layer M6 -adjustment 1.0
+        odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer M6] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
         incr swapped
     }
 }
@@ -172,17 +178,18 @@ foreach net [[ord::get_db_block] getNets] {
 puts "clock nets of double spacing: $ndr_nets"
 
 # M7 BESIDE THE BRANCHES' WEST EDGES
-# The wires into the branch pins run north and south on M7 along the west
-# edge and drop to M6 there. top-route-10 ended with 16 violations, all at
-# VIA67 cuts on the M7 tracks at x 69.008, 69.072 and 69.2 um against the
-# west edge at 69.066 um: the via's M6 enclosure, 0.027 um from its centre
-# each way, came 0.031 um from the abstract's M6 obstruction, which as a
-# wide shape needs 0.072 um (the M6 spacing table), or into it. Each branch
-# therefore gets an M7 obstruction over the tracks from the first within
-# 0.099 um west of its edge to the last within 0.3 um east of it, over the
-# branch's height; the tracks further west keep their vias 0.072 um clear of
-# the edge. The obstruction counts as a wire of minimum width for spacing,
-# so the next track on either side stays usable.
+# M6 is obstructed over each branch's whole outline, so a wire can drop from
+# M7 to M6 only west of the edge, with the VIA67's M6 enclosure (0.027 um
+# from the cut's centre) at least 0.072 um from the edge (the M6 spacing
+# table for the wide obstruction). Each branch gets an M7 obstruction over
+# the tracks from the first within 0.099 um west of its edge to the last
+# within 0.6 um east of it, over the branch's height. Reaching further than
+# a gcell (0.57 um) east, it leaves the gcell column that holds the edge no
+# M7 track inside the outline, so global route cannot plan a drop there that
+# the detailed router could only make inside, as an M6 short whose shape
+# merged with a branch strap also breaks the kit's rule that M6 may not bend.
+# The obstruction counts as a wire of minimum width for spacing, so the next
+# track on either side stays usable.
 set m7 [[ord::get_db_tech] findLayer M7]
 set m7_grid [[ord::get_db_block] findTrackGrid $m7]
 if {$m7 eq "NULL" || $m7_grid eq "NULL"} {
@@ -198,7 +205,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set west [$box xMin]
     set tracks {}
     foreach x [$m7_grid getGridX] {
-        if {$x >= $west - round(0.099 * $dbu) && $x <= $west + round(0.3 * $dbu)} {
+        if {$x >= $west - round(0.099 * $dbu) && $x <= $west + round(0.6 * $dbu)} {
             lappend tracks $x
         }
     }
