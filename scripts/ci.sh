@@ -82,6 +82,9 @@ lane_branch_function() {
   # capture SDCs, and its refusal of a synchronizer without the bypass.
   step reset_bypass bash scripts/checks/reset_bypass_proof.sh --out build/ci/reset_bypass
   step reset_bypass_bad bash scripts/checks/reset_bypass_proof_bad.sh
+  # Line-end gaps on M2 to M7, refusing a small GDS with one gap under
+  # each limit and passing the same pairs at the limits.
+  step short_edge_gaps_bad bash scripts/checks/short_edge_gaps_bad.sh
 }
 
 lane_branch_flow() {
@@ -94,7 +97,7 @@ lane_top_flow() {
   step top_synth make THREADS=1 top-synth
 }
 
-steps="kit model top_function branch_function four_state_rtl four_state_bad copy_xfer copy_xfer_bad scan_shift_small scan_shift_gate_bad reset_bypass reset_bypass_bad branch_place branch_early branch_targets top_synth withdrawn_macro top_early"
+steps="kit model top_function branch_function four_state_rtl four_state_bad copy_xfer copy_xfer_bad scan_shift_small scan_shift_gate_bad reset_bypass reset_bypass_bad short_edge_gaps_bad branch_place branch_early branch_targets top_synth withdrawn_macro top_early"
 for name in $steps; do
   rm -f "$out/$name.status"
 done

@@ -37,6 +37,10 @@ def checks(build):
             "netlist", f"{top}/det_top.v", f"{branch}/det_branch.v"]),
         ("memory_map", "det_top", ["python3", "scripts/checks/memory_map.py", "--top", f"{top}/det_top.v",
             "--branch", f"{branch}/det_branch.v", "--kit", f"{build}/kit/kit.tcl"]),
+        ("short_edge_gaps", "det_branch", ["python3", "scripts/checks/short_edge_gaps.py", "det_branch",
+            f"{branch}/det_branch.gds", "--out", f"{build}/checks/short_edge_gaps_det_branch"]),
+        ("short_edge_gaps", "det_top", ["python3", "scripts/checks/short_edge_gaps.py", "det_top",
+            f"{top}/det_top.gds", "--out", f"{build}/checks/short_edge_gaps_det_top"]),
     ]
 
 
