@@ -122,7 +122,7 @@ $(eval $(call stage_rules,$(1),final,$(BUILD)/$(1)/$(FINAL_SOURCE_$(1)).odb,flow
 $(BUILD)/$(1)/stamps/eco.sum: FORCE $(BUILD)/$(1)/route.odb $(ROUTED_VIEWS_$(1)) $(KIT)/kit.tcl
 	@STAMP_SETTINGS="$$(SDC_$(1))" $(STAMP) $$@ $(BUILD)/$(1)/route.odb $(ROUTED_VIEWS_$(1)) $(KIT)/kit.tcl \
 		flow/lib/common.tcl flow/lib/eco.tcl flow/lib/vt_swap.tcl flow/lib/eco_judge.tcl flow/lib/eco_repair.tcl \
-		flow/lib/eco_route.tcl flow/lib/eco_fix.tcl flow/lib/eco_clock_slew.tcl flow/lib/route_take_off.tcl \
+		flow/lib/eco_route.tcl flow/lib/eco_fix.tcl flow/lib/eco_clock_slew.tcl flow/lib/route_take_off.tcl flow/lib/supply_pads.tcl \
 		flow/$(1)/setup.tcl flow/$(1)/clock.tcl $$(SDC_$(1)) constraints/$(1)/shift.sdc \
 		$$(wildcard constraints/$(1)/*.tcl flow/$(1)/eco_*.tcl)
 

@@ -80,6 +80,9 @@ if {$eco_mode eq "repair"} {
     puts [format "eco: %d cells faster, %d slower; SL %d of %d cells (%.1f%%)" \
         [dict get $result faster] [dict get $result slower] [dict get $result slvt] \
         [dict get $result cells] [expr {100.0 * [dict get $result slvt] / [dict get $result cells]}]]
+
+    source flow/lib/supply_pads.tcl
+    trim_supply_pads
     save_stage eco
     if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/lib/eco_judge.tcl \
         >@ stdout 2>@ stderr} message]} {

@@ -9,6 +9,7 @@ from tool_session import ROOT, Report
 import klayout.db as db
 
 LAYERS = {"M2": (20, 0), "M3": (30, 0), "M4": (40, 0), "M5": (50, 0), "M6": (60, 0), "M7": (70, 0)}
+ROUTED = {"det_branch": ["M2", "M3", "M4", "M5", "M6"], "det_top": list(LAYERS)}  # design(min_layer) to design(max_layer)
 
 # Vertical layers are measured turned a quarter, with their wires along x.
 # KLayout merges and scans long vertical shapes many times slower than
@@ -267,7 +268,7 @@ def main():
               f"database unit {units.nm(1)} nm", flush=True)
 
         violations = []
-        for layer in LAYERS:
+        for layer in ROUTED[args.level]:
             begin = time.monotonic()
             try:
                 region, shapes = merged_layer(layout, top, layer)

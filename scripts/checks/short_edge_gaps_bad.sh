@@ -10,12 +10,12 @@ failed=0
 
 python3 "$root/tests/cases/short_edge_gaps_case.py" "$out" || exit 1
 
-# check NAME GDS [OPTION...]: run the check on GDS at det_branch, its log in NAME.log; its status is returned.
+# check NAME GDS [OPTION...]: run the check on GDS at det_top, its log in NAME.log; its status is returned.
 check() {
     name=$1
     gds=$2
     shift 2
-    python3 "$root/scripts/checks/short_edge_gaps.py" det_branch "$gds" --out "$out/$name" "$@" > "$out/$name.log" 2>&1
+    python3 "$root/scripts/checks/short_edge_gaps.py" det_top "$gds" --out "$out/$name" "$@" > "$out/$name.log" 2>&1
 }
 
 # verdict NAME PROBLEM MISSING: count one case, good when PROBLEM and MISSING are empty.
@@ -70,7 +70,7 @@ expect "short edge gaps, one gap under each limit" "$out/bad.log" $status \
     "FAIL  M6 S.3 adjacent-track line ends: 1 gap under 40 nm, worst 24.0 nm at" \
     "FAIL  M7 S.2 same-track line ends: 1 gap under 40 nm, worst 39.0 nm at" \
     "FAIL  M7 S.3 adjacent-track line ends: 1 gap under 40 nm, worst 0.0 nm at" \
-    "short_edge_gaps det_branch: 0 passed, 16 failed"
+    "short_edge_gaps det_top: 0 passed, 16 failed"
 rows=$(($(wc -l < "$out/bad/violations.txt") - 1))
 problem=""
 [ "$rows" -eq 16 ] || problem="$rows violations listed, not 16"
@@ -87,7 +87,7 @@ for limit in "M2 S.2 25" "M2 S.3 27" "M2 S.4 31" "M2 S.5 31" "M3 S.2 25" "M3 S.3
     set -- $limit
     grep -qE "^PASS  $1 $2 .*, smallest gap $3\.0 nm$" "$out/good.log" || missing="$missing [$1 $2 at $3 nm]"
 done
-grep -qF "short_edge_gaps det_branch: 16 passed, 0 failed" "$out/good.log" || missing="$missing [16 passed]"
+grep -qF "short_edge_gaps det_top: 16 passed, 0 failed" "$out/good.log" || missing="$missing [16 passed]"
 problem=""
 [ "$status" -eq 0 ] || problem="good input failed the check"
 verdict "short edge gaps, every gap at its limit passes" "$problem" "$missing"
@@ -104,7 +104,7 @@ expect "short edge gaps, truncated GDS" "$out/truncated.log" $? \
 
 check no_top "$out/short_edge_gaps_good.gds"
 expect "short edge gaps, top cell not in the GDS" "$out/no_top.log" $? \
-    "FAIL  top cell: det_branch not in"
+    "FAIL  top cell: det_top not in"
 
 python3 - "$out/short_edge_gaps_good.gds" "$out/no_m7.gds" <<'EOF' || exit 1
 import sys
