@@ -1141,6 +1141,50 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      - 
      - 
      - :doc:`top-route`
+   * - branch-route-11
+     - det_branch
+     - rebuild by make from synthesis on the committed scripts (branch-cts-12: -0.2 ps, hold +9.7 ps; branch-grt-13: -2.3 ps, TNS -3.6 ps, hold +9.8 ps); detailed route, one round at 8 threads, zero after five passes
+     - +15.8 (extracted)
+     -
+     - -0.1
+     - 0
+     - 0
+     -
+     -
+     - :doc:`line-ends`
+   * - branch-eco-16
+     - det_branch
+     - threshold-voltage swap and the supply pad trim (26,011 stacks), finish, GDS and views
+     - +15.8
+     - 0
+     - +3.1
+     -
+     - 0
+     - 72,161
+     -
+     - :doc:`line-ends`
+   * - branch-signoff-11
+     - det_branch
+     - whole sign-off, SIGNOFF PASS (27 checks)
+     - +18.4
+     - 0
+     - +3.1
+     -
+     - 0
+     -
+     - 9,519.9
+     - :doc:`line-ends`
+   * - top-place-20
+     - det_top
+     - synthesis to detailed placement by make with branch-route-11's placed views, 29 port buffers at the end
+     - +3.2
+     - 0
+     -
+     -
+     -
+     - 83,639 (before the 29)
+     -
+     - :doc:`line-ends`
 
 Placement runs leave the hold, overflow and DRC columns empty except where the placed report gave a figure. The det_top placement runs time the branches through an estimated view written from the placed branch database, so every top figure there is an estimate. The figures of top-route-2 are those of its sign-off run, with the routed clock trees and extracted parasitics; the branches are timed there by their routed views.
 
@@ -1164,4 +1208,5 @@ Other runs
 - top-route-diag-8: the first three passes of the detailed router on top-grt-20, 22,949, 2,928 and 1,847 violations against top-route-5's 26,235, 3,791 and 2,813 (:doc:`top-route`).
 - top-bench-1 and 2, copy-xfer-1 and 2, top-function-1: the reset mend's tests on the RTL before and after it, and the function checks of sign-off on the mend (:doc:`top-reset`).
 - top-sdc-1, scan-shift-top-3, post-layout-2 and top-rtl-2: on top-route-10 with top-eco-1, the shift and capture SDCs with the crossings and the reset bypass (slack, constrained, exceptions, sdc and crossings pass), the scan trace through the output gates (21 of 21 chains), the own post-layout checks (9 of 9 against the pending list) and the rtl check alone (the tool row's 676 differences again) (:doc:`top-route`).
+- top-grt-probe-11 and 12: global route without repair of top-place-20, as committed and with the M6 obstruction over the branches and the M7 keep-out 0.6 um inside their west edges; short-edge-gaps-branch-1 and 2: the line-end gap check on the branch's GDS before and after the supply pad trim, 3,764 M3 tip-to-side gaps of 21.0 nm and none (:doc:`line-ends`).
 - flat-timing-top-3, port-clock-top-3 and the rest of post-layout-3: the own post-layout checks on top-route-11 with top-eco-2, 9 of 9 against the pending list; flat timing meets setup and hold in every mode (:doc:`top-route`).

@@ -9,13 +9,13 @@ det_branch,core_area_um2,23033.4
 det_branch,die_area_um2,23412.3
 det_branch,excepted_endpoints,8
 det_branch,exceptions,8
-det_branch,hold_slack_ns,0.003075
+det_branch,hold_slack_ns,0.003072
 det_branch,period_ns,0.943
-det_branch,power_mw,31.4393
-det_branch,setup_slack_ns,0.017757
+det_branch,power_mw,31.4398
+det_branch,setup_slack_ns,0.01839
 det_branch,synth_cells,69016
 det_branch,timed_endpoints,35713
-det_branch,wire_length_um,276222
+det_branch,wire_length_um,276224
 det_top,bench_element_interval_cycles,10
 det_top,bench_latency_cycles,73
 det_top,bench_latency_spread_cycles,0

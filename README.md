@@ -69,7 +69,7 @@ signoff/pending lists every miss of the last whole runs with its figure. The wor
 
 ## Own checks
 
-These scripts measure what `signoff` does not. Each refuses a bad input (scripts/checks/bad_post_layout.sh, scan_shift_bad.sh, scan_shift_gate_bad.sh, reset_bypass_proof_bad.sh, four_state_bad.sh, copy_xfer_bad.sh, bad_input.sh, memory_map_bad.sh, crossing_table_bad.sh, scripts/handoff/bad_handoff.sh), and scripts/checks/post_layout.py runs them on the final outputs and holds their misses to the pending list.
+These scripts measure what `signoff` does not. Each refuses a bad input (scripts/checks/bad_post_layout.sh, scan_shift_bad.sh, scan_shift_gate_bad.sh, reset_bypass_proof_bad.sh, short_edge_gaps_bad.sh, four_state_bad.sh, copy_xfer_bad.sh, bad_input.sh, memory_map_bad.sh, crossing_table_bad.sh, scripts/handoff/bad_handoff.sh), and scripts/checks/post_layout.py runs them on the final outputs and holds their misses to the pending list.
 
 | Script | What it checks | Last result |
 |---|---|---|
@@ -82,6 +82,7 @@ These scripts measure what `signoff` does not. Each refuses a bad input (scripts
 | reset_bypass_proof.sh | with test_mode at 1, det_reset_sync's reset output is the inverse of its pin for every state of its two flops (yosys SAT, one step from a free state), which the shift and capture SDCs rest on | proved on rtl/det_reset_sync.v at 1bfeb07 |
 | floorplan_targets.py | placed database against the floorplan and scan plan | det_branch 36 of 37 on branch-route-3's stitched database (utilization 50.9% before routing, listed) |
 | memory_map.py | every fakeram_256x64 of both final netlists, its pair and its data bits against the memory map | 41 of 41 on top-route-11 with top-eco-2 and branch-route-10 (post-layout-3) |
+| short_edge_gaps.py | the design rule manual's gaps at line ends over the whole die, which the sign-off DRC deck does not report: tip-to-side 25 nm and tip-to-tip 27 or 31 nm on M2 and M3, line ends 40 nm apart on the same and adjacent tracks on M4 to M7 | det_branch 14 of 14 on branch-route-11 with branch-eco-16, smallest M3 tip-to-side gap 26.0 nm (short-edge-gaps-branch-2; 3,764 M3 gaps of 21.0 nm before the ECO stage's supply pad trim, short-edge-gaps-branch-1) |
 | crossing_table.py | every signal between the west region, the north band and the east strip, with its route, stages, repeaters and delay at SS | 51 rows over 350 nets, 41 not launched and captured by registers, on top-place-14 (specification, Crossings; 65 rows over 373 nets on top-place-9) |
 
 ## Layout of the repository
