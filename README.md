@@ -10,7 +10,7 @@ VIRGA-DET is the 4x4 list-based soft-cancellation MIMO detector of an NR handset
 
 ![det_top placed on the closure floorplan (top-place-9)](runs/top_place.png)
 
-The design is **not signed off**. det_branch passes: its last whole `signoff run` (branch-signoff-10: branch-route-10 with the ECO branch-eco-14, scripts of 7b2e45a) ends SIGNOFF PASS with 27 checks passing, setup +17.8 ps and hold +3.1 ps. Its stages, from the floorplan on, ran in one session by `make` on the committed scripts, on a synthesized netlist of the same build folder; it was not run from a clean checkout. det_top's last whole run (top-signoff-2: top-route-11 with the ECO top-eco-2, built by `make` in the project's build folder from the floorplan on, with branch-route-10's views, scripts of 78ff583) ends SIGNOFF FAIL with 24 checks passing: slack passes in every mode and corner, every port is buffered, lvs fails on one short to VDD that the route left inside a branch outline, and rtl, routing (10 shorts), clocks (port register skew, clock slew at TT) and electrical (slew) are open on pending rows (runs/top-route.rst). The run before it (top-signoff-1: top-route-10 with the ECO top-eco-1, scripts of d15eaa3, in a trial folder whose clock tree and global route used branch-grt-9's views; see below) ends SIGNOFF FAIL with 16 checks passing: exceptions failed on a false path that matched no path, which the functional SDC no longer sets (top-exceptions-1 passes exceptions, constrained and sdc on the same database), rtl, routing, slack, clocks and electrical are open on pending rows (slack has since passed in every mode on the same database with the shift and capture SDCs of 1bfeb07, top-sdc-1, and its row went), ir is open on the stale sources and passes on the regenerated ones (top-ir-2), and the only fail of gatesim, size, placement, lvs and levels was that their pending rows had nothing left to cover, so those rows went; figures and misses are in runs/top-route.rst and signoff/pending. Their figures are in runs/signoff.csv. Both levels are being rebuilt for closure:
+The design is **not signed off**. det_branch passes: its last whole `signoff run` (branch-signoff-11: branch-route-11 with the ECO branch-eco-16, scripts of 46c4371) ends SIGNOFF PASS with 27 checks passing, setup +18.4 ps and hold +3.1 ps. It was built by `make` from synthesis on an empty build folder, and its ECO stage ran again with the supply pad trim. det_top's last whole run (top-signoff-2: top-route-11 with the ECO top-eco-2, built by `make` in the project's build folder from the floorplan on, with branch-route-10's views, scripts of 78ff583) ends SIGNOFF FAIL with 24 checks passing: slack passes in every mode and corner, every port is buffered, lvs fails on one short to VDD that the route left inside a branch outline, and rtl, routing (10 shorts), clocks (port register skew, clock slew at TT) and electrical (slew) are open on pending rows (runs/top-route.rst). The run before it (top-signoff-1: top-route-10 with the ECO top-eco-1, scripts of d15eaa3, in a trial folder whose clock tree and global route used branch-grt-9's views; see below) ends SIGNOFF FAIL with 16 checks passing: exceptions failed on a false path that matched no path, which the functional SDC no longer sets (top-exceptions-1 passes exceptions, constrained and sdc on the same database), rtl, routing, slack, clocks and electrical are open on pending rows (slack has since passed in every mode on the same database with the shift and capture SDCs of 1bfeb07, top-sdc-1, and its row went), ir is open on the stale sources and passes on the regenerated ones (top-ir-2), and the only fail of gatesim, size, placement, lvs and levels was that their pending rows had nothing left to cover, so those rows went; figures and misses are in runs/top-route.rst and signoff/pending. Their figures are in runs/signoff.csv. Both levels are being rebuilt for closure:
 
 - det_top's shift SDC now takes the crossings' constraints as func and capture do, and neither test mode checks removal from the raw resets to the reset synchronizers' flops, which test_mode bypasses (a yosys SAT proof of the bypass, scripts/checks/reset_bypass_proof.sh, runs in CI). On top-route-10 with top-eco-1 slack then passes in every mode and corner, with constrained, exceptions, sdc and crossings (top-sdc-1), and flat timing's shift and capture misses of -314.7 and -16.1 ps are gone (flat-timing-top-2). The scan shift check's trace now passes the gates that scan_en opens, so it follows the chains through the scan output gates: 21 of 21 chains shift on the routed top (scan-shift-top-3). A make-driven build of the top on branch-route-10's views, with port buffers at the eight unbuffered scan inputs and the 21 scan outputs and an M7 obstruction beside each branch's west edge, where all 16 of top-route-10's violations sat at VIA67 cuts, reached global route with +0.1 ps, hold +5.0 ps and no overflow (top-grt-22); its detailed route (top-route-11, 2 h 22 min at 12 threads) left 10 shorts, all M6 wires that climb to M7 just east of the obstruction inside the branch outlines, one of them a short to VDD in LVS, where top-route-10 left 16 at the edge; the ECO swap took setup from -36.9 to +10.7 ps, and flat timing meets setup and hold in every mode (top-eco-2, flat-timing-top-3; runs/top-route.rst). A balance of the early port registers put all 408 within 47.2 ps of their mean in a probe on the tree stage's database, but as a step of the tree stage OpenROAD stopped in its path search, so it is not in the flow.
 - det_top's run state now records a low ENABLE through a det_clk reset, so ENABLE written to 1 before det_rst_n rises starts the block, and its counter copy holds still during a det_clk reset, so apb_clk never takes a copy that is being reloaded (RTL a13978a, runs/top-reset.rst). The top testbench's reset_det and reset_both runs now cover both start cases and fail on the previous RTL, a check bench of its own (copy_xfer) fails on the previous counter copy at ten phases of the reset against apb_clk, and `signoff --only lock,design,bench,coverage,mutants` passes on the new RTL (top-function-1). The top was synthesized and placed again with the mend (82,274 cells, top-place-16: WNS +3.2 ps). Its clock tree stage now lets the first hold repair use the HB delay cells, which took the tree's hold cells from 16,553 to 8,153 and removed the overflow that global route could not clear (top-cts-25, 26; top-grt-18, 19), and each SRAM clock pin gets a repeater chain of its own, which put all eight leads within plan at both corners (51.6 to 67.0 ps at FF against four under 40 ps). With both, global route ended with no overflow at WNS +0.1 ps and hold +5.0 ps (top-cts-27, top-grt-20, trial folders with branch-grt-9's views, runs/top-cts.rst). The top is now routed with the mend: top-route-10 routed top-grt-20 in one round of 64 passes in 4 h 24 min at 8 threads and left 16 violations, all on M6 at the branches' west pin edge; the ECO's swap took setup from -30.7 to +10.9 ps (1,039 SLVT cells, 1.1%), and det_top's sign-off (top-signoff-1), flat timing and the own post-layout checks ran on the result (runs/top-route.rst). This layout was made in trial folders: its clock tree and global route (top-cts-27, top-grt-20) timed the branches by branch-grt-9's views, whose abstract has the routed branch's pins line for line, and its ECO, finish and sign-off used the routed branch of branch-route-10; `make` from a clean checkout runs the tree and global route again with the routed views, which was not run.
@@ -30,8 +30,8 @@ The design is **not signed off**. det_branch passes: its last whole `signoff run
 | LLRs against the bit-exact model | every beat | all twelve top runs and both det_branch runs pass | `signoff run` of det_branch, branch-route-2 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29/30, 20/20 (top-function-1, `signoff --only lock,design,bench,coverage,mutants` at a13978a; the survivor leaves the synchronizer's second stage unreset); branch 30/30, 20/20 | branch: whole sign-off run of branch-route-2 |
 | Coverage, lines and branches | 90% | top 99.1%, 98.6% (top-function-1 at a13978a); branch 100%, 98.9% | branch: whole sign-off run of branch-route-2 |
-| det_branch setup at SS, routed | WNS 0 at 0.943 ns | +17.8 ps (signoff; +15.8 ps before the ECO's swap) | branch-route-10 with branch-eco-14, branch-signoff-10 (7b2e45a) |
-| det_branch hold, routed | 0 | +3.1 ps, every mode and corner (signoff) | branch-route-10 with branch-eco-14, branch-signoff-10 (7b2e45a) |
+| det_branch setup at SS, routed | WNS 0 at 0.943 ns | +18.4 ps (signoff; +15.8 ps before the ECO's swap) | branch-route-11 with branch-eco-16, branch-signoff-11 (46c4371) |
+| det_branch hold, routed | 0 | +3.1 ps, every mode and corner (signoff) | branch-route-11 with branch-eco-16, branch-signoff-11 (46c4371) |
 | det_top setup at SS | WNS 0 | +10.7 ps in func at SS (signoff; top-route-11 with top-eco-2, -36.9 ps before the ECO swap); flat timing with the branches' netlists and parasitics +10.7 ps; on top-route-10 with top-eco-1 +10.9 ps and flat -7.0 ps | top-signoff-2 and flat-timing-top-3 (78ff583, make in the project's build folder); top-signoff-1 (trial folder) |
 | det_top hold | 0 | +5.0 ps at FF and +9.7 ps at SS in every mode (signoff), flat +3.1 ps at FF; shift and capture met with the test-mode constraints of 1bfeb07 (before them -314.7 ps in shift at the toggle synchronizers of u_regs and -16.1 ps of removal at u_apb_reset, top-signoff-1) | top-signoff-2, flat-timing-top-3; top-sdc-1 on top-route-10 |
 | det_top mean register insertion, det_clk, SS | one target for all regions | 496.0 ps over 12,559 registers, port registers 372.3 to 536.7 ps (own port clock check on the final database) | top-route-11 with top-eco-2, port-clock-top-3 |
@@ -44,11 +44,11 @@ The design is **not signed off**. det_branch passes: its last whole `signoff run
 | Partition utilization | 54% +/- 2 | 53.9% after routing (261.68 x 88.02 um core) | branch-route-10, branch-signoff-10 (7b2e45a) |
 | Channels between partitions | at most 12 um, repeaters and clock buffers only | 6 um; 219 repeaters and clock buffers after placement, 3 logic cells moved out (11.99 um and 253 in top-place-9) | top-place-14 |
 | SLVT share | at most 25% | det_top 1.0% (975 of 95,368 cells, after the ECO swap), det_branch 0.0%, 0.3% over the chip with four branch copies | top-eco-2 on top-route-11; branch-route-10 |
-| IR drop, det_branch | at most 0.5% | 0.337% (2.36 mV) on VDD, 0.286% on VSS, signoff | branch-route-10, branch-signoff-10 (7b2e45a) |
+| IR drop, det_branch | at most 0.5% | 0.348% (2.44 mV) on VDD, 0.297% on VSS, signoff (0.337% and 0.286% before the supply pad trim, branch-signoff-10) | branch-route-11, branch-signoff-11 (46c4371) |
 | IR drop, det_top | at most 2.5% | VDD 1.50% (10.5 mV at u_bundle/g_pair[0] lo), VSS 1.28% (8.96 mV at u_branch2), signoff, static, fed at the 504 points of each supply's bump landings | top-signoff-2 (top-route-11 with top-eco-2); the same on top-route-10 (top-ir-2) |
-| DRC, LVS, antenna, routing, grid, macros, det_branch | clean | DRC, LVS, routing, grid and macros pass (the route left no violation); antenna N/A (the kit has no rules) | branch-route-10 with branch-eco-14, branch-signoff-10 (7b2e45a) |
+| DRC, LVS, antenna, routing, grid, macros, det_branch | clean | DRC (on 49 of the die's 243 windows), LVS, routing, grid and macros pass (the route left no violation); antenna N/A (the kit has no rules); the own line-end gap check passes 14 of 14 over the whole die | branch-route-11 with branch-eco-16, branch-signoff-11 (46c4371), short-edge-gaps-branch-2 |
 | DRC, LVS, routing, det_top | clean | DRC pass; LVS on the merged GDS: one short, VDD to net16792 on M6 inside u_branch2's outline; 10 router shorts on M6 inside u_branch1's and u_branch2's outlines at their west edges (signoff/pending); grid and macros pass, antenna N/A. On top-route-10: DRC pass, LVS clean, 16 router violations at the edge | top-signoff-2 (top-route-11 with top-eco-2); top-signoff-1 |
-| Power, det_branch workload | estimate | 31.4 mW | branch-route-10 with branch-eco-14, branch-signoff-10 |
+| Power, det_branch workload | estimate | 31.4 mW | branch-route-11 with branch-eco-16, branch-signoff-11 |
 | Power, det_top with four branches, workload | estimate | 200.3 mW (each branch with its own run's 31.44 mW) | top-signoff-2 (top-route-11 with top-eco-2) |
 | Withdrawn macro in any netlist | none | none in either synthesized or either routed netlist | layout_targets on top-route-10 with top-eco-1 and branch-route-10 |
 
@@ -58,9 +58,9 @@ Top figures at placement rest on the placed branch's estimated view and are esti
 
 signoff/pending lists every miss of the last whole runs with its figure. The work towards closure stands as follows.
 
-- det_top routed on the 6 um channels (top-route-10): the route fell to 265 violations after its fourth pass and to 16 from its 33rd, in passes of about a minute after the fourth; the 16 are spacings, end-of-line spacings and shorts on M6 within 0.1 um of the branches' west edge, where the branch's pins fill every second M4 track and its abstract obstructs every layer over the whole outline, and no ECO rule takes them. LVS on the merged GDS found no short and no open. Open at the top after top-signoff-2 on the make-built top-route-11 (signoff/pending): slew on 35 pins at SS, det_clk port register skew (119.1 ps at SS) and 31 clock pins over 60 ps at TT, the route's 10 shorts and the one LVS short among them, and M2 runs in the channels; slack, flat timing and the port buffers pass. top-route-10's last 16 violations all sat at VIA67 cuts on the M7 tracks at and just east of the west edge; with those tracks obstructed the route's last 10 lie further inside the outline, where M6 wires reach M7 east of the obstruction. Candidates for the next build: keeping M7 from the global router over the first gcell column inside each west edge, the branch's pin spacing (a trial at three tracks reached global route, runs/branch-route.rst), and the port register balance of the probe. Earlier, on the 12 um channels: The clock nets that clock no register take double spacing at default width at global route; with double width too, the first detailed route (top-route-4) left 17,795 violations after two passes, most of them Rect Only markers where the wide clock wires join (runs/top-route.rst). With the rule at default width, global route ends at setup -0.3 ps, TNS -0.3 ps and hold +2.5 ps with 2 hold buffers and no overflow (top-grt-14 on top-cts-17; top-grt-13 with the double width: -1.0, -1.7 and +4.6 ps with 491), and its detailed route (top-route-5, 14 threads, one round of at most 64 passes) fell from 26,235 violations after its first pass to 647 after its fourth, then by about 3% a pass to 317 after its twentieth with passes of up to 15 minutes; it was stopped there, since it could not end within the session, and left no database. After the second pass half of the markers lie in the west region, many of them on the branches' west edge, where each branch has 389 M4 pins 0.096 um apart beside the list stage's cells, and most of the rest in the dense east strip (top-route-diag-5, runs/top-route.rst). On top-grt-14 the port clock check, run with global-route parasitics, passes every SRAM lead and fails the det_clk port registers (worst -105.6 ps at SS, -65.0 ps at FF against 47.2 ps): the ungated registers of the three regions sit on subtrees of their own, 49 to 92 ps before the gated ones. A balance of those subtrees in the tree stage met the limit there, but more than doubled the tree stage's hold buffers and cost 26 ps of setup and an SRAM lead, so it stays unset (top-cts-18 to 20, runs/top-cts.rst). Global route still leaves 5 slew pins up to 350.3 ps. Still open before a route: the gate balance (27 of 124 gates more than 15 ps from the mean at the end of top-cts-27), u_llr's port registers early at global route, and the clock gates and leaf buffers that the placer puts in the 5 um port band west of the SRAM column, so that the subtree crosses the column.
+- det_top: its last routed layout, the make-built top-route-11 (top-signoff-2), leaves open slew on 35 pins at SS, det_clk port register skew (119.1 ps at SS) and 31 clock pins over 60 ps at TT, 10 M6 shorts inside the branch outlines with one LVS short among them, a bent M6 shape where that short runs onto a branch supply strap (kit rule M6.AUX.3, runs/line-ends.rst), and M2 runs in the channels; slack, flat timing and the port buffers pass. Global route now obstructs M6 over each branch outline and keeps M7 from the gcell column that holds each west edge, which removed the guides that led to those shorts (top-grt-probe-11 and 12; none either in top-grt-23 on the rebuilt branch), and the ECO stage trims the supply via pads that stood 21 nm from signal wires on M3. The top has not yet been routed and signed off with both. A port register balance in the tree stage met the skew in a probe (runs/top-route.rst) and is not in the flow. Earlier, on the 12 um channels: The clock nets that clock no register take double spacing at default width at global route; with double width too, the first detailed route (top-route-4) left 17,795 violations after two passes, most of them Rect Only markers where the wide clock wires join (runs/top-route.rst). With the rule at default width, global route ends at setup -0.3 ps, TNS -0.3 ps and hold +2.5 ps with 2 hold buffers and no overflow (top-grt-14 on top-cts-17; top-grt-13 with the double width: -1.0, -1.7 and +4.6 ps with 491), and its detailed route (top-route-5, 14 threads, one round of at most 64 passes) fell from 26,235 violations after its first pass to 647 after its fourth, then by about 3% a pass to 317 after its twentieth with passes of up to 15 minutes; it was stopped there, since it could not end within the session, and left no database. After the second pass half of the markers lie in the west region, many of them on the branches' west edge, where each branch has 389 M4 pins 0.096 um apart beside the list stage's cells, and most of the rest in the dense east strip (top-route-diag-5, runs/top-route.rst). On top-grt-14 the port clock check, run with global-route parasitics, passes every SRAM lead and fails the det_clk port registers (worst -105.6 ps at SS, -65.0 ps at FF against 47.2 ps): the ungated registers of the three regions sit on subtrees of their own, 49 to 92 ps before the gated ones. A balance of those subtrees in the tree stage met the limit there, but more than doubled the tree stage's hold buffers and cost 26 ps of setup and an SRAM lead, so it stays unset (top-cts-18 to 20, runs/top-cts.rst). Global route still leaves 5 slew pins up to 350.3 ps. Still open before a route: the gate balance (27 of 124 gates more than 15 ps from the mean at the end of top-cts-27), u_llr's port registers early at global route, and the clock gates and leaf buffers that the placer puts in the 5 um port band west of the SRAM column, so that the subtree crosses the column.
 - The regions are not fenced. The crossing table (specification, Crossings, from top-place-9) finds 65 crossing rows over 373 nets, 41 of them not launched and captured by registers, mostly because the prior converter, the prior transport, u_run and u_smp straddle region boundaries.
-- det_branch passes sign-off (branch-signoff-10; before it branch-signoff-9 on branch-route-6). The last two slew items of branch-signoff-7 were closed by the ECO stage's slew step, which swaps the drivers of pins near their limit one flavor faster (runs/branch-eco.rst): the two AO21x1 drivers of u_chain/u_gain_operand/q[0] and q[1] and the leaf buffer of u_chain/u_e4/q[181]. That leaf spreads over 38 um against the tree stage's 20 um cluster diameter, which was not traced, and the data pins' driver stands about 70 um from its register. The port register skew (41.3 ps at SS) and the res_valid clock slew of branch-signoff-6 are fixed at their cause, the registers on trunk clock nets, in the clock tree stage. The route stage's repair round routes the whole die anew on this block (about 15 minutes a pass at 8 threads), so the branch routes in one round of at most 30 passes at 8 threads.
+- det_branch passes sign-off (branch-signoff-11 on branch-route-11 with the supply pads trimmed; before it branch-signoff-10 on branch-route-10). The last two slew items of branch-signoff-7 were closed by the ECO stage's slew step, which swaps the drivers of pins near their limit one flavor faster (runs/branch-eco.rst): the two AO21x1 drivers of u_chain/u_gain_operand/q[0] and q[1] and the leaf buffer of u_chain/u_e4/q[181]. That leaf spreads over 38 um against the tree stage's 20 um cluster diameter, which was not traced, and the data pins' driver stands about 70 um from its register. The port register skew (41.3 ps at SS) and the res_valid clock slew of branch-signoff-6 are fixed at their cause, the registers on trunk clock nets, in the clock tree stage. The route stage's repair round routes the whole die anew on this block (about 15 minutes a pass at 8 threads), so the branch routes in one round of at most 30 passes at 8 threads.
 - The ECO stage runs a level's own edits first and then swaps threshold voltages by slack (branch-eco-9: the short's supply stack taken off, setup -43.2 to +14.6 ps, hold -3.0 to +3.1 ps, 12 SLVT cells of 75,043); the finish stage takes its result and fills with every flavor of the fill cells. The swap starts with a slew step, in which the drivers of pins near their slew limit go one flavor faster (branch-eco-13). The repair mode (branch-eco-1 to 3) stopped on DRT-1231 and is not used. det_top takes the same swap stage, which has not run there yet.
 - The RTL is frozen at d38cb92 except the changes the specification's RTL freeze section lists (5a26e8a: region reset stages, port gates on det_rst_n, scan outputs gated; a13978a: run state and counter copy through a det_clk reset). The result word's constant bits do not carry the side information yet; it crosses the stack through u_side.
 - The unit table (specification, Unit sizes and die outline; synth-units-1) names logic that serves no function and is still in the RTL: a third 256-bit lambda entry for layer 3 in the merge where the schedule needs two, bit 9 of the scale s registered in eight flops while always 0, and 92 read-data flops of the SRAM wrapper for bits that nothing reads.
