@@ -104,7 +104,7 @@ These scripts measure what `signoff` does not. Each refuses a bad input (scripts
 
 The project needs the machine's `signoff` command, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with NumPy and pytest (and matplotlib for the IR map picture, scripts/tech/ir_map.py), and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
-- Test command (CI): `make ci`. It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the branch flow through stitching, the top's synthesis, the withdrawn-macro check, `signoff run --early` at both levels, the floorplan and scan target check, the short four-state, counter copy and scan shift checks, the scan trace's refusal of a gate that shift does not open, the reset bypass proof and its refusal of a synchronizer without the bypass, in four lanes side by side after the kit, and ends with a line `N passed, N failed`. The last CI on the machine of record took 3,025 s in one line of steps. With the lanes, `.ci/run` with an empty HOME passed 13 of 13 steps in 911 s on this machine with nothing else running (ci-E, at f8e3d0d), the top's function checks being the longest lane, in 956 s from a fresh clone at 18c9b04 while one global route ran beside it (ci-F), in about 878 s from a fresh clone at 917f514 beside the top's clock tree stage (ci-G, 13 of 13), in 1,184 s from a fresh clone at f848300 beside a detailed route at 12 threads (ci-H, 13 of 13), in 2,603 s from a fresh clone at 40d2c0d at a lower priority (nice 10) beside a detailed route at 14 threads (ci-I, 13 of 13), in about 24 minutes from a fresh clone at fa5cac4 at nice 10 beside a detailed route at 10 threads (ci-J, 13 of 13, timed from the clone to the log's last write), and, with the counter copy check and its bad input added, in 13 min 27 s from a fresh clone at fef779b at nice 10 beside a detailed route at 6 threads (ci-K, 15 of 15, timed the same way), and 15 of 15 from fresh clones at d15eaa3 beside the top's detailed route (ci-L) at 550b76e beside the top's sign-off (ci-M), and at afe335f with nothing beside it (ci-N), and, with the scan gate refusal, the reset bypass proof and its refusal added, 18 of 18 from a fresh clone at 45d6687 at nice 10 beside the top's detailed route at 12 threads, in about 20 minutes from the clone to the log's last write (ci-O).
+- Test command (CI): `make ci`. It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the branch flow through stitching, the top's synthesis, the withdrawn-macro check, `signoff run --early` at both levels, the floorplan and scan target check, the short four-state, counter copy and scan shift checks, the scan trace's refusal of a gate that shift does not open, the reset bypass proof and its refusal of a synchronizer without the bypass, the line-end gap check's refusal of a bad GDS, in four lanes side by side after the kit, and ends with a line `N passed, N failed`. The last CI on the machine of record took 3,025 s in one line of steps. With the lanes, `.ci/run` with an empty HOME passed 13 of 13 steps in 911 s on this machine with nothing else running (ci-E, at f8e3d0d), the top's function checks being the longest lane, in 956 s from a fresh clone at 18c9b04 while one global route ran beside it (ci-F), in about 878 s from a fresh clone at 917f514 beside the top's clock tree stage (ci-G, 13 of 13), in 1,184 s from a fresh clone at f848300 beside a detailed route at 12 threads (ci-H, 13 of 13), in 2,603 s from a fresh clone at 40d2c0d at a lower priority (nice 10) beside a detailed route at 14 threads (ci-I, 13 of 13), in about 24 minutes from a fresh clone at fa5cac4 at nice 10 beside a detailed route at 10 threads (ci-J, 13 of 13, timed from the clone to the log's last write), and, with the counter copy check and its bad input added, in 13 min 27 s from a fresh clone at fef779b at nice 10 beside a detailed route at 6 threads (ci-K, 15 of 15, timed the same way), and 15 of 15 from fresh clones at d15eaa3 beside the top's detailed route (ci-L) at 550b76e beside the top's sign-off (ci-M), and at afe335f with nothing beside it (ci-N), and, with the scan gate refusal, the reset bypass proof and its refusal added, 18 of 18 from a fresh clone at 45d6687 at nice 10 beside the top's detailed route at 12 threads, in about 20 minutes from the clone to the log's last write (ci-O), and, with the line-end gap check's bad input added, 19 of 19 from a fresh clone at 36e8bec with an empty HOME at nice 10 beside the top's detailed route at 12 threads, in 29 minutes from the clone to the log's last write (ci-P).
 - Full build and sign-off: `make signoff` builds both levels to GDS, runs `signoff run` on det_branch and then det_top, and runs the own checks. `make handoff` runs scripts/handoff/build_handoff.sh, which collects GDS, the branch abstract, Liberty for each corner checked against the routed branch's own timing, netlists with and without fill and taps, SPEF for each corner, the SDC by mode and a manifest under build/handoff (handoff-1 on the first-pass databases: 21 items failed, runs/handoff.rst). `THREADS` sets the thread count, 8 by default.
 - Stages one at a time: `make branch-place`, `branch-cts`, `branch-grt`, `branch-route`, `branch-final`, `branch-gds`, `branch-final-views`, and the same with `top-`. `make branch-eco` runs the ECO stage, a threshold-voltage swap on the routed database judged afresh in a session of its own; the branch's finish stage takes its result (design(final_source) in the level's setup).
 - Model and cases: `python3 -m pytest -q model` and `python3 model/gen_cases.py`.
