@@ -72,9 +72,16 @@ The ECO stage now trims such a stack (flow/lib/supply_pads.tcl, 46c4371): its VI
 
 The two VIA23 cuts where there were three raise the static drop by about 0.01% of the supply on each net, within the 0.5% limit. The trim changed the routed branch's timing views by about 0.02 fF on some port capacitances, so the top's tree stage was run again on them.
 
+The top on the rebuilt branch
+-----------------------------
+
+The top was built by make on the committed scripts from synthesis (top-place-20: WNS +3.2 ps, 83,639 cells and 29 port buffers) and, once the branch's trimmed views were written, from its tree stage on (an earlier tree stage on the untrimmed views was stopped). The tree stage (top-cts-31, 2,154 s) read setup -39.3 ps and hold +10.0 ps with 8,389 HB cells, as top-cts-29 did, and global route with the west-edge fix (top-grt-23, 1,298 s) read setup +0.2 ps, TNS 0 and hold +5.1 ps with no overflow, M3 the fullest layer at 34.5%. Its guides, read back from the saved database, hold no M7 within 1.1 um inside any west edge and no M5 or M6 in a gcell wholly inside a branch except in the columns that straddle the branches' east edge (331.74 to 332.31 um against the edge at 331.83 um), where the guides also lay on top-route-11 without a marker.
+
+Its detailed route (top-route-12, 12 threads, one round of at most 64 passes) wrote its report after the second pass 2 h 21 min after it started, with 2,671 violations (823 end-of-line keep-outs, 461 metal spacings, 215 shorts), against 2,749 after top-route-11's second pass about an hour in. The route ran beside CI for its first 30 minutes and alone after; why its first passes took more than twice as long was not traced. It had not ended when this record was written, so the top has no GDS with the fix, and neither the own check nor sign-off has run on the top.
+
 Not run or not measured
 -----------------------
 
 - The check leaves out M1, M8 and M9, the M4-M7 rules for line ends that share a parallel run on adjacent tracks (S.4 and S.5), corner-to-corner spacing and gaps to the SRAMs' pins, whose cells are empty in the GDS.
 - Bends elsewhere in the die are judged only in the windows that sign-off's DRC draws.
-- The top has not yet been built through with the M6 obstruction, the wider keep-out and the pad trim.
+- The top has not been routed through, its GDS not measured for line-end gaps, and `--only drc --seed 10` not run on a layout with the fix, so whether the bent M6 shape is gone from the GDS is not shown.

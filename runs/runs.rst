@@ -1185,6 +1185,28 @@ Each row is one run of the flow on the committed scripts, at SS with ideal clock
      - 83,639 (before the 29)
      -
      - :doc:`line-ends`
+   * - top-cts-31
+     - det_top
+     - clock tree of top-place-20 by make with the trimmed branch's views
+     - -39.3
+     - -53.4
+     - +10.0
+     -
+     -
+     - 95,372
+     -
+     - :doc:`line-ends`
+   * - top-grt-23
+     - det_top
+     - global route with the M6 obstruction over the branches and the M7 keep-out 0.6 um inside their west edges
+     - +0.2
+     - 0
+     - +5.1
+     - 0
+     -
+     - 95,372
+     -
+     - :doc:`line-ends`
 
 Placement runs leave the hold, overflow and DRC columns empty except where the placed report gave a figure. The det_top placement runs time the branches through an estimated view written from the placed branch database, so every top figure there is an estimate. The figures of top-route-2 are those of its sign-off run, with the routed clock trees and extracted parasitics; the branches are timed there by their routed views.
 
