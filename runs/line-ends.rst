@@ -77,11 +77,20 @@ The top on the rebuilt branch
 
 The top was built by make on the committed scripts from synthesis (top-place-20: WNS +3.2 ps, 83,639 cells and 29 port buffers) and, once the branch's trimmed views were written, from its tree stage on (an earlier tree stage on the untrimmed views was stopped). The tree stage (top-cts-31, 2,154 s) read setup -39.3 ps and hold +10.0 ps with 8,389 HB cells, as top-cts-29 did, and global route with the west-edge fix (top-grt-23, 1,298 s) read setup +0.2 ps, TNS 0 and hold +5.1 ps with no overflow, M3 the fullest layer at 34.5%. Its guides, read back from the saved database, hold no M7 within 1.1 um inside any west edge and no M5 or M6 in a gcell wholly inside a branch except in the columns that straddle the branches' east edge (331.74 to 332.31 um against the edge at 331.83 um), where the guides also lay on top-route-11 without a marker.
 
-Its detailed route (top-route-12, 12 threads, one round of at most 64 passes) wrote its report after the second pass 2 h 21 min after it started, with 2,671 violations (823 end-of-line keep-outs, 461 metal spacings, 215 shorts), against 2,749 after top-route-11's second pass about an hour in. The route ran beside CI for its first 30 minutes and alone after; why its first passes took more than twice as long was not traced. It had not ended when this record was written, so the top has no GDS with the fix, and neither the own check nor sign-off has run on the top.
+Its detailed route (top-route-12, 12 threads, one round of at most 64 passes) wrote its report after the second pass 2 h 21 min after it started, with 2,671 violations (823 end-of-line keep-outs, 461 metal spacings, 215 shorts), against 2,749 after top-route-11's second pass about an hour in. The route ran beside CI for its first 30 minutes and alone after; why its first passes took more than twice as long was not traced. 
+
+The route ended at zero after its fifth pass, in 14,097 s (top-route-12: 2,671, 1,565, 25 and 0 violations after its second to fifth passes). The ECO stage (top-eco-3) swapped 977 cells faster and 44 slower (setup -24.9 ps on 37 endpoints before the swap, hold +5.1 ps in its session after) and trimmed 23,483 supply via stacks. On the top's GDS the line-end gap check read (short-edge-gaps-top-1, 290 s)::
+
+    PASS  M3 S.2 tip-to-side: 58,212 pairs under 50 nm measured, smallest gap 26.0 nm
+    FAIL  M4 S.2 same-track line ends: 337 gaps under 40 nm, worst 30.0 nm at (331.797, 329.244) um
+    FAIL  M4 S.3 adjacent-track line ends: 24 gaps under 40 nm, worst 19.0 nm at (69.094, 313.140) um
+    PASS  M7 S.3 adjacent-track line ends: 409 pairs under 80 nm measured, smallest gap 63.0 nm
+
+All 337 same-track gaps lie at the branches' east edge and all 24 adjacent-track gaps at their west pin edge, where top wires end against the branch's own M4 shapes; they are listed in signoff/pending and were not traced further. `signoff run --only drc --seed 10` and a whole top sign-off (top-signoff-3) were started on this layout; in the whole run lvs found no short and no open, so the det_top:lvs row went. The rest of both runs had not ended when this record was written.
 
 Not run or not measured
 -----------------------
 
 - The check leaves out M1, M8 and M9, the M4-M7 rules for line ends that share a parallel run on adjacent tracks (S.4 and S.5), corner-to-corner spacing and gaps to the SRAMs' pins, whose cells are empty in the GDS.
 - Bends elsewhere in the die are judged only in the windows that sign-off's DRC draws.
-- The top has not been routed through, its GDS not measured for line-end gaps, and `--only drc --seed 10` not run on a layout with the fix, so whether the bent M6 shape is gone from the GDS is not shown.
+- Whether the bent M6 shape is gone from top-route-12's GDS rests on the drc run with `--seed 10`, which had not ended when this record was written.
