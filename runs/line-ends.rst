@@ -86,7 +86,7 @@ The route ended at zero after its fifth pass, in 14,097 s (top-route-12: 2,671, 
     FAIL  M4 S.3 adjacent-track line ends: 24 gaps under 40 nm, worst 19.0 nm at (69.094, 313.140) um
     PASS  M7 S.3 adjacent-track line ends: 409 pairs under 80 nm measured, smallest gap 63.0 nm
 
-All 337 same-track gaps lie at the branches' east edge and all 24 adjacent-track gaps at their west pin edge, where top wires end against the branch's own M4 shapes; they are listed in signoff/pending and were not traced further. `signoff run --only drc --seed 10` and a whole top sign-off (top-signoff-3) were started on this layout; in the whole run lvs found no short and no open, so the det_top:lvs row went. The rest of both runs had not ended when this record was written.
+All 337 same-track gaps lie at the branches' east edge and all 24 adjacent-track gaps at their west pin edge, where top wires end against the branch's own M4 shapes; they are listed in signoff/pending and were not traced further. `signoff run --only drc --seed 10` and a whole top sign-off (top-signoff-3) were started on this layout; in the whole run lvs found no short and no open and routing found no marker, no short and no open, so the det_top:lvs and det_top:routing rows went; slack passed 63 of 63 items, ir, power, mutants and the function checks passed. The rest of both runs had not ended when this record was written.
 
 Not run or not measured
 -----------------------
