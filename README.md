@@ -58,7 +58,7 @@ Top figures at placement rest on the placed branch's estimated view and are esti
 
 signoff/pending lists every miss of the last whole runs with its figure. The work towards closure stands as follows.
 
-- det_top: its last routed layout, the make-built top-route-11 (top-signoff-2), leaves open slew on 35 pins at SS, det_clk port register skew (119.1 ps at SS) and 31 clock pins over 60 ps at TT, 10 M6 shorts inside the branch outlines with one LVS short among them, a bent M6 shape where that short runs onto a branch supply strap (kit rule M6.AUX.3, runs/line-ends.rst), and M2 runs in the channels; slack, flat timing and the port buffers pass. Global route now obstructs M6 over each branch outline and keeps M7 from the gcell column that holds each west edge, which removed the guides that led to those shorts (top-grt-probe-11 and 12; none either in top-grt-23 on the rebuilt branch), and the ECO stage trims the supply via pads that stood 21 nm from signal wires on M3. The top has not yet been routed and signed off with both. A port register balance in the tree stage met the skew in a probe (runs/top-route.rst) and is not in the flow. Earlier, on the 12 um channels: The clock nets that clock no register take double spacing at default width at global route; with double width too, the first detailed route (top-route-4) left 17,795 violations after two passes, most of them Rect Only markers where the wide clock wires join (runs/top-route.rst). With the rule at default width, global route ends at setup -0.3 ps, TNS -0.3 ps and hold +2.5 ps with 2 hold buffers and no overflow (top-grt-14 on top-cts-17; top-grt-13 with the double width: -1.0, -1.7 and +4.6 ps with 491), and its detailed route (top-route-5, 14 threads, one round of at most 64 passes) fell from 26,235 violations after its first pass to 647 after its fourth, then by about 3% a pass to 317 after its twentieth with passes of up to 15 minutes; it was stopped there, since it could not end within the session, and left no database. After the second pass half of the markers lie in the west region, many of them on the branches' west edge, where each branch has 389 M4 pins 0.096 um apart beside the list stage's cells, and most of the rest in the dense east strip (top-route-diag-5, runs/top-route.rst). On top-grt-14 the port clock check, run with global-route parasitics, passes every SRAM lead and fails the det_clk port registers (worst -105.6 ps at SS, -65.0 ps at FF against 47.2 ps): the ungated registers of the three regions sit on subtrees of their own, 49 to 92 ps before the gated ones. A balance of those subtrees in the tree stage met the limit there, but more than doubled the tree stage's hold buffers and cost 26 ps of setup and an SRAM lead, so it stays unset (top-cts-18 to 20, runs/top-cts.rst). Global route still leaves 5 slew pins up to 350.3 ps. Still open before a route: the gate balance (27 of 124 gates more than 15 ps from the mean at the end of top-cts-27), u_llr's port registers early at global route, and the clock gates and leaf buffers that the placer puts in the 5 um port band west of the SRAM column, so that the subtree crosses the column.
+- det_top: its last routed layout is top-route-12, built by make on the rebuilt branch with the west-edge fix of global route (an M6 obstruction over each branch outline and M7 kept from the gcell column that holds each west edge) and the ECO stage's supply pad trim. Its route ended at zero violations after five passes, and in its sign-off (top-signoff-3) routing and LVS have no marker, short or open and slack passes in every mode; the bent M6 shape of top-route-11, where one of its 10 shorts ran onto a branch supply strap, came from drops that global route no longer plans (runs/line-ends.rst). Open: the own line-end gap check finds 361 M4 line ends under 40 nm apart at the branches' pin edges, and top-signoff-2's slew, det_clk port register skew, clock pin slew and channel M2 items stand until top-signoff-3's figures are recorded. A port register balance in the tree stage met the skew in a probe (runs/top-route.rst) and is not in the flow. Earlier, on the 12 um channels: The clock nets that clock no register take double spacing at default width at global route; with double width too, the first detailed route (top-route-4) left 17,795 violations after two passes, most of them Rect Only markers where the wide clock wires join (runs/top-route.rst). With the rule at default width, global route ends at setup -0.3 ps, TNS -0.3 ps and hold +2.5 ps with 2 hold buffers and no overflow (top-grt-14 on top-cts-17; top-grt-13 with the double width: -1.0, -1.7 and +4.6 ps with 491), and its detailed route (top-route-5, 14 threads, one round of at most 64 passes) fell from 26,235 violations after its first pass to 647 after its fourth, then by about 3% a pass to 317 after its twentieth with passes of up to 15 minutes; it was stopped there, since it could not end within the session, and left no database. After the second pass half of the markers lie in the west region, many of them on the branches' west edge, where each branch has 389 M4 pins 0.096 um apart beside the list stage's cells, and most of the rest in the dense east strip (top-route-diag-5, runs/top-route.rst). On top-grt-14 the port clock check, run with global-route parasitics, passes every SRAM lead and fails the det_clk port registers (worst -105.6 ps at SS, -65.0 ps at FF against 47.2 ps): the ungated registers of the three regions sit on subtrees of their own, 49 to 92 ps before the gated ones. A balance of those subtrees in the tree stage met the limit there, but more than doubled the tree stage's hold buffers and cost 26 ps of setup and an SRAM lead, so it stays unset (top-cts-18 to 20, runs/top-cts.rst). Global route still leaves 5 slew pins up to 350.3 ps. Still open before a route: the gate balance (27 of 124 gates more than 15 ps from the mean at the end of top-cts-27), u_llr's port registers early at global route, and the clock gates and leaf buffers that the placer puts in the 5 um port band west of the SRAM column, so that the subtree crosses the column.
 - The regions are not fenced. The crossing table (specification, Crossings, from top-place-9) finds 65 crossing rows over 373 nets, 41 of them not launched and captured by registers, mostly because the prior converter, the prior transport, u_run and u_smp straddle region boundaries.
 - det_branch passes sign-off (branch-signoff-11 on branch-route-11 with the supply pads trimmed; before it branch-signoff-10 on branch-route-10). The last two slew items of branch-signoff-7 were closed by the ECO stage's slew step, which swaps the drivers of pins near their limit one flavor faster (runs/branch-eco.rst): the two AO21x1 drivers of u_chain/u_gain_operand/q[0] and q[1] and the leaf buffer of u_chain/u_e4/q[181]. That leaf spreads over 38 um against the tree stage's 20 um cluster diameter, which was not traced, and the data pins' driver stands about 70 um from its register. The port register skew (41.3 ps at SS) and the res_valid clock slew of branch-signoff-6 are fixed at their cause, the registers on trunk clock nets, in the clock tree stage. The route stage's repair round routes the whole die anew on this block (about 15 minutes a pass at 8 threads), so the branch routes in one round of at most 30 passes at 8 threads.
 - The ECO stage runs a level's own edits first and then swaps threshold voltages by slack (branch-eco-9: the short's supply stack taken off, setup -43.2 to +14.6 ps, hold -3.0 to +3.1 ps, 12 SLVT cells of 75,043); the finish stage takes its result and fills with every flavor of the fill cells. The swap starts with a slew step, in which the drivers of pins near their slew limit go one flavor faster (branch-eco-13). The repair mode (branch-eco-1 to 3) stopped on DRT-1231 and is not used. det_top takes the same swap stage, which has not run there yet.
