@@ -86,11 +86,11 @@ The route ended at zero after its fifth pass, in 14,097 s (top-route-12: 2,671, 
     FAIL  M4 S.3 adjacent-track line ends: 24 gaps under 40 nm, worst 19.0 nm at (69.094, 313.140) um
     PASS  M7 S.3 adjacent-track line ends: 409 pairs under 80 nm measured, smallest gap 63.0 nm
 
-All 337 same-track gaps lie at the branches' east edge and all 24 adjacent-track gaps at their west pin edge, where top wires end against the branch's own M4 shapes; they are listed in signoff/pending and were not traced further. `signoff run --only drc --seed 10` and a whole top sign-off (top-signoff-3) were started on this layout; in the whole run lvs found no short and no open and routing found no marker, no short and no open, so the det_top:lvs and det_top:routing rows went; slack passed 63 of 63 items, ir, power, mutants and the function checks passed. The rest of both runs had not ended when this record was written.
+All 337 same-track gaps lie at the branches' east edge and all 24 adjacent-track gaps at their west pin edge, where top wires end against the branch's own M4 shapes; they are listed in signoff/pending and were not traced further. `signoff run signoff/det_top.toml -j 8 --record` on this layout (top-signoff-3, 97 minutes beside the seed-10 drc run) ended SIGNOFF FAIL with 24 checks passing, failing only on the det_top:routing and det_top:lvs rows under which nothing failed any more: in that run lvs found no short and no open and routing found no marker, no short and no open, so the det_top:lvs and det_top:routing rows went; slack passed 63 of 63 items (setup +11.9 ps at SS, hold +5.1 ps at FF), drc passed on 289 of the die's 1,443 windows, and ir (1.50%), power (200.3 mW), mutants and the function checks passed. clocks (port register skew 117.7 ps at SS, 22 clock pins over 60 ps at TT), electrical (34 slew pins at SS) and rtl (the tool row) stay open. `signoff run --only drc --seed 10`, whose windows take in the place of the bend, was started beside it. The rest of both runs had not ended when this record was written.
 
 Not run or not measured
 -----------------------
 
 - The check leaves out M1, M8 and M9, the M4-M7 rules for line ends that share a parallel run on adjacent tracks (S.4 and S.5), corner-to-corner spacing and gaps to the SRAMs' pins, whose cells are empty in the GDS.
 - Bends elsewhere in the die are judged only in the windows that sign-off's DRC draws.
-- Whether the bent M6 shape is gone from top-route-12's GDS rests on the drc run with `--seed 10`, which had not ended when this record was written.
+- Whether the bent M6 shape is gone from top-route-12's GDS at that place rests on the drc run with `--seed 10`, which had not ended when this record was written; its route and LVS have no short there.
