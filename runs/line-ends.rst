@@ -93,4 +93,4 @@ Not run or not measured
 
 - The check leaves out M1, M8 and M9, the M4-M7 rules for line ends that share a parallel run on adjacent tracks (S.4 and S.5), corner-to-corner spacing and gaps to the SRAMs' pins, whose cells are empty in the GDS.
 - Bends elsewhere in the die are judged only in the windows that sign-off's DRC draws.
-- Whether the bent M6 shape is gone from top-route-12's GDS at that place rests on the drc run with `--seed 10`, which had not ended when this record was written; its route and LVS have no short there.
+- The drc run with `--seed 10` on top-route-12 had not ended when this record was written. In its place a probe read top-route-12's GDS (m6-edge-probe-1): merged, the M6 between x 68.5 and 71.0 um over the die's height is 531 rectangles and no other shape, and at the place of the bend only the branch's two supply straps remain, both rectangles from 69.606 um east. This is a reading of the layout, not a rule check.
